@@ -1,0 +1,774 @@
+MMU block specification
+=======================
+
+The block is the shared second-level MMU of one eight-core real-time cluster. It serves the L1 TLB misses of the eight
+cores from a 4,096-entry L2 TLB in four banks, walks the page tables in two stages when the TLB misses, and removes
+entries when the hypervisor invalidates them. The SoC carries two instances, one for each cluster.
+
+The block is built flat in ASAP7 as one level, ``mmu`` (top module ``mmu``), with one clock, ``clk``, at 800 MHz
+(1.25 ns). Everything in it is synchronous to ``clk``. Invalidate and configuration packets share one 96-bit channel.
+Page-table descriptors are read by coherent ReadOnce on a read-only ACE5-Lite manager port.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - contents
+   * - miss port
+     - ``mmu_port``
+     - 8
+     - two-entry request buffer, hit and walk response queues, output register, response credits, lookup allowance,
+       epoch counters
+   * - request crossbar
+     - ``mmu_req_xbar``
+     - 1
+     - one round-robin arbiter over the 8 ports for each bank, 8:1 request mux for each bank
+   * - TLB bank
+     - ``mmu_tlb_bank``
+     - 4
+     - four way macros, lookup pipeline, fill register, invalidate compare and write-back, initialization sweep
+   * - response crossbar
+     - ``mmu_rsp_xbar``
+     - 1
+     - hit results of the 4 banks and walk responses to the 8 ports
+   * - walk dispatcher
+     - ``mmu_walk_dispatch``
+     - 1
+     - miss buffer of 32 entries (4 for each port), starts one miss a cycle on a free walker
+   * - walker
+     - ``mmu_walker``
+     - ``NUM_WALKERS`` = 12
+     - two-stage walk state machine, one descriptor read in flight, poison and walk-cache fill-block flags
+   * - walk cache
+     - ``mmu_walk_cache``
+     - 1
+     - two 256x64 macros, lookup and fill arbiter over the walkers, invalidate compare and write-back
+   * - ACE read port
+     - ``mmu_ace_rd``
+     - 1
+     - AR arbiter over the walkers, R return by ID
+   * - invalidate engine
+     - ``mmu_inv``
+     - 1
+     - channel register, packet decode, scan sequencer, compare broadcast, epoch and sync tracking, global controls
+   * - contexts
+     - ``mmu_ctx``
+     - 1
+     - 16 VMID contexts in flops
+   * - invalidate match
+     - ``mmu_inv_match``
+     - one in each walker and fill register
+     - masked compare of a walk or fill key with the executing invalidate
+   * - wrappers
+     - ``mmu_sram_256x128``, ``mmu_sram_256x64``, ``mmu_clock_gate``
+     -
+     - the kit's ``fakeram_256x128``, ``fakeram_256x64`` and ``ICGx1_ASAP7_75t_L``
+
+``NUM_WALKERS`` is a parameter of ``mmu``, from 8 to 16, and its default is the built value.
+
+Ports
+-----
+
+All ports are synchronous to ``clk``. Every data and valid input goes first into a register, and every output comes
+from one. A ready input (``miss<i>_rsp_ready``, ``ace_arready``) drives only the load enable of its output register and
+the pop of the queue behind it, so each port can transfer every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock, 1.25 ns in function, 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``miss<i>_req_valid``, ``miss<i>_req_ready``
+     - in, out
+     - 1
+     - request handshake of port i (0 to 7)
+   * - ``miss<i>_req_data``
+     - in
+     - 96
+     - request packet
+   * - ``miss<i>_rsp_valid``, ``miss<i>_rsp_ready``
+     - out, in
+     - 1
+     - response handshake
+   * - ``miss<i>_rsp_data``
+     - out
+     - 48
+     - response packet
+   * - ``ace_arvalid``, ``ace_arready``
+     - out, in
+     - 1
+     - read address handshake
+   * - ``ace_arid``
+     - out
+     - 4
+     - the walker's index
+   * - ``ace_araddr``
+     - out
+     - 40
+     - descriptor address, 8-byte aligned
+   * - ``ace_arlen``, ``ace_arsize``, ``ace_arburst``
+     - out
+     - 8, 3, 2
+     - constant 0, 3 (8 bytes), 1 (INCR)
+   * - ``ace_arcache``, ``ace_arprot``, ``ace_arqos``
+     - out
+     - 4, 3, 4
+     - constant 4'b1111 (write-back, allocate), 3'b011 (privileged, non-secure, data), 0
+   * - ``ace_arsnoop``, ``ace_ardomain``
+     - out
+     - 4, 2
+     - constant 0 and 2'b01: ReadOnce, inner shareable
+   * - ``ace_rvalid``, ``ace_rready``
+     - in, out
+     - 1
+     - read data handshake; ``ace_rready`` is high whenever the block is out of reset
+   * - ``ace_rid``, ``ace_rdata``, ``ace_rresp``, ``ace_rlast``
+     - in
+     - 4, 128, 2, 1
+     - read data; the descriptor is ``ace_rdata[63:0]`` when ``araddr[3]`` was 0, else ``ace_rdata[127:64]``
+   * - ``inv_valid``, ``inv_ready``
+     - in, out
+     - 1
+     - invalidate channel handshake
+   * - ``inv_data``
+     - in
+     - 96
+     - invalidate or configuration packet
+   * - ``inv_sync_done``
+     - out
+     - 1
+     - one-cycle pulse when a sync completes
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan chain ends
+
+``ace_rlast`` is registered with the beat and otherwise unused, because every read is a single beat.
+
+Request and response packets
+----------------------------
+
+.. list-table:: Request packet (``miss<i>_req_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [35:0]
+     - VA[47:12]
+   * - [51:36]
+     - ASID
+   * - [59:52]
+     - VMID
+   * - [87:60]
+     - stage-1 table base, IPA[39:12] of the level-0 table
+   * - [95:88]
+     - tag, returned unchanged
+
+.. list-table:: Response packet (``miss<i>_rsp_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [27:0]
+     - PA[39:12], zero on a fault
+   * - [35:28]
+     - attributes, zero on a fault
+   * - [39:36]
+     - fault code, 0 for none
+   * - [47:40]
+     - tag of the request
+
+.. list-table:: Attributes
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - [2:0]
+     - AttrIndx of the stage-1 leaf
+   * - [3]
+     - EL0 access: stage-1 leaf AP[1], cleared when any table on the path has APTable[0] set
+   * - [4]
+     - read-only: stage-1 leaf AP[2], set when any table on the path has APTable[1] set
+   * - [5]
+     - UXN: stage-1 leaf UXN, or UXNTable on the path, or stage-2 XN of the final translation
+   * - [6]
+     - PXN: stage-1 leaf PXN, or PXNTable on the path, or stage-2 XN of the final translation
+   * - [7]
+     - stage-2 write permission, S2AP[1] of the final translation (1 when stage 2 is off)
+
+.. list-table:: Fault codes
+   :header-rows: 1
+
+   * - code
+     - fault
+   * - 0
+     - none
+   * - 1
+     - stage-1 translation fault: invalid descriptor, a block at level 0, or a block descriptor at level 3
+   * - 2
+     - stage-1 access flag fault: leaf AF is 0
+   * - 3
+     - stage-1 address size fault: output address bits [47:40] of a stage-1 descriptor are not zero
+   * - 4
+     - stage-2 translation fault, in the translation of a table address or of the final IPA
+   * - 5
+     - stage-2 access flag fault
+   * - 6
+     - stage-2 address size fault: output address bits [47:40] of a stage-2 descriptor are not zero
+   * - 7
+     - external abort: a descriptor read returned SLVERR or DECERR
+   * - 8
+     - context fault: the context selected by VMID[3:0] is disabled or holds another VMID
+
+Codes 9 to 15 are never returned. The first fault that the walk meets ends it.
+
+Hit pipeline
+------------
+
+A hit takes exactly 6 cycles from the request handshake to the first cycle of ``miss<i>_rsp_valid`` when it meets no
+bank conflict, no invalidate or fill in its bank, and no response backpressure. The limit is 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - P1 port
+     - 1
+     - the handshake loads the request buffer at the port pins
+   * - P2 request crossbar
+     - 2
+     - bank select from VA[13:12], round-robin grant among the ports that target the bank and hold a credit and
+       an allowance, 8:1 mux into the bank's request register
+   * - P3 read
+     - 3
+     - the four way macros register address and chip enable from the request register
+   * - P4 compare
+     - 4
+     - four tag compares on the 512-bit set, lowest matching way, parity check, result register
+   * - P5 return
+     - 5
+     - response crossbar into the port's hit queue
+   * - P6 output
+     - 6
+     - the hit queue head loads the output register, which drives the port
+
+The set index is VA[21:14], the bank VA[13:12] and the tag VA[47:22]. A bank does one access a cycle. Its request
+register takes, in order of priority, an invalidate access, a fill and a lookup. The crossbar grants no lookup to a bank
+whose request register is taken by an invalidate access or a fill in that cycle.
+
+A port forwards its oldest buffered request only while it holds a response credit and its allowance is below 4. It has
+8 credits. A credit is taken at grant and returned when the response is taken by the core. The allowance counts the
+port's lookups in P2 to P4 and its misses that wait in the dispatcher's miss buffer. The miss buffer has 4 entries for
+each port, so a miss never waits at P4 and no stage after P2 ever stalls. Hits of one port are held back only by bank
+conflicts, invalidate accesses, fills and the port's own credits and allowance, never by other ports' misses.
+
+The request buffer holds two requests. ``miss<i>_req_ready`` is registered and is high when the buffer will have a free
+entry in the next cycle whatever is granted, so a port with one lookup granted every cycle accepts a request every
+cycle.
+
+Response queues
+---------------
+
+Each port has a hit queue, written from P4 through the response crossbar, and a walk response queue, written by
+walkers. Each holds 8 entries, and together with the output register they never hold more than the 8 credits. The
+output register loads the hit queue head when there is one, else the walk response queue head. Walk responses
+therefore take the output cycles that hits leave free, and a conflict-free hit stream keeps its 6 cycles while walks
+complete.
+
+To avoid starving walk responses, a port holds ``miss<i>_req_ready`` low for one cycle when the head of its walk
+response queue has waited 16 cycles. That gap reaches the output register six cycles later and lets the walk response
+out. Requests already accepted are not delayed.
+
+Responses of one port can leave in any order. The tag identifies them.
+
+TLB entries
+-----------
+
+Each way of each bank is one ``fakeram_256x128``. A write replaces the whole word.
+
+.. list-table:: TLB entry (128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [0]
+     - valid
+   * - [26:1]
+     - VPN tag, VA[47:22]
+   * - [42:27]
+     - ASID
+   * - [50:43]
+     - VMID
+   * - [52:51]
+     - size of the stage-1 mapping: 0 for 4 KB, 1 for 2 MB, 2 for 1 GB
+   * - [53]
+     - global (stage-1 leaf nG is 0)
+   * - [81:54]
+     - PA[39:12]
+   * - [109:82]
+     - IPA[39:12]
+   * - [117:110]
+     - attributes, as in the response
+   * - [118]
+     - tag parity, even parity over bits [53:0]
+   * - [119]
+     - translation parity, even parity over bits [117:54]
+   * - [127:120]
+     - reserved, written as zero
+
+An entry hits a request when it is valid, its parities are correct, its tag and VMID are equal to the request's, and it
+is global or its ASID is equal to the request's. The lowest hitting way answers. A way whose valid bit is set and whose
+parity fails is taken as invalid for the hit and is the victim of the miss that follows. A zero word is an invalid entry
+with correct parity.
+
+Blocks larger than 4 KB are stored as the 4 KB splinter that was requested, with the stage-1 size recorded. Duplicate
+entries can arise from two walks of one page. They are harmless, because the lowest matching way answers and every
+invalidate removes every match.
+
+The victim of a miss is the lowest invalid way of the set as read at P4, else the way that the bank's free-running
+8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1, low two bits) gives. The walk's fill writes that way, whatever the set holds by
+then.
+
+Walk cache
+----------
+
+The walk cache is 256 direct-mapped entries of 128 bits. Each entry is split over the two ``fakeram_256x64`` macros,
+which are read and written together. Entries 0 to 127 hold stage-2 translations and entries 128 to 255 hold stage-1
+level-2 table entries.
+
+.. list-table:: Walk cache entries
+   :header-rows: 1
+
+   * - kind
+     - index
+     - key
+     - contents
+   * - stage 2
+     - IPA[18:12] xor VMID[6:0]
+     - VMID, IPA[39:12]
+     - PA[39:12], S2AP, XN, AF set, MemAttr
+   * - stage 1
+     - 128 + (VA[27:21] xor VMID[6:0])
+     - VMID, ASID, VA[47:21]
+     - IPA[39:12] and PA[39:12] of the level-3 table, APTable, UXNTable and PXNTable accumulated over levels 0 to 2
+
+.. list-table:: Stage-2 walk cache entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [0]
+     - valid
+   * - [8:1]
+     - VMID
+   * - [36:9]
+     - IPA[39:12]
+   * - [64:37]
+     - PA[39:12]
+   * - [66:65]
+     - S2AP
+   * - [67]
+     - XN
+   * - [127:68]
+     - zero but [126], parity, even over bits [125:0]
+
+.. list-table:: Stage-1 walk cache entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [0]
+     - valid
+   * - [8:1]
+     - VMID
+   * - [24:9]
+     - ASID
+   * - [51:25]
+     - VA[47:21]
+   * - [79:52]
+     - IPA[39:12] of the level-3 table
+   * - [107:80]
+     - PA[39:12] of the level-3 table
+   * - [109:108]
+     - APTable accumulated (OR over levels)
+   * - [110]
+     - UXNTable accumulated
+   * - [111]
+     - PXNTable accumulated
+   * - [127:112]
+     - zero but [126], parity, even over bits [125:0]
+
+Bits [63:0] of an entry are in the first macro and [127:64] in the second. A stage-2 entry is filled for every stage-2
+translation that ends in a valid leaf with AF set, as a 4 KB splinter. A stage-1 entry is filled when a walk reads a
+valid level-3 page descriptor through a level-2 table descriptor, without a fault. A lookup or a fill takes the walk
+cache for one cycle, and a lookup returns hit or miss to its walker two cycles later. The walk cache is not used while
+global control bit ``walk_cache_enable`` is 0, or while an invalidate executes.
+
+Walks
+-----
+
+A miss leaves the bank at P4 with its request, port, victim way and epoch, into the port's part of the miss buffer. The
+dispatcher starts one miss a cycle on a free walker, taking the next waiting entry in round-robin order over the 32
+entries. The walker reads its VMID's context once, at the start of the walk.
+
+The page tables are in the VMSAv8-64 long-descriptor format with the 4 KB granule. Stage 1 has a 48-bit VA and four
+levels (0 to 3, indexed by VA[47:39], VA[38:30], VA[29:21], VA[20:12]). Stage 2 has a 40-bit IPA and starts at level 1
+with two concatenated tables, so its level-1 index is IPA[39:30] (10 bits) and its base is 8 KB aligned. Blocks are
+allowed at stage-1 levels 1 and 2 and at stage-2 levels 1 and 2. A descriptor is 8 bytes, and its address is the table
+base plus 8 times the index.
+
+.. list-table:: Descriptor fields used
+   :header-rows: 1
+
+   * - bits
+     - stage 1
+     - stage 2
+   * - [0]
+     - valid
+     - valid
+   * - [1]
+     - 1: table (levels 0 to 2) or page (level 3); 0: block
+     - as stage 1
+   * - [47:12]
+     - next table or output address; [47:40] must be zero
+     - as stage 1
+   * - [4:2]
+     - AttrIndx
+     - MemAttr[2:0]
+   * - [7:6]
+     - AP[2:1]
+     - S2AP
+   * - [10]
+     - AF
+     - AF
+   * - [11]
+     - nG
+     -
+   * - [53], [54]
+     - PXN, UXN
+     - [54] XN
+   * - [59], [60], [62:61]
+     - PXNTable, UXNTable, APTable (table descriptors)
+     -
+
+The walk proceeds as follows. Every stage-1 table address is an IPA that stage 2 translates before the read, and so
+is the final IPA. A stage-2 translation first looks up the walk cache. The stage-1 walk first looks up the stage-1
+entry for VA[47:21] and, on a hit, reads the level-3 descriptor straight from the cached table's PA. A cold walk makes
+19 dependent reads. When the context has stage 2 off, every IPA is used as the PA, with S2AP 2'b11 and XN 0.
+
+A completed walk sends its response to the port through the response crossbar and, unless it faulted or was poisoned,
+fills the bank and sends its walk-cache fills. A walk that faults returns its fault code and fills nothing.
+
+Contexts and global controls
+----------------------------
+
+There are 16 contexts. The context of a walk is selected by VMID[3:0] of the request.
+
+.. list-table:: Context
+   :header-rows: 1
+
+   * - field
+     - reset value
+     - meaning
+   * - VMID[7:0]
+     - 0
+     - the VMID that the context serves
+   * - enable
+     - 0
+     - a walk with a disabled context faults (code 8)
+   * - stage-2 enable
+     - 0
+     - stage 2 is translated when set, else IPA is PA
+   * - stage-2 base PA[39:13]
+     - 0
+     - the concatenated level-1 table pair
+
+.. list-table:: Global controls
+   :header-rows: 1
+
+   * - field
+     - reset value
+     - meaning
+   * - ``walk_cache_enable``
+     - 1
+     - the walk cache is looked up and filled
+
+A context write takes effect for walks that start in the cycle after the write executes. A walk already in flight
+keeps the context that it read. Software that changes a context in use must invalidate by VMID and sync.
+
+Invalidate channel
+------------------
+
+Packets on ``inv_data`` are executed one at a time, in the order received. ``inv_ready`` is registered, and is high
+only when the engine is idle. A packet taken at edge N is decoded into the execute register at edge N+1 and executes
+from then. No packet ever waits behind another inside the block.
+
+.. list-table:: Invalidate packet (``inv_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [3:0]
+     - opcode
+   * - [5:4]
+     - size for by VA and by IPA: 0 for 4 KB, 1 for 2 MB, 2 or 3 for 1 GB
+   * - [13:6]
+     - VMID
+   * - [29:14]
+     - ASID
+   * - [65:30]
+     - VA[47:12] for by VA; IPA[39:12] in [57:30] for by IPA
+   * - [14], [15], [42:16]
+     - context write: enable, stage-2 enable, stage-2 base PA[39:13]; the context index is VMID[3:0]
+   * - [4]
+     - global control write: ``walk_cache_enable``
+   * - [23:16]
+     - global control write: reserved, ignored
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - opcode
+     - kind
+     - removes
+     - cycles
+   * - 1
+     - by VA
+     - TLB entries of the VMID whose ASID matches or which are global, and whose VPN matches under the size mask, and
+       stage-1 walk-cache entries of the VMID for VA[47:21] under the size mask, of any ASID
+     - 4 KB: 2 (one set); 2 MB: 256 (128 sets a bank); 1 GB: 512 (all sets)
+   * - 2
+     - by ASID
+     - non-global TLB entries and stage-1 walk-cache entries of the VMID and ASID
+     - 512
+   * - 3
+     - by VMID
+     - every TLB and walk-cache entry of the VMID
+     - 512
+   * - 4
+     - by IPA
+     - TLB entries of the VMID whose IPA matches under the size mask, stage-2 walk-cache entries of the VMID whose IPA
+       matches, and stage-1 walk-cache entries of the VMID whose level-3 table IPA matches
+     - 512
+   * - 5
+     - sync
+     - nothing; completes as below and pulses ``inv_sync_done``
+     -
+   * - 6
+     - context write
+     - nothing
+     - 1
+   * - 7
+     - global control write
+     - nothing
+     - 1
+   * - 0, 8 to 15
+     - reserved
+     - nothing; the packet is taken and ignored
+     - 1
+
+The size masks compare VA[47:12] (4 KB), VA[47:21] (2 MB) or VA[47:30] (1 GB), and likewise for IPA. Software must
+name the block size when it invalidates a block, because a block is stored as 4 KB splinters in many sets.
+
+A scan reads set s of every bank and entry s of the walk cache in cycle 2s of the scan (s = 0 to 255), and writes a
+zero word to every way and entry that matched three cycles after the read. Lookups and fills use the cycles that the scan leaves
+free. A by-VA invalidate of 4 KB reads one set of one bank, and writes the walk cache's stage-1 entry for the VA. A
+by-VA invalidate of 2 MB reads the 128 sets a bank with VA[21] of the packet, in all four banks. A way whose parity
+fails on an invalidate read is removed as if it matched.
+
+Poison and fill blocking
+------------------------
+
+From the edge at which an invalidate enters the execute register until its last write-back, its key is broadcast and
+compared in every cycle with every walker and with each bank's and the walk cache's fill register. A match is
+registered at the next edge.
+
+.. list-table:: Compare with walks and fills
+   :header-rows: 1
+
+   * - kind
+     - poison (no TLB or walk-cache fill)
+     - walk-cache fill block
+   * - by VA
+     - VMID matches and VA[47:12] matches under the size mask; ASID is not compared
+     - VMID matches and VA[47:21] matches under the larger of the size mask and 2 MB
+   * - by ASID
+     - VMID and ASID match
+     - as poison
+   * - by VMID
+     - VMID matches
+     - as poison
+   * - by IPA
+     - VMID matches and the walk's final IPA is known and matches under the size mask
+     - VMID matches
+
+A poisoned walk still completes and responds to its port, and fills nothing. A fill register whose content matches is
+emptied. A fill stays at least one full cycle in its fill register before it moves to the macro's input register, so
+a match is always registered before the fill can move. A fill that enters a macro's input register at the edge that
+starts an invalidate, or at the next one, is written before the invalidate's first read. The engine takes a bank's
+request register for its first read at the earliest one edge after the invalidate enters the execute register.
+
+ASID is left out of the by-VA compare with walks, because a walk of another ASID can end on a global leaf. An
+unnecessary poison costs one refill.
+
+Sync
+----
+
+The block keeps a one-bit epoch. Each lookup takes the epoch at grant, and its response carries it to the port, through
+a walk if it misses. Each port counts its outstanding requests of each epoch, from grant to the response handshake.
+
+A sync enters the execute register only after every earlier invalidate has finished its last write-back. At that edge
+the epoch is inverted. The sync completes, and ``inv_sync_done`` pulses for one cycle, when no port has an outstanding
+request of the old epoch. By then every lookup that could have read an entry before its removal, every response in P2
+to P6, in a queue or in the output register, and every walk poisoned by an earlier invalidate has been taken by its
+core. A sync waits for a core that holds ``miss<i>_rsp_ready`` low.
+
+Reset and initialization
+------------------------
+
+``rst_n`` is synchronous and active low. It is registered on entry and distributed through one more register stage, so
+the block is reset from the second rising edge at which ``rst_n`` is sampled low, and leaves reset at the second edge
+at which it is sampled high. ``rst_n`` must stay low for at least 4 cycles. During reset every valid and ready output is
+low, the queues and walkers are emptied, the contexts and global controls take their reset values, and every clock
+gate is enabled so that the gated registers see the reset.
+
+After reset the initialization sweep writes a zero word to every set of every bank and every walk-cache entry, in 256
+cycles. ``miss<i>_req_ready`` and ``inv_ready`` stay low until it ends, and rise together in the 258th cycle after the
+block leaves reset. The macros' power-up contents are unknown, which is why the sweep is needed.
+
+AXI does not let a manager withdraw a read that is in flight. ``rst_n`` must therefore be asserted only while the ACE
+port is idle (no AR pending and no read outstanding), or together with the reset of the interconnect port that serves
+it. The block accepts and drops, at any time, an R beat whose ID has no read outstanding.
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period
+     - case analysis
+   * - ``func``
+     - ``clk`` on port ``clk``
+     - 1.25 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``scan_clk`` on port ``clk``
+     - 10 ns
+     - ``scan_en`` = 1
+
+Every flop is a scan flop (ASAP7 ``SDFH*``, which has no asynchronous reset, so every reset is synchronous). There are
+16 chains, stitched by placement, of at most 1,000 flops each. Clock gates are instantiated through ``mmu_clock_gate``,
+one for each walker, each port's response queues, each bank's pipeline and each context, with the test enable on
+``scan_en``. The macros are not in the chains.
+
+Unit interfaces
+---------------
+
+Signals between units are named from the unit that drives them. Vectors over banks, ports or walkers are flat, with
+element k in bits [k*W+W-1:k*W]. ``port`` fields are 3 bits, ``way`` 2 bits, ``set`` 8 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - rule
+   * - port to request crossbar
+     - ``request_valid``, ``request_data[95:0]``
+     - oldest buffered request, valid when credit and allowance allow
+   * - request crossbar to port
+     - ``grant``
+     - the request is taken at this edge
+   * - request crossbar to bank
+     - ``lookup_valid``, ``lookup_port``, ``lookup_data[95:0]``, ``lookup_epoch``
+     - loads the bank's request register
+   * - bank to request crossbar
+     - ``lookup_open``
+     - the request register takes a lookup in this cycle
+   * - bank to response crossbar
+     - ``hit_valid``, ``hit_port``, ``hit_data[47:0]``, ``hit_epoch``
+     - P4 result register of a hit
+   * - bank to dispatcher
+     - ``miss_valid``, ``miss_port``, ``miss_data[95:0]``, ``miss_way``, ``miss_epoch``
+     - P4 result register of a miss; always taken
+   * - bank to port
+     - ``hit_valid``, ``hit_port`` and ``miss_valid``, ``miss_port``
+     - a lookup left P4; a hit ends its part of the allowance
+   * - dispatcher to port
+     - ``dispatch_valid``, ``dispatch_port``
+     - a miss left the buffer for a walker; it ends its part of the allowance
+   * - dispatcher to walker
+     - ``start_valid``, ``start_data[95:0]``, ``start_port``, ``start_way``, ``start_epoch``
+     - to one idle walker
+   * - walker to response crossbar
+     - ``response_valid``, ``response_port``, ``response_data[47:0]``, ``response_epoch``
+     - held until ``response_taken``
+   * - walker to bank
+     - ``fill_valid``, ``fill_way``, ``fill_va[35:0]``, ``fill_asid``, ``fill_vmid``, ``fill_size``,
+       ``fill_global``, ``fill_pa[27:0]``, ``fill_ipa[27:0]``, ``fill_attr[7:0]``
+     - held until ``fill_taken``; the bank is VA[13:12]
+   * - walker to walk cache
+     - ``cache_lookup_valid``, ``cache_lookup_index``, key; ``cache_fill_valid``, ``cache_fill_index``,
+       ``cache_fill_entry[127:0]``
+     - held until taken
+   * - walker to ACE port
+     - ``read_valid``, ``read_address[39:3]``
+     - held until ``read_taken``; the reply is ``read_done``, ``read_data[63:0]``, ``read_error``
+   * - contexts to walkers
+     - ``context_vmid``, ``context_enable``, ``context_stage2_enable``, ``context_base[26:0]`` for each of 16
+     - flops, read at walk start
+   * - invalidate engine to every compare
+     - ``inv_active``, ``inv_kind[1:0]`` (0 VA, 1 ASID, 2 VMID, 3 IPA), ``inv_vmid``, ``inv_asid``,
+       ``inv_page[35:0]``, ``inv_size``
+     - the execute register, broadcast
+   * - invalidate engine to banks and walk cache
+     - ``scan_valid``, ``scan_set``, ``scan_bank_mask[3:0]``
+     - an invalidate read of this set at this edge
+   * - invalidate engine to crossbar
+     - ``epoch``
+     - current epoch
+   * - port to invalidate engine
+     - ``old_epoch_empty``
+     - no outstanding request of the epoch before the last inversion
+
+Sizes and margins
+-----------------
+
+The cycle is 1,250 ps. Less 35 ps of setup uncertainty and 5% derate on cells, nets and both clock paths, about
+1,130 ps remain for logic at the slow corner (SS, 0.63 V, 100 C). The macros have one typical timing view (218 ps clock
+to output, 50 ps setup and hold on every input) and are derated by 10%, so every figure that rests on them is an
+estimate. A P4 compare has about 1,130 - 240 - 60 = 830 ps for four 26-bit tag compares, the VMID and ASID compares,
+parity over 120 bits and the way select, with about 150 um of wire to the result register.
+
+The invalidate compare spans the block: from the execute register at the east edge to bank 0's fill register is about
+350 um. At about 0.5 ps/um buffered on M5 to M7 the wire takes 175 ps, which leaves over 800 ps for a 36-bit masked
+compare and the register.
+
+The 32 miss buffer entries are the sum of the eight allowances of 4. The 8 credits of a port cover its 6 responses in
+flight at full rate (grant to handshake takes 5 cycles, plus one in the output register) with two to spare.
+
+Macro area is 16 x 1,404.5 um2 (16.72 x 84 um) and 2 x 702.2 um2 (16.72 x 42 um), 23,876 um2 in all.
