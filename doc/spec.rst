@@ -338,15 +338,14 @@ Each way of each bank is one ``fakeram_256x128``. A write replaces the whole wor
      - reserved, written as zero
 
 An entry hits a request when it is valid, its parities are correct, its tag and VMID are equal to the request's, and it
-is global or its ASID is equal to the request's. The lowest hitting way answers. A way whose valid bit is set and whose
-parity fails is taken as invalid for the hit and is the victim of the miss that follows. A zero word is an invalid entry
-with correct parity.
+is global or its ASID is equal to the request's. The lowest hitting way answers. A way whose parity fails is taken as
+invalid, for the hit and for the choice of victim. A zero word is an invalid entry with correct parity.
 
 Blocks larger than 4 KB are stored as the 4 KB splinter that was requested, with the stage-1 size recorded. Duplicate
 entries can arise from two walks of one page. They are harmless, because the lowest matching way answers and every
 invalidate removes every match.
 
-The victim of a miss is the lowest invalid way of the set as read at P4, else the way that the bank's free-running
+The victim of a miss is the lowest invalid way of the set as read at P4 (a way with a parity error counts as invalid), else the way that the bank's free-running
 8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1, low two bits) gives. The walk's fill writes that way, whatever the set holds by
 then.
 
@@ -422,8 +421,10 @@ level-2 table entries.
 Bits [63:0] of an entry are in the first macro and [127:64] in the second. A stage-2 entry is filled for every stage-2
 translation that ends in a valid leaf with AF set, as a 4 KB splinter. A stage-1 entry is filled when a walk reads a
 valid level-3 page descriptor through a level-2 table descriptor, without a fault. A lookup or a fill takes the walk
-cache for one cycle, and a lookup returns hit or miss to its walker two cycles later. The walk cache is not used while
-global control bit ``walk_cache_enable`` is 0, or while an invalidate executes.
+cache for one cycle, and a lookup returns hit or miss to its walker two cycles later. An entry whose parity fails is a
+miss, and is removed by any invalidate that reads it. The walk cache is neither looked up nor filled while global
+control bit ``walk_cache_enable`` is 0 or while an invalidate executes, and invalidates still clear it while it is
+disabled. A write of ``walk_cache_enable`` takes effect from the next cycle.
 
 Walks
 -----
@@ -522,7 +523,8 @@ Invalidate channel
 
 Packets on ``inv_data`` are executed one at a time, in the order received. ``inv_ready`` is registered, and is high
 only when the engine is idle. A packet taken at edge N is decoded into the execute register at edge N+1 and executes
-from then. No packet ever waits behind another inside the block.
+from then. ``inv_ready`` is low from the cycle after a transfer until that packet has finished, so no packet ever waits
+behind another inside the block. Bits of a packet that its opcode does not use are ignored.
 
 .. list-table:: Invalidate packet (``inv_data``)
    :header-rows: 1
@@ -569,7 +571,8 @@ from then. No packet ever waits behind another inside the block.
    * - 4
      - by IPA
      - TLB entries of the VMID whose IPA matches under the size mask, stage-2 walk-cache entries of the VMID whose IPA
-       matches, and stage-1 walk-cache entries of the VMID whose level-3 table IPA matches
+       matches under the size mask, and stage-1 walk-cache entries of the VMID whose level-3 table IPA matches under
+       the size mask
      - 512
    * - 5
      - sync
@@ -772,3 +775,200 @@ The 32 miss buffer entries are the sum of the eight allowances of 4. The 8 credi
 flight at full rate (grant to handshake takes 5 cycles, plus one in the output register) with two to spare.
 
 Macro area is 16 x 1,404.5 um2 (16.72 x 84 um) and 2 x 702.2 um2 (16.72 x 42 um), 23,876 um2 in all.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle sized for 47% utilization, counting cells, taps and macros, at the first synthesis. About
+8,000 um2 of cells and 23,876 um2 of macros need 31,876 / 0.47 = 67,800 um2, which at 2:1 gives 368 x 184 um. On the
+kit's grid that is 6,815 sites of 0.054 um by 682 rows of 0.27 um (368.01 x 184.14 um, 47.0%). The outline is kept
+once it is set.
+
+The 18 macros form one row across the vertical middle of the core, from y = 50 to 134 um, which leaves a band of 50 um
+for logic above and below it. Every macro has all its signal pins on one long edge, on M4, which is the west edge when
+the macro is unrotated (R0). Read data lies along the lower part of that edge, write data above it, and the address,
+enables and clock at the top. The two ways of a pair therefore face each other across a channel, which holds the pair's
+part of the P4 compare, and the pinless edges of neighboring pairs abut.
+
+.. list-table:: Macro row, from west to east
+   :header-rows: 1
+
+   * - place
+     - macros
+     - orientation
+   * - bank b (b = 0 to 3 from the core's west edge), west pair
+     - way 0, channel, way 1
+     - way 0 MY (pins east), way 1 R0 (pins west)
+   * - bank b, east pair
+     - way 2, channel, way 3
+     - way 2 MY, way 3 R0
+   * - east end of the row
+     - the two walk-cache macros, stacked, 42 um each
+     - MY (pins east, toward the walkers)
+
+A channel is 6 to 8 um wide (c). A bank is 2 x (2 x 16.72 + c) = 66.88 + 2c um wide, so the row is
+4 x (66.88 + 2c) + 16.72 = 284.24 + 8c um, from 332 to 348 um. Cells keep 1 um from every macro. The short row
+segments in the channels hold their own taps, because the macros cut them off from the taps in the bands.
+
+The logic follows the data flow. Misses flow east from the banks to the dispatcher and the walkers, fills and
+invalidates flow west from the walkers and the invalidate engine, and hits flow north and south to the ports. Ports 0
+to 3, with their request buffers and response queues, lie in the north band in order from west to east, and ports 4
+to 7 lie in the south band. The walkers, dispatcher, walk-cache control, ACE port, invalidate engine and contexts lie
+in the east. The strip east of the row is 368 - (284.24 + 8c) = 20 to 36 um wide, which gives 1,700 to 3,000 um2
+beside the row's 84 um. That is less than the about 4,400 um2 of cells in the east logic, so the east logic also takes
+the east ends of both bands, above and below banks 2 and 3, between the row and the logic of ports 2, 3, 6 and 7 at the
+edges. The crossbar wires cross the macros on M5 to M7, which the macros leave free because they block only M1 to M4.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - place
+   * - miss ports 0 to 3
+     - north
+     - M5
+     - in order from west to east, each port over its own quarter of the edge
+   * - miss ports 4 to 7
+     - south
+     - M5
+     - as ports 0 to 3
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - at the middle of the edge, between ports 1 and 2
+   * - ACE port
+     - east
+     - M4
+     - above the macro row
+   * - invalidate channel
+     - east
+     - M4
+     - below the macro row
+   * - scan ports
+     - west
+     - M4
+     - above and below the macro row
+
+The north edge carries 4 x 148 + 2 = 594 pins, one every 0.62 um on average, or 13 M5 tracks. The 213 ACE pins in the
+50 um above the row come one every 0.23 um (5 M4 tracks), and the 99 invalidate pins below it one every 0.5 um.
+
+At placement the worst slow-corner path must be within about 60 ps of met, with scan flops, clock gates, derates and
+uncertainty in. LVT is the default threshold. SLVT is used on critical paths for at most 32% of cells, with an aim of
+25%, and RVT can be used for leakage.
+
+Clock tree
+----------
+
+The tree serves about 12,000 flops, the clock pins of the 18 macros and the 40 clock gates (one for each of the 12
+walkers, the 8 ports' response queues, the 4 banks' pipelines and the 16 contexts). One tree serves both modes, because
+``scan_clk`` enters on the same pin.
+
+The clock enters at ``clk`` in the middle of the north edge and runs 92 um south on M7 to the root at the core's
+center. From there it spreads as an H-tree of LVT buffers on M6 and M7, with double width and double spacing, to 128
+taps on a grid of 16 x 8 at a pitch of 23 um, each serving about 94 sinks. A buffer at every binary branch would take
+seven levels and about 305 ps with the local levels, 320 ps with the derate, which is too close to the limit. Only
+every second branch is therefore buffered, and each buffer drives four branches.
+
+.. list-table:: H-tree levels
+   :header-rows: 1
+
+   * - level
+     - buffers
+     - drives the centers of
+     - wire to the next level
+   * - 1, at the core's center
+     - 1
+     - 4 regions of 184 x 92 um
+     - 138 um
+   * - 2
+     - 4
+     - 16 regions of 92 x 46 um
+     - 69 um
+   * - 3
+     - 16
+     - 64 regions of 46 x 23 um
+     - 34.5 um
+   * - 4
+     - 64
+     - 128 taps of 23 x 23 um
+     - 11.5 um
+
+From the pin to a tap the clock passes four tree buffers and 92 + 138 + 69 + 34.5 + 11.5 = 345 um of wire. At about
+0.5 ps/um for buffered wire on M6 and M7 that takes about 175 ps, which leaves about 125 ps of the 300 ps aim for the
+tap buffers, the clock gates and the local wires.
+
+The root, the level 2 and 3 nodes and the taps that would fall on the macro row (y = 50 to 134 um) are placed in the
+nearest channel, or in the strip east of the row. They include four of the eight tap rows. A macro's clock pin is the
+top pin of its pin edge, so the clock pins of a pair's two macros lie together at the north end of its channel, and they
+hang on the leaf of the registers next to them. Flops and macros are thus balanced in one tree. A macro clock pin loads
+25 fF in the macro's typical-only model (an estimate), as much as about 54 flop clock pins of 0.46 fF, so the leaves
+that drive macros serve fewer flops. Each clock gate sits at a leaf, next to the registers that it gates, and its delay
+is part of that leaf's balance.
+
+.. list-table:: Clock tree budget at the slow corner
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - aim
+   * - insertion delay
+     - 350 ps
+     - 300 ps
+   * - skew
+     - 80 ps
+     - 60 ps
+
+The limits are the specification's. The aims keep margin for the functional changes after netlist freeze, which add
+flops to existing leaves and leave the tree as it is. Insertion and skew are also reported at FF.
+
+Hold is checked at FF with min RC and 8 ps of uncertainty. A macro input needs 50 ps of hold in the typical-only model
+and 55 ps with its 10% derate, so 63 ps with the uncertainty (estimates). A register beside the macro gives only about
+27 to 45 ps at FF. Each bank therefore drives the address, enables and write data of its four ways from one register,
+placed just north of the bank between its two channels, and the hold delay is added once between that register and
+the fan-out. The four banks and the walk cache have 5 x 138 = 690 such paths (8 address bits, 2 enables and 128 data
+bits each), which take about 1,400 to 2,100 hold buffers (estimate).
+
+Power grid
+----------
+
+The block has one supply net, VDD, and one ground net, VSS. Signals are routed on M1 to M7 and the grid uses M8 and M9
+(the specification's top signal and supply layers).
+
+The cells' rails run on M1 and M2 along every row boundary. Straps run horizontally on M8 and vertically on M9, in VDD
+and VSS pairs, and straps of one net are joined by vias wherever they cross. The rails run parallel to the M8 straps, so
+they are joined to the M9 straps by via stacks where they cross them.
+
+The supply bars of a macro are horizontal M4 bars across its whole width, VSS every 0.768 um from its lower edge and
+VDD halfway between. An M8 strap over the macro row is placed over a bar of its own net, so that its via stack lands
+on the bar. A row segment in a channel lies between two macros and is only a few um long, so it cannot be fed from the
+bands. Each channel therefore gets its own VDD and VSS straps on M9, placed by query on the channel, which join its
+rails and the M8 straps that cross the row.
+
+The supply comes from the SoC's bumps, on a 50 um grid over the block with VDD and VSS alternating in both directions.
+For sign-off the grid is centered on the core. The bump sites lie at x = 34 + 50i um (i = 0 to 6) and y = 17 + 50j um
+(j = 0 to 3) from the core's lower left corner, VDD where i + j is even and VSS where it is odd, 14 of each. Each site
+feeds its net at the nearest crossing of an M8 and an M9 strap of that net. Inside the grid no point is more than
+50 um from a bump of each net, and at the corners of the core the distance is about 75 um.
+
+.. list-table:: Static drop budget
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - drop on each net
+     - at most 2% of 0.63 V, 12.6 mV (the specification's limit)
+   * - 16 macros of 256x128
+     - 1.5 mW each, 24 mW
+   * - 2 macros of 256x64
+     - 0.8 mW each, 1.6 mW
+   * - macros in all
+     - 25.6 mW, 40.6 mA at 0.63 V
+   * - one bank's four ways
+     - 6 mW, 9.5 mA, under about three bump sites
+   * - cells
+     - from the workload run at sign-off
+
+The widths and pitches of the straps are set in the grid script so that the drop from the farthest point to its bump
+stays inside the limit, and sign-off's static analysis judges the result at the workload's power.

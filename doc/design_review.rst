@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan of the block was reviewed before design work by working concrete cases through the requirements and the
+plan, for ordinary operation, for limits, errors and mode changes, and for the budgets. Every fault that could be
+shown with a failing case is listed below with its fix, and the plan was changed to match. Rows R1 to R10 are
+serious and m1 to m7 minor. Rows L1 to L5 are cases found later against the changed plan, which held and were fixed
+the same way.
+
+Bench runs are named by their ``+test=`` argument. None of the runs, models or layout runs named below has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - R1. With every walker busy and misses of ports 4 to 7 filling the path to the walkers, a port 0 request that
+       hits in the same bank waits for walks, hundreds of cycles against the limit of 7.
+     - serious
+     - Each port has an allowance of 4 (its lookups in P2 to P4 and its misses waiting for a walker), checked at grant
+       with the credit. The miss buffer has 32 entries, the sum, so a miss never waits at P4 and a bank never holds a
+       grant for another port's misses.
+     - ``+test=r1_hit_latency``, not yet run
+   * - R2. A stage-1 walk-cache entry held no IPA, so it survived a by-IPA invalidate of a moved level-3 table, and a
+       by-VA invalidate after a level-2 change left the old table pointer.
+     - serious
+     - Stage-1 entries hold the level-3 table's IPA and are removed by a by-IPA match. Every by-VA invalidate removes
+       the stage-1 entry for VA[47:21], and every scan includes the walk cache.
+     - ``+test=r2_walk_cache``, both sequences, not yet run
+   * - R3. A walk not poisoned by a by-IPA invalidate (its final IPA differs) fills a stage-2 walk-cache entry for the
+       invalidated table IPA after the scan has passed it.
+     - serious
+     - A by-IPA invalidate blocks the walk-cache fills of every walk of its VMID, and every walk-cache fill register is
+       compared with the executing invalidate.
+     - ``model/mmu_messages.m`` and ``+test=r3_stage2_refill``, not yet run
+   * - R4. A ready input that is registered lets the block learn of a transfer one cycle late, so a port sends one
+       response every two cycles and four streams reach 2,000 lookups in 1,000 cycles against 4,000. The same holds
+       for ``ace_arready``.
+     - serious
+     - Data and valid inputs are registered. A ready input drives only its output register's load enable and the pop
+       of the queue behind it.
+     - ``+test=r4_full_rate``, the workload run, figure ``lookups_per_kcycle`` at least 4,000, not yet run
+   * - R5. A macro write that ORs into the old word, as the kit's Verilog model does, cannot clear valid, mixes a
+       refill with its victim and leaves the reset sweep's result unknown.
+     - serious
+     - A macro write replaces the whole word, and the project's simulations use macro models with plain writes. The
+       sweep writes every word after reset because the power-up contents are unknown.
+     - ``+test=r5_invalidate`` (invalidate then lookup, refill of a valid victim) and the four-state reset simulation,
+       not yet run
+   * - R6. A lookup reads an entry just before an invalidate by ASID removes it, and its response waits in the port
+       while the core holds ``miss<i>_rsp_ready`` low. The sync completes and the core then takes the removed
+       translation.
+     - serious
+     - Each lookup carries the epoch from grant to its response handshake. A sync inverts the epoch and completes only
+       when no port has a request of the old epoch outstanding, poisoned walks included.
+     - ``+test=r6_sync_backpressure`` and ``model/mmu_messages.m``, not yet run
+   * - R7. The block is reset alone while walker 3 has a read on ID 3. The beat returns after the sweep, once walker 3
+       has a new read on ID 3, and is taken as its descriptor. Lowering ``ace_arvalid`` before its handshake also
+       breaks AXI.
+     - serious
+     - ``rst_n`` is asserted only while the ACE port is idle or together with the interconnect port's reset. An R
+       beat whose ID has no read outstanding is dropped at any time.
+     - ``+test=r7_reset`` (reset alone in mid-traffic, first access after reset, stray beat) and
+       ``+test=reset_min``, not yet run
+   * - R8. A by-VA invalidate of a 2 MB or 1 GB block scanned every set with a write-back each, 512 cycles with every
+       bank cycle taken, against the single set lookup that by-VA requires.
+     - serious
+     - A 4 KB by-VA reads one set. A 2 MB by-VA reads the 128 sets a bank that its splinters can occupy and a 1 GB
+       by-VA all sets, with the VPN compared under the size mask. Software names the block size.
+     - ``+test=r8_by_va_sizes``, with lookups during the scan, not yet run
+   * - R9. Every macro input needs 50 ps of hold at FF (typical-only model, an estimate), and a register next to the
+       macro gives about 27 to 45 ps, so about 2,356 macro input paths need 2 or 3 hold buffers each, 4,700 to 7,000
+       cells.
+     - serious
+     - One register for each bank drives the address and write data of its four ways, and hold is fixed ahead of the
+       fan-out, about 700 paths and 1,400 to 2,100 buffers, counted in the size estimate.
+     - hold figures at FF of the first routed run, not yet run
+   * - R10. A buffer at every branch of a binary H-tree to 128 taps takes seven levels and about 305 ps (320 ps with
+       derate) against the 350 ps limit, and the tree's row-level nodes fall inside the macro row.
+     - serious
+     - Only every second level is buffered, with 4-way taps, and nodes in the macro row move to the nearest channel.
+       The aim is 300 ps.
+     - the insertion and skew script on the first clock tree run, at SS and FF, not yet run
+   * - m1. The valid bit was outside parity, so an upset on a cleared valid bit revives a removed entry.
+     - minor
+     - Valid is under the tag parity bit.
+     - ``+test=review_cases``, not yet run
+   * - m2. A scan wrote every set back, taking every bank cycle for 512 cycles.
+     - minor
+     - A set is written back only when a way matched (with R8).
+     - ``+test=r8_by_va_sizes``, not yet run
+   * - m3. Gated registers with a synchronous reset miss the reset while their clock gate is off.
+     - minor
+     - Every clock gate is enabled during reset.
+     - ``+test=reset_min`` and the four-state reset simulation, not yet run
+   * - m4. A response queue with one write port lets a steady hit stream starve walk responses, and a sync that waits
+       on them.
+     - minor
+     - Two write ports, since replaced by separate hit and walk response queues (L5).
+     - ``+test=r4_full_rate``, not yet run
+   * - m5. The strip east of the macro row holds only part of the walkers, dispatcher, ACE port and invalidate engine.
+     - minor
+     - The band ends above and below banks 2 and 3 are the walker region.
+     - the floorplan check of the first placement, not yet run
+   * - m6. Rows in a channel between macros are too short to be fed from the M8 straps.
+     - minor
+     - Each channel gets its own VDD and VSS straps on M9, placed by query on the channel.
+     - static drop of the first routed run, not yet run
+   * - m7. The real-time priority change built as a second arbiter for each bank passes 300 cells.
+     - minor
+     - A second round-robin pointer and a request select ahead of each bank's arbiter, about 225 cells.
+     - cell count of the real-time priority ECO run, not yet run
+   * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
+       its own scan and a walk that started later filled a stale entry.
+     - serious
+     - Packets execute one at a time, and ``inv_ready`` is high only when the engine is idle. The compare runs from
+       the start of execution to the last write-back.
+     - ``model/mmu_messages.m``, ``model/mmu_fill_pipeline.m`` and ``+test=review_cases``, not yet run
+   * - L2. A by-IPA invalidate had no size, so the 4 KB splinters of a stage-2 block outside the named page survived.
+     - serious
+     - The by-IPA packet has a size field, applied in every compare.
+     - ``+test=review_cases``, not yet run
+   * - L3. The by-VA compare with walks used the ASID and missed a walk of another ASID that ends on a global leaf.
+     - serious
+     - The ASID is left out of the by-VA compare with walks and fills.
+     - ``+test=review_cases``, not yet run
+   * - L4. A sync recorded the outstanding responses when it arrived, before the scan ahead of it had removed the stale
+       entries, so lookups that read them in between were not waited for.
+     - serious
+     - The sync executes only after every earlier invalidate has finished, and then waits on the epoch counters.
+     - ``+test=r6_sync_backpressure`` and ``model/mmu_messages.m``, not yet run
+   * - L5. Walk responses in a response queue shared with hits pushed conflict-free hits past seven cycles.
+     - serious
+     - Separate hit and walk response queues, with hits first, and a one-cycle ``miss<i>_req_ready`` gap once a walk
+       response has waited 16 cycles.
+     - ``+test=r1_hit_latency`` and ``+test=r4_full_rate``, not yet run
