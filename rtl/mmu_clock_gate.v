@@ -5,7 +5,7 @@ module mmu_clock_gate (
   output wire gated_clk
 );
 
-  ICGx1_ASAP7_75t_L cell (
+  ICGx1_ASAP7_75t_L gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
