@@ -479,7 +479,11 @@ entry for VA[47:21] and, on a hit, reads the level-3 descriptor straight from th
 19 dependent reads. When the context has stage 2 off, every IPA is used as the PA, with S2AP 2'b11 and XN 0.
 
 A completed walk sends its response to the port through the response crossbar and, unless it faulted or was poisoned,
-fills the bank and sends its walk-cache fills. A walk that faults returns its fault code and fills nothing.
+fills the bank and sends its walk-cache fills. A walk that faults returns its fault code and fills no TLB entry. Walk-cache entries of translations that the walk
+completed before the fault can already have been filled, which is harmless because they are correct.
+
+A stage-1 walk-cache entry records the IPA of the level-3 table but not the IPAs of the tables at levels 0 to 2. When
+stage 2 changes the mapping of such a table, software must invalidate by VMID.
 
 Contexts and global controls
 ----------------------------
