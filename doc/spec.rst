@@ -639,6 +639,15 @@ request register for its first read at the earliest one edge after the invalidat
 ASID is left out of the by-VA compare with walks, because a walk of another ASID can end on a global leaf. An
 unnecessary poison costs one refill.
 
+A fill register is compared under the key of the fill that it holds (the walk's key for a TLB fill, the entry's own key
+for a walk-cache fill). The macro's input register of a bank is its request register, and that of the walk cache is its
+access register. The execute register stays valid until the invalidate's last write-back.
+
+An invalidate by IPA poisons only walks whose final IPA is already known. A walk that translated a table's IPA before
+the invalidate and reads that table after it is not poisoned. By IPA therefore covers a remapped table page only when
+the page moves with its contents, and software that changes a table's contents as well must also invalidate by VA or
+by VMID.
+
 Sync
 ----
 
