@@ -67,9 +67,13 @@ module mmu_port (
   reg        response_taken;
   reg        response_taken_epoch;
 
+  // The credit of a response taken at the last edge is already free here, although the counter takes it one
+  // edge later, so two walks in flight do not slow a hit stream.
+  wire credit_free = (credits != 4'd0) | response_taken;
+
   // A hit that leaves P4 at this edge frees its part of the allowance for the grant at the same edge, so one
   // waiting miss does not slow a hit stream.
-  assign request_valid = buffer_valid[read_slot] & (credits != 4'd0) & (!allowance[2] | hit_write);
+  assign request_valid = buffer_valid[read_slot] & credit_free & (!allowance[2] | hit_write);
   assign request_data = read_slot ? buffer_entry1 : buffer_entry0;
   assign old_epoch_empty = epoch ? (outstanding_even == 4'd0) : (outstanding_odd == 4'd0);
 
