@@ -11,6 +11,6 @@ all: place
 
 # function checks on the RTL and bench
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci: check-function ci-place

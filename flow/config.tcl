@@ -1,0 +1,130 @@
+set design mmu
+set threads 8
+set build_dir build/flow
+set report_dir $build_dir/reports
+
+# platform
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set layer_map $platform_dir/KLayout/asap7.lyt
+set site asap7sc7p5t
+set vt_tags {L SL R}
+set vt_names {L LVT SL SLVT R RVT}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+
+set cell_lefs {}
+set cell_gds {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+
+# liberty of one corner (SS, TT or FF) for the given threshold flavors
+proc corner_libs {corner {tags {}}} {
+  if {$tags eq ""} { set tags $::vt_tags }
+  set files {}
+  foreach tag $tags {
+    set vt [dict get $::vt_names $tag]
+    foreach group {AO OA SIMPLE} {
+      lappend files $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# synthesis
+if {[info exists ::env(FLOW_RTL)] && $::env(FLOW_RTL) ne ""} {
+  set rtl_files $::env(FLOW_RTL)
+} else {
+  set rtl_files [lsort [glob rtl/*.v]]
+}
+set synth_corner SS
+set synth_seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set synth_abc_script $platform_dir/../../scripts/abc_speed.script
+set synth_tie_high {TIEHIx1_ASAP7_75t_L H}
+set synth_tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_abc_driver BUFx2_ASAP7_75t_L
+set synth_abc_load_ff 3.898
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+set clock_period_ps 1250
+set slvt_limit 0.32
+set slvt_aim 0.25
+
+# floorplan
+set target_utilization 0.47
+set aspect_ratio 2.0
+set core_margin 4.32
+set macro_channel 7.0
+set macro_halo 1.0
+set bank_way_pattern {bank[^0-9/]*([0-9]+).*way[^0-9/]*([0-9]+)}
+set walk_cache_master fakeram_256x64
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_width 1.6
+set strap_spacing 1.6
+set channel_strap_width 0.8
+set m8_pitch 20.0
+set m8_offset 5.0
+set m8_m9_cut_pitch 0.114
+set bump_pitch 50.0
+
+# scan
+set scan_chains 16
+set scan_max_length 1000
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 48
+
+# placement
+set place_density 0.60
+set place_padding 1
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFLQ* DFFASR* DHL* DLL* SDFL*}
+set setup_margin_ps 0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# clock tree
+set clock_wire_layer M5
+set htree_levels 4
+set htree_buffer BUFx12f_ASAP7_75t_L
+set htree_trunk_buffer BUFx24_ASAP7_75t_L
+set htree_free_buffer BUFx4_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set hold_margin_ps 10
+set insertion_limit_ps 350
+set insertion_aim_ps 300
+set skew_limit_ps 80
+set skew_aim_ps 60
+set hold_buffer_percent 30
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set route_adjustment 0.25
+set htree_ndr_width {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+set htree_ndr_spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

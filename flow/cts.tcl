@@ -1,0 +1,296 @@
+source flow/config.tcl
+set_thread_count $threads
+suppress_message STA 1212
+
+define_corners ss ff
+foreach lib [concat [corner_libs SS] $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat [corner_libs FF] $macro_libs] {
+  read_liberty -corner ff $lib
+}
+read_db $build_dir/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+read_sdc constraints/mmu_func.sdc
+# scan_en stays free in the flow, as at placement
+unset_case_analysis [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $place_dont_use
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# The macros' clock pins come off the net until the register tree is built, then hang on its nearest leaf, so that
+# the tree builder puts them on no tree of their own.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $clock_net} {
+      error "cts: [$inst getName] is not clocked by clk"
+    }
+    $pin disconnect
+    lappend macro_clocks $pin
+  }
+}
+
+# H-tree: a trunk from the clk pin to the core's centre, a 2-way split into the two square halves, then buffered
+# 4-way taps down to $htree_levels levels. A node that falls in the macro row moves to the nearest channel.
+set core [$block getCoreArea]
+set x0 [microns [$core xMin]]
+set y0 [microns [$core yMin]]
+set width [microns [$core dx]]
+set height [microns [$core dy]]
+set macro_rows {}
+set channels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_rows [list [microns [$box yMin]] [microns [$box yMax]]]
+  }
+}
+set row_bottom [tcl::mathfunc::min {*}[lmap row $macro_rows {lindex $row 0}]]
+set row_top [tcl::mathfunc::max {*}[lmap row $macro_rows {lindex $row 1}]]
+set gaps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+    set box [$inst getBBox]
+    lappend channels [expr {[microns [$box xMax]] + $macro_channel / 2}]
+  }
+}
+set macro_east [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [microns [[$inst getBBox] xMax]] : 0}}]]
+lappend channels [expr {($macro_east + $x0 + $width) / 2}]
+
+proc node_place {x y} {
+  global row_bottom row_top channels
+  if {$y > $row_bottom - 1.0 && $y < $row_top + 1.0} {
+    set best [lindex $channels 0]
+    foreach channel $channels {
+      if {abs($channel - $x) < abs($best - $x)} {
+        set best $channel
+      }
+    }
+    set x $best
+  }
+  return [list $x $y]
+}
+
+set buffer_count 0
+proc add_buffer {name x y input {master_name ""}} {
+  global block dbu buffer_count htree_buffer
+  if {$master_name eq ""} {
+    set master_name $htree_buffer
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block "${name}_clk"]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  incr buffer_count
+  return $output
+}
+
+set die [$block getDieArea]
+set root [add_buffer htree_root [expr {[microns [$die xMax]] / 2}] [expr {$y0 + $height - 1.0}] $clock_net \
+  $htree_trunk_buffer]
+set center [add_buffer htree_center {*}[node_place [expr {$x0 + $width / 2}] [expr {$y0 + $height / 2}]] $root \
+  $htree_trunk_buffer]
+set level {}
+foreach side {0 1} {
+  set x [expr {$x0 + $width / 4 + $side * $width / 2}]
+  set y [expr {$y0 + $height / 2}]
+  set net [add_buffer htree_1_$side {*}[node_place $x $y] $center $htree_trunk_buffer]
+  lappend level [list $net $x $y [expr {$width / 2}] $height]
+}
+for {set depth 2} {$depth <= $htree_levels} {incr depth} {
+  set next {}
+  set index 0
+  foreach node $level {
+    lassign $node net x y span_x span_y
+    foreach dx {-1 1} {
+      foreach dy {-1 1} {
+        set child_x [expr {$x + $dx * $span_x / 4}]
+        set child_y [expr {$y + $dy * $span_y / 4}]
+        set child [add_buffer htree_${depth}_$index {*}[node_place $child_x $child_y] $net \
+          [expr {$depth < $htree_levels ? $htree_trunk_buffer : $htree_buffer}]]
+        lappend next [list $child $child_x $child_y [expr {$span_x / 2}] [expr {$span_y / 2}]]
+        incr index
+      }
+    }
+  }
+  set level $next
+}
+set leaves [lmap node $level {lindex $node 0}]
+puts "cts: H-tree of $buffer_count buffers, [llength $leaves] taps"
+
+proc nearest_tap {x y} {
+  set best {}
+  foreach node $::level {
+    set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $node 0]]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# sinks to the nearest tap, free registers behind a buffer of their own
+# The buffer stands level with the clock gates on the same tap, so gated and free registers come equally deep.
+set sinks 0
+set free_nets {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match htree_* [$inst getName]]} {
+    continue
+  }
+  set tap [nearest_tap {*}[center $inst]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set target $tap
+  } else {
+    if {![dict exists $free_nets $tap]} {
+      set node [lsearch -exact -inline -index 0 $level $tap]
+      dict set free_nets $tap [add_buffer "[string range [$tap getName] 0 end-4]_free" \
+        [lindex $node 1] [lindex $node 2] $tap $htree_free_buffer]
+    }
+    set target [dict get $free_nets $tap]
+  }
+  $iterm disconnect
+  $iterm connect $target
+  incr sinks
+}
+puts "cts: $sinks sinks on the taps, free registers behind [dict size $free_nets] buffers"
+
+# A gate's registers spread over many taps, and a tree below one gate comes some 200 ps late. Each gate is cloned at
+# every tap that its registers use, so that gated and free registers sit at the same depth.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      dict lappend groups [nearest_tap {*}[center [$iterm getInst]]] $iterm
+    }
+  }
+  set first 1
+  dict for {tap loads} $groups {
+    if {$first} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $tap
+      set first 0
+      continue
+    }
+    set name "[$gate getName]_clone$clones"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm CLK] connect $tap
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [center [[lindex $loads 0] getInst]] x y
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "cts: [llength $gates] clock gates, $clones clones"
+
+# trees below the taps and the clock gates
+detailed_placement
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[$inst findITerm GCLK] getNet]
+  }
+}
+set tree_nets [concat $leaves [dict values $free_nets] $gated]
+# the tree builder splits -clk_nets at blanks and looks each name up in the database as it is written there
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+
+# macro clocks on the nearest leaf buffer of the register tree
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [string match htree_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach load [$output getITerms] {
+    if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+      lappend leaf_buffers $inst
+      break
+    }
+  }
+}
+foreach pin $macro_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best {}
+  foreach inst $leaf_buffers {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  $pin connect [[[lindex $best 1] findITerm Y] getNet]
+}
+puts "cts: [llength $macro_clocks] macro clock pins on [llength $leaf_buffers] leaf buffers"
+
+detailed_placement
+global_connect
+
+# timing with the tree
+set ::clock_tree_built 1
+read_sdc constraints/mmu_func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+set report [open $report_dir/cts_clock.txt w]
+foreach corner {ss ff} {
+  puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
+  puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
+close $report
+report_clock_skew > $report_dir/cts_skew.txt
+report_checks -path_delay max -group_path_count 5 -corner ss > $report_dir/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -corner ff >> $report_dir/cts_paths.txt
+
+write_db $build_dir/4_cts.odb

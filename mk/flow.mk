@@ -1,0 +1,137 @@
+# Physical flow of mmu: Yosys and OpenROAD, one Tcl script per stage in flow/, settings in flow/config.tcl.
+#
+#   stage       script              output under build/flow/
+#   synth       flow/synth.tcl      synth.v, reports/synth_stat.txt
+#   floorplan   flow/floorplan.tcl  1_floorplan.odb (scan flops swapped in), reports/floorplan.txt
+#   pdn         flow/pdn.tcl        2_pdn.odb
+#   place       flow/place.tcl      3_place.odb (chains stitched, repaired at SS), reports/place_*.txt
+#   cts         flow/cts.tcl        4_cts.odb
+#   route       flow/route.tcl      5_route.odb
+#   finish      flow/finish.tcl     6_final.odb, 6_final.gds, 6_final.v
+#
+# A stage reruns when the content of its inputs changes: each has a stamp (stamps/STAGE.sha256) that is rewritten
+# only when the hash of its script, its sections of flow/config.tcl, its sources and the tool's version differ.
+# FLOW_RTL="a.v b.v" replaces rtl/*.v.
+
+FLOW_DIR := build/flow
+FLOW_THREADS := 8
+FLOW_OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
+FLOW_YOSYS := YOSYS_MAX_THREADS=$(FLOW_THREADS) yosys
+FLOW_RTL_FILES = $(or $(FLOW_RTL),$(sort $(wildcard rtl/*.v)))
+FLOW_SIGNOFF_CONFIG ?= signoff/mmu.toml
+
+FLOW_SECTIONS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|finishing
+define flow_section_awk
+BEGIN { part = "common" }
+/^# / { name = substr($$0, 3); if (index("|$(FLOW_SECTIONS)|", "|" name "|")) part = name }
+part == "common" || index(want, "|" part "|")
+endef
+flow_config_hash = $(shell awk -v want='|$(1)|' '$(flow_section_awk)' flow/config.tcl | sha256sum | cut -c1-64)
+flow_files_hash = $(shell cat $(1) | sha256sum | cut -c1-64)
+flow_openroad_version = $(shell openroad -version 2>&1 | head -1)
+flow_yosys_version = $(shell yosys -V 2>&1 | head -1)
+
+flow_hash_synth = $(call flow_files_hash,$(FLOW_RTL_FILES) flow/synth.tcl flow/abc_speed.script) \
+  $(call flow_config_hash,synthesis) $(FLOW_RTL_FILES) $(flow_yosys_version)
+flow_hash_floorplan = $(call flow_files_hash,flow/floorplan.tcl) $(call flow_config_hash,floorplan|scan) \
+  $(flow_openroad_version)
+flow_hash_pdn = $(call flow_files_hash,flow/pdn.tcl) $(call flow_config_hash,power grid) $(flow_openroad_version)
+flow_hash_place = $(call flow_files_hash,flow/place.tcl constraints/mmu_func.sdc) \
+  $(call flow_config_hash,scan|placement|routing) $(flow_openroad_version)
+flow_hash_cts = $(call flow_files_hash,flow/cts.tcl constraints/mmu_func.sdc) \
+  $(call flow_config_hash,clock tree|routing) $(flow_openroad_version)
+flow_hash_route = $(call flow_files_hash,flow/route.tcl constraints/mmu_func.sdc) \
+  $(call flow_config_hash,routing) $(flow_openroad_version)
+flow_hash_finish = $(call flow_files_hash,flow/finish.tcl) $(call flow_config_hash,finishing) $(flow_openroad_version)
+
+# run a stage: log under logs/, the log's tail on failure
+define flow_run
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "flow: $(1)"
+	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+# an SDC name that matches nothing is only a warning to OpenSTA
+define flow_sdc_matches
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)' $(FLOW_DIR)/logs/$(1).log || \
+	  { echo "flow: $(1): an SDC name matches nothing"; exit 1; }
+endef
+
+.PHONY: synth floorplan pdn place cts route finish gds flow-signoff ci-place signoff-early check-floorplan \
+  check-floorplan-broken clean-flow FORCE
+
+$(FLOW_DIR)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo '$(flow_hash_$*)' | cmp -s - $@ || echo '$(flow_hash_$*)' > $@
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth.sha256
+	$(call flow_run,synth,FLOW_RTL='$(FLOW_RTL_FILES)' $(FLOW_YOSYS) -c flow/synth.tcl)
+	@grep -E '^ +[0-9]+ .* cells$$' $(FLOW_DIR)/reports/synth_stat.txt
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha256 $(FLOW_DIR)/synth.v
+	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
+	@grep '^floorplan:' $(FLOW_DIR)/logs/floorplan.log
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/stamps/pdn.sha256 $(FLOW_DIR)/1_floorplan.odb
+	$(call flow_run,pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.sha256 $(FLOW_DIR)/2_pdn.odb
+	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
+	$(call flow_sdc_matches,place)
+	@cat $(FLOW_DIR)/reports/place_timing.txt
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.sha256 $(FLOW_DIR)/3_place.odb
+	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_sdc_matches,cts)
+	@cat $(FLOW_DIR)/reports/cts_clock.txt
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.sha256 $(FLOW_DIR)/4_cts.odb
+	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
+	$(call flow_sdc_matches,route)
+	@cat $(FLOW_DIR)/reports/route_timing.txt
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/finish.sha256 $(FLOW_DIR)/5_route.odb
+	$(call flow_run,finish,$(FLOW_OPENROAD) flow/finish.tcl)
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish gds: $(FLOW_DIR)/6_final.gds
+
+# checks of the placed design
+signoff-early: place
+	@mkdir -p $(FLOW_DIR)/logs
+	signoff run $(FLOW_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(FLOW_DIR)/3_place.odb \
+	  --out $(FLOW_DIR)/signoff_early 2>&1 | tee $(FLOW_DIR)/logs/signoff_early.log
+	@tail -n 1 $(FLOW_DIR)/logs/signoff_early.log | grep -q '^SIGNOFF PARTIAL ' || \
+	  { echo "flow: early sign-off did not give SIGNOFF PARTIAL"; exit 1; }
+
+check-floorplan: place
+	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# the check must catch a way macro turned from its channel
+check-floorplan-broken: place
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_OPENROAD) scripts/turn_macro.tcl > $(FLOW_DIR)/logs/turn_macro.log 2>&1
+	@if PLACED_DB=$(FLOW_DIR)/broken/3_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/logs/check_floorplan_broken.log 2>&1; then \
+	  echo "flow: check_floorplan passed a turned macro"; exit 1; fi
+	@grep -q '^FAIL  4 banks, west to east, of two facing pairs' $(FLOW_DIR)/logs/check_floorplan_broken.log || \
+	  { echo "flow: check_floorplan failed the turned macro for another reason"; \
+	    cat $(FLOW_DIR)/logs/check_floorplan_broken.log; exit 1; }
+	@echo "flow: check_floorplan fails the turned macro, as it must"
+
+ci-place: place
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-broken
+
+# whole sign-off of the finished layout
+flow-signoff: finish
+	signoff run $(FLOW_SIGNOFF_CONFIG) -j $(FLOW_THREADS)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/*.odb $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.*
