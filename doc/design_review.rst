@@ -7,8 +7,15 @@ shown with a failing case is listed below with its fix, and the plan was changed
 serious and m1 to m7 minor. Rows L1 to L5 are cases found later against the changed plan, which held and were fixed
 the same way.
 
-Bench runs are named by their ``+test=`` argument. None of the runs, models or layout runs named below has been run
-yet.
+Bench runs are named by their ``+test=`` argument in ``design.json``. Each runs the directed cases of one file in
+``tests/cases/`` (``tb/mmu_tb.sv`` selects it), and a case is named below by the comment that heads it. The replays of
+the model traces (``tests/cases/model_*.txt``) run at the end of ``+test=walk_cache``.
+
+The results below come from commit ``eb50d89``. ``signoff run signoff/mmu.toml --only lock,design,bench,coverage``
+passed: all 12 bench runs end in BENCH PASS, with ``lookups_per_kcycle`` 4,000, ``hit_latency_cycles`` 6 and coverage
+of 99.7% of lines and 99.5% of branches. ``make model`` passed: neither ``model/mmu_messages.m`` nor
+``model/mmu_fill_pipeline.m`` finds an error. The four-state reset simulation and every run after placement (clock
+tree, routing, static drop) have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -24,54 +31,62 @@ yet.
      - Each port has an allowance of 4 (its lookups in P2 to P4 and its misses waiting for a walker), checked at grant
        with the credit. The miss buffer has 32 entries, the sum, so a miss never waits at P4 and a bank never holds a
        grant for another port's misses.
-     - ``+test=r1_hit_latency``, not yet run
+     - ``+test=hit_latency``, case "every walker busy with misses of ports 4 to 7" in ``case_hit_latency.svh``
+       (600 port 0 hits, each at exactly 6 cycles), passes
    * - R2. A stage-1 walk-cache entry held no IPA, so it survived a by-IPA invalidate of a moved level-3 table, and a
        by-VA invalidate after a level-2 change left the old table pointer.
      - serious
      - Stage-1 entries hold the level-3 table's IPA and are removed by a by-IPA match. Every by-VA invalidate removes
        the stage-1 entry for VA[47:21], and every scan includes the walk cache.
-     - ``+test=r2_walk_cache``, both sequences, not yet run
+     - ``+test=walk_cache``, case "stale stage-1 and stage-2 entries" in ``case_walk_cache.svh`` (table moves by IPA,
+       level-2 changes by VA, ASID and VMID), passes
    * - R3. A walk not poisoned by a by-IPA invalidate (its final IPA differs) fills a stage-2 walk-cache entry for the
        invalidated table IPA after the scan has passed it.
      - serious
      - A by-IPA invalidate blocks the walk-cache fills of every walk of its VMID, and every walk-cache fill register is
        compared with the executing invalidate.
-     - ``model/mmu_messages.m`` and ``+test=r3_stage2_refill``, not yet run
+     - ``model/mmu_messages.m``, passes; ``+test=walk_cache``, case "a walk past its table's stage-2 translation when
+       a by-IPA of that table arrives" and the twelve-walk by-IPA case in ``case_walk_cache.svh``, passes
    * - R4. A ready input that is registered lets the block learn of a transfer one cycle late, so a port sends one
        response every two cycles and four streams reach 2,000 lookups in 1,000 cycles against 4,000. The same holds
        for ``ace_arready``.
      - serious
      - Data and valid inputs are registered. A ready input drives only its output register's load enable and the pop
        of the queue behind it.
-     - ``+test=r4_full_rate``, the workload run, figure ``lookups_per_kcycle`` at least 4,000, not yet run
+     - ``+test=workload``, case "streams, one bank each" in ``case_workload.svh`` (``lookups_per_kcycle`` 4,000),
+       and for ``ace_arready`` its twelve walks that leave the AR channel one a cycle, passes
    * - R5. A macro write that ORs into the old word, as the kit's Verilog model does, cannot clear valid, mixes a
        refill with its victim and leaves the reset sweep's result unknown.
      - serious
      - A macro write replaces the whole word, and the project's simulations use macro models with plain writes. The
        sweep writes every word after reset because the power-up contents are unknown.
-     - ``+test=r5_invalidate`` (invalidate then lookup, refill of a valid victim) and the four-state reset simulation,
-       not yet run
+     - ``+test=invalidate``, cases "each kind of invalidate in each bank" and "four ways filled ... a fifth page of
+       the set replaces one valid way" in ``case_invalidate.svh``, and ``+test=reset`` (every set swept), pass; the
+       four-state reset simulation, not yet run
    * - R6. A lookup reads an entry just before an invalidate by ASID removes it, and its response waits in the port
        while the core holds ``miss<i>_rsp_ready`` low. The sync completes and the core then takes the removed
        translation.
      - serious
      - Each lookup carries the epoch from grant to its response handshake. A sync inverts the epoch and completes only
        when no port has a request of the old epoch outstanding, poisoned walks included.
-     - ``+test=r6_sync_backpressure`` and ``model/mmu_messages.m``, not yet run
+     - ``+test=sync``, case "eight hits queued behind rsp_ready low across a by-ASID and its sync" in
+       ``case_sync.svh``, passes; ``model/mmu_messages.m``, passes
    * - R7. The block is reset alone while walker 3 has a read on ID 3. The beat returns after the sweep, once walker 3
        has a new read on ID 3, and is taken as its descriptor. Lowering ``ace_arvalid`` before its handshake also
        breaks AXI.
      - serious
      - ``rst_n`` is asserted only while the ACE port is idle or together with the interconnect port's reset. An R
        beat whose ID has no read outstanding is dropped at any time.
-     - ``+test=r7_reset`` (reset alone in mid-traffic, first access after reset, stray beat) and
-       ``+test=reset_min``, not yet run
+     - ``+test=reset``, cases "reset alone while the ACE port is idle", "a stray beat on the ID of a read that waits
+       for arready" and "reset with the memory port while reads are outstanding" in ``case_reset.svh``, and
+       ``+test=reset_min``, pass
    * - R8. A by-VA invalidate of a 2 MB or 1 GB block scanned every set with a write-back each, 512 cycles with every
        bank cycle taken, against the single set lookup that by-VA requires.
      - serious
      - A 4 KB by-VA reads one set. A 2 MB by-VA reads the 128 sets a bank that its splinters can occupy and a 1 GB
        by-VA all sets, with the VPN compared under the size mask. Software names the block size.
-     - ``+test=r8_by_va_sizes``, with lookups during the scan, not yet run
+     - ``+test=by_va``, the 4 KB, 2 MB and 1 GB cases (``run_splinters`` in ``case_by_va.svh``) with lookups on
+       ports 4 to 7 during the scan, passes
    * - R9. Every macro input needs 50 ps of hold at FF (typical-only model, an estimate), and a register next to the
        macro gives about 27 to 45 ps, so about 2,356 macro input paths need 2 or 3 hold buffers each, 4,700 to 7,000
        cells.
@@ -88,24 +103,26 @@ yet.
    * - m1. The valid bit was outside parity, so an upset on a cleared valid bit revives a removed entry.
      - minor
      - Valid is under the tag parity bit.
-     - ``+test=review_cases``, not yet run
+     - no run can check it: parity errors cannot be injected from the ports, because only the block writes its macros
    * - m2. A scan wrote every set back, taking every bank cycle for 512 cycles.
      - minor
      - A set is written back only when a way matched (with R8).
-     - ``+test=r8_by_va_sizes``, not yet run
+     - ``+test=sync``, case "a hit in set 255 just before the by-VMID scan reaches it" in ``case_sync.svh`` (the
+       lookup is taken during the scan), passes
    * - m3. Gated registers with a synchronous reset miss the reset while their clock gate is off.
      - minor
      - Every clock gate is enabled during reset.
-     - ``+test=reset_min`` and the four-state reset simulation, not yet run
+     - ``+test=reset_min`` (reset of four cycles, also in the middle of the sweep), passes; the four-state reset
+       simulation, not yet run
    * - m4. A response queue with one write port lets a steady hit stream starve walk responses, and a sync that waits
        on them.
      - minor
      - Two write ports, since replaced by separate hit and walk response queues (L5).
-     - ``+test=r4_full_rate``, not yet run
+     - the two ``+test=hit_latency`` cases of L5, pass
    * - m5. The strip east of the macro row holds only part of the walkers, dispatcher, ACE port and invalidate engine.
      - minor
      - The band ends above and below banks 2 and 3 are the walker region.
-     - the floorplan check of the first placement, not yet run
+     - not yet run: ``scripts/check_floorplan.tcl`` checks macro and pin places, not the walker region
    * - m6. Rows in a channel between macros are too short to be fed from the M8 straps.
      - minor
      - Each channel gets its own VDD and VSS straps on M9, placed by query on the channel.
@@ -113,28 +130,34 @@ yet.
    * - m7. The real-time priority change built as a second arbiter for each bank passes 300 cells.
      - minor
      - A second round-robin pointer and a request select ahead of each bank's arbiter, about 225 cells.
-     - cell count of the real-time priority ECO run, not yet run
+     - not yet run: the real-time priority change is not built
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
      - serious
      - Packets execute one at a time, and ``inv_ready`` is high only when the engine is idle. The compare runs from
        the start of execution to the last write-back.
-     - ``model/mmu_messages.m``, ``model/mmu_fill_pipeline.m`` and ``+test=review_cases``, not yet run
+     - ``model/mmu_messages.m`` and ``model/mmu_fill_pipeline.m``, pass; ``+test=sync``, case "VMID 1 then VMID 2
+       back to back while a walk of VMID 2 runs" in ``case_sync.svh``, and ``+test=by_va``, case "by-VA as a walk
+       completes" (``case_walkers.svh``), pass
    * - L2. A by-IPA invalidate had no size, so the 4 KB splinters of a stage-2 block outside the named page survived.
      - serious
      - The by-IPA packet has a size field, applied in every compare.
-     - ``+test=review_cases``, not yet run
+     - ``+test=invalidate``, case "512 splinters of a 2 MB stage-2 block, removed by one by-IPA of 2 MB" in
+       ``case_invalidate.svh``, passes
    * - L3. The by-VA compare with walks used the ASID and missed a walk of another ASID that ends on a global leaf.
      - serious
      - The ASID is left out of the by-VA compare with walks and fills.
-     - ``+test=review_cases``, not yet run
+     - ``+test=by_va``, case "walk of ASID 7 to a global leaf ... while a by-VA with ASID 5 executes" and its
+       twelve-walk case in ``case_by_va.svh``, passes
    * - L4. A sync recorded the outstanding responses when it arrived, before the scan ahead of it had removed the stale
        entries, so lookups that read them in between were not waited for.
      - serious
      - The sync executes only after every earlier invalidate has finished, and then waits on the epoch counters.
-     - ``+test=r6_sync_backpressure`` and ``model/mmu_messages.m``, not yet run
+     - ``+test=sync``, case "a hit in set 255 just before the by-VMID scan reaches it" in ``case_sync.svh``, passes;
+       ``model/mmu_messages.m``, passes
    * - L5. Walk responses in a response queue shared with hits pushed conflict-free hits past seven cycles.
      - serious
      - Separate hit and walk response queues, with hits first, and a one-cycle ``miss<i>_req_ready`` gap once a walk
        response has waited 16 cycles.
-     - ``+test=r1_hit_latency`` and ``+test=r4_full_rate``, not yet run
+     - ``+test=hit_latency``, cases "on every port one walk completes beneath a full-rate hit stream" and "two
+       misses of port 0 in other banks" in ``case_hit_latency.svh``, pass

@@ -107,7 +107,7 @@ set clock_wire_layer M5
 set htree_levels 4
 set htree_buffer BUFx12f_ASAP7_75t_L
 set htree_trunk_buffer BUFx24_ASAP7_75t_L
-set htree_free_buffer BUFx4_ASAP7_75t_L
+set htree_free_buffer BUFx8_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
@@ -123,8 +123,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set route_adjustment 0.25
-set htree_ndr_width {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
-set htree_ndr_spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+set htree_ndr_width {M4 *2 M5 *2 M6 *2 M7 *2}
+set htree_ndr_spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

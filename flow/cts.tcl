@@ -222,7 +222,7 @@ foreach gate $gates {
 }
 puts "cts: [llength $gates] clock gates, $clones clones"
 
-# trees below the taps and the clock gates
+# trees below the free buffers and the clock gates; a tap drives its few gates and buffer itself
 detailed_placement
 set gated {}
 foreach inst [$block getInsts] {
@@ -230,7 +230,7 @@ foreach inst [$block getInsts] {
     lappend gated [[$inst findITerm GCLK] getNet]
   }
 }
-set tree_nets [concat $leaves [dict values $free_nets] $gated]
+set tree_nets [concat [dict values $free_nets] $gated]
 # the tree builder splits -clk_nets at blanks and looks each name up in the database as it is written there
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter

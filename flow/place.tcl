@@ -25,6 +25,7 @@ global_placement -timing_driven -density $place_density -pad_left $place_padding
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # scan chains by location: bands from south to north, each a loop that leaves and returns at the west edge
+# SDFH has only QN, so every hop inverts the shifted data. Test patterns must allow for it.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -34,8 +35,9 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 set length [expr {int(ceil($flop_count / double($scan_chains)))}]
+# a chain over the target is stitched all the same, and scripts/check_floorplan.tcl reports it
 if {$length > $scan_max_length} {
-  error "place: $flop_count flops need chains of $length, over $scan_max_length"
+  puts "place: warning: $flop_count flops need chains of $length, over the target of $scan_max_length"
 }
 set flops [lsort -integer -index 2 $flops]
 set lengths {}

@@ -45,8 +45,7 @@ detailed_placement
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # reports on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
