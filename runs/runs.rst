@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each flow run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+and 35 ps of setup uncertainty, with ideal clocks before the clock tree. Hold is at the fast corner. Overflow is the
+global router's, and DRC the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - place-1
+     - before c9c4579
+     - placement
+     - +54.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,174
+     - place-1.rst
+   * - place-2
+     - 4b8455f
+     - placement
+     - +105.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,902 at floorplan
+     - place-2.rst
+   * - cts-1
+     - 4b8455f, clock tree script of eb50d89
+     - clock tree
+     - -38.0
+     - not recorded
+     - +7.3 (FF), +12.4 (SS)
+     - not run
+     - not run
+     - not recorded
+     - cts-1.rst
+   * - place-3 (CI gate ci-1)
+     - 4e6346c
+     - placement
+     - +2.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,285 at floorplan
+     - place-3.rst
