@@ -167,7 +167,11 @@
 
     block_walker_fills(space_a5, 68, "by-IPA against twelve walks through one table");
     block_walker_fills_by_va(space_b1, 69, "by-VA against twelve walks after level-2 changes");
-    check_unblocked_fills(space_a9, 80, "unrelated by-VA against twelve walks");
+    check_unblocked_fills(space_a9, 80, va_at(0, 81, 0, 0), 1, "unrelated by-VA against twelve walks");
+
+    // by-VA of other 2 MB regions in the walks' own 1 GB region
+    check_unblocked_fills(space_a9, 87, va_at(0, 87, 300, 7), 0, "by-VA of 4 KB in the walks' 1 GB region");
+    check_unblocked_fills(space_a9, 88, va_at(0, 88, 301, 0), 1, "by-VA of 2 MB in the walks' 1 GB region");
 
     // with the walk cache off a walk reads every level, although its tables are cached
     send_packet(packet_global(1'b0));

@@ -324,9 +324,9 @@
       check_table_reads(old_pages[i], new_pages[i], space, neighbour(pages[i]), mark, what);
   endtask
 
-  // twelve walks wait for their level-3 reads while a by-VA of another region of their VMID executes; it
+  // twelve walks wait for their level-3 reads while a by-VA of another 2 MB region of their VMID executes; it
   // blocks none of their walk-cache fills, so the next walk of each region starts from its stage-1 entry
-  task automatic check_unblocked_fills(address_space space, int l1, string what);
+  task automatic check_unblocked_fills(address_space space, int l1, bit [47:0] other, int size, string what);
     bit [47:0] pages [$];
     word_address_t holds [$];
     longint mark;
@@ -343,7 +343,7 @@
       void'(send_va(i % PORTS, space, pages[i]));
     wait_all_reads(holds, mark, 3000, what);
     syncs_before = syncs_done;
-    send_packet(packet_by_va(space.vmid, space.asid, va_at(0, l1 + 1, 0, 0), 1));
+    send_packet(packet_by_va(space.vmid, space.asid, other, size));
     send_packet(packet_sync());
     wait_sync_taken(syncs_before + 1, 3000, what);
     tick(5);
