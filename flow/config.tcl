@@ -53,7 +53,6 @@ if {[info exists ::env(FLOW_RTL)] && $::env(FLOW_RTL) ne ""} {
 }
 set synth_corner SS
 set synth_seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-set synth_abc_script $platform_dir/../../scripts/abc_speed.script
 set synth_tie_high {TIEHIx1_ASAP7_75t_L H}
 set synth_tie_low {TIELOx1_ASAP7_75t_L L}
 set synth_abc_driver BUFx2_ASAP7_75t_L
@@ -105,12 +104,12 @@ set m9_resistance 8.9e-3
 # clock tree
 set clock_wire_layer M5
 set htree_levels 4
-set htree_buffer BUFx12f_ASAP7_75t_L
-set htree_trunk_buffer BUFx24_ASAP7_75t_L
-set htree_free_buffer BUFx8_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size 24
-set cts_cluster_diameter 40
+set htree_buffer BUFx16f_ASAP7_75t_L
+set htree_trunk_buffer BUFx16f_ASAP7_75t_L
+set leaf_buffer BUFx8_ASAP7_75t_L
+set leaf_gate ICGx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 20
 set hold_margin_ps 10
 set insertion_limit_ps 350
 set insertion_aim_ps 300
@@ -127,4 +126,5 @@ set htree_ndr_width {M4 *2 M5 *2 M6 *2 M7 *2}
 set htree_ndr_spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 
 # finishing
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

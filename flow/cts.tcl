@@ -16,6 +16,10 @@ set dbu [$block getDbUnitsPerMicron]
 read_sdc constraints/mmu_func.sdc
 # scan_en stays free in the flow, as at placement
 unset_case_analysis [get_ports scan_en]
+# With the tree built, setup from scan_en to the clock gates' SE pins comes out short, and repair strung
+# buffers on it. Sign-off holds scan_en at 0 in func and times it at the shift clock, so only its hold
+# matters here.
+set_false_path -setup -from [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
@@ -150,122 +154,120 @@ proc center {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# sinks to the nearest tap, free registers behind a buffer of their own
-# The buffer stands level with the clock gates on the same tap, so gated and free registers come equally deep.
-set sinks 0
-set free_nets {}
+# Below each tap there is one stage: a buffer or a clone of the clock gate for each cluster of registers. A deeper
+# tree below the taps put the mean arrival near 400 ps at SS, over the insertion limit of 350 ps.
+proc bisect {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# free registers
+set groups {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match htree_* [$inst getName]]} {
+  if {[string match htree_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set tap [nearest_tap {*}[center $inst]]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set target $tap
-  } else {
-    if {![dict exists $free_nets $tap]} {
-      set node [lsearch -exact -inline -index 0 $level $tap]
-      dict set free_nets $tap [add_buffer "[string range [$tap getName] 0 end-4]_free" \
-        [lindex $node 1] [lindex $node 2] $tap $htree_free_buffer]
-    }
-    set target [dict get $free_nets $tap]
-  }
-  $iterm disconnect
-  $iterm connect $target
-  incr sinks
+  lassign [center $inst] x y
+  dict lappend groups [nearest_tap $x $y] [list $iterm $x $y]
 }
-puts "cts: $sinks sinks on the taps, free registers behind [dict size $free_nets] buffers"
+set free_buffers 0
+dict for {tap items} $groups {
+  foreach cluster [bisect $items $cts_cluster_size] {
+    set net [add_buffer "clock_leaf_$free_buffers" {*}[centroid $cluster] $tap $leaf_buffer]
+    foreach item $cluster {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    incr free_buffers
+  }
+}
+puts "cts: free registers behind $free_buffers leaf buffers"
 
-# A gate's registers spread over many taps, and a tree below one gate comes some 200 ps late. Each gate is cloned at
-# every tap that its registers use, so that gated and free registers sit at the same depth.
+# gated registers: the gate is cloned for each cluster, at the cluster
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
+set leaf_gate_master [[ord::get_db] findMaster $leaf_gate]
 set clones 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set groups {}
   foreach iterm [$gated_net getITerms] {
-    if {[$iterm getInst] ne $gate} {
-      dict lappend groups [nearest_tap {*}[center [$iterm getInst]]] $iterm
+    set inst [$iterm getInst]
+    if {$inst ne $gate} {
+      lassign [center $inst] x y
+      dict lappend groups [nearest_tap $x $y] [list $iterm $x $y]
     }
   }
+  $gate swapMaster $leaf_gate_master
   set first 1
-  dict for {tap loads} $groups {
-    if {$first} {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $tap
-      set first 0
-      continue
+  dict for {tap items} $groups {
+    foreach cluster [bisect $items $cts_cluster_size] {
+      if {$first} {
+        set clone $gate
+        set net $gated_net
+        [$gate findITerm CLK] disconnect
+        set first 0
+      } else {
+        set name "[$gate getName]_clone$clones"
+        set clone [odb::dbInst_create $block $leaf_gate_master $name]
+        foreach pin {ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach item $cluster {
+          [lindex $item 0] disconnect
+          [lindex $item 0] connect $net
+        }
+        incr clones
+      }
+      [$clone findITerm CLK] connect $tap
+      place_at $clone {*}[centroid $cluster]
     }
-    set name "[$gate getName]_clone$clones"
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$clone findITerm CLK] connect $tap
-    set net [odb::dbNet_create $block "${name}_gclk"]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lassign [center [[lindex $loads 0] getInst]] x y
-    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $clone setPlacementStatus PLACED
-    incr clones
   }
 }
 puts "cts: [llength $gates] clock gates, $clones clones"
 
-# trees below the free buffers and the clock gates; a tap drives its few gates and buffer itself
-detailed_placement
-set gated {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated [[$inst findITerm GCLK] getNet]
-  }
-}
-set tree_nets [concat [dict values $free_nets] $gated]
-# the tree builder splits -clk_nets at blanks and looks each name up in the database as it is written there
-clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-
-# macro clocks on the nearest leaf buffer of the register tree
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match BUF* [$master getName]] || [string match htree_* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach load [$output getITerms] {
-    if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      lappend leaf_buffers $inst
-      break
-    }
-  }
-}
+# each macro on a buffer of its own, at the same depth as the registers
+set macro_buffers 0
 foreach pin $macro_clocks {
-  lassign [$pin getAvgXY] found x y
-  set best {}
-  foreach inst $leaf_buffers {
-    set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $inst]
-    }
-  }
-  $pin connect [[[lindex $best 1] findITerm Y] getNet]
+  lassign [center [$pin getInst]] x y
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set net [add_buffer "clock_macro_$macro_buffers" [microns $pin_x] [microns $pin_y] [nearest_tap $x $y] \
+    $macro_clock_buffer]
+  $pin connect $net
+  incr macro_buffers
 }
-puts "cts: [llength $macro_clocks] macro clock pins on [llength $leaf_buffers] leaf buffers"
+puts "cts: [llength $macro_clocks] macro clock pins on buffers of their own"
 
 detailed_placement
 global_connect
@@ -274,6 +276,7 @@ global_connect
 set ::clock_tree_built 1
 read_sdc constraints/mmu_func.sdc
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent

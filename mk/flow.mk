@@ -1,17 +1,13 @@
-# Physical flow of mmu: Yosys and OpenROAD, one Tcl script per stage in flow/, settings in flow/config.tcl.
-#
-#   stage       script              output under build/flow/
+# stages, scripts and outputs under build/flow/
 #   synth       flow/synth.tcl      synth.v, reports/synth_stat.txt
-#   floorplan   flow/floorplan.tcl  1_floorplan.odb (scan flops swapped in), reports/floorplan.txt
+#   floorplan   flow/floorplan.tcl  1_floorplan.odb (flops swapped for scan flops), reports/floorplan.txt
 #   pdn         flow/pdn.tcl        2_pdn.odb
 #   place       flow/place.tcl      3_place.odb (chains stitched, repaired at SS), reports/place_*.txt
-#   cts         flow/cts.tcl        4_cts.odb
-#   route       flow/route.tcl      5_route.odb
-#   finish      flow/finish.tcl     6_final.odb, 6_final.gds, 6_final.v
-#
-# A stage reruns when the content of its inputs changes: each has a stamp (stamps/STAGE.sha256) that is rewritten
-# only when the hash of its script, its sections of flow/config.tcl, its sources and the tool's version differ.
-# FLOW_RTL="a.v b.v" replaces rtl/*.v.
+#   cts         flow/cts.tcl        4_cts.odb, reports/cts_*.txt
+#   route       flow/route.tcl      5_route.odb, reports/route_*.txt
+#   finish      flow/finish.tcl     6_final.odb, 6_final.def, 6_final.v, 6_final.gds
+# A stage reruns when its stamp (stamps/STAGE.sha256) changes: the hash of its script, its sections of
+# flow/config.tcl, its sources and the tool's version. Dates play no part. FLOW_RTL="a.v b.v" replaces rtl/*.v.
 
 FLOW_DIR := build/flow
 FLOW_THREADS := 8
@@ -57,8 +53,9 @@ define flow_sdc_matches
 	  { echo "flow: $(1): an SDC name matches nothing"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts route finish gds flow-signoff ci-place signoff-early check-floorplan \
-  check-floorplan-broken clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route finish gds ci-place signoff-early check-floorplan \
+  check-floorplan-broken clock-report clock-report-broken vt-share vt-share-broken \
+  power-sources clean-flow FORCE
 
 $(FLOW_DIR)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -129,9 +126,40 @@ ci-place: place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-broken
 
-# whole sign-off of the finished layout
-flow-signoff: finish
-	signoff run $(FLOW_SIGNOFF_CONFIG) -j $(FLOW_THREADS)
+# insertion and skew at SS (held to the limits) and FF, one corner a session
+clock-report: cts
+	DB=$(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/5_route.odb),5_route,4_cts).odb CORNER=SS $(FLOW_OPENROAD) scripts/clock_report.tcl
+	DB=$(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/5_route.odb),5_route,4_cts).odb CORNER=FF $(FLOW_OPENROAD) scripts/clock_report.tcl
+
+# the script must fail a placed database, which has no tree
+clock-report-broken: place
+	@mkdir -p $(FLOW_DIR)/logs
+	@if DB=$(FLOW_DIR)/3_place.odb CORNER=SS $(FLOW_OPENROAD) scripts/clock_report.tcl \
+	    > $(FLOW_DIR)/logs/clock_report_broken.log 2>&1; then \
+	  echo "flow: clock_report passed a database without a tree"; exit 1; fi
+	@grep -q '^FAIL  SS: clk drives .* no clock tree$$' $(FLOW_DIR)/logs/clock_report_broken.log || \
+	  { echo "flow: clock_report failed the placed database for another reason"; \
+	    tail -n 5 $(FLOW_DIR)/logs/clock_report_broken.log; exit 1; }
+	@echo "flow: clock_report fails a database without a tree, as it must"
+
+vt-share: place
+	DB=$(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/6_final.odb),6_final,3_place).odb $(FLOW_OPENROAD) scripts/vt_share.tcl
+
+# the script must fail a copy of the placed database with every cell that has an SLVT twin swapped to it
+vt-share-broken: place
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/broken
+	$(FLOW_OPENROAD) tests/cases/swap_to_slvt.tcl > $(FLOW_DIR)/logs/swap_to_slvt.log 2>&1
+	@if DB=$(FLOW_DIR)/broken/slvt.odb $(FLOW_OPENROAD) scripts/vt_share.tcl > $(FLOW_DIR)/logs/vt_share_broken.log 2>&1; \
+	  then echo "flow: vt_share passed an SLVT-only database"; exit 1; fi
+	@grep -q '^SLVT share .* (limit 32%' $(FLOW_DIR)/logs/vt_share_broken.log || \
+	  { echo "flow: vt_share failed the SLVT-only database for another reason"; \
+	    tail -n 5 $(FLOW_DIR)/logs/vt_share_broken.log; exit 1; }
+	@echo "flow: vt_share fails an SLVT-only database, as it must"
+
+# bump feed points for the [power] table of the sign-off configuration, from this outline
+power-sources: pdn
+	$(FLOW_OPENROAD) flow/bumps.tcl
+	@cat $(FLOW_DIR)/reports/power_sources.toml
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/*.odb $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.*
