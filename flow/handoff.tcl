@@ -1,0 +1,66 @@
+source flow/config.tcl
+suppress_message STA 1212
+
+set database $::env(HANDOFF_DB)
+set out $::env(HANDOFF_DIR)
+set corner $::env(CORNER)
+set view mmu_[string tolower $corner]
+foreach input [list $database $out/mmu.spef] {
+  if {![file exists $input]} {
+    error "handoff: no $input"
+  }
+}
+
+# one corner a session: with two loaded, the fast view takes the slow corner's clock to output
+foreach lib [concat [corner_libs $corner] $macro_libs] {
+  read_liberty $lib
+}
+read_db $database
+
+# The view is written from the func SDC less its set_driving_cell. write_timing_model would count the port driver
+# into every arc, and the top, which times its own driver, would see it twice.
+set channel [open constraints/mmu_func.sdc]
+set sdc [read $channel]
+close $channel
+if {[regsub -all -line {^set_driving_cell .*$} $sdc "" sdc] != 1} {
+  error "handoff: expected exactly one set_driving_cell in constraints/mmu_func.sdc"
+}
+file mkdir $out/logs
+set channel [open $out/logs/$view.sdc w]
+puts -nonewline $channel $sdc
+close $channel
+set ::clock_tree_built 1
+read_sdc $out/logs/$view.sdc
+
+# parasitics on every net that has a load
+read_spef $out/mmu.spef
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  puts $annotation
+  error "handoff: nets partly without parasitics"
+}
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set driver [sta::get_port_pin_error driver $name]
+  set pins [$driver connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    set direction [sta::pin_direction $pin]
+    if {[$pin is_top_level_port] ? $direction eq "output" : $direction eq "input"} {
+      lappend unannotated $name
+      break
+    }
+  }
+  $pins finish
+}
+if {[llength $unannotated]} {
+  error "handoff: [llength $unannotated] loaded nets without parasitics, e.g. [lrange $unannotated 0 4]"
+}
+
+write_timing_model -library_name $view -cell_name mmu $out/$view.lib
