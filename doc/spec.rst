@@ -482,6 +482,14 @@ A completed walk sends its response to the port through the response crossbar an
 fills the bank and sends its walk-cache fills. A walk that faults returns its fault code and fills no TLB entry. Walk-cache entries of translations that the walk
 completed before the fault can already have been filled, which is harmless because they are correct.
 
+A bank takes the TLB fills that wait for it one at a time, at most one every three cycles, in round-robin order of
+walker index starting after the walker that it took last (walker 0 first after reset). A waiting fill is therefore
+taken after at most one fill of each other walker, and at most 3 x (``NUM_WALKERS`` - 1) = 33 cycles after its walker
+raises ``fill_valid`` plus one cycle for each invalidate access of the bank in that time, which lookups never lengthen.
+The walker index is the ``ace_arid`` of the walk's reads, and when two fills that waited together write the same way of
+one set, the entry of the walk that comes later in this order remains, so its page hits and the other page misses and
+walks again.
+
 A stage-1 walk-cache entry records the IPA of the level-3 table but not the IPAs of the tables at levels 0 to 2. When
 stage 2 changes the mapping of such a table, software must invalidate by VMID.
 

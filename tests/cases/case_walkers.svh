@@ -226,6 +226,120 @@
     end
   endtask
 
+  function automatic int walkers_since(longint since);
+    bit ids [int];
+    for (int i = read_log.size() - 1; i >= 0 && read_log[i].at >= since; i--)
+      ids[read_log[i].id] = 1;
+    return ids.num();
+  endfunction
+
+  // three walks of a bank miss in one empty set and all fill way 0, where the last fill written stays
+  task automatic check_fill_order(address_space space, int l1, string what);
+    bit [47:0]     pages [12];
+    word_address_t holds [$];
+    int            walker [12];
+    int            bank_of [12];
+    int            members [4][$];
+    int            served [4];
+    int            passed [4];
+    int            kept [4];
+    int            centre;
+    int            slot;
+    int            later;
+    longint        mark;
+    memory_timing(2, 2, 100);
+
+    // every walker served in every bank, with its two neighbours waiting
+    for (int round = 0; round < 12; round++) begin
+      holds.delete();
+      for (int b = 0; b < 4; b++)
+        members[b].delete();
+
+      // walker w is planned for the bank of its group of three
+      for (int w = 0; w < 12; w++) begin
+        slot = (w - round % 3 + 12) % 12;
+        bank_of[w] = (slot / 3 + round / 3) % 4;
+        pages[w] = map_page(space, va_in({9'd0, 9'(l1), 8'(round * 12 + w)}, 200 + round, bank_of[w]), 0);
+        holds.push_back(final_s2_read(space, pages[w]));
+        hold_address[holds[w]] = 1;
+        members[bank_of[w]].push_back(w);
+      end
+
+      // one walk at a time, so that every earlier walk holds its walker
+      mark = cycle + 1;
+      for (int w = 0; w < 12; w++) begin
+        void'(send_va(w % PORTS, space, pages[w]));
+        for (int waited = 0; walkers_since(mark) <= w; waited++) begin
+          tick();
+          if (waited > 300) begin
+            error($sformatf("%s: walk %0d of round %0d issued no read", what, w, round));
+            return;
+          end
+        end
+      end
+      wait_all_reads(holds, mark, 3000, what);
+      for (int waited = 0; reads.size() > 12; waited++) begin
+        tick();
+        if (waited > 300) begin
+          error($sformatf("%s: %0d reads still outstanding besides the held ones", what, reads.size() - 12));
+          return;
+        end
+      end
+      tick(4);
+      foreach (holds[w])
+        for (int i = read_log.size() - 1; i >= 0 && read_log[i].at >= mark; i--)
+          if (read_log[i].address == holds[w])
+            walker[w] = read_log[i].id;
+
+      // the served walker's final read first, then the other two a beat apart, so their fills arrive while the
+      // first still holds the fill register and wait together
+      for (int b = 0; b < 4; b++) begin
+        centre = (round % 3 + 3 * ((b - round / 3 + 4) % 4) + 1) % 12;
+        served[b] = members[b][1];
+        foreach (members[b][m])
+          if (walker[members[b][m]] == centre)
+            served[b] = members[b][m];
+        release_read(holds[served[b]]);
+        tick();
+        later = -1;
+        foreach (members[b][m]) begin
+          slot = members[b][m];
+          if (slot == served[b])
+            continue;
+          release_read(holds[slot]);
+          tick();
+          if ((walker[slot] - walker[served[b]] - 1 + WALKERS) % WALKERS > later) begin
+            later = (walker[slot] - walker[served[b]] - 1 + WALKERS) % WALKERS;
+            passed[b] = kept[b];
+            kept[b] = slot;
+          end else begin
+            passed[b] = slot;
+          end
+        end
+        tick(3);
+      end
+      wait_quiet(3000, what);
+      tick(30);
+
+      // only the page filled last hits
+      mark = cycle + 1;
+      foreach (pages[w])
+        void'(send_va((w + 3) % PORTS, space, pages[w]));
+      wait_quiet(3000, what);
+      for (int b = 0; b < 4; b++) begin
+        if (read_seen(leaf_of(space, pages[kept[b]]), mark))
+          error($sformatf("%s: bank %0d served walker %0d, then took the fill of walker %0d after that of walker %0d",
+                          what, b, walker[served[b]], walker[passed[b]], walker[kept[b]]));
+        foreach (members[b][m]) begin
+          slot = members[b][m];
+          if (slot != kept[b] && !read_seen(leaf_of(space, pages[slot]), mark))
+            error($sformatf("%s: bank %0d, the page of walker %0d hit, although the fill of walker %0d to the same way came later",
+                            what, b, walker[slot], walker[kept[b]]));
+        end
+      end
+    end
+  endtask
+
   // a walk completes while a by-VA starts, at every offset of a window and in every bank: a fill of the named
   // page that waits in its bank's fill register must be dropped, and a fill of another region must be written
   task automatic race_fill_and_invalidate(address_space space, int l1, string what);

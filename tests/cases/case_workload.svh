@@ -76,6 +76,7 @@
     check_walkers_free(space_b2, 60, "twelve walks at once", pages);
     check_walker_fills(space_b2, pages, "fills of twelve walks");
     check_bank_fills(space_b2, 72, "fills queued at one bank");
+    check_fill_order(space_b2, 76, "order of waiting fills");
 
     // misses, walks, invalidations and backpressure
     build_pool(16, 6);
