@@ -4,7 +4,9 @@
 #   pdn         flow/pdn.tcl        2_pdn.odb
 #   place       flow/place.tcl      3_place.odb (chains stitched, repaired at SS), reports/place_*.txt
 #   cts         flow/cts.tcl        4_cts.odb, reports/cts_*.txt
-#   route       flow/route.tcl      5_route.odb, reports/route_*.txt
+#   global-route flow/global_route.tcl 5_1_global_route.odb (setup repaired), reports/route_congestion.rpt
+#   route       flow/route.tcl      5_route.odb, 5_route.spef, reports/route_*.txt
+#   eco         flow/eco.tcl        5_2_eco.odb (hold and setup repaired on extracted wires), reports/eco_*.txt
 #   finish      flow/finish.tcl     6_final.odb, 6_final.def, 6_final.v, 6_final.gds
 # A stage reruns when its stamp (stamps/STAGE.sha256) changes: the hash of its script, its sections of
 # flow/config.tcl, its sources and the tool's version. Dates play no part. FLOW_RTL="a.v b.v" replaces rtl/*.v.
@@ -36,8 +38,12 @@ flow_hash_place = $(call flow_files_hash,flow/place.tcl constraints/mmu_func.sdc
   $(call flow_config_hash,scan|placement|routing) $(flow_openroad_version)
 flow_hash_cts = $(call flow_files_hash,flow/cts.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,clock tree|routing) $(flow_openroad_version)
+flow_hash_global_route = $(call flow_files_hash,flow/global_route.tcl constraints/mmu_func.sdc) \
+  $(call flow_config_hash,routing) $(flow_openroad_version)
 flow_hash_route = $(call flow_files_hash,flow/route.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,routing) $(flow_openroad_version)
+flow_hash_eco = $(call flow_files_hash,flow/eco.tcl constraints/mmu_func.sdc) \
+  $(call flow_config_hash,clock tree|routing) $(flow_openroad_version)
 flow_hash_finish = $(call flow_files_hash,flow/finish.tcl) $(call flow_config_hash,finishing) $(flow_openroad_version)
 
 # run a stage: log under logs/, the log's tail on failure
@@ -53,7 +59,7 @@ define flow_sdc_matches
 	  { echo "flow: $(1): an SDC name matches nothing"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts route finish gds ci-place signoff-early check-floorplan \
+.PHONY: synth floorplan pdn place cts global-route route eco finish gds ci-place signoff-early check-floorplan \
   check-floorplan-broken clock-report clock-report-broken vt-share vt-share-broken \
   power-sources clean-flow FORCE
 
@@ -82,12 +88,21 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.sha256 $(FLOW_DIR)/3_place.odb
 	$(call flow_sdc_matches,cts)
 	@cat $(FLOW_DIR)/reports/cts_clock.txt
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.sha256 $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha256 $(FLOW_DIR)/4_cts.odb
+	$(call flow_run,global_route,$(FLOW_OPENROAD) flow/global_route.tcl)
+	$(call flow_sdc_matches,global_route)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.sha256 $(FLOW_DIR)/5_1_global_route.odb
 	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
 	$(call flow_sdc_matches,route)
 	@cat $(FLOW_DIR)/reports/route_timing.txt
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/finish.sha256 $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/stamps/eco.sha256 $(FLOW_DIR)/5_route.odb
+	$(call flow_run,eco,$(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_sdc_matches,eco)
+	@cat $(FLOW_DIR)/reports/eco_timing.txt
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/finish.sha256 $(FLOW_DIR)/5_2_eco.odb
 	$(call flow_run,finish,$(FLOW_OPENROAD) flow/finish.tcl)
 
 synth: $(FLOW_DIR)/synth.v
@@ -95,7 +110,9 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_global_route.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_2_eco.odb
 finish gds: $(FLOW_DIR)/6_final.gds
 
 # checks of the placed design
@@ -128,8 +145,8 @@ ci-place: place
 
 # insertion and skew at SS (held to the limits) and FF, one corner a session
 clock-report: cts
-	DB=$(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/5_route.odb),5_route,4_cts).odb CORNER=SS $(FLOW_OPENROAD) scripts/clock_report.tcl
-	DB=$(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/5_route.odb),5_route,4_cts).odb CORNER=FF $(FLOW_OPENROAD) scripts/clock_report.tcl
+	DB=$(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/6_final.odb),6_final,4_cts).odb CORNER=SS $(FLOW_OPENROAD) scripts/clock_report.tcl
+	DB=$(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/6_final.odb),6_final,4_cts).odb CORNER=FF $(FLOW_OPENROAD) scripts/clock_report.tcl
 
 # the script must fail a placed database, which has no tree
 clock-report-broken: place

@@ -23,7 +23,7 @@ if {$root_pins != 1} {
 set ::clock_tree_built 1
 read_sdc constraints/mmu_func.sdc
 source $platform_dir/setRC.tcl
-if {[string match *route* $database] || [string match *final* $database]} {
+if {[string match *route* $database] || [string match *eco* $database] || [string match *final* $database]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef [file join [file dirname $database] clock_report_[string tolower $corner].spef]
   write_spef $spef

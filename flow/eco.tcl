@@ -1,0 +1,91 @@
+source flow/config.tcl
+set_thread_count $threads
+suppress_message STA 1212
+
+define_corners ss ff
+foreach lib [concat [corner_libs SS] $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat [corner_libs FF] $macro_libs] {
+  read_liberty -corner ff $lib
+}
+read_db $build_dir/5_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/mmu_func.sdc
+# scan_en stays free in the flow, and only its hold matters here (see flow/cts.tcl)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+read_spef -corner ss $build_dir/5_route.spef
+read_spef -corner ff $build_dir/5_route.spef
+
+# repair on the extracted wires
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set eco_hold_margin_ps 5
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin_ps
+
+# only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# nets on those cells lose their wires and are routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+puts "eco: [dict size $nets] nets routed again"
+
+set_thread_count 12
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+write_db $build_dir/5_2_eco.odb
+
+# reports on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_eco.spef
+read_spef $build_dir/5_2_eco.spef
+set report [open $report_dir/eco_timing.txt w]
+foreach corner {ss ff} {
+  puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
+  puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -corner ss > $report_dir/eco_paths.txt
+report_checks -path_delay min -group_path_count 5 -corner ff >> $report_dir/eco_paths.txt
