@@ -882,51 +882,52 @@ uncertainty in. LVT is the default threshold. SLVT is used on critical paths for
 Clock tree
 ----------
 
-The tree serves about 12,000 flops, the clock pins of the 18 macros and the 40 clock gates (one for each of the 12
-walkers, the 8 ports' response queues, the 4 banks' pipelines and the 16 contexts). One tree serves both modes, because
-``scan_clk`` enters on the same pin.
+The tree serves 16,397 flops, the clock pins of the 18 macros and the 40 clock gates of the RTL (one for each of the
+12 walkers, the 8 ports' response queues, the 4 banks' pipelines and the 16 contexts). One tree serves both modes,
+because ``scan_clk`` enters on the same pin.
 
-The clock enters at ``clk`` in the middle of the north edge and runs 92 um south on M7 to the root at the core's
-center. From there it spreads as an H-tree of LVT buffers on M6 and M7, with double width and double spacing, to 128
-taps on a grid of 16 x 8 at a pitch of 23 um, each serving about 94 sinks. A buffer at every binary branch would take
-seven levels and about 305 ps with the local levels, 320 ps with the derate, which is too close to the limit. Only
-every second branch is therefore buffered, and each buffer drives four branches.
+The clock enters at ``clk`` in the middle of the north edge, where a buffer drives it 92 um south to a second one at
+the core's center. The center splits the core into its two square halves, and each half spreads as an H-tree with
+four-way taps over three more levels, to 128 taps on a grid of 16 x 8 at a pitch of about 25 um. The trunk buffers are
+LVT BUFx16f, and the trunk nets are routed at double width and double spacing.
 
-.. list-table:: H-tree levels
+.. list-table:: Trunk levels
    :header-rows: 1
 
    * - level
      - buffers
      - drives the centers of
-     - wire to the next level
-   * - 1, at the core's center
+     - longest leg
+   * - root, at the pin
      - 1
-     - 4 regions of 184 x 92 um
-     - 138 um
+     - the core
+     - 92 um
+   * - center
+     - 1
+     - 2 halves of 202 x 203 um
+     - 101 um
+   * - 1
+     - 2
+     - 8 regions of 101 x 101 um
+     - 101 um
    * - 2
-     - 4
-     - 16 regions of 92 x 46 um
-     - 69 um
+     - 8
+     - 32 regions of 50 x 50 um
+     - 50 um
    * - 3
-     - 16
-     - 64 regions of 46 x 23 um
-     - 34.5 um
-   * - 4
-     - 64
-     - 128 taps of 23 x 23 um
-     - 11.5 um
+     - 32
+     - 128 taps of 25 x 25 um
+     - 25 um
 
-From the pin to a tap the clock passes four tree buffers and 92 + 138 + 69 + 34.5 + 11.5 = 345 um of wire. At about
-0.5 ps/um for buffered wire on M6 and M7 that takes about 175 ps, which leaves about 125 ps of the 300 ps aim for the
-tap buffers, the clock gates and the local wires.
+Nodes that fall in the macro row (y = 65 to 149 um) are placed in the nearest channel between facing macros, or in
+the strip east of the row, which lengthens one leg of their pair.
 
-The root, the level 2 and 3 nodes and the taps that would fall on the macro row (y = 50 to 134 um) are placed in the
-nearest channel, or in the strip east of the row. They include four of the eight tap rows. A macro's clock pin is the
-top pin of its pin edge, so the clock pins of a pair's two macros lie together at the north end of its channel, and they
-hang on the leaf of the registers next to them. Flops and macros are thus balanced in one tree. A macro clock pin loads
-25 fF in the macro's typical-only model (an estimate), as much as about 54 flop clock pins of 0.46 fF, so the leaves
-that drive macros serve fewer flops. Each clock gate sits at a leaf, next to the registers that it gates, and its delay
-is part of that leaf's balance.
+Below each tap there is one stage. The registers that are nearest to a tap are split by recursive bisection into
+clusters of at most 20. A cluster of free registers is driven by a BUFx8, and a cluster of gated registers by a clone
+of its clock gate (ICGx4) placed at the cluster, so every register is two stages below its tap, counting the tap
+buffer. A clock gate is thus cloned for each cluster of its registers, and its enable and ``scan_en`` reach every
+clone. Each macro's clock pin gets a BUFx12f of its own on the nearest tap, level with the register clusters. A macro
+clock pin loads 25 fF in the macro's typical-only model (an estimate), as much as about 54 flop clock pins.
 
 .. list-table:: Clock tree budget at the slow corner
    :header-rows: 1

@@ -77,7 +77,10 @@ about 300 ps to the taps, mostly in its long legs on the estimated M5 resistance
 the macro row are moved sideways into the nearest channel, which lengthens one leg of each pair, so the taps east of
 the row come about 50 ps later than the rest. A trial that sized every tap and every leaf driver towards a common
 arrival (taps from BUFx6f to BUFx24, gates from ICGx1 to ICGx5, buffers from BUFx3 to BUFx12f, slew at most 45 ps)
-narrowed the taps from 67 to 43 ps but left the skew at the registers at 104 ps, so it was not taken into the script.
+narrowed the taps from 67 to 43 ps but left the skew at the registers at 104 ps, so it was not taken into the script. A second trial built the tree of four buffer levels that the plan describes
+(the pin driving a BUFx24 at the center, which drives the centers of the four quarters directly): with its longer legs
+on single buffers it came to 468 ps of insertion and 139 ps of skew, so the script keeps the root at the pin and the
+two-way split.
 Routing of cts-4 decides whether the trunk on M6 and M7 closes the gap.
 
 cts-2 ended in an error at its report stage, after repair, because its script was edited while it ran; its figures

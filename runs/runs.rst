@@ -58,3 +58,43 @@ global router's, and DRC the detailed router's count.
      - not run
      - 14,285 at floorplan
      - place-3.rst
+   * - place-4
+     - d422ac4 (RTL and placement as 4e6346c)
+     - placement
+     - +2.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,285 at floorplan
+     - cts-4.rst
+   * - cts-2
+     - clock tree script of eb50d89 on place-4
+     - clock tree
+     - -0.1
+     - not recorded
+     - +9.6 (FF), +11.5 (SS)
+     - not run
+     - not run
+     - +2.2% (12,056 hold buffers)
+     - cts-4.rst
+   * - cts-3
+     - d422ac4 without the scan_en setup exception
+     - clock tree
+     - -83.6 (scan_en)
+     - not recorded
+     - +0.3 (FF), +10.1 (SS)
+     - not run
+     - not run
+     - +0.9% (5,039 hold buffers)
+     - cts-4.rst
+   * - cts-4
+     - d422ac4
+     - clock tree
+     - +0.7
+     - 0
+     - +0.3 (FF), +10.1 (SS)
+     - not run
+     - not run
+     - +0.9% (5,039 hold buffers)
+     - cts-4.rst
