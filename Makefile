@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/mmu.toml
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all ci check-function picture
+.PHONY: all ci check-function picture signoff
 
 all: place
 
@@ -21,3 +21,22 @@ picture: place
 	PLACED_DB=build/flow/3_place.odb INSTANCE_LIST=build/picture/instances.txt \
 	  openroad -no_init -exit scripts/dump_instances.tcl > build/picture/dump.log
 	python3 scripts/placement_picture.py build/picture/instances.txt doc/images/mmu_place.png 2.2
+
+# Whole sign-off: every stage rebuilt as its inputs require, the command on the finished layout, then the project's
+# own checks of what the command does not measure. Only SIGNOFF PASS with every own check passing is signed off.
+SIGNOFF_OWN := clock-report clock-report-broken vt-share vt-share-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xsim xsim-broken
+
+signoff: finish
+	@mkdir -p build/signoff
+	@failed=""; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) > build/signoff/run.log 2>&1; \
+	tail -n 1 build/signoff/run.log; \
+	tail -n 1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || failed="signoff"; \
+	for check in $(SIGNOFF_OWN); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 3 build/signoff/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off, failed: $$failed"; exit 1; fi; \
+	echo "signoff: signed off"
