@@ -14,8 +14,8 @@ the model traces (``tests/cases/model_*.txt``) run at the end of ``+test=walk_ca
 The results below come from commit ``eb50d89``. ``signoff run signoff/mmu.toml --only lock,design,bench,coverage``
 passed: all 12 bench runs end in BENCH PASS, with ``lookups_per_kcycle`` 4,000, ``hit_latency_cycles`` 6 and coverage
 of 99.7% of lines and 99.5% of branches. ``make model`` passed: neither ``model/mmu_messages.m`` nor
-``model/mmu_fill_pipeline.m`` finds an error. The four-state reset simulation and every run after placement (clock
-tree, routing, static drop) have not been run.
+``model/mmu_fill_pipeline.m`` finds an error. Later runs are named in the rows
+that they cover, with their records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,8 @@ tree, routing, static drop) have not been run.
        sweep writes every word after reset because the power-up contents are unknown.
      - ``+test=invalidate``, cases "each kind of invalidate in each bank" and "four ways filled ... a fifth page of
        the set replaces one valid way" in ``case_invalidate.svh``, and ``+test=reset`` (every set swept), pass; the
-       four-state reset simulation, not yet run
+       four-state reset simulation (``make xsim``, macros unknown at power-up) passes, with every macro word known
+       after the sweep
    * - R6. A lookup reads an entry just before an invalidate by ASID removes it, and its response waits in the port
        while the core holds ``miss<i>_rsp_ready`` low. The sync completes and the core then takes the removed
        translation.
@@ -99,7 +100,8 @@ tree, routing, static drop) have not been run.
      - serious
      - Only every second level is buffered, with 4-way taps, and nodes in the macro row move to the nearest channel.
        The aim is 300 ps.
-     - the insertion and skew script on the first clock tree run, at SS and FF, not yet run
+     - the insertion and skew script (``make clock-report``) on cts-4: 423 ps and 105 ps at SS, 300 ps and 88 ps at
+       FF, on placement estimates, over both limits at SS (runs/cts-4.rst), so the finding is not closed
    * - m1. The valid bit was outside parity, so an upset on a cleared valid bit revives a removed entry.
      - minor
      - Valid is under the tag parity bit.

@@ -1,29 +1,14 @@
 source flow/config.tcl
+source flow/timing.tcl
 set_thread_count $threads
 suppress_message STA 1212
 
-define_corners ss ff
-foreach lib [concat [corner_libs SS] $macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat [corner_libs FF] $macro_libs] {
-  read_liberty -corner ff $lib
-}
+read_corners
 read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-read_sdc constraints/mmu_func.sdc
-# scan_en stays free in the flow, as at placement
-unset_case_analysis [get_ports scan_en]
-# With the tree built, setup from scan_en to the clock gates' SE pins comes out short, and repair strung
-# buffers on it. Sign-off holds scan_en at 0 in func and times it at the shift clock, so only its hold
-# matters here.
-set_false_path -setup -from [get_ports scan_en]
-
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
-set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $place_dont_use
 
@@ -31,8 +16,8 @@ proc microns {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# The macros' clock pins come off the net until the register tree is built, then hang on its nearest leaf, so that
-# the tree builder puts them on no tree of their own.
+# The macros' clock pins come off the net while the registers are clustered, then get buffers of their own on the
+# nearest tap.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clocks {}
 foreach inst [$block getInsts] {

@@ -1,29 +1,14 @@
 source flow/config.tcl
+source flow/timing.tcl
 set_thread_count $threads
 suppress_message STA 1212
 
-define_corners ss ff
-foreach lib [concat [corner_libs SS] $macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat [corner_libs FF] $macro_libs] {
-  read_liberty -corner ff $lib
-}
+read_corners
 read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc constraints/mmu_func.sdc
-# scan_en stays free in the flow, as at placement
-unset_case_analysis [get_ports scan_en]
-# With the tree built, setup from scan_en to the clock gates' SE pins comes out short, and repair strung
-# buffers on it. Sign-off holds scan_en at 0 in func and times it at the shift clock, so only its hold
-# matters here.
-set_false_path -setup -from [get_ports scan_en]
-
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
-set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+read_constraints
 set_dont_use $place_dont_use
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

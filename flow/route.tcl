@@ -1,27 +1,16 @@
 source flow/config.tcl
+source flow/timing.tcl
 suppress_message STA 1212
 
-define_corners ss ff
-foreach lib [concat [corner_libs SS] $macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat [corner_libs FF] $macro_libs] {
-  read_liberty -corner ff $lib
-}
+read_corners
 read_db $build_dir/5_1_global_route.odb
 
 set ::clock_tree_built 1
-read_sdc constraints/mmu_func.sdc
-# scan_en stays free in the flow, and only its hold matters here (see flow/cts.tcl)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
-set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+read_constraints
 
 # detailed routing takes most of the run, so it gets more threads than the other stages
 set_thread_count 12
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # extraction drops the router's patches, so the database is written first
 write_db $build_dir/5_route.odb

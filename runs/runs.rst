@@ -98,3 +98,43 @@ global router's, and DRC the detailed router's count.
      - not run
      - +0.9% (5,039 hold buffers)
      - cts-4.rst
+   * - route-1
+     - d422ac4
+     - global route (stopped after 40 minutes)
+     - not reached
+     - not reached
+     - not reached
+     - not reported
+     - not run
+     - not recorded
+     - route-3.rst
+   * - route-2
+     - d422ac4, 10 global-route iterations
+     - hold repair on global routes (stopped after an hour)
+     - -44.9 (global routes)
+     - -495.8 (endpoints)
+     - -101.5 (FF, before repair)
+     - 65 edges in the trial
+     - not run
+     - not recorded
+     - route-3.rst
+   * - route-3
+     - e22c2e3
+     - detailed route, not converged
+     - -44.9 (global routes)
+     - -495.8 (endpoints)
+     - not repaired
+     - 65 edges in the trial
+     - 39,851 after 3 iterations
+     - not recorded
+     - route-3.rst
+   * - pre-1
+     - e7b119c, netlist of cts-4
+     - logic checks
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 97,228 synthesized cells
+     - pre-1.rst

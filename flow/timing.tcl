@@ -1,0 +1,23 @@
+proc read_corners {} {
+  global macro_libs
+  define_corners ss ff
+  foreach lib [concat [corner_libs SS] $macro_libs] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [concat [corner_libs FF] $macro_libs] {
+    read_liberty -corner ff $lib
+  }
+}
+
+# The flow leaves scan_en free, so that hold repair sees the shift paths. With the tree built, setup from scan_en to
+# the clock gates' SE pins comes out short, and repair strung buffers on it. Sign-off holds scan_en at 0 in func and
+# times it at the shift clock, so only its hold matters here.
+proc read_constraints {} {
+  global platform_dir m8_resistance m9_resistance
+  read_sdc constraints/mmu_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
+  set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+}

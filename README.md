@@ -8,67 +8,96 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![placement](doc/images/mmu_place.png)
 
-The picture is the placed block of run `place-3` (macros dark, registers coloured by unit: ports blue, banks green,
+The picture is the placed block of run `place-3` (place-4 repeated it exactly) (macros dark, registers coloured by unit: ports blue, banks green,
 dispatcher orange, walkers red, walk cache brown, ACE port teal, invalidate engine yellow, other cells grey), drawn by
 `make picture`.
 
 ## Status
 
-The RTL, the testbench, the protocol models and the flow through placement are in place at full size. The block is
-**not signed off**: clock tree, routing, GDS and the whole `signoff run` are not done yet, and no target that needs a
-routed layout has been measured. The figures below come from commit `4e6346c` (runs `ci-1` and `place-3`, the CI
-gate run from a clean clone, which took 19 minutes on 8 threads).
+The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size, the flow has run
+through global routing, and the RTL is frozen at commit `4b8455f` (below). The block is **not signed off**: the detailed router has not
+yet given a routed database, so GDS and the whole `signoff run` on a routed layout are still to come. The figures
+below come from commit `e7b119c` and the runs named in the table (records in runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, ci-1 |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, ci-1 |
-| bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants`, ci-1 |
-| line and branch coverage | 90% | 99.7% and 99.5% | ci-1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | ci-1 |
-| clock period | 1.25 ns | setup slack +2.5 ps at SS, ideal clocks | place-3 |
-| size | about 50,000 instances (estimate) | 108,324 placed cells and 10,423 taps | place-3 |
-| utilization at floorplan | 47% | 46.8% | place-3 |
-| outline | 2:1 | 404.8 x 203.0 um core | place-3 |
-| scan | 16 chains, at most 1,000 flops | 16 chains of up to 1,025 (pending) | place-3 |
-| SLVT share | at most 32% | 0.05% at placement | place-3 |
-| early sign-off (SDC, constraints, exceptions, taps) | pass | SIGNOFF PARTIAL, 5 of 5 passed | ci-1 |
-| insertion and skew | 350 ps and 80 ps | about 490 ps mean insertion on the first tree | cts-1 |
-| static IR drop | 2% per rail | not run | |
-| hold at FF, DRC, LVS, antennas | clean | not run | |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, function-2 |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, function-2 |
+| bench runs | all pass | 12 of 12 | function-2 |
+| line and branch coverage | 90% | 99.7% and 99.5% | function-2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | function-2 |
+| gate-level bench, equivalence, RTL match, crossings, structure | pass | all pass on the clock-tree netlist | pre-1 |
+| scan shift through every chain | pass | SCAN PASS, 16 chains | `make scan-sim` on the placed netlist |
+| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` |
+| size | about 50,000 instances (estimate) | 108,324 placed cells and 10,423 taps | place-4 |
+| utilization at floorplan | 47% | 46.8% | place-4 |
+| outline | 2:1 | 404.8 x 203.0 um core | place-4 |
+| scan | 16 chains, at most 1,000 flops | 16 chains of up to 1,025 (pending) | place-4 |
+| clock period 1.25 ns after the tree | setup and hold met | setup +0.7 ps at SS, hold +0.3 ps at FF, placement estimates | cts-4 |
+| clock period on global routes | setup met | -44.9 ps at SS on 14 clock-gate enables after repair | route-3 |
+| hold on global routes | met at FF | -101.5 ps on 2,521 endpoints before repair (repair moved after detailed routing) | route-2 |
+| insertion and skew at SS | 350 ps and 80 ps | 423 ps and 105 ps on placement estimates (pending) | cts-4, `make clock-report` |
+| insertion and skew at FF | reported | 300 ps and 88 ps | cts-4 |
+| SLVT share | at most 32% | 0.05% at placement | place-4, `make vt-share` |
+| global routing overflow | none | 65 gcell edges over by one or two tracks, 29% average usage | route-3 |
+| detailed routing | no violation | not converged: 117,610 violations after the first pass, 39,851 after the third | route-3 |
+| static IR drop, DRC, LVS, power, timing on extracted wires | as the limits | not run: no routed database | |
 
 The size is about twice the estimate. The registers alone come to 16,397 (the plan expected 12,000), and the ports'
 request buffers and response queues, the 32-entry miss buffer and the banks' pipelines dominate, so the walker count
 moves the total much less than the plan assumed. At twelve walkers the placed count is 108,324 cells. The projection
 at eight, the bottom of the accepted range, is about 96,000: synthesis gives about 2,500 cells a walker, and with its
 share of the crossbar and fill muxes and placement buffering about 3,000 placed cells a walker. The register count
-also makes the 16 chains 1,025 flops long, over the target of 1,000, which stands in signoff/pending. `NUM_WALKERS` stays at 12 for now. The bench's directed cases
-exercise all twelve walkers, and the choice is listed as open below.
+also makes the 16 chains 1,025 flops long, over the target of 1,000, which stands in signoff/pending. `NUM_WALKERS`
+stays at 12, and the choice is listed as open below.
+
+### RTL freeze
+
+The RTL is frozen at commit `4b8455f`, the last commit that changed rtl/. The runs of the flow up to routing called
+for no RTL change: timing met at placement and after the clock tree, the gate-level bench, equivalence and the RTL
+match passed on the clock-tree netlist, and the four-state reset simulation found no unknown control output. Later RTL
+changes need a reason from a report, a review finding or a failing test, and each is named in its commit. The one
+candidate so far is the clock-gate enables that miss setup on global routes (route-3): if repair after routing cannot
+close them, the enables are to be computed a cycle earlier, with that report as the reason.
 
 ### Open
-- Clock tree, routing, fill and GDS. Scripts in flow/ exist for the later stages. The first tree (cts-1) is over the
-  insertion and skew limits and misses setup by 38 ps.
-- The whole `signoff run signoff/mmu.toml` and the project's own scripts for scan shift, four-state reset, insertion
-  and skew, and SLVT share.
-- `NUM_WALKERS`: the size rule of the plan points to 8. It is kept at 12 until routed results show what the size
-  costs.
+- Detailed routing of the block has not converged (runs/route-3.rst). Its violations must be read from the router's
+  report before the next attempt; the global route left 65 gcell edges over in a row where wires cross the macro row
+  on M6 alone.
+- The whole `signoff run signoff/mmu.toml` on a routed database and GDS, with the project's own checks (`make
+  signoff`). Only the logic and gate-level checks have run, on the clock-tree netlist (runs/pre-1.rst), and all
+  passed. The ECO stage that repairs hold on extracted wires (flow/eco.tcl) and the GDS stream of a routed database
+  have not run yet; the stream was tried on the clock-tree database only.
+- Clock insertion and skew over the limits on estimates (signoff/pending), and the enables of clock-gate clones that
+  miss setup by up to 45 ps on global routes. The plan's tree of four buffer levels measured worse (runs/cts-4.rst).
+- `NUM_WALKERS`: the size rule of the plan points to 8. It stays at 12 until routed results show what the size costs.
 - Scan chains of 1,025 flops against the target of 1,000 (signoff/pending).
-- Three mutant survivors still need better tests: a walker's S2AP[0], which reaches only the walk cache, the
-  fairness of fill arbitration in a bank, and the 1 GB branch of a bank's fill compare.
+- Two mutant survivors, both in the walker: S2AP[0], which is stored in the walk cache and read by nothing that
+  reaches the ports, and bit 1 of the stage-2 level, which is overwritten before every use (equivalent by reasoning,
+  not proved by the tool).
 - The protocol models run at a reduced size (doc/model.rst says what they leave out).
 
 ## Use
 
 Tools: the machine's `signoff` command (sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD,
 Verilator, Icarus Verilog, KLayout, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` needs the
-Debian package rumur and installs it when it is missing.
+Debian package rumur and installs it when it is missing. The scan shift and four-state simulations use Icarus Verilog
+and take cell models from the kit's Liberty through Yosys.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check (also on a broken copy, which must fail) |
+| `make signoff` | every stage to GDS as its inputs require, `signoff run signoff/mmu.toml`, then the project's own checks below; it ends in "signed off" only if the verdict is SIGNOFF PASS and every own check passes |
 | `make bench` | the bench runs of design.json in Verilator, outside sign-off |
 | `make model` | the two Murphi models |
-| `make place`, `make cts`, `make route`, `make gds` | the flow by stage, into build/flow/ |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make gds` | the flow by stage, into build/flow/ |
+| `make scan-sim`, `make scan-sim-broken` | shift simulation through the 16 chains of the final netlist (`SCAN_NETLIST=` names another), and the same on a copy with one chain broken, which must fail |
+| `make xsim`, `make xsim-broken` | four-state reset simulation of the RTL in Icarus, and the same with one reset removed, which must fail |
+| `make clock-report`, `make clock-report-broken` | insertion and skew at SS (held to the limits) and FF, and the same on a database without a tree, which must fail |
+| `make vt-share`, `make vt-share-broken` | share of SLVT cells (at most 32%), and the same on a copy with every cell swapped to SLVT, which must fail |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
+| `make power-sources` | the bump feed points for the `[power]` table of signoff/mmu.toml, from this outline |
+| `make handoff` | the hand-off views (GDS, LEF, SS and FF Liberty, SPEF, netlists, SDC) into build/handoff |
 | `make picture` | the placement picture of the README |
 
 build/ should be a link to a folder under /var/cache. Each stage of the flow is redone when the content of its inputs
@@ -81,4 +110,5 @@ changes.
 - doc/interface.rst: the block as seen at its ports, with the outcome where requests meet.
 - doc/design_review.rst: the review of the plan and what covers each finding.
 - doc/model.rst: the protocol models.
+- doc/integration.rst: the hand-off views and the rules for the SoC that instantiates the block.
 - runs/: the runs table and records.
