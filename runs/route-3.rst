@@ -38,11 +38,38 @@ the run was stopped.
 
 route-3 is the committed split: ``flow/global_route.tcl`` repairs setup only and saves ``5_1_global_route.odb``,
 ``flow/route.tcl`` routes in detail from that database with 12 threads, and hold is left to ``flow/eco.tcl`` on
-extracted wires. Its global route and setup repair gave the same figures as route-2. The detailed router, on 12 threads
-and about 20 GB, counted 117,610 violations after its first pass (24 minutes), 40,993 after the second and 39,851 after
-the third, and 32,433 a third of the way through the fourth. It is slow to converge, and the router wrote no report of
-the violations' kinds while it ran, so ``flow/route.tcl`` now writes one after every iteration
-(``-drc_report_iter_step 1``).
+extracted wires. Its global route and setup repair gave the same figures as route-2. The detailed router ran on 12 threads and about 20 GB from 04:37 to 06:38, when it was
+stopped in its eleventh pass because it no longer converged at a useful rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - violations
+     - 117,610
+     - 40,993
+     - 39,851
+     - 12,792
+     - 8,706
+     - 7,106
+     - 6,358
+     - 5,772
+     - 5,501
+     - 5,249
+
+From the fifth pass on, each pass of about 8 minutes removed only 5 to 20% of what was left. The router wrote no
+report of the violations' kinds while it ran, so ``flow/route.tcl`` now writes one after every pass
+(``-drc_report_iter_step 1``), and the next attempt starts from reading where and on which layers they stand.
 
 Not run yet on this database: the hold and setup repair on extracted wires (``flow/eco.tcl``), fill, the GDS stream
 and any sign-off check of the layout. The stream itself was tried on a DEF of ``4_cts.odb`` and wrote a GDS with all

@@ -120,12 +120,12 @@ global router's, and DRC the detailed router's count.
      - route-3.rst
    * - route-3
      - e22c2e3
-     - detailed route, not converged
+     - detailed route, stopped after 10 passes
      - -44.9 (global routes)
      - -495.8 (endpoints)
      - not repaired
      - 65 edges in the trial
-     - 39,851 after 3 iterations
+     - 5,249 after 10 passes
      - not recorded
      - route-3.rst
    * - pre-1

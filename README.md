@@ -40,7 +40,7 @@ below come from commit `e7b119c` and the runs named in the table (records in run
 | insertion and skew at FF | reported | 300 ps and 88 ps | cts-4 |
 | SLVT share | at most 32% | 0.05% at placement | place-4, `make vt-share` |
 | global routing overflow | none | 65 gcell edges over by one or two tracks, 29% average usage | route-3 |
-| detailed routing | no violation | not converged: 117,610 violations after the first pass, 39,851 after the third | route-3 |
+| detailed routing | no violation | not converged: 117,610 violations after the first pass, 5,249 after the tenth, when it was stopped | route-3 |
 | static IR drop, DRC, LVS, power, timing on extracted wires | as the limits | not run: no routed database | |
 
 The size is about twice the estimate. The registers alone come to 16,397 (the plan expected 12,000), and the ports'
