@@ -69,7 +69,16 @@ stopped in its eleventh pass because it no longer converged at a useful rate:
 
 From the fifth pass on, each pass of about 8 minutes removed only 5 to 20% of what was left. The router wrote no
 report of the violations' kinds while it ran, so ``flow/route.tcl`` now writes one after every pass
-(``-drc_report_iter_step 1``), and the next attempt starts from reading where and on which layers they stand.
+(``-drc_report_iter_step 1``).
+
+To see where they stand, the first pass was repeated alone from ``5_1_global_route.odb`` (``detailed_route
+-droute_end_iter 0 -output_drc``, 14 threads, 21 minutes). Of the 57,086 markers that its report places, the most
+common are shorts on M3 (7,816), end-of-line keep-out and spacing on M2 (7,659 and 4,928), spacing on M3 to M5 and
+cut spacing on V3. They crowd into two strips along the macro row: y = 150 to 180 um, just north of its top edge at
+148.8 um, from x = 175 to 325 um (banks 2 and 3 and the walk cache), and y = 20 to 60 um south of it. There the banks'
+request and fill registers, the crossbar and the hold buffers of the macro inputs meet the channels, so the cells'
+M2 and M3 pins are denser than the router can reach. The next attempt lowers the cell density in those strips at
+placement (padding or a partial blockage along both edges of the row) before it changes anything in routing.
 
 Not run yet on this database: the hold and setup repair on extracted wires (``flow/eco.tcl``), fill, the GDS stream
 and any sign-off check of the layout. The stream itself was tried on a DEF of ``4_cts.odb`` and wrote a GDS with all

@@ -61,9 +61,9 @@ candidate so far is the clock-gate enables that miss setup on global routes (rou
 close them, the enables are to be computed a cycle earlier, with that report as the reason.
 
 ### Open
-- Detailed routing of the block has not converged (runs/route-3.rst). Its violations must be read from the router's
-  report before the next attempt; the global route left 65 gcell edges over in a row where wires cross the macro row
-  on M6 alone.
+- Detailed routing of the block has not converged (runs/route-3.rst): 5,249 violations after ten passes, mostly M2
+  and M3 shorts and end-of-line spacing in the strips just north and south of the macro row over banks 2 and 3, where
+  the cells' pins are densest. The next attempt lowers the cell density there at placement.
 - The whole `signoff run signoff/mmu.toml` on a routed database and GDS, with the project's own checks (`make
   signoff`). Only the logic and gate-level checks have run, on the clock-tree netlist (runs/pre-1.rst), and all
   passed. The ECO stage that repairs hold on extracted wires (flow/eco.tcl) and the GDS stream of a routed database
