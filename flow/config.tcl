@@ -94,7 +94,11 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 48
 
 # placement
-set place_density 0.60
+# Placed at 0.60, cells packed to 45-50% of the area in strips along the macro row (about 20 pins per um2) and left
+# a third of the free area empty; the detailed router then stalled at 5,249 violations (runs/route-3.rst). At 0.45,
+# global routing still overflowed in 132 gcells north of banks 2 and 3; at 0.38, in 4 (runs/place-5.rst). Cells
+# occupy about 28% of the area left by the macros, so 0.38 with the padding spreads them over nearly all of it.
+set place_density 0.38
 set place_padding 1
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFLQ* DFFASR* DHL* DLL* SDFL*}
 set setup_margin_ps 0
@@ -122,7 +126,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set route_adjustment 0.25
-set htree_ndr_width {M4 *2 M5 *2 M6 *2 M7 *2}
+# M4 carries the H-tree only from the buffers' pins up to M5: at double width there its via landings gave 2,489
+# Rect Only markers in the first routing pass (runs/route-3.rst), so M4 keeps the default width and double spacing.
+set htree_ndr_width {M5 *2 M6 *2 M7 *2}
 set htree_ndr_spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 
 # finishing

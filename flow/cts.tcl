@@ -254,6 +254,7 @@ foreach pin $macro_clocks {
 }
 puts "cts: [llength $macro_clocks] macro clock pins on buffers of their own"
 
+set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 global_connect
 

@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -52,12 +53,12 @@ foreach inst $changed {
     }
   }
 }
-global_route -end_incremental
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental
 global_connect
 puts "eco: [dict size $nets] nets routed again"
 

@@ -33,8 +33,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
 # Hold is repaired after detailed routing, on extracted wires (flow/eco.tcl). Done here, with every inserted buffer
 # routed again incrementally, it ran for over an hour on 2,521 endpoints without finishing.
+set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
-global_route -end_incremental
+# the overflow left above goes to the detailed router here too
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt
 global_connect
 write_db $build_dir/5_1_global_route.odb
 

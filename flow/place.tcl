@@ -21,7 +21,7 @@ set_dont_use $place_dont_use
 
 # global placement
 set start [clock seconds]
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # scan chains by location: bands from south to north, each a loop that leaves and returns at the west edge
@@ -88,6 +88,7 @@ repair_design
 puts "place: repair_design done at [expr {[clock seconds] - $start}] s"
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 puts "place: repair_timing done at [expr {[clock seconds] - $start}] s"
+set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 check_placement -verbose
 global_connect

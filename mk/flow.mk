@@ -37,13 +37,13 @@ flow_hash_pdn = $(call flow_files_hash,flow/pdn.tcl) $(call flow_config_hash,pow
 flow_hash_place = $(call flow_files_hash,flow/place.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,scan|placement|routing) $(flow_openroad_version)
 flow_hash_cts = $(call flow_files_hash,flow/cts.tcl flow/timing.tcl constraints/mmu_func.sdc) \
-  $(call flow_config_hash,clock tree|routing) $(flow_openroad_version)
+  $(call flow_config_hash,placement|clock tree|routing) $(flow_openroad_version)
 flow_hash_global_route = $(call flow_files_hash,flow/global_route.tcl flow/timing.tcl constraints/mmu_func.sdc) \
-  $(call flow_config_hash,routing) $(flow_openroad_version)
+  $(call flow_config_hash,placement|routing) $(flow_openroad_version)
 flow_hash_route = $(call flow_files_hash,flow/route.tcl flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,routing) $(flow_openroad_version)
 flow_hash_eco = $(call flow_files_hash,flow/eco.tcl flow/timing.tcl constraints/mmu_func.sdc) \
-  $(call flow_config_hash,clock tree|routing) $(flow_openroad_version)
+  $(call flow_config_hash,placement|clock tree|routing) $(flow_openroad_version)
 flow_hash_finish = $(call flow_files_hash,flow/finish.tcl) $(call flow_config_hash,finishing) $(flow_openroad_version)
 
 # run a stage: log under logs/, the log's tail on failure
