@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/mmu.toml
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all ci check-function picture signoff
+.PHONY: all ci check-function picture layout-picture signoff
 
 all: place
 
@@ -21,6 +21,11 @@ picture: place
 	PLACED_DB=build/flow/3_place.odb INSTANCE_LIST=build/picture/instances.txt \
 	  openroad -no_init -exit scripts/dump_instances.tcl > build/picture/dump.log
 	python3 scripts/placement_picture.py build/picture/instances.txt doc/images/mmu_place.png 2.2
+
+# layout picture of the README, from the final DEF (wires of M2 to M7, macros, no supply straps)
+layout-picture: finish
+	python3 scripts/layout_picture.py build/flow/6_final.def doc/images/mmu_layout.png 2.2 \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # Whole sign-off: every stage rebuilt as its inputs require, the command on the finished layout, then the project's
 # own checks of what the command does not measure. Only SIGNOFF PASS with every own check passing is signed off.

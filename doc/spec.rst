@@ -960,7 +960,9 @@ The block has one supply net, VDD, and one ground net, VSS. Signals are routed o
 
 The cells' rails run on M1 and M2 along every row boundary. Straps run horizontally on M8 and vertically on M9, in VDD
 and VSS pairs, and straps of one net are joined by vias wherever they cross. The rails run parallel to the M8 straps, so
-they are joined to the M9 straps by via stacks where they cross them.
+they are joined to the M9 straps by via stacks where they cross them. Each such stack is two cuts wide: stacks as wide
+as the strap put a column of pads on every signal layer from M3 to M7 under each strap, and the detailed router could
+not clear the M3 shorts beside them (runs/route-4.rst).
 
 The supply bars of a macro are horizontal M4 bars across its whole width, VSS every 0.768 um from its lower edge and
 VDD halfway between. An M8 strap over the macro row is placed over a bar of its own net, so that its via stack lands

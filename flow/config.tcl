@@ -84,6 +84,9 @@ set channel_strap_width 0.8
 set m8_pitch 20.0
 set m8_offset 5.0
 set m8_m9_cut_pitch 0.114
+# Cuts across the width of each via stack from an M2 rail to an M9 strap. With the whole strap width (14 cuts) the
+# stacks' pads on M3 to M7 made columns that 43% of the router's second-pass markers touched (runs/route-4.rst).
+set rail_stack_cuts 2
 set bump_pitch 50.0
 
 # scan

@@ -11,8 +11,17 @@ set ::clock_tree_built 1
 read_constraints
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 read_spef -corner ss $build_dir/5_route.spef
 read_spef -corner ff $build_dir/5_route.spef
+set start [clock seconds]
+proc eco_slacks {when} {
+  foreach corner {ss ff} {
+    puts [format "eco: %s: setup %.1f ps, hold %.1f ps at %s" $when [sta::worst_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] $corner]
+  }
+}
+eco_slacks "routed"
 
 # repair on the extracted wires
 set before {}
@@ -20,9 +29,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set eco_hold_margin_ps 5
-global_route -start_incremental
+# No estimate_parasitics here: it would replace the extracted values. Nets that the repair changes are timed with
+# their pin loads alone until they are routed and extracted again below, which errs towards more hold delay.
+global_route -start_incremental -allow_congestion
+puts "eco: incremental global routing ready after [expr {[clock seconds] - $start}] s"
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $setup_margin_ps
+eco_slacks "repaired"
+puts "eco: repair done after [expr {[clock seconds] - $start}] s"
 
 # only new and resized cells move
 set changed {}
@@ -58,12 +72,13 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_connect
 puts "eco: [dict size $nets] nets routed again"
 
 set_thread_count 12
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+puts "eco: detailed routing done after [expr {[clock seconds] - $start}] s"
 write_db $build_dir/5_2_eco.odb
 
 # reports on extracted wires
@@ -75,6 +90,9 @@ foreach corner {ss ff} {
   puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
   puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
 }
+set channel [open $report_dir/eco_drc.rpt]
+puts $report "router_violations [regexp -all {violation type} [read $channel]]"
+close $channel
 close $report
 report_checks -path_delay max -group_path_count 5 -corner ss > $report_dir/eco_paths.txt
 report_checks -path_delay min -group_path_count 5 -corner ff >> $report_dir/eco_paths.txt

@@ -51,7 +51,7 @@ foreach center $channels {
     -pitch $strap_pitch -offset $offset -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $m8_m9_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $m8_m9_cut_pitch -max_columns $rail_stack_cuts
 
 # M8 straps in a grid of their own: beside the rails pdngen takes them for the rails' next level
 define_pdn_grid -name upper -voltage_domains CORE
