@@ -138,3 +138,43 @@ global router's, and DRC the detailed router's count.
      - not run
      - 97,228 synthesized cells
      - pre-1.rst
+   * - place-5a
+     - 2cee3a9 with density 0.45
+     - global route (stopped on overflow after repair)
+     - -35.7 (global routes)
+     - not recorded
+     - +9.3 (FF, after the tree)
+     - 132 gcells
+     - not run
+     - 6,919 hold buffers
+     - place-5.rst
+   * - place-5b
+     - 2cee3a9
+     - global route
+     - -67.4 (global routes, 1 endpoint)
+     - -67.4
+     - -14.2 (FF, global routes)
+     - 4 gcells
+     - not run
+     - 5,897 hold buffers
+     - place-5.rst
+   * - route-4
+     - 2cee3a9, place-5b
+     - detailed route, stopped after 16 passes
+     - -67.4 (global routes)
+     - -67.4
+     - not repaired
+     - 4 gcells
+     - 1,371 after pass 13, mostly against supply stacks
+     - as place-5b
+     - route-4.rst
+   * - route-5
+     - 854e900, place-5c
+     - detailed route, 65 passes; ECO not run
+     - -191.9 (extracted, SS)
+     - not recorded
+     - -22.6 (FF, extracted, before repair)
+     - 4 gcells
+     - 128 (Rect Only on the H-tree)
+     - as place-5b
+     - route-5.rst

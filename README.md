@@ -8,16 +8,17 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![placement](doc/images/mmu_place.png)
 
-The picture is the placed block of run `place-3` (place-4 repeated it exactly) (macros dark, registers coloured by unit: ports blue, banks green,
+The picture is the placed block of run `place-5c` (macros dark, registers coloured by unit: ports blue, banks green,
 dispatcher orange, walkers red, walk cache brown, ACE port teal, invalidate engine yellow, other cells grey), drawn by
 `make picture`.
 
 ## Status
 
 The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size, the flow has run
-through global routing, and the RTL is frozen at commit `4b8455f` (below). The block is **not signed off**: the detailed router has not
-yet given a routed database, so GDS and the whole `signoff run` on a routed layout are still to come. The figures
-below come from commit `e7b119c` and the runs named in the table (records in runs/).
+through detailed routing, and the RTL is frozen at commit `4b8455f` (below). The block is **not signed off**: the
+routed database (route-5) still has 128 router markers and misses setup and hold on extracted wires, and the ECO
+stage, fill, GDS and the whole `signoff run` have not yet run on it. The figures below come from commit `854e900` for
+place-5c and route-5, and from the earlier commits named in runs/runs.rst for the others.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,19 +30,20 @@ below come from commit `e7b119c` and the runs named in the table (records in run
 | gate-level bench, equivalence, RTL match, crossings, structure | pass | all pass on the clock-tree netlist | pre-1 |
 | scan shift through every chain | pass | SCAN PASS, 16 chains | `make scan-sim` on the placed netlist |
 | four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` |
-| size | about 50,000 instances (estimate) | 108,324 placed cells and 10,423 taps | place-4 |
+| size | about 50,000 instances (estimate) | 112,582 placed cells and 10,423 taps | place-5b |
 | utilization at floorplan | 47% | 46.8% | place-4 |
 | outline | 2:1 | 404.8 x 203.0 um core | place-4 |
 | scan | 16 chains, at most 1,000 flops | 16 chains of up to 1,025 (pending) | place-4 |
 | clock period 1.25 ns after the tree | setup and hold met | setup +0.7 ps at SS, hold +0.3 ps at FF, placement estimates | cts-4 |
-| clock period on global routes | setup met | -44.9 ps at SS on 14 clock-gate enables after repair | route-3 |
-| hold on global routes | met at FF | -101.5 ps on 2,521 endpoints before repair (repair moved after detailed routing) | route-2 |
+| clock period on global routes | setup met | -12.9 ps at SS on 6 clock-gate clone enables after repair | place-5c |
+| clock period on extracted wires | setup met | -191.9 ps at SS on walker 9's clock-gate enable, before any repair after routing | route-5 |
+| hold on extracted wires | met at FF | -22.6 ps before repair (miss-port request inputs) | route-5 |
 | insertion and skew at SS | 350 ps and 80 ps | 423 ps and 105 ps on placement estimates (pending) | cts-4, `make clock-report` |
 | insertion and skew at FF | reported | 300 ps and 88 ps | cts-4 |
 | SLVT share | at most 32% | 0.05% at placement | place-4, `make vt-share` |
-| global routing overflow | none | 65 gcell edges over by one or two tracks, 29% average usage | route-3 |
-| detailed routing | no violation | not converged: 117,610 violations after the first pass, 5,249 after the tenth, when it was stopped | route-3 |
-| static IR drop, DRC, LVS, power, timing on extracted wires | as the limits | not run: no routed database | |
+| global routing overflow | none | 4 gcells one track over | place-5c |
+| detailed routing | no violation | 128 markers after 65 passes, 123 of them Rect Only on M5 at the H-tree's double-width via landings | route-5 |
+| static IR drop, DRC, LVS, power, sign-off timing | as the limits | not run: no ECO, fill or GDS yet on the routed database | |
 
 The size is about twice the estimate. The registers alone come to 16,397 (the plan expected 12,000), and the ports'
 request buffers and response queues, the 32-entry miss buffer and the banks' pipelines dominate, so the walker count
@@ -61,15 +63,19 @@ candidate so far is the clock-gate enables that miss setup on global routes (rou
 close them, the enables are to be computed a cycle earlier, with that report as the reason.
 
 ### Open
-- Detailed routing of the block has not converged (runs/route-3.rst): 5,249 violations after ten passes, mostly M2
-  and M3 shorts and end-of-line spacing in the strips just north and south of the macro row over banks 2 and 3, where
-  the cells' pins are densest. The next attempt lowers the cell density there at placement.
+- Routing (runs/route-5.rst): 128 router markers remain, 123 of them Rect Only on M5 where the H-tree's double-width
+  rule meets via landings. Earlier attempts are recorded in runs/route-3.rst and runs/route-4.rst; spreading the cells
+  (runs/place-5.rst) and two-cut supply stacks (runs/route-4.rst) took the router from a stall at thousands of markers
+  to this.
+- Timing on extracted wires: setup -191.9 ps at SS on the clock-gate enables of walker 9 and hold -22.6 ps at FF,
+  both before the ECO stage (flow/eco.tcl), which has not run on a routed database yet. If repair cannot close the
+  enables, the RTL change held as a candidate (enables a cycle earlier) has route-5's report as its reason.
 - The whole `signoff run signoff/mmu.toml` on a routed database and GDS, with the project's own checks (`make
   signoff`). Only the logic and gate-level checks have run, on the clock-tree netlist (runs/pre-1.rst), and all
   passed. The ECO stage that repairs hold on extracted wires (flow/eco.tcl) and the GDS stream of a routed database
   have not run yet; the stream was tried on the clock-tree database only.
-- Clock insertion and skew over the limits on estimates (signoff/pending), and the enables of clock-gate clones that
-  miss setup by up to 45 ps on global routes. The plan's tree of four buffer levels measured worse (runs/cts-4.rst).
+- Clock insertion and skew over the limits (signoff/pending): 441.5 ps and 133.5 ps at SS on place-5b's global routes
+  (runs/place-5.rst). The plan's tree of four buffer levels measured worse (runs/cts-4.rst).
 - `NUM_WALKERS`: the size rule of the plan points to 8. It stays at 12 until routed results show what the size costs.
 - Scan chains of 1,025 flops against the target of 1,000 (signoff/pending).
 - Two mutant survivors, both in the walker: S2AP[0], which is stored in the walk cache and read by nothing that
@@ -99,6 +105,7 @@ and take cell models from the kit's Liberty through Yosys.
 | `make power-sources` | the bump feed points for the `[power]` table of signoff/mmu.toml, from this outline |
 | `make handoff` | the hand-off views (GDS, LEF, SS and FF Liberty, SPEF, netlists, SDC) into build/handoff |
 | `make picture` | the placement picture of the README |
+| `make layout-picture` | a picture of the final layout (wires of M2 to M7 and the macros) from the final DEF; not yet run on a routed database |
 
 build/ should be a link to a folder under /var/cache. Each stage of the flow is redone when the content of its inputs
 changes.
