@@ -7,9 +7,9 @@ macros as grey boxes, the core outline in black. Supply rails and straps (SPECIA
 picture stays readable when small. SCALE is in pixels per micron.
 """
 import re
-import struct
 import sys
-import zlib
+
+from png_writer import write_png
 
 def_file, picture, scale, *macro_lefs = sys.argv[1:]
 scale = float(scale)
@@ -115,18 +115,7 @@ for y in range(y0, y1, step):
     put(x0, y, (0, 0, 0))
     put(x1 - 1, y, (0, 0, 0))
 
-raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(picture, "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n")
-    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    out.write(chunk(b"IEND", b""))
+write_png(picture, pixels, width, height)
 counts = ", ".join("%s %d" % (layer, len(segments[layer])) for layer in order)
 print("picture: wrote %s, %d x %d, %d macros, wire segments %s" % (picture, width, height, len(macros), counts))
 if not macros or not any(segments.values()):

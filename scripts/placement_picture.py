@@ -1,6 +1,6 @@
 import sys
-import zlib
-import struct
+
+from png_writer import write_png
 
 instance_list, picture, scale = sys.argv[1], sys.argv[2], float(sys.argv[3])
 
@@ -40,16 +40,5 @@ with open(instance_list) as lines:
             for x in range(max(0, int(left)), min(width, max(int(left) + 1, int(right)))):
                 pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
 
-raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-
-with open(picture, "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n")
-    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    out.write(chunk(b"IEND", b""))
+write_png(picture, pixels, width, height)
 print("picture: wrote %s, %d x %d" % (picture, width, height))
