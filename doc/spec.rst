@@ -958,22 +958,26 @@ Power grid
 The block has one supply net, VDD, and one ground net, VSS. Signals are routed on M1 to M7 and the grid uses M8 and M9
 (the specification's top signal and supply layers).
 
-The cells' rails run on M1 and M2 along every row boundary. Straps run horizontally on M8 and vertically on M9, in VDD
-and VSS pairs, and straps of one net are joined by vias wherever they cross. The rails run parallel to the M8 straps, so
-they are joined to the M9 straps by via stacks where they cross them. Each such stack is two cuts wide: stacks as wide
-as the strap put a column of pads on every signal layer from M3 to M7 under each strap, and the detailed router could
-not clear the M3 shorts beside them (runs/route-4.rst).
+The cells' rails run on M1 and M2 along every row boundary, VSS on even multiples of the row height from the core's
+lower edge and VDD on odd ones. Straps run vertically on M9 in VDD and VSS pairs, and horizontally on M8, where each
+strap is 0.36 um wide and centred on a rail of its own net, every 19.98 um (37 rail pairs). Straps of one net are joined
+by vias wherever they cross. The rails run parallel to the M8 straps, so they are joined to the M9 straps by via stacks
+where they cross them. Each such stack is two cuts wide: stacks as wide as the strap put a column of pads on every
+signal layer from M3 to M7 under each strap, and the detailed router could not clear the M3 shorts beside them
+(runs/route-4.rst). The stacks of the other net's rails pass through M8 beside each strap. The M8 strap is narrow so
+that their pads clear it: straps 1.6 um wide covered three rails of the other net, whose stacks shorted VDD to VSS on
+M8 (runs/signoff-1.rst). The stack of the rail under a strap ends at M8, where the strap joins it to M9.
 
 The supply bars of a macro are horizontal M4 bars across its whole width, VSS every 0.768 um from its lower edge and
-VDD halfway between. An M8 strap over the macro row is placed over a bar of its own net, so that its via stack lands
-on the bar. A row segment in a channel lies between two macros and is only a few um long, so it cannot be fed from the
-bands. Each channel therefore gets its own VDD and VSS straps on M9, placed by query on the channel, which join its
-rails and the M8 straps that cross the row.
+VDD halfway between. The M9 straps reach them by via stacks four cuts wide, since stacks across a whole strap's width
+left M7 pads wider than M7's limit of 0.64 um. A row segment in a channel lies between two macros and is only a few um
+long, so it cannot be fed from the bands. Each channel therefore gets its own VDD and VSS straps on M9, placed by
+query on the channel, which join its rails.
 
 The supply comes from the SoC's bumps, on a 50 um grid over the block with VDD and VSS alternating in both directions.
 For sign-off the grid is centered on the core. The bump sites lie at x = 34 + 50i um (i = 0 to 6) and y = 17 + 50j um
 (j = 0 to 3) from the core's lower left corner, VDD where i + j is even and VSS where it is odd, 14 of each. Each site
-feeds its net at the nearest crossing of an M8 and an M9 strap of that net. Inside the grid no point is more than
+feeds its net on the nearest M9 strap of that net, at the site's height. Inside the grid no point is more than
 50 um from a bump of each net, and at the corners of the core the distance is about 75 um.
 
 .. list-table:: Static drop budget

@@ -81,12 +81,20 @@ set rail_pitch 0.54
 set strap_width 1.6
 set strap_spacing 1.6
 set channel_strap_width 0.8
-set m8_pitch 20.0
+set m8_width 0.36
+# 37 rail pairs
+set m8_pitch 19.98
 set m8_offset 5.0
+# rows from a VSS strap's centre to the VDD strap's
+set m8_pair_rows 7
 set m8_m9_cut_pitch 0.114
 # Cuts across the width of each via stack from an M2 rail to an M9 strap. With the whole strap width (14 cuts) the
 # stacks' pads on M3 to M7 made columns that 43% of the router's second-pass markers touched (runs/route-4.rst).
 set rail_stack_cuts 2
+set rail_stack_margin 0.0
+# Cuts across each stack from an M4 macro bar to an M9 strap: a full strap's width made M7 pads over the 0.64 um
+# maximum width.
+set macro_stack_cuts 4
 set bump_pitch 50.0
 
 # scan
@@ -125,6 +133,10 @@ set skew_aim_ps 60
 set hold_buffer_percent 30
 
 # routing
+# On route-5's extracted wires, nets carried 12 to 27% more capacitance than on global-route estimates, and setup
+# lost up to 180 ps where one gate drove a clock-gate enable across the block. Setup is repaired with this much to
+# spare after global routing.
+set route_setup_margin_ps 60
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
@@ -135,5 +147,8 @@ set htree_ndr_width {M5 *2 M6 *2 M7 *2}
 set htree_ndr_spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 
 # finishing
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decap cells fill most of the gaps, as in the platform's own flow: plain fill of one or two sites left 1.36 million
+# fill instances in the final database.
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_R}

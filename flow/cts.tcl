@@ -264,6 +264,9 @@ read_sdc constraints/mmu_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+# The clones of each clock gate share its enable and test-enable nets, which span the gate's registers across the
+# block: unbuffered, they reached 2.5 ns of slew at sign-off (runs/signoff-1.rst).
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
@@ -273,6 +276,11 @@ global_connect
 # reports
 estimate_parasitics -placement
 set report [open $report_dir/cts_clock.txt w]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+puts $report "slew_and_capacitance_violations [regexp -all -line {^\S+.*\(VIOLATED\)$} $electrical]"
+
 foreach corner {ss ff} {
   puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
   puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]

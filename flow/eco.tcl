@@ -12,9 +12,13 @@ read_constraints
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set start [clock seconds]
+
+# global routes for the nets that the repair changes
+global_route -start_incremental -allow_congestion
 read_spef -corner ss $build_dir/5_route.spef
 read_spef -corner ff $build_dir/5_route.spef
-set start [clock seconds]
+puts "eco: global routes and extracted wires read after [expr {[clock seconds] - $start}] s"
 proc eco_slacks {when} {
   foreach corner {ss ff} {
     puts [format "eco: %s: setup %.1f ps, hold %.1f ps at %s" $when [sta::worst_slack -max -corner $corner] \
@@ -24,17 +28,30 @@ proc eco_slacks {when} {
 eco_slacks "routed"
 
 # repair on the extracted wires
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 set eco_hold_margin_ps 5
-# No estimate_parasitics here: it would replace the extracted values. Nets that the repair changes are timed with
-# their pin loads alone until they are routed and extracted again below, which errs towards more hold delay.
-global_route -start_incremental -allow_congestion
-puts "eco: incremental global routing ready after [expr {[clock seconds] - $start}] s"
+# Setup is repaired by sizing and threshold swaps only. Every other move ran into the incremental global routes of
+# the routed database: rebuffering stopped on a net whose route missed two of its pins (RSZ-0074, also with every
+# guide cleared first), and with estimated global-route parasitics the update of the changed routes failed (GRT-0703).
+repair_timing -setup -setup_margin $setup_margin_ps -sequence "vt_swap,sizeup" -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $setup_margin_ps
 eco_slacks "repaired"
 puts "eco: repair done after [expr {[clock seconds] - $start}] s"
 
@@ -57,7 +74,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# nets on those cells lose their wires and are routed again
+# nets on those cells, and any other net whose pins changed, lose their wires
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -65,6 +82,13 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![dict exists $nets $name] && (![dict exists $pins_before $name] ||
+      [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set nets $name $net
   }
 }
 foreach net [dict values $nets] {

@@ -30,7 +30,7 @@ puts "route: $htree_nets H-tree nets at double width and spacing"
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $route_setup_margin_ps
 # Hold is repaired after detailed routing, on extracted wires (flow/eco.tcl). Done here, with every inserted buffer
 # routed again incrementally, it ran for over an hour on 2,521 endpoints without finishing.
 set_placement_padding -global -left $place_padding -right $place_padding

@@ -55,15 +55,116 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $m8_m9_cut_pitch -max_colu
 
 # M8 straps in a grid of their own: beside the rails pdngen takes them for the rails' next level
 define_pdn_grid -name upper -voltage_domains CORE
-add_pdn_stripe -grid upper -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch -offset $m8_offset
+# Each M8 strap is centred on a rail of its own net and is narrow enough to clear the stacks of the other net's rails
+# on either side, which pass through M8 to the M9 straps. VSS rails lie on even multiples of the row height,
+# and an offset places a strap's centre.
+set row_height [expr {$rail_pitch / 2}]
+set vss_offset [expr {$rail_pitch * round($m8_offset / $rail_pitch)}]
+set vdd_offset [expr {$vss_offset + $row_height * $m8_pair_rows}]
+add_pdn_stripe -grid upper -layer M8 -width $m8_width -pitch $m8_pitch -offset $vss_offset -nets VSS
+add_pdn_stripe -grid upper -layer M8 -width $m8_width -pitch $m8_pitch -offset $vdd_offset -nets VDD
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # macro supply bars on M4, reached by stacks where the M9 straps cross them
 # A parallel M8 strap would join them by stacks as wide as the macro, which close M5 and M7 to routes across.
 define_pdn_grid -name macros -macro -cells $macro_masters -halo {0 0 0 0} -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $m8_m9_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $m8_m9_cut_pitch -max_columns $macro_stack_cuts
 
 pdngen
+
+# The stack of the rail under an M8 strap ends in V8 cuts that merge with the strap's own via array (V8 width and
+# spacing in the deck). Those stacks stop at M8, where the strap takes them to M9 through its array.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m8 [[[ord::get_db] getTech] findLayer M8]
+set margin [expr {round($rail_stack_margin * $dbu)}]
+set stopped 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set straps {}
+  set tops {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set via [$box getBlockVia]
+      if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] >= round($m8_width * $dbu)} {
+        lappend straps $box
+      } elseif {[$box isVia] && $via ne "NULL" && [regexp {^via8_9_.*_1_[12]_114_114$} [$via getName]]} {
+        lappend tops $box
+      }
+    }
+  }
+  foreach top $tops {
+    set x [expr {([$top xMin] + [$top xMax]) / 2}]
+    set y [expr {([$top yMin] + [$top yMax]) / 2}]
+    foreach strap $straps {
+      if {$x < [$strap xMin] || $x > [$strap xMax] || $y < [$strap yMin] - $margin || $y > [$strap yMax] + $margin} {
+        continue
+      }
+      set swire [$top getSWire]
+      foreach pad [[$top getBlockVia] getBoxes] {
+        if {[$pad getTechLayer] eq $m8} {
+          set x0 [expr {$x + [$pad xMin]}]
+          set x1 [expr {$x + [$pad xMax]}]
+          set y0 [expr {$y + [$pad yMin]}]
+          set y1 [expr {$y + [$pad yMax]}]
+        }
+      }
+      odb::dbSBox_destroy $top
+      if {$y0 < [$strap yMin]} {
+        odb::dbSBox_create $swire $m8 $x0 $y0 $x1 [$strap yMin] STRIPE
+      } elseif {$y1 > [$strap yMax]} {
+        odb::dbSBox_create $swire $m8 $x0 [$strap yMax] $x1 $y1 STRIPE
+      }
+      incr stopped
+      break
+    }
+  }
+}
+puts "pdn: $stopped rail stacks end at an M8 strap"
+
+# M8 of one net must not touch a strap of the other
+set shorts 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] other [list [$block findNet VSS] [$block findNet VDD]] {
+  set straps {}
+  foreach swire [$other getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] >= round($m8_width * $dbu)} {
+        lappend straps $box
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set shapes {}
+      if {![$box isVia]} {
+        if {[$box getTechLayer] eq $m8} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      } elseif {[set via [$box getBlockVia]] ne "NULL"} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach pad [$via getBoxes] {
+          if {[$pad getTechLayer] eq $m8} {
+            lappend shapes [list [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] [expr {$x + [$pad xMax]}] \
+              [expr {$y + [$pad yMax]}]]
+          }
+        }
+      }
+      foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        foreach strap $straps {
+          if {$x1 >= [$strap xMin] && $x0 <= [$strap xMax] && $y1 >= [$strap yMin] && $y0 <= [$strap yMax]} {
+            if {[incr shorts] <= 10} {
+              puts "pdn: [$net getName] M8 at [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] touches a strap ([expr {[$box isVia] ? [[$box getBlockVia] getName] : {wire}}])"
+            }
+          }
+        }
+      }
+    }
+  }
+}
+if {$shorts > 0} {
+  error "pdn: $shorts M8 shapes touch a strap of the other net"
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -178,3 +178,34 @@ global router's, and DRC the detailed router's count.
      - 128 (Rect Only on the H-tree)
      - as place-5b
      - route-5.rst
+   * - eco-1
+     - 2193e31 to this commit, route-5
+     - ECO repair (eight attempts); detailed routing stopped after 25 minutes
+     - -42.8 (resizer's figure, SS, not extracted)
+     - -561.4 (endpoints)
+     - +5.0 (FF, resizer's figure)
+     - not run
+     - 12,915 at 90% of pass 0, a new routing
+     - 820 resized, 14 hold buffers
+     - eco-1.rst
+   * - signoff-1
+     - 854e900 database, 2193e31 finishing
+     - whole sign-off run, SIGNOFF FAIL
+     - -191.9 (extracted, SS)
+     - -31,780 (endpoints)
+     - -35.2 (FF, extracted)
+     - 4 gcells (route-5)
+     - 1,969 deck markers beyond a stock block's; VDD shorted to VSS
+     - 120,448 cells, 1,360,202 fill
+     - signoff-1.rst
+   * - place-6
+     - this commit
+     - global route; detailed routing not run
+     - +54.7 (global routes)
+     - 0
+     - -24.4 (FF, global routes, before repair)
+     - no congestion report written
+     - not run
+     - 120,876 cells in the legaliser's count
+     - signoff-1.rst
+

@@ -2,9 +2,9 @@
 
 usage: python3 scripts/layout_picture.py DEF PNG SCALE MACRO_LEF...
 
-Signal and clock wires of M2 to M7 as one-pixel lines in a colour for each layer (upper layers drawn last), the
-macros as grey boxes, the core outline in black. Supply rails and straps (SPECIALNETS) are left out, so that the
-picture stays readable when small. SCALE is in pixels per micron.
+Signal and clock wires of M2 to M7 as a density map: each pixel takes the layers' colours in proportion to their
+wire length in it, and is the darker the more wire it holds. The macros are drawn over it as grey boxes, the core
+outline in black. Supply rails and straps (SPECIALNETS) are left out. SCALE is in pixels per micron.
 """
 import re
 import sys
@@ -85,35 +85,58 @@ height = int((y1 - y0) / units * scale) + 1
 pixels = bytearray([255]) * (width * height * 3)
 
 
-def put(x, y, colour):
+def pixel(x, y):
     column = int((x - x0) / units * scale)
     row = height - 1 - int((y - y0) / units * scale)
     if 0 <= column < width and 0 <= row < height:
-        offset = (row * width + column) * 3
-        pixels[offset:offset + 3] = bytes(colour)
+        return row * width + column
+    return None
 
 
-for box in macros:
-    for x in range(box[0], box[2], max(1, int(units / scale))):
-        for y in range(box[1], box[3], max(1, int(units / scale))):
-            put(x, y, (90, 90, 90))
-
+# wire length per pixel and layer, in steps of half a pixel
 step = max(1, int(units / scale / 2))
+density = {layer: [0] * (width * height) for layer in order}
 for layer in order:
+    counts = density[layer]
     for (ax, ay), (bx, by) in segments[layer]:
         if ax == bx:
-            for y in range(min(ay, by), max(ay, by) + 1, step):
-                put(ax, y, colours[layer])
+            points = ((ax, y) for y in range(min(ay, by), max(ay, by) + 1, step))
         else:
-            for x in range(min(ax, bx), max(ax, bx) + 1, step):
-                put(x, ay, colours[layer])
+            points = ((x, ay) for x in range(min(ax, bx), max(ax, bx) + 1, step))
+        for x, y in points:
+            index = pixel(x, y)
+            if index is not None:
+                counts[index] += 1
+
+# shade: a pixel at the 75th percentile of wire or more takes the full colour
+totals = [sum(density[layer][index] for layer in order) for index in range(width * height)]
+ranked = sorted(total for total in totals if total)
+full = ranked[int(len(ranked) * 0.75)] if ranked else 1
+for index, total in enumerate(totals):
+    if not total:
+        continue
+    weight = min(1.0, total / full)
+    colour = [sum(density[layer][index] * colours[layer][channel] for layer in order) / total for channel in range(3)]
+    pixels[index * 3:index * 3 + 3] = bytes(int(255 - weight * (255 - value)) for value in colour)
+
+for box in macros:
+    for x in range(box[0], box[2], step):
+        for y in range(box[1], box[3], step):
+            edge = x - box[0] < 2 * step or box[2] - x <= 2 * step or y - box[1] < 2 * step or box[3] - y <= 2 * step
+            index = pixel(x, y)
+            if index is not None:
+                pixels[index * 3:index * 3 + 3] = bytes((60, 60, 60) if edge else (170, 170, 170))
 
 for x in range(x0, x1, step):
-    put(x, y0, (0, 0, 0))
-    put(x, y1 - 1, (0, 0, 0))
+    for y in (y0, y1 - 1):
+        index = pixel(x, y)
+        if index is not None:
+            pixels[index * 3:index * 3 + 3] = bytes(3)
 for y in range(y0, y1, step):
-    put(x0, y, (0, 0, 0))
-    put(x1 - 1, y, (0, 0, 0))
+    for x in (x0, x1 - 1):
+        index = pixel(x, y)
+        if index is not None:
+            pixels[index * 3:index * 3 + 3] = bytes(3)
 
 write_png(picture, pixels, width, height)
 counts = ", ".join("%s %d" % (layer, len(segments[layer])) for layer in order)

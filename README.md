@@ -6,44 +6,52 @@ that read descriptors by ReadOnce on an ACE5-Lite manager port, keeps a 256-entr
 the invalidate channel, which also carries context and control writes. It is built flat in ASAP7 at 800 MHz with
 16 `fakeram_256x128` TLB ways and 2 `fakeram_256x64` walk-cache macros.
 
-![placement](doc/images/mmu_place.png)
+![layout](doc/images/mmu_layout.png)
 
-The picture is the placed block of run `place-5c` (macros dark, registers coloured by unit: ports blue, banks green,
-dispatcher orange, walkers red, walk cache brown, ACE port teal, invalidate engine yellow, other cells grey), drawn by
-`make picture`.
+The picture is the routed block of run `route-5` as the sign-off run `signoff-1` read it: wire density of M2 to M7
+(darker where more wire runs, tinted by layer) around the row of 18 macros, drawn by `make layout-picture`. The
+placement picture of run `place-5c` is doc/images/mmu_place.png (`make picture`).
 
 ## Status
 
-The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size, the flow has run
-through detailed routing, and the RTL is frozen at commit `4b8455f` (below). The block is **not signed off**: the
-routed database (route-5) still has 128 router markers and misses setup and hold on extracted wires, and the ECO
-stage, fill, GDS and the whole `signoff run` have not yet run on it. The figures below come from commit `854e900` for
-place-5c and route-5, and from the earlier commits named in runs/runs.rst for the others.
+The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size, and the RTL is
+frozen at commit `4b8455f` (below). The block is **not signed off**. The first whole `signoff run` (signoff-1,
+runs/signoff-1.rst) read route-5's routed database, filled and streamed without the ECO stage, and gave SIGNOFF FAIL:
+setup, hold, slew and capacitance, clocks at the port registers, static drop, DRC and LVS miss, and every miss stands
+in signoff/pending. Its LVS found VDD shorted to VSS through the M8 straps. The power grid, the fill, the repair after
+the clock tree and the margin of the repair after global routing have changed since, in the commit that brings this
+README. On the new grid an unrouted database passes DRC and has no short, but no routed database of the changed flow
+exists yet. Figures below come from commit `854e900` for place-5c,
+route-5 and signoff-1 (signoff-1 at commit `2193e31`'s finishing script), and from the earlier commits named in
+runs/runs.rst for the others.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, function-2 |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, function-2 |
-| bench runs | all pass | 12 of 12 | function-2 |
-| line and branch coverage | 90% | 99.7% and 99.5% | function-2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | function-2 |
-| gate-level bench, equivalence, RTL match, crossings, structure | pass | all pass on the clock-tree netlist | pre-1 |
-| scan shift through every chain | pass | SCAN PASS, 16 chains | `make scan-sim` on the placed netlist |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, signoff-1 |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, signoff-1 |
+| bench runs | all pass | 15 of 15 items | signoff-1 |
+| line and branch coverage | 90% | 99.7% and 99.5% (function-2), pass | signoff-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | pass, two survivors in the walker | signoff-1 |
+| gate-level bench, equivalence, RTL match, crossings, structure | pass | all pass on the routed netlist | signoff-1 |
+| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 1,025, 1,153 shifts | `make scan-sim` on signoff-1's netlist |
 | four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` |
-| size | about 50,000 instances (estimate) | 112,582 placed cells and 10,423 taps | place-5b |
+| size | about 50,000 instances (estimate) | 120,448 cells after routing, 10,423 taps, 18 macros | signoff-1, `make vt-share` |
 | utilization at floorplan | 47% | 46.8% | place-4 |
 | outline | 2:1 | 404.8 x 203.0 um core | place-4 |
 | scan | 16 chains, at most 1,000 flops | 16 chains of up to 1,025 (pending) | place-4 |
-| clock period 1.25 ns after the tree | setup and hold met | setup +0.7 ps at SS, hold +0.3 ps at FF, placement estimates | cts-4 |
-| clock period on global routes | setup met | -12.9 ps at SS on 6 clock-gate clone enables after repair | place-5c |
-| clock period on extracted wires | setup met | -191.9 ps at SS on walker 9's clock-gate enable, before any repair after routing | route-5 |
-| hold on extracted wires | met at FF | -22.6 ps before repair (miss-port request inputs) | route-5 |
-| insertion and skew at SS | 350 ps and 80 ps | 423 ps and 105 ps on placement estimates (pending) | cts-4, `make clock-report` |
-| insertion and skew at FF | reported | 300 ps and 88 ps | cts-4 |
-| SLVT share | at most 32% | 0.05% at placement | place-4, `make vt-share` |
+| setup at SS, extracted wires | met | -191.9 ps, 826 endpoints (pending) | signoff-1 |
+| hold at FF, extracted wires | met | -35.2 ps, 242 endpoints (pending) | signoff-1 |
+| slew and capacitance | Liberty's and the SDC's limits | 7,176 pins over 320 ps slew at SS, 22 over capacitance (pending) | signoff-1 |
+| insertion and skew at SS | 350 ps and 80 ps | 386.7 ps and 124.5 ps (pending) | `make clock-report` on signoff-1's database |
+| insertion and skew at FF | reported | 275.3 ps and 102.1 ps | `make clock-report` on signoff-1's database |
+| SLVT share | at most 32% | 0.7% | `make vt-share` on signoff-1's database |
 | global routing overflow | none | 4 gcells one track over | place-5c |
-| detailed routing | no violation | 128 markers after 65 passes, 123 of them Rect Only on M5 at the H-tree's double-width via landings | route-5 |
-| static IR drop, DRC, LVS, power, sign-off timing | as the limits | not run: no ECO, fill or GDS yet on the routed database | |
+| detailed routing | no violation | 128 router markers, Rect Only on the H-tree's M5 via landings | route-5 |
+| DRC, rules beyond a stock block's | none | 1,969 markers in 9 rules (pending) | signoff-1 |
+| LVS | no short or open | VDD shorted to VSS; no open (pending) | signoff-1 |
+| static IR drop | 2% on each net | 6.8% on VDD, 6.9% on VSS (pending) | signoff-1 |
+| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew | 68.1 ps, 65.3 ps at TT (pending) | signoff-1 |
+| constraints, exceptions, power | pass | pass | signoff-1 |
 
 The size is about twice the estimate. The registers alone come to 16,397 (the plan expected 12,000), and the ports'
 request buffers and response queues, the 32-entry miss buffer and the banks' pipelines dominate, so the walker count
@@ -55,29 +63,34 @@ stays at 12, and the choice is listed as open below.
 
 ### RTL freeze
 
-The RTL is frozen at commit `4b8455f`, the last commit that changed rtl/. The runs of the flow up to routing called
-for no RTL change: timing met at placement and after the clock tree, the gate-level bench, equivalence and the RTL
-match passed on the clock-tree netlist, and the four-state reset simulation found no unknown control output. Later RTL
-changes need a reason from a report, a review finding or a failing test, and each is named in its commit. The one
-candidate so far is the clock-gate enables that miss setup on global routes (route-3): if repair after routing cannot
-close them, the enables are to be computed a cycle earlier, with that report as the reason.
+The RTL is frozen at commit `4b8455f`, the last commit that changed rtl/. Later RTL changes need a reason from a
+report, a review finding or a failing test, and each is named in its commit. The one candidate so far is the
+clock-gate enables, which miss setup on extracted wires by up to 191.9 ps (signoff-1): one gate decodes each enable and
+drives the gate's clones across its registers. If buffering them after the tree and repair with margin after global
+routing (both now in the flow) cannot close them, the enables are to be computed a cycle earlier, with that report as
+the reason.
 
 ### Open
-- Routing (runs/route-5.rst): 128 router markers remain, 123 of them Rect Only on M5 where the H-tree's double-width
-  rule meets via landings. Earlier attempts are recorded in runs/route-3.rst and runs/route-4.rst; spreading the cells
-  (runs/place-5.rst) and two-cut supply stacks (runs/route-4.rst) took the router from a stall at thousands of markers
-  to this.
-- Timing on extracted wires: setup -191.9 ps at SS on the clock-gate enables of walker 9 and hold -22.6 ps at FF,
-  both before the ECO stage (flow/eco.tcl), which has not run on a routed database yet. If repair cannot close the
-  enables, the RTL change held as a candidate (enables a cycle earlier) has route-5's report as its reason.
-- The whole `signoff run signoff/mmu.toml` on a routed database and GDS, with the project's own checks (`make
-  signoff`). Only the logic and gate-level checks have run, on the clock-tree netlist (runs/pre-1.rst), and all
-  passed. The ECO stage that repairs hold on extracted wires (flow/eco.tcl) and the GDS stream of a routed database
-  have not run yet; the stream was tried on the clock-tree database only.
-- Clock insertion and skew over the limits (signoff/pending): 441.5 ps and 133.5 ps at SS on place-5b's global routes
-  (runs/place-5.rst). The plan's tree of four buffer levels measured worse (runs/cts-4.rst).
+- A routed database of the current flow. The changes since route-5: M8 straps narrow and centred on rails of their own
+  net, macro via stacks four cuts wide (doc/spec.rst, power grid), decap fill (355,606 fill instances instead of
+  1,360,202), `repair_design` after the clock tree (92 slew and 13 capacitance violations then, on placement
+  estimates), and 60 ps of setup margin in the repair after global routing. On a filled, unrouted database of the new
+  grid, drc passes and lvs finds no short (runs/signoff-1.rst). Global routing of it has run; detailed routing,
+  ECO, fill and the whole sign-off run have not.
+- Timing on extracted wires: setup -191.9 ps at SS on the walkers' and banks' clock-gate enables and hold -35.2 ps
+  at FF (signoff-1). The ECO stage (flow/eco.tcl) can only size and swap thresholds on a routed database in this
+  OpenROAD (runs/eco-1.rst: rebuffering stops with RSZ-0074), which took setup to -42.8 ps by its own figures, and its
+  detailed routing did not stay incremental: it began a whole new routing, about as long as route-5's 2.5 hours.
+- Slew and capacitance: the clones' enable and test-enable nets, unbuffered in route-5 (signoff-1).
+- DRC on the H-tree: 45 markers of M5 to M7 width and bend rules where the double-width wires meet vias, the same
+  places as route-5's 128 Rect Only router markers. The H-tree's rule or its via landings have to change.
+- Clock insertion and skew over the limits (signoff/pending): 386.7 ps and 124.5 ps at SS on route-5's extracted
+  wires. The plan's tree of four buffer levels measured worse (runs/cts-4.rst).
 - `NUM_WALKERS`: the size rule of the plan points to 8. It stays at 12 until routed results show what the size costs.
 - Scan chains of 1,025 flops against the target of 1,000 (signoff/pending).
+- Placement appends its counts to reports/place_area.txt, which a rerun in the same build folder does not empty. The
+  scan shift simulation reads the chain lengths there and failed on such a folder (16 of 16 chains wrong after 128
+  shifts); it passed with the report of a fresh placement.
 - Two mutant survivors, both in the walker: S2AP[0], which is stored in the walk cache and read by nothing that
   reaches the ports, and bit 1 of the stage-2 level, which is overwritten before every use (equivalent by reasoning,
   not proved by the tool).
@@ -105,7 +118,7 @@ and take cell models from the kit's Liberty through Yosys.
 | `make power-sources` | the bump feed points for the `[power]` table of signoff/mmu.toml, from this outline |
 | `make handoff` | the hand-off views (GDS, LEF, SS and FF Liberty, SPEF, netlists, SDC) into build/handoff |
 | `make picture` | the placement picture of the README |
-| `make layout-picture` | a picture of the final layout (wires of M2 to M7 and the macros) from the final DEF; not yet run on a routed database |
+| `make layout-picture` | the layout picture of the README (wire density of M2 to M7 and the macros) from the final DEF |
 
 build/ should be a link to a folder under /var/cache. Each stage of the flow is redone when the content of its inputs
 changes.
