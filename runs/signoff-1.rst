@@ -113,8 +113,24 @@ The drop is 6.8% on VDD and 6.9% on VSS, worst at the walk cache's two macros (4
 ``ir/VDD.voltage.csv``, 110,472 of the 130,855 supply pins of cells other than fill and macros lie beyond 2% (below
 0.686 V of 0.7 V), and the worst of them, a clock leaf buffer at (329.7, 57.5) um, at 5.4%. The drop is spread over
 the block rather than held at one spot, so the grid itself is too resistive for the workload's power at these bump
-points. Its rails reach the M9 straps through stacks two cuts wide. The cause has not been analysed further, and the
-new grid has not been judged for drop.
+points. Its rails reach the M9 straps through stacks two cuts wide. The analysis's own summary (``ir/VDD.log``)::
+
+  Average IR drop  : 2.06e-02 V
+  Worstcase IR drop: 4.77e-02 V
+  Maximum current    : 8.65e-03 A
+
+The worst drop in each 50 um square of the core, in % of 0.7 V (north up, west left)::
+
+  2.3 2.7 2.9 2.9 3.5 3.5 3.0 2.9 0.5
+  3.2 4.5 4.6 3.9 4.4 4.9 5.0 4.0 2.4
+  4.0 5.6 5.6 4.7 5.3 6.1 6.7 4.0 2.6
+  3.2 4.8 4.8 3.7 4.4 5.2 6.8 3.6 2.5
+  3.3 4.3 4.3 3.8 4.4 4.9 4.8 4.4 2.8
+
+Even the squares that hold bump points drop 2 to 4%, and each bump feeds the grid at a single point on one M9 strap
+(``[power]`` of ``signoff/mmu.toml``, from ``flow/bumps.tcl``), which carries up to 8.65 mA into the thin M9. A bump
+pad spans several straps; feeding each bump at points on every strap of its net under the pad is the first change to
+try. The new grid has not been judged for drop.
 
 Own checks on the same database
 -------------------------------

@@ -82,6 +82,9 @@ the reason.
   OpenROAD (runs/eco-1.rst: rebuffering stops with RSZ-0074), which took setup to -42.8 ps by its own figures, and its
   detailed routing did not stay incremental: it began a whole new routing, about as long as route-5's 2.5 hours.
 - Slew and capacitance: the clones' enable and test-enable nets, unbuffered in route-5 (signoff-1).
+- Static drop of 6.8% against 2% (signoff-1), spread over the block. Each bump feeds the grid at one point on one M9
+  strap; feeding it on every strap of its net under the pad is the first change to try, and the new grid is still to
+  be judged.
 - DRC on the H-tree: 45 markers of M5 to M7 width and bend rules where the double-width wires meet vias, the same
   places as route-5's 128 Rect Only router markers. The H-tree's rule or its via landings have to change.
 - Clock insertion and skew over the limits (signoff/pending): 386.7 ps and 124.5 ps at SS on route-5's extracted
