@@ -79,3 +79,8 @@ min = 4000
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 7
+
+# outline at RTL freeze: a 2:1 core at 47% utilization of the frozen netlist (404.8 x 203.0 um core, 4.32 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 87600
