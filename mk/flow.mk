@@ -61,7 +61,7 @@ endef
 
 .PHONY: synth floorplan pdn place cts global-route route eco finish gds ci-place signoff-early check-floorplan \
   check-floorplan-broken clock-report clock-report-broken vt-share vt-share-broken \
-  power-sources clean-flow FORCE
+  power-sources unit-size clean-flow FORCE
 
 $(FLOW_DIR)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -172,6 +172,17 @@ vt-share-broken: place
 	  { echo "flow: vt_share failed the SLVT-only database for another reason"; \
 	    tail -n 5 $(FLOW_DIR)/logs/vt_share_broken.log; exit 1; }
 	@echo "flow: vt_share fails an SLVT-only database, as it must"
+
+# cells and flops by unit at two walker counts, and the flat netlist at each
+UNIT_SIZE_DIR := $(FLOW_DIR)/unit_size
+UNIT_SIZE_WALKERS := 8 12
+
+unit-size:
+	@mkdir -p $(UNIT_SIZE_DIR) $(FLOW_DIR)/logs
+	UNIT_SIZE_DIR=$(UNIT_SIZE_DIR) UNIT_SIZE_WALKERS='$(UNIT_SIZE_WALKERS)' FLOW_RTL='$(FLOW_RTL_FILES)' \
+	  $(FLOW_YOSYS) -c scripts/unit_size.tcl > $(FLOW_DIR)/logs/unit_size.log 2>&1 || \
+	  { tail -n 30 $(FLOW_DIR)/logs/unit_size.log; exit 1; }
+	python3 scripts/unit_size.py $(UNIT_SIZE_DIR) $(UNIT_SIZE_WALKERS)
 
 # bump feed points for the [power] table of the sign-off configuration, from this outline
 power-sources: pdn
