@@ -224,6 +224,13 @@ carries zero PA and attributes are defined in the specification's section "Reque
 and configuration packet and its opcodes are in "Invalidate channel", and the descriptor fields that a walk reads over
 the ACE port are in "Walks". Bits of an invalidate packet that its opcode does not use are ignored.
 
+A response is a translation when bit 39 is 0 and a fault when it is 1. A translation carries PA[39:12] in bits [27:0]
+and nine attribute bits in [36:28], among them the stage-1 permissions and both stage-2 permissions (bit 35, write,
+and bit 36, read). A fault carries zero in bits [38:0] except for its code in bits [31:28], 1 to 9. The core checks
+an access against the permissions itself and raises the permission fault of the stage that denies it, because the
+request carries no access type. The block raises a stage-2 permission fault (code 9) only for its own reads of
+stage-1 tables.
+
 Handshakes
 ----------
 
@@ -262,7 +269,7 @@ rules:
 - Every read is a single-beat ReadOnce of one 8-byte descriptor, with the fixed AR values of the specification's
   "Ports". ``ace_araddr`` is 8-byte aligned, and the descriptor is taken from ``ace_rdata[63:0]`` when
   ``ace_araddr[3]`` was 0, else from ``ace_rdata[127:64]``.
-- ``ace_arid`` is the index of the walker that issues the read, 0 to ``NUM_WALKERS`` - 1 (0 to 11 as built). A walker
+- ``ace_arid`` is the index of the walker that issues the read, 0 to ``NUM_WALKERS`` - 1 (0 to 7 as built). A walker
   has at most one read outstanding, so every ID has at most one read outstanding and the port has at most
   ``NUM_WALKERS``. Read data of different IDs can return in any order.
 - No read is withdrawn. Once ``ace_arvalid`` is high, it and every AR signal hold until ``ace_arready`` is sampled

@@ -42,7 +42,7 @@ Units
      - miss buffer of 32 entries (4 for each port), starts one miss a cycle on a free walker
    * - walker
      - ``mmu_walker``
-     - ``NUM_WALKERS`` = 12
+     - ``NUM_WALKERS`` = 8
      - two-stage walk state machine, one descriptor read in flight, poison and walk-cache fill-block flags
    * - walk cache
      - ``mmu_walk_cache``
@@ -69,7 +69,8 @@ Units
      -
      - the kit's ``fakeram_256x128``, ``fakeram_256x64`` and ``ICGx1_ASAP7_75t_L``
 
-``NUM_WALKERS`` is a parameter of ``mmu``, from 8 to 16, and its default is the built value.
+``NUM_WALKERS`` is a parameter of ``mmu``, from 8 to 16, and its default is the built value, 8 (see Sizes and
+margins).
 
 Ports
 -----
@@ -190,10 +191,12 @@ Request and response packets
      - field
    * - [27:0]
      - PA[39:12], zero on a fault
-   * - [35:28]
-     - attributes, zero on a fault
-   * - [39:36]
-     - fault code, 0 for none
+   * - [36:28]
+     - attributes; on a fault, the fault code in [31:28] and zero in [36:32]
+   * - [38:37]
+     - zero
+   * - [39]
+     - fault
    * - [47:40]
      - tag of the request
 
@@ -214,6 +217,8 @@ Request and response packets
      - PXN: stage-1 leaf PXN, or PXNTable on the path, or stage-2 XN of the final translation
    * - [7]
      - stage-2 write permission, S2AP[1] of the final translation (1 when stage 2 is off)
+   * - [8]
+     - stage-2 read permission, S2AP[0] of the final translation (1 when stage 2 is off)
 
 .. list-table:: Fault codes
    :header-rows: 1
@@ -238,8 +243,15 @@ Request and response packets
      - external abort: a descriptor read returned SLVERR or DECERR
    * - 8
      - context fault: the context selected by VMID[3:0] is disabled or holds another VMID
+   * - 9
+     - stage-2 permission fault: the stage-2 translation of a stage-1 table address does not allow reads
 
-Codes 9 to 15 are never returned. The first fault that the walk meets ends it.
+Codes 10 to 15 are never returned. The first fault that the walk meets ends it.
+
+The permissions of the two stages are reported apart and are not combined in the block, because a request carries no
+access type and a core reports a stage-1 permission fault to EL1 and a stage-2 one to EL2. A read is allowed at EL1
+when bit 8 is set and at EL0 when bits 3 and 8 are set. A write is allowed at EL1 when bit 4 is clear and bit 7 is set,
+and at EL0 when, in addition, bit 3 is set. The stage-1 check comes first.
 
 Hit pipeline
 ------------
@@ -328,13 +340,13 @@ Each way of each bank is one ``fakeram_256x128``. A write replaces the whole wor
      - PA[39:12]
    * - [109:82]
      - IPA[39:12]
-   * - [117:110]
+   * - [118:110]
      - attributes, as in the response
-   * - [118]
-     - tag parity, even parity over bits [53:0]
    * - [119]
-     - translation parity, even parity over bits [117:54]
-   * - [127:120]
+     - tag parity, even parity over bits [53:0]
+   * - [120]
+     - translation parity, even parity over bits [118:54]
+   * - [127:121]
      - reserved, written as zero
 
 An entry hits a request when it is valid, its parities are correct, its tag and VMID are equal to the request's, and it
@@ -476,7 +488,8 @@ base plus 8 times the index.
 The walk proceeds as follows. Every stage-1 table address is an IPA that stage 2 translates before the read, and so
 is the final IPA. A stage-2 translation first looks up the walk cache. The stage-1 walk first looks up the stage-1
 entry for VA[47:21] and, on a hit, reads the level-3 descriptor straight from the cached table's PA. A cold walk makes
-19 dependent reads. When the context has stage 2 off, every IPA is used as the PA, with S2AP 2'b11 and XN 0.
+19 dependent reads. When the context has stage 2 off, every IPA is used as the PA, with S2AP 2'b11 and XN 0. The
+use of S2AP is given in "Stage-2 permissions" below.
 
 A completed walk sends its response to the port through the response crossbar and, unless it faulted or was poisoned,
 fills the bank and sends its walk-cache fills. A walk that faults returns its fault code and fills no TLB entry. Walk-cache entries of translations that the walk
@@ -484,7 +497,7 @@ completed before the fault can already have been filled, which is harmless becau
 
 A bank takes the TLB fills that wait for it one at a time, at most one every three cycles, in round-robin order of
 walker index starting after the walker that it took last (walker 0 first after reset). A waiting fill is therefore
-taken after at most one fill of each other walker, and at most 3 x (``NUM_WALKERS`` - 1) = 33 cycles after its walker
+taken after at most one fill of each other walker, and at most 3 x (``NUM_WALKERS`` - 1) = 21 cycles after its walker
 raises ``fill_valid`` plus one cycle for each invalidate access of the bank in that time, which lookups never lengthen.
 The walker index is the ``ace_arid`` of the walk's reads, and when two fills that waited together write the same way of
 one set, the entry of the walk that comes later in this order remains, so its page hits and the other page misses and
@@ -492,6 +505,44 @@ walks again.
 
 A stage-1 walk-cache entry records the IPA of the level-3 table but not the IPAs of the tables at levels 0 to 2. When
 stage 2 changes the mapping of such a table, software must invalidate by VMID.
+
+Stage-2 permissions
+~~~~~~~~~~~~~~~~~~~
+
+The stage-2 permissions of a translation are S2AP of the stage-2 block or page descriptor that ends it, as read from
+memory or from the stage-2 walk-cache entry, which holds S2AP as read. Stage-2 table descriptors carry no permissions,
+and their bits [7:6] are ignored. When the context has stage 2 off, S2AP is taken as 2'b11. A stage-2 translation
+serves either a stage-1 table address, which the walker then reads, or the final IPA.
+
+.. list-table:: Outcome of a stage-2 translation, by walk or by walk-cache hit
+   :header-rows: 1
+
+   * - S2AP
+     - stage-1 table address, levels 0 to 3
+     - final IPA
+   * - 2'b00
+     - fault 9
+     - translation, attribute bits 8 and 7 both 0
+   * - 2'b01
+     - the table is read
+     - translation, bit 8 set and bit 7 clear
+   * - 2'b10
+     - fault 9
+     - translation, bit 8 clear and bit 7 set
+   * - 2'b11
+     - the table is read
+     - translation, bits 8 and 7 set
+
+A final translation is never faulted for its permissions. Its response carries both bits with the stage-1 attributes,
+its TLB entry stores them, and a hit returns them. A table read is a read, so the walker checks it. Fault 9 is taken
+once the stage-2 leaf has passed the checks of codes 4 to 6, which therefore come first, and it ends the walk before
+the table is read, as any fault does: zero PA and attributes in the response and no TLB fill. The stage-2 walk-cache
+entry for the table's IPA can already have been filled, which is harmless because it is correct.
+
+A stage-1 walk-cache hit reads the level-3 descriptor from the cached table PA without a stage-2 translation. The
+entry was filled only after that table had been read, so its read permission was checked then. When stage 2 takes
+read permission away from a table page, software must invalidate as for a remapping: by IPA for a level-3 table and
+by VMID for a table at levels 0 to 2.
 
 Contexts and global controls
 ----------------------------
@@ -709,6 +760,96 @@ Every flop is a scan flop (ASAP7 ``SDFH*``, which has no asynchronous reset, so 
 one for each walker, each port's response queues, each bank's pipeline and each context, with the test enable on
 ``scan_en``. The macros are not in the chains.
 
+Clock gates
+~~~~~~~~~~~
+
+Each clock gate's enable comes from registered state. The gate of a walker, a port's response queues or a context is
+driven by an enable register of its own, an ungated flop in the same unit that drives nothing but the gate. A bank's
+pipeline gate is driven by the OR of its own enable register and the 8 ports' bank-target registers. No arbiter,
+handshake or decode lies between these flops and the gate, so the enable reaches the gate's clones through buffers
+only (see Clock tree). An enable register takes its next value at every edge from the state of the cycle before, and
+that value is a superset of the cycles in which a register behind the gate changes. The context gate is the one
+exception, because it is the contexts' write enable and must be exact.
+
+Each enable register takes ``reset_next``, the input of the reset distribution register, so it is high in every cycle
+in which ``reset`` is high and the gated registers see the whole reset.
+
+.. list-table:: Enables
+   :header-rows: 1
+
+   * - gate
+     - the enable must be high in every cycle with
+     - enable register, next value
+     - enable at the gate
+   * - walker w
+     - ``reset``, ``start_valid[w]``, walker state not IDLE
+     - ``reset_next`` | ``start_next[w]`` | ``start_valid[w]`` | (state != IDLE)
+     - the enable register
+   * - response queues of port p
+     - ``reset``, ``hit_write[p]``, ``walk_write[p]``
+     - ``reset_next`` | OR over banks of (``read_lookup`` & ``read_port`` == p) | OR over walkers of
+       (``response_soon`` & ``response_port`` == p)
+     - the enable register
+   * - pipeline of bank b
+     - ``reset``, ``init_done`` low, a grant to the bank, a write-back, scan or fill taken by the request register,
+       ``request_chip_enable`` not zero, ``read_lookup``, ``read_scan``, ``hit_valid``, ``miss_valid``,
+       ``remove_way`` not zero
+     - ``reset_next`` | ``reset`` | !``init_done`` | ``fill_held`` | ``scan_soon`` | (``remove_way`` != 0) |
+       (``request_chip_enable`` != 0) | ``read_lookup`` | ``read_scan`` | OR over ports of ``request_bank[b]``
+     - the enable register | OR over ports of ``request_bank[b]``
+   * - context c
+     - ``reset``, a context write with index c
+     - ``reset_next`` | (the invalidate engine's decode that loads ``context_write_valid`` at this edge, with
+       index c)
+     - the enable register, high exactly with ``reset`` or the write
+
+The signals that the enables need are registers, or decodes of registers that feed only an enable register.
+
+.. list-table:: Early signals for the enables
+   :header-rows: 1
+
+   * - signal
+     - unit
+     - rule
+   * - ``reset_next``
+     - top level
+     - the inverted reset entry register, the value that ``reset`` takes at the next edge
+   * - ``start_next[w]``
+     - dispatcher
+     - the register of the walker that the dispatcher starts at the next edge (its pick register), so
+       ``start_valid[w]`` is high exactly in the cycle after ``start_next[w]``
+   * - ``response_soon``
+     - walker
+     - high while ``response_valid`` is high and in every state from which the walker can raise it at the next edge
+       (START, S2_CHECK, S1_CHECK, S2_DONE and any state in which fault 9 is taken); a decode of the walker's own
+       registers
+   * - ``request_bank[3:0]``
+     - port
+     - a register of P1, loaded at every edge; bit b is high exactly when a request held in the request buffer targets
+       bank b (VA[13:12] = b)
+   * - ``scan_soon``
+     - invalidate engine
+     - the channel register holds a packet, or an invalidate executes (``inv_active``); high in every cycle before an
+       edge at which ``scan_valid`` is high
+
+Every latency stays as it is, the hit latency of exactly 6 cycles included. A lookup is granted, a response queue is
+written and a walk starts at the same edges as without the gates. The bank's enable takes the port registers directly
+because a request taken at edge n can be granted at edge n+1, which a register of the bank could only know one edge
+after its grant.
+
+A walk can start on a walker in the first cycle after it returns to IDLE. When the walker's state becomes IDLE at edge
+t, the dispatcher sees it idle in cycle t and picks it at edge t+1 (``start_next[w]``). ``start_valid[w]`` is high
+after edge t+2, and the walker takes the miss at edge t+3, when its state becomes START. Its enable register is high
+after edge t (the walker was not IDLE in the cycle before), low after edge t+1, and high from edge t+2 for as long as
+the walk lasts. The walker's registers are therefore clocked at edges t+1, t+3 and onward, as the walk needs. A miss
+that leaves P4 at edge m is written into the miss buffer at m+1, picked at m+2 and on ``start_valid`` after m+3, and
+its walker is in START after m+4, as before.
+
+Enabling more cycles than needed is safe in every unit but the contexts, because the walker, port and bank registers
+behind a gate take only values that their own logic would give them with the clock free running. The extra cycles are
+the one after each walk, a response queue cycle for each lookup of the port that misses and for each walker state
+that could respond, and a bank cycle for each request that leaves a port buffer and for each packet on the channel.
+
 Unit interfaces
 ---------------
 
@@ -753,7 +894,7 @@ element k in bits [k*W+W-1:k*W]. ``port`` fields are 3 bits, ``way`` 2 bits, ``s
      - held until ``response_taken``
    * - walker to bank
      - ``fill_valid``, ``fill_way``, ``fill_va[35:0]``, ``fill_asid``, ``fill_vmid``, ``fill_size``,
-       ``fill_global``, ``fill_pa[27:0]``, ``fill_ipa[27:0]``, ``fill_attr[7:0]``
+       ``fill_global``, ``fill_pa[27:0]``, ``fill_ipa[27:0]``, ``fill_attr[8:0]``
      - held until ``fill_taken``; the bank is VA[13:12]
    * - walker to walk cache
      - ``cache_lookup_valid``, ``cache_lookup_index``, key; ``cache_fill_valid``, ``cache_fill_index``,
@@ -796,6 +937,103 @@ The 32 miss buffer entries are the sum of the eight allowances of 4. The 8 credi
 flight at full rate (grant to handshake takes 5 cycles, plus one in the output register) with two to spare.
 
 Macro area is 16 x 1,404.5 um2 (16.72 x 84 um) and 2 x 702.2 um2 (16.72 x 42 um), 23,876 um2 in all.
+
+The requirements estimate about 50,000 instances, with the walker count as the main lever. The measured size is
+larger and rests on other units. ``make unit-size`` (``scripts/unit_size.tcl`` and ``scripts/unit_size.py``) maps the
+RTL with the cells, dont-use list and ABC script of the flow's synthesis, once with the units kept apart and once flat,
+at 8 and at 12 walkers (``chparam`` on ``mmu``), and prints the table below. Cells include the 18 macros and the clock
+gates. Kept apart, the units add up to more than the flat netlist, because nothing is optimized across a unit boundary,
+and logic that is computed alike in several units, such as every walker's context select on the shared start bus, is
+merged only once flattened. The gap grows by about 1,840 cells with each walker.
+
+.. list-table:: Cells and flops by unit, RTL before the changes of the enables and of the stage-2 read permission
+   :header-rows: 1
+
+   * - unit
+     - cells at 8
+     - flops at 8
+     - cells at 12
+     - flops at 12
+   * - 8 miss ports
+     - 31,184
+     - 5,856
+     - 31,184
+     - 5,856
+   * - request crossbar
+     - 2,263
+     - 28
+     - 2,263
+     - 28
+   * - 4 TLB banks
+     - 14,997
+     - 2,612
+     - 16,760
+     - 2,628
+   * - response crossbar
+     - 3,492
+     - 56
+     - 5,489
+     - 88
+   * - walk dispatcher
+     - 14,218
+     - 3,383
+     - 14,234
+     - 3,391
+   * - walkers, 2,849 cells and 250 flops each
+     - 22,792
+     - 2,000
+     - 34,188
+     - 3,000
+   * - walk cache
+     - 2,793
+     - 441
+     - 3,452
+     - 455
+   * - ACE read port
+     - 1,190
+     - 203
+     - 1,264
+     - 217
+   * - invalidate engine
+     - 723
+     - 166
+     - 723
+     - 166
+   * - contexts
+     - 1,269
+     - 592
+     - 1,269
+     - 592
+   * - top level
+     - 25
+     - 2
+     - 29
+     - 2
+   * - sum of units
+     - 94,946
+     - 15,339
+     - 110,855
+     - 16,423
+   * - flat netlist
+     - 87,434
+     - 15,313
+     - 95,977
+     - 16,397
+
+In the flat netlist each walker adds 2,136 cells and 271 flops, with its share of the crossbars, the fill and
+walk-cache arbiters and the ACE port. The flow's own synthesis of the same RTL at 12 walkers gave 97,246 cells, 1.3%
+more than the flat run here, and the same 16,397 flops. In the sum of units at 8 walkers, the ports, the dispatcher and
+the banks hold 64% of the cells and 77% of the flops, mostly in the request buffers and response queues (732 flops a
+port), the 32-entry miss buffer (3,168 flops) and the bank pipelines, none of which depends on the walker count. No
+count from 8 to 16 comes near 50,000 cells.
+
+``NUM_WALKERS`` is 8, the count in the accepted range of 8 to 16 that comes nearest to the estimate. Against the
+setting of 100,000 cells in the locked limits it leaves 12,566 synthesized cells (12.6%) for the two ECOs still to
+come, where 12 walkers leave 4,023 (4.0%). Eight walkers keep the 21-cycle bound on a waiting fill (see Walks).
+
+The enable registers and the ports' bank-target registers (see Clock gates) add 68 flops and the stage-2 read
+permission 16 (one attribute bit in each walker, fill register and hit register), so the block is expected to have
+15,313 + 84 = 15,397 flops. Stitched into 16 chains, the longest holds 963, within the limit of 1,000.
 
 Floorplan
 ---------
@@ -882,9 +1120,9 @@ uncertainty in. LVT is the default threshold. SLVT is used on critical paths for
 Clock tree
 ----------
 
-The tree serves 16,397 flops, the clock pins of the 18 macros and the 40 clock gates of the RTL (one for each of the
-12 walkers, the 8 ports' response queues, the 4 banks' pipelines and the 16 contexts). One tree serves both modes,
-because ``scan_clk`` enters on the same pin.
+The tree serves about 15,400 flops (see Sizes and margins), the clock pins of the 18 macros and the 36 clock gates of
+the RTL (one for each of the 8 walkers, the 8 ports' response queues, the 4 banks' pipelines and the 16 contexts). One
+tree serves both modes, because ``scan_clk`` enters on the same pin.
 
 The clock enters at ``clk`` in the middle of the north edge, where a buffer drives it 92 um south to a second one at
 the core's center. The center splits the core into its two square halves, and each half spreads as an H-tree with
@@ -944,6 +1182,55 @@ clock pin loads 25 fF in the macro's typical-only model (an estimate), as much a
 
 The limits are the specification's. The aims keep margin for the functional changes after netlist freeze, which add
 flops to existing leaves and leave the tree as it is. Insertion and skew are also reported at FF.
+
+A gate clone is one stage above the registers that it clocks, and so is the enable register that launches its enable,
+which is a free register behind a leaf buffer. The clone's clock therefore arrives earlier than the launch clock by
+one leaf stage, and the enable has that much less than a cycle. The enable net runs from one flop to every clone of
+its gate, as many as one for each cluster of 20 of the gate's registers (a walker's 250 flops, a response queue's 440,
+a bank pipeline's 510 and a context's 37), spread over the unit. Repair buffers it after the tree is built.
+
+.. list-table:: Setup budget of a clock-gate enable at SS
+   :header-rows: 1
+
+   * - item
+     - ps
+     - source
+   * - period
+     - 1,250
+     -
+   * - setup uncertainty
+     - -35
+     - the specification's clock
+   * - clone clock early against the launch clock, one leaf stage, 5% derate on both clock paths
+     - -102
+     - route-5's worst enable path: launch clock 352.3 ps, clone clock 250.5 ps
+   * - ICGx4 setup on ENA, 80 ps on ENA and 40 ps on CLK
+     - -57
+     - ``ICGx4_ASAP7_75t_L``, ``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib``, rise constraint
+   * - launch clock to output, SDFHx2 QN with 40 ps clock slew and 5.76 fF, 5% derate
+     - -94
+     - ``SDFHx2_ASAP7_75t_L``, same file, 89.2 ps
+   * - left for the enable net
+     - 962
+     -
+   * - fan-out to about 30 clones: BUFx4 into four BUFx6f, 100 um of wire at 0.5 ps/um, 5% derate
+     - about -150
+     - ``asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib``: 45 ps (BUFx4, 5.76 fF) and 43 ps (BUFx6f, 23 fF); the
+       wire is an estimate
+   * - slack of a walker, response queue or context enable
+     - about 810
+     -
+   * - a bank's OR of 9 flops: about 250 um from a port's band to the bank at 0.5 ps/um and two gate levels of
+       about 60 ps, 5% derate
+     - about -200
+     - estimate
+   * - slack of a bank enable
+     - about 610
+     -
+
+The enables of route-5 missed by up to 191.9 ps because the start register of walker 9 also loaded the walker's
+request registers, and its enable passed three gates and one INVx4 that drove the clones over 438 ps of unbuffered
+wire. Hold at the clones needs nothing, because the launch clock is one stage later than the clone's.
 
 Hold is checked at FF with min RC and 8 ps of uncertainty. A macro input needs 50 ps of hold in the typical-only model
 and 55 ps with its 10% derate, so 63 ps with the uncertainty (estimates). A register beside the macro gives only about
