@@ -774,6 +774,15 @@ exception, because it is the contexts' write enable and must be exact.
 Each enable register takes ``reset_next``, the input of the reset distribution register, so it is high in every cycle
 in which ``reset`` is high and the gated registers see the whole reset.
 
+Only registers whose changes the enable can foresee are behind a gate. A walker's gate clocks every register of the
+walker but its enable register, and a context's gate its 37 registers. A port's gate clocks the 8 entries of its
+response queues, the two order lists of slot numbers and the two write pointers. The output register, the read
+pointers, the slot busy flags, the credits, the allowance, the epoch counters, the walk response wait counter and the
+request buffer are on the free clock, because a queue pops whenever the core raises ``miss<i>_rsp_ready``, a pin
+input that no register can foresee. A bank's gate clocks its request, read and result registers (P2 to P4). The fill
+register with its held and settled flags, the fill arbiter's walker pointer, the LFSR and the initialization sweep are
+on the free clock, because a walker can raise ``fill_valid`` in any cycle of an idle bank and the LFSR runs free.
+
 .. list-table:: Enables
    :header-rows: 1
 
@@ -799,8 +808,7 @@ in which ``reset`` is high and the gated registers see the whole reset.
      - the enable register | OR over ports of ``request_bank[b]``
    * - context c
      - ``reset``, a context write with index c
-     - ``reset_next`` | (the invalidate engine's decode that loads ``context_write_valid`` at this edge, with
-       index c)
+     - ``reset_next`` | (``context_write_next`` with index c)
      - the enable register, high exactly with ``reset`` or the write
 
 The signals that the enables need are registers, or decodes of registers that feed only an enable register.
@@ -827,6 +835,10 @@ The signals that the enables need are registers, or decodes of registers that fe
      - port
      - a register of P1, loaded at every edge; bit b is high exactly when a request held in the request buffer targets
        bank b (VA[13:12] = b)
+   * - ``context_write_next``
+     - invalidate engine
+     - the decode of a context write in the channel register; the execute register takes the packet's data and
+       index at the same edge
    * - ``scan_soon``
      - invalidate engine
      - the channel register holds a packet, or an invalidate executes (``inv_active``); high in every cycle before an
@@ -848,7 +860,9 @@ its walker is in START after m+4, as before.
 Enabling more cycles than needed is safe in every unit but the contexts, because the walker, port and bank registers
 behind a gate take only values that their own logic would give them with the clock free running. The extra cycles are
 the one after each walk, a response queue cycle for each lookup of the port that misses and for each walker state
-that could respond, and a bank cycle for each request that leaves a port buffer and for each packet on the channel.
+that could respond, and for a bank every cycle in which a port's request buffer holds a request for it and the cycles
+of each packet on the channel. A port that waits for a credit keeps its request, so a core that holds
+``miss<i>_rsp_ready`` low keeps the gate of the request's bank on for as long.
 
 Unit interfaces
 ---------------
@@ -927,7 +941,7 @@ The cycle is 1,250 ps. Less 35 ps of setup uncertainty and 5% derate on cells, n
 1,130 ps remain for logic at the slow corner (SS, 0.63 V, 100 C). The macros have one typical timing view (218 ps clock
 to output, 50 ps setup and hold on every input) and are derated by 10%, so every figure that rests on them is an
 estimate. A P4 compare has about 1,130 - 240 - 60 = 830 ps for four 26-bit tag compares, the VMID and ASID compares,
-parity over 120 bits and the way select, with about 150 um of wire to the result register.
+parity over 121 bits and the way select, with about 150 um of wire to the result register.
 
 The invalidate compare spans the block: from the execute register at the east edge to bank 0's fill register is about
 350 um. At about 0.5 ps/um buffered on M5 to M7 the wire takes 175 ps, which leaves over 800 ps for a 36-bit masked
@@ -1027,13 +1041,18 @@ the banks hold 64% of the cells and 77% of the flops, mostly in the request buff
 port), the 32-entry miss buffer (3,168 flops) and the bank pipelines, none of which depends on the walker count. No
 count from 8 to 16 comes near 50,000 cells.
 
-``NUM_WALKERS`` is 8, the count in the accepted range of 8 to 16 that comes nearest to the estimate. Against the
-setting of 100,000 cells in the locked limits it leaves 12,566 synthesized cells (12.6%) for the two ECOs still to
-come, where 12 walkers leave 4,023 (4.0%). Eight walkers keep the 21-cycle bound on a waiting fill (see Walks).
+``NUM_WALKERS`` is 8, the count in the accepted range of 8 to 16 that comes nearest to the estimate. The margin is
+taken against the flow's own synthesis, which the setting of 100,000 cells in the locked limits judges. At 12 walkers
+its 97,246 cells leave 2,754 (2.8%) for the two ECOs still to come. At 8 walkers the flat run's 87,434 cells come to
+about 88,570 in the flow's synthesis, which leaves about 11,430 (11.4%). Eight walkers keep the 21-cycle bound on a
+waiting fill (see Walks).
 
 The enable registers and the ports' bank-target registers (see Clock gates) add 68 flops and the stage-2 read
-permission 16 (one attribute bit in each walker, fill register and hit register), so the block is expected to have
-15,313 + 84 = 15,397 flops. Stitched into 16 chains, the longest holds 963, within the limit of 1,000.
+permission at least 16 (one attribute bit in each walker, fill register and hit register). The permission adds more
+where synthesis had dropped a bit that was constant before, such as response bit 36 in the hit entries of the
+response queues (up to 64 flops) and TLB word bit 120 in each bank's write-data register. The estimate is therefore
+15,313 + 84 = 15,397 flops and at most 15,465, with 963 to 967 in the longest of 16 chains, within the limit of 1,000.
+The figures are measured again with ``make unit-size`` and the flow's synthesis once the RTL has both changes.
 
 Floorplan
 ---------
@@ -1186,7 +1205,7 @@ flops to existing leaves and leave the tree as it is. Insertion and skew are als
 A gate clone is one stage above the registers that it clocks, and so is the enable register that launches its enable,
 which is a free register behind a leaf buffer. The clone's clock therefore arrives earlier than the launch clock by
 one leaf stage, and the enable has that much less than a cycle. The enable net runs from one flop to every clone of
-its gate, as many as one for each cluster of 20 of the gate's registers (a walker's 250 flops, a response queue's 440,
+its gate, as many as one for each cluster of 20 of the gate's registers (a walker's 250 flops, a response queue's 448,
 a bank pipeline's 510 and a context's 37), spread over the unit. Repair buffers it after the tree is built.
 
 .. list-table:: Setup budget of a clock-gate enable at SS
@@ -1220,12 +1239,13 @@ a bank pipeline's 510 and a context's 37), spread over the unit. Repair buffers 
    * - slack of a walker, response queue or context enable
      - about 810
      -
-   * - a bank's OR of 9 flops: about 250 um from a port's band to the bank at 0.5 ps/um and two gate levels of
-       about 60 ps, 5% derate
-     - about -200
+   * - a bank's OR of 9 flops, placed at the bank ahead of the fan-out: the worst pair, port 7 in the south band to
+       bank 0, about 390 um centre to centre (321 um at the nearest corners) at 0.5 ps/um, and two gate levels of
+       about 60 ps in all, 5% derate
+     - about -270
      - estimate
    * - slack of a bank enable
-     - about 610
+     - about 540
      -
 
 The enables of route-5 missed by up to 191.9 ps because the start register of walker 9 also loaded the walker's
