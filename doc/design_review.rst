@@ -5,7 +5,8 @@ The plan of the block was reviewed before design work by working concrete cases 
 plan, for ordinary operation, for limits, errors and mode changes, and for the budgets. Every fault that could be
 shown with a failing case is listed below with its fix, and the plan was changed to match. Rows R1 to R10 are
 serious and m1 to m7 minor. Rows L1 to L5 are cases found later against the changed plan, which held and were fixed
-the same way.
+the same way. Rows G1 to G7 were found by working cases through the specification's changes for eight walkers, the
+enable registers of the clock gates and the stage-2 read permission.
 
 Bench runs are named by their ``+test=`` argument in ``design.json``. Each runs the directed cases of one file in
 ``tests/cases/`` (``tb/mmu_tb.sv`` selects it), and a case is named below by the comment that heads it. The replays of
@@ -163,3 +164,50 @@ that they cover, with their records in runs/.
        response has waited 16 cycles.
      - ``+test=hit_latency``, cases "on every port one walk completes beneath a full-rate hit stream" and "two
        misses of port 0 in other banks" in ``case_hit_latency.svh``, pass
+   * - G1. Port p has one hit and nothing else. ``read_lookup`` is high in cycle 3, so the queue enable is high in
+       cycle 4 and the hit is written at edge 5. The enable for cycle 5 comes from cycle 4, which has no lookup of p and
+       no responding walker, so it is low. With the read pointer behind the gate, the hit cannot pop at edge 6 and
+       leaves late or twice. The pop follows ``miss<i>_rsp_ready``, a pin input, and so do the credits, epoch counters
+       and wait counter while a core holds it low.
+     - serious
+     - Only the queue entries, their order lists and the write pointers are behind a port's gate. The output register,
+       read pointers, slot busy flags, credits, allowance, epoch counters and wait counter are on the free clock. The
+       gated count is 448 flops a port, not the 440 of the entries with the output register.
+     - to be run
+   * - G2. Bank b is idle after initialization, with no lookup, no ``request_bank[b]`` and no packet on the channel. A
+       walker raises ``fill_valid`` in cycle f. The enable for cycle f comes from cycle f-1, when ``fill_held`` is 0,
+       so a fill register or walker pointer behind the gate never takes the fill and the walker hangs. The LFSR,
+       free-running by the specification, would stop as well.
+     - minor
+     - The fill register with its held and settled flags, the walker pointer, the LFSR and the initialization sweep
+       of each bank are on the free clock.
+     - to be run
+   * - G3. Port 7 in the south band lies about 390 um from bank 0's request register centre to centre (321 um at the
+       nearest corners). At 0.5 ps/um its bank-target register's wire takes 160 to 195 ps, not the 125 ps budgeted for
+       250 um.
+     - minor
+     - The budget takes the worst port-to-bank pair and places the OR of the 9 flops at the bank, ahead of the
+       fan-out to the clones. The bank enable keeps about 540 ps of slack at SS, not 610.
+     - to be run
+   * - G4. The cell margin was quoted against the flat run of the size script, 1.3% below the flow's synthesis that
+       the locked limits judge: 97,246 cells at 12 walkers leave 2,754 (2.8%), not 4,023.
+     - minor
+     - The margin is quoted against the flow's synthesis, about 11,430 cells (11.4%) at 8 walkers, and measured
+       again after the batch.
+     - to be run
+   * - G5. The forecast of 16 flops for S2AP misses bits that synthesis dropped while they were constant, response bit
+       36 in the hit entries of the response queues (up to 64) and TLB word bit 120 in each bank's write-data
+       register, so the block may have up to 15,465 flops and 967 in the longest chain.
+     - minor
+     - 15,397 is called an estimate, with its range, and the figure is taken from the measurement after the batch.
+     - to be run
+   * - G6. The P4 compare is budgeted for parity over 120 bits, and the TLB word now has 121 under parity.
+     - minor
+     - The budget says 121 bits.
+     - no run can check it: a wording of the timing budget
+   * - G7. A port out of credits, its core holding ``miss<i>_rsp_ready`` low for 1,000 cycles, keeps a request for bank
+       b in its buffer, so ``request_bank[b]`` holds bank b's gate on all that time, which the list of extra cycles
+       left out.
+     - minor
+     - The extra cycles are every cycle in which a port's request buffer holds a request for the bank.
+     - no run can check it: the enable is a superset of the needed cycles either way
