@@ -1,5 +1,5 @@
 module mmu #(
-  parameter NUM_WALKERS = 12
+  parameter NUM_WALKERS = 8
 ) (
   input  wire         miss0_req_valid,
   output wire         miss0_req_ready,
@@ -135,12 +135,13 @@ module mmu #(
   genvar w;
 
   // reset entry and distribution
-  reg reset_entry;
-  reg reset;
+  reg  reset_entry;
+  reg  reset;
+  wire reset_next = !reset_entry;
 
   always @(posedge clk) begin
     reset_entry <= rst_n;
-    reset <= !reset_entry;
+    reset <= reset_next;
   end
 
   // initialization sweeps
@@ -160,12 +161,15 @@ module mmu #(
   wire        scan_valid;
   wire [7:0]  scan_set;
   wire [3:0]  scan_bank_mask;
+  wire        scan_soon;
 
   // ports
   wire [7:0]   request_valid;
   wire [767:0] request_data;
   wire [7:0]   grant;
   wire [7:0]   old_epoch_empty;
+  wire [31:0]  request_bank;
+  wire [7:0]   queue_soon;
   wire [7:0]   hit_write;
   wire [383:0] hit_write_data;
   wire [7:0]   hit_write_epoch;
@@ -180,6 +184,7 @@ module mmu #(
       mmu_port miss_port (
         .clk              (clk),
         .reset            (reset),
+        .reset_next       (reset_next),
         .scan_en          (scan_en),
         .init_done        (init_done),
         .miss_req_valid   (port_req_valid[i]),
@@ -193,6 +198,8 @@ module mmu #(
         .grant            (grant[i]),
         .epoch            (epoch),
         .old_epoch_empty  (old_epoch_empty[i]),
+        .request_bank     (request_bank[i*4 +: 4]),
+        .queue_soon       (queue_soon[i]),
         .hit_write        (hit_write[i]),
         .hit_write_data   (hit_write_data[i*48 +: 48]),
         .hit_write_epoch  (hit_write_epoch[i]),
@@ -206,7 +213,6 @@ module mmu #(
 
   // request crossbar
   wire [3:0]   lookup_open;
-  wire [3:0]   lookup_request;
   wire [3:0]   lookup_valid;
   wire [11:0]  lookup_port;
   wire [383:0] lookup_data;
@@ -220,7 +226,6 @@ module mmu #(
     .request_data   (request_data),
     .grant          (grant),
     .lookup_open    (lookup_open),
-    .lookup_request (lookup_request),
     .lookup_valid   (lookup_valid),
     .lookup_port    (lookup_port),
     .lookup_data    (lookup_data),
@@ -237,7 +242,7 @@ module mmu #(
   wire [NUM_WALKERS-1:0]    fill_global;
   wire [NUM_WALKERS*28-1:0] fill_pa;
   wire [NUM_WALKERS*28-1:0] fill_ipa;
-  wire [NUM_WALKERS*8-1:0]  fill_attr;
+  wire [NUM_WALKERS*9-1:0]  fill_attr;
   wire [NUM_WALKERS-1:0]    bank_fill_taken [0:3];
   wire [NUM_WALKERS-1:0]    fill_taken = bank_fill_taken[0] | bank_fill_taken[1] | bank_fill_taken[2] |
                                          bank_fill_taken[3];
@@ -252,22 +257,31 @@ module mmu #(
   wire [383:0] miss_data;
   wire [7:0]   miss_way;
   wire [3:0]   miss_epoch;
+  wire [3:0]   read_lookup;
+  wire [11:0]  read_port;
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
+      wire [7:0] port_request = {request_bank[28 + b], request_bank[24 + b], request_bank[20 + b],
+                                 request_bank[16 + b], request_bank[12 + b], request_bank[8 + b],
+                                 request_bank[4 + b], request_bank[b]};
+
       mmu_tlb_bank #(
         .BANK        (b),
         .NUM_WALKERS (NUM_WALKERS)
       ) tlb_bank (
         .clk            (clk),
         .reset          (reset),
+        .reset_next     (reset_next),
         .scan_en        (scan_en),
-        .lookup_request (lookup_request[b]),
+        .request_bank   (port_request),
         .lookup_valid   (lookup_valid[b]),
         .lookup_port    (lookup_port[b*3 +: 3]),
         .lookup_data    (lookup_data[b*96 +: 96]),
         .lookup_epoch   (lookup_epoch[b]),
         .lookup_open    (lookup_open[b]),
+        .read_lookup    (read_lookup[b]),
+        .read_port      (read_port[b*3 +: 3]),
         .hit_valid      (hit_valid[b]),
         .hit_port       (hit_port[b*3 +: 3]),
         .hit_data       (hit_data[b*48 +: 48]),
@@ -294,6 +308,7 @@ module mmu #(
         .inv_asid       (inv_asid),
         .inv_page       (inv_page),
         .inv_size       (inv_size),
+        .scan_soon      (scan_soon),
         .scan_valid     (scan_valid),
         .scan_set       (scan_set),
         .scan_bank_mask (scan_bank_mask),
@@ -303,6 +318,7 @@ module mmu #(
   endgenerate
 
   // response crossbar
+  wire [NUM_WALKERS-1:0]    response_soon;
   wire [NUM_WALKERS-1:0]    response_valid;
   wire [NUM_WALKERS*3-1:0]  response_port;
   wire [NUM_WALKERS*48-1:0] response_data;
@@ -318,11 +334,15 @@ module mmu #(
     .hit_port         (hit_port),
     .hit_data         (hit_data),
     .hit_epoch        (hit_epoch),
+    .read_lookup      (read_lookup),
+    .read_port        (read_port),
+    .response_soon    (response_soon),
     .response_valid   (response_valid),
     .response_port    (response_port),
     .response_data    (response_data),
     .response_epoch   (response_epoch),
     .response_taken   (response_taken),
+    .queue_soon       (queue_soon),
     .hit_write        (hit_write),
     .hit_write_data   (hit_write_data),
     .hit_write_epoch  (hit_write_epoch),
@@ -333,6 +353,7 @@ module mmu #(
 
   // walk dispatcher
   wire [NUM_WALKERS-1:0] walker_idle;
+  wire [NUM_WALKERS-1:0] start_next;
   wire [NUM_WALKERS-1:0] start_valid;
   wire [95:0]            start_data;
   wire [2:0]             start_port;
@@ -350,6 +371,7 @@ module mmu #(
     .miss_way       (miss_way),
     .miss_epoch     (miss_epoch),
     .walker_idle    (walker_idle),
+    .start_next     (start_next),
     .start_valid    (start_valid),
     .start_data     (start_data),
     .start_port     (start_port),
@@ -360,8 +382,7 @@ module mmu #(
   );
 
   // contexts
-  wire         context_write_valid;
-  wire [3:0]   context_write_index;
+  wire [15:0]  context_write_next;
   wire [7:0]   context_write_vmid;
   wire         context_write_enable;
   wire         context_write_stage2_enable;
@@ -374,9 +395,9 @@ module mmu #(
   mmu_ctx contexts (
     .clk                         (clk),
     .reset                       (reset),
+    .reset_next                  (reset_next),
     .scan_en                     (scan_en),
-    .context_write_valid         (context_write_valid),
-    .context_write_index         (context_write_index),
+    .context_write_next          (context_write_next),
     .context_write_vmid          (context_write_vmid),
     .context_write_enable        (context_write_enable),
     .context_write_stage2_enable (context_write_stage2_enable),
@@ -414,8 +435,10 @@ module mmu #(
       mmu_walker walk (
         .clk                   (clk),
         .reset                 (reset),
+        .reset_next            (reset_next),
         .scan_en               (scan_en),
         .idle                  (walker_idle[w]),
+        .start_next            (start_next[w]),
         .start_valid           (start_valid[w]),
         .start_data            (start_data),
         .start_port            (start_port),
@@ -452,6 +475,7 @@ module mmu #(
         .cache_fill_index      (cache_fill_index[w*8 +: 8]),
         .cache_fill_entry      (cache_fill_entry[w*128 +: 128]),
         .cache_fill_taken      (cache_fill_taken[w]),
+        .response_soon         (response_soon[w]),
         .response_valid        (response_valid[w]),
         .response_port         (response_port[w*3 +: 3]),
         .response_data         (response_data[w*48 +: 48]),
@@ -466,7 +490,7 @@ module mmu #(
         .fill_global           (fill_global[w]),
         .fill_pa               (fill_pa[w*28 +: 28]),
         .fill_ipa              (fill_ipa[w*28 +: 28]),
-        .fill_attr             (fill_attr[w*8 +: 8]),
+        .fill_attr             (fill_attr[w*9 +: 9]),
         .fill_taken            (fill_taken[w])
       );
     end
@@ -557,8 +581,8 @@ module mmu #(
     .scan_valid                  (scan_valid),
     .scan_set                    (scan_set),
     .scan_bank_mask              (scan_bank_mask),
-    .context_write_valid         (context_write_valid),
-    .context_write_index         (context_write_index),
+    .scan_soon                   (scan_soon),
+    .context_write_next          (context_write_next),
     .context_write_vmid          (context_write_vmid),
     .context_write_enable        (context_write_enable),
     .context_write_stage2_enable (context_write_stage2_enable),

@@ -1,5 +1,5 @@
 module mmu_ace_rd #(
-  parameter NUM_WALKERS = 12
+  parameter NUM_WALKERS = 8
 ) (
   input  wire                      clk,
   input  wire                      reset,

@@ -1,9 +1,9 @@
 module mmu_ctx (
   input  wire         clk,
   input  wire         reset,
+  input  wire         reset_next,
   input  wire         scan_en,
-  input  wire         context_write_valid,
-  input  wire [3:0]   context_write_index,
+  input  wire [15:0]  context_write_next,
   input  wire [7:0]   context_write_vmid,
   input  wire         context_write_enable,
   input  wire         context_write_stage2_enable,
@@ -18,7 +18,7 @@ module mmu_ctx (
 
   generate
     for (c = 0; c < 16; c = c + 1) begin : slot
-      wire write = context_write_valid & (context_write_index == c);
+      reg  write;
       wire context_clk;
 
       reg [7:0]  vmid;
@@ -26,9 +26,14 @@ module mmu_ctx (
       reg        stage2_enable;
       reg [26:0] base;
 
+      // The gate is the write enable, high exactly in reset and in the cycle of a write to this context.
+      always @(posedge clk) begin
+        write <= reset_next | context_write_next[c];
+      end
+
       mmu_clock_gate gate (
         .clk         (clk),
-        .enable      (reset | write),
+        .enable      (write),
         .test_enable (scan_en),
         .gated_clk   (context_clk)
       );

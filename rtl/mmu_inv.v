@@ -20,8 +20,8 @@ module mmu_inv (
   output reg         scan_valid,
   output reg  [7:0]  scan_set,
   output reg  [3:0]  scan_bank_mask,
-  output reg         context_write_valid,
-  output wire [3:0]  context_write_index,
+  output wire        scan_soon,
+  output wire [15:0] context_write_next,
   output wire [7:0]  context_write_vmid,
   output wire        context_write_enable,
   output wire        context_write_stage2_enable,
@@ -58,6 +58,10 @@ module mmu_inv (
   wire       packet_va_4k = packet_by_va & (packet[5:4] == 2'd0);
   wire       packet_va_2m = packet_by_va & (packet[5:4] == 2'd1);
 
+  // early decodes for the clock gate enables
+  assign scan_soon = packet_valid | inv_active;
+  assign context_write_next = {15'd0, decode_context} << packet[9:6];
+
   // execute register
   reg exec_global;
 
@@ -72,16 +76,12 @@ module mmu_inv (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
-      context_write_valid <= 1'b0;
+    if (reset)
       exec_global <= 1'b0;
-    end else begin
-      context_write_valid <= decode_context;
+    else
       exec_global <= decode_global;
-    end
   end
 
-  assign context_write_index = inv_vmid[3:0];
   assign context_write_vmid = inv_vmid;
   assign context_write_enable = inv_asid[0];
   assign context_write_stage2_enable = inv_asid[1];

@@ -1,6 +1,7 @@
 module mmu_port (
   input  wire        clk,
   input  wire        reset,
+  input  wire        reset_next,
   input  wire        scan_en,
   input  wire        init_done,
 
@@ -16,7 +17,9 @@ module mmu_port (
   input  wire        grant,
   input  wire        epoch,
   output wire        old_epoch_empty,
+  output reg  [3:0]  request_bank,
 
+  input  wire        queue_soon,
   input  wire        hit_write,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [47:0] hit_write_data,
@@ -59,6 +62,15 @@ module mmu_port (
     end
   end
 
+  // banks of the buffered requests, for the bank clock gates
+  wire [1:0] entry0_bank_next = push_mask[0] ? miss_req_data[1:0] : buffer_entry0[1:0];
+  wire [1:0] entry1_bank_next = push_mask[1] ? miss_req_data[1:0] : buffer_entry1[1:0];
+
+  always @(posedge clk) begin
+    request_bank <= ({3'd0, buffer_valid_next[0]} << entry0_bank_next) |
+                    ({3'd0, buffer_valid_next[1]} << entry1_bank_next);
+  end
+
   // credits, allowance and epoch counts
   reg  [3:0] credits;
   reg  [2:0] allowance;
@@ -97,11 +109,16 @@ module mmu_port (
   end
 
   // response queue clock
+  reg  queue_enable;
   wire queue_clk;
+
+  always @(posedge clk) begin
+    queue_enable <= reset_next | queue_soon;
+  end
 
   mmu_clock_gate queue_gate (
     .clk         (clk),
-    .enable      (reset | hit_write | walk_write),
+    .enable      (queue_enable),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -128,7 +145,7 @@ module mmu_port (
 
   always @(posedge queue_clk) begin
     if (hit_write)
-      slot_data[hit_slot] <= {hit_write_epoch, hit_write_data[47:40], 4'd0, hit_write_data[35:0]};
+      slot_data[hit_slot] <= {hit_write_epoch, hit_write_data[47:40], 3'd0, hit_write_data[36:0]};
     if (walk_write)
       slot_data[walk_slot] <= {walk_write_epoch, walk_write_data};
   end
@@ -146,6 +163,13 @@ module mmu_port (
       hit_order[hit_write_pointer[2:0]] <= hit_slot;
   end
 
+  always @(posedge queue_clk) begin
+    if (reset)
+      hit_write_pointer <= 4'd0;
+    else
+      hit_write_pointer <= hit_write_pointer + {3'd0, hit_write};
+  end
+
   // walk response queue
   reg  [2:0] walk_order [0:7];
   reg  [3:0] walk_write_pointer;
@@ -157,6 +181,13 @@ module mmu_port (
   always @(posedge queue_clk) begin
     if (walk_write)
       walk_order[walk_write_pointer[2:0]] <= walk_slot;
+  end
+
+  always @(posedge queue_clk) begin
+    if (reset)
+      walk_write_pointer <= 4'd0;
+    else
+      walk_write_pointer <= walk_write_pointer + {3'd0, walk_write};
   end
 
   // output register, hits first
@@ -173,15 +204,11 @@ module mmu_port (
   always @(posedge clk) begin
     if (reset) begin
       slot_busy <= 8'd0;
-      hit_write_pointer <= 4'd0;
       hit_read_pointer <= 4'd0;
-      walk_write_pointer <= 4'd0;
       walk_read_pointer <= 4'd0;
     end else begin
       slot_busy <= (slot_busy | slot_taken) & ~slot_released;
-      hit_write_pointer <= hit_write_pointer + {3'd0, hit_write};
       hit_read_pointer <= hit_read_pointer + {3'd0, hit_pop};
-      walk_write_pointer <= walk_write_pointer + {3'd0, walk_write};
       walk_read_pointer <= walk_read_pointer + {3'd0, walk_pop};
     end
   end

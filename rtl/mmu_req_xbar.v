@@ -8,7 +8,6 @@ module mmu_req_xbar (
   output wire [7:0]   grant,
 
   input  wire [3:0]   lookup_open,
-  output wire [3:0]   lookup_request,
   output wire [3:0]   lookup_valid,
   output wire [11:0]  lookup_port,
   output wire [383:0] lookup_data,
@@ -55,7 +54,6 @@ module mmu_req_xbar (
           selected_data = selected_data | ({96{winner[port_index]}} & request_data[port_index*96 +: 96]);
       end
 
-      assign lookup_request[b] = |candidate;
       assign lookup_valid[b] = lookup_open[b] & (|candidate);
       assign lookup_port[b*3 +: 3] = {|winner[7:4],
                                       |{winner[7:6], winner[3:2]},

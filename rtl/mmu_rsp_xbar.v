@@ -1,5 +1,5 @@
 module mmu_rsp_xbar #(
-  parameter NUM_WALKERS = 12
+  parameter NUM_WALKERS = 8
 ) (
   input  wire                      clk,
   input  wire                      reset,
@@ -8,13 +8,17 @@ module mmu_rsp_xbar #(
   input  wire [11:0]               hit_port,
   input  wire [191:0]              hit_data,
   input  wire [3:0]                hit_epoch,
+  input  wire [3:0]                read_lookup,
+  input  wire [11:0]               read_port,
 
+  input  wire [NUM_WALKERS-1:0]    response_soon,
   input  wire [NUM_WALKERS-1:0]    response_valid,
   input  wire [NUM_WALKERS*3-1:0]  response_port,
   input  wire [NUM_WALKERS*48-1:0] response_data,
   input  wire [NUM_WALKERS-1:0]    response_epoch,
   output wire [NUM_WALKERS-1:0]    response_taken,
 
+  output wire [7:0]                queue_soon,
   output wire [7:0]                hit_write,
   output wire [383:0]              hit_write_data,
   output wire [7:0]                hit_write_epoch,
@@ -44,6 +48,20 @@ module mmu_rsp_xbar #(
                                           ({48{hit_select[2]}} & hit_data[96 +: 48]) |
                                           ({48{hit_select[3]}} & hit_data[144 +: 48]);
       assign hit_write_epoch[p] = |(hit_select & hit_epoch);
+
+      // queue writes one cycle ahead, for the queue's clock gate
+      wire [3:0]             lookup_soon;
+      wire [NUM_WALKERS-1:0] walker_soon;
+
+      for (b = 0; b < 4; b = b + 1) begin : lookup
+        assign lookup_soon[b] = read_lookup[b] & (read_port[b*3 +: 3] == p);
+      end
+
+      for (w = 0; w < NUM_WALKERS; w = w + 1) begin : walker_early
+        assign walker_soon[w] = response_soon[w] & (response_port[w*3 +: 3] == p);
+      end
+
+      assign queue_soon[p] = (|lookup_soon) | (|walker_soon);
 
       // walk responses, round robin over the walkers
       wire [NUM_WALKERS-1:0] candidate;

@@ -1,17 +1,20 @@
 module mmu_tlb_bank #(
   parameter BANK = 0,
-  parameter NUM_WALKERS = 12
+  parameter NUM_WALKERS = 8
 ) (
   input  wire                      clk,
   input  wire                      reset,
+  input  wire                      reset_next,
   input  wire                      scan_en,
 
-  input  wire                      lookup_request,
+  input  wire [7:0]                request_bank,
   input  wire                      lookup_valid,
   input  wire [2:0]                lookup_port,
   input  wire [95:0]               lookup_data,
   input  wire                      lookup_epoch,
   output wire                      lookup_open,
+  output reg                       read_lookup,
+  output reg  [2:0]                read_port,
 
   output reg                       hit_valid,
   output wire [2:0]                hit_port,
@@ -33,7 +36,7 @@ module mmu_tlb_bank #(
   input  wire [NUM_WALKERS-1:0]    fill_global,
   input  wire [NUM_WALKERS*28-1:0] fill_pa,
   input  wire [NUM_WALKERS*28-1:0] fill_ipa,
-  input  wire [NUM_WALKERS*8-1:0]  fill_attr,
+  input  wire [NUM_WALKERS*9-1:0]  fill_attr,
   output wire [NUM_WALKERS-1:0]    fill_taken,
 
   input  wire                      inv_active,
@@ -43,6 +46,7 @@ module mmu_tlb_bank #(
   input  wire [35:0]               inv_page,
   input  wire [1:0]                inv_size,
 
+  input  wire                      scan_soon,
   input  wire                      scan_valid,
   input  wire [7:0]                scan_set,
   input  wire [3:0]                scan_bank_mask,
@@ -50,7 +54,7 @@ module mmu_tlb_bank #(
   output reg                       init_done
 );
 
-  localparam FILL_WIDTH = 127;
+  localparam FILL_WIDTH = 128;
   localparam [1:0] BANK_INDEX = BANK;
 
   genvar w;
@@ -93,7 +97,7 @@ module mmu_tlb_bank #(
                                fill_global[w],
                                fill_pa[w*28 +: 28],
                                fill_ipa[w*28 +: 28],
-                               fill_attr[w*8 +: 8]};
+                               fill_attr[w*9 +: 9]};
     end
   endgenerate
 
@@ -134,7 +138,7 @@ module mmu_tlb_bank #(
   reg        fill_entry_global;
   reg [27:0] fill_entry_pa;
   reg [27:0] fill_entry_ipa;
-  reg [7:0]  fill_entry_attr;
+  reg [8:0]  fill_entry_attr;
 
   always @(posedge clk) begin
     if (fill_load)
@@ -191,11 +195,12 @@ module mmu_tlb_bank #(
   // fill word with parity
   wire [53:0]  fill_tag_part = {fill_entry_global, fill_entry_size, fill_entry_vmid, fill_entry_asid,
                                 fill_entry_va[33:8], 1'b1};
-  wire [63:0]  fill_data_part = {fill_entry_attr, fill_entry_ipa, fill_entry_pa};
-  wire [127:0] fill_word = {8'd0, ^fill_data_part, ^fill_tag_part, fill_data_part, fill_tag_part};
+  wire [64:0]  fill_data_part = {fill_entry_attr, fill_entry_ipa, fill_entry_pa};
+  wire [127:0] fill_word = {7'd0, ^fill_data_part, ^fill_tag_part, fill_data_part, fill_tag_part};
   wire [3:0]   fill_way_select = 4'd1 << fill_entry_way;
 
   // pipeline clock
+  reg  pipeline_enable;
   wire pipeline_clk;
 
   reg         request_lookup;
@@ -208,19 +213,21 @@ module mmu_tlb_bank #(
   reg  [3:0]  request_chip_enable;
   reg  [3:0]  request_write_enable;
 
-  reg         read_lookup;
   reg         read_scan;
-  reg  [2:0]  read_port;
   reg         read_epoch;
   reg  [95:0] read_packet;
   reg  [7:0]  read_address;
 
-  wire pipeline_busy = reset | !init_done | lookup_request | fill_held | scan_read | writeback |
-                       (|request_chip_enable) | read_lookup | read_scan | hit_valid | miss_valid;
+  // The ports' bank-target registers join the enable at the gate, because a request that a port takes at one edge
+  // can be granted in the next cycle.
+  always @(posedge clk) begin
+    pipeline_enable <= reset_next | reset | !init_done | fill_held | scan_soon | writeback |
+                       (|request_chip_enable) | read_lookup | read_scan | (|request_bank);
+  end
 
   mmu_clock_gate pipeline_gate (
     .clk         (clk),
-    .enable      (pipeline_busy),
+    .enable      (pipeline_enable | (|request_bank)),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
@@ -331,14 +338,14 @@ module mmu_tlb_bank #(
   wire [3:0]  way_free;
   wire [3:0]  way_remove;
   wire [27:0] way_pa [0:3];
-  wire [7:0]  way_attr [0:3];
+  wire [8:0]  way_attr [0:3];
 
   generate
     for (w = 0; w < 4; w = w + 1) begin : compare
-      wire [119:0] entry = read_word[w*128 +: 120];
+      wire [120:0] entry = read_word[w*128 +: 121];
       wire         entry_valid = entry[0];
       wire         entry_global = entry[53];
-      wire         parity_good = !(^{entry[118], entry[53:0]}) & !(^{entry[119], entry[117:54]});
+      wire         parity_good = !(^{entry[119], entry[53:0]}) & !(^{entry[120], entry[118:54]});
       wire         tag_equal = (entry[26:9] == key_tag[25:8]) & (tag_low_masked | (entry[8:1] == key_tag[7:0]));
       wire         asid_equal = (entry[42:27] == key_asid);
       wire         vmid_equal = (entry[50:43] == key_vmid);
@@ -352,7 +359,7 @@ module mmu_tlb_bank #(
       assign way_free[w] = !entry_valid | !parity_good;
       assign way_remove[w] = read_scan & (scan_match | !parity_good);
       assign way_pa[w] = entry[81:54];
-      assign way_attr[w] = entry[117:110];
+      assign way_attr[w] = entry[118:110];
     end
   endgenerate
 
@@ -363,15 +370,15 @@ module mmu_tlb_bank #(
   wire [1:0] victim_way = (|way_free) ? free_way : lfsr[1:0];
 
   reg [27:0] hit_select_pa;
-  reg [7:0]  hit_select_attr;
+  reg [8:0]  hit_select_attr;
   integer way_index;
 
   always @* begin
     hit_select_pa = 28'd0;
-    hit_select_attr = 8'd0;
+    hit_select_attr = 9'd0;
     for (way_index = 0; way_index < 4; way_index = way_index + 1) begin
       hit_select_pa = hit_select_pa | ({28{hit_first[way_index]}} & way_pa[way_index]);
-      hit_select_attr = hit_select_attr | ({8{hit_first[way_index]}} & way_attr[way_index]);
+      hit_select_attr = hit_select_attr | ({9{hit_first[way_index]}} & way_attr[way_index]);
     end
   end
 
@@ -380,7 +387,7 @@ module mmu_tlb_bank #(
   reg        result_epoch;
   reg [95:0] result_packet;
   reg [27:0] hit_pa;
-  reg [7:0]  hit_attr;
+  reg [8:0]  hit_attr;
 
   always @(posedge pipeline_clk) begin
     if (reset) begin
@@ -406,7 +413,7 @@ module mmu_tlb_bank #(
 
   assign hit_port = result_port;
   assign hit_epoch = result_epoch;
-  assign hit_data = {result_packet[95:88], 4'd0, hit_attr, hit_pa};
+  assign hit_data = {result_packet[95:88], 3'd0, hit_attr, hit_pa};
   assign miss_port = result_port;
   assign miss_epoch = result_epoch;
   assign miss_data = result_packet;

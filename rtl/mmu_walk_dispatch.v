@@ -1,5 +1,5 @@
 module mmu_walk_dispatch #(
-  parameter NUM_WALKERS = 12
+  parameter NUM_WALKERS = 8
 ) (
   input  wire                   clk,
   input  wire                   reset,
@@ -9,6 +9,7 @@ module mmu_walk_dispatch #(
   input  wire [7:0]             miss_way,
   input  wire [3:0]             miss_epoch,
   input  wire [NUM_WALKERS-1:0] walker_idle,
+  output wire [NUM_WALKERS-1:0] start_next,
   output reg  [NUM_WALKERS-1:0] start_valid,
   output reg  [95:0]            start_data,
   output reg  [2:0]             start_port,
@@ -73,6 +74,7 @@ module mmu_walk_dispatch #(
   wire                   pick = (|entry_valid) & (|walker_free);
 
   assign entry_start = pick ? entry_next : 32'd0;
+  assign start_next = pick_walker;
 
   always @(posedge clk) begin
     if (reset) begin

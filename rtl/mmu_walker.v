@@ -1,8 +1,10 @@
 module mmu_walker (
   input  wire         clk,
   input  wire         reset,
+  input  wire         reset_next,
   input  wire         scan_en,
   output wire         idle,
+  input  wire         start_next,
   input  wire         start_valid,
   input  wire [95:0]  start_data,
   input  wire [2:0]   start_port,
@@ -41,6 +43,7 @@ module mmu_walker (
   output wire [7:0]   cache_fill_index,
   output wire [127:0] cache_fill_entry,
   input  wire         cache_fill_taken,
+  output wire         response_soon,
   output reg          response_valid,
   output wire [2:0]   response_port,
   output wire [47:0]  response_data,
@@ -55,7 +58,7 @@ module mmu_walker (
   output wire         fill_global,
   output wire [27:0]  fill_pa,
   output wire [27:0]  fill_ipa,
-  output wire [7:0]   fill_attr,
+  output wire [8:0]   fill_attr,
   input  wire         fill_taken
 );
 
@@ -83,15 +86,21 @@ module mmu_walker (
   localparam [3:0] FAULT_S2_SIZE = 4'd6;
   localparam [3:0] FAULT_EXTERNAL = 4'd7;
   localparam [3:0] FAULT_CONTEXT = 4'd8;
+  localparam [3:0] FAULT_S2_PERMISSION = 4'd9;
 
   reg [3:0] state;
 
   // walker clock
+  reg  walker_enable;
   wire walker_clk;
+
+  always @(posedge clk) begin
+    walker_enable <= reset_next | start_next | start_valid | (state != IDLE);
+  end
 
   mmu_clock_gate gate (
     .clk         (clk),
-    .enable      (reset | start_valid | (state != IDLE)),
+    .enable      (walker_enable),
     .test_enable (scan_en),
     .gated_clk   (walker_clk)
   );
@@ -219,7 +228,7 @@ module mmu_walker (
   reg        leaf_pxn;
   reg        leaf_uxn;
   reg [1:0]  size;
-  reg [7:0]  attr;
+  reg [8:0]  attr;
   reg [3:0]  fault;
 
   wire cache_usable = walk_cache_enable & !inv_active;
@@ -259,6 +268,10 @@ module mmu_walker (
                      (!desc_valid | stage2_page_illegal) ? FAULT_S2_TRANSLATION :
                      desc_high ? FAULT_S2_SIZE :
                      FAULT_S2_ACCESS;
+      end
+      S2_DONE: begin
+        fault_now = !ipa_known & !s2ap[0];
+        fault_code = FAULT_S2_PERMISSION;
       end
       S1_CHECK: begin
         fault_now = !cache_fill_valid &
@@ -401,11 +414,12 @@ module mmu_walker (
   always @(posedge walker_clk) begin
     if (fault_now) begin
       fault <= fault_code;
-      attr <= 8'd0;
+      attr <= 9'd0;
     end else if (state == IDLE) begin
       fault <= 4'd0;
     end else if ((state == S2_DONE) & ipa_known) begin
-      attr <= {s2ap[1],
+      attr <= {s2ap[0],
+               s2ap[1],
                leaf_pxn | table_pxn | xn,
                leaf_uxn | table_uxn | xn,
                leaf_ap[1] | table_ap[1],
@@ -437,8 +451,10 @@ module mmu_walker (
   wire stage1_fill_start = (state == S1_CHECK) & !cache_fill_valid & !fault_now & !stage1_next_table &
                            stage1_fill_now;
 
+  // No fill is pending at another fault. A fault 9 keeps the stage-2 fill of the table's IPA, which is correct, and
+  // FINISH waits for it.
   always @(posedge walker_clk) begin
-    if (reset | (state == IDLE) | fault_now) begin
+    if (reset | (state == IDLE)) begin
       cache_fill_valid <= 1'b0;
       cache_fill_stage1 <= 1'b0;
     end else if (stage2_fill_now | stage1_fill_start) begin
@@ -450,6 +466,8 @@ module mmu_walker (
   end
 
   assign idle = (state == IDLE);
+  assign response_soon = response_valid | (state == START) | (state == S2_CHECK) | (state == S1_CHECK) |
+                         (state == S2_DONE);
 
   // descriptor read
   wire       stage2_read = (state == S2_READ);
@@ -480,7 +498,7 @@ module mmu_walker (
   // response and TLB fill
   assign response_port = port;
   assign response_epoch = epoch;
-  assign response_data = {tag, fault, attr, pa};
+  assign response_data = {tag, fault != 4'd0, 2'd0, attr[8:4], attr[3:0] | fault, pa};
 
   assign fill_way = way;
   assign fill_va = va;
