@@ -31,7 +31,7 @@ layout-picture: finish
 # own checks of what the command does not measure. Only SIGNOFF PASS with every own check passing is signed off.
 SIGNOFF_OWN := clock-report clock-report-broken vt-share vt-share-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xsim xsim-broken
 
-signoff: finish
+signoff: finish power-sources
 	@mkdir -p build/signoff
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \

@@ -49,7 +49,7 @@ Abstract
 The block routes signals on M2 to M7 and carries its power grid on M8 and M9, which leaves no room for the top to route
 over it. The abstract therefore blocks every layer that holds a shape over the whole outline, and the top connects only
 at the pins. The signal pins are on M4 and M5 at the edges. The VDD and VSS pins are the M9 straps, which the SoC's
-bumps feed directly at the sites given in MMU block specification, section "Power grid".
+bumps feed directly (section "Supply" below).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -119,6 +119,25 @@ The pins lie on fixed edges, given in MMU block specification, section "Floorpla
 edge and ports 4 to 7 on the south edge, ``clk`` and ``rst_n`` at the middle of the north edge, the ACE port and the
 invalidate channel on the east edge, and the scan ports on the west edge. Their exact positions are those of
 ``mmu.lef``.
+
+Supply
+~~~~~~
+
+The block is signed off with its supply fed by the SoC's bumps, and its grid is sized for them (MMU block
+specification, section "Power grid"). The top must place them as follows:
+
+- bumps on a 50 um grid centred on the block's die, VDD and VSS alternating in both directions, VDD at the centre;
+- at every site whose centre lies on the die, a square pad at least 20 um wide on the block's M9;
+- each pad joined to every M9 strap of its net under it, over the whole overlap.
+
+The pad size is an assumption of the block. A smaller pad lands on fewer straps and raises the block's drop, so the
+top must confirm 20 um or more. The block's limit of 2% static drop counts from the pads to the cells. The SoC's drop
+from its supply to the pads, and through the pads and their vias to M9, is the SoC's own and is not included in it.
+
+Sign-off feeds the grid at the points where each pad meets a strap, every 2 um along each strap under the pad. They are
+the ``[power]`` sources of the sign-off configuration, which ``make power-sources`` writes from the built power grid, so
+they follow the die and straps of the delivered database. The workload draws 89.9 mW, 143 mA on each net at 0.63 V
+(signoff-1).
 
 Constraints at the top
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -956,47 +956,172 @@ Power grid
 ----------
 
 The block has one supply net, VDD, and one ground net, VSS. Signals are routed on M1 to M7 and the grid uses M8 and M9
-(the specification's top signal and supply layers).
+(the specification's top signal and supply layers). Below M8 the grid consists only of the cells' rails, the macros'
+supply bars and the via stacks that join them to M9, so that it takes as few routing tracks as it can.
 
-The cells' rails run on M1 and M2 along every row boundary, VSS on even multiples of the row height from the core's
-lower edge and VDD on odd ones. Straps run vertically on M9 in VDD and VSS pairs, and horizontally on M8, where each
-strap is 0.36 um wide and centred on a rail of its own net, every 19.98 um (37 rail pairs). Straps of one net are joined
-by vias wherever they cross. The rails run parallel to the M8 straps, so they are joined to the M9 straps by via stacks
-where they cross them. Each such stack is two cuts wide: stacks as wide as the strap put a column of pads on every
-signal layer from M3 to M7 under each strap, and the detailed router could not clear the M3 shorts beside them
-(runs/route-4.rst). The stacks of the other net's rails pass through M8 beside each strap. The M8 strap is narrow so
-that their pads clear it: straps 1.6 um wide covered three rails of the other net, whose stacks shorted VDD to VSS on
-M8 (runs/signoff-1.rst). The stack of the rail under a strap ends at M8, where the strap joins it to M9.
+Structure
+~~~~~~~~~
 
-The supply bars of a macro are horizontal M4 bars across its whole width, VSS every 0.768 um from its lower edge and
-VDD halfway between. The M9 straps reach them by via stacks four cuts wide, since stacks across a whole strap's width
-left M7 pads wider than M7's limit of 0.64 um. A row segment in a channel lies between two macros and is only a few um
-long, so it cannot be fed from the bands. Each channel therefore gets its own VDD and VSS straps on M9, placed by
-query on the channel, which join its rails.
-
-The supply comes from the SoC's bumps, on a 50 um grid over the block with VDD and VSS alternating in both directions.
-For sign-off the grid is centered on the core. The bump sites lie at x = 34 + 50i um (i = 0 to 6) and y = 17 + 50j um
-(j = 0 to 3) from the core's lower left corner, VDD where i + j is even and VSS where it is odd, 14 of each. Each site
-feeds its net on the nearest M9 strap of that net, at the site's height. Inside the grid no point is more than
-50 um from a bump of each net, and at the corners of the core the distance is about 75 um.
-
-.. list-table:: Static drop budget
+.. list-table::
    :header-rows: 1
 
-   * - item
-     - figure
-   * - drop on each net
-     - at most 2% of 0.63 V, 12.6 mV (the specification's limit)
-   * - 16 macros of 256x128
-     - 1.5 mW each, 24 mW
-   * - 2 macros of 256x64
-     - 0.8 mW each, 1.6 mW
-   * - macros in all
-     - 25.6 mW, 40.6 mA at 0.63 V
-   * - one bank's four ways
-     - 6 mW, 9.5 mA, under about three bump sites
-   * - cells
-     - from the workload run at sign-off
+   * - element
+     - layer
+     - width
+     - pitch for each net
+     - joined to
+   * - rails
+     - M1 and M2
+     - 0.018 um
+     - 0.54 um (every row boundary)
+     - rail straps, by stacks of 2 cuts
+   * - rail straps (pairs)
+     - M9
+     - 1.6 um
+     - 20.25 um
+     - rails, M8 straps, macro bars
+   * - channel straps (pairs)
+     - M9
+     - 0.8 um
+     - one in each macro channel
+     - rails, M8 straps
+   * - feed straps (two pairs in each gap between rail strap pairs that holds no channel)
+     - M9
+     - 1.2 um
+     - 40.5 um over the macro row, 20.25 um east of it
+     - M8 straps, macro bars
+   * - M8 straps
+     - M8
+     - 0.36 um
+     - 1.62 um (every third rail pair)
+     - all M9 straps of the net
+   * - macro bars
+     - M4 (the macros' own pins)
+     - \-
+     - 0.768 um
+     - M9 straps, by stacks of 4 cuts
 
-The widths and pitches of the straps are set in the grid script so that the drop from the farthest point to its bump
-stays inside the limit, and sign-off's static analysis judges the result at the workload's power.
+The rails run on M1 and M2 along every row boundary, VSS on even multiples of the row height from the core's lower
+edge and VDD on odd ones. A rail reaches the M9 rail straps and channel straps of its net through a via stack at each
+crossing, so the stacks along a rail are at most 20.25 um apart. Each stack is two cuts wide: stacks as wide as the
+strap put a column of pads on every signal layer from M3 to M7 under each strap, and the detailed router could not
+clear the M3 shorts beside them (run record route-4).
+
+The M8 straps run parallel to the rails, each centred on a rail of its own net, VDD three rows above VSS. A strap is
+0.36 um wide so that the stacks of the other net's rails on either side, which pass through M8 to M9, clear it by 70
+nm. Straps 1.6 um wide covered three rails of the other net, whose stacks shorted VDD to VSS on M8 (run record
+signoff-1). The stack of the rail under a strap ends at M8, where the strap joins it to M9. The M8 straps stop at the
+macros, because an M8 strap parallel to a macro's bars was joined to them by stacks as wide as the macro, which close
+M5 and M7 to routes across it.
+
+The feed straps fill the gaps between rail strap pairs on M9 that hold no channel straps, two pairs in each, 2.75 um
+from each other and from the rail straps. They are joined to M8 and to the macro bars under them, never to the rails,
+so they add no stack beside the cells. Each strap of one net is joined to every crossing M8 strap of that net by a via
+array at the 0.114 um cut pitch. The macros' supply bars are horizontal M4 bars across the whole macro, VSS every
+0.768 um from its lower edge and VDD halfway between. Every M9 strap that crosses a macro reaches its bars through
+stacks four cuts wide, since stacks across a whole strap's width left M7 pads wider than M7's limit of 0.64 um.
+
+Bumps
+~~~~~
+
+The supply comes from the SoC's bumps, on a 50 um grid centred on the die, VDD and VSS alternating in both directions
+(VDD at the die's centre). Every site whose centre lies on the die is used, 23 VDD and 22 VSS sites on the present
+die. Each bump has a square pad 20 um wide on the block's M9. The pad lands on every M9 strap of its net that lies
+wholly under it, over the whole length that it covers, and sign-off feeds each of those straps at points at most 2 um
+apart along that length. At 40 of the 45 sites the pad feeds two or three straps of its net, and at the other five,
+over a channel or at the die's east edge, one. Inside the bump grid no point is more than 50 um from a bump of each
+net.
+
+The pad size is the SoC's and is an assumption of this block (MMU block integration, section "Supply"). At a 50 um
+pitch a micro-bump is typically 20 to 25 um across, and the smaller value is taken: a larger pad covers more straps
+and only lowers the drop, while a smaller one meets a single strap of its net at more sites (with 16 um pads the mesh
+estimate below rises from 8.6 to 9.6 mV).
+
+Static drop budget
+~~~~~~~~~~~~~~~~~~
+
+The limit of 2% of 0.63 V, 12.6 mV on each net, is the block's share of the SoC's supply budget. It counts from the
+pads to the cells' and macros' supply pins. The drop of the SoC's supply from its regulator to the pads (package,
+bumps, the SoC's own pad metal and the vias from a pad down to M9) is the SoC's share and comes on top of it.
+
+The current is taken at the workload's power at 0.63 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current on each net
+   * - cells (workload at sign-off, signoff-1)
+     - 64.3 mW
+     - 102 mA
+   * - 16 macros of 256x128, 1.5 mW each
+     - 24 mW
+     - 38 mA
+   * - 2 macros of 256x64, 0.8 mW each
+     - 1.6 mW
+     - 2.5 mA
+   * - block
+     - 89.9 mW
+     - 143 mA
+
+A bump of one net inside the grid serves 5,000 um2 (its nets' bumps lie on a square lattice 70.7 um apart, turned by
+45 degrees), which draws 8.2 mA at the block's mean density. Bumps over the macro row draw up to 13.4 mA (signoff-1
+measured up to 12.0 mA at 0.7 V). The budget is split by the part of the grid that the current crosses. The rows of
+cells and the macro row differ, because the macro row has no M8 and its rails carry little current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rows of cells
+     - macro row
+   * - pad and M8/M9 mesh
+     - 4.6 mV
+     - 8.6 mV
+   * - rail stacks
+     - 1.8 mV
+     - \-
+   * - rails
+     - 2.7 mV
+     - \-
+   * - macro stacks and bars
+     - \-
+     - 3.0 mV
+   * - sum
+     - 9.1 mV
+     - 11.6 mV
+
+**Mesh.** A set of straps of width w every p on a layer of sheet resistance R (0.401 ohm a square on M8 and M9 in
+sign-off) acts as a sheet of R p / w. Over the macros the rail, channel and feed straps give 6.4 um of M9 for each net
+in every 40.5 um, 2.4 um of it in feed straps: 2.54 ohm a square vertically, and 2.03 east of the macros. The M8
+straps give 1.80 ohm a square horizontally. For a pad of equivalent radius 11.3 um in a bump's area of equivalent
+radius 39.9 um, the drop from the pad to the farthest point is I (R_M8 R_M9)^(1/2) (ln(39.9 / 11.3) - 0.5) / (2 pi),
+that is 0.12 I (R_M8 R_M9)^(1/2): 3.4 mV at 13.4 mA. The macro row has no M8, so its straps carry current only
+vertically, from pads in the row and from the M8 mesh above and below it. A relaxation of the two sheets over the
+floorplan, with the cells' and macros' current spread over their areas, gives 8.6 mV at the worst point of the macro
+row, over the TLB macros at its east end, 4.6 mV at the worst point among the rows of cells and 2.1 mV on average over
+the cells. On signoff-1's grid, fed at one point a bump, the same relaxation gave 25% less than sign-off at the worst
+point and 20% more on average. Fed at one point on one strap instead of a pad, the spreading term ln(39.9 / r) rises
+from 1.3 to 3.8.
+
+**Rail stacks.** A stack passes V2 to V8 with 2 cuts, except V5 with one: 8.6, 8.6, 5.9, 11.8, 4.1, 4.1 and 3.15 ohm,
+46 ohm in all. The cells draw 102 mA from about 108,000 um of VDD rail, 0.94 uA/um, and twice that in the densest
+rows. A stack then carries 2 x 0.94 uA/um x 20.25 um = 38 uA, and drops 1.8 mV.
+
+**Rails.** M1 and M2 in parallel give 27.9 ohm/um. Between two stacks s = 20.25 um apart, the drop at the middle is
+lambda r s^2 / 8 = 2.7 mV at twice the mean density lambda.
+
+**Macro row.** Signoff-1 lost 7.1 mV in the stacks and bars of the walk cache's macros, crossed by one M9 strap of
+each net. The feed straps add a second, which halves both the current of a stack and the length of bar to it, so the
+share is about 3 mV.
+
+The worst points of the mesh, the rails and the stacks are added although they lie in different places. The macro row
+keeps 1 mV of margin, less than the relaxation's error on signoff-1's grid, so it is the first place to look at in
+sign-off's analysis. Running M8 across the macro row would bring the mesh there to 2.6 mV (same relaxation), once M8
+straps can cross a macro without being joined to its bars. Sign-off's static analysis judges the grid at the
+workload's power at its supply of 0.7 V, where the limit of 2% is 14 mV and the current 10% lower.
+
+The stacks could be spaced more closely along the rails by joining the feed straps to the rails too. That would halve
+the rails' and stacks' shares, but it adds a column of pads on M3 to M7 every 20 um for each net. It is not done while
+the mesh holds within its share.

@@ -82,11 +82,14 @@ set strap_width 1.6
 set strap_spacing 1.6
 set channel_strap_width 0.8
 set m8_width 0.36
-# 37 rail pairs
-set m8_pitch 19.98
+# three rail pairs
+set m8_pitch 1.62
 set m8_offset 5.0
-# rows from a VSS strap's centre to the VDD strap's
-set m8_pair_rows 7
+# rows from a VSS strap's centre to the VDD strap's, odd
+set m8_pair_rows 3
+set feed_strap_width 1.2
+# centre of each feed pair from the midpoint between two rail strap pairs
+set feed_pair_offset 3.175
 set m8_m9_cut_pitch 0.114
 # Cuts across the width of each via stack from an M2 rail to an M9 strap. With the whole strap width (14 cuts) the
 # stacks' pads on M3 to M7 made columns that 43% of the router's second-pass markers touched (runs/route-4.rst).
@@ -96,6 +99,10 @@ set rail_stack_margin 0.0
 # maximum width.
 set macro_stack_cuts 4
 set bump_pitch 50.0
+# SoC's pad edge, and the spacing of feed points along a strap under it
+set bump_pad 20.0
+set bump_point_pitch 2.0
+set signoff_config signoff/mmu.toml
 
 # scan
 set scan_chains 16

@@ -63,6 +63,33 @@ set vss_offset [expr {$rail_pitch * round($m8_offset / $rail_pitch)}]
 set vdd_offset [expr {$vss_offset + $row_height * $m8_pair_rows}]
 add_pdn_stripe -grid upper -layer M8 -width $m8_width -pitch $m8_pitch -offset $vss_offset -nets VSS
 add_pdn_stripe -grid upper -layer M8 -width $m8_width -pitch $m8_pitch -offset $vdd_offset -nets VDD
+
+# feed straps on M9, two pairs in each gap between rail strap pairs that holds no channel straps, joined to M8 only so
+# that they add no stack through M3 to M7
+# pdngen can drop a strap near a strap of another add_pdn_stripe without a message (seen at 1.6 and 1.8 um), so the
+# feed straps are counted after it.
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set half_pair [expr {1.5 * $feed_strap_width}]
+set pair_center [expr {$first + ($strap_width + $strap_spacing) / 2}]
+set pair_center [expr {$pair_center - $strap_pitch * ceil(($pair_center - $core_x0) / $strap_pitch)}]
+set feed_centers {}
+set middle [expr {$pair_center + $strap_pitch / 2}]
+for {} {$middle < $core_x1} {set middle [expr {$middle + $strap_pitch}]} {
+  set free 1
+  foreach channel $channels {
+    if {abs($channel - $middle) < $strap_pitch / 2} {
+      set free 0
+    }
+  }
+  foreach side {-1 1} {
+    set center [expr {$middle + $side * $feed_pair_offset}]
+    if {$free && $center - $half_pair >= $core_x0 && $center + $half_pair <= $core_x1} {
+      lappend feed_centers $center
+      add_pdn_stripe -grid upper -layer M9 -width $feed_strap_width -spacing $feed_strap_width -pitch $strap_pitch \
+        -offset [expr {$center - $feed_strap_width - $core_x0}] -number_of_straps 1
+    }
+  }
+}
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # macro supply bars on M4, reached by stacks where the M9 straps cross them
@@ -165,6 +192,23 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] other [list [$block
 if {$shorts > 0} {
   error "pdn: $shorts M8 shapes touch a strap of the other net"
 }
+
+# every feed strap must stand
+set wanted [llength $feed_centers]
+foreach net {VDD VSS} {
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDX] == round($feed_strap_width * $dbu)} {
+        incr found
+      }
+    }
+  }
+  if {$found != $wanted} {
+    error "pdn: $found $net feed straps on M9, expected $wanted"
+  }
+}
+puts "pdn: $wanted feed straps on M9 for each net"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -173,10 +173,12 @@ vt-share-broken: place
 	    tail -n 5 $(FLOW_DIR)/logs/vt_share_broken.log; exit 1; }
 	@echo "flow: vt_share fails an SLVT-only database, as it must"
 
-# bump feed points for the [power] table of the sign-off configuration, from this outline
-power-sources: pdn
-	$(FLOW_OPENROAD) flow/bumps.tcl
-	@cat $(FLOW_DIR)/reports/power_sources.toml
+# bump feed points: the [power] table of the sign-off configuration, rewritten from the built power grid
+$(FLOW_DIR)/reports/power_sources.toml: $(FLOW_DIR)/2_pdn.odb flow/bumps.tcl
+	$(call flow_run,bumps,$(FLOW_OPENROAD) flow/bumps.tcl)
+	@grep '^bumps:' $(FLOW_DIR)/logs/bumps.log
+
+power-sources: $(FLOW_DIR)/reports/power_sources.toml
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/*.odb $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.*
