@@ -184,10 +184,12 @@ unit-size:
 	  { tail -n 30 $(FLOW_DIR)/logs/unit_size.log; exit 1; }
 	python3 scripts/unit_size.py $(UNIT_SIZE_DIR) $(UNIT_SIZE_WALKERS)
 
-# bump feed points for the [power] table of the sign-off configuration, from this outline
-power-sources: pdn
-	$(FLOW_OPENROAD) flow/bumps.tcl
-	@cat $(FLOW_DIR)/reports/power_sources.toml
+# bump feed points: the [power] table of the sign-off configuration, rewritten from the built power grid
+$(FLOW_DIR)/reports/power_sources.toml: $(FLOW_DIR)/2_pdn.odb flow/bumps.tcl
+	$(call flow_run,bumps,$(FLOW_OPENROAD) flow/bumps.tcl)
+	@grep '^bumps:' $(FLOW_DIR)/logs/bumps.log
+
+power-sources: $(FLOW_DIR)/reports/power_sources.toml
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/*.odb $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.*
