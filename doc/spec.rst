@@ -958,9 +958,9 @@ RTL with the cells, dont-use list and ABC script of the flow's synthesis, once w
 at 8 and at 12 walkers (``chparam`` on ``mmu``), and prints the table below. Cells include the 18 macros and the clock
 gates. Kept apart, the units add up to more than the flat netlist, because nothing is optimized across a unit boundary,
 and logic that is computed alike in several units, such as every walker's context select on the shared start bus, is
-merged only once flattened. The gap grows by about 1,840 cells with each walker.
+merged only once flattened. The gap grows by about 1,670 cells with each walker.
 
-.. list-table:: Cells and flops by unit, RTL before the changes of the enables and of the stage-2 read permission
+.. list-table:: Cells and flops by unit
    :header-rows: 1
 
    * - unit
@@ -969,90 +969,90 @@ merged only once flattened. The gap grows by about 1,840 cells with each walker.
      - cells at 12
      - flops at 12
    * - 8 miss ports
-     - 31,184
-     - 5,856
-     - 31,184
-     - 5,856
+     - 31,768
+     - 5,896
+     - 31,424
+     - 5,896
    * - request crossbar
-     - 2,263
+     - 1,976
      - 28
-     - 2,263
+     - 2,655
      - 28
    * - 4 TLB banks
-     - 14,997
-     - 2,612
-     - 16,760
+     - 14,957
      - 2,628
+     - 16,492
+     - 2,644
    * - response crossbar
-     - 3,492
+     - 3,602
      - 56
-     - 5,489
+     - 5,162
      - 88
    * - walk dispatcher
-     - 14,218
+     - 14,224
      - 3,383
-     - 14,234
+     - 14,268
      - 3,391
-   * - walkers, 2,849 cells and 250 flops each
+   * - walkers, 2,849 cells and 252 flops each at 8
      - 22,792
-     - 2,000
-     - 34,188
-     - 3,000
+     - 2,016
+     - 34,476
+     - 3,024
    * - walk cache
      - 2,793
      - 441
-     - 3,452
+     - 3,458
      - 455
    * - ACE read port
      - 1,190
      - 203
-     - 1,264
+     - 1,304
      - 217
    * - invalidate engine
-     - 723
-     - 166
-     - 723
-     - 166
+     - 742
+     - 165
+     - 737
+     - 165
    * - contexts
-     - 1,269
-     - 592
-     - 1,269
-     - 592
+     - 1,286
+     - 608
+     - 1,286
+     - 608
    * - top level
      - 25
      - 2
      - 29
      - 2
    * - sum of units
-     - 94,946
-     - 15,339
-     - 110,855
-     - 16,423
+     - 95,355
+     - 15,426
+     - 111,291
+     - 16,518
    * - flat netlist
-     - 87,434
-     - 15,313
-     - 95,977
-     - 16,397
+     - 86,632
+     - 15,256
+     - 95,892
+     - 16,348
 
-In the flat netlist each walker adds 2,136 cells and 271 flops, with its share of the crossbars, the fill and
-walk-cache arbiters and the ACE port. The flow's own synthesis of the same RTL at 12 walkers gave 97,246 cells, 1.3%
-more than the flat run here, and the same 16,397 flops. In the sum of units at 8 walkers, the ports, the dispatcher and
-the banks hold 64% of the cells and 77% of the flops, mostly in the request buffers and response queues (732 flops a
-port), the 32-entry miss buffer (3,168 flops) and the bank pipelines, none of which depends on the walker count. No
-count from 8 to 16 comes near 50,000 cells.
+In the flat netlist each walker adds 2,315 cells and 273 flops, with its share of the crossbars, the fill and
+walk-cache arbiters and the ACE port. The flow's own synthesis of the same RTL at 8 walkers gives 86,331 cells, 0.3%
+fewer than the flat run here, and the same 15,256 flops, with the 36 clock gates. In the sum of units at 8 walkers, the
+ports, the dispatcher and the banks hold 64% of the cells and 77% of the flops, mostly in the request buffers and
+response queues (737 flops a port), the 32-entry miss buffer (3,168 flops) and the bank pipelines, none of which
+depends on the walker count. No count from 8 to 16 comes near 50,000 cells.
 
 ``NUM_WALKERS`` is 8, the count in the accepted range of 8 to 16 that comes nearest to the estimate. The margin is
-taken against the flow's own synthesis, which the setting of 100,000 cells in the locked limits judges. At 12 walkers
-its 97,246 cells leave 2,754 (2.8%) for the two ECOs still to come. At 8 walkers the flat run's 87,434 cells come to
-about 88,570 in the flow's synthesis, which leaves about 11,430 (11.4%). Eight walkers keep the 21-cycle bound on a
+taken against the flow's own synthesis, which the setting of 100,000 cells in the locked limits judges. At 8 walkers
+its 86,331 cells leave 13,669 (13.7%) for the two ECOs still to come. The RTL before the enable registers and the
+stage-2 read permission gave 97,246 at 12 walkers, which left 2,754 (2.8%). Eight walkers keep the 21-cycle bound on a
 waiting fill (see Walks).
 
-The enable registers and the ports' bank-target registers (see Clock gates) add 68 flops and the stage-2 read
-permission at least 16 (one attribute bit in each walker, fill register and hit register). The permission adds more
-where synthesis had dropped a bit that was constant before, such as response bit 36 in the hit entries of the
-response queues (up to 64 flops) and TLB word bit 120 in each bank's write-data register. The estimate is therefore
-15,313 + 84 = 15,397 flops and at most 15,465, with 963 to 967 in the longest of 16 chains, within the limit of 1,000.
-The figures are measured again with ``make unit-size`` and the flow's synthesis once the RTL has both changes.
+Against the 15,313 flops of the flat run before these changes, the enable registers and the ports' bank-target
+registers (see Clock gates) add 68 and the invalidate engine's context write register is gone. The stage-2 read
+permission adds 20, one attribute bit in each walker, fill register and hit register and TLB word bit 120 in each
+bank's write-data register. Response bits 38 and 37 are constant zero, so synthesis drops them from the 8 entries and
+the output register of every port, 144 flops. The block has 15,256 flops, 954 in the longest of 16 chains, within the
+limit of 1,000.
 
 Floorplan
 ---------
@@ -1139,7 +1139,7 @@ uncertainty in. LVT is the default threshold. SLVT is used on critical paths for
 Clock tree
 ----------
 
-The tree serves about 15,400 flops (see Sizes and margins), the clock pins of the 18 macros and the 36 clock gates of
+The tree serves 15,256 flops (see Sizes and margins), the clock pins of the 18 macros and the 36 clock gates of
 the RTL (one for each of the 8 walkers, the 8 ports' response queues, the 4 banks' pipelines and the 16 contexts). One
 tree serves both modes, because ``scan_clk`` enters on the same pin.
 
@@ -1205,8 +1205,8 @@ flops to existing leaves and leave the tree as it is. Insertion and skew are als
 A gate clone is one stage above the registers that it clocks, and so is the enable register that launches its enable,
 which is a free register behind a leaf buffer. The clone's clock therefore arrives earlier than the launch clock by
 one leaf stage, and the enable has that much less than a cycle. The enable net runs from one flop to every clone of
-its gate, as many as one for each cluster of 20 of the gate's registers (a walker's 250 flops, a response queue's 448,
-a bank pipeline's 510 and a context's 37), spread over the unit. Repair buffers it after the tree is built.
+its gate, as many as one for each cluster of 20 of the gate's registers (a walker's 251 flops, a response queue's 432,
+a bank pipeline's 502 and a context's 37), spread over the unit. Repair buffers it after the tree is built.
 
 .. list-table:: Setup budget of a clock-gate enable at SS
    :header-rows: 1
