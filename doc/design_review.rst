@@ -172,7 +172,8 @@ that they cover, with their records in runs/.
      - serious
      - Only the queue entries, their order lists and the write pointers are behind a port's gate. The output register,
        read pointers, slot busy flags, credits, allowance, epoch counters and wait counter are on the free clock. The
-       gated count is 448 flops a port, not the 440 of the entries with the output register.
+       gated count is 432 flops a port (8 entries of 47 live bits, two order lists and two write pointers), measured on
+       the flow's synthesis.
      - to be run
    * - G2. Bank b is idle after initialization, with no lookup, no ``request_bank[b]`` and no packet on the channel. A
        walker raises ``fill_valid`` in cycle f. The enable for cycle f comes from cycle f-1, when ``fill_held`` is 0,
@@ -192,15 +193,16 @@ that they cover, with their records in runs/.
    * - G4. The cell margin was quoted against the flat run of the size script, 1.3% below the flow's synthesis that
        the locked limits judge: 97,246 cells at 12 walkers leave 2,754 (2.8%), not 4,023.
      - minor
-     - The margin is quoted against the flow's synthesis, about 11,430 cells (11.4%) at 8 walkers, and measured
-       again after the batch.
-     - to be run
+     - The margin is quoted against the flow's synthesis and measured again after the changes.
+     - the flow's synthesis (``flow/synth.tcl``) of commit ``4c5662b`` at 8 walkers: 86,331 cells, which leave 13,669
+       (13.7%); ``make unit-size``: 86,632 cells flat
    * - G5. The forecast of 16 flops for S2AP misses bits that synthesis dropped while they were constant, response bit
        36 in the hit entries of the response queues (up to 64) and TLB word bit 120 in each bank's write-data
        register, so the block may have up to 15,465 flops and 967 in the longest chain.
      - minor
-     - 15,397 is called an estimate, with its range, and the figure is taken from the measurement after the batch.
-     - to be run
+     - 15,397 is called an estimate, with its range, and the figure is taken from the measurement after the changes.
+     - the flow's synthesis of commit ``4c5662b`` and ``make unit-size``: 15,256 flops, 954 in the longest of 16
+       chains (bits 38 and 37 of the response are constant and dropped)
    * - G6. The P4 compare is budgeted for parity over 120 bits, and the TLB word now has 121 under parity.
      - minor
      - The budget says 121 bits.
