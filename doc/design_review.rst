@@ -174,7 +174,8 @@ that they cover, with their records in runs/.
        read pointers, slot busy flags, credits, allowance, epoch counters and wait counter are on the free clock. The
        gated count is 432 flops a port (8 entries of 47 live bits, two order lists and two write pointers), measured on
        the flow's synthesis.
-     - to be run
+     - ``+test=hit_latency``, case "one hit at a time on idle units, on every port and bank, then two back to back
+       and four banks at once" in ``case_gates.svh``, passes with the bench cases for the new response format
    * - G2. Bank b is idle after initialization, with no lookup, no ``request_bank[b]`` and no packet on the channel. A
        walker raises ``fill_valid`` in cycle f. The enable for cycle f comes from cycle f-1, when ``fill_held`` is 0,
        so a fill register or walker pointer behind the gate never takes the fill and the walker hangs. The LFSR,
@@ -182,7 +183,8 @@ that they cover, with their records in runs/.
      - minor
      - The fill register with its held and settled flags, the walker pointer, the LFSR and the initialization sweep
        of each bank are on the free clock.
-     - to be run
+     - ``+test=hit_latency``, case "a walk on every port after the block has been idle" in ``case_gates.svh``,
+       passes with the bench cases for the new response format
    * - G3. Port 7 in the south band lies about 390 um from bank 0's request register centre to centre (321 um at the
        nearest corners). At 0.5 ps/um its bank-target register's wire takes 160 to 195 ps, not the 125 ps budgeted for
        250 um.
