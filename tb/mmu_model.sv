@@ -10,10 +10,12 @@ package mmu_model_pkg;
     bit [35:0] page;
   } request_t;
 
+  // on a fault, attributes[3:0] holds the code
   typedef struct packed {
     bit [7:0]  tag;
-    bit [3:0]  fault;
-    bit [7:0]  attributes;
+    bit        fault;
+    bit [1:0]  zero;
+    bit [8:0]  attributes;
     bit [27:0] pa;
   } response_t;
 
@@ -26,7 +28,7 @@ package mmu_model_pkg;
 
   typedef struct packed {
     bit [3:0]  fault;
-    bit [7:0]  attributes;
+    bit [8:0]  attributes;
     bit [27:0] pa;
     bit [27:0] ipa;
     bit [1:0]  size;
@@ -53,6 +55,7 @@ package mmu_model_pkg;
   localparam bit [3:0] FAULT_S2_SIZE = 4'd6;
   localparam bit [3:0] FAULT_EXTERNAL = 4'd7;
   localparam bit [3:0] FAULT_CONTEXT = 4'd8;
+  localparam bit [3:0] FAULT_S2_PERMISSION = 4'd9;
 
   localparam bit [1:0] RESP_OKAY = 2'd0;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
@@ -173,7 +176,8 @@ package mmu_model_pkg;
       commit();
     endfunction
 
-    function bit [3:0] stage2(bit [39:12] ipa, context_t ctx, int at, ref word_address_t path[$],
+    // a table address must be readable at stage 2; the final IPA takes S2AP into the attributes
+    function bit [3:0] stage2(bit [39:12] ipa, bit table_read, context_t ctx, int at, ref word_address_t path[$],
                               output bit [39:12] pa, output bit [1:0] s2ap, output bit xn);
       bit [39:0] table_address;
       bit [39:0] address;
@@ -214,6 +218,8 @@ package mmu_model_pkg;
         endcase
         s2ap = descriptor[7:6];
         xn = descriptor[54];
+        if (table_read && !s2ap[0])
+          return FAULT_S2_PERMISSION;
         return FAULT_NONE;
       end
       return FAULT_S2_TRANSLATION;
@@ -260,7 +266,7 @@ package mmu_model_pkg;
           2: descriptor_ipa = table_ipa + {va[29:21], 3'b0};
           default: descriptor_ipa = table_ipa + {va[20:12], 3'b0};
         endcase
-        fault = stage2(descriptor_ipa[39:12], ctx, at, path, descriptor_page, unused_s2ap, unused_xn);
+        fault = stage2(descriptor_ipa[39:12], 1'b1, ctx, at, path, descriptor_page, unused_s2ap, unused_xn);
         if (fault != FAULT_NONE) begin
           result.fault = fault;
           return result;
@@ -306,7 +312,7 @@ package mmu_model_pkg;
           end
         endcase
         result.global = !descriptor[11];
-        fault = stage2(output_ipa, ctx, at, path, output_pa, s2ap, xn);
+        fault = stage2(output_ipa, 1'b0, ctx, at, path, output_pa, s2ap, xn);
         if (fault != FAULT_NONE) begin
           result = '0;
           result.fault = fault;
@@ -320,6 +326,7 @@ package mmu_model_pkg;
         result.attributes[5] = descriptor[54] | uxn_table | xn;
         result.attributes[6] = descriptor[53] | pxn_table | xn;
         result.attributes[7] = s2ap[1];
+        result.attributes[8] = s2ap[0];
         return result;
       end
       result.fault = FAULT_S1_TRANSLATION;
@@ -338,16 +345,33 @@ package mmu_model_pkg;
 
   function automatic response_t response_of(translation_t translation, bit [7:0] tag);
     response_t response;
+    response = '0;
     response.tag = tag;
-    response.fault = translation.fault;
-    response.attributes = translation.fault == FAULT_NONE ? translation.attributes : 8'h0;
-    response.pa = translation.fault == FAULT_NONE ? translation.pa : 28'h0;
+    response.fault = translation.fault != FAULT_NONE;
+    response.attributes = response.fault ? 9'(translation.fault) : translation.attributes;
+    response.pa = response.fault ? 28'h0 : translation.pa;
     return response;
   endfunction
 
+  function automatic bit [3:0] fault_code(response_t response);
+    return response.fault ? response.attributes[3:0] : FAULT_NONE;
+  endfunction
+
+  // a fault carries its code in [31:28] and zero in the rest of [38:0]
+  function automatic bit well_formed(response_t response);
+    if (response.zero != 0)
+      return 0;
+    if (!response.fault)
+      return 1;
+    return response.pa == 0 && response.attributes[8:4] == 0 && response.attributes[3:0] != FAULT_NONE &&
+           response.attributes[3:0] <= FAULT_S2_PERMISSION;
+  endfunction
+
   function automatic string response_text(response_t response);
-    return $sformatf("pa=%07h attr=%02h fault=%0d tag=%02h", response.pa, response.attributes, response.fault,
-                     response.tag);
+    if (response.fault)
+      return $sformatf("fault=%0d tag=%02h (%012h)", response.attributes[3:0], response.tag, response);
+    return $sformatf("pa=%07h attr=%03h tag=%02h%s", response.pa, response.attributes, response.tag,
+                     response.zero != 0 ? $sformatf(" bits 38:37=%b", response.zero) : "");
   endfunction
 
   function automatic string request_text(request_t request);

@@ -128,9 +128,10 @@ package mmu_tables_pkg;
       return d;
     endfunction
 
-    function bit [63:0] s2_random_leaf(int level, bit [39:12] output_page);
+    // a page that holds stage-1 tables is mapped readable, as S2AP 01 or 11
+    function bit [63:0] s2_random_leaf(int level, bit [39:12] output_page, bit table_page = 0);
       bit [63:0] value = random.next();
-      return s2_leaf(level, output_page, value[2:0], value[4:3], 1'b1, value[5] & value[6]);
+      return s2_leaf(level, output_page, value[2:0], {value[4], value[3] | table_page}, 1'b1, value[5] & value[6]);
     endfunction
 
     // allocation
@@ -178,7 +179,7 @@ package mmu_tables_pkg;
       if (stage2) begin
         for (int g = 0; g < 8; g++)
           s2_map(index, {4'h1, 6'(g), 30'h0}, 1, {random_data_pa(1), 12'h0});
-        s2_map(index, {block_pool_next[index], 12'h0}, 2, {block_pool_pa[index], 12'h0});
+        s2_map(index, {block_pool_next[index], 12'h0}, 2, {block_pool_pa[index], 12'h0}, 1'b1);
       end
     endfunction
 
@@ -206,8 +207,8 @@ package mmu_tables_pkg;
       return address;
     endfunction
 
-    function void s2_map(int k, bit [39:0] ipa, int level, bit [39:0] pa);
-      model.write(s2_slot(k, ipa, level), s2_random_leaf(level, pa[39:12]));
+    function void s2_map(int k, bit [39:0] ipa, int level, bit [39:0] pa, bit table_page = 0);
+      model.write(s2_slot(k, ipa, level), s2_random_leaf(level, pa[39:12], table_page));
     endfunction
 
     // stage-1 tables live in IPA space, either in pages of their own or in a 2 MB stage-2 block
@@ -226,7 +227,7 @@ package mmu_tables_pkg;
       end else begin
         ipa = new_table_ipa(k);
         pa = new_pa_page();
-        s2_map(k, {ipa, 12'h0}, 3, {pa, 12'h0});
+        s2_map(k, {ipa, 12'h0}, 3, {pa, 12'h0}, 1'b1);
       end
       backing[k][ipa] = pa;
       return ipa;

@@ -7,7 +7,8 @@ module mmu_tb;
   import mmu_bench_pkg::*;
 
   localparam int PORTS = 8;
-  localparam int WALKERS = 12;
+  // NUM_WALKERS as built; check_walker_count compares it with the block, which the bench may not look inside
+  localparam int WALKERS = 8;
   localparam int READY_CYCLE = 258;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -317,7 +318,7 @@ module mmu_tb;
     response_t expected;
     response_t newest;
     if (item.any_translation) begin
-      if (got.fault > FAULT_CONTEXT || (got.fault != FAULT_NONE && (got.pa != 0 || got.attributes != 0)))
+      if (!well_formed(got))
         error($sformatf("port %0d: malformed response %s", item.port, response_text(got)));
       return;
     end
@@ -951,12 +952,14 @@ module mmu_tb;
   `include "case_walkers.svh"
   `include "case_workload.svh"
   `include "case_hit_latency.svh"
+  `include "case_gates.svh"
   `include "case_walk_cache.svh"
   `include "case_invalidate.svh"
   `include "case_by_va.svh"
   `include "case_sync.svh"
   `include "case_reset.svh"
   `include "case_faults.svh"
+  `include "case_s2ap.svh"
   `include "case_random.svh"
   `include "case_model.svh"
 

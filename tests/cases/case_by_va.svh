@@ -118,7 +118,7 @@
     void'(send_va(3, space_a9, global_va));
     wait_quiet(2000, "global page after the by-VA");
 
-    poison_walkers(space_a7, space_a5, 257, 30, 0, "by-VA with ASID 5 against twelve global walks of ASID 7");
+    poison_walkers(space_a7, space_a5, 257, 30, 0, "by-VA with ASID 5 against global walks of ASID 7 on every walker");
     race_fill_and_invalidate(space_a5, 75, "by-VA as a walk completes");
     check_walk_cache_used(space_a5, 85, "walk cache after by-VA invalidates");
   endtask

@@ -1,13 +1,13 @@
   // faults and attributes
 
-  int attribute_ones [8];
-  int attribute_zeros [8];
+  int attribute_ones [9];
+  int attribute_zeros [9];
   int faults_seen [16];
 
   function automatic void count_response(response_t response);
-    faults_seen[response.fault]++;
-    if (response.fault == FAULT_NONE)
-      for (int b = 0; b < 8; b++)
+    faults_seen[fault_code(response)]++;
+    if (!response.fault)
+      for (int b = 0; b < 9; b++)
         if (response.attributes[b])
           attribute_ones[b]++;
         else
@@ -100,14 +100,15 @@
     wait_quiet(20000, "fault cases with the walk cache off");
     send_packet(packet_global(1'b1));
     wait_quiet(200, "walk cache on");
+    run_s2ap_cases();
 
-    for (int code = 0; code <= 8; code++)
+    for (int code = 0; code <= 9; code++)
       if (faults_seen[code] == 0)
         error($sformatf("no response with fault code %0d", code));
-    for (int code = 9; code < 16; code++)
+    for (int code = 10; code < 16; code++)
       if (faults_seen[code] != 0)
         error($sformatf("%0d responses with the reserved fault code %0d", faults_seen[code], code));
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 9; b++)
       if (attribute_ones[b] == 0 || attribute_zeros[b] == 0)
         error($sformatf("attribute bit %0d never seen both ways (%0d ones, %0d zeros)", b, attribute_ones[b],
                         attribute_zeros[b]));

@@ -41,8 +41,9 @@
     for (int i = 0; i < 600; i++)
       last = send_va(0, space_a5, hot[i % 16], 6);
     wait_done(last, 3000, "port 0 under saturated walkers");
-    if (reads_peak < 10)
-      error($sformatf("walkers not saturated during the port 0 stream: at most %0d reads outstanding", reads_peak));
+    if (reads_peak != WALKERS)
+      error($sformatf("walkers not saturated during the port 0 stream: at most %0d reads outstanding, expected %0d",
+                      reads_peak, WALKERS));
     wait_quiet(20000, "misses of ports 4 to 7");
 
     // on every port one walk completes beneath a full-rate hit stream: the port holds req_ready low for one
@@ -119,4 +120,6 @@
         error($sformatf("walk response %s waited %0d cycles after its last read beneath a hit stream",
                         request_text(misses[m].request), misses[m].answered - beat));
     end
+    wait_quiet(3000, "hit stream");
+    run_gate_cases();
   endtask

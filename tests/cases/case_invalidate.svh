@@ -136,8 +136,8 @@
     sync_and_wait(2000, "by-IPA of 2 MB");
     lookup_all(splinters, "splinters after the by-IPA");
 
-    poison_walkers(space_a9, space_a9, 0, 67, 0, "by-VA against twelve walks");
-    poison_walkers(space_a5, space_a5, 0, 65, 1, "by-ASID against twelve walks");
-    poison_walkers(space_b1, space_b1, 0, 66, 3, "by-IPA against twelve walks");
+    poison_walkers(space_a9, space_a9, 0, 67, 0, "by-VA against a walk on every walker");
+    poison_walkers(space_a5, space_a5, 0, 65, 1, "by-ASID against a walk on every walker");
+    poison_walkers(space_b1, space_b1, 0, 66, 3, "by-IPA against a walk on every walker");
     check_walk_cache_used(space_b2, 84, "walk cache after invalidates");
   endtask

@@ -58,7 +58,7 @@
     bit [39:12] page = case_next_page;
     case_next_page++;
     if (case_stage2)
-      tables.s2_map(1, {page, 12'h0}, 3, {page, 12'h0});
+      tables.s2_map(1, {page, 12'h0}, 3, {page, 12'h0}, 1'b1);
     tables.backing[1][page] = page;
     return page;
   endfunction
@@ -278,11 +278,11 @@
           if (!item.done())
             continue;
           if (words[3].len() > 6 && words[3].substr(0, 5) == "fault=") begin
-            if (item.response.fault != 4'(case_option(words[3], "fault", 0)))
+            if (fault_code(item.response) != 4'(case_option(words[3], "fault", 0)))
               error($sformatf("%s: %s got %s", name, lines[i], response_text(item.response)));
           end else if (words[3] != "any") begin
             va = case_value(words[3]);
-            if (item.response.fault != FAULT_NONE || item.response.pa != va[39:12])
+            if (item.response.fault || item.response.pa != va[39:12])
               error($sformatf("%s: %s got %s", name, lines[i], response_text(item.response)));
           end
         end

@@ -27,8 +27,8 @@
   task automatic check_contexts_reset();
     lookup item = send_target(0, page_targets[0]);
     wait_done(item, 2000, "lookup before the contexts are written");
-    if (item.done() && item.response.fault != FAULT_CONTEXT)
-      error($sformatf("lookup after reset returned fault %0d, the contexts should be disabled", item.response.fault));
+    if (item.done() && fault_code(item.response) != FAULT_CONTEXT)
+      error($sformatf("lookup after reset returned fault %0d, the contexts should be disabled", fault_code(item.response)));
   endtask
 
   // after a reset: nothing is cached, so a single walk reads every level
@@ -119,7 +119,7 @@
       error($sformatf("context write taken at %0d, not in the first ready cycle %0d",
                       packet_taken_at[packet_taken_at.size() - 1], ready_at));
     wait_quiet(3000, "first lookups after reset");
-    if (first[7].response.fault != FAULT_CONTEXT)
+    if (fault_code(first[7].response) != FAULT_CONTEXT)
       error("lookup of VMID 2 right after reset did not fault on its context");
     for (int p = 0; p < 7; p++)
       if (!read_seen(leaf_of(p % 2 ? space_a7 : space_a5, {first[p].request.page, 12'h0}), ready_at))

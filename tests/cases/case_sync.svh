@@ -146,6 +146,6 @@
     void'(send_va(7, space_b1, resident));
     wait_quiet(2000, "VMID 2 after its sync");
 
-    poison_walkers(space_b1, space_b1, 0, 64, 2, "by-VMID against twelve walks");
+    poison_walkers(space_b1, space_b1, 0, 64, 2, "by-VMID against a walk on every walker");
     check_walk_cache_used(space_a5, 86, "walk cache after syncs");
   endtask

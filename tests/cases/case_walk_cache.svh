@@ -165,9 +165,9 @@
     wait_done(item, 2000, "walk after the unpoisoned walk");
     check_table_reads(old_page, new_page, space_a5, q2, mark, "walk-cache refill by an unpoisoned walk");
 
-    block_walker_fills(space_a5, 68, "by-IPA against twelve walks through one table");
-    block_walker_fills_by_va(space_b1, 69, "by-VA against twelve walks after level-2 changes");
-    check_unblocked_fills(space_a9, 80, va_at(0, 81, 0, 0), 1, "unrelated by-VA against twelve walks");
+    block_walker_fills(space_a5, 68, "by-IPA against walks through one table on every walker");
+    block_walker_fills_by_va(space_b1, 69, "by-VA against walks on every walker after level-2 changes");
+    check_unblocked_fills(space_a9, 80, va_at(0, 81, 0, 0), 1, "unrelated by-VA against a walk on every walker");
 
     // by-VA of other 2 MB regions in the walks' own 1 GB region
     check_unblocked_fills(space_a9, 87, va_at(0, 87, 300, 7), 0, "by-VA of 4 KB in the walks' 1 GB region");

@@ -1,6 +1,6 @@
-  // all twelve walkers at once
+  // every walker at once
 
-  // pages in twelve 2 MB regions of their own, with distinct stage-1 walk-cache entries and TLB sets, and final
+  // pages in 2 MB regions of their own, with distinct stage-1 walk-cache entries and TLB sets, and final
   // IPAs in stage-2 pages of one 1 GB region
   function automatic void fresh_pages(address_space space, int l0, int l1, int count, ref bit [47:0] pages [$],
                                      input int bank = -1);
@@ -69,8 +69,8 @@
                         what, neighbour(pages[i]), pages[i]));
   endtask
 
-  // twelve walks past their leaf reads when their leaves change and the invalidate of the given kind executes;
-  // every walk must be poisoned, so every lookup after the sync returns the new leaf
+  // walks on every walker, past their leaf reads, when their leaves change and the invalidate of the given kind
+  // executes; every walk must be poisoned, so every lookup after the sync returns the new leaf
   task automatic poison_walkers(address_space walk_space, address_space invalidate_space, int l0, int l1, int kind,
                                 string what);
     bit [47:0] pages [$];
@@ -80,7 +80,7 @@
     translation_t t;
     longint mark;
     longint syncs_before;
-    fresh_pages(walk_space, l0, l1, 12, pages);
+    fresh_pages(walk_space, l0, l1, WALKERS, pages);
     foreach (pages[i])
       holds.push_back(final_s2_read(walk_space, pages[i]));
     foreach (holds[i])
@@ -123,7 +123,7 @@
     wait_quiet(3000, what);
   endtask
 
-  // twelve walks through one level-3 table wait for their level-3 reads when a by-IPA of the table arrives;
+  // walks on every walker through one level-3 table wait for their level-3 reads when a by-IPA of the table arrives;
   // none is poisoned, but none may fill the walk cache with the table's old PA
   task automatic block_walker_fills(address_space space, int l1, string what);
     bit [47:0] pages [$];
@@ -141,7 +141,7 @@
     tables.table_pool = 1;
     shared = tables.new_table(space.index);
     tables.table_pool = pool_before;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < WALKERS; i++) begin
       va = va_at(0, l1, i, (i * 21) % 512);
       next = neighbour(va);
       model.write(tables.s1_slot(space, va, 2), tables.s1_table(shared));
@@ -181,37 +181,68 @@
                       {old_page, 12'h0}));
   endtask
 
-  // twelve fresh walks wait at the AR channel, then leave one a cycle on twelve IDs: every walker is free
+  // a fresh walk on every walker waits at the AR channel, then they leave one a cycle on as many IDs: every
+  // walker is free
   task automatic check_walkers_free(address_space space, int l1, string what, ref bit [47:0] pages [$]);
     longint window;
     bit ids [int];
-    fresh_pages(space, 0, l1, 12, pages);
+    fresh_pages(space, 0, l1, WALKERS, pages);
     arready_hold = 1;
     foreach (pages[i])
       void'(send_va(4 + i % 4, space, pages[i]));
     tick(150);
     if (!ace_arvalid)
-      error($sformatf("%s: no read pending with twelve walks started and arready low", what));
+      error($sformatf("%s: no read pending with %0d walks started and arready low", what, WALKERS));
     arready_hold = 0;
     arready_percent = 100;
     window = cycle + 1;
-    tick(12);
+    tick(WALKERS);
     for (int i = read_log.size() - 1; i >= 0 && read_log[i].at >= window; i--)
       ids[read_log[i].id] = 1;
-    if (reads_since(window) != 12 || ids.num() != 12)
-      error($sformatf("%s: %0d reads on %0d IDs in the 12 cycles after arready rose with twelve walks waiting, expected 12 on 12",
-                      what, reads_since(window), ids.num()));
+    if (reads_since(window) != WALKERS || ids.num() != WALKERS)
+      error($sformatf("%s: %0d reads on %0d IDs in the %0d cycles after arready rose with a walk on every walker, expected %0d on %0d",
+                      what, reads_since(window), ids.num(), WALKERS, WALKERS, WALKERS));
     wait_quiet(6000, what);
   endtask
 
-  // twelve walks to one bank finish a cycle apart, so their fills queue for the bank's fill register; every
+  // more misses than walkers, with every read answered late: exactly WALKERS of them start, on IDs 0 to
+  // WALKERS - 1, so the bench's walker count is the block's
+  task automatic check_walker_count(address_space space, int l1);
+    bit [47:0] pages [$];
+    bit ids [int];
+    longint window;
+    int low;
+    int high;
+    int arready;
+    low = latency_min;
+    high = latency_max;
+    arready = arready_percent;
+    fresh_pages(space, 0, l1, WALKERS + 4, pages);
+    memory_timing(240, 240, 100);
+    window = cycle + 1;
+    foreach (pages[i])
+      void'(send_va(i % PORTS, space, pages[i]));
+    tick(200);
+    for (int i = read_log.size() - 1; i >= 0 && read_log[i].at >= window; i--)
+      ids[read_log[i].id] = 1;
+    if (ids.num() != WALKERS || reads_since(window) != WALKERS)
+      error($sformatf("walker count: %0d misses started %0d reads on %0d IDs before any read returned, the bench expects %0d walkers",
+                      pages.size(), reads_since(window), ids.num(), WALKERS));
+    foreach (ids[id])
+      if (id >= WALKERS)
+        error($sformatf("walker count: a read on ID %0d, the bench expects IDs 0 to %0d", id, WALKERS - 1));
+    memory_timing(low, high, arready);
+    wait_quiet(6000, "walker count");
+  endtask
+
+  // walks on every walker to one bank finish a cycle apart, so their fills queue for the bank's fill register; every
   // page must hit afterwards
   task automatic check_bank_fills(address_space space, int l1, string what);
     bit [47:0] pages [$];
     longint mark;
     memory_timing(4, 4, 100);
     for (int bank = 0; bank < 4; bank++) begin
-      fresh_pages(space, 0, l1 + bank, 12, pages, bank);
+      fresh_pages(space, 0, l1 + bank, WALKERS, pages, bank);
       foreach (pages[i])
         void'(send_va(i % PORTS, space, pages[i]));
       wait_quiet(3000, what);
@@ -235,107 +266,142 @@
 
   // three walks of a bank miss in one empty set and all fill way 0, where the last fill written stays
   task automatic check_fill_order(address_space space, int l1, string what);
-    bit [47:0]     pages [12];
+    int            groups = WALKERS / 3 < 4 ? WALKERS / 3 : 4;
+    bit            covered [WALKERS][4];
+    int            left = WALKERS * 4;
+    int            round = 0;
+    int            fresh;
+    memory_timing(2, 2, 100);
+
+    // every walker served in every bank, with its two neighbours waiting; a round serves the middle walker of
+    // each group of three from base on, group g in bank (g + turn) % 4
+    for (int base = 0; base < WALKERS && left > 0; base++)
+      for (int turn = 0; turn < 4 && left > 0; turn++) begin
+        fresh = 0;
+        for (int g = 0; g < groups; g++)
+          if (!covered[(base + 3 * g + 1) % WALKERS][(g + turn) % 4]) begin
+            covered[(base + 3 * g + 1) % WALKERS][(g + turn) % 4] = 1;
+            fresh++;
+          end
+        if (fresh == 0)
+          continue;
+        left -= fresh;
+        fill_order_round(space, l1, round, base, turn, groups, what);
+        round++;
+      end
+  endtask
+
+  task automatic fill_order_round(address_space space, int l1, int round, int base, int turn, int groups, string what);
+    bit [47:0]     pages [WALKERS];
     word_address_t holds [$];
-    int            walker [12];
-    int            bank_of [12];
+    int            walker [WALKERS];
+    int            bank_of [WALKERS];
     int            members [4][$];
+    int            spares [$];
     int            served [4];
     int            passed [4];
     int            kept [4];
-    int            centre;
+    int            centre [4];
     int            slot;
     int            later;
     longint        mark;
-    memory_timing(2, 2, 100);
 
-    // every walker served in every bank, with its two neighbours waiting
-    for (int round = 0; round < 12; round++) begin
-      holds.delete();
-      for (int b = 0; b < 4; b++)
-        members[b].delete();
-
-      // walker w is planned for the bank of its group of three
-      for (int w = 0; w < 12; w++) begin
-        slot = (w - round % 3 + 12) % 12;
-        bank_of[w] = (slot / 3 + round / 3) % 4;
-        pages[w] = map_page(space, va_in({9'd0, 9'(l1), 8'(round * 12 + w)}, 200 + round, bank_of[w]), 0);
-        holds.push_back(final_s2_read(space, pages[w]));
-        hold_address[holds[w]] = 1;
+    // walker w is planned for the bank of its group of three; walkers outside the groups take sets of their own
+    for (int b = 0; b < 4; b++)
+      centre[b] = -1;
+    for (int g = 0; g < groups; g++)
+      centre[(g + turn) % 4] = (base + 3 * g + 1) % WALKERS;
+    for (int w = 0; w < WALKERS; w++) begin
+      slot = (w - base + WALKERS) % WALKERS;
+      if (slot < 3 * groups) begin
+        bank_of[w] = (slot / 3 + turn) % 4;
+        pages[w] = map_page(space, va_in({9'd0, 9'(l1), 8'(round * WALKERS + w)}, 200 + round % 50, bank_of[w]), 0);
         members[bank_of[w]].push_back(w);
+      end else begin
+        bank_of[w] = (groups + turn) % 4;
+        pages[w] = map_page(space, va_in({9'd0, 9'(l1), 8'(round * WALKERS + w)}, 100 + slot, bank_of[w]), 0);
+        spares.push_back(w);
       end
+      holds.push_back(final_s2_read(space, pages[w]));
+      hold_address[holds[w]] = 1;
+    end
 
-      // one walk at a time, so that every earlier walk holds its walker
-      mark = cycle + 1;
-      for (int w = 0; w < 12; w++) begin
-        void'(send_va(w % PORTS, space, pages[w]));
-        for (int waited = 0; walkers_since(mark) <= w; waited++) begin
-          tick();
-          if (waited > 300) begin
-            error($sformatf("%s: walk %0d of round %0d issued no read", what, w, round));
-            return;
-          end
-        end
-      end
-      wait_all_reads(holds, mark, 3000, what);
-      for (int waited = 0; reads.size() > 12; waited++) begin
+    // one walk at a time, so that every earlier walk holds its walker
+    mark = cycle + 1;
+    for (int w = 0; w < WALKERS; w++) begin
+      void'(send_va(w % PORTS, space, pages[w]));
+      for (int waited = 0; walkers_since(mark) <= w; waited++) begin
         tick();
         if (waited > 300) begin
-          error($sformatf("%s: %0d reads still outstanding besides the held ones", what, reads.size() - 12));
+          error($sformatf("%s: walk %0d of round %0d issued no read", what, w, round));
           return;
         end
       end
-      tick(4);
-      foreach (holds[w])
-        for (int i = read_log.size() - 1; i >= 0 && read_log[i].at >= mark; i--)
-          if (read_log[i].address == holds[w])
-            walker[w] = read_log[i].id;
-
-      // the served walker's final read first, then the other two a beat apart, so their fills arrive while the
-      // first still holds the fill register and wait together
-      for (int b = 0; b < 4; b++) begin
-        centre = (round % 3 + 3 * ((b - round / 3 + 4) % 4) + 1) % 12;
-        served[b] = members[b][1];
-        foreach (members[b][m])
-          if (walker[members[b][m]] == centre)
-            served[b] = members[b][m];
-        release_read(holds[served[b]]);
-        tick();
-        later = -1;
-        foreach (members[b][m]) begin
-          slot = members[b][m];
-          if (slot == served[b])
-            continue;
-          release_read(holds[slot]);
-          tick();
-          if ((walker[slot] - walker[served[b]] - 1 + WALKERS) % WALKERS > later) begin
-            later = (walker[slot] - walker[served[b]] - 1 + WALKERS) % WALKERS;
-            passed[b] = kept[b];
-            kept[b] = slot;
-          end else begin
-            passed[b] = slot;
-          end
-        end
-        tick(3);
+    end
+    wait_all_reads(holds, mark, 3000, what);
+    for (int waited = 0; reads.size() > WALKERS; waited++) begin
+      tick();
+      if (waited > 300) begin
+        error($sformatf("%s: %0d reads still outstanding besides the held ones", what, reads.size() - WALKERS));
+        return;
       end
-      wait_quiet(3000, what);
-      tick(30);
+    end
+    tick(4);
+    foreach (holds[w])
+      for (int i = read_log.size() - 1; i >= 0 && read_log[i].at >= mark; i--)
+        if (read_log[i].address == holds[w])
+          walker[w] = read_log[i].id;
+    foreach (spares[i])
+      release_read(holds[spares[i]]);
+    tick(spares.size() > 0 ? 40 : 0);
 
-      // only the page filled last hits
-      mark = cycle + 1;
-      foreach (pages[w])
-        void'(send_va((w + 3) % PORTS, space, pages[w]));
-      wait_quiet(3000, what);
-      for (int b = 0; b < 4; b++) begin
-        if (read_seen(leaf_of(space, pages[kept[b]]), mark))
-          error($sformatf("%s: bank %0d served walker %0d, then took the fill of walker %0d after that of walker %0d",
-                          what, b, walker[served[b]], walker[passed[b]], walker[kept[b]]));
-        foreach (members[b][m]) begin
-          slot = members[b][m];
-          if (slot != kept[b] && !read_seen(leaf_of(space, pages[slot]), mark))
-            error($sformatf("%s: bank %0d, the page of walker %0d hit, although the fill of walker %0d to the same way came later",
-                            what, b, walker[slot], walker[kept[b]]));
+    // the served walker's final read first, then the other two a beat apart, so their fills arrive while the
+    // first still holds the fill register and wait together
+    for (int b = 0; b < 4; b++) begin
+      if (centre[b] < 0)
+        continue;
+      served[b] = members[b][1];
+      foreach (members[b][m])
+        if (walker[members[b][m]] == centre[b])
+          served[b] = members[b][m];
+      release_read(holds[served[b]]);
+      tick();
+      later = -1;
+      foreach (members[b][m]) begin
+        slot = members[b][m];
+        if (slot == served[b])
+          continue;
+        release_read(holds[slot]);
+        tick();
+        if ((walker[slot] - walker[served[b]] - 1 + WALKERS) % WALKERS > later) begin
+          later = (walker[slot] - walker[served[b]] - 1 + WALKERS) % WALKERS;
+          passed[b] = kept[b];
+          kept[b] = slot;
+        end else begin
+          passed[b] = slot;
         end
+      end
+      tick(3);
+    end
+    wait_quiet(3000, what);
+    tick(30);
+
+    // only the page filled last hits
+    mark = cycle + 1;
+    foreach (pages[w])
+      void'(send_va((w + 3) % PORTS, space, pages[w]));
+    wait_quiet(3000, what);
+    for (int b = 0; b < 4; b++) begin
+      if (centre[b] < 0)
+        continue;
+      if (read_seen(leaf_of(space, pages[kept[b]]), mark))
+        error($sformatf("%s: bank %0d served walker %0d, then took the fill of walker %0d after that of walker %0d",
+                        what, b, walker[served[b]], walker[passed[b]], walker[kept[b]]));
+      foreach (members[b][m]) begin
+        slot = members[b][m];
+        if (slot != kept[b] && !read_seen(leaf_of(space, pages[slot]), mark))
+          error($sformatf("%s: bank %0d, the page of walker %0d hit, although the fill of walker %0d to the same way came later",
+                          what, b, walker[slot], walker[kept[b]]));
       end
     end
   endtask
@@ -381,8 +447,8 @@
     end
   endtask
 
-  // twelve walks of twelve regions wait for their level-3 reads when each region's level-2 descriptor moves to a
-  // changed table and a by-VA of another page of the region executes; the walks are not poisoned, but none may
+  // walks of regions of their own on every walker wait for their level-3 reads when each region's level-2
+  // descriptor moves to a changed table and a by-VA of another page of the region executes; the walks are not poisoned, but none may
   // fill its region's stage-1 entry with the old table
   task automatic block_walker_fills_by_va(address_space space, int l1, string what);
     bit [47:0] pages [$];
@@ -395,7 +461,7 @@
     bit [47:0] next;
     longint mark;
     longint syncs_before;
-    fresh_pages(space, 0, l1, 12, pages);
+    fresh_pages(space, 0, l1, WALKERS, pages);
     foreach (pages[i]) begin
       void'(map_page(space, neighbour(pages[i])));
       holds.push_back(leaf_of(space, pages[i]));
@@ -438,14 +504,14 @@
       check_table_reads(old_pages[i], new_pages[i], space, neighbour(pages[i]), mark, what);
   endtask
 
-  // twelve walks wait for their level-3 reads while a by-VA of another 2 MB region of their VMID executes; it
+  // walks on every walker wait for their level-3 reads while a by-VA of another 2 MB region of their VMID executes; it
   // blocks none of their walk-cache fills, so the next walk of each region starts from its stage-1 entry
   task automatic check_unblocked_fills(address_space space, int l1, bit [47:0] other, int size, string what);
     bit [47:0] pages [$];
     word_address_t holds [$];
     longint mark;
     longint syncs_before;
-    fresh_pages(space, 0, l1, 12, pages);
+    fresh_pages(space, 0, l1, WALKERS, pages);
     foreach (pages[i]) begin
       void'(map_page(space, neighbour(pages[i])));
       holds.push_back(leaf_of(space, pages[i]));

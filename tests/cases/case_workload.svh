@@ -25,6 +25,7 @@
     latency_measured = 1;
     watchdog = 40000;
     start_world();
+    check_walker_count(space_b2, 59);
     memory_timing(2, 8, 90);
 
     // streams, one bank each
@@ -71,10 +72,10 @@
     end
     wait_quiet(4000, "eight ports on one bank");
 
-    // twelve walks wait at the AR channel and leave one a cycle; each walker then fills the TLB and the
-    // walk cache
-    check_walkers_free(space_b2, 60, "twelve walks at once", pages);
-    check_walker_fills(space_b2, pages, "fills of twelve walks");
+    // a walk on every walker waits at the AR channel and they leave one a cycle; each walker then fills the TLB
+    // and the walk cache
+    check_walkers_free(space_b2, 60, "a walk on every walker", pages);
+    check_walker_fills(space_b2, pages, "fills of a walk on every walker");
     check_bank_fills(space_b2, 72, "fills queued at one bank");
     check_fill_order(space_b2, 76, "order of waiting fills");
 

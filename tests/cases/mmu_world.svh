@@ -314,7 +314,7 @@
     maintenance_reuse_pending = 0;
     walk_cache_wanted = 1;
     context_flipped = -1;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       attribute_ones[i] = 0;
       attribute_zeros[i] = 0;
     end
