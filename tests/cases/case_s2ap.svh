@@ -16,6 +16,7 @@
     return slot[39:3];
   endfunction
 
+  // a readable table gives the translation of the final IPA, whose own S2AP the scoreboard checks
   task automatic check_s2ap(lookup item, int s2ap, bit table_read, string what);
     if (!item.done()) begin
       error($sformatf("%s: no response", what));
@@ -23,6 +24,10 @@
       if (fault_code(item.response) != FAULT_S2_PERMISSION)
         error($sformatf("%s, S2AP %02b on a table: got %s, expected fault %0d", what, 2'(s2ap),
                         response_text(item.response), FAULT_S2_PERMISSION));
+    end else if (table_read) begin
+      if (item.response.fault)
+        error($sformatf("%s, S2AP %02b on a table: got %s, expected a translation", what, 2'(s2ap),
+                        response_text(item.response)));
     end else if (item.response.fault || item.response.attributes[8:7] != s2ap_final_bits[s2ap]) begin
       error($sformatf("%s, S2AP %02b: got %s, expected a translation with attribute bits 8 and 7 = %02b", what,
                       2'(s2ap), response_text(item.response), s2ap_final_bits[s2ap]));
