@@ -101,6 +101,7 @@ global_connect
 puts "eco: [dict size $nets] nets routed again"
 
 set_thread_count 12
+file delete -force $report_dir/eco_drc.rpt
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 puts "eco: detailed routing done after [expr {[clock seconds] - $start}] s"
 write_db $build_dir/5_2_eco.odb

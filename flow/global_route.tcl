@@ -27,6 +27,7 @@ puts "route: $htree_nets H-tree nets at double width and spacing"
 
 # A trial left 65 gcell edges one track over, in a row across banks 2 and 3, after 20 iterations. The rest of the
 # overflow is left to the detailed router, to avoid hours of rerouting rounds that each take NDRs off the H-tree.
+file delete -force $report_dir/route_congestion.rpt $report_dir/route_congestion_repaired.rpt
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental

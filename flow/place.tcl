@@ -115,7 +115,6 @@ close $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $report_dir/place_paths.txt
 report_checks -path_delay min -group_path_count 5 >> $report_dir/place_paths.txt
-report_design_area > $report_dir/place_area.txt
 
 set counts {}
 foreach inst [$block getInsts] {
@@ -130,7 +129,8 @@ foreach inst [$block getInsts] {
     dict incr counts "cells_$tag"
   }
 }
-set report [open $report_dir/place_area.txt a]
+set report [open $report_dir/place_area.txt w]
+puts $report [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
 dict for {key value} $counts {
   puts $report "$key $value"
 }

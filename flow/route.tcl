@@ -10,6 +10,7 @@ read_constraints
 
 # detailed routing takes most of the run, so it gets more threads than the other stages
 set_thread_count 12
+file delete -force $report_dir/route_drc.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # extraction drops the router's patches, so the database is written first
