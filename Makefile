@@ -15,12 +15,14 @@ check-function:
 
 ci: check-function ci-place
 
-# placement picture of the README
+# placement picture of the README, coloured by unit, with the spread of each unit in build/picture/units.txt
 picture: place
 	mkdir -p build/picture
 	PLACED_DB=build/flow/3_place.odb INSTANCE_LIST=build/picture/instances.txt \
 	  openroad -no_init -exit scripts/dump_instances.tcl > build/picture/dump.log
-	python3 scripts/placement_picture.py build/picture/instances.txt doc/images/mmu_place.png 2.2
+	python3 scripts/placement_picture.py build/picture/instances.txt doc/images/mmu_place.png 2.2 \
+	  build/picture/cells.txt > build/picture/units.txt
+	tail -n 1 build/picture/units.txt
 
 # layout picture of the README, from the final DEF (wires of M2 to M7, macros, no supply straps)
 layout-picture: finish
