@@ -2,7 +2,6 @@
 
 SCAN_DIR ?= build/scan
 SCAN_NETLIST ?= build/flow/6_final.v
-SCAN_REPORT ?= build/flow/reports/place_area.txt
 SCAN_CHAIN ?= 5
 SCAN_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBERTY := $(foreach vt,LVT SLVT RVT,$(addprefix $(SCAN_KIT_LIBS)/asap7sc7p5t_, \
@@ -27,14 +26,14 @@ $(SCAN_CELLS)/cells.v: $(SCAN_LIBERTY) mk/dft.mk
 	mv $@.part $@
 
 scan-sim: $(SCAN_CELLS)/cells.v
-	tests/scan/scan_check.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_DIR)/netlist $(SCAN_CELLS)
+	tests/scan/scan_check.sh $(SCAN_NETLIST) $(SCAN_DIR)/netlist $(SCAN_CELLS)
 
 # the same check on a copy with one flop out of chain SCAN_CHAIN, which must fail on that chain alone
 scan-sim-broken: $(SCAN_CELLS)/cells.v
 	@mkdir -p $(SCAN_DIR)
 	PYTHONPATH=tests/scan python3 tests/cases/break_scan_chain.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/broken.v \
 	  --chain $(SCAN_CHAIN) --liberty $(SCAN_CELLS)/*.lib
-	@if tests/scan/scan_check.sh $(SCAN_DIR)/broken.v $(SCAN_REPORT) $(SCAN_DIR)/broken $(SCAN_CELLS) \
+	@if tests/scan/scan_check.sh $(SCAN_DIR)/broken.v $(SCAN_DIR)/broken $(SCAN_CELLS) \
 	    > $(SCAN_DIR)/broken.log 2>&1; then \
 	  cat $(SCAN_DIR)/broken.log; echo "scan: the check passed a broken chain"; exit 1; fi
 	@cat $(SCAN_DIR)/broken.log

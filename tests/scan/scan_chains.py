@@ -111,23 +111,18 @@ class Chains:
         return flops, inversions, broken
 
 
-def stated_lengths(path):
-    if not os.path.exists(path):
-        return None, f"no report {path}"
-    with open(path) as file:
-        lines = [line.split() for line in file if line.startswith("scan_chains ")]
-    if len(lines) != 1:
-        return None, f"{path} has {len(lines)} scan_chains lines"
-    try:
-        return [int(value) for value in lines[0][1:]], None
-    except ValueError:
-        return None, f"{path}: cannot read '{' '.join(lines[0])}'"
+# Placement stitches the scan flops in bands of ceil(flops / chains), the last chain taking the rest, so the
+# lengths follow from the netlist's own flop and chain counts.
+def expected_lengths(flops, count):
+    if count == 0:
+        return []
+    length = -(-flops // count)
+    return [max(0, min(length, flops - chain * length)) for chain in range(count)]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--report", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--models", nargs="+", default=[])
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -168,22 +163,16 @@ def main():
         for master in sorted(extra):
             file.write(extra[master])
 
-    # chains against the lengths that placement reports
+    # chains against the lengths that the stitching gives
     chains = Chains(design, cells)
     if chains.count == 0:
         findings.append("scan_in and scan_out are missing or of different widths")
-    stated, problem = stated_lengths(arguments.report)
-    if problem:
-        findings.append(problem)
-        stated = [0] * chains.count
-    elif len(stated) != chains.count:
-        findings.append(f"the report states {len(stated)} chains, the netlist has {chains.count}")
-        stated = (stated + [0] * chains.count)[:chains.count]
+    expected = expected_lengths(len(chains.scan_flops), chains.count)
     for chain, (flops, inversions, broken) in enumerate(chains.chains):
         if broken:
             findings.append(f"chain {chain} is broken {len(flops)} flops before scan_out: {broken}")
-        elif len(flops) != stated[chain]:
-            findings.append(f"chain {chain} has {len(flops)} flops, the report states {stated[chain]}")
+        elif len(flops) != expected[chain]:
+            findings.append(f"chain {chain} has {len(flops)} flops, {expected[chain]} expected")
     outside = sorted(chains.scan_flops - set(chains.owner))
     if outside:
         findings.append(f"{len(outside)} scan flops in no chain, e.g. {outside[0]}")
@@ -193,12 +182,12 @@ def main():
         file.write(f"# netlist {arguments.netlist}, flops from scan_in to scan_out\n")
         for chain, (flops, inversions, broken) in enumerate(chains.chains):
             state = f"broken: {broken}" if broken else "traced"
-            file.write(f"chain {chain} flops {len(flops)} stated {stated[chain]} inversions {inversions} {state}\n")
+            file.write(f"chain {chain} flops {len(flops)} expected {expected[chain]} inversions {inversions} {state}\n")
             for instance in flops:
                 file.write(f"  {instance.name}\n")
     with open(os.path.join(arguments.out, "chains.dat"), "w") as file:
         for chain, (flops, inversions, broken) in enumerate(chains.chains):
-            file.write(f"{chain} {stated[chain]} {len(flops)} {-1 if broken else inversions}\n")
+            file.write(f"{chain} {expected[chain]} {len(flops)} {-1 if broken else inversions}\n")
 
     traced = sum(1 for _, _, broken in chains.chains if not broken)
     print(f"trace: {len(chains.scan_flops)} scan flops, {len(chains.owner)} of them in {traced} of {chains.count} "

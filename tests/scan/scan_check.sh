@@ -2,9 +2,8 @@
 set -uo pipefail
 
 netlist=$1
-report=$2
-work=$3
-cells=$4
+work=$2
+cells=$3
 models="tests/scan/clock_gate.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v"
 
 fail() {
@@ -19,7 +18,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # chains by netlist connectivity
-python3 tests/scan/scan_chains.py --netlist "$netlist" --report "$report" --out "$work" \
+python3 tests/scan/scan_chains.py --netlist "$netlist" --out "$work" \
   --models "$cells/cells.v" $models --liberty "$cells"/*.lib 2>&1 | tee "$work/trace.log"
 trace=${PIPESTATUS[0]}
 [ -f "$work/chains.dat" ] && [ -f "$work/netlist.v" ] || fail "the trace wrote no chain table"

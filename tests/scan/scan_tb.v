@@ -24,8 +24,8 @@ module scan_tb;
     .scan_out (scan_out)
   );
 
-  // chain table from scan_chains.py: chain, stated length, traced length, inversions (-1 when broken)
-  integer stated [0:CHAINS-1];
+  // chain table from scan_chains.py: chain, expected length, traced length, inversions (-1 when broken)
+  integer expected_length [0:CHAINS-1];
   integer traced [0:CHAINS-1];
   integer inversions [0:CHAINS-1];
   integer errors [0:CHAINS-1];
@@ -57,7 +57,7 @@ module scan_tb;
           table_ok = 0;
         end else begin
           for (line = 0; line < CHAINS && table_ok; line = line + 1) begin
-            fields = $fscanf(file, "%d %d %d %d\n", index, stated[line], traced[line], inversions[line]);
+            fields = $fscanf(file, "%d %d %d %d\n", index, expected_length[line], traced[line], inversions[line]);
             if (fields != 4 || index != line) begin
               $display("scan: line %0d of the chain table cannot be read", line + 1);
               table_ok = 0;
@@ -98,7 +98,7 @@ module scan_tb;
     integer length;
     begin
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        length = stated[chain];
+        length = expected_length[chain];
         seen = scan_out[chain];
         expected = 1'bx;
         if (shift >= length && inversions[chain] >= 0)
@@ -124,8 +124,8 @@ module scan_tb;
     longest = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       errors[chain] = 0;
-      if (table_ok && stated[chain] > longest)
-        longest = stated[chain];
+      if (table_ok && expected_length[chain] > longest)
+        longest = expected_length[chain];
     end
     shifts = longest + EXTRA;
     if (shifts > MAX_SHIFTS) begin
@@ -145,18 +145,18 @@ module scan_tb;
 
       for (chain = 0; chain < CHAINS; chain = chain + 1)
         if (inversions[chain] < 0) begin
-          $display("chain %2d  scan_in[%0d] to scan_out[%0d]  %4d flops stated, trace broken  FAIL", chain, chain,
-                   chain, stated[chain]);
+          $display("chain %2d  scan_in[%0d] to scan_out[%0d]  %4d flops expected, trace broken  FAIL", chain, chain,
+                   chain, expected_length[chain]);
         end else if (errors[chain] != 0) begin
           $display("chain %2d  scan_in[%0d] to scan_out[%0d]  %4d flops  %4d inversions  FAIL at shift %0d: expected %b, saw %b, %0d of %0d shifts wrong",
-                   chain, chain, chain, stated[chain], inversions[chain], first_error[chain], first_expected[chain],
-                   first_seen[chain], errors[chain], shifts);
-        end else if (traced[chain] != stated[chain] || stated[chain] == 0) begin
-          $display("chain %2d  scan_in[%0d] to scan_out[%0d]  %4d flops stated, %0d traced  FAIL", chain, chain,
-                   chain, stated[chain], traced[chain]);
+                   chain, chain, chain, expected_length[chain], inversions[chain], first_error[chain],
+                   first_expected[chain], first_seen[chain], errors[chain], shifts);
+        end else if (traced[chain] != expected_length[chain] || expected_length[chain] == 0) begin
+          $display("chain %2d  scan_in[%0d] to scan_out[%0d]  %4d flops expected, %0d traced  FAIL", chain, chain,
+                   chain, expected_length[chain], traced[chain]);
         end else begin
           $display("chain %2d  scan_in[%0d] to scan_out[%0d]  %4d flops  %4d inversions  %0d bits compared  pass",
-                   chain, chain, chain, stated[chain], inversions[chain], shifts - stated[chain] + 1);
+                   chain, chain, chain, expected_length[chain], inversions[chain], shifts - expected_length[chain] + 1);
           passed = passed + 1;
         end
     end
