@@ -19,10 +19,116 @@ set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
 set_dont_use $place_dont_use
 
+# east logic: flops and macros by the RTL instance in their names, gates by their nearest named cells
+# Only flops keep their names in the flat netlist, so a gate joins the unit whose named cells reach it first
+# through nets of up to 32 pins.
+set labels {}
+set frontier {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set head [lindex [split $name ".$"] 0]
+  if {[regexp $east_units $head]} {
+    dict set labels $inst 1
+  } elseif {[regexp $west_units $head]} {
+    dict set labels $inst 0
+  } else {
+    continue
+  }
+  lappend frontier $inst
+}
+while {[llength $frontier]} {
+  set votes {}
+  foreach inst $frontier {
+    set label [dict get $labels $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {![dict exists $labels $neighbour]} {
+          dict lappend votes $neighbour $label
+        }
+      }
+    }
+  }
+  dict for {inst list} $votes {
+    dict set labels $inst [expr {2 * [tcl::mathop::+ {*}$list] > [llength $list]}]
+  }
+  set frontier [dict keys $votes]
+}
+
+set east_insts {}
+set east_area 0
+dict for {inst label} $labels {
+  set master [$inst getMaster]
+  if {$label && ![$master isBlock] && ![$inst isFixed]} {
+    lappend east_insts $inst
+    set east_area [expr {$east_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+
+# The plan puts the east logic in the strip east of the macro row. In place-6 the walkers spread along the north
+# band to the middle and the ACE port over the strip's whole height, so their paths to each other ran up to 730 um
+# through repair buffers. The strip is found from the macros and the core, and grows into the bands beside the
+# row's east end when the east logic does not fit it.
+set row_x1 {}
+set row_y0 {}
+set row_y1 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend row_x1 [$box xMax]
+    lappend row_y0 [$box yMin]
+    lappend row_y1 [$box yMax]
+  }
+}
+set row_x1 [tcl::mathfunc::max {*}$row_x1]
+set row_y0 [tcl::mathfunc::min {*}$row_y0]
+set row_y1 [tcl::mathfunc::max {*}$row_y1]
+set core [$block getCoreArea]
+set strip_x0 [expr {$row_x1 + round($macro_halo * $dbu)}]
+set strip_area [expr {([$core xMax] - $strip_x0) * double([$core yMax] - [$core yMin])}]
+set needed [expr {$east_area / $east_fill}]
+set boxes [list [list $strip_x0 [$core yMin] [$core xMax] [$core yMax]]]
+# Band slices reach halfway from the row to the edge, to leave the ports' logic at the edges.
+if {$needed > $strip_area} {
+  set depth_north [expr {([$core yMax] - $row_y1) / 2}]
+  set depth_south [expr {($row_y0 - [$core yMin]) / 2}]
+  set width [expr {int(ceil(($needed - $strip_area) / ($depth_north + $depth_south)))}]
+  lappend boxes [list [expr {$strip_x0 - $width}] $row_y1 $strip_x0 [expr {$row_y1 + $depth_north}]]
+  lappend boxes [list [expr {$strip_x0 - $width}] [expr {$row_y0 - $depth_south}] $strip_x0 $row_y0]
+}
+
+set region [odb::dbRegion_create $block east_logic]
+$region setRegionType EXCLUSIVE
+foreach box $boxes {
+  odb::dbBox_create $region {*}$box
+}
+set group [odb::dbGroup_create $region east_logic]
+foreach inst $east_insts {
+  $group addInst $inst
+}
+puts [format "place: %d cells of the east logic, %.0f um2, in %d boxes of the east region: %s" [llength $east_insts] \
+  [expr {$east_area / $dbu / $dbu}] [llength $boxes] [join [lmap box $boxes {lmap value $box {expr {$value / $dbu}}}] ", "]]
+
 # global placement
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# The region only guides global placement. Repair and clock buffers join no group, and a fence would push them
+# out of it when legalised, so it goes before repair. Destroyed after taking out only the cells listed above, the
+# group crashed repair_design (signal 11), so every member that the group and the region hold is taken out first.
+foreach inst [$group getInsts] {
+  $group removeInst $inst
+}
+foreach inst [$region getRegionInsts] {
+  $region removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # scan chains by location: bands from south to north, each a loop that leaves and returns at the west edge
 # SDFH has only QN, so every hop inverts the shifted data. Test patterns must allow for it.
