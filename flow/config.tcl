@@ -113,15 +113,6 @@ set place_density 0.38
 set place_padding 1
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFLQ* DFFASR* DHL* DLL* SDFL*}
 set setup_margin_ps 0
-# East logic, by the first part of the names that flops and macros keep from the RTL. With the dispatcher in it
-# too (place-7a), the region took the band ends beside bank 3, pushed that bank's logic away from its macros, and
-# setup repair began at -992 ps instead of -389.
-set east_units {^(walker|walk_cache|cache_(fill|result|init)|response_(data|port|valid|epoch)|ace_|inv|contexts|context_)}
-set west_units {^(dispatch|port|miss|request_xbar|response_xbar|bank|reset_entry)}
-# Global placement counts padding and pin density, about 1.3 times the cell area, and timing-driven sizing adds
-# about a tenth. At 0.34 the region held its cells above the placement density, and its global placement diverged
-# at an overflow of 0.195 (GPL-0323).
-set east_fill 0.25
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
