@@ -840,6 +840,12 @@ beside the row's 84 um. That is less than the about 4,400 um2 of cells in the ea
 the east ends of both bands, above and below banks 2 and 3, between the row and the logic of ports 2, 3, 6 and 7 at the
 edges. The crossbar wires cross the macros on M5 to M7, which the macros leave free because they block only M1 to M4.
 
+Placement holds no unit in a region. The east logic goes east by the pull of its pins and the walk-cache macros,
+but it spreads: the walkers take the east half of the north band and the ACE port the strip's whole height. A region
+that kept the walkers, walk-cache control, ACE port, invalidate engine and contexts in the strip during global
+placement shortened the wires by a fifth. It also stretched the walk responses, which go from the walkers through
+the response crossbar to all eight ports, and placement then ended with more failing paths.
+
 .. list-table:: Pins
    :header-rows: 1
 
