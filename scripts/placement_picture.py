@@ -165,7 +165,7 @@ GLYPHS = {
     " ": "00000 00000 00000 00000 00000 00000 00000",
 }
 TEXT = 2
-ENTRY = 22 * TEXT // 2
+ENTRY = 11 * TEXT
 COLUMNS = 3
 
 width = int((x1 - x0) / units_per_um * scale)
