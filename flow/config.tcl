@@ -133,10 +133,24 @@ set skew_aim_ps 60
 set hold_buffer_percent 30
 
 # routing
-# On route-5's extracted wires, nets carried 12 to 27% more capacitance than on global-route estimates, and setup
-# lost up to 180 ps where one gate drove a clock-gate enable across the block. Setup is repaired with this much to
-# spare after global routing.
-set route_setup_margin_ps 60
+# Layer RC for estimates, in kohm and fF per um. Capacitance is what the extraction gave per um of routed wire on
+# route-5 (signal nets over 20 um, coupling counted to ground): the platform's values read 3 to 20% low on every layer
+# but M5. Resistance is the extraction rules' own, raised by 14% for the vias that detailed routing adds and the
+# estimate does not see (runs/rc-1.rst).
+set layer_rc {
+  M2 0.0339 0.190
+  M3 0.0357 0.185
+  M4 0.0206 0.213
+  M5 0.0217 0.169
+  M6 0.0135 0.193
+  M7 0.0143 0.158
+}
+# the same, weighted by route-5's wire length on each layer
+set signal_wire_rc {0.0255 0.191}
+# On route-5 with the layer RC above, setup at SS still fell from global routes to extracted wires by 22 ps (median)
+# and less than 46 ps on three quarters of the endpoints within 60 ps of failing, in the clock tree's estimate and the
+# wire delay of long fanouts.
+set route_setup_margin_ps 45
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4

@@ -15,6 +15,10 @@ read_sdc constraints/mmu_func.sdc
 unset_case_analysis [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
 set_dont_use $place_dont_use
