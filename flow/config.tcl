@@ -141,9 +141,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set route_adjustment 0.25
-# M4 carries the H-tree only from the buffers' pins up to M5: at double width there its via landings gave 2,489
-# Rect Only markers in the first routing pass (runs/route-3.rst), so M4 keeps the default width and double spacing.
-set htree_ndr_width {M5 *2 M6 *2 M7 *2}
+# The H-tree keeps the default width and gets double spacing. The deck forbids an even multiple of the minimum width
+# on M5 to M7 and wants a via exactly as wide as the wire it lands on, so double-width trunks left Rect Only markers
+# at every via landing (runs/route-5.rst, runs/cts-5.rst).
+set htree_ndr_width {M4 *1 M5 *1 M6 *1 M7 *1}
 set htree_ndr_spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 
 # finishing

@@ -14,7 +14,7 @@ set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
-# the H-tree at double width and spacing
+# the H-tree at double spacing
 create_ndr -name htree -width $htree_ndr_width -spacing $htree_ndr_spacing
 set htree_nets 0
 foreach net [$block getNets] {
@@ -23,7 +23,7 @@ foreach net [$block getNets] {
     incr htree_nets
   }
 }
-puts "route: $htree_nets H-tree nets at double width and spacing"
+puts "route: $htree_nets H-tree nets at double spacing"
 
 # A trial left 65 gcell edges one track over, in a row across banks 2 and 3, after 20 iterations. The rest of the
 # overflow is left to the detailed router, to avoid hours of rerouting rounds that each take NDRs off the H-tree.
