@@ -119,12 +119,22 @@ set m9_resistance 8.9e-3
 # clock tree
 set clock_wire_layer M5
 set htree_levels 4
-set htree_buffer BUFx16f_ASAP7_75t_L
-set htree_trunk_buffer BUFx16f_ASAP7_75t_L
-set leaf_buffer BUFx8_ASAP7_75t_L
-set leaf_gate ICGx4_ASAP7_75t_L
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_cell_suffix _ASAP7_75t_SL
+set htree_buffer BUFx16f$clock_cell_suffix
+set htree_trunk_buffer BUFx16f$clock_cell_suffix
+set leaf_buffer BUFx8$clock_cell_suffix
+set leaf_gate ICGx4$clock_cell_suffix
+set macro_clock_buffer BUFx12f$clock_cell_suffix
 set cts_cluster_size 20
+set tap_split_loads 20
+set tap_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set leaf_buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set leaf_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set balance_rounds 10
+set balance_tolerance_ps 4
+set clock_slew_limit_ps 75
+set clone_enable_buffer BUFx4f_ASAP7_75t_L
+set clone_enable_fanout 12
 set hold_margin_ps 10
 set insertion_limit_ps 350
 set insertion_aim_ps 300

@@ -201,6 +201,7 @@ foreach inst [$block getInsts] {
 }
 set leaf_gate_master [[ord::get_db] findMaster $leaf_gate]
 set clones 0
+set gate_clones {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set groups {}
@@ -212,6 +213,7 @@ foreach gate $gates {
     }
   }
   $gate swapMaster $leaf_gate_master
+  dict set gate_clones $gate {}
   set first 1
   dict for {tap items} $groups {
     foreach cluster [bisect $items $cts_cluster_size] {
@@ -223,6 +225,7 @@ foreach gate $gates {
       } else {
         set name "[$gate getName]_clone$clones"
         set clone [odb::dbInst_create $block $leaf_gate_master $name]
+        dict lappend gate_clones $gate $clone
         foreach pin {ENA SE} {
           [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
@@ -242,6 +245,49 @@ foreach gate $gates {
 }
 puts "cts: [llength $gates] clock gates, $clones clones"
 
+# The clones of a gate share its enable and test-enable nets, which span the gate's registers across the block:
+# unbuffered, they reached 2.5 ns of slew at sign-off (runs/signoff-1.rst). Each gets a tree of its own, built from
+# the clones up by the same bisection, so that no net drives more than $clone_enable_fanout pins.
+set enable_buffers 0
+proc enable_tree {gate pin pins} {
+  global block clone_enable_buffer clone_enable_fanout enable_buffers
+  set source [[$gate findITerm $pin] getNet]
+  set items [lmap iterm $pins {concat [list $iterm] [center [$iterm getInst]]}]
+  set depth 0
+  while {[llength $items] > $clone_enable_fanout || $depth == 0} {
+    set next {}
+    foreach cluster [bisect $items $clone_enable_fanout] {
+      set name "[$gate getName]_[string tolower $pin]_$enable_buffers"
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clone_enable_buffer] $name]
+      place_at $inst {*}[centroid $cluster]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$inst findITerm Y] connect $net
+      foreach item $cluster {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+      }
+      [$inst findITerm A] connect $source
+      lappend next [concat [list [$inst findITerm A]] [centroid $cluster]]
+      incr enable_buffers
+    }
+    set items $next
+    incr depth
+  }
+  return $depth
+}
+set enable_depth 0
+foreach gate $gates {
+  set gated [concat [list $gate] [dict get $gate_clones $gate]]
+  if {[llength $gated] < 2} {
+    continue
+  }
+  foreach pin {ENA SE} {
+    set depth [enable_tree $gate $pin [lmap inst $gated {$inst findITerm $pin}]]
+    set enable_depth [expr {max($enable_depth, $depth)}]
+  }
+}
+puts "cts: clone enables behind $enable_buffers buffers, at most $enable_depth deep"
+
 # each macro on a buffer of its own, at the same depth as the registers
 set macro_buffers 0
 foreach pin $macro_clocks {
@@ -254,6 +300,58 @@ foreach pin $macro_clocks {
 }
 puts "cts: [llength $macro_clocks] macro clock pins on buffers of their own"
 
+# A tap over dense logic carries up to 40 leaf drivers, more than its largest size drives in step with the others.
+# Such a tap is split: a second buffer on the same level-3 net takes half of its drivers, at their centroid.
+set split_taps 0
+foreach node $level {
+  set net [lindex $node 0]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [concat [list $iterm] [center [$iterm getInst]]]
+    }
+  }
+  if {[llength $items] <= $tap_split_loads} {
+    continue
+  }
+  set halves [bisect $items [expr {([llength $items] + 1) / 2}]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set split [add_buffer "[$driver getName]_split" {*}[centroid [lindex $halves 1]] \
+    [[$driver findITerm A] getNet] [[$driver getMaster] getName]]
+  foreach item [lindex $halves 1] {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $split
+  }
+  incr split_taps
+}
+puts "cts: $split_taps taps split"
+
+# A node that was moved out of the macro row sits a long leg away from the loads that its nominal place gave it (one
+# tap stood 35 um east of its 27 leaf drivers). Each tap, then each level-3 node, goes to the centroid of its loads.
+proc move_to_loads {inst} {
+  set items {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [concat [list $iterm] [center [$iterm getInst]]]
+    }
+  }
+  if {[llength $items]} {
+    lassign [centroid $items] x y
+    place_at $inst [expr {$x - [microns [[$inst getMaster] getWidth]] / 2}] $y
+  }
+}
+foreach depth [list $htree_levels [expr {$htree_levels - 1}]] {
+  foreach inst [$block getInsts] {
+    if {[string match htree_${depth}_* [$inst getName]]} {
+      move_to_loads $inst
+    }
+  }
+}
+
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 global_connect
@@ -264,8 +362,110 @@ read_sdc constraints/mmu_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
-# The clones of each clock gate share its enable and test-enable nets, which span the gate's registers across the
-# block: unbuffered, they reached 2.5 ns of slew at sign-off (runs/signoff-1.rst).
+
+# Balance by sizing. The taps, then the leaf drivers, are sized one step at a time towards the median latency of the
+# registers below them. A step down is taken back if it leaves the driver's output slew over $clock_slew_limit_ps at
+# SS.
+
+# The late arrival is that of SS, the slowest corner loaded. The early one is FF's, and a mean of the two balanced
+# the tree for neither corner.
+proc latency {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+  }
+  return $worst
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# register and macro clock pins below a clock driver
+proc sink_pins {inst} {
+  set pins {}
+  foreach iterm [[[output_pin $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[string match clock_* [$sink getName]] || [string match ICG* [[$sink getMaster] getName]]} {
+      set pins [concat $pins [sink_pins $sink]]
+    } else {
+      lappend pins [get_pins "[$sink getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc output_slew {inst} {
+  return [get_property [get_pins "[$inst getName]/[[[output_pin $inst] getMTerm] getName]"] slew_max]
+}
+
+# one target for every driver given: the median of their latencies
+proc balance {ladders} {
+  global balance_rounds balance_tolerance_ps clock_slew_limit_ps
+  set sinks {}
+  dict for {inst ladder} $ladders {
+    dict set sinks $inst [sink_pins $inst]
+  }
+  set moves 0
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set latencies {}
+    dict for {inst pins} $sinks {
+      if {[llength $pins]} {
+        dict set latencies $inst [latency $pins]
+      }
+    }
+    set sorted [lsort -real [dict values $latencies]]
+    set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+    dict for {inst value} $latencies {
+      set ladder [dict get $ladders $inst]
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $ladder $master]
+      if {$value > $target + $balance_tolerance_ps && $index < [llength $ladder] - 1} {
+        replace_cell [get_cells [$inst getName]] [lindex $ladder [expr {$index + 1}]]
+        incr moves
+      } elseif {$value < $target - $balance_tolerance_ps && $index > 0} {
+        replace_cell [get_cells [$inst getName]] [lindex $ladder [expr {$index - 1}]]
+        if {[output_slew $inst] > $clock_slew_limit_ps} {
+          replace_cell [get_cells [$inst getName]] $master
+        } else {
+          incr moves
+        }
+      }
+    }
+  }
+  return [list $moves $target]
+}
+
+proc ladder {sizes} {
+  return [lmap size $sizes {format %s%s $size $::clock_cell_suffix}]
+}
+
+set taps {}
+set leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match htree_${htree_levels}_* $name]} {
+    dict set taps $inst [ladder $tap_sizes]
+  } elseif {[string match clock_leaf_* $name] || [string match clock_macro_* $name]} {
+    dict set leaves $inst [ladder $leaf_buffer_sizes]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set leaves $inst [ladder $leaf_gate_sizes]
+  }
+}
+lassign [balance $taps] moves target
+puts [format "cts: %d taps balanced in %d steps to %.1f ps" [dict size $taps] $moves $target]
+lassign [balance $leaves] moves target
+puts [format "cts: %d leaf drivers balanced in %d steps to %.1f ps" [dict size $leaves] $moves $target]
+# the resizer wants its estimates made again after cells were swapped behind its back
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
