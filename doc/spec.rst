@@ -886,64 +886,163 @@ The tree serves 16,397 flops, the clock pins of the 18 macros and the 40 clock g
 12 walkers, the 8 ports' response queues, the 4 banks' pipelines and the 16 contexts). One tree serves both modes,
 because ``scan_clk`` enters on the same pin.
 
-The clock enters at ``clk`` in the middle of the north edge, where a buffer drives it 92 um south to a second one at
-the core's center. The center splits the core into its two square halves, and each half spreads as an H-tree with
-four-way taps over three more levels, to 128 taps on a grid of 16 x 8 at a pitch of about 25 um. The trunk buffers are
-LVT BUFx16f, and the trunk nets are routed at double width and double spacing.
+The sizes below are derived for the block with 8 walkers, which the next RTL brings: about 75,000 cells in place of
+97,000, and 36 clock gates in place of 40. The floorplan keeps 47% utilization, so the core shrinks from 405 x 203 um
+to about 386 x 194 um. The macro row keeps its 84 um, and the bands above and below it shrink to about 55 um. The
+delays are those measured on the 12-walker block (runs/cts-5.rst). The shorter legs take about 1 ps off each of the
+three long levels, so the figures hold for the smaller block with a few ps to spare.
 
-.. list-table:: Trunk levels
+Trunk
+~~~~~
+
+The clock enters at ``clk`` in the middle of the north edge, where a buffer drives it south to a second one at the
+core's center. The center splits the core into its two square halves, and each half spreads as an H-tree with
+four-way taps over three more levels, to 128 taps on a grid of 16 x 8 at a pitch of about 24 um. The trunk buffers
+are SLVT BUFx16f, as are the leaf drivers. The tree's 1,940 clock cells are under 2% of the block's cells, well inside
+the SLVT allowance.
+
+.. list-table:: Trunk levels at 386 x 194 um, SS
    :header-rows: 1
 
    * - level
      - buffers
-     - drives the centers of
+     - drives
      - longest leg
+     - leg wire
+     - leg delay, M5 / M7
+     - stage delay
    * - root, at the pin
      - 1
-     - the core
-     - 92 um
+     - the center
+     - 97 um
+     - 16.7 fF
+     - 20 / 11 ps
+     - 27 ps
    * - center
      - 1
-     - 2 halves of 202 x 203 um
-     - 101 um
+     - 2 halves of 193 x 194 um
+     - 97 um
+     - 16.6 fF
+     - 20 / 11 ps
+     - 56 ps
    * - 1
      - 2
-     - 8 regions of 101 x 101 um
-     - 101 um
+     - 8 regions of 97 x 97 um
+     - 97 um
+     - 16.7 fF
+     - 20 / 11 ps
+     - 45 to 59 ps
    * - 2
      - 8
-     - 32 regions of 50 x 50 um
-     - 50 um
+     - 32 regions of 48 x 48 um
+     - 49 um
+     - 8.3 fF
+     - 6 / 3 ps
+     - 63 ps
    * - 3
      - 32
-     - 128 taps of 25 x 25 um
-     - 25 um
+     - 128 taps of 24 x 24 um
+     - 24 um
+     - 4.2 fF
+     - 2 / 1 ps
+     - 34 to 39 ps
+   * - tap
+     - 128 to 151
+     - the leaf drivers of its region
+     - about 24 um
+     - 4 fF and the leaf drivers
+     - 2 / 1 ps
+     - 22 to 41 ps
 
-Nodes that fall in the macro row (y = 65 to 149 um) are placed in the nearest channel between facing macros, or in
-the strip east of the row, which lengthens one leg of their pair.
+A leg is the Manhattan run from a buffer to the next one. Its delay is the Elmore delay of the distributed wire plus
+the wire's resistance into the next buffer's input (2.3 fF for an SLVT BUFx16f at SS). The wire values are those of
+the platform's layer RC correlation at the default width (24 nm on M5, 32 nm on M6 and M7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resistance
+     - capacitance
+   * - M5
+     - 19.3 ohm/um
+     - 0.172 fF/um
+   * - M6
+     - 11.9 ohm/um
+     - 0.176 fF/um
+   * - M7
+     - 12.5 ohm/um
+     - 0.147 fF/um
+
+The kit's extraction rules (Extraction Rules for OpenRCX) hold one resistance for each layer, at that width, within
+2% of these. The estimates before routing put every clock wire on M5. The wire is thus about a third of each long
+stage and a small part of the others, and the trunk's 240 ps to the taps is mostly the six buffers.
+
+Nodes that fall in the macro row are placed in the nearest channel between facing macros, or in the strip east of
+the row. The two level-1 nodes always fall in the row. A tap over dense logic drives up to about 40 leaf drivers,
+more than a BUFx24 drives in step with the others, so a tap with more than 20 is split, and a second buffer on the
+same level-3 net takes half of its drivers. Once the leaves are attached, each tap and then each level-3 buffer is
+placed at the centroid of its loads. Without that, a tap moved into the strip east of the walk cache stood 35 um from
+its 27 leaf drivers, and its stage took 62 ps where the others take 20 to 40.
+
+The trunk nets are routed on M4 to M7 at the default width and double spacing. A wider trunk is not drawn. The kit's
+design rules forbid on M5 to M7 a width that is an even multiple of the minimum (M5.W.3, M6.W.3, M7.W.3) and want
+every via exactly as wide as the wire that it lands on (V4.M5.AUX.2, V5.M6.AUX.2), and the technology LEF's width table
+lists only 24, 120 and 216 nm on M5 and 32, 160 and 288 nm on M6 and M7. At double width the via landings left the
+markers of runs/route-5.rst. At the default width a 97 um leg on M5 costs about 9 ps more than at double width.
+
+Leaves
+~~~~~~
 
 Below each tap there is one stage. The registers that are nearest to a tap are split by recursive bisection into
-clusters of at most 20. A cluster of free registers is driven by a BUFx8, and a cluster of gated registers by a clone
-of its clock gate (ICGx4) placed at the cluster, so every register is two stages below its tap, counting the tap
-buffer. A clock gate is thus cloned for each cluster of its registers, and its enable and ``scan_en`` reach every
-clone. Each macro's clock pin gets a BUFx12f of its own on the nearest tap, level with the register clusters. A macro
-clock pin loads 25 fF in the macro's typical-only model (an estimate), as much as about 54 flop clock pins.
+clusters of at most 20. A cluster of free registers is driven by a buffer, and a cluster of gated registers by a clone
+of its clock gate placed at the cluster, so every register is two stages below its tap, counting the tap buffer. A
+clock gate is thus cloned for each cluster of its registers. Each macro's clock pin gets a buffer of its own on the
+nearest tap, level with the register clusters. A macro clock pin loads 25 fF in the macro's typical-only model (an
+estimate), as much as about 54 flop clock pins.
 
-.. list-table:: Clock tree budget at the slow corner
+A leaf driver carries from one to 20 registers, so equal cells would give unequal delays. The taps and then the leaf
+drivers are sized one step at a time, over 10 rounds, towards the median of the latest register latency below them
+at SS: BUFx4f to BUFx24 for taps, BUFx2 to BUFx16f for leaf and macro buffers, ICGx1 to ICGx5 for gate clones. A step
+down that leaves a driver's output slew over 75 ps at SS is taken back. Slew at TT is about 0.7 of that at SS on this
+tree, so the clock pins stay under the 60 ps that sign-off allows at TT.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+The clones of a gate share its enable (ENA) and test enable (SE). Each of the two is carried by a tree of BUFx4f,
+built from the clones up by the same bisection, with at most 12 pins on a net. A gate with up to 144 clones needs one
+level of buffers, and the gate's own enable net then drives at most 12 of them. A walker's gate has about 30 clones.
+
+The next RTL drives every gate enable from a register. A clone is clocked at its tap, one leaf stage (about 40 ps at
+SS) before the registers, so the enable path has 1,250 - 35 (uncertainty) - 80 (skew limit) - 40 (the clone's early
+clock) - 70 (clock to output) - 80 (the ICG's setup at SS) = 945 ps, or about 900 ps after the 5% derate. The fan-out
+from the enable's driver to the clones is given 300 ps of it, which leaves 600 ps for the wire from the register to
+the fan-out and for the margin of repair.
+
+Budget
+~~~~~~
+
+.. list-table:: Clock tree budget at SS on estimated wires
    :header-rows: 1
 
    * - figure
      - limit
      - aim
-   * - insertion delay
+     - derived
+   * - insertion delay (latest clock pin)
      - 350 ps
      - 300 ps
+     - about 330 ps: 240 ps to the level-3 outputs, 20 to 40 ps for the tap and 20 to 45 ps for the leaf
    * - skew
      - 80 ps
      - 60 ps
+     - about 65 ps: 20 ps at level 3, which sizing does not reach, and the rest left by sizing in steps
 
 The limits are the specification's. The aims keep margin for the functional changes after netlist freeze, which add
-flops to existing leaves and leave the tree as it is. Insertion and skew are also reported at FF.
+flops to existing leaves and leave the tree as it is. The tree meets the limits and not the aims. Insertion and skew
+are also reported at FF. Sign-off also wants every register on a port path within 62.5 ps (5% of the cycle) of the
+mean arrival at every corner, and every clock pin's slew at TT at most 60 ps.
 
 Hold is checked at FF with min RC and 8 ps of uncertainty. A macro input needs 50 ps of hold in the typical-only model
 and 55 ps with its 10% derate, so 63 ps with the uncertainty (estimates). A register beside the macro gives only about

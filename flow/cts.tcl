@@ -367,8 +367,7 @@ estimate_parasitics -placement
 # registers below them. A step down is taken back if it leaves the driver's output slew over $clock_slew_limit_ps at
 # SS.
 
-# The late arrival is that of SS, the slowest corner loaded. The early one is FF's, and a mean of the two balanced
-# the tree for neither corner.
+# SS's late arrival alone: in this session the early one is FF's
 proc latency {pins} {
   set worst 0.0
   foreach pin $pins {
