@@ -1012,7 +1012,7 @@ Clock gate enables
 
 The clones of a gate share its enable (ENA) and test enable (SE). Each of the two is carried by a tree of BUFx4f,
 built from the clones up by the same bisection, with at most 12 pins on a net. A gate with up to 144 clones needs one
-level of buffers, and the gate's own enable net then drives at most 12 of them. A walker's gate has about 30 clones.
+level of buffers, and the gate's own enable net then drives at most 12 of them.
 
 The next RTL drives every gate enable from a register. A clone is clocked at its tap, one leaf stage (about 40 ps at
 SS) before the registers, so the enable path has 1,250 - 35 (uncertainty) - 80 (skew limit) - 40 (the clone's early
