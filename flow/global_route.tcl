@@ -3,7 +3,9 @@ source flow/timing.tcl
 set_thread_count $threads
 suppress_message STA 1212
 
-read_corners
+# Hold is repaired at every corner that sign-off times. No clock here is generated or divided, so the corners do
+# not mix in one session.
+read_corners {ss tt ff}
 read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
 
@@ -29,14 +31,43 @@ puts "route: $htree_nets H-tree nets at double width and spacing"
 # overflow is left to the detailed router, to avoid hours of rerouting rounds that each take NDRs off the H-tree.
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
+proc route_slacks {when} {
+  foreach corner {ss tt ff} {
+    puts [format "route: %s: setup %.1f ps, hold %.1f ps at %s" $when [sta::worst_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] $corner]
+  }
+}
+route_slacks "global routes"
+set start [clock seconds]
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin_ps
-# Hold is repaired after detailed routing, on extracted wires (flow/eco.tcl). Done here, with every inserted buffer
-# routed again incrementally, it ran for over an hour on 2,521 endpoints without finishing.
+puts "route: setup repair took [expr {[clock seconds] - $start}] s"
+route_slacks "setup repaired"
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 # the overflow left above goes to the detailed router here too
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt
+
+# Hold is repaired between incremental rounds: inside one, 3,202 endpoints were not done after 28 minutes, and
+# between rounds a like repair took 7 (runs/rc-1.rst). Scan_en is left free, so the shift paths get their hold
+# repaired too. The setup margin keeps hold buffers off the paths that setup repair has just cleared.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $route_setup_margin_ps \
+  -max_buffer_percent $hold_buffer_percent
+puts "route: hold repair done after [expr {[clock seconds] - $start}] s"
+route_slacks "hold repaired"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_hold.rpt
 global_connect
+estimate_parasitics -global_routing
+route_slacks "rerouted"
+set report [open $report_dir/global_route_timing.txt w]
+foreach corner {ss tt ff} {
+  puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
+  puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
+close $report
 write_db $build_dir/5_1_global_route.odb
 

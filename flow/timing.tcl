@@ -1,11 +1,10 @@
-proc read_corners {} {
+proc read_corners {{corners {ss ff}}} {
   global macro_libs
-  define_corners ss ff
-  foreach lib [concat [corner_libs SS] $macro_libs] {
-    read_liberty -corner ss $lib
-  }
-  foreach lib [concat [corner_libs FF] $macro_libs] {
-    read_liberty -corner ff $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libs [string toupper $corner]] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
