@@ -23,12 +23,25 @@
     return count;
   endfunction
 
-  // after a reset: contexts are disabled, so a lookup of a mapped page faults on its context
+  // after a reset: all 16 contexts are disabled, so a lookup with the VMID that each context served before the reset
+  // faults on its context (code 8) and reads nothing
   task automatic check_contexts_reset();
-    lookup item = send_target(0, page_targets[0]);
-    wait_done(item, 2000, "lookup before the contexts are written");
-    if (item.done() && fault_code(item.response) != FAULT_CONTEXT)
-      error($sformatf("lookup after reset returned fault %0d, the contexts should be disabled", fault_code(item.response)));
+    lookup items [16];
+    request_t request;
+    longint mark = cycle + 1;
+    for (int k = 0; k < 16; k++) begin
+      request = page_targets[0].space.request(page_targets[0].va);
+      request.vmid = tables.contexts[k].vmid;
+      items[k] = send(k % PORTS, request);
+    end
+    foreach (items[k]) begin
+      wait_done(items[k], 2000, "lookup before the contexts are written");
+      if (items[k].done() && fault_code(items[k].response) != FAULT_CONTEXT)
+        error($sformatf("context %0d: lookup of VMID %h after reset returned fault %0d, the context should be disabled",
+                        k, items[k].request.vmid, fault_code(items[k].response)));
+    end
+    if (reads_since(mark) != 0)
+      error($sformatf("%0d reads by lookups whose contexts are disabled after reset", reads_since(mark)));
   endtask
 
   // after a reset: nothing is cached, so a single walk reads every level
