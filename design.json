@@ -54,7 +54,7 @@
       "+test=sync",
       "+test=reset",
       "+test=reset_min",
-      "+test=faults",
+      "+test=faults +tlb_upset=2d00",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -30,6 +30,64 @@
     model.write(slot, d);
   endfunction
 
+  // TLB entries with a parity error, stored by the macros' model for the VA region of +tlb_upset: a bad tag parity
+  // and a bad translation parity in every way of every bank. Each set takes 0 to 3 good pages before its upset page,
+  // so the upset entry lands in that way. A lookup of an upset page must walk and return the walk's translation, and
+  // the refill must replace the upset way, not a good one.
+  task automatic check_parity_upsets();
+    bit [24:0] key;
+    bit [47:0] upset [$];
+    bit [47:0] good [$];
+    bit [47:0] va;
+    int set;
+    string kind;
+    longint mark;
+
+    if (!$value$plusargs("tlb_upset=%h", key)) begin
+      error("no +tlb_upset, so no TLB entry can be given a parity error");
+      return;
+    end
+    all_ports(100, 100);
+
+    // fill rounds, one way of each set at a time
+    for (int round = 0; round < 4; round++) begin
+      for (int bank = 0; bank < 4; bank++)
+        for (int way = round; way < 4; way++)
+          for (int group = 0; group < 2; group++) begin
+            set = 40 + 2 * way + group;
+            if (way == round) begin
+              va = map_page(space_a5, va_in({key, 1'(group)}, set, bank));
+              upset.push_back(va);
+            end else begin
+              va = map_page(space_a5, va_in({key + 25'(round + 1), 1'b0}, set, bank));
+              good.push_back(va);
+            end
+            void'(send_va((bank + 4 * group) % PORTS, space_a5, va));
+          end
+      wait_quiet(6000, "pages for the parity upsets");
+      tick(20);
+    end
+
+    // upset pages walk every time, good pages of their sets still hit
+    for (int round = 0; round < 2; round++) begin
+      mark = cycle + 1;
+      foreach (upset[i])
+        void'(send_va(i % PORTS, space_a5, upset[i]));
+      foreach (good[i])
+        void'(send_va((i + 3) % PORTS, space_a5, good[i]));
+      wait_quiet(6000, "lookups of pages with parity upsets");
+      foreach (upset[i])
+        if (!read_seen(leaf_of(space_a5, upset[i]), mark)) begin
+          kind = upset[i][22] ? "translation" : "tag";
+          error($sformatf("%h: hit a TLB entry with a %s parity error", upset[i], kind));
+        end
+      foreach (good[i])
+        if (read_seen(leaf_of(space_a5, good[i]), mark))
+          error($sformatf("%h: walked, so the refill of a parity upset in its set replaced a good way", good[i]));
+      tick(20);
+    end
+  endtask
+
   task automatic run_faults();
     target cases [$];
     bit [47:0] va;
@@ -42,6 +100,7 @@
     start_world();
     memory_timing(1, 12, 85);
     stray_percent = 2;
+    check_parity_upsets();
 
     foreach (spaces_mapped[s]) begin
       kinds = tables.contexts[spaces_mapped[s].index].stage2 ? 19 : 10;
