@@ -18,6 +18,17 @@ of 99.7% of lines and 99.5% of branches. ``make model`` passed: neither ``model/
 ``model/mmu_fill_pipeline.m`` finds an error. Later runs are named in the rows
 that they cover, with their records in runs/.
 
+Rows m1, m3, G1 and G2 take their results from commit ``ab39cf5``. There ``signoff run signoff/mmu.toml --only
+lock,design,bench,coverage,mutants`` ended in SIGNOFF PARTIAL with every check that it ran passed (lock had nothing to
+compare). All 12 bench runs end in BENCH PASS, with ``lookups_per_kcycle`` 4,000, ``hit_latency_cycles`` 6 and
+coverage of 99.7% of lines and branches. The runs catch 28 of 30 mutants drawn over all modules and 20 of 20 in
+control logic. Neither survivor changes an output. With bit 3 of the walker state stuck at 0 in the compare for
+S1_RESULT, the compare also matches S1_READ, but a walker's walk-cache result is valid only while it is in S1_RESULT or
+S2_RESULT, so the extra match always sees no result. With the test enable of port 3's response-queue gate stuck at 1,
+the gate's clock runs freely, and every register behind it loads only on a queue write, so each holds the value it
+would have. A case that raised ``scan_en`` would open the gate in both designs, and the specification gives
+``scan_en`` a function only in the ``shift`` mode.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 8 36 22
@@ -106,7 +117,10 @@ that they cover, with their records in runs/.
    * - m1. The valid bit was outside parity, so an upset on a cleared valid bit revives a removed entry.
      - minor
      - Valid is under the tag parity bit.
-     - no run can check it: parity errors cannot be injected from the ports, because only the block writes its macros
+     - ``+test=faults``, case "TLB entries with a parity error" in ``case_faults.svh``, passes at commit ``ab39cf5``.
+       Only the block writes its macros, so the bench's macro model stores the upsets. A tag-parity upset leaves a
+       valid entry whose parity was computed with valid clear, the word that an upset on a cleared valid bit leaves,
+       and every lookup of it walks.
    * - m2. A scan wrote every set back, taking every bank cycle for 512 cycles.
      - minor
      - A set is written back only when a way matched (with R8).
@@ -115,8 +129,9 @@ that they cover, with their records in runs/.
    * - m3. Gated registers with a synchronous reset miss the reset while their clock gate is off.
      - minor
      - Every clock gate is enabled during reset.
-     - ``+test=reset_min`` (reset of four cycles, also in the middle of the sweep), passes; the four-state reset
-       simulation, not yet run
+     - ``+test=reset_min`` (reset of four cycles, also in the middle of the sweep), with the case "after a reset: all
+       16 contexts are disabled" in ``case_reset.svh`` (a lookup with the VMID of each context faults 8), passes; the
+       four-state reset simulation, not yet run
    * - m4. A response queue with one write port lets a steady hit stream starve walk responses, and a sync that waits
        on them.
      - minor
@@ -175,7 +190,7 @@ that they cover, with their records in runs/.
        gated count is 432 flops a port (8 entries of 47 live bits, two order lists and two write pointers), measured on
        the flow's synthesis.
      - ``+test=hit_latency``, case "one hit at a time on idle units, on every port and bank, then two back to back
-       and four banks at once" in ``case_gates.svh``, passes with the bench cases for the new response format
+       and four banks at once" in ``case_gates.svh``, passes at commit ``ab39cf5``
    * - G2. Bank b is idle after initialization, with no lookup, no ``request_bank[b]`` and no packet on the channel. A
        walker raises ``fill_valid`` in cycle f. The enable for cycle f comes from cycle f-1, when ``fill_held`` is 0,
        so a fill register or walker pointer behind the gate never takes the fill and the walker hangs. The LFSR,
@@ -184,27 +199,29 @@ that they cover, with their records in runs/.
      - The fill register with its held and settled flags, the walker pointer, the LFSR and the initialization sweep
        of each bank are on the free clock.
      - ``+test=hit_latency``, case "a walk on every port after the block has been idle" in ``case_gates.svh``,
-       passes with the bench cases for the new response format
+       passes at commit ``ab39cf5``
    * - G3. Port 7 in the south band lies about 390 um from bank 0's request register centre to centre (321 um at the
        nearest corners). At 0.5 ps/um its bank-target register's wire takes 160 to 195 ps, not the 125 ps budgeted for
        250 um.
      - minor
      - The budget takes the worst port-to-bank pair and places the OR of the 9 flops at the bank, ahead of the
        fan-out to the clones. The bank enable keeps about 540 ps of slack at SS, not 610.
-     - to be run
+     - not yet run: the bench cannot measure it, and no run record gives the bank enables' slack at SS on the
+       eight-walker RTL
    * - G4. The cell margin was quoted against the flat run of the size script, 1.3% below the flow's synthesis that
        the locked limits judge: 97,246 cells at 12 walkers leave 2,754 (2.8%), not 4,023.
      - minor
      - The margin is quoted against the flow's synthesis and measured again after the changes.
      - the flow's synthesis (``flow/synth.tcl``) of commit ``4c5662b`` at 8 walkers: 86,331 cells, which leave 13,669
-       (13.7%); ``make unit-size``: 86,632 cells flat
+       (13.7%) below the limit, passes; ``make unit-size``: 86,632 cells flat
    * - G5. The forecast of 16 flops for S2AP misses bits that synthesis dropped while they were constant, response bit
        36 in the hit entries of the response queues (up to 64) and TLB word bit 120 in each bank's write-data
        register, so the block may have up to 15,465 flops and 967 in the longest chain.
      - minor
      - 15,397 is called an estimate, with its range, and the figure is taken from the measurement after the changes.
      - the flow's synthesis of commit ``4c5662b`` and ``make unit-size``: 15,256 flops, 954 in the longest of 16
-       chains (bits 38 and 37 of the response are constant and dropped)
+       chains, below the estimate and the 1,000-flop target, passes (bits 38 and 37 of the response are constant and
+       dropped)
    * - G6. The P4 compare is budgeted for parity over 120 bits, and the TLB word now has 121 under parity.
      - minor
      - The budget says 121 bits.
