@@ -25,7 +25,10 @@ set_dont_use $place_dont_use
 
 # global placement
 set start [clock seconds]
-global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+# Timing-driven rounds keep no buffers of their own: with kept changes (18,042 buffers made and 10,540 removed),
+# the repair_design that follows crashed with signal 11 in dbNetwork::findFlatDbNet on a pin of the rebuilt netlist.
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding \
+  -pad_right $place_padding -keep_resize_below_overflow 0
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # scan chains by location: bands from south to north, each a loop that leaves and returns at the west edge
