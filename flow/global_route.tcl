@@ -49,9 +49,10 @@ detailed_placement
 # the overflow left above goes to the detailed router here too
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt
 
-# Hold is repaired between incremental rounds: inside one, 3,202 endpoints were not done after 28 minutes, and
-# between rounds a like repair took 7 (runs/rc-1.rst). Scan_en is left free, so the shift paths get their hold
-# repaired too. The setup margin keeps hold buffers off the paths that setup repair has just cleared.
+# Hold is repaired after the setup round. Inside that round 3,202 endpoints were not done after 28 minutes, and here
+# they were not done after 11; a like repair in a fresh session on the written database took 7 (runs/rc-1.rst).
+# Scan_en is left free, so the shift paths get their hold repaired too. The setup margin keeps hold buffers off the
+# paths that setup repair has just cleared.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $route_setup_margin_ps \
   -max_buffer_percent $hold_buffer_percent

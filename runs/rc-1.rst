@@ -238,10 +238,12 @@ repaired on the platform's RC, timed on rc-1's), then ``global_route -start_incr
      - 18.5 ps
      - 11.9 ps
 
-Setup at SS did not move. The stage now repairs hold that way, after the setup round has ended.
-
-The stage in this order has not run end to end from the tree: its run on place-6's ``4_cts.odb`` was started
-but had not ended when this record was written.
+Setup at SS did not move. The stage now repairs hold after the setup round has ended, in the same session. Run so
+from place-6's ``4_cts.odb``, it repeated the setup repair above (916 s, the same 115 buffers and slacks), found
+3,201 hold endpoints, and had not finished the hold repair after 11 minutes, when it was stopped to keep to the
+run's time. The trial's 400 s came in a fresh session read from the written database, and the global router's
+state left by the setup round is the likely difference, which was not checked. Hold is therefore not yet repaired
+by the stage within a known time, and no ``5_1_global_route.odb`` of the changed stage exists.
 
 Not checked
 -----------
