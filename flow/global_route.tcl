@@ -50,26 +50,6 @@ detailed_placement
 # the overflow left above goes to the detailed router here too
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repaired.rpt
 
-# Hold is repaired after the setup round. Inside that round 3,202 endpoints were not done after 28 minutes, and here
-# they were not done after 11; a like repair in a fresh session on the written database took 7 (runs/rc-1.rst).
-# Scan_en is left free, so the shift paths get their hold repaired too. The setup margin keeps hold buffers off the
-# paths that setup repair has just cleared.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $route_setup_margin_ps \
-  -max_buffer_percent $hold_buffer_percent
-puts "route: hold repair done after [expr {[clock seconds] - $start}] s"
-route_slacks "hold repaired"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_hold.rpt
-global_connect
-estimate_parasitics -global_routing
-route_slacks "rerouted"
-set report [open $report_dir/global_route_timing.txt w]
-foreach corner {ss tt ff} {
-  puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
-  puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
-}
-close $report
-write_db $build_dir/5_1_global_route.odb
-
+route_slacks "setup rerouted"
+write_db $build_dir/5_1_global_route_setup.odb

@@ -4,7 +4,8 @@
 #   pdn         flow/pdn.tcl        2_pdn.odb
 #   place       flow/place.tcl      3_place.odb (chains stitched, repaired at SS), reports/place_*.txt
 #   cts         flow/cts.tcl        4_cts.odb, reports/cts_*.txt
-#   global-route flow/global_route.tcl 5_1_global_route.odb (setup repaired), reports/route_congestion.rpt
+#   global-route flow/global_route.tcl 5_1_global_route_setup.odb (setup repaired), reports/route_congestion.rpt
+#                flow/route_hold.tcl   5_1_global_route.odb (hold repaired), reports/global_route_timing.txt
 #   route       flow/route.tcl      5_route.odb, 5_route.spef, reports/route_*.txt
 #   eco         flow/eco.tcl        5_2_eco.odb (hold and setup repaired on extracted wires), reports/eco_*.txt
 #   finish      flow/finish.tcl     6_final.odb, 6_final.def, 6_final.v, 6_final.gds
@@ -38,7 +39,8 @@ flow_hash_place = $(call flow_files_hash,flow/place.tcl constraints/mmu_func.sdc
   $(call flow_config_hash,scan|placement|routing) $(flow_openroad_version)
 flow_hash_cts = $(call flow_files_hash,flow/cts.tcl flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,placement|clock tree|routing) $(flow_openroad_version)
-flow_hash_global_route = $(call flow_files_hash,flow/global_route.tcl flow/timing.tcl constraints/mmu_func.sdc) \
+flow_hash_global_route = $(call flow_files_hash,flow/global_route.tcl flow/route_hold.tcl flow/timing.tcl \
+  constraints/mmu_func.sdc) \
   $(call flow_config_hash,placement|routing) $(flow_openroad_version)
 flow_hash_route = $(call flow_files_hash,flow/route.tcl flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,routing) $(flow_openroad_version)
@@ -91,6 +93,8 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.sha256 $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/stamps/global_route.sha256 $(FLOW_DIR)/4_cts.odb
 	$(call flow_run,global_route,$(FLOW_OPENROAD) flow/global_route.tcl)
 	$(call flow_sdc_matches,global_route)
+	$(call flow_run,route_hold,$(FLOW_OPENROAD) flow/route_hold.tcl)
+	$(call flow_sdc_matches,route_hold)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.sha256 $(FLOW_DIR)/5_1_global_route.odb
 	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
