@@ -58,7 +58,7 @@ would have. A case that raised ``scan_en`` would open the gate in both designs, 
      - A by-IPA invalidate blocks the walk-cache fills of every walk of its VMID, and every walk-cache fill register is
        compared with the executing invalidate.
      - ``model/mmu_messages.m``, passes; ``+test=walk_cache``, case "a walk past its table's stage-2 translation when
-       a by-IPA of that table arrives" and the twelve-walk by-IPA case in ``case_walk_cache.svh``, passes
+       a by-IPA of that table arrives" and its case with a walk on every walker in ``case_walk_cache.svh``, passes
    * - R4. A ready input that is registered lets the block learn of a transfer one cycle late, so a port sends one
        response every two cycles and four streams reach 2,000 lookups in 1,000 cycles against 4,000. The same holds
        for ``ace_arready``.
@@ -66,7 +66,7 @@ would have. A case that raised ``scan_en`` would open the gate in both designs, 
      - Data and valid inputs are registered. A ready input drives only its output register's load enable and the pop
        of the queue behind it.
      - ``+test=workload``, case "streams, one bank each" in ``case_workload.svh`` (``lookups_per_kcycle`` 4,000),
-       and for ``ace_arready`` its twelve walks that leave the AR channel one a cycle, passes
+       and for ``ace_arready`` its walks on every walker that leave the AR channel one a cycle, passes
    * - R5. A macro write that ORs into the old word, as the kit's Verilog model does, cannot clear valid, mixes a
        refill with its victim and leaves the reset sweep's result unknown.
      - serious
@@ -166,7 +166,7 @@ would have. A case that raised ``scan_en`` would open the gate in both designs, 
      - serious
      - The ASID is left out of the by-VA compare with walks and fills.
      - ``+test=by_va``, case "walk of ASID 7 to a global leaf ... while a by-VA with ASID 5 executes" and its
-       twelve-walk case in ``case_by_va.svh``, passes
+       case with a walk on every walker in ``case_by_va.svh``, passes
    * - L4. A sync recorded the outstanding responses when it arrived, before the scan ahead of it had removed the stale
        entries, so lookups that read them in between were not waited for.
      - serious

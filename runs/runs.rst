@@ -209,3 +209,43 @@ global router's, and DRC the detailed router's count.
      - 120,876 cells in the legaliser's count
      - signoff-1.rst
 
+   * - place-7a, place-7b
+     - 6ba13f4, place-6's power grid
+     - placement with the east units held in a region (trial, reverted)
+     - -38.2 (place-7b, placement)
+     - -2,247.8
+     - not run
+     - not run
+     - not run
+     - HPWL 1,736,637 um (place-6: 2,175,255)
+     - place-7.rst
+   * - cts-5
+     - 4e27ef6, place-6's placement
+     - clock tree
+     - -40.5
+     - not recorded
+     - not recorded
+     - not run
+     - trunk alone: 0 markers after pass 2 (27 with the old rule)
+     - 4,912 hold buffers
+     - cts-5.rst
+   * - rc-1
+     - 9f3136d to 352a31b, route-5 and place-6
+     - estimate against extraction; global route of place-6 with the fitted RC
+     - +45.1 (global routes, after repair)
+     - not recorded
+     - +11.9 (FF, global routes, in a session of its own)
+     - not recorded
+     - not run
+     - 3,153 hold buffers
+     - rc-1.rst
+   * - place-8
+     - aab2927 (RTL 4c5662b)
+     - global route, both repairs; detailed routing started as route-6
+     - +16.9 (global routes)
+     - 0
+     - +10.5 (FF, global routes)
+     - no congestion report written
+     - drc beyond a stock block's: none on the unrouted, filled database
+     - 100,519 cells after placement, 111,546 after global routing
+     - place-8.rst

@@ -1,102 +1,96 @@
 # mmu
 
 `mmu` is the shared two-stage MMU of one eight-core real-time cluster. It serves the cores' L1 TLB misses on eight
-valid/ready ports from a 4,096-entry L2 TLB in four banks, walks stage-1 and stage-2 page tables with twelve walkers
+valid/ready ports from a 4,096-entry L2 TLB in four banks, walks stage-1 and stage-2 page tables with eight walkers
 that read descriptors by ReadOnce on an ACE5-Lite manager port, keeps a 256-entry walk cache, and removes entries on
 the invalidate channel, which also carries context and control writes. It is built flat in ASAP7 at 800 MHz with
 16 `fakeram_256x128` TLB ways and 2 `fakeram_256x64` walk-cache macros.
 
 ![layout](doc/images/mmu_layout.png)
 
-The picture is the routed block of run `route-5` as the sign-off run `signoff-1` read it: wire density of M2 to M7
-(darker where more wire runs, tinted by layer) around the row of 18 macros, drawn by `make layout-picture`. The
-placement picture of run `place-5c` is doc/images/mmu_place.png (`make picture`).
+LAYOUT_CAPTION
 
 ## Status
 
-The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size, and the RTL is
-frozen at commit `4b8455f` (below). The block is **not signed off**. The first whole `signoff run` (signoff-1,
-runs/signoff-1.rst) read route-5's routed database, filled and streamed without the ECO stage, and gave SIGNOFF FAIL:
-setup, hold, slew and capacitance, clocks at the port registers, static drop, DRC and LVS miss, and every miss stands
-in signoff/pending. Its LVS found VDD shorted to VSS through the M8 straps. The power grid, the fill, the repair after
-the clock tree and the margin of the repair after global routing have changed since, in the commit that brings this
-README. On the new grid an unrouted database passes DRC and has no short, but no routed database of the changed flow
-exists yet. Figures below come from commit `854e900` for place-5c,
-route-5 and signoff-1 (signoff-1 at commit `2193e31`'s finishing script), and from the earlier commits named in
-runs/runs.rst for the others.
+The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size. The RTL is frozen at
+commit `4c5662b` (below). The block is **not signed off**: no whole `signoff run` has been made on the current RTL and
+flow. The last one (signoff-1, runs/signoff-1.rst) read route-5, a database of the twelve-walker RTL and the previous
+flow, and gave SIGNOFF FAIL; its misses still stand in signoff/pending, each with what has changed since. Figures below
+come from commit `aab2927` (RTL `4c5662b`) unless a row names another run, and each run has its record in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, signoff-1 |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, signoff-1 |
-| bench runs | all pass | 15 of 15 items | signoff-1 |
-| line and branch coverage | 90% | 99.7% and 99.5% (function-2), pass | signoff-1 |
-| mutants caught | 85% of 30, 70% of 20 in control | pass, two survivors in the walker | signoff-1 |
-| gate-level bench, equivalence, RTL match, crossings, structure | pass | all pass on the routed netlist | signoff-1 |
-| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 1,025, 1,153 shifts | `make scan-sim` on signoff-1's netlist |
-| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` |
-| size | about 50,000 instances (estimate) | 120,448 cells after routing, 10,423 taps, 18 macros | signoff-1, `make vt-share` |
-| utilization at floorplan | 47% | 46.8% | place-4 |
-| outline | 2:1 | 404.8 x 203.0 um core | place-4 |
-| scan | 16 chains, at most 1,000 flops | 16 chains of up to 1,025 (pending) | place-4 |
-| setup at SS, extracted wires | met | -191.9 ps, 826 endpoints (pending) | signoff-1 |
-| hold at FF, extracted wires | met | -35.2 ps, 242 endpoints (pending) | signoff-1 |
-| slew and capacitance | Liberty's and the SDC's limits | 7,176 pins over 320 ps slew at SS, 22 over capacitance (pending) | signoff-1 |
-| insertion and skew at SS | 350 ps and 80 ps | 386.7 ps and 124.5 ps (pending) | `make clock-report` on signoff-1's database |
-| insertion and skew at FF | reported | 275.3 ps and 102.1 ps | `make clock-report` on signoff-1's database |
-| SLVT share | at most 32% | 0.7% | `make vt-share` on signoff-1's database |
-| global routing overflow | none | 4 gcells one track over | place-5c |
-| detailed routing | no violation | 128 router markers, Rect Only on the H-tree's M5 via landings | route-5 |
-| DRC, rules beyond a stock block's | none | 1,969 markers in 9 rules (pending) | signoff-1 |
-| LVS | no short or open | VDD shorted to VSS; no open (pending) | signoff-1 |
-| static IR drop | 2% on each net | 6.8% on VDD, 6.9% on VSS (pending) | signoff-1 |
-| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew | 68.1 ps, 65.3 ps at TT (pending) | signoff-1 |
-| constraints, exceptions, power | pass | pass | signoff-1 |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, CI_RUN |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, CI_RUN |
+| bench runs | all pass | 12 of 12 runs, BENCH PASS | CI_RUN |
+| line and branch coverage | 90% | CI_COVERAGE | CI_RUN |
+| mutants caught | 85% of 30, 70% of 20 in control | CI_MUTANTS | CI_RUN |
+| gate-level bench, equivalence, RTL match, crossings, structure | pass | not run on this RTL (passed on signoff-1's netlist of the previous RTL) | signoff-1 |
+| scan shift through every chain | pass | not run on this RTL's netlist | |
+| four-state reset simulation | no unknown control output | XSIM_RESULT | `make xsim` at aab2927 |
+| size | about 50,000 instances (estimate) | 86,331 cells at synthesis; 111,546 placed after global routing, with 10,129 taps and 18 macros | place-8 |
+| cells | at most 100,000 (limits file) | 86,331 at synthesis | place-8 |
+| utilization at floorplan | 47% | 46.8% | place-8 |
+| outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | place-8 |
+| scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | place-8 |
+| setup at SS | met on extracted wires | +16.9 ps on global routes after repair with 45 ps margin; not yet extracted (pending) | place-8 |
+| hold at FF, TT, SS | met on extracted wires | +10.5 ps (FF), +15.8 (TT), +17.9 (SS) on global routes after repair; not yet extracted (pending) | place-8 |
+| insertion and skew at SS | 350 ps and 80 ps | 328.7 ps and 73.1 ps on placement estimates; not yet extracted (pending) | place-8, `make clock-report` |
+| insertion and skew at FF | reported | 239.5 ps and 58.2 ps on placement estimates | place-8 |
+| slew and capacitance | Liberty's and the SDC's limits | 84 violations left after the tree on placement estimates (pending) | place-8 |
+| global routing overflow | none | no congestion report written | place-8 |
+| detailed routing | no violation | ROUTE_MARKERS | ROUTE_RUN |
+| DRC, rules beyond a stock block's | none | none on the unrouted, filled database of the new grid (173 of 861 windows); routed database not checked (pending) | place-8 |
+| LVS | no short or open | no short on the unrouted database; routed database not checked (pending) | place-8 |
+| static IR drop | 2% on each net | 8.6 mV (1.4%) in the macro row and 4.6 mV in the rows of cells by the grid's own estimate; sign-off needs a routed database (pending) | ir-1 |
+| SLVT share | at most 32% | 4,597 of 100,519 cells (4.6%) after placement | place-8 |
+| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | 43.5 ps and 51.4 ps on place-6's placement estimates with this tree (pending) | cts-5 |
 
-The size is about twice the estimate. The registers alone come to 16,397 (the plan expected 12,000), and the ports'
-request buffers and response queues, the 32-entry miss buffer and the banks' pipelines dominate, so the walker count
-moves the total much less than the plan assumed. At twelve walkers the placed count is 108,324 cells. The projection
-at eight, the bottom of the accepted range, is about 96,000: synthesis gives about 2,500 cells a walker, and with its
-share of the crossbar and fill muxes and placement buffering about 3,000 placed cells a walker. The register count
-also makes the 16 chains 1,025 flops long, over the target of 1,000, which stands in signoff/pending. `NUM_WALKERS`
-stays at 12, and the choice is listed as open below.
+The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
+units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
+dispatcher with its 32-entry miss buffer and the four banks' pipelines hold most of the cells, and each walker adds
+about 2,100. `NUM_WALKERS` is 8, the bottom of the accepted range of 8 to 16 and the value nearest the estimate, which
+leaves 13,669 cells under the limit of 100,000 for the two ECOs.
 
 ### RTL freeze
 
-The RTL is frozen at commit `4b8455f`, the last commit that changed rtl/. Later RTL changes need a reason from a
-report, a review finding or a failing test, and each is named in its commit. The one candidate so far is the
-clock-gate enables, which miss setup on extracted wires by up to 191.9 ps (signoff-1): one gate decodes each enable and
-drives the gate's clones across its registers. If buffering them after the tree and repair with margin after global
-routing (both now in the flow) cannot close them, the enables are to be computed a cycle earlier, with that report as
-the reason.
+The RTL is frozen at commit `4c5662b`, the last commit that changed rtl/. It closed one batch of changes, each with its
+reason in doc/design_review.rst (rows G1 to G7, from a review of the changed specification before the RTL was written):
+
+- `NUM_WALKERS` from 12 to 8, by the size rule above.
+- Every clock-gate enable comes from a register of its own, loaded from the previous cycle's state. In signoff-1 the
+  enables were decoded from the dispatcher's and crossbars' outputs and missed setup by up to 191.9 ps at the gates'
+  early clock. The specification derives the enable's budget at the gate (Clock tree).
+- Stage-2 read permission. The response had carried stage-2 write permission but not read permission, so a stage-2
+  mapping that denied reads translated as readable (found by a surviving mutant on S2AP[0]). The response now has a
+  fault bit at 39, attribute bit 8 for stage-2 read permission, and fault code 9 when stage 2 denies the walker's own
+  read of a stage-1 table (doc/interface.rst and doc/spec.rst, Walks).
+
+Later RTL changes need a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- A routed database of the current flow. The changes since route-5: M8 straps narrow and centred on rails of their own
-  net, macro via stacks four cuts wide (doc/spec.rst, power grid), decap fill (355,606 fill instances instead of
-  1,360,202), `repair_design` after the clock tree (92 slew and 13 capacitance violations then, on placement
-  estimates), and 60 ps of setup margin in the repair after global routing. On a filled, unrouted database of the new
-  grid, drc passes and lvs finds no short (runs/signoff-1.rst). Global routing of it has run; detailed routing,
-  ECO, fill and the whole sign-off run have not.
-- Timing on extracted wires: setup -191.9 ps at SS on the walkers' and banks' clock-gate enables and hold -35.2 ps
-  at FF (signoff-1). The ECO stage (flow/eco.tcl) can only size and swap thresholds on a routed database in this
-  OpenROAD (runs/eco-1.rst: rebuffering stops with RSZ-0074), which took setup to -42.8 ps by its own figures, and its
-  detailed routing did not stay incremental: it began a whole new routing, about as long as route-5's 2.5 hours.
-- Slew and capacitance: the clones' enable and test-enable nets, unbuffered in route-5 (signoff-1).
-- Static drop of 6.8% against 2% (signoff-1), spread over the block. Each bump feeds the grid at one point on one M9
-  strap; feeding it on every strap of its net under the pad is the first change to try, and the new grid is still to
-  be judged.
-- DRC on the H-tree: 45 markers of M5 to M7 width and bend rules where the double-width wires meet vias, the same
-  places as route-5's 128 Rect Only router markers. The H-tree's rule or its via landings have to change.
-- Clock insertion and skew over the limits (signoff/pending): 386.7 ps and 124.5 ps at SS on route-5's extracted
-  wires. The plan's tree of four buffer levels measured worse (runs/cts-4.rst).
-- `NUM_WALKERS`: the size rule of the plan points to 8. It stays at 12 until routed results show what the size costs.
-- Scan chains of 1,025 flops against the target of 1,000 (signoff/pending).
-- Placement appends its counts to reports/place_area.txt, which a rerun in the same build folder does not empty. The
-  scan shift simulation reads the chain lengths there and failed on such a folder (16 of 16 chains wrong after 128
-  shifts); it passed with the report of a fresh placement.
-- Two mutant survivors, both in the walker: S2AP[0], which is stored in the walk cache and read by nothing that
-  reaches the ports, and bit 1 of the stage-2 level, which is overwritten before every use (equivalent by reasoning,
-  not proved by the tool).
+- Detailed routing, ECO, fill and the whole sign-off run of the current flow. ROUTE_OPEN
+- Timing on extracted wires. On global routes after both repairs setup is +16.9 ps at SS and hold +10.5 ps at FF
+  (place-8). The layer RC of the estimates was fitted to route-5's extraction (runs/rc-1.rst), and the margins of 45 ps
+  (setup) and 15 ps (hold) cover the 75th and 99th percentile of the losses measured there; the tail of setup losses
+  is still up to 100 ps on some nets.
+- The ECO stage (flow/eco.tcl). ECO_OPEN
+- Static drop. The grid was rederived from the budget (runs/ir-1.rst: M8 straps every 1.62 um per net, M9 feed straps,
+  each bump fed where its 20 um pad meets every M9 strap of its net). Its drop is estimated at 8.6 mV in the macro row,
+  under the 12.6 mV limit with less margin than the estimate's own error. The 20 um pad is an assumption for the SoC
+  to confirm (doc/integration.rst).
+- Clock insertion and skew meet the limits on placement estimates (328.7 ps and 73.1 ps at SS, place-8) but not the
+  aims of 300 ps and 60 ps, and are not yet measured on extracted wires.
+- Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
+  stuck at 0 in the S1_RESULT compare) is reached only where the walk-cache result pulse cannot arrive; survivor 12 (a
+  clock gate's test pin stuck at 1) only lets that gate's clock run, and every register behind it loads only on its
+  own write. Both are equivalent by reasoning, not proved by a tool. Bit 1 of the stage-2 level, a survivor of an
+  earlier draw, is equivalent for the same kind of reason (the level is set to 1 before it is read).
+- Placement holds no unit in a region. A trial that held the walkers and the east units in the strip east of the macro
+  row made them compact but pulled the response crossbar after them, and setup got worse (runs/place-7.rst). place-8's
+  picture (doc/images/mmu_place.png, coloured by unit) has the walkers above banks 2 and 3 and the dispatcher in the
+  south band.
+- The gate-level bench, equivalence and the scan shift simulation have not been run on this RTL's netlist.
 - The protocol models run at a reduced size (doc/model.rst says what they leave out).
 
 ## Use
