@@ -27,7 +27,7 @@ proc eco_slacks {when} {
 }
 eco_slacks "routed"
 
-# repair on the extracted wires
+# cells and connections before the change
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -45,23 +45,64 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-set eco_hold_margin_ps 5
-# Setup is repaired by sizing and threshold swaps only. Every other move ran into the incremental global routes of
-# the routed database: rebuffering stopped on a net whose route missed two of its pins (RSZ-0074, also with every
-# guide cleared first), and with estimated global-route parasitics the update of the changed routes failed (GRT-0703).
-repair_timing -setup -setup_margin $setup_margin_ps -sequence "vt_swap,sizeup" -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
-eco_slacks "repaired"
-puts "eco: repair done after [expr {[clock seconds] - $start}] s"
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  # trial edits in place of the repair, under names of their own
+  source $::env(ECO_EDITS)
+  set eco_name eco_trial
+} else {
+  set eco_name eco
+  set eco_hold_margin_ps 5
+  # Setup is repaired by sizing and threshold swaps only. Every other move ran into the incremental global routes
+  # of the routed database: rebuffering stopped on a net whose route missed two of its pins (RSZ-0074, also with
+  # every guide cleared first), and with estimated global-route parasitics the update of the changed routes failed
+  # (GRT-0703).
+  repair_timing -setup -setup_margin $setup_margin_ps -sequence "vt_swap,sizeup" -skip_buffering \
+    -skip_gate_cloning -skip_pin_swap -skip_last_gasp
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+}
+eco_slacks "changed"
+puts "eco: cells changed after [expr {[clock seconds] - $start}] s"
 
-# only new and resized cells move
-set changed {}
+# A threshold swap keeps the cell's outline, pins and obstructions (its implant layers aside), and so its place and
+# wires. Only new cells and cells of another outline move.
+proc master_outline {master} {
+  global outlines
+  set name [$master getName]
+  if {![info exists outlines($name)]} {
+    set outline [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend outline [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+            [$box yMax]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] in {ROUTING CUT}} {
+        lappend outline [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    set outlines($name) $outline
+  }
+  return $outlines($name)
+}
+set swapped {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    dict set moved $name $inst
+  } elseif {[dict get $before $name] ne [$master getName]} {
+    if {[master_outline [[ord::get_db] findMaster [dict get $before $name]]] eq [master_outline $master]} {
+      dict set swapped $name $inst
+    } else {
+      dict set moved $name $inst
+    }
+  }
+  if {![dict exists $moved $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -72,11 +113,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: [dict size $moved] cells added or of another outline, [dict size $swapped] swapped in place"
 
-# nets on those cells, and any other net whose pins changed, lose their wires
+# nets on the moved cells, and any other net whose pins changed, lose their wires
 set nets {}
-foreach inst $changed {
+foreach inst [dict values $moved] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -96,27 +137,160 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion
-global_connect
-puts "eco: [dict size $nets] nets routed again"
 
-set_thread_count 12
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# The global router drops the wires of every net that it routes again, so the nets of swapped cells keep theirs
+# aside meanwhile.
+set kept {}
+foreach inst [dict values $swapped] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
+      dict set kept [$net getName] [list $net [$net getWire]]
+      [$net getWire] detach
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+foreach {net wire} [concat {*}[dict values $kept]] {
+  $wire attach $net
+}
+global_connect
+puts "eco: [dict size $nets] nets routed again, [dict size $kept] kept on swapped cells"
+
+# Every other net is held as special wiring while the router runs, and gets its own wire and guides back after.
+# The router reworks every regular net of the block in its first pass, whatever their wires, and stops at the
+# guides of a special net (DRT-0218).
+# Held wires on M1 and M2 over a moved cell can leave its pins no access but through them, so those nets are
+# routed again too. Boxes of the moved cells are kept in 10 um bins.
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+array set bins {}
+foreach inst [dict values $moved] {
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lassign $cell x1 y1 x2 y2
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      lappend bins($x,$y) $cell
+    }
+  }
+}
+proc over_moved {x1 y1 x2 y2} {
+  global bin bins
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {[info exists bins($x,$y)]} {
+        foreach cell $bins($x,$y) {
+          lassign $cell cx1 cy1 cx2 cy2
+          if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set held {}
+set released 0
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  set boxes {}
+  set over 0
+  $path_itr begin $wire
+  while {!$over && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+        lappend boxes [list $via [$point getX] [$point getY]]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      if {[$layer getName] in {M1 M2} &&
+          [over_moved [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set over 1
+        break
+      }
+    }
+  }
+  if {$over} {
+    odb::dbWire_destroy $wire
+    dict set nets [$net getName] $net
+    incr released
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes {
+    odb::dbSBox_create $swire {*}$box NONE
+  }
+  $wire detach
+  $net setSpecial
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+  }
+  $net clearGuides
+  lappend held $net $wire $swire $guides
+}
+puts "eco: $released nets over moved cells routed again"
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+    incr routed
+  }
+}
+puts "eco: [expr {[llength $held] / 4}] nets held, $routed left to the router, after [expr {[clock seconds] - $start}] s"
+
+# The router stops with signal 11 in dbITerm::setAccessPoint as it writes its result when the pin access points of
+# the first routing are still stored.
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1
 puts "eco: detailed routing done after [expr {[clock seconds] - $start}] s"
-write_db $build_dir/5_2_eco.odb
+
+set rect [odb::new_Rect 0 0 0 0]
+foreach {net wire swire guides} $held {
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+  foreach {layer via_layer x1 y1 x2 y2 congested jumper term} $guides {
+    $rect init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+puts "eco: held nets restored after [expr {[clock seconds] - $start}] s"
+write_db $build_dir/5_2_${eco_name}.odb
 
 # reports on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
-read_spef $build_dir/5_2_eco.spef
-set report [open $report_dir/eco_timing.txt w]
+write_spef $build_dir/5_2_${eco_name}.spef
+read_spef $build_dir/5_2_${eco_name}.spef
+set report [open $report_dir/${eco_name}_timing.txt w]
 foreach corner {ss ff} {
   puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
   puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
 }
-set channel [open $report_dir/eco_drc.rpt]
+set channel [open $report_dir/${eco_name}_drc.rpt]
 puts $report "router_violations [regexp -all {violation type} [read $channel]]"
 close $channel
 close $report
-report_checks -path_delay max -group_path_count 5 -corner ss > $report_dir/eco_paths.txt
-report_checks -path_delay min -group_path_count 5 -corner ff >> $report_dir/eco_paths.txt
+report_checks -path_delay max -group_path_count 5 -corner ss > $report_dir/${eco_name}_paths.txt
+report_checks -path_delay min -group_path_count 5 -corner ff >> $report_dir/${eco_name}_paths.txt
