@@ -45,18 +45,6 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-
-# The incremental global routing drops the wires of every net that a change touches, those of moves that the repair
-# tries and undoes too, so every wire is kept aside until the global routes are updated.
-set kept {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    dict set kept [$net getName] [list $net $wire]
-    $wire detach
-  }
-}
-
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   # trial edits in place of the repair, under names of their own
   source $::env(ECO_EDITS)
@@ -144,23 +132,30 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
-foreach {name net} $nets {
-  if {[dict exists $kept $name]} {
-    set wire [lindex [dict get $kept $name] 1]
-    $wire attach $net
-    odb::dbWire_destroy $wire
-    dict unset kept $name
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The global router drops the wires of every net that it routes again, so the nets of swapped cells keep theirs
+# aside meanwhile.
+set kept {}
+foreach inst [dict values $swapped] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
+      dict set kept [$net getName] [list $net [$net getWire]]
+      [$net getWire] detach
+    }
   }
 }
 global_route -end_incremental -allow_congestion
-foreach {name pair} $kept {
-  lassign $pair net wire
-  if {[$block findNet $name] eq $net} {
-    $wire attach $net
-  }
+foreach {net wire} [concat {*}[dict values $kept]] {
+  $wire attach $net
 }
 global_connect
-puts "eco: [dict size $nets] nets routed again"
+puts "eco: [dict size $nets] nets routed again, [dict size $kept] kept on swapped cells"
 
 # Every other net is held as special wiring while the router runs, and gets its own wire and guides back after.
 # The router reworks every regular net of the block in its first pass, whatever their wires, and stops at the
