@@ -1,6 +1,5 @@
-# Trial edits for the ECO stage's routing, sourced by flow/eco.tcl in place of its repair when ECO_EDITS names
-# this file. Cells are picked by master and spread over the block by name, so any routed database of the block
-# serves.
+# Sourced by flow/eco.tcl in place of its repair when ECO_EDITS names this file. Cells are picked by master and
+# spread over the block by name, so any routed database of the block serves.
 set block [ord::get_db_block]
 
 proc trial_pick {insts count} {
