@@ -60,7 +60,16 @@ module mmu_inv (
 
   // early decodes for the clock gate enables
   assign scan_soon = packet_valid | inv_active;
-  assign context_write_next = {15'd0, decode_context} << packet[9:6];
+
+  // A decode rather than a shift by the index, so that an unknown index with no context packet gives no unknown
+  // gate enable in four-state simulation.
+  genvar c;
+
+  generate
+    for (c = 0; c < 16; c = c + 1) begin : context_decode
+      assign context_write_next[c] = decode_context & (packet[9:6] == c);
+    end
+  endgenerate
 
   // execute register
   reg exec_global;
