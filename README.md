@@ -13,10 +13,11 @@ LAYOUT_CAPTION
 ## Status
 
 The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size. The RTL is frozen at
-commit `4c5662b` (below). The block is **not signed off**: no whole `signoff run` has been made on the current RTL and
+commit `531ae77` (below). The block is **not signed off**: no whole `signoff run` has been made on the current RTL and
 flow. The last one (signoff-1, runs/signoff-1.rst) read route-5, a database of the twelve-walker RTL and the previous
 flow, and gave SIGNOFF FAIL; its misses still stand in signoff/pending, each with what has changed since. Figures below
-come from commit `aab2927` (RTL `4c5662b`) unless a row names another run, and each run has its record in runs/.
+come from commit `aab2927` (RTL `4c5662b`, which differs from the frozen RTL only in a decode that is equal in
+function) unless a row names another run, and each run has its record in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,8 +27,8 @@ come from commit `aab2927` (RTL `4c5662b`) unless a row names another run, and e
 | line and branch coverage | 90% | CI_COVERAGE | CI_RUN |
 | mutants caught | 85% of 30, 70% of 20 in control | CI_MUTANTS | CI_RUN |
 | gate-level bench, equivalence, RTL match, crossings, structure | pass | not run on this RTL (passed on signoff-1's netlist of the previous RTL) | signoff-1 |
-| scan shift through every chain | pass | not run on this RTL's netlist | |
-| four-state reset simulation | no unknown control output | XSIM_RESULT | `make xsim` at aab2927 |
+| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 954, 1,082 shifts | `make scan-sim` on place-8's netlist after global routing |
+| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges; it failed at `4c5662b` (below) | `make xsim` at `531ae77` |
 | size | about 50,000 instances (estimate) | 86,331 cells at synthesis; 111,546 placed after global routing, with 10,129 taps and 18 macros | place-8 |
 | cells | at most 100,000 (limits file) | 86,331 at synthesis | place-8 |
 | utilization at floorplan | 47% | 46.8% | place-8 |
@@ -54,8 +55,9 @@ leaves 13,669 cells under the limit of 100,000 for the two ECOs.
 
 ### RTL freeze
 
-The RTL is frozen at commit `4c5662b`, the last commit that changed rtl/. It closed one batch of changes, each with its
-reason in doc/design_review.rst (rows G1 to G7, from a review of the changed specification before the RTL was written):
+The RTL is frozen at commit `531ae77`, the last commit that changed rtl/. Commit `4c5662b` closed one batch of changes,
+each with its reason in doc/design_review.rst (rows G1 to G7, from a review of the changed specification before the
+RTL was written):
 
 - `NUM_WALKERS` from 12 to 8, by the size rule above.
 - Every clock-gate enable comes from a register of its own, loaded from the previous cycle's state. In signoff-1 the
@@ -66,7 +68,10 @@ reason in doc/design_review.rst (rows G1 to G7, from a review of the changed spe
   fault bit at 39, attribute bit 8 for stage-2 read permission, and fault code 9 when stage 2 denies the walker's own
   read of a stage-1 table (doc/interface.rst and doc/spec.rst, Walks).
 
-Later RTL changes need a reason from a report, a review finding or a failing test, and each is named in its commit.
+Commit `531ae77` followed from a failing test: the four-state reset simulation (`make xsim`) found every context's
+clock gate with an unknown enable after reset, because the context write enables were a one-hot shifted by the
+packet's unknown index. They are now a decode of the same function, and the simulation passes. Later RTL changes need
+a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
 - Detailed routing, ECO, fill and the whole sign-off run of the current flow. ROUTE_OPEN
@@ -90,7 +95,8 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
   row made them compact but pulled the response crossbar after them, and setup got worse (runs/place-7.rst). place-8's
   picture (doc/images/mmu_place.png, coloured by unit) has the walkers above banks 2 and 3 and the dispatcher in the
   south band.
-- The gate-level bench, equivalence and the scan shift simulation have not been run on this RTL's netlist.
+- The gate-level bench and equivalence have not been run on this RTL's netlist. The routed database of route-6 comes
+  from the netlist of `4c5662b`; the next synthesis takes the frozen RTL.
 - The protocol models run at a reduced size (doc/model.rst says what they leave out).
 
 ## Use
