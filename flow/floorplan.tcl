@@ -58,9 +58,10 @@ while {[llength [$scan_enable getITerms]] > $scan_enable_fanout} {
   }}} [$scan_enable getITerms]]
   set count 0
   for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_fanout} {
-    set name "scan_enable_${level}_$count"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # A buffer and its net never share a name: read_spef took the net's nodes (scan_enable_0_184:50) for pins of
+    # the buffer and left those nets without parasitics (route-6).
+    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$count"]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$count"]
     foreach iterm [lrange $loads $first [expr {$first + $scan_enable_fanout - 1}]] {
       $iterm disconnect
       $iterm connect $net
