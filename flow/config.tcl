@@ -118,6 +118,7 @@ set scan_enable_fanout 48
 # occupy about 28% of the area left by the macros, so 0.38 with the padding spreads them over nearly all of it.
 set place_density 0.38
 set place_padding 1
+set port_buffer BUFx2_ASAP7_75t_L
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFLQ* DFFASR* DHL* DLL* SDFL*}
 set setup_margin_ps 0
 set m8_resistance 8.4e-3

@@ -89,6 +89,14 @@ if {[string trim $unconstrained] ne ""} {
   error "place: unconstrained endpoints"
 }
 
+# port buffers and tie cells
+# route-6 had 35 ports wired straight to logic, and one TIELO cell driving the buffers of all 44 constant ACE outputs
+# with 11 ns of slew. Every port gets a buffer of its own, and every tie load a tie cell beside it.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach tie [list "[lindex $synth_tie_low 0]/[lindex $synth_tie_low 1]" "[lindex $synth_tie_high 0]/[lindex $synth_tie_high 1]"] {
+  repair_tie_fanout -separation 1 $tie
+}
+
 # repair
 estimate_parasitics -placement
 repair_design
