@@ -171,6 +171,7 @@ set signal_wire_rc {0.0255 0.191}
 set route_setup_margin_ps 45
 # On the same database at FF, hold fell by more than 13 ps on 1% of the endpoints within 15 ps of failing.
 set route_hold_margin_ps 15
+set route_slew_margin_pct 15
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4

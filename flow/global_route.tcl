@@ -42,6 +42,9 @@ route_slacks "global routes"
 set start [clock seconds]
 
 global_route -start_incremental
+# route-6's sign-off found 1,886 pins over the 320 ps slew limit at SS on extracted wires (median 349 ps), which the
+# repairs on placement estimates had passed; nets vary by about 15% around the fitted estimate (runs/rc-1.rst).
+repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 repair_timing -setup -setup_margin $route_setup_margin_ps
 puts "route: setup repair took [expr {[clock seconds] - $start}] s"
 route_slacks "setup repaired"
