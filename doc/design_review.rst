@@ -206,8 +206,9 @@ would have. A case that raised ``scan_en`` would open the gate in both designs, 
      - minor
      - The budget takes the worst port-to-bank pair and places the OR of the 9 flops at the bank, ahead of the
        fan-out to the clones. The bank enable keeps about 540 ps of slack at SS, not 610.
-     - not yet run: the bench cannot measure it, and no run record gives the bank enables' slack at SS on the
-       eight-walker RTL
+     - route-6 on the flow's extraction at SS: the 206 bank gate clones' enables have at least +255.9 ps of setup
+       slack (bank 0), less than the budget's 540 ps but met; the walkers', ports' and contexts' have at least +776.4
+       ps (runs/route-6.rst)
    * - G4. The cell margin was quoted against the flat run of the size script, 1.3% below the flow's synthesis that
        the locked limits judge: 97,246 cells at 12 walkers leave 2,754 (2.8%), not 4,023.
      - minor

@@ -249,3 +249,13 @@ global router's, and DRC the detailed router's count.
      - drc beyond a stock block's: none on the unrouted, filled database
      - 100,519 cells after placement, 111,546 after global routing
      - place-8.rst
+   * - route-6
+     - aab2927, place-8
+     - detailed route, 47 passes in 49 minutes; ECO not run
+     - -41.7 (flow's extraction, SS)
+     - not recorded
+     - -4.4 (FF, flow's extraction, before repair)
+     - no congestion report written (place-8)
+     - 1 (Metal Spacing on M4 at a walk-cache macro pin)
+     - as place-8
+     - route-6.rst

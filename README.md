@@ -8,24 +8,30 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![layout](doc/images/mmu_layout.png)
 
-LAYOUT_CAPTION
+The picture is the routed block of run `route-6` (the eight-walker netlist), filled and streamed by the finishing
+script: wire density of M2 to M7 (darker where more wire runs, tinted by layer) around the row of 18 macros, drawn by
+`make layout-picture`'s script from the final DEF. The placement picture of place-8, coloured by unit with a legend, is
+doc/images/mmu_place.png (`make picture`).
 
 ## Status
 
 The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size. The RTL is frozen at
 commit `531ae77` (below). The block is **not signed off**: no whole `signoff run` has been made on the current RTL and
 flow. The last one (signoff-1, runs/signoff-1.rst) read route-5, a database of the twelve-walker RTL and the previous
-flow, and gave SIGNOFF FAIL; its misses still stand in signoff/pending, each with what has changed since. Figures below
+flow. Since then route-6, the eight-walker netlist routed by the current flow, has passed drc, lvs, hold, clocks and
+corners in sign-off; setup, slew, static drop, one router marker and a naming clash of the scan enable buffers remain,
+each in signoff/pending with its figure. Figures below
 come from commit `aab2927` (RTL `4c5662b`, which differs from the frozen RTL only in a decode that is equal in
-function) unless a row names another run, and each run has its record in runs/.
+function) unless a row names another run. Rows marked sign-off are from `signoff run --only` on route-6's database,
+filled and streamed without the ECO stage (runs/route-6.rst), not from a whole run, and each run has its record in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, CI_RUN |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, CI_RUN |
-| bench runs | all pass | 12 of 12 runs, BENCH PASS | CI_RUN |
-| line and branch coverage | 90% | CI_COVERAGE | CI_RUN |
-| mutants caught | 85% of 30, 70% of 20 in control | CI_MUTANTS | CI_RUN |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, function checks of `make ci` at `5bcd698` |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, function checks of `make ci` at `5bcd698` |
+| bench runs | all pass | 12 of 12 runs, BENCH PASS | function checks of `make ci` at `5bcd698` |
+| line and branch coverage | 90% | 99.74% and 99.75%, pass | function checks of `make ci` at `5bcd698` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% of 30 and 100% of 20 in control, pass; survivors 28 and 12 (below) | function checks of `make ci` at `5bcd698` |
 | gate-level bench, equivalence, RTL match, crossings, structure | pass | not run on this RTL (passed on signoff-1's netlist of the previous RTL) | signoff-1 |
 | scan shift through every chain | pass | SCAN PASS, 16 chains of up to 954, 1,082 shifts | `make scan-sim` on place-8's netlist after global routing |
 | four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges; it failed at `4c5662b` (below) | `make xsim` at `531ae77` |
@@ -34,18 +40,20 @@ function) unless a row names another run, and each run has its record in runs/.
 | utilization at floorplan | 47% | 46.8% | place-8 |
 | outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | place-8 |
 | scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | place-8 |
-| setup at SS | met on extracted wires | +16.9 ps on global routes after repair with 45 ps margin; not yet extracted (pending) | place-8 |
-| hold at FF, TT, SS | met on extracted wires | +10.5 ps (FF), +15.8 (TT), +17.9 (SS) on global routes after repair; not yet extracted (pending) | place-8 |
-| insertion and skew at SS | 350 ps and 80 ps | 328.7 ps and 73.1 ps on placement estimates; not yet extracted (pending) | place-8, `make clock-report` |
-| insertion and skew at FF | reported | 239.5 ps and 58.2 ps on placement estimates | place-8 |
-| slew and capacitance | Liberty's and the SDC's limits | 84 violations left after the tree on placement estimates (pending) | place-8 |
+| setup at SS | met on extracted wires | -41.7 ps, 94 of 33,498 endpoints, before any ECO (+16.9 ps on global routes after repair) (pending) | route-6, sign-off |
+| hold, every corner and mode | met on extracted wires | met, worst +2.6 ps, before any ECO | route-6, sign-off |
+| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 284.3 ps and 66.7 ps on extracted wires | route-6, `make clock-report`'s script |
+| insertion and skew at FF | reported | 205.1 ps and 52.5 ps on extracted wires | route-6 |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | 1,922 pins over the slew limit at SS; capacitance and fanout pass; 35 ports without a buffer (pending) | route-6, sign-off |
 | global routing overflow | none | no congestion report written | place-8 |
-| detailed routing | no violation | ROUTE_MARKERS | ROUTE_RUN |
-| DRC, rules beyond a stock block's | none | none on the unrouted, filled database of the new grid (173 of 861 windows); routed database not checked (pending) | place-8 |
-| LVS | no short or open | no short on the unrouted database; routed database not checked (pending) | place-8 |
-| static IR drop | 2% on each net | 8.6 mV (1.4%) in the macro row and 4.6 mV in the rows of cells by the grid's own estimate; sign-off needs a routed database (pending) | ir-1 |
+| detailed routing | no violation | 1 after 47 passes: Metal Spacing on M4 at a pin of the upper walk-cache macro (route-5 had 128) (pending) | route-6 |
+| DRC, rules beyond a stock block's | none | none (173 of 861 windows) | route-6, sign-off |
+| LVS | no short or open | no short, no open | route-6, sign-off |
+| static IR drop | 2% on each net | 5.10% on VDD (at the upper walk-cache macro), 2.62% on VSS (pending) | route-6 with the scan enable buffers renamed, sign-off |
+| power | reported | 88.9 mW | route-6 with the scan enable buffers renamed, sign-off |
 | SLVT share | at most 32% | 4,597 of 100,519 cells (4.6%) after placement | place-8 |
-| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | 43.5 ps and 51.4 ps on place-6's placement estimates with this tree (pending) | cts-5 |
+| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass | route-6, sign-off |
+| parasitics | every loaded net extracted | 326 scan enable nets without parasitics (a naming clash, fixed in the floorplan, not yet rerun) (pending) | route-6, sign-off |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -74,18 +82,26 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- Detailed routing, ECO, fill and the whole sign-off run of the current flow. ROUTE_OPEN
-- Timing on extracted wires. On global routes after both repairs setup is +16.9 ps at SS and hold +10.5 ps at FF
-  (place-8). The layer RC of the estimates was fitted to route-5's extraction (runs/rc-1.rst), and the margins of 45 ps
-  (setup) and 15 ps (hold) cover the 75th and 99th percentile of the losses measured there; the tail of setup losses
-  is still up to 100 ps on some nets.
-- The ECO stage (flow/eco.tcl). ECO_OPEN
-- Static drop. The grid was rederived from the budget (runs/ir-1.rst: M8 straps every 1.62 um per net, M9 feed straps,
-  each bump fed where its 20 um pad meets every M9 strap of its net). Its drop is estimated at 8.6 mV in the macro row,
-  under the 12.6 mV limit with less margin than the estimate's own error. The 20 um pad is an assumption for the SoC
-  to confirm (doc/integration.rst).
-- Clock insertion and skew meet the limits on placement estimates (328.7 ps and 73.1 ps at SS, place-8) but not the
-  aims of 300 ps and 60 ps, and are not yet measured on extracted wires.
+- A whole `make signoff` of the frozen RTL with the flow as it now stands. Since route-6 the flow buffers every port,
+  gives every tie load its own tie cell, repairs slew on global routes and names the scan enable buffers apart from
+  their nets (runs/route-6.rst); none of these has run through routing.
+- Setup: -41.7 ps at SS on route-6, on the miss path from a bank's hit register to the dispatcher's miss buffer. The ECO
+  stage is meant to close it.
+- Static drop: 5.10% on VDD and 2.62% on VSS on route-6, worst at the macros, where the grid's own estimate was far
+  lower. The drop of this run is still to be split by grid part (scripts/ir_split.py).
+- The router's one marker, at a pin of the upper walk-cache macro on M4, in the same place on route-5 and route-6.
+- The layer RC of the estimates was fitted to route-5's extraction (runs/rc-1.rst), and the margins of 45 ps (setup)
+  and 15 ps (hold) cover the 75th and 99th percentile of the losses measured there. Hold held on route-6; setup lost
+  about 60 ps on its worst path, in the tail that the margin does not cover.
+- The ECO stage (flow/eco.tcl). OpenROAD's detailed router has no incremental mode, so the stage now holds every net
+  it did not touch as fixed special wiring while the router runs: a trial of 15 cells routed 52 nets in 4.7 minutes
+  with no marker and left 123,427 nets exactly as they were (runs/eco-2.rst). The repair of route-5 (820 cells resized,
+  14 hold buffers) still left the router 3,790 nets, because the incremental global routing drops wires during the
+  repair, and went over 20 GB; it has not run to the end, and not on route-6.
+- The power grid was rederived from the budget (runs/ir-1.rst: M8 straps every 1.62 um per net, M9 feed straps, each
+  bump fed where its 20 um pad meets every M9 strap of its net). The 20 um pad is an assumption for the SoC to confirm
+  (doc/integration.rst).
+- Clock skew of 66.7 ps at SS on route-6 meets the limit of 80 ps but not the aim of 60 ps.
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
   stuck at 0 in the S1_RESULT compare) is reached only where the walk-cache result pulse cannot arrive; survivor 12 (a
   clock gate's test pin stuck at 1) only lets that gate's clock run, and every register behind it loads only on its
