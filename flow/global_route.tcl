@@ -32,12 +32,6 @@ puts "route: $htree_nets H-tree nets at double spacing"
 file delete -force $report_dir/route_congestion.rpt $report_dir/route_congestion_repaired.rpt
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
-proc route_slacks {when} {
-  foreach corner {ss tt ff} {
-    puts [format "route: %s: setup %.1f ps, hold %.1f ps at %s" $when [sta::worst_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] $corner]
-  }
-}
 route_slacks "global routes"
 set start [clock seconds]
 

@@ -17,13 +17,6 @@ set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
-proc route_slacks {when} {
-  foreach corner {ss tt ff} {
-    puts [format "route: %s: setup %.1f ps, hold %.1f ps at %s" $when [sta::worst_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] $corner]
-  }
-}
-
 estimate_parasitics -global_routing
 route_slacks "global routes"
 set start [clock seconds]

@@ -24,3 +24,11 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
   set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
 }
+
+# worst setup and hold slack at each corner of the session
+proc route_slacks {when} {
+  foreach corner {ss tt ff} {
+    puts [format "route: %s: setup %.1f ps, hold %.1f ps at %s" $when [sta::worst_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] $corner]
+  }
+}
