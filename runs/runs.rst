@@ -259,3 +259,13 @@ global router's, and DRC the detailed router's count.
      - 1 (Metal Spacing on M4 at a walk-cache macro pin)
      - as place-8
      - route-6.rst
+   * - route-6, sign-off
+     - 66d2fa6 configuration, route-6 filled without ECO
+     - ``signoff run --only`` of ten checks, SIGNOFF FAIL (power and ir on a copy with the scan enable buffers renamed)
+     - -41.7 (extracted, SS, 94 endpoints)
+     - -1,109 (endpoints)
+     - +2.6 (worst of every corner and mode)
+     - as place-8
+     - 1 router marker; drc beyond a stock block's: none; lvs: no short, no open
+     - 88.9 mW; static drop 5.10% (VDD), 2.62% (VSS)
+     - route-6.rst
