@@ -24,14 +24,15 @@ each in signoff/pending with its figure. Figures below
 come from commit `aab2927` (RTL `4c5662b`, which differs from the frozen RTL only in a decode that is equal in
 function) unless a row names another run. Rows marked sign-off are from `signoff run --only` on route-6's database,
 filled and streamed without the ECO stage (runs/route-6.rst), not from a whole run, and each run has its record in runs/.
+`make ci` passed on a clean clone of `8e11de9` in 30.7 minutes, with other jobs running on the machine.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, function checks of `make ci` at `5bcd698` |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, function checks of `make ci` at `5bcd698` |
-| bench runs | all pass | 12 of 12 runs, BENCH PASS | function checks of `make ci` at `5bcd698` |
-| line and branch coverage | 90% | 99.74% and 99.75%, pass | function checks of `make ci` at `5bcd698` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% of 30 and 100% of 20 in control, pass; survivors 28 and 12 (below) | function checks of `make ci` at `5bcd698` |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, `make ci` at `8e11de9` |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, `make ci` at `8e11de9` |
+| bench runs | all pass | 12 of 12 runs, BENCH PASS | `make ci` at `8e11de9` |
+| line and branch coverage | 90% | 99.74% and 99.75%, pass | `make ci` at `8e11de9` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% of 30 and 100% of 20 in control, pass; survivors 28 and 12 (below) | `make ci` at `8e11de9` |
 | gate-level bench, equivalence, RTL match, crossings, structure | pass | not run on this RTL (passed on signoff-1's netlist of the previous RTL) | signoff-1 |
 | scan shift through every chain | pass | SCAN PASS, 16 chains of up to 954, 1,082 shifts | `make scan-sim` on place-8's netlist after global routing |
 | four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges; it failed at `4c5662b` (below) | `make xsim` at `531ae77` |
