@@ -139,7 +139,10 @@ The electrical misses have two causes. 1,886 pins are ordinary nets between 320 
 nets of the constant ACE outputs: synthesis's single TIELO drives the buffers of 44 outputs across the east edge
 (11.2 ns). The flow never buffered the ports on purpose; which of the 35 lost a buffer to a repair was not traced. The flow now
 buffers every port and gives every tie load a tie cell of its own in placement (``8e11de9``), and repairs slew on global
-routes with 15% margin (``d21294e``); neither has run through routing.
+routes with 15% margin (``d21294e``); neither has run through routing. A trial of the changed global-route stage on
+place-8's tree (4 threads) found 672 slew and 17 capacitance violations on global routes with that margin, and
+``repair_design`` mended them with 1,044 buffers on 578 nets and 239 resized cells in about 14 minutes; setup at the
+start of the setup repair was then -160.8 ps instead of -186.2 ps. The trial was not carried further.
 
 The project's clock report on the same database, extracted at each corner::
 
