@@ -142,7 +142,8 @@ buffers every port and gives every tie load a tie cell of its own in placement (
 routes with 15% margin (``d21294e``); neither has run through routing. A trial of the changed global-route stage on
 place-8's tree (4 threads) found 672 slew and 17 capacitance violations on global routes with that margin, and
 ``repair_design`` mended them with 1,044 buffers on 578 nets and 239 resized cells in about 14 minutes; setup at the
-start of the setup repair was then -160.8 ps instead of -186.2 ps. The trial was not carried further.
+start of the setup repair was then -160.8 ps instead of -186.2 ps, and +24.6 ps after it (place-8: +16.9 ps). The
+trial was not carried on to hold repair or routing.
 
 The project's clock report on the same database, extracted at each corner::
 
