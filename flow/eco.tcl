@@ -133,24 +133,6 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
-
-# nets of the routing stage's markers are routed again, clear of the macro pin corners
-source flow/macro_corners.tcl
-puts "eco: [block_macro_pin_corners $block] M4 blockages at macro pin corners"
-set channel [open $report_dir/route_drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-  set net [$block findNet [string map {\\ {}} $name]]
-  if {$net eq "NULL"} {
-    set net [$block findNet $name]
-  }
-  if {$net eq "NULL"} {
-    error "eco: router marker on net $name, which is not in the database"
-  }
-  dict set nets [$net getName] $net
-  puts "eco: net [$net getName] of a router marker routed again"
-}
-close $channel
-
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
