@@ -51,13 +51,16 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   set eco_name eco_trial
 } else {
   set eco_name eco
-  set eco_hold_margin_ps 5
+  # The changed nets' new wires cost up to 8 ps of the slack that the repair reached on route-7, so the repair aims
+  # above zero.
+  set eco_setup_margin_ps 15
+  set eco_hold_margin_ps 12
   # Setup is repaired by threshold swaps only. A swap keeps the cell's outline and wires, so the router gets only
   # the hold buffers' nets. Sizing up moved 629 cells on route-5 and gave the router 3,790 nets, past 25 GB. Every
   # other move ran into the incremental global routes of the routed database: rebuffering stopped on a net whose
   # route missed two of its pins (RSZ-0074), and with estimated global-route parasitics the update of the changed
   # routes failed (GRT-0703).
-  repair_timing -setup -setup_margin $setup_margin_ps -sequence "vt_swap" -skip_buffering \
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "vt_swap" -skip_buffering \
     -skip_gate_cloning -skip_pin_swap -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 }
