@@ -1,8 +1,14 @@
-# views for chip integration, from the finished database, into HANDOFF_DIR
+# views for chip integration, one folder a revision: the base layout, or an ECO of mk/eco.mk
 
-HANDOFF_DIR ?= build/handoff
-HANDOFF_DB ?= $(FLOW_DIR)/6_final.odb
-HANDOFF_GDS ?= $(FLOW_DIR)/6_final.gds
+REVISION ?= base
+HANDOFF_REVISIONS = base $(ECO_NAMES)
+
+handoff_base = $(filter base,$(REVISION))
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/$(REVISION)
+HANDOFF_DB ?= $(if $(handoff_base),$(FLOW_DIR),$(ECO_DIR)/$(REVISION)/flow)/6_final.odb
+HANDOFF_GDS ?= $(basename $(HANDOFF_DB)).gds
+HANDOFF_SIGNOFF ?= build/signoff/$(if $(handoff_base),mmu,$(REVISION))
 HANDOFF_THREADS ?= $(FLOW_THREADS)
 HANDOFF_PARASITICS ?= extract
 HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
@@ -11,37 +17,70 @@ HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_P
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mmu.gds mmu.lef mmu_ss.lib mmu_ff.lib mmu.spef mmu.v mmu_lvs.v \
   mmu_func.sdc mmu_shift.sdc)
 
-# run one session: log under logs/, the log's tail on failure
+# run one session: log under logs/, the log's tail on failure, and the database it read
 define handoff_run
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "handoff: $(1)"
-	@$(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/logs/$(1).log; rm -f $@; \
-	  echo "handoff: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }
+	@start=$$(date +%s); $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/logs/$(1).log; \
+	  rm -f $@; echo "handoff: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }; \
+	  echo "handoff: $(1) took $$(( $$(date +%s) - start )) s"
 	@test -s $@ || { echo "handoff: $(1) wrote no $@"; exit 1; }
+	@cp $(HANDOFF_DIR)/stamps/database.sha256 $(HANDOFF_DIR)/stamps/$(1).from
 endef
 
 # The inputs are stamped by content and have no rule here, so the hand-off never starts a stage of the flow.
 define handoff_stamp
-	@test -f $(1) || { echo "handoff: no $(1) (make finish writes it)"; exit 1; }
+	@test -f $(1) || { echo "handoff: no $(1) (written by the finishing stage of its flow)"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum < $(1) | cmp -s - $@ || sha256sum < $(1) > $@
 endef
 
-.PHONY: handoff clean-handoff
+.PHONY: handoff handoff-all handoff-revision handoff-views handoff-pins handoff-pins-broken handoff-check \
+  handoff-check-broken clean-handoff
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_DIR)/manifest.json
+
+handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/stamps/database.sha256: FORCE
+# every revision, each on its own; one that fails leaves the others to run
+handoff-all:
+	@failed=""; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  echo "handoff: revision $$revision"; \
+	  $(MAKE) --no-print-directory handoff REVISION=$$revision || failed="$$failed $$revision"; \
+	done; \
+	$(MAKE) --no-print-directory handoff-pins || failed="$$failed pins"; \
+	if [ -n "$$failed" ]; then echo "handoff: failed:$$failed"; exit 1; fi
+
+# No ECO changes a pin, so every revision's abstract must have the base's pins, supply straps and size.
+handoff-pins:
+	python3 scripts/compare_pins.py $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_ROOT)/$(revision)/mmu.lef)
+
+# the comparison must fail an abstract with one pin moved
+handoff-pins-broken: $(HANDOFF_DIR)/mmu.lef
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 tests/cases/move_lef_pin.py $< $(HANDOFF_CHECK_DIR)/moved_pin.lef
+	@if python3 scripts/compare_pins.py $< $(HANDOFF_CHECK_DIR)/moved_pin.lef > $(HANDOFF_CHECK_DIR)/moved_pin.log; then \
+	  echo "handoff: compare_pins passed a moved pin"; exit 1; fi
+	@grep -A 1 '^FAIL' $(HANDOFF_CHECK_DIR)/moved_pin.log
+	@echo "handoff: compare_pins fails a moved pin, as it must"
+
+handoff-revision:
+	@case " $(HANDOFF_REVISIONS) " in *" $(REVISION) "*) ;; \
+	  *) echo "handoff: REVISION=$(REVISION) is none of $(HANDOFF_REVISIONS)"; exit 1;; esac
+
+$(HANDOFF_DIR)/stamps/database.sha256: handoff-revision FORCE
 	$(call handoff_stamp,$(HANDOFF_DB))
 
-$(HANDOFF_DIR)/stamps/layout.sha256: FORCE
+$(HANDOFF_DIR)/stamps/layout.sha256: handoff-revision FORCE
 	$(call handoff_stamp,$(HANDOFF_GDS))
 
 # layout
 $(HANDOFF_DIR)/mmu.gds: $(HANDOFF_DIR)/stamps/layout.sha256 $(HANDOFF_DIR)/stamps/database.sha256
 	@test $(HANDOFF_GDS) -nt $(HANDOFF_DB) || { echo "handoff: $(HANDOFF_GDS) is older than $(HANDOFF_DB)"; exit 1; }
 	cp $(HANDOFF_GDS) $@
+	@cp $(HANDOFF_DIR)/stamps/database.sha256 $(HANDOFF_DIR)/stamps/gds.from
 
 $(HANDOFF_DIR)/mmu.lef: $(HANDOFF_DIR)/stamps/database.sha256 flow/handoff_abstract.tcl
 	$(call handoff_run,abstract,$(HANDOFF_OPENROAD) flow/handoff_abstract.tcl)
@@ -63,6 +102,53 @@ $(HANDOFF_DIR)/mmu_ss.lib $(HANDOFF_DIR)/mmu_ff.lib: $(HANDOFF_DIR)/mmu_%.lib: $
 $(HANDOFF_DIR)/mmu_func.sdc $(HANDOFF_DIR)/mmu_shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Sign-off results of the same database beside the views, and the manifest. HANDOFF_SIGNOFF may name several
+# output folders of partial runs; each result is taken from the first that has it.
+$(HANDOFF_DIR)/manifest.json: $(HANDOFF_VIEWS) scripts/handoff_results.py FORCE
+	python3 scripts/handoff_results.py --revision $(REVISION) --dir $(HANDOFF_DIR) --database $(HANDOFF_DB) \
+	  --layout $(HANDOFF_GDS) --signoff $(HANDOFF_SIGNOFF)
+
+# Liberty views against flat timing of their database, one corner a session for each side
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+HANDOFF_CHECK = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -threads $(HANDOFF_THREADS) -exit
+
+$(HANDOFF_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/mmu.spef scripts/view_timing.tcl
+	@mkdir -p $(@D)
+	CORNER=$(shell echo $* | tr a-z A-Z) TIMING_OUT=$@ $(HANDOFF_CHECK) scripts/view_timing.tcl \
+	  > $(HANDOFF_CHECK_DIR)/flat_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/flat_$*.log; rm -f $@; exit 1; }
+
+$(HANDOFF_CHECK_DIR)/view_%.tsv: $(HANDOFF_DIR)/mmu_%.lib $(HANDOFF_DIR)/mmu.lef scripts/view_timing.tcl
+	@mkdir -p $(@D)
+	CORNER=$(shell echo $* | tr a-z A-Z) VIEW_LIB=$< TIMING_OUT=$@ $(HANDOFF_CHECK) scripts/view_timing.tcl \
+	  > $(HANDOFF_CHECK_DIR)/view_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/view_$*.log; rm -f $@; exit 1; }
+
+handoff-check: $(foreach corner,ss ff,$(HANDOFF_CHECK_DIR)/flat_$(corner).tsv $(HANDOFF_CHECK_DIR)/view_$(corner).tsv)
+	@failed=0; for corner in ss ff; do \
+	  python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_$$corner.tsv $(HANDOFF_CHECK_DIR)/view_$$corner.tsv \
+	    | tee $(HANDOFF_CHECK_DIR)/compare_$$corner.txt | grep -v '^ok'; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	done; exit $$failed
+
+# The check must fail the FF database against the SS view, and a view with one arc 5% slow, on figures that the
+# views as written pass: setup at the inputs, and inv_sync_done's latest clock to output.
+handoff-check-broken: $(HANDOFF_CHECK_DIR)/flat_ff.tsv $(HANDOFF_CHECK_DIR)/view_ss.tsv $(HANDOFF_DIR)/mmu_ss.lib \
+    $(HANDOFF_CHECK_DIR)/flat_ss.tsv $(HANDOFF_DIR)/mmu.lef
+	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_ff.tsv $(HANDOFF_CHECK_DIR)/view_ss.tsv \
+	    > $(HANDOFF_CHECK_DIR)/broken_corner.log 2>&1; then \
+	  echo "handoff: compare_views passed the SS view against the FF database"; exit 1; fi
+	@grep -E '^FAIL  setup ' $(HANDOFF_CHECK_DIR)/broken_corner.log || \
+	  { echo "handoff: compare_views failed the SS view against the FF database for another reason"; exit 1; }
+	python3 tests/cases/slow_view_arc.py $(HANDOFF_DIR)/mmu_ss.lib $(HANDOFF_CHECK_DIR)/slow_arc_ss.lib \
+	  > $(HANDOFF_CHECK_DIR)/slow_arc.log
+	CORNER=SS VIEW_LIB=$(HANDOFF_CHECK_DIR)/slow_arc_ss.lib TIMING_OUT=$(HANDOFF_CHECK_DIR)/slow_arc_ss.tsv \
+	  $(HANDOFF_CHECK) scripts/view_timing.tcl >> $(HANDOFF_CHECK_DIR)/slow_arc.log 2>&1
+	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_ss.tsv $(HANDOFF_CHECK_DIR)/slow_arc_ss.tsv \
+	    > $(HANDOFF_CHECK_DIR)/broken_arc.log 2>&1; then \
+	  echo "handoff: compare_views passed a view with one slow arc"; exit 1; fi
+	@grep -E '^FAIL  clock_to_output_max +inv_sync_done ' $(HANDOFF_CHECK_DIR)/broken_arc.log || \
+	  { echo "handoff: compare_views failed the slow arc for another reason"; exit 1; }
+	@echo "handoff: compare_views fails a view of another corner and a view with one slow arc, as it must"
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)
