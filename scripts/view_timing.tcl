@@ -1,0 +1,91 @@
+source flow/config.tcl
+suppress_message STA 1212
+
+set corner $::env(CORNER)
+set out $::env(TIMING_OUT)
+set inputs {miss0_req_valid miss3_req_data[17] miss4_rsp_ready miss6_req_data[90] ace_arready ace_rvalid ace_rid[2]
+  ace_rdata[100] inv_valid inv_data[3] rst_n}
+set outputs {miss0_req_ready miss2_rsp_valid miss5_rsp_data[3] miss7_rsp_data[40] ace_arvalid ace_arid[1]
+  ace_araddr[20] ace_rready inv_ready inv_sync_done}
+
+# the view with its abstract in a wrapper of its own ports, or the flat database on the hand-off's parasitics
+if {[info exists ::env(VIEW_LIB)]} {
+  set source $::env(VIEW_LIB)
+  read_lef $tech_lef
+  read_lef $::env(HANDOFF_DIR)/mmu.lef
+  read_liberty $source
+  set cell [sta::find_liberty_cell mmu]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "view_timing: no cell mmu in $source"
+  }
+  set names {}
+  set declarations {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    set name [$port name]
+    set range ""
+    if {[$port is_bus]} {
+      set bits [$port member_iterator]
+      set indices {}
+      while {[$bits has_next]} {
+        regexp {\[([0-9]+)\]$} [[$bits next] name] -> index
+        lappend indices $index
+      }
+      $bits finish
+      set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+    }
+    lappend names $name
+    lappend declarations "  [get_property [lindex [get_lib_pins mmu/$name] 0] direction] $range$name;"
+  }
+  $ports finish
+  set wrapper [file rootname $out].v
+  set channel [open $wrapper w]
+  puts $channel "module view_top ([join $names {, }]);"
+  puts $channel [join $declarations \n]
+  puts $channel "  mmu block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $wrapper
+  link_design view_top
+} else {
+  set source $::env(HANDOFF_DB)
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty $lib
+  }
+  read_db $source
+  read_spef $::env(HANDOFF_DIR)/mmu.spef
+}
+
+# The same plain constraints on both sides: no derate, uncertainty, driver or port budget, and a port delay of 0 against
+# the clock at the pin. The view's arcs then stand alone and can be compared with flat paths one for one.
+create_clock -name clk -period 1250 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_case_analysis 0 [get_ports scan_en]
+set_load 5 [all_outputs]
+set_input_delay 0 -clock clk [all_inputs -no_clocks]
+set_output_delay 0 -clock clk [all_outputs]
+
+# slack of the worst path through each port, setup and hold
+proc slack_through {direction port delay} {
+  sta::redirect_string_begin
+  report_checks -$direction [get_ports $port] -path_delay $delay -digits 3
+  set report [sta::redirect_string_end]
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $report -> slack]} {
+    error "view_timing: no slack for $delay through $port\n$report"
+  }
+  return $slack
+}
+
+set channel [open $out w]
+puts $channel "# corner $corner, [file tail $source]"
+foreach port $inputs {
+  puts $channel "setup\t$port\t[slack_through from $port max]"
+  puts $channel "hold\t$port\t[slack_through from $port min]"
+}
+foreach port $outputs {
+  puts $channel "clock_to_output_max\t$port\t[expr {1250 - [slack_through to $port max]}]"
+  puts $channel "clock_to_output_min\t$port\t[slack_through to $port min]"
+}
+close $channel
+puts "view_timing: [llength $inputs] inputs and [llength $outputs] outputs of [file tail $source] at $corner into $out"
