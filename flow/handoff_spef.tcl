@@ -34,23 +34,6 @@ if {$parasitics eq "placement"} {
     error "handoff: [llength $unrouted] nets have no wires, e.g. [lrange $unrouted 0 4]"
   }
 
-  # The technology LEF gives the cuts no resistance, and sign-off takes them from the kit's setRC.tcl (kilohms).
-  # Without them every via of the signal nets would have none in mmu.spef.
-  set tech [ord::get_db_tech]
-  set channel [open $platform_dir/setRC.tcl]
-  set cuts 0
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
-      [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-      incr cuts
-    }
-  }
-  close $channel
-  if {$cuts == 0} {
-    error "handoff: no via resistance in $platform_dir/setRC.tcl"
-  }
-  puts "handoff: resistance of $cuts cut layers from setRC.tcl"
-
   # ASAP7 ships one RC rule set, so one SPEF serves both corners
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/mmu.spef
