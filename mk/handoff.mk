@@ -126,7 +126,7 @@ $(HANDOFF_CHECK_DIR)/view_%.tsv: $(HANDOFF_DIR)/mmu_%.lib $(HANDOFF_DIR)/mmu.lef
 handoff-check: $(foreach corner,ss ff,$(HANDOFF_CHECK_DIR)/flat_$(corner).tsv $(HANDOFF_CHECK_DIR)/view_$(corner).tsv)
 	@failed=0; for corner in ss ff; do \
 	  python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_$$corner.tsv $(HANDOFF_CHECK_DIR)/view_$$corner.tsv \
-	    | tee $(HANDOFF_CHECK_DIR)/compare_$$corner.txt | grep -v '^ok'; \
+	    | tee $(HANDOFF_CHECK_DIR)/compare_$$corner.txt | grep -E '^(flat|kind|PASS|FAIL  [0-9])'; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	done; exit $$failed
 

@@ -36,6 +36,7 @@ def main():
     print(f"view: {view_header}")
 
     failed = 0
+    spread = {}
     for key in sorted(set(flat) | set(view)):
         kind, port = key
         if key not in flat or key not in view:
@@ -45,9 +46,15 @@ def main():
         difference = view[key] - flat[key]
         verdict = "ok  " if abs(difference) <= TOLERANCE_PS else "FAIL"
         failed += verdict == "FAIL"
+        spread.setdefault(kind, []).append((difference, verdict == "FAIL"))
         print(f"{verdict}  {kind:20} {port:20} flat {flat[key]:9.1f}  view {view[key]:9.1f}  "
               f"difference {difference:+7.1f} ps")
 
+    for kind, differences in sorted(spread.items()):
+        values = [difference for difference, _ in differences]
+        over = sum(fail for _, fail in differences)
+        print(f"kind  {kind:20} {len(values):4} figures, view - flat from {min(values):+.1f} to {max(values):+.1f} ps, "
+              f"{over} over {TOLERANCE_PS:g} ps")
     if failed:
         print(f"FAIL  {failed} of {len(set(flat) | set(view))} figures differ by more than {TOLERANCE_PS:g} ps")
         return 1

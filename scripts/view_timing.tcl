@@ -5,8 +5,6 @@ set corner $::env(CORNER)
 set out $::env(TIMING_OUT)
 set inputs {miss0_req_valid miss3_req_data[17] miss4_rsp_ready miss6_req_data[90] ace_arready ace_rvalid ace_rid[2]
   ace_rdata[100] inv_valid inv_data[3] rst_n}
-set outputs {miss0_req_ready miss2_rsp_valid miss5_rsp_data[3] miss7_rsp_data[40] ace_arvalid ace_arid[1]
-  ace_araddr[20] ace_rready inv_ready inv_sync_done}
 
 # the view with its abstract in a wrapper of its own ports, or the flat database on the hand-off's parasitics
 if {[info exists ::env(VIEW_LIB)]} {
@@ -54,7 +52,6 @@ if {[info exists ::env(VIEW_LIB)]} {
     read_liberty $lib
   }
   read_db $source
-  read_spef $::env(HANDOFF_DIR)/mmu.spef
 }
 
 # The same plain constraints on both sides: no derate, uncertainty, driver or port budget, and a port delay of 0 against
@@ -66,26 +63,56 @@ set_load 5 [all_outputs]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 
-# slack of the worst path through each port, setup and hold
-proc slack_through {direction port delay} {
+# Read after set_load: OpenSTA times a port net whose load is set after its parasitics wrongly until they are read again.
+if {![info exists ::env(VIEW_LIB)]} {
+  read_spef $::env(HANDOFF_DIR)/mmu.spef
+}
+
+# slack of the worst path from an input
+proc input_slack {port delay} {
   sta::redirect_string_begin
-  report_checks -$direction [get_ports $port] -path_delay $delay -digits 3
+  report_checks -from [get_ports $port] -path_delay $delay -digits 3
   set report [sta::redirect_string_end]
   if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $report -> slack]} {
-    error "view_timing: no slack for $delay through $port\n$report"
+    error "view_timing: no slack for $delay from $port\n$report"
   }
   return $slack
+}
+
+# arrival at every output that a register drives, one line an output
+proc output_arrivals {delay} {
+  sta::redirect_string_begin
+  report_checks -to [all_outputs] -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -format end \
+    -digits 3
+  set report [sta::redirect_string_end]
+  set arrivals {}
+  set table 0
+  foreach line [split $report \n] {
+    if {[string match ----* $line]} {
+      set table 1
+    } elseif {$table && [string trim $line] ne ""} {
+      if {![regexp {^(\S+) \(output\)\s+-?[0-9.]+\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> port arrival]} {
+        error "view_timing: unparsed line of report_checks -format end: $line"
+      }
+      dict set arrivals $port $arrival
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "view_timing: no output has a $delay path\n$report"
+  }
+  return $arrivals
 }
 
 set channel [open $out w]
 puts $channel "# corner $corner, [file tail $source]"
 foreach port $inputs {
-  puts $channel "setup\t$port\t[slack_through from $port max]"
-  puts $channel "hold\t$port\t[slack_through from $port min]"
+  puts $channel "setup\t$port\t[input_slack $port max]"
+  puts $channel "hold\t$port\t[input_slack $port min]"
 }
-foreach port $outputs {
-  puts $channel "clock_to_output_max\t$port\t[expr {1250 - [slack_through to $port max]}]"
-  puts $channel "clock_to_output_min\t$port\t[slack_through to $port min]"
+foreach {kind delay} {clock_to_output_max max clock_to_output_min min} {
+  dict for {port arrival} [output_arrivals $delay] {
+    puts $channel "$kind\t$port\t$arrival"
+  }
 }
 close $channel
-puts "view_timing: [llength $inputs] inputs and [llength $outputs] outputs of [file tail $source] at $corner into $out"
+puts "view_timing: [llength $inputs] inputs and every timed output of [file tail $source] at $corner into $out"
