@@ -1,13 +1,50 @@
 MMU block integration
 =====================
 
-``mmu`` is integrated into the SoC as a hard block, one instance for each cluster. The top reads it through a set of
-views written from the finished layout database of the block's own flow, and the block's sign-off covers everything
-inside its outline. Views handed to the SoC are written from a database that has passed that sign-off (SIGNOFF PASS).
-Views written from any other database serve for trial integration only.
+``mmu`` is integrated into the SoC as a hard block. The SoC carries two instances, one for each cluster, and each has
+its own clock pin, reset, miss ports, ACE port, invalidate channel and bumps. The top reads the block through views
+written from the finished layout database of the block's own flow, and the block's sign-off covers everything inside
+its outline. Views handed to the SoC are written from a database that has passed that sign-off (SIGNOFF PASS). Views
+written from any other database serve for trial integration only.
+
+Both instances must be of the same revision, because the views of every revision name the cell ``mmu``.
+
+Revisions
+---------
+
+The block is delivered in three revisions. The ECOs change no pin, so the abstract, the pins' places and the mode
+constraints are the same in all three, and the SoC can move from one to another without changing its wiring. The
+netlist, the layout, the parasitics and the timing differ, and each revision is signed off on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - function
+     - database
+     - sign-off output
+   * - ``base``
+     - as in the MMU block specification
+     - ``build/flow/6_final.odb``
+     - ``build/signoff/mmu``
+   * - ``s2kill``
+     - base, and an invalidate by IPA also poisons every walk in flight of its VMID that has begun its stage-2 reads
+     - ``build/eco/s2kill/flow/6_final.odb``
+     - ``build/signoff/s2kill``
+   * - ``rtprio``
+     - base, and eight configuration bits, written by a configuration packet on the invalidate channel, mark miss
+       ports as real-time. A real-time port wins the bank arbitration.
+     - ``build/eco/rtprio/flow/6_final.odb``
+     - ``build/signoff/rtprio``
+
+The packet format and reset value of the real-time bits, and the exact set of walks that s2kill poisons, are those of
+the ECO's RTL, which the revision's own bench and sign-off cover.
 
 Views
 -----
+
+``make handoff REVISION=NAME`` writes the views of one revision into ``build/handoff/NAME``, and ``make handoff-all``
+writes all three. Each step runs in an OpenROAD session of its own, logged under ``logs/``.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +59,14 @@ Views
      - abstract with signal pins, supply pins and obstructions
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``mmu_ss.lib``
-     - timing model at SS
-     - ``write_timing_model``, mode ``func``
+     - timing model at SS (0.63 V, 100 C)
+     - ``write_timing_model``, mode ``func``, SS cell libraries only
    * - ``mmu_ff.lib``
-     - timing model at FF
-     - ``write_timing_model``, mode ``func``
+     - timing model at FF (0.77 V, 0 C)
+     - ``write_timing_model``, mode ``func``, FF cell libraries only
    * - ``mmu.spef``
-     - extracted parasitics of the block's signal nets
-     - ``extract_parasitics``, ``write_spef``
+     - extracted parasitics of the block's signal nets, for every corner
+     - ``extract_parasitics`` with the kit's rules
    * - ``mmu.v``
      - gate-level netlist without fill, tap and decap cells, for timing and simulation at the top
      - ``write_verilog -remove_cells``
@@ -39,6 +76,20 @@ Views
    * - ``mmu_func.sdc``, ``mmu_shift.sdc``
      - the block's mode constraints, unchanged
      - copies
+   * - ``signoff/``
+     - the revision's sign-off results: ``report.json`` and the reports of timing, IR and equivalence
+     - copies from the sign-off output
+   * - ``manifest.json``
+     - the database and GDS (sha256) that each view was written from, each view's sha256, and the status of each
+       copied result
+     - ``scripts/handoff_results.py``
+
+The hand-off stops with an error when the database or GDS is missing, when the GDS is older than the database, when a
+signal net has no wires, when a loaded net has no parasitics in a timing session, and when an SDC name matches nothing.
+It also stops when a sign-off result is missing, when the sign-off judged another database or GDS than the views were
+written from, when a view was written from another database, and when ``mmu.spef`` differs from the sign-off's
+extraction at any corner. A failing sign-off result is copied and named in the manifest, and the views are then for
+trial only.
 
 The memories are instances of ``fakeram_256x128`` and ``fakeram_256x64``. The PDK ships them as abstracts only, so
 ``mmu.gds`` holds them as empty cells of those names, and the top takes their LEF and Liberty from the PDK.
@@ -48,135 +99,251 @@ Abstract
 
 The block routes signals on M2 to M7 and carries its power grid on M8 and M9, which leaves no room for the top to route
 over it. The abstract therefore blocks every layer that holds a shape over the whole outline, and the top connects only
-at the pins. The signal pins are on M4 and M5 at the edges. The VDD and VSS pins are the M9 straps, which the SoC's
-bumps feed directly (section "Supply" below).
+at the pins. The VDD and VSS pins are the M9 straps, which the SoC's bumps feed directly (see Supply).
 
 Timing models
 ~~~~~~~~~~~~~
 
 The Liberty views are made from mode ``func``, with ``scan_en`` held at 0 and the clock propagated through the built
-tree, on the parasitics of ``mmu.spef``. Each view holds setup and hold arcs from ``clk`` to the inputs,
-clock-to-output arcs over the output load, and the block's clock insertion delay as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk``. VDD and VSS appear as input pins without arcs.
+tree, on the parasitics of ``mmu.spef``. Each holds setup and hold arcs from ``clk`` to the inputs, clock-to-output arcs
+over the output load, and the block's clock insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of ``clk``. VDD and VSS appear as input pins without arcs. The views carry no power, and the top takes the block's power
+from its sign-off (``power_mw`` in ``report.json``).
 
-Each view is written in an OpenROAD session of its own, with only that corner's cell libraries loaded. With both
-corners in one session the fast view would take the slow corner's clock-to-output times, which hides hold misses at the
-top.
+Each view is written in a session of its own, with only that corner's cell libraries loaded. With both corners in one
+session the fast view would take the slow corner's clock-to-output times, which hides hold misses at the top.
 
 The SDC that the views are made from is ``mmu_func.sdc`` without its ``set_driving_cell``. ``write_timing_model`` would
 count the driving cell into every arc, and the top, which times its own drivers into the block's pins, would then count
-it twice. ``write_timing_model`` also leaves out the SDC's derates and clock uncertainty. The views therefore hold the
-block's arcs without derate, and the top applies its own derates and uncertainty to them.
+it twice. The views hold no derate and no clock uncertainty, so the top applies its own to them.
 
-Corners
-~~~~~~~
+ASAP7 has one RC extraction rule set, and sign-off's extractions at SS, TT and FF are equal, so one SPEF serves every
+corner. The hand-off confirms that ``mmu.spef`` equals each of them. Both views use the memories' only Liberty view,
+which is typical.
+
+Accuracy of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` times 11 sampled inputs and every output that a register drives through each view and through
+the flat database on ``mmu.spef``, at the same corner and with the same plain constraints (port delays of 0 at the
+block's pins, 5 fF loads, no derate), and fails a difference above 5 ps. It fails route-6's views (run record
+handoff-1), which differ from flat timing as follows (view minus flat):
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - cell libraries
-     - voltage, temperature
-     - parasitics
-   * - ``mmu_ss.lib``
-     - ASAP7 SS, LVT, SLVT and RVT
-     - 0.63 V, 100 C
-     - ``mmu.spef``
-   * - ``mmu_ff.lib``
-     - ASAP7 FF, LVT, SLVT and RVT
-     - 0.77 V, 0 C
-     - ``mmu.spef``
+   * - figure
+     - SS
+     - FF
+   * - setup at 11 inputs
+     - 0 to +0.8 ps
+     - 0 to +0.3 ps
+   * - hold at 11 inputs
+     - 0 ps
+     - 0 ps
+   * - latest clock to output, 444 outputs
+     - -33.9 to -0.4 ps, 63 beyond 5 ps
+     - -14.7 to -0.4 ps, 129 beyond 5 ps
+   * - earliest clock to output, 444 outputs
+     - -15.0 to +25.2 ps
+     - -4.2 to +13.3 ps
 
-ASAP7 has one RC extraction rule set, so one SPEF serves both corners and there is no separate minimum or maximum RC.
-Both views use the memories' only Liberty view, which is typical.
+A Liberty arc has one table for the early and the late path. The views' earliest clock-to-output times lie close to the
+flat late path, while the flat early path is faster because it takes the cells' minimum pin capacitances. They are up
+to 25 ps late, which makes hold at the top optimistic. The latest clock-to-output times are up to 34 ps early, which
+makes setup at the top optimistic, and the cause of that is not yet known. Inputs agree.
 
-Integration rules
------------------
+Paths from the block's outputs to the top's registers are therefore signed off at the top by flat timing, with
+``mmu.v`` and ``mmu.spef`` read for each instance (``read_spef -path``). The views serve for implementation at the top,
+with a setup and a hold margin on those paths of at least the differences that the revision's check reports (35 ps
+and 25 ps at SS, 15 ps and 15 ps at FF on route-6).
 
 Clock
-~~~~~
+-----
 
-The block's port budgets count from the mean clock arrival at its registers, because the cores and the interconnect
-are balanced to the same insertion delay (MMU block interface, section "Ports"). The top's clock tree must deliver
-``clk`` to the registers of the cores and of the interconnect port that face the block at the block's insertion delay.
-The block's tree is built to at most 350 ps at SS (MMU block specification, section "Clock tree"). The top is balanced
-to the figure of the delivered layout, which is the ``max_clock_tree_path`` and ``min_clock_tree_path`` of ``clk`` in
-each view, and not to that limit.
+The block's port budgets count from the mean clock arrival at its port registers, because the cores and the
+interconnect are balanced to that arrival (MMU block interface, section "Ports"). The top's tree must deliver ``clk``
+to the block's pin earlier than to the facing registers of the cores and of the interconnect port by exactly that
+insertion delay. It is balanced at SS, and the difference at FF, where the block's tree and the top's scale apart,
+counts against the top's own skew.
+
+.. list-table:: Clock arrival from the ``clk`` pin on route-6
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean at the port registers (sign-off's ``clock_arrival_clk_func_CORNER_ns``), the balance target
+     - 255 ps
+     - 206 ps
+     - 181 ps
+   * - earliest register (``min_clock_tree_path``, rise)
+     - 205 ps
+     -
+     - 145 ps
+   * - latest register (``max_clock_tree_path``, rise)
+     - 283 ps
+     -
+     - 206 ps
+
+Each revision's own figures are in its ``report.json`` and views. The specification's limit on the latest arrival is
+350 ps at SS. Note that ``max_clock_tree_path`` is the latest register, not the mean. A top tree balanced to it clocks
+the block's port registers about 28 ps (SS) ahead of the cores, which the port budgets do not allow for. Sign-off
+holds every port register within 62.5 ps of the mean (36 ps on route-6).
+
+The timing arcs of the views include the block's own tree, so timing at the top with the views is right whatever the
+balance. The balance only decides whether the budgets are met. ``scan_clk`` (10 ns) enters on the same pin.
 
 Reset
-~~~~~
+-----
 
-``rst_n`` is synchronous to ``clk`` and must stay low for at least 4 cycles. It must be asserted only while the ACE port
-is idle, with no AR pending and no read outstanding, or together with the reset of the interconnect port that serves
-the block, because a read in flight cannot be withdrawn. Where the SoC cannot stop the cores' misses before a reset, it
-resets the interconnect port with the block. The cores drop their unanswered requests when the block is reset. The
-sequence at the pins is given in MMU block interface, sections "ACE read port" and "Reset".
+``rst_n`` is synchronous to ``clk`` and timed as a port with 625 ps of input delay, so the top drives it from a
+register clocked by the same ``clk``, after its own reset synchronizer. Each instance has its own ``rst_n``.
+
+- ``rst_n`` stays low for at least 4 cycles. A shorter pulse is outside the specification.
+- It is asserted only while the block's ACE port is idle, with no AR pending and no read outstanding, or together with
+  the reset of the interconnect port that serves the block, because a read in flight cannot be withdrawn. Where the
+  SoC cannot stop the cores' misses before a reset, it resets that interconnect port with the block.
+- The cores drop their unanswered requests when the block is reset.
+- A request or packet can be taken from edge H259, the 259th edge after the first at which ``rst_n`` is sampled high,
+  once ``miss<i>_req_ready`` and ``inv_ready`` have risen. A reset asserted again before then starts the sequence over.
+
+The sequence at the pins is given in MMU block interface, section "Reset".
+
+ACE read port
+-------------
+
+The port is a read-only ACE5-Lite manager. The interconnect port that serves it must accept the following:
+
+- Every read is a single-beat ReadOnce of one aligned 8-byte descriptor, inner shareable, write-back allocate,
+  privileged, non-secure data (the constant AR fields of MMU block specification, section "Ports").
+- ``ace_arid`` is 4 bits wide and carries the index of the walker, 0 to 7. Each ID has at most one read outstanding,
+  so the port has at most 8. Read data of different IDs may return in any order. Both instances use the same IDs, so
+  the interconnect tells them apart by port.
+- ``ace_rready`` is high whenever the block is out of reset, from the second edge after it leaves reset.
+- SLVERR and DECERR end the walk with an external abort (fault 7). OKAY and EXOKAY count as success.
+- An R beat whose ID has no read outstanding is taken and dropped, at any time. This covers beats of reads from before
+  a reset in which the rule above was broken, as long as no new read is outstanding on their ID.
+- The reset rule of the section above applies to the whole port.
 
 Pins
-~~~~
+----
 
-The pins lie on fixed edges, given in MMU block specification, section "Floorplan". Miss ports 0 to 3 are on the north
-edge and ports 4 to 7 on the south edge, ``clk`` and ``rst_n`` at the middle of the north edge, the ACE port and the
-invalidate channel on the east edge, and the scan ports on the west edge. Their exact positions are those of
-``mmu.lef``.
+The pins lie on fixed edges (MMU block specification, section "Floorplan"). Their places below are those of route-6's
+``mmu.lef``, in um from the lower left corner of the 402.192 x 209.52 um die, and ``make handoff-pins`` confirms that
+every revision's abstract has the same pins, supply straps and size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - place
+   * - miss port 0, 1, 2, 3
+     - north
+     - M5
+     - x = 81.6 to 95.7, 175.0 to 189.1, 211.2 to 225.3, 304.6 to 318.7
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - x = 200.1, 202.0
+   * - miss port 4, 5, 6, 7
+     - south
+     - M5
+     - as ports 0 to 3
+   * - ACE port
+     - east
+     - M4
+     - y = 150.9 to 171.2
+   * - invalidate channel
+     - east
+     - M4
+     - y = 6.4 to 62.7
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - y = 62.8, and 7.3 to 206.2
+   * - VDD, VSS
+     - over the die
+     - M9
+     - the rail, channel and feed straps (MMU block specification, section "Power grid")
+
+Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it and every output with a 5 fF load. The budgets at each
+pin are in MMU block interface, section "Ports".
 
 Supply
-~~~~~~
+------
 
 The block is signed off with its supply fed by the SoC's bumps, and its grid is sized for them (MMU block
-specification, section "Power grid"). The top must place them as follows:
+specification, section "Power grid"). For each instance the top must place:
 
-- bumps on a 50 um grid centred on the block's die, VDD and VSS alternating in both directions, VDD at the centre;
-- at every site whose centre lies on the die, a square pad at least 20 um wide on the block's M9;
-- each pad joined to every M9 strap of its net under it, over the whole overlap.
+- Bumps on a 50 um grid centred on the instance's die, VDD and VSS alternating in both directions, VDD at the centre
+  (45 sites, 23 VDD and 22 VSS). The die's centre must therefore fall on a VDD site of the SoC's bump grid.
+- At every site, a square pad at least 20 um wide on the block's M9.
+- Each pad joined to every M9 strap of its net under it, over the whole overlap.
 
 The pad size is an assumption of the block. A smaller pad lands on fewer straps and raises the block's drop, so the
-top must confirm 20 um or more. The block's limit of 2% static drop counts from the pads to the cells. The SoC's drop
-from its supply to the pads, and through the pads and their vias to M9, is the SoC's own and is not included in it.
+top must confirm 20 um or more. Sign-off feeds the grid at the points where each pad meets a strap, every 2 um along
+the strap under the pad. They are the ``[power]`` sources of the sign-off configuration, which ``make power-sources``
+writes from the built power grid. Each instance draws about 90 mW on the workload (89.9 mW in signoff-1, 88.9 mW on
+route-6), which the specification takes as 143 mA on each net at 0.63 V.
 
-Sign-off feeds the grid at the points where each pad meets a strap, every 2 um along each strap under the pad. They are
-the ``[power]`` sources of the sign-off configuration, which ``make power-sources`` writes from the built power grid, so
-they follow the die and straps of the delivered database. The workload draws 89.9 mW, 143 mA on each net at 0.63 V
-(signoff-1).
+The drops of the two levels add, so the SoC's limit on static drop is shared between them. The block's share is 2% of
+the supply on each net, from the pads to the cells' and macros' supply pins, and its sign-off holds it to that. The
+top's share is what is left of the SoC's limit, and covers the drop from its supply through the package, the bumps,
+the pads and their vias down to M9. Where the SoC's limit is sign-off's default bar of 5%, the top may add at most 3%
+at each instance's pads. Route-6 measured 5.10% on VDD and 2.62% on VSS inside the block, over its share (an open item
+of the block), which on VDD would leave the top nothing under that bar.
 
 Constraints at the top
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
-The budgets that the top must meet at each port are in MMU block interface, section "Ports". ``mmu_func.sdc`` and
-``mmu_shift.sdc`` are the modes that the block is signed off in. They make ``clk`` a propagated clock only when
-``::clock_tree_built`` is set, and they source the sign-off tool's port-budget procedures (``at_mean_arrival``), so
-they are read where that tool is installed. In mode ``shift`` the flops form 16 chains. The scan flops have only an
-inverted output, so each hop inverts the shifted data.
+``mmu_func.sdc`` and ``mmu_shift.sdc`` are the modes that the block is signed off in. They make ``clk`` a propagated
+clock only when ``::clock_tree_built`` is set, and they source the sign-off tool's port-budget procedures
+(``at_mean_arrival``), so they are read where that tool is installed. In mode ``shift`` the flops form 16 chains. The
+scan flops have only an inverted output, so each hop inverts the shifted data.
+
+Not checked
+-----------
+
+- The memories have a typical Liberty view only. Every figure that rests on them is an estimate: the memories'
+  timing in both views (derated by 10% in the block's sign-off, and without that derate in the views), their power
+  (1.5 and 0.8 mW each) and the drop in the macro row.
+- The views' clock-to-output times differ from flat timing (see Accuracy of the timing models), and the check samples
+  11 of the block's 1,036 data inputs.
+- There is no TT view, and no view of mode ``shift``.
+- No top has been built or timed flat with two instances, and no SoC drop analysis has included the package and bumps.
+- The views of s2kill and rtprio have not been written, since their databases did not exist when this was written.
 
 Rebuilding the views
 --------------------
 
-``make handoff`` writes the views into ``build/handoff`` from ``build/flow/6_final.odb`` and
-``build/flow/6_final.gds``, which ``make finish`` writes. The hand-off does not run any stage of the flow. It stops with
-an error when the database or the GDS is missing, when the GDS is older than the database, when a signal net of the
-database has no wires, when a loaded net has no parasitics in a timing session, and when an SDC name matches nothing.
-A view is redone when the content of the database changes or when its script is newer. Each step runs in an OpenROAD
-session of its own and logs into ``logs/`` under the output folder.
+``make handoff`` runs no stage of the flow. A view is redone when the content of its database changes or when its
+script is newer.
 
 .. list-table::
    :header-rows: 1
 
-   * - variable
-     - default
+   * - target or variable
      - meaning
+   * - ``make handoff REVISION=NAME``
+     - views, results and manifest of ``base``, ``s2kill`` or ``rtprio`` (default ``base``)
+   * - ``make handoff-all``
+     - every revision, then ``handoff-pins``
+   * - ``make handoff-check``, ``handoff-check-broken``
+     - the views against flat timing, and the same check failing a view of the other corner and a 5% slow arc
+   * - ``make handoff-pins``, ``handoff-pins-broken``
+     - the revisions' abstracts against the base, and the same check failing a moved pin
+   * - ``HANDOFF_DB``, ``HANDOFF_GDS``
+     - database and GDS that the views are written from (default that of the revision)
+   * - ``HANDOFF_SIGNOFF``
+     - sign-off output folders, the first that ran a check giving its result (default that of the revision)
    * - ``HANDOFF_DIR``
-     - ``build/handoff``
-     - output folder
-   * - ``HANDOFF_DB``
-     - ``build/flow/6_final.odb``
-     - database that the views are written from
-   * - ``HANDOFF_GDS``
-     - ``build/flow/6_final.gds``
-     - layout copied as ``mmu.gds``
+     - output folder (default ``build/handoff/REVISION``)
    * - ``HANDOFF_THREADS``
-     - the flow's thread count
-     - threads of each session
+     - threads of each session (default the flow's)
    * - ``HANDOFF_PARASITICS``
-     - ``extract``
      - ``placement`` replaces extraction by the placement estimate, to try the steps on a placed database. Views
        written so are not handed off.

@@ -72,7 +72,8 @@ def main():
             continue
         source = stamp(from_stamp)
         if source != database_hash:
-            errors.append(f"{name}: written from database {source[:12]}, not from {args.database} ({database_hash[:12]})")
+            errors.append(f"{name}: written from database {source[:12]}, "
+                          f"not from {args.database} ({database_hash[:12]})")
         entry = {"file": name, "sha256": sha256(path), "database_sha256": source, "written_by": how}
         if name == "mmu.gds":
             entry["layout"] = str(args.layout)

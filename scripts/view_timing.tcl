@@ -63,7 +63,8 @@ set_load 5 [all_outputs]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 
-# Read after set_load: OpenSTA times a port net whose load is set after its parasitics wrongly until they are read again.
+# Read after set_load. OpenSTA times a port net whose load is set after its parasitics wrongly until they are read
+# again.
 if {![info exists ::env(VIEW_LIB)]} {
   read_spef $::env(HANDOFF_DIR)/mmu.spef
 }
