@@ -45,6 +45,20 @@ def same_spef(first, second):
         return one.read(1) == b"" and other.read(1) == b""
 
 
+def judged(inputs, path, suffix):
+    # The input of that path, else the only one of its kind. None where sign-off recorded none of that kind, and an
+    # empty hash where it recorded several others.
+    if str(path) in inputs:
+        return f"{path} {inputs[str(path)][:12]}", inputs[str(path)]
+    candidates = [(key, value) for key, value in inputs.items() if key.endswith(suffix)]
+    if len(candidates) == 1:
+        key, value = candidates[0]
+        return f"{key} {value[:12]}", value
+    if not candidates:
+        return f"no {suffix} file", None
+    return f"{len(candidates)} {suffix} files, none of them {path}", ""
+
+
 def stamp(path):
     return path.read_text().split()[0]
 
@@ -97,27 +111,25 @@ def main():
             errors.append(f"{folder}: no report.json")
             continue
         report = json.loads(report_path.read_text())
-        judged = {key: value for key, value in report.get("inputs", {}).items() if key.endswith(".odb")}
-        layouts = {key: value for key, value in report.get("inputs", {}).items() if key.endswith(".gds")}
-        reports.append((folder, report, judged, layouts))
+        inputs = report.get("inputs", {})
+        reports.append((folder, report, judged(inputs, args.database, ".odb"), judged(inputs, args.layout, ".gds")))
 
     results = {}
     results_dir = args.dir / "signoff"
     if results_dir.exists():
         shutil.rmtree(results_dir)
     for result, (check, subfolder, patterns, required) in RESULTS.items():
-        source = next(((folder, report, judged, layouts) for folder, report, judged, layouts in reports
+        source = next(((folder, report, database, layout) for folder, report, database, layout in reports
                        if check in report.get("checks", {})), None)
         if source is None:
             errors.append(f"{result}: no sign-off output in {' '.join(map(str, args.signoff))} ran the check {check}")
             continue
-        folder, report, judged, layouts = source
-        if list(judged.values()) != [database_hash]:
-            names = ", ".join(f"{key} {value[:12]}" for key, value in judged.items()) or "no database"
-            errors.append(f"{result}: {folder} judged {names}, not {args.database} ({database_hash[:12]})")
+        folder, report, (database_name, database_judged), (layout_name, layout_judged) = source
+        if database_judged != database_hash:
+            errors.append(f"{result}: {folder} judged {database_name}, not {args.database} ({database_hash[:12]})")
             continue
-        if layouts and list(layouts.values()) != [layout_hash]:
-            errors.append(f"{result}: {folder} judged another GDS than {args.layout}")
+        if layout_judged is not None and layout_judged != layout_hash:
+            errors.append(f"{result}: {folder} judged {layout_name}, not {args.layout} ({layout_hash[:12]})")
             continue
         target = results_dir / result
         target.mkdir(parents=True)
@@ -146,11 +158,11 @@ def main():
 
     # mmu.spef against sign-off's extraction, which must also be one for every corner
     parasitics = {}
-    source = next(((folder, judged) for folder, report, judged, layouts in reports
+    source = next(((folder, database) for folder, report, database, layout in reports
                    if "parasitics" in report.get("checks", {})), None)
     if source is None:
         errors.append("parasitics: no sign-off output ran the check parasitics")
-    elif list(source[1].values()) != [database_hash]:
+    elif source[1][1] != database_hash:
         errors.append(f"parasitics: {source[0]} judged another database than {args.database}")
     else:
         folder = source[0] / "parasitics"
