@@ -88,8 +88,8 @@ The hand-off stops with an error when the database or GDS is missing, when the G
 signal net has no wires, when a loaded net has no parasitics in a timing session, and when an SDC name matches nothing.
 It also stops when a sign-off result is missing, when the sign-off judged another database or GDS than the views were
 written from, when a view was written from another database, and when ``mmu.spef`` differs from the sign-off's
-extraction at any corner. A failing sign-off result is copied and named in the manifest, and the views are then for
-trial only.
+extraction at any corner. The manifest is then written as ``manifest.incomplete.json``, with the reasons. A failing
+sign-off result is copied and named in the manifest, and the views are then for trial only.
 
 The memories are instances of ``fakeram_256x128`` and ``fakeram_256x64``. The PDK ships them as abstracts only, so
 ``mmu.gds`` holds them as empty cells of those names, and the top takes their LEF and Liberty from the PDK.
