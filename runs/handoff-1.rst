@@ -122,6 +122,18 @@ figures that the views as written pass::
 
   FAIL  build/handoff/route6/check/moved_pin.lef: 1 differences from build/handoff/route6/mmu.lef
 
+The ECO flow's trial database
+-----------------------------
+
+The views were also written from the trial database of the ECO flow (``6_final.odb`` sha256 ``ac8f1bf4``, a few
+edited cells routed on route-6), as revision s2kill into a folder of its own. They took 4 min, and the check 2 min
+more, 6 min 16 s in all at 2.4 GB at peak. Its abstract has route-6's pins, supply straps and size::
+
+  ok    build/handoff/ecotrial/mmu.lef: 1533 pins and the size equal to build/handoff/route6/mmu.lef
+
+Its Liberty views differ from route-6's only in the area (40,313.5 against 40,312.4 um2), and the check gave the same
+figures as on route-6. No sign-off output of it was read.
+
 Via resistance
 --------------
 
@@ -133,7 +145,8 @@ Not run or still open
 ---------------------
 
 - The views of s2kill and rtprio, and ``make handoff-all`` and ``handoff-pins`` on real revisions: their databases
-  did not exist yet. ``make handoff-all`` stops on the three missing databases.
+  did not exist yet, and ``make handoff-all`` stops on the three missing databases. Only the ECO flow's trial was
+  handed off (above).
 - The base revision's ``make signoff`` and its views.
 - The undecided equivalence of the 8 ``hit_attr`` registers on route-6.
 - The cause of the two outputs whose latest clock to output is 27 to 34 ps early in the SS view.
