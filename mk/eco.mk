@@ -12,7 +12,9 @@ $(ECO_DIR)/%/stamps/tree.sha256: FORCE
 	@mkdir -p $(@D)
 	@cat eco/$*.patch $(ECO_FROZEN) | sha256sum | cmp -s - $@ || cat eco/$*.patch $(ECO_FROZEN) | sha256sum > $@
 
-# the copy is made afresh whenever the patch or a frozen file changes
+# The copy is made afresh whenever the patch or a frozen file changes. Sign-off reads the paths of a design.json
+# from the project's root, so the copy's design.json names its own files by their path from the root, and links
+# in the copy make those names and the root's other files resolve from the copy's folder as well.
 $(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256 eco/%.patch
 	rm -rf $(ECO_DIR)/$*/tree
 	mkdir -p $(ECO_DIR)/$*/tree/tb $(ECO_DIR)/$*/tree/tests
@@ -20,5 +22,8 @@ $(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256 eco/%.patch
 	cp -r tb/* $(ECO_DIR)/$*/tree/tb/
 	cp -r tests/cases $(ECO_DIR)/$*/tree/tests/
 	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/$*/tree < eco/$*.patch
+	sed -i 's#"\(rtl\|tb\|tests\)/#"$(ECO_DIR)/$*/tree/\1/#g' $(ECO_DIR)/$*/tree/design.json
+	ln -s ../../.. $(ECO_DIR)/$*/tree/build
+	for entry in $(filter-out build design.json rtl tb tests,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(ECO_DIR)/$*/tree/; done
 
 $(addprefix eco-tree-,$(ECO_NAMES)): eco-tree-%: $(ECO_DIR)/%/tree/design.json
