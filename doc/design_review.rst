@@ -29,6 +29,11 @@ the gate's clock runs freely, and every register behind it loads only on a queue
 would have. A case that raised ``scan_en`` would open the gate in both designs, and the specification gives
 ``scan_en`` a function only in the ``shift`` mode.
 
+Rows P1 to P5 were found by working cases through the real-time priority revision (specification, "Real-time
+priority"; interface, "Real-time ports") before its RTL change, and P6 while its netlist edit was written. Their runs
+are those of the patched tree that ``make eco-tree-rtprio`` builds from ``eco/rtprio.patch``, with their record in
+runs/.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 8 36 22
@@ -149,6 +154,53 @@ would have. A case that raised ``scan_en`` would open the gate in both designs, 
      - minor
      - A second round-robin pointer and a request select ahead of each bank's arbiter, about 225 cells.
      - not yet run: the real-time priority change is not built
+   * - P1. Each bank keeps one pointer, which follows every grant. Real-time port 0 requests bank 2 in every other
+       cycle, and best-effort ports 1 and 2 stream to it. After each grant to port 0 the pointer lies above port 0,
+       so port 1 wins every best-effort cycle and port 2 is never granted.
+     - serious
+     - A second pointer for the best-effort class, moved by best-effort grants only.
+     - ``+test=rtprio``, case "real-time port 0 every other cycle against three best-effort ports" in
+       ``case_rtprio.svh`` (every grant replayed on the arbiter model, and each best-effort request granted after
+       at most one grant to each other best-effort port), passes
+   * - P2. Best-effort ports are held back while a real-time port has a request for the bank in its buffer. The core
+       of real-time port 2 holds ``miss2_rsp_ready`` low, its credits run out, and its request stays in the buffer
+       for as long as the core holds, so port 3's hits to that bank stop for the same time.
+     - serious
+     - The class select looks at candidates, which hold a credit and an allowance, as the grant does.
+     - ``+test=rtprio``, case "real-time port 2 out of credits on bank 1" (port 3's ten hits at exactly 6 cycles),
+       passes
+   * - P3. The eight bits are put in the reserved bits [23:16] of the global control write. The interface says that
+       those bits are ignored, so software that writes ``walk_cache_enable`` with any value there changes the
+       classes, as the bench's own global control writes do.
+     - minor
+     - Opcode 8, taken from the reserved opcodes, carries the bits in [13:6]. Bits [23:16] of opcode 7 stay
+       reserved. Software that sent opcode 8 as a packet with no effect now writes the bits.
+     - ``+test=rtprio``, case "global control write with reserved bits" (grants replayed with the bits unchanged),
+       passes; the random runs send opcode 7 with random reserved bits among opcode 8 writes, pass
+   * - P4. The draft said that a write "takes effect from the next cycle". For a packet taken at edge N that can
+       mean a grant at edge N+1 or N+2, and a request waiting in the buffer could keep the class of its handshake,
+       so neither the bench nor the software could tell which grant changes.
+     - minor
+     - The class is the port's and is applied at each grant edge, from edge N+3 for a packet taken at edge N.
+     - ``+test=rtprio``, case "port 5 made real-time in the middle of a stream shared with port 1" (port 1 granted
+       at N+1 or N+2 and not from N+3 while port 5 streams), passes
+   * - P5. The draft kept the base's bound of one grant to each other port for every port. Real-time ports 1 and 6
+       stream 40 hits each to bank 3, and best-effort ports 0 and 3 wait 80 cycles, as long as the streams last.
+     - minor
+     - No fix in the block: the specification states that a best-effort port's wait has no bound while real-time
+       ports keep the bank busy, that each real-time lookup for the bank costs one cycle, and that software must
+       limit the real-time lookups where it needs a bound.
+     - ``+test=rtprio``, case "real-time ports 1 and 6 saturate bank 3" (no best-effort grant inside the streams,
+       and the stated bound on every best-effort request), passes
+   * - P6. m7's count rested on each bank's candidates being nets of their own. In the flat netlist the credit test
+       and the head's valid bit are folded into the candidate logic, and in route-6's netlist the head's bank bits
+       and one port's hit write are too, so the request select cannot be cut in at the candidates.
+     - minor
+     - The edit rebuilds the real-time candidates from registers and the few nets that it finds by their
+       function, and cuts in at each port's credit test. A real-time pointer with a hold path of its own would add
+       56 cells, so the base's pointer register serves it as in the specification.
+     - ``eco/rtprio_edits.py``: 211 cells (37 flops) on the frozen RTL's synthesis, 233 on route-6; the edited
+       route-6 netlist against the patched RTL's synthesis (runs/eco-rtprio-function.rst)
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
      - serious

@@ -341,6 +341,54 @@ after the edge at which ``inv_sync_done`` is sampled high carries a translation 
 transferred before the sync. The one exception is the by-IPA case in "An invalidate against a walk" below. Requests on
 the miss ports keep flowing while a sync waits, and they do not delay it.
 
+Real-time ports
+---------------
+
+In the real-time priority revision a configuration packet marks miss ports as real-time. A bank then grants its
+lookups to real-time ports first, and in round robin within each class. The rules and the pointers are in the
+specification's "Real-time priority".
+
+.. list-table:: Real-time configuration
+   :header-rows: 1
+
+   * - state
+     - written by
+     - packet bits
+     - reset value
+     - takes effect
+   * - real-time bit of port p, for p = 0 to 7
+     - opcode 8
+     - [6 + p], that is [13:6] for ports 7 to 0
+     - 0, every port best-effort
+     - for grants from the third edge after the packet's transfer
+
+The packet replaces all eight bits. Its other bits are ignored, and opcodes 0 and 9 to 15 remain reserved. A reset
+returns every port to best-effort. With every bit clear the ports meet as in "Bank conflicts between ports" below.
+
+A write to the real-time bits against requests in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a packet transferred at edge N, grants at edge N+2 and earlier use the old bits and grants from edge N+3 the new
+ones. A request already granted is not affected. A request waiting in its port's buffer takes its port's new class
+from edge N+3, whenever it was transferred. The write does not wait for requests in flight, and a sync is not needed
+for it.
+
+Real-time and best-effort ports at one bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A real-time port that can be granted (it holds a credit and an allowance, and its oldest request is for the bank)
+wins the bank over every best-effort port. A real-time port waits at most for one grant to each other real-time port
+that waits for the bank, plus the bank's invalidate accesses and fills. A real-time hit with no other real-time
+request, invalidate access or fill in its bank has the hit latency of 6 cycles under any best-effort load.
+
+A best-effort port waits at most for one grant to each other best-effort port that waits for the bank, plus every
+cycle in which a real-time port waits for it, plus the invalidate accesses and fills. Nothing in the block bounds the
+cycles of real-time ports. Real-time ports that request one bank in every cycle starve its best-effort ports, and a
+starved port's younger requests to other banks wait behind its oldest. Each real-time lookup for the bank costs a
+best-effort port one cycle, so software bounds a best-effort port's wait by limiting the real-time cores' lookups to
+each bank. A real-time port without credits, because its core holds ``miss<i>_rsp_ready`` low, holds back no
+best-effort port.
+
 Reset
 -----
 

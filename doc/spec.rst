@@ -581,6 +581,75 @@ There are 16 contexts. The context of a walk is selected by VMID[3:0] of the req
 A context write takes effect for walks that start in the cycle after the write executes. A walk already in flight
 keeps the context that it read. Software that changes a context in use must invalidate by VMID and sync.
 
+Real-time priority
+------------------
+
+This section describes the real-time priority revision. Eight global control bits, ``real_time[7:0]``, mark miss
+ports as real-time, bit p for port p. A bank grants its lookups to real-time ports ahead of best-effort ports and in
+round robin within each class. With every bit clear, which is the reset value, the block arbitrates as the base
+block does.
+
+.. list-table:: Real-time control
+   :header-rows: 1
+
+   * - field
+     - reset value
+     - meaning
+   * - ``real_time[7:0]``
+     - 0
+     - port p is real-time when bit p is set, else best-effort
+
+The bits are written by the configuration packet with opcode 8, which takes them from packet bits [13:6], bit 6 + p
+for port p, and ignores the other bits. Opcodes 0 and 9 to 15 stay reserved, and the global control write (opcode
+7) leaves the bits unchanged. The packet executes in one cycle like the other configuration writes. For a packet
+taken at edge N it enters the execute register at edge N+1, the bits change at edge N+2, and every grant from edge
+N+3 uses the new bits. A lookup granted at edge N+2 or earlier keeps its place in the pipeline and its latency. A
+request waiting in a port's buffer has no class of its own. It is arbitrated with its port's bit at each grant edge,
+so from edge N+3 with the new one.
+
+Arbitration
+~~~~~~~~~~~
+
+The candidates at a bank are the ports whose oldest buffered request is for the bank and which hold a credit and an
+allowance (see Hit pipeline). When a candidate is real-time, only the real-time candidates take part, else all
+candidates do. The bank grants the first of them at or above its class pointer, else the first of them from port 0.
+A real-time port that has run out of credits or allowance is not a candidate and holds back no best-effort port.
+
+.. list-table:: Pointers of each bank
+   :header-rows: 1
+
+   * - pointer
+     - reset value
+     - after a cycle of the bank
+   * - best-effort
+     - port 0
+     - the port above a best-effort grant, else unchanged
+   * - real-time
+     - port 0
+     - the port above any grant; in a cycle with no grant and no real-time candidate, the best-effort pointer;
+       else unchanged
+
+The real-time pointer is the base block's pointer register, which keeps its next-state logic and reads the class
+pointer in place of its own value. This is why it follows best-effort grants and takes the best-effort pointer in
+idle cycles, which costs nothing in the arbitration of real-time ports, because only real-time ports are granted
+while a real-time candidate waits.
+
+A real-time candidate therefore waits at most for one grant to each other real-time candidate of the bank, plus the
+invalidate accesses and fills of the bank. A real-time port whose bank has no other real-time candidate, no
+invalidate access and no fill gets its hits in exactly 6 cycles, whatever the best-effort load.
+
+A best-effort candidate waits at most for one grant to each other best-effort candidate of the bank, plus every
+cycle in which a real-time candidate waits for the bank, plus the invalidate accesses and fills. The block places no
+bound on the second term. Real-time ports that keep a bank busy in every cycle starve its best-effort ports, and
+because a port forwards only its oldest request, the starved port's requests to other banks wait as well. A
+real-time port with its responses taken at full rate sustains one lookup a cycle to one bank, so the only bound is
+the real-time cores' own rate. Each real-time lookup for a bank counts one cycle, plus the cycles in which it waits
+behind an invalidate access or a fill. Software that needs a bound for a best-effort port must limit the real-time
+ports' lookups to each bank over the time that the bound covers.
+
+Arbitration of lookups does not change the bank's order of priority between an invalidate access, a fill and a
+lookup, and it does not change the responses, the walks or the epoch counts.
+
 Invalidate channel
 ------------------
 
