@@ -294,7 +294,7 @@
        if (i % 500 == 0)
 --- a/tests/cases/case_rtprio.svh
 +++ b/tests/cases/case_rtprio.svh
-@@ -0,0 +1,326 @@
+@@ -0,0 +1,349 @@
 +  // real-time priority
 +
 +  bank_arbiter arbiters [4];
@@ -580,6 +580,29 @@
 +    end
 +    wait_quiet(2000, "ports 1, 5 and 7 on bank 3");
 +    check_grants(3, items, "after a global control write");
++
++    // after an idle cycle real-time arbitration starts from the best-effort pointer
++    note("real-time ports 2 and 5 after an idle cycle");
++    set_real_time(8'b0010_0100);
++    wait_packets(100, "real-time write");
++    tick(4);
++    items.delete();
++    items.push_back(hit_on(3, 0, 0));
++    wait_quiet(500, "best-effort port 3 alone");
++    check_grants(0, items, "best-effort port 3 alone");
++    items.delete();
++    items.push_back(hit_on(5, 0, 1));
++    wait_quiet(500, "real-time port 5 alone");
++    check_grants(0, items, "real-time port 5 alone");
++    items.delete();
++    for (int i = 0; i < 3; i++) begin
++      items.push_back(hit_on(2, 0, i));
++      items.push_back(hit_on(5, 0, i + 3));
++    end
++    wait_quiet(500, "real-time ports 2 and 5 on bank 0");
++    check_grants(0, items, "real-time ports after an idle cycle");
++    if (grant_of(items[1]) > grant_of(items[0]))
++      error("real-time port 2 granted ahead of port 5, from the last grant in place of the best-effort pointer");
 +
 +    // a reset returns every port to best-effort
 +    note("reset after real-time writes");
