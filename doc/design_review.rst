@@ -30,9 +30,9 @@ would have. A case that raised ``scan_en`` would open the gate in both designs, 
 ``scan_en`` a function only in the ``shift`` mode.
 
 Rows P1 to P5 were found by working cases through the real-time priority revision (specification, "Real-time
-priority"; interface, "Real-time ports") before its RTL change, and P6 while its netlist edit was written. Their runs
-are those of the patched tree that ``make eco-tree-rtprio`` builds from ``eco/rtprio.patch``, with their record in
-runs/.
+priority"; interface, "Real-time ports") before its RTL change, and P6 and P7 while its netlist edit was written.
+Their runs are those of the patched tree that ``make eco-tree-rtprio`` builds from ``eco/rtprio.patch``, with their
+record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,8 @@ runs/.
        cycle, and best-effort ports 1 and 2 stream to it. After each grant to port 0 the pointer lies above port 0,
        so port 1 wins every best-effort cycle and port 2 is never granted.
      - serious
-     - A second pointer for the best-effort class, moved by best-effort grants only.
+     - A second pointer, for the cycles in which every candidate takes part, moved only by the grants of those
+       cycles.
      - ``+test=rtprio``, case "real-time port 0 every other cycle against three best-effort ports" in
        ``case_rtprio.svh`` (every grant replayed on the arbiter model, and each best-effort request granted after
        at most one grant to each other best-effort port), passes
@@ -181,26 +182,37 @@ runs/.
        mean a grant at edge N+1 or N+2, and a request waiting in the buffer could keep the class of its handshake,
        so neither the bench nor the software could tell which grant changes.
      - minor
-     - The class is the port's and is applied at each grant edge, from edge N+3 for a packet taken at edge N.
+     - The class is the port's and is applied at each grant edge: the bits from edge N+3 and the class select from
+       edge N+4 for a packet taken at edge N.
      - ``+test=rtprio``, case "port 5 made real-time in the middle of a stream shared with port 1" (port 1 granted
-       at N+1 or N+2 and not from N+3 while port 5 streams), passes
+       at N+1 or N+2, and not from N+4 while port 5 streams), passes
    * - P5. The draft kept the base's bound of one grant to each other port for every port. Real-time ports 1 and 6
        stream 40 hits each to bank 3, and best-effort ports 0 and 3 wait 80 cycles, as long as the streams last.
      - minor
      - No fix in the block: the specification states that a best-effort port's wait has no bound while real-time
-       ports keep the bank busy, that each real-time lookup for the bank costs one cycle, and that software must
-       limit the real-time lookups where it needs a bound.
-     - ``+test=rtprio``, case "real-time ports 1 and 6 saturate bank 3" (no best-effort grant inside the streams,
-       and the stated bound on every best-effort request), passes
+       ports keep the bank busy, what each real-time lookup costs, and that software must limit the real-time
+       lookups where it needs a bound.
+     - ``+test=rtprio``, case "real-time ports 1 and 6 saturate bank 3" (no best-effort grant after a cycle in which
+       a real-time port waited, and the stated bound on every best-effort request), passes
    * - P6. m7's count rested on each bank's candidates being nets of their own. In the flat netlist the credit test
        and the head's valid bit are folded into the candidate logic, and in route-6's netlist the head's bank bits
        and one port's hit write are too, so the request select cannot be cut in at the candidates.
      - minor
      - The edit rebuilds the real-time candidates from registers and the few nets that it finds by their
-       function, and cuts in at each port's credit test. A real-time pointer with a hold path of its own would add
-       56 cells, so the base's pointer register serves it as in the specification.
-     - ``eco/rtprio_edits.py``: 211 cells (37 flops) on the frozen RTL's synthesis, 233 on route-6; the edited
-       route-6 netlist against the patched RTL's synthesis (runs/eco-rtprio-function.rst)
+       function, and holds a best-effort port back at its credit test. A real-time pointer with a hold path of its
+       own would add 56 cells, so the base's pointer register serves it as in the specification.
+     - ``eco/rtprio_edits.py``: 211 cells (41 flops) on the frozen RTL's synthesis, 233 on route-6; the edited
+       route-6 netlist proved against the patched RTL's synthesis (runs/eco-rtprio-function.rst)
+   * - P7. The class select made in the grant cycle needs every port's real-time request at the bank and the
+       result back at every port before the arbiter. On route-6 at SS the hit writes that the requests depend on
+       arrive at 261 to 338 ps and the ports' credit tests must settle by 344 to 488 ps.
+     - serious
+     - The select is registered from the cycle before. A real-time request can lose one grant in its first cycle,
+       so a real-time hit takes at most 7 cycles under best-effort load (6 in a stream), and the cycle after a
+       real-time burst passes with no grant.
+     - ``+test=rtprio``, case "real-time port 4 under seven best-effort streams on bank 0" (the first four hits
+       within 7 cycles, the other 56 at exactly 6), passes; the setup slack of the edited database is not yet
+       known, as the ECO flow has not placed or routed it
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
      - serious

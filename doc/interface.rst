@@ -360,7 +360,7 @@ specification's "Real-time priority".
      - opcode 8
      - [6 + p], that is [13:6] for ports 7 to 0
      - 0, every port best-effort
-     - for grants from the third edge after the packet's transfer
+     - for grants from the third edge after the packet's transfer, and for the class select from the fourth
 
 The packet replaces all eight bits. Its other bits are ignored, and opcodes 0 and 9 to 15 remain reserved. A reset
 returns every port to best-effort. With every bit clear the ports meet as in "Bank conflicts between ports" below.
@@ -368,26 +368,29 @@ returns every port to best-effort. With every bit clear the ports meet as in "Ba
 A write to the real-time bits against requests in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a packet transferred at edge N, grants at edge N+2 and earlier use the old bits and grants from edge N+3 the new
-ones. A request already granted is not affected. A request waiting in its port's buffer takes its port's new class
-from edge N+3, whenever it was transferred. The write does not wait for requests in flight, and a sync is not needed
-for it.
+For a packet transferred at edge N, grants at edge N+2 and earlier use the old bits. From edge N+3 the new bits
+decide which ports a real-time select admits, and from edge N+4 they also decide when the select is set, so a port
+made real-time wins its bank from edge N+4. A request already granted is not affected. A request waiting in its
+port's buffer takes its port's new class, whenever it was transferred. The write does not wait for requests in
+flight, and a sync is not needed for it.
 
 Real-time and best-effort ports at one bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A real-time port that can be granted (it holds a credit and an allowance, and its oldest request is for the bank)
-wins the bank over every best-effort port. A real-time port waits at most for one grant to each other real-time port
-that waits for the bank, plus the bank's invalidate accesses and fills. A real-time hit with no other real-time
-request, invalidate access or fill in its bank has the hit latency of 6 cycles under any best-effort load.
+takes part in the round robin of all ports in its first cycle, and wins the bank over every best-effort port from
+the next cycle. It waits at most for that one grant and one grant to each other real-time port that waits for the
+bank, plus the bank's invalidate accesses and fills. A real-time hit with no other real-time request, invalidate
+access or fill in its bank is answered within 7 cycles under any best-effort load, and in 6 cycles when its port's
+requests to the bank follow each other with no gap.
 
-A best-effort port waits at most for one grant to each other best-effort port that waits for the bank, plus every
-cycle in which a real-time port waits for it, plus the invalidate accesses and fills. Nothing in the block bounds the
-cycles of real-time ports. Real-time ports that request one bank in every cycle starve its best-effort ports, and a
-starved port's younger requests to other banks wait behind its oldest. Each real-time lookup for the bank costs a
-best-effort port one cycle, so software bounds a best-effort port's wait by limiting the real-time cores' lookups to
-each bank. A real-time port without credits, because its core holds ``miss<i>_rsp_ready`` low, holds back no
-best-effort port.
+A best-effort port waits at most for one grant to each other port in the cycles in which no real-time port waited
+the cycle before, plus every cycle in which one did, plus the invalidate accesses and fills. The cycle after the last
+grant of a burst of real-time requests passes with no grant. Nothing in the block bounds the cycles of real-time
+ports. Real-time ports that request one bank in every cycle starve its best-effort ports, and a starved port's
+younger requests to other banks wait behind its oldest. Each real-time lookup for the bank costs a best-effort port
+about one cycle, so software bounds a best-effort port's wait by limiting the real-time cores' lookups to each bank.
+A real-time port without credits, because its core holds ``miss<i>_rsp_ready`` low, holds back no best-effort port.
 
 Reset
 -----

@@ -602,49 +602,61 @@ block does.
 The bits are written by the configuration packet with opcode 8, which takes them from packet bits [13:6], bit 6 + p
 for port p, and ignores the other bits. Opcodes 0 and 9 to 15 stay reserved, and the global control write (opcode
 7) leaves the bits unchanged. The packet executes in one cycle like the other configuration writes. For a packet
-taken at edge N it enters the execute register at edge N+1, the bits change at edge N+2, and every grant from edge
-N+3 uses the new bits. A lookup granted at edge N+2 or earlier keeps its place in the pipeline and its latency. A
-request waiting in a port's buffer has no class of its own. It is arbitrated with its port's bit at each grant edge,
-so from edge N+3 with the new one.
+taken at edge N it enters the execute register at edge N+1, and the bits change at edge N+2. Grants from edge N+3
+take their eligible ports from the new bits, and from edge N+4 the class select is made with them too (see below), so
+a port made real-time wins its bank from edge N+4. A lookup granted earlier keeps its place in the pipeline and its
+latency. A request waiting in a port's buffer has no class of its own and is arbitrated with its port's bit at each
+grant edge.
 
 Arbitration
 ~~~~~~~~~~~
 
 The candidates at a bank are the ports whose oldest buffered request is for the bank and which hold a credit and an
-allowance (see Hit pipeline). When a candidate is real-time, only the real-time candidates take part, else all
-candidates do. The bank grants the first of them at or above its class pointer, else the first of them from port 0.
-A real-time port that has run out of credits or allowance is not a candidate and holds back no best-effort port.
+allowance (see Hit pipeline). Each bank has a class select register, which is set at an edge when a candidate at the
+bank was real-time in the cycle before. While it is set, only the real-time candidates take part, and the bank grants
+nothing when none is left. While it is clear, every candidate takes part. The bank grants the first taking part at
+or above the pointer in use, else the first of them from port 0. A real-time port that has run out of credits or
+allowance is not a candidate and holds back no best-effort port.
+
+The select is a register because a select made in the grant cycle takes every port's request to the bank and the
+result back to every port ahead of the arbiter. On route-6's wires at SS the ports' hit writes arrive at 261 to 338
+ps and their credit tests must settle by 344 to 488 ps, which leaves no room for six more gates and a round trip of
+some 600 um across the block.
 
 .. list-table:: Pointers of each bank
    :header-rows: 1
 
    * - pointer
      - reset value
+     - in use
      - after a cycle of the bank
    * - best-effort
      - port 0
-     - the port above a best-effort grant, else unchanged
+     - while the select is clear
+     - the port above a grant made while the select is clear, else unchanged
    * - real-time
      - port 0
-     - the port above any grant; in a cycle with no grant and no real-time candidate, the best-effort pointer;
-       else unchanged
+     - while the select is set
+     - the port above any grant; in a cycle with no grant, the pointer in use
 
-The real-time pointer is the base block's pointer register, which keeps its next-state logic and reads the class
-pointer in place of its own value. This is why it follows best-effort grants and takes the best-effort pointer in
-idle cycles, which costs nothing in the arbitration of real-time ports, because only real-time ports are granted
-while a real-time candidate waits.
+The real-time pointer is the base block's pointer register, which keeps its next-state logic and reads the pointer in
+use in place of its own value. This is why it follows every grant and takes the best-effort pointer in a cycle with
+no grant and the select clear. Only grants made while the select is set read it, and the first of them follows a
+cycle with a grant or a closed bank.
 
-A real-time candidate therefore waits at most for one grant to each other real-time candidate of the bank, plus the
-invalidate accesses and fills of the bank. A real-time port whose bank has no other real-time candidate, no
-invalidate access and no fill gets its hits in exactly 6 cycles, whatever the best-effort load.
+A real-time candidate waits at most for one grant to another port, in its first cycle when the select is still
+clear, then for one grant to each other real-time candidate, plus the invalidate accesses and fills of the bank. A
+real-time hit with no other real-time candidate, invalidate access or fill in its bank therefore takes at most 7
+cycles under any best-effort load, the limit of the hit pipeline, and exactly 6 when its port had a candidate for
+the bank in the cycle before its request reached the head of the buffer, as in a stream.
 
-A best-effort candidate waits at most for one grant to each other best-effort candidate of the bank, plus every
-cycle in which a real-time candidate waits for the bank, plus the invalidate accesses and fills. The block places no
-bound on the second term. Real-time ports that keep a bank busy in every cycle starve its best-effort ports, and
-because a port forwards only its oldest request, the starved port's requests to other banks wait as well. A
-real-time port with its responses taken at full rate sustains one lookup a cycle to one bank, so the only bound is
-the real-time cores' own rate. Each real-time lookup for a bank counts one cycle, plus the cycles in which it waits
-behind an invalidate access or a fill. Software that needs a bound for a best-effort port must limit the real-time
+A best-effort candidate waits at most for one grant to each other candidate in the cycles with the select clear,
+plus every cycle with the select set, plus the invalidate accesses and fills. Each cycle with a real-time candidate
+at the bank sets the select for the next, and the cycle after a burst of real-time grants passes with no grant. The
+block places no bound on these cycles. Real-time ports that keep a bank busy in every cycle starve its best-effort
+ports, and because a port forwards only its oldest request, the starved port's requests to other banks wait as
+well. A real-time port with its responses taken at full rate sustains one lookup a cycle to one bank, so the only
+bound is the real-time cores' own rate. Software that needs a bound for a best-effort port must limit the real-time
 ports' lookups to each bank over the time that the bound covers.
 
 Arbitration of lookups does not change the bank's order of priority between an invalidate access, a fill and a

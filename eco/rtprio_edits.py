@@ -244,6 +244,11 @@ class Edit:
         self.emit(f"disconnect_pin {self.ref(net)} {{{pin}}}")
 
     def cell(self, name, master, pins, output):
+        # connect_pin takes a pin that the cell lacks without a word, so every input is checked here
+        inputs = {pin for function in self.netlist.functions[master].values()
+                  for pin in re.findall(r"[A-Za-z_]\w*", function)}
+        if set(pins) != inputs:
+            sys.exit(f"rtprio_edits: {name} ({master}) has inputs {sorted(inputs)}, given {sorted(pins)}")
         self.emit(f"make_instance {{{name}}} {master}")
         self.net(output)
         for pin, net in pins.items():
@@ -422,22 +427,28 @@ def main():
                             f"rtprio_bank_{p}_{k}", build))
         bank_bits.append(bits)
 
-    # banks: a real-time request waits
+    # banks: the class select, registered
     emit()
-    emit("# real-time requests at each bank")
+    emit("# class select of each bank")
     waiting = []
     waiting_n = []
     for b in range(4):
         terms = []
-        for pair in range(4):
+        for group, ports in enumerate(((0, 1, 2), (3, 4, 5), (6, 7))):
             pins = {}
-            for side, p in zip(("A", "B"), (2 * pair, 2 * pair + 1)):
+            for side, p in zip("ABC", ports):
                 high_bit = bank_bits[p][1].p() if b & 2 else bank_bits[p][1].n()
                 low_bit = bank_bits[p][0].p() if b & 1 else bank_bits[p][0].n()
                 pins.update({f"{side}1": real_time_request[p], f"{side}2": high_bit, f"{side}3": low_bit})
-            terms.append(edit.cell(f"rtprio_waiting_{b}_{pair}", f"AO33x2_{L}", pins, f"rtprio_waiting_{b}_{pair}_y"))
-        waiting.append(edit.cell(f"rtprio_waiting_{b}", f"OR4x1_{L}", dict(zip("ABCD", terms)), f"rtprio_waiting_{b}_y"))
-        waiting_n.append(inverter(f"rtprio_waiting_{b}_n", waiting[b]))
+            master = f"AO333x1_{L}" if len(ports) == 3 else f"AO33x2_{L}"
+            terms.append(edit.cell(f"rtprio_waiting_{b}_{group}", master, pins, f"rtprio_waiting_{b}_{group}_y"))
+        d = edit.cell(f"rtprio_waiting_{b}", f"OA31x2_{L}",
+                      {"A1": terms[0], "A2": terms[1], "A3": terms[2], "B1": reset_n}, f"rtprio_waiting_{b}_y")
+        flag_n = edit.net(f"rtprio_waited_{b}_qn")
+        edit.flop(f"request_xbar.bank[{b}].real_time_waited$_SDFF_PP0_", f"request_xbar.bank[{b}].priority_mask[1]",
+                  d, flag_n)
+        waiting_n.append(flag_n)
+        waiting.append(inverter(f"rtprio_waited_{b}", flag_n))
 
     # ports: best-effort requests held back at a bank where a real-time request waits
     emit()
