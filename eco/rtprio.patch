@@ -100,25 +100,33 @@
  
    input  wire [7:0]   request_valid,
    input  wire [767:0] request_data,
-@@ -27,21 +28,40 @@
+@@ -27,21 +28,48 @@
          assign candidate[p] = request_valid[p] & (request_data[p*96 +: 2] == b);
        end
  
 -      // round robin over the ports, starting above the last grant
 -      reg  [7:0] priority_mask;
-+      // real-time ports ahead of best-effort ones
-+      wire       real_time_waiting = |(candidate & real_time);
-+      wire [7:0] eligible = real_time_waiting ? candidate & real_time : candidate;
++      // Real-time ports ahead of best-effort ones. The class select is registered, because every port's request
++      // would otherwise go to the bank and back to the ports ahead of the grant, which the cycle cannot hold.
++      reg        real_time_waited;
++      wire [7:0] eligible = real_time_waited ? candidate & real_time : candidate;
+ 
+-      wire [7:0] masked = candidate & priority_mask;
++      always @(posedge clk) begin
++        if (reset)
++          real_time_waited <= 1'b0;
++        else
++          real_time_waited <= |(candidate & real_time);
++      end
 +
 +      // Round robin within each class. The best-effort pointer moves on best-effort grants only. The real-time
 +      // pointer is the base's register with its next-state logic unchanged, which now reads the class pointer in
 +      // place of its own value, so it follows every grant and takes the best-effort pointer in a cycle with no
-+      // grant and no real-time request. Bit 0 of both is always 0.
++      // grant while best-effort ports are selected. Bit 0 of both is always 0.
 +      reg  [7:1] priority_mask;
 +      reg  [7:1] best_effort_mask;
-+      wire [7:0] pointer = {real_time_waiting ? priority_mask : best_effort_mask, 1'b0};
- 
--      wire [7:0] masked = candidate & priority_mask;
++      wire [7:0] pointer = {real_time_waited ? priority_mask : best_effort_mask, 1'b0};
++
 +      wire [7:0] masked = eligible & pointer;
        wire [7:0] masked_first = masked & ~(masked - 8'd1);
 -      wire [7:0] candidate_first = candidate & ~(candidate - 8'd1);
@@ -143,36 +151,47 @@
 +      always @(posedge clk) begin
 +        if (reset)
 +          best_effort_mask <= 7'd0;
-+        else if (lookup_valid[b] & !real_time_waiting)
++        else if (lookup_valid[b] & !real_time_waited)
 +          best_effort_mask <= next_mask[7:1];
        end
  
        // request mux
+@@ -54,7 +82,7 @@
+           selected_data = selected_data | ({96{winner[port_index]}} & request_data[port_index*96 +: 96]);
+       end
+ 
+-      assign lookup_valid[b] = lookup_open[b] & (|candidate);
++      assign lookup_valid[b] = lookup_open[b] & (|eligible);
+       assign lookup_port[b*3 +: 3] = {|winner[7:4],
+                                       |{winner[7:6], winner[3:2]},
+                                       |{winner[7], winner[5], winner[3], winner[1]}};
 --- a/tb/mmu_model.sv
 +++ b/tb/mmu_model.sv
-@@ -343,6 +343,41 @@
+@@ -343,6 +343,43 @@
      endfunction
    endclass
  
-+  // lookup arbiter of one bank: real-time ports first, round robin within each class
++  // lookup arbiter of one bank: real-time ports first, selected by the cycle before, and round robin within each class
 +  class bank_arbiter;
 +    bit [7:0] real_time_pointer;
 +    bit [7:0] best_effort_pointer;
++    bit       real_time_waited;
 +
 +    function new();
 +      real_time_pointer = 0;
 +      best_effort_pointer = 0;
++      real_time_waited = 0;
 +    endfunction
 +
 +    // one cycle of the bank; -1 when nothing is granted
 +    function int cycle(bit [7:0] candidates, bit [7:0] real_time, bit open = 1);
-+      bit waiting = (candidates & real_time) != 0;
-+      bit [7:0] eligible = waiting ? candidates & real_time : candidates;
-+      bit [7:0] pointer = waiting ? real_time_pointer : best_effort_pointer;
++      bit selected = real_time_waited;
++      bit [7:0] eligible = selected ? candidates & real_time : candidates;
++      bit [7:0] pointer = selected ? real_time_pointer : best_effort_pointer;
 +      int winner = -1;
++      real_time_waited = (candidates & real_time) != 0;
 +      if (!open || eligible == 0) begin
-+        if (!waiting)
-+          real_time_pointer = best_effort_pointer;
++        real_time_pointer = pointer;
 +        return -1;
 +      end
 +      for (int p = 7; p >= 0; p--)
@@ -183,7 +202,7 @@
 +          if (eligible[p])
 +            winner = p;
 +      real_time_pointer = 8'hff << (winner + 1);
-+      if (!waiting)
++      if (!selected)
 +        best_effort_pointer = real_time_pointer;
 +      return winner;
 +    endfunction
@@ -294,7 +313,7 @@
        if (i % 500 == 0)
 --- a/tests/cases/case_rtprio.svh
 +++ b/tests/cases/case_rtprio.svh
-@@ -0,0 +1,349 @@
+@@ -0,0 +1,378 @@
 +  // real-time priority
 +
 +  bank_arbiter arbiters [4];
@@ -341,7 +360,7 @@
 +
 +  // Replays one bank's grants of a group of hits on the arbiter model, cycle by cycle. A request is a candidate
 +  // from the edge after its handshake once every earlier request of its port has been granted.
-+  task automatic check_grants(int bank, lookup items [$], string what);
++  task automatic check_grants(int bank, lookup items [$], string what, bit closed = 0);
 +    lookup  by_port [PORTS][$];
 +    int     next_index [PORTS];
 +    lookup  granted [longint];
@@ -371,15 +390,16 @@
 +    end
 +    for (int p = 0; p < PORTS; p++)
 +      next_index[p] = 0;
-+    if (first > arbiter_cycle[bank] + 1)
-+      void'(arbiters[bank].cycle(8'h00, real_time_at(first - 1)));
++    for (longint c = arbiter_cycle[bank] + 1; c < first && c < arbiter_cycle[bank] + 3; c++)
++      void'(arbiters[bank].cycle(8'h00, real_time_at(c)));
 +    for (longint c = first; c <= last; c++) begin
 +      candidates = 0;
 +      for (int p = 0; p < PORTS; p++)
 +        if (next_index[p] < by_port[p].size() && by_port[p][next_index[p]].taken < c)
 +          candidates[p] = 1;
-+      expected = arbiters[bank].cycle(candidates, real_time_at(c));
++      // where the bank may be taken by a scan, a cycle without a grant is taken as closed
 +      got = granted.exists(c) ? granted[c].port : -1;
++      expected = arbiters[bank].cycle(candidates, real_time_at(c), !(closed && got < 0));
 +      if (got != expected) begin
 +        error($sformatf("%s: bank %0d granted port %0d at edge %0d, expected %0d (candidates %b, real-time %b)", what,
 +                        bank, got, c, expected, candidates, real_time_at(c)));
@@ -395,6 +415,14 @@
 +    end
 +    arbiter_cycle[bank] = last;
 +  endtask
++
++  // a real-time request of the group waits for the bank in the cycle before the grant edge g
++  function automatic bit real_time_waits(lookup items [$], longint g);
++    foreach (items[j])
++      if (real_time_grant(items[j]) && items[j].taken < g - 1 && grant_of(items[j]) >= g - 1)
++        return 1;
++    return 0;
++  endfunction
 +
 +  // A best-effort request at the head of its port waits at most for one grant to each other best-effort port,
 +  // and for every cycle in which a real-time request for the bank is granted.
@@ -440,11 +468,40 @@
 +    note($sformatf("%s: a best-effort request waited at most %0d cycles besides real-time grants", what, most));
 +  endtask
 +
-+  task automatic run_rtprio();
++  task automatic write_in_stream(int delay);
 +    lookup items [$];
 +    lookup item;
-+    lookup last;
 +    longint written;
++    note($sformatf("port 5 made real-time in the middle of a stream shared with port 1, after %0d cycles", delay));
++    set_real_time(8'b0000_0000);
++    wait_packets(100, "real-time write");
++    tick(4);
++    for (int i = 0; i < 40; i++) begin
++      items.push_back(hit_on(1, 2, i));
++      items.push_back(hit_on(5, 2, i + 1));
++    end
++    tick(delay);
++    set_real_time(8'b0010_0000);
++    wait_packets(100, "real-time write in a stream");
++    written = packet_taken_at[packet_taken_at.size() - 1];
++    wait_quiet(2000, "ports 1 and 5 on bank 2");
++    check_grants(2, items, "write in a stream");
++    item = null;
++    foreach (items[i])
++      if (items[i].port == 1 && (grant_of(items[i]) == written + 1 || grant_of(items[i]) == written + 2))
++        item = items[i];
++    if (item == null)
++      error($sformatf("port 1 not granted at edge %0d or %0d, before the write taken at %0d applies", written + 1,
++                      written + 2, written));
++    foreach (items[i])
++      if (items[i].port == 1 && grant_of(items[i]) >= written + 4 && grant_of(items[i]) < written + 20)
++        error($sformatf("port 1 granted at edge %0d, after the write taken at %0d made port 5 real-time",
++                        grant_of(items[i]), written));
++  endtask
++
++  task automatic run_rtprio();
++    lookup items [$];
++    lookup last;
 +    longint end_of_real_time;
 +    longint taken_before;
 +    longint answered_before;
@@ -476,12 +533,9 @@
 +    wait_quiet(2000, "two real-time ports on bank 1");
 +    check_grants(1, items, "two real-time ports on bank 1");
 +    foreach (items[i])
-+      if (items[i].port != 2 && items[i].port != 5)
-+        foreach (items[j])
-+          if ((items[j].port == 2 || items[j].port == 5) && grant_of(items[j]) > grant_of(items[i]) &&
-+              items[j].taken < grant_of(items[i]))
-+            error($sformatf("best-effort port %0d granted at %0d while real-time port %0d waited", items[i].port,
-+                            grant_of(items[i]), items[j].port));
++      if (items[i].port != 2 && items[i].port != 5 && real_time_waits(items, grant_of(items[i])))
++        error($sformatf("best-effort port %0d granted at %0d after a cycle in which a real-time port waited",
++                        items[i].port, grant_of(items[i])));
 +
 +    // real-time port 0 every other cycle: the three best-effort ports still take turns
 +    note("real-time port 0 every other cycle against three best-effort ports");
@@ -520,52 +574,32 @@
 +      if ((items[i].port == 1 || items[i].port == 6) && grant_of(items[i]) > end_of_real_time)
 +        end_of_real_time = grant_of(items[i]);
 +    foreach (items[i])
-+      if ((items[i].port == 0 || items[i].port == 3) && grant_of(items[i]) < end_of_real_time)
++      if ((items[i].port == 0 || items[i].port == 3) && real_time_waits(items, grant_of(items[i])))
 +        error($sformatf("best-effort port %0d granted at %0d, inside the real-time stream that ends at %0d",
 +                        items[i].port, grant_of(items[i]), end_of_real_time));
 +
-+    // a real-time port keeps its hit latency of 6 under best-effort load on its bank
++    // a real-time port's hits take at most 7 cycles under best-effort load on its bank, and 6 once it streams
 +    note("real-time port 4 under seven best-effort streams on bank 0");
 +    set_real_time(8'b0001_0000);
 +    wait_packets(100, "real-time write");
 +    tick(4);
 +    items.delete();
 +    for (int i = 0; i < 60; i++)
-+      items.push_back(hit_on(4, 0, i, 0, 6));
++      items.push_back(hit_on(4, 0, i, 0, i < 4 ? 0 : 6));
 +    for (int i = 0; i < 30; i++)
 +      for (int p = 0; p < PORTS; p++)
 +        if (p != 4)
 +          items.push_back(hit_on(p, 0, p + i));
 +    wait_quiet(3000, "real-time port 4 on bank 0");
 +    check_grants(0, items, "real-time port under best-effort load");
++    for (int i = 0; i < 4; i++)
++      if (items[i].latency > 7)
++        error($sformatf("hit %0d of real-time port 4 took %0d cycles under best-effort load", i, items[i].latency));
 +
-+    // the write applies to grants from the third edge after its transfer, to requests that already wait too
-+    note("port 5 made real-time in the middle of a stream shared with port 1");
-+    set_real_time(8'b0000_0000);
-+    wait_packets(100, "real-time write");
-+    tick(4);
-+    items.delete();
-+    for (int i = 0; i < 40; i++) begin
-+      items.push_back(hit_on(1, 2, i));
-+      items.push_back(hit_on(5, 2, i + 1));
-+    end
-+    tick(20);
-+    set_real_time(8'b0010_0000);
-+    wait_packets(100, "real-time write in a stream");
-+    written = packet_taken_at[packet_taken_at.size() - 1];
-+    wait_quiet(2000, "ports 1 and 5 on bank 2");
-+    check_grants(2, items, "write in a stream");
-+    item = null;
-+    foreach (items[i])
-+      if (items[i].port == 1 && (grant_of(items[i]) == written + 1 || grant_of(items[i]) == written + 2))
-+        item = items[i];
-+    if (item == null)
-+      error($sformatf("port 1 not granted at edge %0d or %0d, before the write taken at %0d applies", written + 1,
-+                      written + 2, written));
-+    foreach (items[i])
-+      if (items[i].port == 1 && grant_of(items[i]) >= written + 3 && grant_of(items[i]) < written + 20)
-+        error($sformatf("port 1 granted at edge %0d, after the write taken at %0d made port 5 real-time",
-+                        grant_of(items[i]), written));
++    // The bits apply to grants from the third edge after the transfer, and the class select from the fourth, to
++    // requests that already wait too. Two phases of the write against the stream's turns.
++    for (int phase = 0; phase < 2; phase++)
++      write_in_stream(20 + phase);
 +
 +    // a global control write leaves the classes as they are, whatever its reserved bits
 +    note("global control write with reserved bits");
@@ -581,7 +615,7 @@
 +    wait_quiet(2000, "ports 1, 5 and 7 on bank 3");
 +    check_grants(3, items, "after a global control write");
 +
-+    // after an idle cycle real-time arbitration starts from the best-effort pointer
++    // a grant while the class select is off moves the best-effort pointer, whatever the port's class
 +    note("real-time ports 2 and 5 after an idle cycle");
 +    set_real_time(8'b0010_0100);
 +    wait_packets(100, "real-time write");
@@ -601,8 +635,22 @@
 +    end
 +    wait_quiet(500, "real-time ports 2 and 5 on bank 0");
 +    check_grants(0, items, "real-time ports after an idle cycle");
-+    if (grant_of(items[1]) > grant_of(items[0]))
-+      error("real-time port 2 granted ahead of port 5, from the last grant in place of the best-effort pointer");
++
++    // A cycle with no grant and the class select clear gives the real-time pointer the best-effort one. A by-VMID
++    // scan of a VMID with no entries takes the bank in every other cycle, so some pairs meet it first.
++    note("real-time ports 2 and 5 on bank 0 during a scan");
++    send_packet(packet_by_vmid(8'h3c));
++    wait_packets(100, "by-VMID of an unused VMID");
++    tick(4);
++    for (int round = 0; round < 8; round++) begin
++      items.delete();
++      items.push_back(hit_on(2, 0, round));
++      items.push_back(hit_on(5, 0, round + 1));
++      wait_quiet(300, "real-time ports 2 and 5 during a scan");
++      check_grants(0, items, "real-time ports during a scan", 1);
++      tick(1 + round % 3);
++    end
++    sync_and_wait(2000, "scan under real-time pairs");
 +
 +    // a reset returns every port to best-effort
 +    note("reset after real-time writes");
