@@ -41,9 +41,9 @@ hit writes that a request's validity depends on arrive at 261 to 338 ps, and the
 edit holds a best-effort port back, must settle by 344 to 488 ps. The select is now a register, so a real-time hit
 can wait one cycle on its first request and the cycle after a real-time burst passes with no grant.
 
-``mk/eco.mk`` was changed as well. Sign-off joins the paths of a design.json to the project's root
-(``job.root / pattern`` in its ``core.py``), so the copy's design.json named the frozen files. The copy now names its
-own files by their path from the root, and links in the copy make the same names resolve from its own folder.
+``mk/eco.mk`` was changed as well. Sign-off resolves the paths in a design.json from the project's root, not from the
+file's folder, so the copy's design.json named the frozen files. The copy now names its own files by their path from
+the root, and links in the copy make the same names resolve from its own folder.
 
 Function
 --------
@@ -180,19 +180,20 @@ Two checks of the written netlist, both scripts in the build folder and not part
 * Equivalence with the patched RTL: the flow's synthesis of the patched tree, and the edited netlist, both with
   every flop, macro and clock gate cut into ports, compared by Yosys (``equiv_make``, ``equiv_simple``) on the next
   state of the 697 registers in the fan-out of the edit and on every output port. All 3,531 points were proved in
-  about 2.5 minutes. With two inputs of one pointer mux swapped, the same check fails.
+  about 2.5 minutes. On the first version of the edit with two inputs of one pointer mux swapped, the same check
+  left 288 of 3,527 points unproven.
 
 On route-6's extracted wires at SS (``clock_report_ss.spef``), the worst paths through the eight cut points have
 117.9 to 260.8 ps of setup slack, before the edit. The edit puts an AO21 or AND2 into each of them, fed from the
-class select registers through two AO22s. Placement and timing of the edited database were not run.
+class select registers through an inverter and two AO22s. Placement and timing of the edited database were not run.
 
 Open
 ----
 
 * The routed base of the frozen RTL was not finished when this was written. The committed edit is generated from
-  ``build/flow/synth.v``, which the base starts from; its found nets keep their names only where the flow did not
-  buffer them, so the edit must be generated again from the base's own netlist:
-  ``eco/rtprio_edits.py build/flow/6_final.v eco/rtprio_edits.tcl``.
+  the flow's synthesis of the frozen RTL, which is the same file, byte for byte, as the one that the base starts
+  from. Its found nets keep their names only where the flow did not buffer or rebuild them, so the edit must be
+  generated again from the base's own netlist: ``eco/rtprio_edits.py build/flow/6_final.v eco/rtprio_edits.tcl``.
 * Placement, scan stitching, routing and timing of the edit are the ECO flow's. The cut points and the class
   select add logic in front of the request crossbar, whose paths have 118 to 261 ps of slack on route-6.
 * Sign-off's equivalence of the ECO database with the patched RTL, gate simulation and the cell count against the
