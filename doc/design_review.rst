@@ -160,40 +160,41 @@ record in runs/.
      - serious
      - A second pointer, for the cycles in which every candidate takes part, moved only by the grants of those
        cycles.
-     - ``+test=rtprio``, case "real-time port 0 every other cycle against three best-effort ports" in
-       ``case_rtprio.svh`` (every grant replayed on the arbiter model, and each best-effort request granted after
+     - ``+test=rtprio``, case "real-time port 0 every other cycle: the three best-effort ports still take turns"
+       in ``case_rtprio.svh`` (every grant replayed on the arbiter model, and each best-effort request granted after
        at most one grant to each other best-effort port), passes
    * - P2. Best-effort ports are held back while a real-time port has a request for the bank in its buffer. The core
        of real-time port 2 holds ``miss2_rsp_ready`` low, its credits run out, and its request stays in the buffer
        for as long as the core holds, so port 3's hits to that bank stop for the same time.
      - serious
      - The class select looks at candidates, which hold a credit and an allowance, as the grant does.
-     - ``+test=rtprio``, case "real-time port 2 out of credits on bank 1" (port 3's ten hits at exactly 6 cycles),
-       passes
+     - ``+test=rtprio``, case "a real-time port without credits does not hold back best-effort ports" (port 3's ten
+       hits at exactly 6 cycles), passes
    * - P3. The eight bits are put in the reserved bits [23:16] of the global control write. The interface says that
        those bits are ignored, so software that writes ``walk_cache_enable`` with any value there changes the
        classes, as the bench's own global control writes do.
      - minor
      - Opcode 8, taken from the reserved opcodes, carries the bits in [13:6]. Bits [23:16] of opcode 7 stay
        reserved. Software that sent opcode 8 as a packet with no effect now writes the bits.
-     - ``+test=rtprio``, case "global control write with reserved bits" (grants replayed with the bits unchanged),
-       passes; the random runs send opcode 7 with random reserved bits among opcode 8 writes, pass
+     - ``+test=rtprio``, case "a global control write leaves the classes as they are, whatever its reserved bits"
+       (grants replayed with the bits unchanged), passes; the random runs send opcode 7 with random reserved bits among opcode 8 writes, pass
    * - P4. The draft said that a write "takes effect from the next cycle". For a packet taken at edge N that can
        mean a grant at edge N+1 or N+2, and a request waiting in the buffer could keep the class of its handshake,
        so neither the bench nor the software could tell which grant changes.
      - minor
      - The class is the port's and is applied at each grant edge: the bits from edge N+3 and the class select from
        edge N+4 for a packet taken at edge N.
-     - ``+test=rtprio``, case "port 5 made real-time in the middle of a stream shared with port 1" (port 1 granted
-       at N+1 or N+2, and not from N+4 while port 5 streams), passes
+     - ``+test=rtprio``, case "The bits apply to grants from the third edge after the transfer", run in two phases
+       against the stream (port 1 granted at N+1 or N+2, and not from N+4 while port 5 streams), passes
    * - P5. The draft kept the base's bound of one grant to each other port for every port. Real-time ports 1 and 6
        stream 40 hits each to bank 3, and best-effort ports 0 and 3 wait 80 cycles, as long as the streams last.
      - minor
      - No fix in the block: the specification states that a best-effort port's wait has no bound while real-time
        ports keep the bank busy, what each real-time lookup costs, and that software must limit the real-time
        lookups where it needs a bound.
-     - ``+test=rtprio``, case "real-time ports 1 and 6 saturate bank 3" (no best-effort grant after a cycle in which
-       a real-time port waited, and the stated bound on every best-effort request), passes
+     - ``+test=rtprio``, case "two real-time ports hold bank 3 for 80 cycles, and the best-effort ports wait them
+       out" (no best-effort grant after a cycle in which a real-time port waited, and the stated bound on every
+       best-effort request), passes
    * - P6. m7's count rested on each bank's candidates being nets of their own. In the flat netlist the credit test
        and the head's valid bit are folded into the candidate logic, and in route-6's netlist the head's bank bits
        and one port's hit write are too, so the request select cannot be cut in at the candidates.
@@ -210,8 +211,8 @@ record in runs/.
      - The select is registered from the cycle before. A real-time request can lose one grant in its first cycle,
        so a real-time hit takes at most 7 cycles under best-effort load (6 in a stream), and the cycle after a
        real-time burst passes with no grant.
-     - ``+test=rtprio``, case "real-time port 4 under seven best-effort streams on bank 0" (the first four hits
-       within 7 cycles, the other 56 at exactly 6), passes; the setup slack of the edited database is not yet
+     - ``+test=rtprio``, case "a real-time port's hits take at most 7 cycles under best-effort load on its bank, and
+       6 once it streams" (the first four hits within 7 cycles, the other 56 at exactly 6), passes; the setup slack of the edited database is not yet
        known, as the ECO flow has not placed or routed it
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
