@@ -177,7 +177,8 @@ record in runs/.
      - Opcode 8, taken from the reserved opcodes, carries the bits in [13:6]. Bits [23:16] of opcode 7 stay
        reserved. Software that sent opcode 8 as a packet with no effect now writes the bits.
      - ``+test=rtprio``, case "a global control write leaves the classes as they are, whatever its reserved bits"
-       (grants replayed with the bits unchanged), passes; the random runs send opcode 7 with random reserved bits among opcode 8 writes, pass
+       (grants replayed with the bits unchanged), passes; the random runs send opcode 7 with random reserved bits
+       among opcode 8 writes, pass
    * - P4. The draft said that a write "takes effect from the next cycle". For a packet taken at edge N that can
        mean a grant at edge N+1 or N+2, and a request waiting in the buffer could keep the class of its handshake,
        so neither the bench nor the software could tell which grant changes.
@@ -212,8 +213,8 @@ record in runs/.
        so a real-time hit takes at most 7 cycles under best-effort load (6 in a stream), and the cycle after a
        real-time burst passes with no grant.
      - ``+test=rtprio``, case "a real-time port's hits take at most 7 cycles under best-effort load on its bank, and
-       6 once it streams" (the first four hits within 7 cycles, the other 56 at exactly 6), passes; the setup slack of the edited database is not yet
-       known, as the ECO flow has not placed or routed it
+       6 once it streams" (the first four hits within 7 cycles, the other 56 at exactly 6), passes; the setup slack of
+       the edited database is not yet known, as the ECO flow has not placed or routed it
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
      - serious
