@@ -201,9 +201,9 @@ record in runs/.
        and one port's hit write are too, so the request select cannot be cut in at the candidates.
      - minor
      - The edit rebuilds the real-time candidates from registers and the few nets that it finds by their
-       function, and holds a best-effort port back at its credit test. A real-time pointer with a hold path of its
+       function, and holds a best-effort port back at its credit test, two gates after the head's bank bits. A real-time pointer with a hold path of its
        own would add 56 cells, so the base's pointer register serves it as in the specification.
-     - ``eco/rtprio_edits.py``: 211 cells (41 flops) on the frozen RTL's synthesis, 233 on route-6; the edited
+     - ``eco/rtprio_edits.py``: 243 cells (41 flops) on the frozen RTL's synthesis, 249 on route-6; the edited
        route-6 netlist proved against the patched RTL's synthesis (runs/eco-rtprio-function.rst)
    * - P7. The class select made in the grant cycle needs every port's real-time request at the bank and the
        result back at every port before the arbiter. On route-6 at SS the hit writes that the requests depend on

@@ -380,11 +380,14 @@ def main():
                 cut_n = net
         if cut_n is None:
             cut_n = inverter(f"rtprio_cut_{p}", roots[0][0]) if roots[0][1] else roots[0][0]
-        slot = tap([f"{port}.read_slot"], lambda s: s, f"port {p} read slot", f"rtprio_slot_{p}")
+        # The read slot drives the request mux through a tree of buffers. The edit takes it at the register, so
+        # that the head's bank bits reach the cut a gate or two after the flop.
+        slot_n = netlist.pin_net(f"{port}.read_slot", "QN")
+        slot = Signal(edit, f"rtprio_slot_{p}", negative=slot_n)
         if kind == "credit":
             head_invalid = edit.cell(f"rtprio_head_invalid_{p}", f"AO22x1_{L}",
                                      {"A1": slot.p(), "A2": netlist.pin_net(f"{port}.buffer_valid[1]", "QN"),
-                                      "B1": netlist.pin_net(f"{port}.read_slot", "QN"),
+                                      "B1": slot_n,
                                       "B2": netlist.pin_net(f"{port}.buffer_valid[0]", "QN")},
                                      f"rtprio_head_invalid_{p}_y")
             blocked = edit.cell(f"rtprio_blocked_{p}", f"NOR3x1_{L}",
@@ -417,14 +420,11 @@ def main():
                                             "B": blocked}, f"rtprio_request_{p}_y"))
         bits = []
         for k in range(2):
-            entries = [netlist.pin_net(f"{port}.buffer_entry{e}[{k}]", "QN") for e in range(2)]
-            build = (lambda p=p, k=k, entries=entries, slot=slot, port=port: Signal(edit, f"rtprio_bank_{p}_{k}", negative=edit.cell(
-                f"rtprio_bank_{p}_{k}_n", f"AO22x1_{L}", {"A1": slot.p(), "A2": entries[1],
-                                                          "B1": netlist.pin_net(f"{port}.read_slot", "QN"),
-                                                          "B2": entries[0]}, f"rtprio_bank_{p}_{k}_n_y")))
-            bits.append(tap([f"{port}.read_slot", f"{port}.buffer_entry0[{k}]", f"{port}.buffer_entry1[{k}]"],
-                            lambda s, e0, e1: e1 if s else e0, f"port {p} head bank bit {k}",
-                            f"rtprio_bank_{p}_{k}", build))
+            entries = {f"A1": slot.p(), "A2": netlist.pin_net(f"{port}.buffer_entry1[{k}]", "QN"), "B1": slot_n,
+                       "B2": netlist.pin_net(f"{port}.buffer_entry0[{k}]", "QN")}
+            bank_n = edit.cell(f"rtprio_bank_{p}_{k}_n", f"AO22x1_{L}", entries, f"rtprio_bank_{p}_{k}_n_y")
+            bank = edit.cell(f"rtprio_bank_{p}_{k}_p", f"AOI22x1_{L}", entries, f"rtprio_bank_{p}_{k}_p_y")
+            bits.append(Signal(edit, f"rtprio_bank_{p}_{k}", bank, bank_n))
         bank_bits.append(bits)
 
     # banks: the class select, registered
@@ -456,23 +456,25 @@ def main():
     for p in range(8):
         high, high_n = bank_bits[p][1].p(), bank_bits[p][1].n()
         low, low_n = bank_bits[p][0].p(), bank_bits[p][0].n()
-        lower = edit.cell(f"rtprio_hold_{p}_lower", f"AO22x1_{L}",
-                          {"A1": low_n, "A2": waiting[0], "B1": low, "B2": waiting[1]}, f"rtprio_hold_{p}_lower_y")
-        upper = edit.cell(f"rtprio_hold_{p}_upper", f"AO22x1_{L}",
-                          {"A1": low_n, "A2": waiting[2], "B1": low, "B2": waiting[3]}, f"rtprio_hold_{p}_upper_y")
-        there = edit.cell(f"rtprio_hold_{p}_bank", f"AO22x1_{L}",
-                          {"A1": high_n, "A2": lower, "B1": high, "B2": upper}, f"rtprio_hold_{p}_bank_y")
+        lower = edit.cell(f"rtprio_hold_{p}_lower", f"AO33x2_{L}",
+                          {"A1": waiting[0], "A2": high_n, "A3": low_n, "B1": waiting[1], "B2": high_n, "B3": low},
+                          f"rtprio_hold_{p}_lower_y")
+        upper = edit.cell(f"rtprio_hold_{p}_upper", f"AO33x2_{L}",
+                          {"A1": waiting[2], "A2": high, "A3": low_n, "B1": waiting[3], "B2": high, "B3": low},
+                          f"rtprio_hold_{p}_upper_y")
         for index, (net, positive) in enumerate(credit_cut[p]):
             # every load of the credit test moves to its held-back copy
             loads = list(netlist.loads[net])
             if positive:
-                hold_n = edit.cell(f"rtprio_hold_{p}_{index}_n", f"NAND2x1_{L}",
-                                   {"A": real_time_n[p], "B": there}, f"rtprio_hold_{p}_{index}_n_y")
+                hold_n = edit.cell(f"rtprio_hold_{p}_{index}_n", f"AOI22x1_{L}",
+                                   {"A1": real_time_n[p], "A2": lower, "B1": real_time_n[p], "B2": upper},
+                                   f"rtprio_hold_{p}_{index}_n_y")
                 cut = edit.cell(f"rtprio_credit_cut_{p}_{index}", f"AND2x2_{L}", {"A": net, "B": hold_n},
                                 f"rtprio_credit_cut_{p}_{index}_y")
             else:
-                cut = edit.cell(f"rtprio_credit_cut_{p}_{index}", f"AO21x1_{L}",
-                                {"A1": real_time_n[p], "A2": there, "B": net}, f"rtprio_credit_cut_{p}_{index}_y")
+                cut = edit.cell(f"rtprio_credit_cut_{p}_{index}", f"AO221x1_{L}",
+                                {"A1": real_time_n[p], "A2": lower, "B1": real_time_n[p], "B2": upper, "C": net},
+                                f"rtprio_credit_cut_{p}_{index}_y")
             for inst, pin in loads:
                 edit.disconnect(net, f"{inst}/{pin}")
                 edit.connect(cut, f"{inst}/{pin}")

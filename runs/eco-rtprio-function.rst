@@ -116,12 +116,13 @@ Netlist edit
 ------------
 
 ``eco/rtprio_edits.py NETLIST.v eco/rtprio_edits.tcl`` writes the edit for the database whose netlist it reads.
-Registers are named as in the flow's synthesis of the frozen RTL. Four kinds of combinational net are found by
+Registers are named as in the flow's synthesis of the frozen RTL. Three kinds of combinational net are found by
 their truth table over the registers that they depend on: each port's credit test (or, where synthesis folded it
-into the head's valid bit, that product), its head's bank bits, its hit write, and the read slot and reset in true
-polarity. A net that a netlist lacks is built from registers. The credit test is the cut: every load of it moves to
-a copy that a best-effort port's hold forces to "no credit". Every load of each pointer register's output but its
-scan path moves to the pointer in use.
+into the head's valid bit, that product), its hit write, and reset in true polarity. A hit write that a netlist
+lacks is built from the banks' hit registers. The head's bank bits are built from the read slot at its register,
+because the read slot reaches the netlist's own bank bits through a tree of buffers, late. The credit test is the
+cut: every load of it moves to a copy that a best-effort port's hold forces to "no credit". Every load of each
+pointer register's output but its scan path moves to the pointer in use.
 
 .. list-table:: Cells of the edit, generated from the frozen RTL's synthesis (``build/flow/synth.v``)
    :header-rows: 1
@@ -132,26 +133,26 @@ scan path moves to the pointer in use.
    * - real-time bits: opcode decode, execute register, eight bits
      - 20
      - 9
-   * - real-time requests of the ports
-     - 23
+   * - real-time requests of the ports, with the head's bank bits
+     - 63
      - 0
    * - class select of the banks
      - 24
      - 4
    * - best-effort ports held back at the credit test
-     - 32
+     - 24
      - 0
    * - best-effort pointer and pointer in use, 7 bits in each bank
      - 112
      - 28
    * - total
-     - 211
+     - 243
      - 41
 
-On route-6's netlist, an older synthesis of the same RTL, the edit takes 233 cells: the head's bank bits of five
-ports and one port's hit write are not nets of their own there and are built from registers, with inverters for
-missing polarities. m7's estimate was about 225 cells against the ECO's 300 cells added or moved. The cells that the
-ECO flow moves are not counted yet, and neither is the project's count against the base database.
+On route-6's netlist, an older synthesis of the same RTL, the edit takes 249 cells, because one port's hit write is
+built from registers there. m7's estimate was about 225 cells against the ECO's 300 cells added or moved, which
+leaves 57 for the cells that the ECO flow moves. Neither those nor the project's count against the base database
+are known yet.
 
 New flops take the clock net of a named register of the same unit (``invalidate.exec_global``,
 ``invalidate.walk_cache_enable``, each bank's ``priority_mask[k]``) and leave SE and SI to the ECO flow.
@@ -163,9 +164,9 @@ Route-6's ``6_final.odb`` was copied into the build folder and the edit generate
 OpenROAD session read the SS liberty and the database, sourced the edit and wrote the netlist (``openroad -no_init
 -threads 1``)::
 
-  rtprio trial: 233 instances added
+  rtprio trial: 249 instances added
   rtprio trial: 0 inputs of new cells open:
-  rtprio trial: 233 unplaced
+  rtprio trial: 249 unplaced
 
 ``connect_pin`` takes a pin that the cell lacks without a warning. An earlier edit gave the class select's OA31 a
 pin ``B`` in place of ``B1``, which the open-input test of the session reported (four inputs open) and which the
@@ -183,9 +184,23 @@ Two checks of the written netlist, both scripts in the build folder and not part
   about 2.5 minutes. On the first version of the edit with two inputs of one pointer mux swapped, the same check
   left 288 of 3,527 points unproven.
 
-On route-6's extracted wires at SS (``clock_report_ss.spef``), the worst paths through the eight cut points have
-117.9 to 260.8 ps of setup slack, before the edit. The edit puts an AO21 or AND2 into each of them, fed from the
-class select registers through an inverter and two AO22s. Placement and timing of the edited database were not run.
+Setup at SS was read on route-6's extracted wires (``clock_report_ss.spef``), with the new cells unplaced and their
+nets without wires, so the figures leave out the new wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst path through the cut points
+     - setup slack, ps
+   * - before the edit
+     - 117.9 to 260.8
+   * - edit with the netlist's own bank bits, three gates after them
+     - -21.3 to 151.1
+   * - edit with bank bits from the read slot register, two gates after them (committed)
+     - 46.8 to 181.1
+
+The block's worst setup slack stays at -16.2 ps on this extraction, a path that the edit does not touch. The new
+cells' wires will take part of the 46.8 ps.
 
 Open
 ----
@@ -194,7 +209,7 @@ Open
   the flow's synthesis of the frozen RTL, which is the same file, byte for byte, as the one that the base starts
   from. Its found nets keep their names only where the flow did not buffer or rebuild them, so the edit must be
   generated again from the base's own netlist: ``eco/rtprio_edits.py build/flow/6_final.v eco/rtprio_edits.tcl``.
-* Placement, scan stitching, routing and timing of the edit are the ECO flow's. The cut points and the class
-  select add logic in front of the request crossbar, whose paths have 118 to 261 ps of slack on route-6.
+* Placement, scan stitching, routing and timing of the edit are the ECO flow's. The cut points add two gates in
+  front of the request crossbar, with 46.8 ps of setup slack left on route-6 before the new wires.
 * Sign-off's equivalence of the ECO database with the patched RTL, gate simulation and the cell count against the
   base database were not run.
