@@ -2,9 +2,9 @@ eco-rtprio-function: real-time priority, function and netlist edit
 =================================================================
 
 The real-time priority revision (specification, "Real-time priority") was written as ``eco/rtprio.patch`` on the
-frozen tree and checked by sign-off's function group on the patched copy. Its netlist edit,
-``eco/rtprio_edits.tcl``, was applied to a copy of route-6's routed database and proved against the patched RTL's
-synthesis for every register that it can reach.
+frozen tree and checked by sign-off's function group on the patched copy. Its netlist edit, ``eco/rtprio_edits.tcl``,
+was applied to copies of route-6's routed database and of the base's routed database (``5_route.odb`` of the frozen
+RTL), and proved on both against the patched RTL's synthesis for every register that it can reach.
 
 Change
 ------
@@ -124,7 +124,7 @@ because the read slot reaches the netlist's own bank bits through a tree of buff
 cut: every load of it moves to a copy that a best-effort port's hold forces to "no credit". Every load of each
 pointer register's output but its scan path moves to the pointer in use.
 
-.. list-table:: Cells of the edit, generated from the frozen RTL's synthesis (``build/flow/synth.v``)
+.. list-table:: Cells of the edit, generated from the flow's synthesis of the frozen RTL (``build/flow/synth.v``)
    :header-rows: 1
 
    * - part
@@ -149,24 +149,26 @@ pointer register's output but its scan path moves to the pointer in use.
      - 243
      - 41
 
-On route-6's netlist, an older synthesis of the same RTL, the edit takes 249 cells, because one port's hit write is
-built from registers there. m7's estimate was about 225 cells against the ECO's 300 cells added or moved, which
+The committed edit is generated from the base's routed netlist and takes 245 cells there, because the flow's repair
+rebuilt port 7's hit write, which the edit builds again from the banks' hit registers. On route-6's netlist, an
+older synthesis of the same RTL, it takes 249. m7's estimate was about 225 cells against the ECO's 300 cells added or moved, which
 leaves 57 for the cells that the ECO flow moves. Neither those nor the project's count against the base database
 are known yet.
 
 New flops take the clock net of a named register of the same unit (``invalidate.exec_global``,
 ``invalidate.walk_cache_enable``, each bank's ``priority_mask[k]``) and leave SE and SI to the ECO flow.
 
-Trial on route-6
-----------------
+Trials
+------
 
-Route-6's ``6_final.odb`` was copied into the build folder and the edit generated from its own ``6_final.v``. An
-OpenROAD session read the SS liberty and the database, sourced the edit and wrote the netlist (``openroad -no_init
--threads 1``)::
+Route-6's ``6_final.odb`` and the base's ``5_route.odb`` (written at 05:00, before the base's ECO and finishing
+stages) were copied into the build folder, and the edit was generated from each one's own netlist. An OpenROAD
+session read the SS liberty and the database, sourced the edit and wrote the netlist (``openroad -no_init -threads
+1``)::
 
-  rtprio trial: 249 instances added
-  rtprio trial: 0 inputs of new cells open:
-  rtprio trial: 249 unplaced
+  rtprio trial: 249 instances added          rtprio trial: 245 instances added
+  rtprio trial: 0 inputs of new cells open:  rtprio trial: 0 inputs of new cells open:
+  rtprio trial: 249 unplaced                 rtprio trial: 245 unplaced
 
 ``connect_pin`` takes a pin that the cell lacks without a warning. An earlier edit gave the class select's OA31 a
 pin ``B`` in place of ``B1``, which the open-input test of the session reported (four inputs open) and which the
@@ -175,13 +177,13 @@ that it returns.
 
 Two checks of the written netlist, both scripts in the build folder and not part of the project:
 
-* Scan path: the source register of every scan input, through buffers, is the same as in route-6 (15,256 scan
-  inputs, none changed). An earlier edit that moved every load of a pointer register's output also moved the scan
+* Scan path: the source register of every scan input, through buffers, is the same as in the database before the
+  edit (15,256 scan inputs on each, none changed). An earlier edit that moved every load of a pointer register's output also moved the scan
   inputs behind it, and the test reported 28 changed.
 * Equivalence with the patched RTL: the flow's synthesis of the patched tree, and the edited netlist, both with
   every flop, macro and clock gate cut into ports, compared by Yosys (``equiv_make``, ``equiv_simple``) on the next
-  state of the 697 registers in the fan-out of the edit and on every output port. All 3,531 points were proved in
-  about 2.5 minutes. On the first version of the edit with two inputs of one pointer mux swapped, the same check
+  state of the 697 registers in the fan-out of the edit and on every output port. All 3,531 points were proved on
+  each database, in about 2.5 minutes. On the first version of the edit with two inputs of one pointer mux swapped, the same check
   left 288 of 3,527 points unproven.
 
 Setup at SS was read on route-6's extracted wires (``clock_report_ss.spef``), with the new cells unplaced and their
@@ -205,10 +207,11 @@ cells' wires will take part of the 46.8 ps.
 Open
 ----
 
-* The routed base of the frozen RTL was not finished when this was written. The committed edit is generated from
-  the flow's synthesis of the frozen RTL, which is the same file, byte for byte, as the one that the base starts
-  from. Its found nets keep their names only where the flow did not buffer or rebuild them, so the edit must be
-  generated again from the base's own netlist: ``eco/rtprio_edits.py build/flow/6_final.v eco/rtprio_edits.tcl``.
+* The committed edit is generated from the base's ``5_route.odb``. Its ECO and finishing stages were still
+  running, and their repair can rename nets that the edit names (the clock leaves, the cut points and the hit
+  writes), so the edit must be generated again from the final database's netlist: ``eco/rtprio_edits.py
+  build/flow/6_final.v eco/rtprio_edits.tcl``. Generated from the flow's synthesis alone, which is the same file,
+  byte for byte, as the base's, it names the unbuffered clock ``clk`` and two hit writes that the routed base lacks.
 * Placement, scan stitching, routing and timing of the edit are the ECO flow's. The cut points add two gates in
   front of the request crossbar, with 46.8 ps of setup slack left on route-6 before the new wires.
 * Sign-off's equivalence of the ECO database with the patched RTL, gate simulation and the cell count against the
