@@ -164,11 +164,17 @@ Trials
 Route-6's ``6_final.odb`` and the base's ``5_route.odb`` (written at 05:00, before the base's ECO and finishing
 stages) were copied into the build folder, and the edit was generated from each one's own netlist. An OpenROAD
 session read the SS liberty and the database, sourced the edit and wrote the netlist (``openroad -no_init -threads
-1``)::
+1``). On route-6::
 
-  rtprio trial: 249 instances added          rtprio trial: 245 instances added
-  rtprio trial: 0 inputs of new cells open:  rtprio trial: 0 inputs of new cells open:
-  rtprio trial: 249 unplaced                 rtprio trial: 245 unplaced
+  rtprio trial: 249 instances added
+  rtprio trial: 0 inputs of new cells open:
+  rtprio trial: 249 unplaced
+
+On the base::
+
+  rtprio trial: 245 instances added
+  rtprio trial: 0 inputs of new cells open:
+  rtprio trial: 245 unplaced
 
 ``connect_pin`` takes a pin that the cell lacks without a warning. An earlier edit gave the class select's OA31 a
 pin ``B`` in place of ``B1``, which the open-input test of the session reported (four inputs open) and which the
