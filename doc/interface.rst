@@ -378,9 +378,9 @@ Real-time and best-effort ports at one bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A real-time port that can be granted (it holds a credit and an allowance, and its oldest request is for the bank)
-takes part in the round robin of all ports in its first cycle, and wins the bank over every best-effort port from
-the next cycle. It waits at most for that one grant and one grant to each other real-time port that waits for the
-bank, plus the bank's invalidate accesses and fills. A real-time hit with no other real-time request, invalidate
+wins the bank over every best-effort port from its second cycle. In its first cycle it takes part in the round robin
+of all ports, unless a real-time port waited for the bank the cycle before. It waits at most for that one grant and
+one grant to each other real-time port that waits for the bank, plus the bank's invalidate accesses and fills. A real-time hit with no other real-time request, invalidate
 access or fill in its bank is answered within 7 cycles under any best-effort load, and in 6 cycles when its port's
 requests to the bank follow each other with no gap.
 
