@@ -203,7 +203,7 @@ record in runs/.
      - The edit rebuilds the real-time candidates from registers and the few nets that it finds by their
        function, and holds a best-effort port back at its credit test, two gates after the head's bank bits. A real-time pointer with a hold path of its
        own would add 56 cells, so the base's pointer register serves it as in the specification.
-     - ``eco/rtprio_edits.py``: 245 cells (41 flops) on the base's routed database, 249 on route-6; both edited
+     - ``eco/rtprio_edits.py``: 245 cells (41 flops) on the base's final database, 249 on route-6; both edited
        netlists proved against the patched RTL's synthesis (runs/eco-rtprio-function.rst)
    * - P7. The class select made in the grant cycle needs every port's real-time request at the bank and the
        result back at every port before the arbiter. On route-6 at SS the hit writes that the requests depend on

@@ -3,7 +3,7 @@ eco-rtprio-function: real-time priority, function and netlist edit
 
 The real-time priority revision (specification, "Real-time priority") was written as ``eco/rtprio.patch`` on the
 frozen tree and checked by sign-off's function group on the patched copy. Its netlist edit, ``eco/rtprio_edits.tcl``,
-was applied to copies of route-6's routed database and of the base's routed database (``5_route.odb`` of the frozen
+was applied to copies of route-6's routed database and of the base's final database (``6_final.odb`` of the frozen
 RTL), and proved on both against the patched RTL's synthesis for every register that it can reach.
 
 Change
@@ -149,7 +149,7 @@ pointer register's output but its scan path moves to the pointer in use.
      - 243
      - 41
 
-The committed edit is generated from the base's routed netlist and takes 245 cells there, because the flow's repair
+The committed edit is generated from the base's final netlist and takes 245 cells there, because the flow's repair
 rebuilt port 7's hit write, which the edit builds again from the banks' hit registers. On route-6's netlist, an
 older synthesis of the same RTL, it takes 249. m7's estimate was about 225 cells against the ECO's 300 cells added or moved, which
 leaves 57 for the cells that the ECO flow moves. Neither those nor the project's count against the base database
@@ -161,8 +161,9 @@ New flops take the clock net of a named register of the same unit (``invalidate.
 Trials
 ------
 
-Route-6's ``6_final.odb`` and the base's ``5_route.odb`` (written at 05:00, before the base's ECO and finishing
-stages) were copied into the build folder, and the edit was generated from each one's own netlist. An OpenROAD
+Route-6's ``6_final.odb``, the base's ``5_route.odb`` and the base's ``6_final.odb`` were copied into the build
+folder, and the edit was generated from each one's own netlist. The base's routed and final netlists give the same
+edit. An OpenROAD
 session read the SS liberty and the database, sourced the edit and wrote the netlist (``openroad -no_init -threads
 1``). On route-6::
 
@@ -170,7 +171,7 @@ session read the SS liberty and the database, sourced the edit and wrote the net
   rtprio trial: 0 inputs of new cells open:
   rtprio trial: 249 unplaced
 
-On the base::
+On the base's final database::
 
   rtprio trial: 245 instances added
   rtprio trial: 0 inputs of new cells open:
@@ -184,12 +185,12 @@ that it returns.
 Two checks of the written netlist, both scripts in the build folder and not part of the project:
 
 * Scan path: the source register of every scan input, through buffers, is the same as in the database before the
-  edit (15,256 scan inputs on each, none changed). An earlier edit that moved every load of a pointer register's output also moved the scan
+  edit (15,256 scan inputs on each of the three, none changed). An earlier edit that moved every load of a pointer register's output also moved the scan
   inputs behind it, and the test reported 28 changed.
 * Equivalence with the patched RTL: the flow's synthesis of the patched tree, and the edited netlist, both with
   every flop, macro and clock gate cut into ports, compared by Yosys (``equiv_make``, ``equiv_simple``) on the next
   state of the 697 registers in the fan-out of the edit and on every output port. All 3,531 points were proved on
-  each database, in about 2.5 minutes. On the first version of the edit with two inputs of one pointer mux swapped, the same check
+  each of the three, in about 2.5 minutes each. On the first version of the edit with two inputs of one pointer mux swapped, the same check
   left 288 of 3,527 points unproven.
 
 Setup at SS was read on route-6's extracted wires (``clock_report_ss.spef``), with the new cells unplaced and their
@@ -213,11 +214,12 @@ cells' wires will take part of the 46.8 ps.
 Open
 ----
 
-* The committed edit is generated from the base's ``5_route.odb``. Its ECO and finishing stages were still
-  running, and their repair can rename nets that the edit names (the clock leaves, the cut points and the hit
-  writes), so the edit must be generated again from the final database's netlist: ``eco/rtprio_edits.py
-  build/flow/6_final.v eco/rtprio_edits.tcl``. Generated from the flow's synthesis alone, which is the same file,
-  byte for byte, as the base's, it names the unbuffered clock ``clk`` and two hit writes that the routed base lacks.
+* The committed edit is generated from the base's ``6_final.v`` as it stood at 05:14. A later change of the base
+  database can rename nets that the edit names (the clock leaves, the cut points and the hit writes), and then the
+  edit is generated again: ``eco/rtprio_edits.py build/flow/6_final.v eco/rtprio_edits.tcl``. Generated from the
+  flow's synthesis alone, which is the same file, byte for byte, as the base's, it names the unbuffered clock
+  ``clk`` and two hit writes that the routed base lacks.
+* Setup was read on route-6 only; the base's extracted wires were not at hand.
 * Placement, scan stitching, routing and timing of the edit are the ECO flow's. The cut points add two gates in
   front of the request crossbar, with 46.8 ps of setup slack left on route-6 before the new wires.
 * Sign-off's equivalence of the ECO database with the patched RTL, gate simulation and the cell count against the
