@@ -193,23 +193,28 @@ Two checks of the written netlist, both scripts in the build folder and not part
   each of the three, in about 2.5 minutes each. On the first version of the edit with two inputs of one pointer mux swapped, the same check
   left 288 of 3,527 points unproven.
 
-Setup at SS was read on route-6's extracted wires (``clock_report_ss.spef``), with the new cells unplaced and their
-nets without wires, so the figures leave out the new wires:
+Setup at SS was read on route-6's extracted wires (``clock_report_ss.spef``) and on the base's
+(``5_2_eco.spef``, which ``6_final.odb`` shares), with the new cells unplaced and their nets without wires, so the
+figures leave out the new wires:
 
 .. list-table::
    :header-rows: 1
 
-   * - worst path through the cut points
-     - setup slack, ps
+   * - worst paths through the eight cut points
+     - route-6, setup slack in ps
+     - base, setup slack in ps
    * - before the edit
      - 117.9 to 260.8
+     - 96.4 to 229.9
    * - edit with the netlist's own bank bits, three gates after them
      - -21.3 to 151.1
+     - not run
    * - edit with bank bits from the read slot register, two gates after them (committed)
      - 46.8 to 181.1
+     - 45.7 to 155.6
 
-The block's worst setup slack stays at -16.2 ps on this extraction, a path that the edit does not touch. The new
-cells' wires will take part of the 46.8 ps.
+The block's worst setup slack stays where it was, -16.2 ps on route-6 and +22.9 ps on the base, on paths that the
+edit does not touch. The new cells' wires will take part of the 45.7 ps.
 
 Open
 ----
@@ -219,8 +224,7 @@ Open
   edit is generated again: ``eco/rtprio_edits.py build/flow/6_final.v eco/rtprio_edits.tcl``. Generated from the
   flow's synthesis alone, which is the same file, byte for byte, as the base's, it names the unbuffered clock
   ``clk`` and two hit writes that the routed base lacks.
-* Setup was read on route-6 only; the base's extracted wires were not at hand.
 * Placement, scan stitching, routing and timing of the edit are the ECO flow's. The cut points add two gates in
-  front of the request crossbar, with 46.8 ps of setup slack left on route-6 before the new wires.
+  front of the request crossbar, with 45.7 ps of setup slack left on the base before the new wires.
 * Sign-off's equivalence of the ECO database with the patched RTL, gate simulation and the cell count against the
   base database were not run.
