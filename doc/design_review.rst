@@ -213,8 +213,9 @@ record in runs/.
        so a real-time hit takes at most 7 cycles under best-effort load (6 in a stream), and the cycle after a
        real-time burst passes with no grant.
      - ``+test=rtprio``, case "a real-time port's hits take at most 7 cycles under best-effort load on its bank, and
-       6 once it streams" (the first four hits within 7 cycles, the other 56 at exactly 6), passes; the setup slack of
-       the edited database is not yet known, as the ECO flow has not placed or routed it
+       6 once it streams" (the first four hits within 7 cycles, the other 56 at exactly 6), passes; on the base's
+       extraction at SS, with the new nets still without wires, the cut points keep 45.7 ps of setup slack
+       (runs/eco-rtprio-function.rst); the ECO flow has not placed or routed the edit
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
      - serious
