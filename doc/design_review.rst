@@ -200,9 +200,9 @@ record in runs/.
        and the head's valid bit are folded into the candidate logic, and in route-6's netlist the head's bank bits
        and one port's hit write are too, so the request select cannot be cut in at the candidates.
      - minor
-     - The edit rebuilds the real-time candidates from registers and the few nets that it finds by their
-       function, and holds a best-effort port back at its credit test, two gates after the head's bank bits. A real-time pointer with a hold path of its
-       own would add 56 cells, so the base's pointer register serves it as in the specification.
+     - The edit rebuilds the real-time candidates from registers and the few nets that it finds by their function, and
+       holds a best-effort port back at its credit test, two gates after the head's bank bits. A real-time pointer with
+       a hold path of its own would add 56 cells, so the base's pointer register serves it as in the specification.
      - ``eco/rtprio_edits.py``: 245 cells (41 flops) on the base's final database, 249 on route-6; both edited
        netlists proved against the patched RTL's synthesis (runs/eco-rtprio-function.rst)
    * - P7. The class select made in the grant cycle needs every port's real-time request at the bank and the
