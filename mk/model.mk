@@ -34,5 +34,19 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.checker
 	grep -q "No error found" $@.part || { echo "model $*: no verdict in $@.part"; exit 1; }
 	mv $@.part $@
 
+# the message model with the stage-2 kill of the s2kill revision, patched from the base model
+.PHONY: model-s2kill
+MODEL_DEADLOCK_mmu_messages_s2kill := stuck
+
+model-s2kill: $(MODEL_DIR)/mmu_messages_s2kill.log
+
+$(MODEL_DIR)/mmu_messages_s2kill.m: model/mmu_messages.m model/mmu_messages_s2kill.patch
+	mkdir -p $(MODEL_DIR)
+	patch -s -o - model/mmu_messages.m < model/mmu_messages_s2kill.patch > $@
+
+$(MODEL_DIR)/mmu_messages_s2kill.c: $(MODEL_DIR)/mmu_messages_s2kill.m mk/model.mk | model-tools
+	rumur --threads $(MODEL_THREADS) --pack-state off \
+	  --deadlock-detection $(MODEL_DEADLOCK_mmu_messages_s2kill) --output $@ $<
+
 # keep the including makefile's default goal
 .DEFAULT_GOAL := $(MODEL_GOAL)
