@@ -233,3 +233,61 @@ would have. A case that raised ``scan_en`` would open the gate in both designs, 
      - minor
      - The extra cycles are every cycle in which a port's request buffer holds a request for the bank.
      - no run can check it: the enable is a superset of the needed cycles either way
+
+Stage-2 kill revision
+---------------------
+
+Rows S1 to S5 were found by working cases through the specification's "Stage-2 kill" before the walker was changed: a
+walk before its first stage-2 read, at it and after its last, a by-IPA invalidate of another VMID, back-to-back
+invalidates and the sync after them. The sync showed no fault: a poisoned walk still responds, and the sync waits
+for it as for any request of the old epoch. The results come from the patched tree of ``eco/s2kill.patch`` (``make
+eco-tree-s2kill``), where the cases run in ``+test=sync +s2kill`` (``case_s2kill.svh``), and from ``make model-s2kill``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - S1. A walk translates table IPA T to P0 and reads the leaf of V0 from P0, which gives final IPA F. The walk
+       completes before the hypervisor maps T to a zeroed page and sends a by-IPA of T and a sync. The TLB entry of V0
+       records only F, so it survives, and V0 still hits after the sync although its table now holds no leaf. The kill
+       covers walks in flight, not entries made before.
+     - serious
+     - None in the block, because an entry would need the IPA of every table that its walk read. The specification
+       keeps the software rule for VAs whose translation changes and does not end at the invalidated IPA, and says
+       that the kill removes only the part of the rule that concerned walks in flight.
+     - no run can check it as a fault of the block. The message model keeps the clause that every changed VA ends at
+       the invalidated IPA in its by-IPA plan, and with one change in a run every mapped VA ends at its own table's
+       IPA, so the model cannot show the case
+   * - S2. A walk that hits its stage-1 walk-cache entry just before a by-IPA starts reads the leaf from the cached table
+       PA without any stage-2 read in the compare window, so a rule on stage-2 reads alone would not count it, and it
+       could fill the TLB from a table page that has changed.
+     - serious
+     - A stage-1 descriptor read counts as begun, whichever way the walk found its table, because the cached table PA
+       is the result of a stage-2 translation. The rule is written over walk steps rather than over reads on the AR
+       channel.
+     - the model variant's kill covers every walk past its table step, a stage-1 walk-cache hit included, and passes
+       (5,682,872 states); ``+test=sync +s2kill``, the held walks at their last stage-2 read, passes
+   * - S3. The start of each stage-2 translation after the first does not count in the walker's decode, so in that one
+       cycle a walk that has read tables is not compared as begun.
+     - minor
+     - No fix: the walk counted in the cycle before, and a by-IPA compare lasts more than 512 cycles, so no walk escapes.
+       The specification says so, to avoid a reader taking the cycle for a hole.
+     - ``+test=sync +s2kill``, the sweep across the end of the compare: every walk whose first read came by the cycle
+       of ``inv_ready`` is poisoned, passes
+   * - S4. A by-IPA of VMID 1 meets walks of VMID 2 and walks of VMID 0x13, whose context has stage 2 off. A rule on the
+       walk's progress alone would poison both.
+     - minor
+     - The kill is qualified by the fill block of by IPA, which matches the VMID, and by the walk's stage-2 enable.
+     - ``+test=sync +s2kill``, cases "another VMID" and "stage 2 off" in ``case_s2kill.svh``, pass
+   * - S5. Back-to-back by-IPA invalidates of one VMID, each followed by a walk that starts near its end. Every walk that
+       starts during either compare and reaches a stage-2 read in it is poisoned, so under a stream of by-IPA
+       invalidates a VMID's walks may never fill the TLB.
+     - minor
+     - No fix: responses are not delayed, only refills are lost, as they are under a stream of by-VMID invalidates
+       in the base. The interface states the cost.
+     - ``+test=sync +s2kill``, the sweep sends 15 by-IPA invalidates, each with two walks started around its end,
+       passes

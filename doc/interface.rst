@@ -443,6 +443,28 @@ costs one later refill. A by-IPA invalidate poisons a walk only when the walk's 
 whose final IPA does not match, but which translated a table address through the removed stage-2 mapping, is not
 poisoned. It loses its walk-cache fills, but it fills the TLB with the result that it read.
 
+A by-IPA invalidate against a walk, revision s2kill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the s2kill revision a by-IPA invalidate also poisons every walk of its VMID that has begun stage-2 reads, whatever
+IPA the walk is translating (the specification's "Stage-2 kill"). A walk has begun them once it has looked up the walk
+cache for a stage-2 translation, presented a stage-2 descriptor read, or read a descriptor through its stage-1
+walk-cache entry. The walk that the base leaves unpoisoned above, one that translated a table address through the
+removed mapping, is therefore poisoned, responds with the translation that it read and fills nothing. Its page misses
+again on its next request.
+
+A walk of another VMID, and a walk whose context has stage 2 off, is not poisoned by the rule. A walk that starts in the
+last two cycles of the compare, or later, presents its first stage-2 read after the compare has ended and is not
+poisoned. With ``ace_arready`` high and no other read pending, the first read of the last walk that is poisoned is
+handshaken in the cycle in which ``inv_ready`` rises after the invalidate, and that of the first walk left alone in
+the cycle after.
+
+Every walk of the VMID in flight during a by-IPA invalidate, started before it or during it, is refilled once. The
+responses, their order and the sync are as in the base. The exception named in "Invalidate channel and configuration"
+is narrowed to entries made before the invalidate: a by-IPA invalidate removes a TLB entry only by its final IPA and a
+stage-1 walk-cache entry only by the IPA of its level-3 table, so a translation that was completed through a table
+whose contents then changed can still be returned after the sync.
+
 An invalidate against a fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

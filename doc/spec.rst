@@ -719,6 +719,80 @@ request of the old epoch. By then every lookup that could have read an entry bef
 to P6, in a queue or in the output register, and every walk poisoned by an earlier invalidate has been taken by its
 core. A sync waits for a core that holds ``miss<i>_rsp_ready`` low.
 
+Stage-2 kill (revision s2kill)
+------------------------------
+
+The s2kill revision adds one term to the compare of an invalidate by IPA with walks. Such an invalidate also poisons
+every walk of its VMID that has begun stage-2 reads, whatever IPA the walk is translating. The term is compared in the
+same cycles as the others, from the edge at which the invalidate enters the execute register until its last
+write-back, and a match is registered at the next edge. The rest of "Poison and fill blocking" and all of "Sync" are
+unchanged.
+
+.. list-table:: Compare of by IPA with walks and fills, s2kill
+   :header-rows: 1
+
+   * - compared with
+     - poison (no TLB or walk-cache fill)
+     - walk-cache fill block
+   * - a walk
+     - VMID matches, and the walk has begun stage-2 reads or its final IPA is known and matches under the size mask
+     - VMID matches
+   * - a fill register
+     - as in the base, under the key of the fill that it holds
+     - as in the base
+
+A walk has begun stage-2 reads when its context has stage 2 enabled and its walker is in one of the steps marked below.
+A walk whose context has stage 2 off never begins them.
+
+.. list-table:: Walk steps
+   :header-rows: 1
+
+   * - step
+     - begun
+   * - idle, start (context read)
+     - no
+   * - stage-1 walk-cache lookup and its result
+     - no
+   * - start of a stage-2 translation (one cycle)
+     - no
+   * - stage-2 walk-cache lookup and its result
+     - yes
+   * - stage-2 descriptor read, its wait and its check
+     - yes
+   * - end of a stage-2 translation
+     - yes
+   * - stage-1 descriptor read, its wait and its check
+     - yes
+   * - finish (response and fills held until taken)
+     - yes
+
+The first step that counts is the walk's first stage-2 walk-cache lookup, or its first stage-2 descriptor read when
+the walk cache is not used. A walk that starts while an invalidate executes skips the lookups and presents its first
+stage-2 read two cycles after it starts. A walk that hits its stage-1 walk-cache entry goes straight on to a stage-1
+descriptor read, which counts, because the cached table PA is the result of a stage-2 translation.
+
+The start of each later stage-2 translation lasts one cycle and does not count. The walk counted in the cycle before,
+and a by-IPA compare lasts for more than 512 cycles, so the walks that the rule poisons are the same as if that cycle
+counted. A walk that ends with a fault fills no TLB entry, so whether it counts makes no difference.
+
+The walk-cache fill block of by IPA already covers every walk of the VMID, so the change adds nothing to it. The fill
+registers keep the base's compare, because their fills come from walks that completed before the compare could poison
+them. A poisoned walk still completes and responds, and a sync waits for its response as for any other request of the
+old epoch.
+
+Every walk of the VMID that is in flight while a by-IPA invalidate executes, including one that starts during it, is
+poisoned once it begins stage-2 reads and costs one refill. A walk that starts within the last two cycles of the
+compare reaches its first stage-2 read after the compare has ended, and is not poisoned.
+
+With the rule, an invalidate by IPA covers a remapped table page whatever its new contents, for every walk in flight.
+It does not cover entries made before the invalidate, because a TLB entry records only its final IPA and a stage-1
+walk-cache entry only the IPA of its level-3 table. Software that changes the contents of a table page must therefore
+still invalidate by VA, or by VMID, every VA whose translation changes and does not end at the invalidated IPA, and the
+rule for tables at levels 0 to 2 in "Walks" stands.
+
+The rule uses the walker's state and stage-2 enable registers, the walk's VMID and the executing invalidate's kind and
+VMID. It adds no register.
+
 Reset and initialization
 ------------------------
 

@@ -1,17 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -42,7 +42,8 @@
-       "tests/cases/model_sync_response.txt",
-       "tests/cases/model_va_walk_cache.txt",
-       "tests/cases/model_ipa_walk_cache.txt",
--      "tests/cases/model_fill_timing.txt"
-+      "tests/cases/model_fill_timing.txt",
-+      "tests/cases/model_s2kill_table_content.txt"
-     ],
-     "seconds": 10,
-     "plusargs": [
-@@ -51,7 +52,7 @@
+@@ -51,7 +51,7 @@
        "+test=walk_cache",
        "+test=invalidate",
        "+test=by_va",
@@ -57,10 +47,46 @@ diff -ruN a/tb/mmu_tb.sv b/tb/mmu_tb.sv
      finish_run();
    end
  
+diff -ruN a/tests/cases/case_model.svh b/tests/cases/case_model.svh
+--- a/tests/cases/case_model.svh
++++ b/tests/cases/case_model.svh
+@@ -100,13 +100,6 @@
+     int file;
+     string line;
+     string lines [$];
+-    string words [$];
+-    string later [$];
+-    int sweep_at;
+-    int sweep_from;
+-    int sweep_to;
+-    string sweep_name;
+-    string text;
+ 
+     file = $fopen({"tests/cases/", name, ".txt"}, "r");
+     if (file == 0) begin
+@@ -119,6 +112,18 @@
+       lines.push_back(line);
+     end
+     $fclose(file);
++    run_model_lines(name, lines);
++  endtask
++
++  task automatic run_model_lines(string name, string lines [$]);
++    string words [$];
++    string later [$];
++    int sweep_at;
++    int sweep_from;
++    int sweep_to;
++    string sweep_name;
++    string text;
++
+     note($sformatf("model case %s", name));
+ 
+     // a clean TLB and walk cache for VMID 1, and a table tree of the case's own
 diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 --- a/tests/cases/case_s2kill.svh
 +++ b/tests/cases/case_s2kill.svh
-@@ -0,0 +1,173 @@
+@@ -0,0 +1,203 @@
 +  // stage-2 kill: a by-IPA poisons every walk of its VMID that has begun stage-2 reads
 +
 +  // an IPA that no page of the world uses
@@ -218,6 +244,36 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +                      what, poisoned_latest, clean_earliest, S2KILL_LAST_POISONED_READ, S2KILL_LAST_POISONED_READ + 1));
 +  endtask
 +
++  // The counterexample of the message model with the by-IPA alone. The walk of V0 has begun stage-2 reads when the
++  // by-IPA of I0 executes, so it is poisoned whatever IPA it translates, fills nothing, and the request after the sync
++  // walks the new, zeroed table. The lines are kept here rather than in a case file, because the bench opens its case
++  // files from the project root, which holds the base's.
++  string table_content_lines [$] = '{
++    "page V0 0x000000400000",
++    "page I0 0x0000100000",
++    "page P0 0x0000800000",
++    "page P1 0x0000801000",
++    "context 1 stage2=on",
++    "level2 V0 I0",
++    "stage2 I0 P0",
++    "leaf P0 I0 global",
++    "junk P1",
++    "hold P0",
++    "request 0 V0 1",
++    "wait_read P0",
++    "leaf P1 invalid",
++    "stage2 I0 P1",
++    "inv ipa I0 4k",
++    "inv_idle",
++    "release P0",
++    "expect 0 V0 any",
++    "sync",
++    "wait_sync",
++    "junk P0",
++    "request 0 V0 1",
++    "expect 0 V0 fault=1"
++  };
++
 +  task automatic run_s2kill();
 +    note("stage-2 kill cases");
 +    memory_timing(2, 8, 100);
@@ -231,7 +287,7 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +    kill_boundary(104, "stage-2 kill boundary");
 +    case_next_page = 28'h000_2000;
 +    memory_timing(1, 1, 100);
-+    run_model_case("model_s2kill_table_content");
++    run_model_lines("s2kill table content", table_content_lines);
 +    check_walk_cache_used(space_a5, 106, "walk cache after the stage-2 kill");
 +  endtask
 diff -ruN a/tests/cases/case_walkers.svh b/tests/cases/case_walkers.svh
@@ -246,34 +302,3 @@ diff -ruN a/tests/cases/case_walkers.svh b/tests/cases/case_walkers.svh
    task automatic block_walker_fills(address_space space, int l1, string what);
      bit [47:0] pages [$];
      word_address_t holds [$];
-diff -ruN a/tests/cases/model_s2kill_table_content.txt b/tests/cases/model_s2kill_table_content.txt
---- a/tests/cases/model_s2kill_table_content.txt
-+++ b/tests/cases/model_s2kill_table_content.txt
-@@ -0,0 +1,27 @@
-+# The counterexample of the base, with the by-IPA alone. The walk of V0 has begun stage-2 reads
-+# when the by-IPA of I0 executes, so it is poisoned whatever IPA it translates, fills nothing,
-+# and the request after the sync walks the new, zeroed table.
-+page V0 0x000000400000
-+page I0 0x0000100000
-+page P0 0x0000800000
-+page P1 0x0000801000
-+context 1 stage2=on
-+level2 V0 I0
-+stage2 I0 P0
-+leaf P0 I0 global
-+junk P1
-+
-+hold P0
-+request 0 V0 1
-+wait_read P0
-+leaf P1 invalid
-+stage2 I0 P1
-+inv ipa I0 4k
-+inv_idle
-+release P0
-+expect 0 V0 any
-+sync
-+wait_sync
-+junk P0
-+request 0 V0 1
-+expect 0 V0 fault=1

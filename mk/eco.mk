@@ -13,12 +13,13 @@ $(ECO_DIR)/%/stamps/tree.sha256: FORCE
 	@cat eco/$*.patch $(ECO_FROZEN) | sha256sum | cmp -s - $@ || cat eco/$*.patch $(ECO_FROZEN) | sha256sum > $@
 
 # the copy is made afresh whenever the patch or a frozen file changes
-$(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256 eco/%.patch
+$(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256 eco/%.patch scripts/eco_design_paths.py
 	rm -rf $(ECO_DIR)/$*/tree
 	mkdir -p $(ECO_DIR)/$*/tree/tb $(ECO_DIR)/$*/tree/tests
 	cp -r rtl design.json $(ECO_DIR)/$*/tree/
 	cp -r tb/* $(ECO_DIR)/$*/tree/tb/
 	cp -r tests/cases $(ECO_DIR)/$*/tree/tests/
 	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/$*/tree < eco/$*.patch
+	python3 scripts/eco_design_paths.py $(ECO_DIR)/$*/tree
 
 $(addprefix eco-tree-,$(ECO_NAMES)): eco-tree-%: $(ECO_DIR)/%/tree/design.json
