@@ -218,6 +218,49 @@ The smallest fix is a software rule with no change to the block, given as the de
 holds it, and passes with it. Poisoning walks whose level-3 table IPA matches an invalidate by IPA would fix the case
 in hardware as well, at the cost of a second 28-bit compare in every walker, and is not modelled.
 
+Stage-2 kill variant
+--------------------
+
+The s2kill revision closes the counterexample in the block (the specification's "Stage-2 kill"). ``make model-s2kill``
+patches the message model with ``model/mmu_messages_s2kill.patch`` into ``build/model/mmu_messages_s2kill.m`` and runs
+it as ``make model`` runs the others. The patch makes two changes. The by-IPA poison compare also matches every walk
+past its table step, which in this model is the first step that reads through stage 2, and a stage-1 walk-cache hit
+takes the walk past that step as well. The by-IPA plan no longer requires that a changed table page keep its content,
+while it still requires that every VA whose translation changes end at the invalidated IPA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - result
+     - states
+     - rules fired
+     - run time (2 threads)
+   * - ``mmu_messages_s2kill``
+     - no error
+     - 5,682,872
+     - 20,604,671
+     - 37 to 38 s
+   * - the same plan without the kill
+     - TLB entry stale after a sync, the counterexample above
+     - 298,097
+     - 639,715
+     - 2 s
+   * - the kill only for walks that have not yet responded
+     - no error
+     - 5,682,872
+     - 20,604,671
+     - 37 s
+
+The variant finds no new counterexample, so no new bench case follows from it. The trace of the closed counterexample
+runs with the by-IPA invalidate alone in ``+test=sync +s2kill`` and passes on the s2kill revision, and fails on the base.
+
+The kill of a walk that has already responded and still holds its TLB fill survives its removal. With one change in a
+run, the only page that maps through a table is V0, whose final IPA is its own table's IPA, so the base's compare by
+final IPA already poisons that walk. For the same reason the model cannot show that a TLB entry completed before the
+invalidate survives it when its final IPA differs from the table's (row S1 of the design review), and the variant keeps
+the plan's clause on final IPAs.
+
 Checks of the models
 --------------------
 
