@@ -86,7 +86,7 @@ diff -ruN a/tests/cases/case_model.svh b/tests/cases/case_model.svh
 diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 --- a/tests/cases/case_s2kill.svh
 +++ b/tests/cases/case_s2kill.svh
-@@ -0,0 +1,203 @@
+@@ -0,0 +1,209 @@
 +  // stage-2 kill: a by-IPA poisons every walk of its VMID that has begun stage-2 reads
 +
 +  // an IPA that no page of the world uses
@@ -94,10 +94,11 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +    return {4'h1, 24'(random.next())};
 +  endfunction
 +
-+  // walks on every walker wait at a held read while a by-IPA of an unused IPA and its sync execute; the sync must
-+  // wait for them, and a poisoned walk fills nothing, so its page walks again afterwards
++  // Walks on every walker wait at a held read while an invalidate and its sync execute: a by-IPA of an unused IPA, or
++  // with by_va set a by-VA of another page in each walk's 2 MB region, which blocks the walk's walk-cache fills but
++  // must not poison it. The sync must wait for the walks, and a poisoned walk fills nothing, so its page walks again.
 +  task automatic kill_walkers(address_space space, bit [7:0] vmid, int l1, bit at_first_read, bit poisoned,
-+                              string what);
++                              string what, input bit by_va = 0);
 +    bit [47:0] pages [$];
 +    word_address_t holds [$];
 +    word_address_t path [$];
@@ -121,7 +122,11 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +      void'(send_va(i % PORTS, space, pages[i]));
 +    wait_all_reads(holds, mark, 3000, what);
 +    syncs_before = syncs_done;
-+    send_packet(packet_by_ipa(vmid, unused_ipa(), 0));
++    if (by_va)
++      foreach (pages[i])
++        send_packet(packet_by_va(vmid, space.asid, neighbour(pages[i]), 0));
++    else
++      send_packet(packet_by_ipa(vmid, unused_ipa(), 0));
 +    send_packet(packet_sync());
 +    wait_sync_taken(syncs_before + 1, 3000, what);
 +    tick(40);
@@ -143,7 +148,7 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +      error($sformatf("%s: %0d of %0d pages hit after their walks, which the by-IPA should have poisoned", what,
 +                      pages.size() - walked, pages.size()));
 +    if (!poisoned && walked != 0)
-+      error($sformatf("%s: %0d of %0d pages walked again, so the by-IPA poisoned walks that it must not", what, walked,
++      error($sformatf("%s: %0d of %0d pages walked again, so the invalidate poisoned walks that it must not", what, walked,
 +                      pages.size()));
 +  endtask
 +
@@ -284,6 +289,7 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +    kill_walkers(space_a7, 8'h01, 101, 0, 1, "stage-2 kill at the last stage-2 read");
 +    kill_walkers(space_b1, 8'h01, 102, 0, 0, "stage-2 kill of another VMID");
 +    kill_walkers(space_c3, 8'h13, 103, 1, 0, "stage-2 kill with stage 2 off");
++    kill_walkers(space_a9, 8'h01, 107, 0, 0, "no stage-2 kill by a by-VA of the same 2 MB region", 1);
 +    kill_boundary(104, "stage-2 kill boundary");
 +    case_next_page = 28'h000_2000;
 +    memory_timing(1, 1, 100);
