@@ -195,6 +195,12 @@ The same script was also sourced on this branch's synthesis of the frozen RTL, r
 passes over its 5,145 cells. The names and the flop polarity therefore hold for a netlist of the frozen RTL from
 ``flow/synth.tcl``, not only for route-6's.
 
+``flow/synth.tcl`` on the patched tree's RTL gives 86,752 cells against 86,686 for the frozen RTL, and 15,256 flops in
+both, so the revision adds no register. Synthesis from the RTL shares the walker's VMID compare with the existing
+poison logic, which the edit of the routed netlist cannot reach by name, hence 113 cells there against 66 here. The
+patched netlist is ``build/flow/synth_s2kill.v`` in this branch's build folder; sign-off's equivalence will want it,
+or its own run of the same command, as ``files.synth``.
+
 On route-6 at SS with its extracted parasitics and ideal clocks, the poison registers' D pins have 127.6 to 474.1 ps of
 setup slack and the ``cache_block`` registers' D pins 361.7 to 568.0 ps. The edit adds an OR2 to the first and an AND5
 and the OR2 to the second. Timing after the edit was not measured, because the new cells are not placed.
