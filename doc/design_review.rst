@@ -270,7 +270,8 @@ eco-tree-s2kill``), where the cases run in ``+test=sync +s2kill`` (``case_s2kill
        is the result of a stage-2 translation. The rule is written over walk steps rather than over reads on the AR
        channel.
      - the model variant's kill covers every walk past its table step, a stage-1 walk-cache hit included, and passes
-       (5,682,872 states); ``+test=sync +s2kill``, the held walks at their last stage-2 read, passes
+       (5,682,872 states); ``+test=sync +s2kill``, case "after a stage-1 walk-cache hit" (walks held at the leaf read
+       that follows the hit, 8 of 8 poisoned), passes
    * - S3. The start of each stage-2 translation after the first does not count in the walker's decode, so in that one
        cycle a walk that has read tables is not compared as begun.
      - minor

@@ -86,7 +86,7 @@ diff -ruN a/tests/cases/case_model.svh b/tests/cases/case_model.svh
 diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 --- a/tests/cases/case_s2kill.svh
 +++ b/tests/cases/case_s2kill.svh
-@@ -0,0 +1,209 @@
+@@ -0,0 +1,224 @@
 +  // stage-2 kill: a by-IPA poisons every walk of its VMID that has begun stage-2 reads
 +
 +  // an IPA that no page of the world uses
@@ -96,9 +96,11 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +
 +  // Walks on every walker wait at a held read while an invalidate and its sync execute: a by-IPA of an unused IPA, or
 +  // with by_va set a by-VA of another page in each walk's 2 MB region, which blocks the walk's walk-cache fills but
-+  // must not poison it. The sync must wait for the walks, and a poisoned walk fills nothing, so its page walks again.
++  // must not poison it. With from_cache set, a walk of a neighbour page first fills each region's stage-1 entry, and
++  // the walks are held at the leaf read that follows their stage-1 hit, with no stage-2 read of their own. The sync
++  // must wait for the walks, and a poisoned walk fills nothing, so its page walks again.
 +  task automatic kill_walkers(address_space space, bit [7:0] vmid, int l1, bit at_first_read, bit poisoned,
-+                              string what, input bit by_va = 0);
++                              string what, input bit by_va = 0, input bit from_cache = 0);
 +    bit [47:0] pages [$];
 +    word_address_t holds [$];
 +    word_address_t path [$];
@@ -106,8 +108,16 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +    longint syncs_before;
 +    int walked;
 +    fresh_pages(space, 0, l1, WALKERS, pages);
++    if (from_cache) begin
++      foreach (pages[i])
++        void'(send_va(i % PORTS, space, map_page(space, neighbour(pages[i]), 0)));
++      wait_quiet(3000, what);
++      tick(30);
++    end
 +    foreach (pages[i]) begin
-+      if (at_first_read) begin
++      if (from_cache) begin
++        holds.push_back(leaf_of(space, pages[i]));
++      end else if (at_first_read) begin
 +        path.delete();
 +        model.cold_path(space.request(pages[i]), model.generation, path);
 +        holds.push_back(path[0]);
@@ -121,6 +131,10 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +    foreach (pages[i])
 +      void'(send_va(i % PORTS, space, pages[i]));
 +    wait_all_reads(holds, mark, 3000, what);
++    if (from_cache)
++      foreach (pages[i])
++        if (read_seen(leaf_of(space, pages[i], 2), mark))
++          error($sformatf("%s: the walk of %h read its level-2 descriptor, not its stage-1 entry", what, pages[i]));
 +    syncs_before = syncs_done;
 +    if (by_va)
 +      foreach (pages[i])
@@ -287,6 +301,7 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +    sync_and_wait(3000, "clean walk cache");
 +    kill_walkers(space_a5, 8'h01, 100, 1, 1, "stage-2 kill at the first read");
 +    kill_walkers(space_a7, 8'h01, 101, 0, 1, "stage-2 kill at the last stage-2 read");
++    kill_walkers(space_a9, 8'h01, 108, 0, 1, "stage-2 kill after a stage-1 walk-cache hit", 0, 1);
 +    kill_walkers(space_b1, 8'h01, 102, 0, 0, "stage-2 kill of another VMID");
 +    kill_walkers(space_c3, 8'h13, 103, 1, 0, "stage-2 kill with stage 2 off");
 +    kill_walkers(space_a9, 8'h01, 107, 0, 0, "no stage-2 kill by a by-VA of the same 2 MB region", 1);

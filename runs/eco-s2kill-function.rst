@@ -32,8 +32,8 @@ RTL and bench
    * - ``tb/mmu_tb.sv``, ``design.json``
      - the include, the ``+s2kill`` switch and the run's plusargs; the bench keeps its 12 runs, the limit
 
-The cases hold a walk on every walker at its first read (just past its first stage-2 step) or at its last stage-2 read,
-and send a by-IPA of an unused IPA and a sync. The sync must wait for the held walks, and after it every page of VMID 1
+The cases hold a walk on every walker at its first read (just past its first stage-2 step), at its last stage-2 read,
+or at the leaf read that follows a stage-1 walk-cache hit, and send a by-IPA of an unused IPA and a sync. The sync must wait for the held walks, and after it every page of VMID 1
 must walk again. Walks of VMID 2, walks of VMID 0x13 (stage 2 off) and walks that meet a by-VA of another page of their
 2 MB region must hit. A sweep starts two walks a cycle apart around the end of each of 15 by-IPA invalidates, and
 checks that the walk whose first read is handshaken in the cycle in which ``inv_ready`` rises is the last one poisoned.
@@ -100,6 +100,8 @@ walker and run in ``+test=sync +s2kill``:
      - caught: the sweep's last poisoned walk read 1 cycle after ``inv_ready`` rose, expected 0
    * - ``state >= S2_WAIT``
      - caught: the sweep's last poisoned walk read 1 cycle before, expected 0
+   * - stage-1 descriptor read, wait and check not counted
+     - caught: "after a stage-1 walk-cache hit", 8 of 8 pages hit after their walks
    * - ``block_match`` replaced by ``inv_active`` (VMID not compared)
      - caught: "stage-2 kill of another VMID", 8 of 8 pages walked again
    * - ``stage2_kill`` stuck at 0
