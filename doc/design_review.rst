@@ -237,11 +237,11 @@ would have. A case that raised ``scan_en`` would open the gate in both designs, 
 Stage-2 kill revision
 ---------------------
 
-Rows S1 to S5 were found by working cases through the specification's "Stage-2 kill" before the walker was changed: a
-walk before its first stage-2 read, at it and after its last, a by-IPA invalidate of another VMID, back-to-back
-invalidates and the sync after them. The sync showed no fault: a poisoned walk still responds, and the sync waits
-for it as for any request of the old epoch. The results come from the patched tree of ``eco/s2kill.patch`` (``make
-eco-tree-s2kill``), where the cases run in ``+test=sync +s2kill`` (``case_s2kill.svh``), and from ``make model-s2kill``.
+Rows S1 to S5 were found by working cases through the specification's "Stage-2 kill": a walk before its first
+stage-2 read, at it and after its last, a by-IPA invalidate of another VMID, back-to-back invalidates and the sync after
+them. The sync showed no fault: a poisoned walk still responds, and the sync waits for it as for any request of the old
+epoch. The results come from the patched tree of ``eco/s2kill.patch`` (``make eco-tree-s2kill``), where the cases run in
+``+test=sync +s2kill`` (``case_s2kill.svh``), and from ``make model-s2kill``.
 
 .. list-table::
    :header-rows: 1

@@ -33,13 +33,14 @@ RTL and bench
      - the include, the ``+s2kill`` switch and the run's plusargs; the bench keeps its 12 runs, the limit
 
 The cases hold a walk on every walker at its first read (just past its first stage-2 step), at its last stage-2 read,
-or at the leaf read that follows a stage-1 walk-cache hit, and send a by-IPA of an unused IPA and a sync. The sync must wait for the held walks, and after it every page of VMID 1
-must walk again. Walks of VMID 2, walks of VMID 0x13 (stage 2 off) and walks that meet a by-VA of another page of their
+or at the leaf read that follows a stage-1 walk-cache hit, and send a by-IPA of an unused IPA and a sync. The sync
+must wait for the held walks, and after it every page of VMID 1 must walk again. Walks of VMID 2, walks of VMID 0x13 (stage 2 off) and walks that meet a by-VA of another page of their
 2 MB region must hit. A sweep starts two walks a cycle apart around the end of each of 15 by-IPA invalidates, and
 checks that the walk whose first read is handshaken in the cycle in which ``inv_ready`` rises is the last one poisoned.
 The message model's counterexample then runs with the by-IPA invalidate alone.
 
-On a bench built with the base walker and the new cases, the held walks of VMID 1 hit after the sync (8 of 8, twice),
+On a bench built with the base walker and the cases of commit ``ec099f5`` (before the by-VA and stage-1 hit cases
+were added), the held walks of VMID 1 hit after the sync (8 of 8, twice),
 the sweep finds no poisoned walk, and the counterexample returns the old PA after the sync::
 
   ERROR cycle 7352: stage-2 kill at the first read: 8 of 8 pages hit after their walks, which the by-IPA should have poisoned
@@ -105,7 +106,7 @@ walker and run in ``+test=sync +s2kill``:
    * - ``block_match`` replaced by ``inv_active`` (VMID not compared)
      - caught: "stage-2 kill of another VMID", 8 of 8 pages walked again
    * - ``stage2_kill`` stuck at 0
-     - caught: both held cases, the sweep and the model trace
+     - caught: the three held cases of VMID 1, the sweep and the model trace
    * - kind not compared (``block_match & stage2_begun``)
      - survived the first version of the cases; caught after "a by-VA of the same 2 MB region" was added, 8 of 8 pages
        walked again
