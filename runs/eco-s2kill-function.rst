@@ -60,7 +60,9 @@ check failed on the new case file (``1 named files do not exist``), and the benc
 The rule now rewrites the copy's paths to name the tree's own files (``scripts/eco_design_paths.py``), and the bench
 keeps its new trace inline, because it opens its case files from the project root.
 
-``signoff run signoff/mmu_s2kill.toml --only lock,design,bench,coverage,mutants --out build/signoff/s2kill-function -j 2``:
+``signoff run signoff/mmu_s2kill.toml --only lock,design,bench,coverage,mutants --out build/signoff/s2kill-function -j 2``
+at commit ``c4e1a7b``, which ends in SIGNOFF PARTIAL with every check that it ran passed (the same figures came from the
+two earlier runs, before the by-VA and the stage-1 hit cases were added):
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +84,7 @@ The two survivors are those of the base (design review, the paragraph on commit 
 gate with its test enable stuck at 1, and bit 3 of the walker state stuck at 0 in the compare for S1_RESULT. The run's
 line of ``+test=sync,s2kill``::
 
-  cycle 21098: stage-2 kill boundary: 8 walks poisoned, first read up to 0 cycles from inv_ready; 22 not, from 1 cycles
+  cycle 22096: stage-2 kill boundary: 8 walks poisoned, first read up to 0 cycles from inv_ready; 22 not, from 1 cycles
 
 Own mutants
 -----------
