@@ -138,8 +138,8 @@ Netlist edit
 of registers: each walker's ``poison`` and ``cache_block`` registers, its ``state[3:0]`` and ``stage2_on``, its VMID
 (``bank[0].tlb_bank.fill_bundle[w][75:68]``, the name that synthesis gave the walker's request register), and the
 executing invalidate's ``inv_active``, ``inv_kind[1]`` and ``inv_vmid[7:0]`` (``bank[0].tlb_bank.fill_compare.*``).
-All 130 registers are in route-6's ``6_final.v`` and in this branch's synthesis of the frozen RTL by ``flow/synth.tcl``
-(``build/flow/synth.v``).
+All 130 registers are in route-6's ``6_final.v`` and in this branch's synthesis of the frozen RTL by ``flow/synth.tcl``,
+which is byte for byte the synthesis of the routed base now being built.
 
 Synthesis maps every register to a flop whose D carries the next state and whose QN the inverted value, so the new
 gates read QN. "Has begun stage-2 reads" comes from the state and stage-2 enable registers, and no flop is added. The
