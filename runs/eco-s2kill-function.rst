@@ -200,6 +200,10 @@ The same script was also sourced on this branch's synthesis of the frozen RTL, r
 passes over its 5,145 cells. The names and the flop polarity therefore hold for a netlist of the frozen RTL from
 ``flow/synth.tcl``, not only for route-6's.
 
+The routed base of the frozen RTL was finished at 05:27 UTC. On a copy of its ``6_final.odb`` the script took the
+database from 527,711 to 527,824 instances, 113 added, with no pin open, and the proof passes over 5,145 cells. All 130
+registers are in its ``6_final.v``.
+
 ``flow/synth.tcl`` on the patched tree's RTL gives 86,752 cells against 86,686 for the frozen RTL, and 15,256 flops in
 both, so the revision adds no register. Synthesis from the RTL shares the walker's VMID compare with the existing
 poison logic, which the edit of the routed netlist cannot reach by name, hence 113 cells there against 66 here. The
@@ -216,8 +220,7 @@ Not run
 - Sign-off's gatesim, equiv and rtl on the patched tree, and every layout check: they need the ECO database and the
   resynthesised patched RTL, which the ECO flow (``flow/eco_functional.tcl``) and the layout part of
   ``signoff/mmu_s2kill.toml`` provide later. The proof above is an own check of the edited cones only.
-- The edit on the routed base of the frozen RTL (``/work/main/build/flow``), which was still being built. It was tried
-  on route-6 and on this branch's synthesis.
+- Timing of the edit on the routed base: its slack at the poison and ``cache_block`` D pins was measured on route-6 only.
 - Timing, placement, routing and the cell count by the project's script after the edit: the new cells are unplaced
   until the ECO flow places them.
 - The message model with more than one change in a run, which row S1 would need; the case stays argued, not checked.
