@@ -22,3 +22,115 @@ $(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256 eco/%.patch
 	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/$*/tree < eco/$*.patch
 
 $(addprefix eco-tree-,$(ECO_NAMES)): eco-tree-%: $(ECO_DIR)/%/tree/design.json
+
+# the patched RTL, synthesised by the base's own script in a scratch folder of its own: the script writes to
+# build/flow relative to where it runs, and so leaves the base's netlist alone
+$(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/tree/design.json flow/synth.tcl flow/abc_speed.script flow/config.tcl
+	rm -rf $(ECO_DIR)/$*/synth
+	mkdir -p $(ECO_DIR)/$*/synth/build/flow
+	ln -s $(CURDIR)/flow $(ECO_DIR)/$*/synth/flow
+	cd $(ECO_DIR)/$*/synth && \
+	  FLOW_RTL="$$(ls $(CURDIR)/$(ECO_DIR)/$*/tree/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')" \
+	  $(FLOW_YOSYS) -c flow/synth.tcl > synth.log 2>&1 || { tail -n 30 synth.log; exit 1; }
+	@grep -E '^ +[0-9]+ .* cells$$' $(ECO_DIR)/$*/synth/build/flow/reports/synth_stat.txt
+	cp $(ECO_DIR)/$*/synth/build/flow/synth.v $@
+
+# The ECO on the base's routed database: edits, placement and scan in one session, routing and fill in a second
+# without timing data, extraction and timing in a third. ECO_BASE names another base folder (6_final.odb,
+# 6_final.def and 5_2_eco.spef), e.g. for the trial.
+ECO_THREADS ?= $(FLOW_THREADS)
+ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
+ECO_BASE ?= $(FLOW_DIR)
+ECO_LIMIT := 300
+ECO_TRIAL_BASE ?= build/route6
+ECO_LAYOUTS := $(ECO_NAMES) trial
+ECO_SCRIPTS := flow/eco_functional.tcl flow/config.tcl flow/timing.tcl flow/gds.py constraints/mmu_func.sdc
+
+define eco_layout
+	@mkdir -p $(ECO_DIR)/$(1)/flow/logs
+	@for part in edit route report; do \
+	  echo "eco: $(1) $$part"; \
+	  ECO=$(1) ECO_PART=$$part ECO_BASE=$(2)/6_final.odb ECO_SPEF=$(2)/5_2_eco.spef ECO_EDITS=$(3) \
+	    $(ECO_OPENROAD) flow/eco_functional.tcl > $(ECO_DIR)/$(1)/flow/logs/$$part.log 2>&1 || \
+	    { tail -n 30 $(ECO_DIR)/$(1)/flow/logs/$$part.log; echo "eco: $(1) $$part failed"; exit 1; }; \
+	  grep '^eco:' $(ECO_DIR)/$(1)/flow/logs/$$part.log | tail -n 4; \
+	done
+endef
+
+$(addprefix $(ECO_DIR)/,$(addsuffix /flow/6_final.gds,$(ECO_NAMES))): $(ECO_DIR)/%/flow/6_final.gds: \
+  $(ECO_BASE)/6_final.gds eco/%_edits.tcl $(ECO_SCRIPTS)
+	$(call eco_layout,$*,$(ECO_BASE),eco/$*_edits.tcl)
+
+$(ECO_DIR)/trial/flow/6_final.gds: $(ECO_TRIAL_BASE)/6_final.odb tests/cases/eco_trial_edits.tcl $(ECO_SCRIPTS)
+	$(call eco_layout,trial,$(ECO_TRIAL_BASE),tests/cases/eco_trial_edits.tcl)
+
+# cells added, removed, resized and moved, and nets rerouted, against the base's final DEF
+$(ECO_DIR)/%/flow/reports/eco_count.txt: $(ECO_DIR)/%/flow/6_final.gds scripts/eco_count.py
+	set -o pipefail; python3 scripts/eco_count.py --limit $(ECO_LIMIT) --out $(ECO_DIR)/$*/flow/reports/count \
+	  $(if $(filter trial,$*),$(ECO_TRIAL_BASE),$(ECO_BASE))/6_final.def $(ECO_DIR)/$*/flow/6_final.def | \
+	  tee $@.part
+	mv $@.part $@
+
+.PHONY: eco-trial $(addprefix eco-,$(ECO_NAMES)) $(addprefix eco-signoff-,$(ECO_NAMES)) \
+  $(addprefix eco-count-,$(ECO_LAYOUTS)) $(addprefix eco-scan-sim-,$(ECO_LAYOUTS)) \
+  $(addprefix eco-clock-report-,$(ECO_LAYOUTS)) $(addprefix eco-vt-share-,$(ECO_LAYOUTS)) \
+  $(addprefix eco-xsim-,$(ECO_NAMES)) $(addprefix eco-count-broken-,$(ECO_LAYOUTS))
+
+$(addprefix eco-,$(ECO_NAMES)): eco-%: eco-tree-% $(ECO_DIR)/%/synth.v $(ECO_DIR)/%/flow/reports/eco_count.txt
+eco-trial: $(ECO_DIR)/trial/flow/reports/eco_count.txt
+
+$(addprefix eco-count-,$(ECO_LAYOUTS)): eco-count-%: $(ECO_DIR)/%/flow/reports/eco_count.txt
+	@cat $<
+
+# the count must fail a copy of the ECO's final DEF with 301 more cells moved by one site
+$(addprefix eco-count-broken-,$(ECO_LAYOUTS)): eco-count-broken-%: $(ECO_DIR)/%/flow/reports/eco_count.txt
+	python3 tests/cases/eco_count_shift.py $(ECO_DIR)/$*/flow/6_final.def $(ECO_DIR)/$*/broken.def 301
+	@if python3 scripts/eco_count.py --limit $(ECO_LIMIT) \
+	    $(if $(filter trial,$*),$(ECO_TRIAL_BASE),$(ECO_BASE))/6_final.def $(ECO_DIR)/$*/broken.def \
+	    > $(ECO_DIR)/$*/broken_count.txt; then \
+	  cat $(ECO_DIR)/$*/broken_count.txt; echo "eco: the count passed 301 more moved cells"; exit 1; fi
+	@cat $(ECO_DIR)/$*/broken_count.txt
+	@grep -q 'cells added or moved, over the limit of $(ECO_LIMIT)$$' $(ECO_DIR)/$*/broken_count.txt || \
+	  { echo "eco: the count failed the shifted copy for another reason"; exit 1; }
+	@echo "eco: the count fails 301 more moved cells, as it must"
+
+# the project's own checks on each revision's layout
+$(addprefix eco-scan-sim-,$(ECO_LAYOUTS)): eco-scan-sim-%: $(SCAN_CELLS)/cells.v $(ECO_DIR)/%/flow/6_final.gds
+	tests/scan/scan_check.sh $(ECO_DIR)/$*/flow/6_final.v $(ECO_DIR)/$*/scan $(SCAN_CELLS)
+
+$(addprefix eco-clock-report-,$(ECO_LAYOUTS)): eco-clock-report-%: $(ECO_DIR)/%/flow/6_final.gds
+	DB=$(ECO_DIR)/$*/flow/6_final.odb CORNER=SS $(FLOW_OPENROAD) scripts/clock_report.tcl
+	DB=$(ECO_DIR)/$*/flow/6_final.odb CORNER=FF $(FLOW_OPENROAD) scripts/clock_report.tcl
+
+$(addprefix eco-vt-share-,$(ECO_LAYOUTS)): eco-vt-share-%: $(ECO_DIR)/%/flow/6_final.gds
+	DB=$(ECO_DIR)/$*/flow/6_final.odb $(FLOW_OPENROAD) scripts/vt_share.tcl
+
+# four-state reset simulation of the patched RTL, with the patched tree's memory models
+$(addprefix eco-xsim-,$(ECO_NAMES)): eco-xsim-%: $(XSIM_DIR)/clock_gate.v $(ECO_DIR)/%/tree/design.json
+	tests/xsim/xsim_check.sh $(ECO_DIR)/$*/xsim $(XSIM_DIR)/clock_gate.v \
+	  $(addprefix $(ECO_DIR)/$*/tree/,$(XSIM_MODELS)) \
+	  $$(cd $(ECO_DIR)/$*/tree && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
+	    tr ' ' '\n' | sed 's|^|$(ECO_DIR)/$*/tree/|')
+
+# the [power] table of signoff/mmu.toml, shared by the ECO configurations
+signoff/mmu_power.toml: $(FLOW_DIR)/reports/power_sources.toml
+	cp $< $@
+power-sources: signoff/mmu_power.toml
+
+# sign-off of an ECO revision: the command on its layout, then the project's own checks
+ECO_OWN := eco-count eco-count-broken eco-scan-sim eco-clock-report eco-vt-share eco-xsim
+
+$(addprefix eco-signoff-,$(ECO_NAMES)): eco-signoff-%: eco-% signoff/mmu_power.toml
+	@mkdir -p build/signoff
+	@failed=""; \
+	echo "eco-signoff: signoff run signoff/mmu_$*.toml"; \
+	signoff run signoff/mmu_$*.toml -j $(FLOW_THREADS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	tail -n 1 build/signoff/$*.log; \
+	tail -n 1 build/signoff/$*.log | grep -q '^SIGNOFF PASS' || failed="signoff"; \
+	for check in $(ECO_OWN); do \
+	  echo "eco-signoff: make $$check-$*"; \
+	  $(MAKE) --no-print-directory $$check-$* > build/signoff/$*-$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 3 build/signoff/$*-$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: $* not signed off, failed: $$failed"; exit 1; fi; \
+	echo "eco-signoff: $* signed off"

@@ -1,0 +1,695 @@
+source flow/config.tcl
+source flow/timing.tcl
+suppress_message STA 1212
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco [setting ECO ""]
+if {$eco eq ""} {
+  error "eco: ECO names no change"
+}
+set eco_dir [setting ECO_DIR build/eco/$eco/flow]
+set eco_reports $eco_dir/reports
+file mkdir $eco_reports
+set part [setting ECO_PART edit]
+set start [clock seconds]
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+proc write_list {file items} {
+  set channel [open $file w]
+  puts $channel [join $items \n]
+  close $channel
+}
+proc read_list {file} {
+  set channel [open $file]
+  set items [split [string trim [read $channel]] \n]
+  close $channel
+  return $items
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc is_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$part eq "edit"} {
+  set base_db [setting ECO_BASE build/flow/6_final.odb]
+  set base_spef [setting ECO_SPEF build/flow/5_2_eco.spef]
+  set edits [setting ECO_EDITS eco/${eco}_edits.tcl]
+  foreach file [list $base_db $base_spef $edits] {
+    if {![file exists $file]} {
+      error "eco: no $file"
+    }
+  }
+
+  read_corners
+  read_db $base_db
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_constraints
+  set_dont_use $place_dont_use
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+  # fill comes back after routing
+  remove_fillers
+
+  # the design before the change
+  set before {}
+  set places {}
+  set clock_pins {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set before $name [[$inst getMaster] getName]
+    dict set places $name [$inst getLocation]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        dict set clock_pins $name/[[$iterm getMTerm] getName] [[$iterm getNet] getName]
+      }
+    }
+  }
+  set clock_nets [lsort -unique [dict values $clock_pins]]
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  global_route -start_incremental -allow_congestion
+  read_spef -corner ss $base_spef
+  read_spef -corner ff $base_spef
+  puts "eco: base read after [elapsed]"
+
+  # The network edit commands warn and return 0 on a name that matches nothing, so each one is checked here and an
+  # edit list with a wrong name stops the run. make_net of this OpenROAD appends a number to the name that it is
+  # given (eco_trial_mix became eco_trial_mix66445), so nets are made in the database under their own names.
+  foreach command {make_instance make_net connect_pin disconnect_pin replace_cell} {
+    rename $command checked_$command
+    proc $command {args} [string map [list COMMAND $command] {
+      set result [checked_COMMAND {*}$args]
+      if {$result eq "0" || $result eq "NULL"} {
+        error "eco: COMMAND $args failed"
+      }
+      return $result
+    }]
+  }
+  proc make_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+      error "eco: make_net $name: the net exists"
+    }
+    return [odb::dbNet_create $block $name]
+  }
+  source $edits
+  foreach command {make_instance make_net connect_pin disconnect_pin replace_cell} {
+    rename $command {}
+    rename checked_$command $command
+  }
+
+  # what the edits changed
+  set added {}
+  set resized {}
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $before $name]} {
+      dict set added $name $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      dict set resized $name $inst
+    }
+  }
+  set removed {}
+  foreach name [dict keys $before] {
+    if {![dict exists $present $name]} {
+      lappend removed $name
+    }
+  }
+  puts "eco: edits add [dict size $added] cells, remove [llength $removed], resize [dict size $resized]"
+  foreach inst [dict values $added] {
+    if {[$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED"} {
+      error "eco: new cell [$inst getName] is placed already"
+    }
+  }
+
+  # clock tree untouched: no clock pin changes its net, no new cell drives a clock pin, new registers on leaves
+  set clock_errors {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin $name/[[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[dict exists $clock_pins $pin]} {
+        if {$net eq "NULL" || [$net getName] ne [dict get $clock_pins $pin]} {
+          lappend clock_errors "$pin left clock net [dict get $clock_pins $pin]"
+        }
+      } elseif {$net eq "NULL" || [$net getName] ni $clock_nets} {
+        lappend clock_errors "$pin is on no clock leaf of the tree"
+      }
+    }
+  }
+  foreach inst [dict values $added] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend clock_errors "[$inst getName] is a clock gate"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+            lappend clock_errors "[$inst getName] drives clock pin [[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+        }
+      }
+    }
+  }
+  if {[llength $clock_errors]} {
+    puts [join [lmap error $clock_errors {string cat "eco: " $error}] \n]
+    error "eco: the edits change the clock tree"
+  }
+
+  # new cells near the centroid of the pins that they connect
+  # Nets of more than 40 pins (scan enable, resets) say little about where a cell belongs.
+  set core [$block getCoreArea]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  proc pin_centroid {inst placed} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] eq "CLOCK" ||
+          [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst && [dict exists $placed [$cell getName]]} {
+          lassign [dict get $placed [$cell getName]] cx cy
+          set x [expr {$x + $cx}]
+          set y [expr {$y + $cy}]
+          incr count
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]]} {
+      set box [$inst getBBox]
+      dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  # cells that only reach other new cells take their place in a later round
+  set waiting [dict keys $added]
+  for {set round 0} {[llength $waiting] && $round < 10} {incr round} {
+    set found {}
+    foreach name $waiting {
+      set centre [pin_centroid [dict get $added $name] $placed]
+      if {[llength $centre]} {
+        dict set found $name $centre
+      }
+    }
+    if {![dict size $found]} {
+      break
+    }
+    dict for {name centre} $found {
+      dict set placed $name $centre
+    }
+    set waiting [lmap name $waiting {expr {[dict exists $found $name] ? [continue] : $name}}]
+  }
+  if {[llength $waiting]} {
+    error "eco: no placed pin reaches [join $waiting {, }]"
+  }
+  dict for {name inst} $added {
+    lassign [dict get $placed $name] x y
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  # A cell resized to another outline is legalised with the new ones. One of the same outline (a threshold swap)
+  # keeps its place and wires.
+  proc master_outline {master} {
+    return [list [$master getWidth] [$master getHeight]]
+  }
+  set free [dict keys $added]
+  dict for {name inst} $resized {
+    if {[master_outline [[ord::get_db] findMaster [dict get $before $name]]] ne [master_outline [$inst getMaster]]} {
+      lappend free $name
+    }
+  }
+
+  set free_lookup {}
+  foreach name $free {
+    dict set free_lookup $name 1
+  }
+  proc legalise {block free_lookup} {
+    global place_padding
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $free_lookup [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -global -left $place_padding -right $place_padding
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  legalise $block $free_lookup
+  puts "eco: [llength $free] cells placed after [elapsed]"
+
+  # scan: each new register goes into the chain just ahead of the nearest register on its clock leaf
+  set stitched 0
+  dict for {name inst} $added {
+    if {![is_register $inst]} {
+      continue
+    }
+    foreach pin {SI SE} {
+      if {[$inst findITerm $pin] eq "NULL"} {
+        error "eco: new register $name has no $pin pin"
+      }
+      if {[pin_net $inst $pin] ne "NULL"} {
+        error "eco: $pin of new register $name is connected already"
+      }
+    }
+    set clock [pin_net $inst CLK]
+    lassign [dict get $placed $name] x y
+    set best {}
+    foreach iterm [$clock getITerms] {
+      set other [$iterm getInst]
+      if {[dict exists $added [$other getName]] || [$other findITerm SI] eq "NULL" ||
+          [pin_net $other SI] eq "NULL" || [pin_net $other SE] eq "NULL"} {
+        continue
+      }
+      lassign [dict get $placed [$other getName]] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $other $distance]
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no scan register on [$clock getName] for $name"
+    }
+    set next [lindex $best 0]
+    set shift_in [pin_net $next SI]
+    set output [pin_net $inst QN]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "${name}_scan_q"]
+      [$inst findITerm QN] connect $output
+    }
+    [$next findITerm SI] disconnect
+    [$inst findITerm SI] connect $shift_in
+    [$next findITerm SI] connect $output
+    [$inst findITerm SE] connect [pin_net $next SE]
+    puts "eco: $name shifts into [$next getName] ([$clock getName])"
+    incr stitched
+  }
+  puts "eco: $stitched new registers stitched"
+
+  # timing of the new logic
+  # Only paths through new cells are judged. New nets have no parasitics until they are routed, which makes setup
+  # look better and hold worse than it will be, so setup keeps the flow's margin at global routing and hold the
+  # base ECO stage's.
+  set eco_hold_margin_ps [setting ECO_HOLD_MARGIN 5]
+  proc new_slack {added kind} {
+    set worst ""
+    foreach name [dict keys $added] {
+      foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_$kind]
+        if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+    }
+    return $worst
+  }
+  proc report_new {added when} {
+    set setup [new_slack $added max]
+    set hold [new_slack $added min]
+    puts "eco: new logic $when: setup [expr {$setup eq "" ? "none" : $setup}] ps,\
+      hold [expr {$hold eq "" ? "none" : $hold}] ps"
+    return [list $setup $hold]
+  }
+  set before_repair {}
+  dict for {name inst} $added {
+    dict set before_repair $name [[$inst getMaster] getName]
+  }
+  lassign [report_new $added placed] setup hold
+
+  if {$setup ne "" && $setup < $route_setup_margin_ps} {
+    # every cell and net of the base is held, so only new cells are sized and only their nets buffered
+    set held_insts {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+      }
+    }
+    set new_nets {}
+    foreach inst [dict values $added] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set new_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && ![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+    if {[catch {repair_timing -setup -setup_margin $route_setup_margin_ps -sequence "sizeup,vt_swap" \
+        -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_last_gasp} message]} {
+      puts "eco: sizing stopped: $message"
+    }
+    lassign [report_new $added sized] setup hold
+    if {$setup < $route_setup_margin_ps && [catch {repair_timing -setup -setup_margin $route_setup_margin_ps \
+        -skip_gate_cloning -skip_pin_swap -skip_last_gasp} message]} {
+      puts "eco: buffering stopped: $message"
+    }
+    lassign [report_new $added buffered] setup hold
+    foreach inst $held_insts {
+      $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
+  }
+
+  # Hold is mended one endpoint at a time. repair_timing takes every hold miss of the base too, and with the base
+  # held it stopped on a new net (RSZ-3009).
+  set endpoints {}
+  foreach inst [dict values $added] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[is_register $inst] && [[$iterm getMTerm] getName] in {D SI}} {
+        dict set endpoints "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      }
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[is_register [$load getInst]] && [[$load getMTerm] getName] in {D SI}} {
+            dict set endpoints "[[$load getInst] getName]/[[$load getMTerm] getName]" 1
+          }
+        }
+      }
+    }
+  }
+  set hold_buffers 0
+  foreach endpoint [dict keys $endpoints] {
+    for {set count 0} {$count < 4} {incr count} {
+      set slack [get_property [get_pins $endpoint] slack_min]
+      if {$slack eq "INF" || $slack >= $eco_hold_margin_ps} {
+        break
+      }
+      insert_buffer -load_pins [get_pins $endpoint] -buffer_cell $port_buffer -buffer_name eco_hold \
+        -net_name eco_hold
+      incr hold_buffers
+    }
+  }
+  puts "eco: $hold_buffers hold buffers"
+
+  set grown 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![dict exists $added $name]} {
+      dict set added $name $inst
+      dict set free_lookup $name 1
+      lappend free $name
+      incr grown
+    } elseif {[dict exists $added $name] && [dict get $before_repair $name] ne [[$inst getMaster] getName]} {
+      incr grown
+    }
+  }
+  if {$grown} {
+    legalise $block $free_lookup
+  }
+  lassign [report_new $added final] setup hold
+  write_list $eco_reports/eco_slack.txt [list "new_setup_slack_ps $setup" "new_hold_slack_ps $hold"]
+
+  # nets of moved cells and nets whose pins changed lose their wires
+  set nets {}
+  foreach name $free {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && ![dict exists $nets $name] && (![dict exists $pins_before $name] ||
+        [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set nets $name $net
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # the global router drops the wires of every net that it routes again, so the others keep theirs aside
+  set kept {}
+  foreach inst [dict values $resized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
+        dict set kept [$net getName] [list $net [$net getWire]]
+        [$net getWire] detach
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  foreach {net wire} [concat {*}[dict values $kept]] {
+    $wire attach $net
+  }
+  global_connect
+  puts "eco: [dict size $nets] nets to route after [elapsed]"
+
+  write_list $eco_reports/eco_moved.txt $free
+  write_list $eco_reports/eco_nets.txt [dict keys $nets]
+  write_db $eco_dir/5_eco_placed.odb
+  puts "eco: placed database written after [elapsed]"
+  exit 0
+}
+
+if {$part eq "route"} {
+  read_db $eco_dir/5_eco_placed.odb
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [read_list $eco_reports/eco_nets.txt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  set moved [lmap name [read_list $eco_reports/eco_moved.txt] {$block findInst $name}]
+
+  # Every other net is held as special wiring while the router runs, and gets its own wire and guides back after
+  # (the base ECO stage's method: the router reworks every regular net of the block in its first pass). Held wires
+  # on M1 and M2 over a moved cell can leave its pins no access but through them, so those nets are routed again.
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  array set bins {}
+  foreach inst $moved {
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign $cell x1 y1 x2 y2
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+      for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+        lappend bins($x,$y) $cell
+      }
+    }
+  }
+  proc over_moved {x1 y1 x2 y2} {
+    global bin bins
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+      for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+        if {[info exists bins($x,$y)]} {
+          foreach cell $bins($x,$y) {
+            lassign $cell cx1 cy1 cx2 cy2
+            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  set held {}
+  set released 0
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set boxes {}
+    set over 0
+    $path_itr begin $wire
+    while {!$over && [$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getBottomLayer]
+          lappend boxes [list $via [$point getX] [$point getY]]
+        } else {
+          set layer [$shape getTechLayer]
+          lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        if {[$layer getName] in {M1 M2} &&
+            [over_moved [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set over 1
+          break
+        }
+      }
+    }
+    if {$over} {
+      odb::dbWire_destroy $wire
+      dict set nets [$net getName] $net
+      incr released
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $boxes {
+      odb::dbSBox_create $swire {*}$box NONE
+    }
+    $wire detach
+    $net setSpecial
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+    }
+    $net clearGuides
+    lappend held $net $wire $swire $guides
+  }
+  puts "eco: $released nets over moved cells routed again"
+  puts "eco: [expr {[llength $held] / 4}] nets held, [dict size $nets] left to the router, after [elapsed]"
+
+  # the router stops with signal 11 when the first routing's pin access points are still stored
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  file delete -force $eco_reports/eco_drc.rpt
+  detailed_route -output_drc $eco_reports/eco_drc.rpt -verbose 1
+  puts "eco: detailed routing done after [elapsed]"
+
+  set rect [odb::new_Rect 0 0 0 0]
+  foreach {net wire swire guides} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    foreach {layer via_layer x1 y1 x2 y2 congested jumper term} $guides {
+      $rect init $x1 $y1 $x2 $y2
+      set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+  puts "eco: held nets restored after [elapsed]"
+
+  # fill and stream out, as the finish stage does
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  write_db $eco_dir/6_final.odb
+  write_def $eco_dir/6_final.def
+  write_verilog $eco_dir/6_final.v
+  set lefs [join [concat [list $tech_lef] $cell_lefs $macro_lefs] ,]
+  set gds [join $cell_gds ,]
+  exec klayout -zz -rd def=$eco_dir/6_final.def -rd lefs=$lefs -rd gds=$gds -rd layer_map=$layer_map \
+    -rd out=$eco_dir/6_final.gds -r flow/gds.py >@ stdout 2>@ stderr
+  puts "eco: final database and GDS written after [elapsed]"
+  exit 0
+}
+
+if {$part eq "report"} {
+  read_corners
+  read_db $eco_dir/6_final.odb
+  set ::clock_tree_built 1
+  read_constraints
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $eco_dir/6_final.spef
+  read_spef $eco_dir/6_final.spef
+  set report [open $eco_reports/eco_timing.txt w]
+  foreach corner {ss ff} {
+    puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
+    puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+  }
+  set channel [open $eco_reports/eco_drc.rpt]
+  puts $report "router_violations [regexp -all {violation type} [read $channel]]"
+  close $channel
+  close $report
+  report_checks -path_delay max -group_path_count 5 -corner ss > $eco_reports/eco_paths.txt
+  report_checks -path_delay min -group_path_count 5 -corner ff >> $eco_reports/eco_paths.txt
+  exit 0
+}
+
+error "eco: ECO_PART $part is none of edit, route, report"
