@@ -309,6 +309,47 @@ if {$part eq "edit"} {
   legalise $block $free_lookup
   puts "eco: [llength $free] cells placed after [elapsed]"
 
+  # flops of each chain, traced back from scan_out through scan flops and the buffers of the shift path
+  proc chain_lengths {block} {
+    global scan_chains
+    set lengths {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+      set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+      set count 0
+      while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq "NULL"} {
+          if {[$block findBTerm "scan_in\[$chain\]"] ni [$net getBTerms]} {
+            error "eco: chain $chain ends at [$net getName], not at scan_in"
+          }
+          break
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+          incr count
+          set net [pin_net $inst SI]
+        } else {
+          set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+          if {[llength $inputs] != 1} {
+            error "eco: chain $chain passes [$inst getName], neither a scan flop nor a buffer"
+          }
+          set net [[lindex $inputs 0] getNet]
+        }
+        if {$net eq "NULL" || $count > 100000} {
+          error "eco: chain $chain is broken at [$inst getName]"
+        }
+      }
+      lappend lengths $count
+    }
+    return $lengths
+  }
+  set lengths_before [chain_lengths $block]
+
   # scan: each new register goes into the chain just ahead of the nearest register on its clock leaf
   set stitched 0
   dict for {name inst} $added {
@@ -355,6 +396,22 @@ if {$part eq "edit"} {
     puts "eco: $name shifts into [$next getName] ([$clock getName])"
     incr stitched
   }
+  set lengths [chain_lengths $block]
+  set lines {}
+  set chain_growth 0
+  for {set chain 0} {$chain < [llength $lengths]} {incr chain} {
+    set length [lindex $lengths $chain]
+    set base_length [lindex $lengths_before $chain]
+    lappend lines "chain $chain $length"
+    incr chain_growth [expr {$length - $base_length}]
+    if {$length != $base_length} {
+      puts "eco: chain $chain from $base_length to $length flops"
+    }
+  }
+  if {$chain_growth != $stitched} {
+    error "eco: $stitched new registers stitched, but the chains grew by $chain_growth"
+  }
+  write_list $eco_reports/eco_scan_lengths.txt $lines
   puts "eco: $stitched new registers stitched"
 
   # timing of the new logic

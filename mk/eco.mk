@@ -96,7 +96,8 @@ $(addprefix eco-count-broken-,$(ECO_LAYOUTS)): eco-count-broken-%: $(ECO_DIR)/%/
 
 # the project's own checks on each revision's layout
 $(addprefix eco-scan-sim-,$(ECO_LAYOUTS)): eco-scan-sim-%: $(SCAN_CELLS)/cells.v $(ECO_DIR)/%/flow/6_final.gds
-	tests/scan/scan_check.sh $(ECO_DIR)/$*/flow/6_final.v $(ECO_DIR)/$*/scan $(SCAN_CELLS)
+	tests/scan/scan_check.sh $(ECO_DIR)/$*/flow/6_final.v $(ECO_DIR)/$*/scan $(SCAN_CELLS) \
+	  $(ECO_DIR)/$*/flow/reports/eco_scan_lengths.txt
 
 $(addprefix eco-clock-report-,$(ECO_LAYOUTS)): eco-clock-report-%: $(ECO_DIR)/%/flow/6_final.gds
 	DB=$(ECO_DIR)/$*/flow/6_final.odb CORNER=SS $(FLOW_OPENROAD) scripts/clock_report.tcl
@@ -109,8 +110,7 @@ $(addprefix eco-vt-share-,$(ECO_LAYOUTS)): eco-vt-share-%: $(ECO_DIR)/%/flow/6_f
 $(addprefix eco-xsim-,$(ECO_NAMES)): eco-xsim-%: $(XSIM_DIR)/clock_gate.v $(ECO_DIR)/%/tree/design.json
 	tests/xsim/xsim_check.sh $(ECO_DIR)/$*/xsim $(XSIM_DIR)/clock_gate.v \
 	  $(addprefix $(ECO_DIR)/$*/tree/,$(XSIM_MODELS)) \
-	  $$(cd $(ECO_DIR)/$*/tree && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
-	    tr ' ' '\n' | sed 's|^|$(ECO_DIR)/$*/tree/|')
+	  $$(python3 scripts/eco_files.py $(ECO_DIR)/$*/tree)
 
 # the [power] table of signoff/mmu.toml, shared by the ECO configurations
 signoff/mmu_power.toml: $(FLOW_DIR)/reports/power_sources.toml

@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--models", nargs="+", default=[])
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lengths", help="expected length of each chain, 'chain N LENGTH' a line, after an ECO")
     arguments = parser.parse_args()
 
     findings = []
@@ -168,6 +169,19 @@ def main():
     if chains.count == 0:
         findings.append("scan_in and scan_out are missing or of different widths")
     expected = expected_lengths(len(chains.scan_flops), chains.count)
+    # an ECO stitches its new flops next to registers of their clock leaf, so its own record gives the lengths
+    if arguments.lengths:
+        given = {}
+        with open(arguments.lengths) as file:
+            for line in file:
+                words = line.split()
+                if len(words) != 3 or words[0] != "chain":
+                    findings.append(f"unread line in {arguments.lengths}: {line.strip()}")
+                    continue
+                given[int(words[1])] = int(words[2])
+        if sorted(given) != list(range(chains.count)):
+            findings.append(f"{arguments.lengths} does not give every chain from 0 to {chains.count - 1}")
+        expected = [given.get(chain, 0) for chain in range(chains.count)]
     for chain, (flops, inversions, broken) in enumerate(chains.chains):
         if broken:
             findings.append(f"chain {chain} is broken {len(flops)} flops before scan_out: {broken}")

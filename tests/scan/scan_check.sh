@@ -4,6 +4,7 @@ set -uo pipefail
 netlist=$1
 work=$2
 cells=$3
+lengths=${4:+--lengths $4}
 models="tests/scan/clock_gate.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v"
 
 fail() {
@@ -14,12 +15,13 @@ fail() {
 
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -f "$cells/cells.v" ] || fail "no cell models in $cells"
+[ -z "${4:-}" ] || [ -f "$4" ] || fail "no chain lengths $4"
 rm -rf "$work"
 mkdir -p "$work"
 
 # chains by netlist connectivity
 python3 tests/scan/scan_chains.py --netlist "$netlist" --out "$work" \
-  --models "$cells/cells.v" $models --liberty "$cells"/*.lib 2>&1 | tee "$work/trace.log"
+  --models "$cells/cells.v" $models --liberty "$cells"/*.lib $lengths 2>&1 | tee "$work/trace.log"
 trace=${PIPESTATUS[0]}
 [ -f "$work/chains.dat" ] && [ -f "$work/netlist.v" ] || fail "the trace wrote no chain table"
 
