@@ -29,21 +29,29 @@ layout-picture: finish
 	python3 scripts/layout_picture.py build/flow/6_final.def doc/images/mmu_layout.png 2.2 \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-# Whole sign-off: every stage rebuilt as its inputs require, the command on the finished layout, then the project's
-# own checks of what the command does not measure. Only SIGNOFF PASS with every own check passing is signed off.
+# Whole sign-off of the three revisions: the base, with every stage rebuilt as its inputs require, the command on its
+# layout and the project's own checks of what the command does not measure; then each functional ECO on the base's
+# routed database (make eco-signoff-NAME). Only SIGNOFF PASS with every own check passing is signed off.
 SIGNOFF_OWN := clock-report clock-report-broken vt-share vt-share-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xsim xsim-broken
 
 signoff: finish power-sources
 	@mkdir -p build/signoff
-	@failed=""; \
+	@failed=""; base=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) > build/signoff/run.log 2>&1; \
 	tail -n 1 build/signoff/run.log; \
-	tail -n 1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || failed="signoff"; \
+	tail -n 1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || base="signoff"; \
 	for check in $(SIGNOFF_OWN); do \
 	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || base="$$base $$check"; \
 	  tail -n 3 build/signoff/$$check.log; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: not signed off, failed: $$failed"; exit 1; fi; \
-	echo "signoff: signed off"
+	if [ -n "$$base" ]; then echo "signoff: base not signed off, failed: $$base"; failed="base"; \
+	else echo "signoff: base signed off"; fi; \
+	for eco in $(ECO_NAMES); do \
+	  echo "signoff: make eco-signoff-$$eco"; \
+	  $(MAKE) --no-print-directory eco-signoff-$$eco > build/signoff/eco-$$eco.log 2>&1 || failed="$$failed $$eco"; \
+	  grep -E '^(SIGNOFF|eco-signoff:|eco:) ' build/signoff/eco-$$eco.log | tail -n 2; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off: $$failed"; exit 1; fi; \
+	echo "signoff: base and $(ECO_NAMES) signed off"

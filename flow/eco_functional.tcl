@@ -412,6 +412,16 @@ if {$part eq "edit"} {
     error "eco: $stitched new registers stitched, but the chains grew by $chain_growth"
   }
   write_list $eco_reports/eco_scan_lengths.txt $lines
+
+  # Sign-off's frozen clock tree counts each new register as a change, so the ECO's configuration includes this list
+  # of them.
+  set registers {}
+  dict for {name inst} $added {
+    if {[is_register $inst]} {
+      lappend registers "\"[string map {\\ {}} $name]\""
+    }
+  }
+  write_list $eco_reports/eco_frozen.toml [list {[frozen]} "except = \[[join $registers {, }]\]"]
   puts "eco: $stitched new registers stitched"
 
   # timing of the new logic
