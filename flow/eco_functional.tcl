@@ -128,12 +128,27 @@ if {$part eq "edit"} {
     if {[$block findNet $name] ne "NULL"} {
       error "eco: make_net $name: the net exists"
     }
-    return [odb::dbNet_create $block $name]
+    odb::dbNet_create $block $name
+    return $name
   }
   source $edits
   foreach command {make_instance make_net connect_pin disconnect_pin replace_cell} {
     rename $command {}
     rename checked_$command $command
+  }
+
+  # A new net named like an instance is renamed: extraction takes such a net's nodes for pins of the cell
+  # (route-6's scan enable buffers).
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] && ![$net isSpecial] && [$block findInst $name] ne "NULL"} {
+      set new_name ${name}_net
+      for {set index 1} {[$block findNet $new_name] ne "NULL"} {incr index} {
+        set new_name ${name}_net$index
+      }
+      $net rename $new_name
+      puts "eco: net $name renamed $new_name, apart from the cell of that name"
+    }
   }
 
   # what the edits changed

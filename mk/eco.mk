@@ -23,6 +23,8 @@ $(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256 eco/%.patch
 
 $(addprefix eco-tree-,$(ECO_NAMES)): eco-tree-%: $(ECO_DIR)/%/tree/design.json
 
+.PRECIOUS: $(ECO_DIR)/%/tree/design.json $(ECO_DIR)/%/synth.v $(ECO_DIR)/%/flow/6_final.gds
+
 # the patched RTL, synthesised by the base's own script in a scratch folder of its own: the script writes to
 # build/flow relative to where it runs, and so leaves the base's netlist alone
 $(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/tree/design.json flow/synth.tcl flow/abc_speed.script flow/config.tcl
@@ -114,7 +116,8 @@ $(addprefix eco-xsim-,$(ECO_NAMES)): eco-xsim-%: $(XSIM_DIR)/clock_gate.v $(ECO_
 
 # the [power] table of signoff/mmu.toml, shared by the ECO configurations
 signoff/mmu_power.toml: $(FLOW_DIR)/reports/power_sources.toml
-	cp $< $@
+	{ echo "# the base's [power] table for the ECO configurations, copied by make power-sources (mk/eco.mk)"; \
+	  cat $<; } > $@
 power-sources: signoff/mmu_power.toml
 
 # sign-off of an ECO revision: the command on its layout, then the project's own checks
