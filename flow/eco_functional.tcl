@@ -10,7 +10,7 @@ proc setting {name default} {
 }
 set eco [setting ECO ""]
 if {$eco eq ""} {
-  error "eco: ECO names no change"
+  error "eco: ECO must name the change"
 }
 set eco_dir [setting ECO_DIR build/eco/$eco/flow]
 set eco_reports $eco_dir/reports
@@ -85,12 +85,10 @@ if {$part eq "edit"} {
 
   # the design before the change
   set before {}
-  set places {}
   set clock_pins {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set before $name [[$inst getMaster] getName]
-    dict set places $name [$inst getLocation]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
         dict set clock_pins $name/[[$iterm getMTerm] getName] [[$iterm getNet] getName]
@@ -139,6 +137,7 @@ if {$part eq "edit"} {
 
   # A new net named like an instance is renamed: extraction takes such a net's nodes for pins of the cell
   # (route-6's scan enable buffers).
+  set renamed 0
   foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $pins_before $name] && ![$net isSpecial] && [$block findInst $name] ne "NULL"} {
@@ -147,8 +146,11 @@ if {$part eq "edit"} {
         set new_name ${name}_net$index
       }
       $net rename $new_name
-      puts "eco: net $name renamed $new_name, apart from the cell of that name"
+      incr renamed
     }
+  }
+  if {$renamed} {
+    puts "eco: $renamed new nets named like a cell renamed NAME_net"
   }
 
   # what the edits changed
@@ -219,8 +221,6 @@ if {$part eq "edit"} {
   # new cells near the centroid of the pins that they connect
   # Nets of more than 40 pins (scan enable, resets) say little about where a cell belongs.
   set core [$block getCoreArea]
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
   proc pin_centroid {inst placed} {
     set x 0
     set y 0
@@ -447,7 +447,11 @@ if {$part eq "edit"} {
   proc new_slack {added kind} {
     set worst ""
     foreach name [dict keys $added] {
-      foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+      set pins [get_pins -quiet -of_objects [get_cells -quiet $name]]
+      if {![llength $pins]} {
+        error "eco: the timer finds no pin of $name"
+      }
+      foreach pin $pins {
         set slack [get_property $pin slack_$kind]
         if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
           set worst $slack
