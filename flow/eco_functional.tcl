@@ -473,46 +473,90 @@ if {$part eq "edit"} {
   }
   lassign [report_new $added placed] setup hold
 
-  if {$setup ne "" && $setup < $route_setup_margin_ps} {
-    # every cell and net of the base is held, so only new cells are sized and only their nets buffered
-    set held_insts {}
-    foreach inst [$block getInsts] {
-      if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_insts $inst
+  # Setup is mended by sizing: each new cell on a failing path takes the next faster member of its family (the SLVT
+  # flavor, then the next drive strength), all at once, for up to three rounds. repair_timing with the base held
+  # took every setup miss of the block (1,144 on rtprio's edit on route-6) and had not finished its first endpoint
+  # after ten minutes, and trying each size of each cell in turn took as long.
+  proc cell_slack {name} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $name]] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
       }
     }
-    set new_nets {}
-    foreach inst [dict values $added] {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set new_nets [[$iterm getNet] getName] 1
+    return $worst
+  }
+  proc speed_rank {master} {
+    regexp {x([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> drive flavor
+    return [expr {2 * $drive + ($flavor eq "SL")}]
+  }
+  proc faster {master} {
+    global place_dont_use
+    if {![regexp {^(.+)x[0-9]+f?_ASAP7_75t_(L|SL)$} $master -> stem]} {
+      return {}
+    }
+    set rank [speed_rank $master]
+    set next {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        set name [$candidate getName]
+        if {![regexp "^${stem}x\[0-9\]+f?_ASAP7_75t_(L|SL)\$" $name]} {
+          continue
+        }
+        set allowed 1
+        foreach pattern $place_dont_use {
+          if {[string match $pattern $name]} {
+            set allowed 0
+          }
+        }
+        set candidate_rank [speed_rank $name]
+        if {$allowed && $candidate_rank > $rank && ($next eq "" || $candidate_rank < [speed_rank $next])} {
+          set next $name
         }
       }
     }
-    set held_nets {}
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && ![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
+    return $next
+  }
+  set sized 0
+  # a round that leaves setup worse (larger loads on the base's drivers) is taken back, and sizing stops
+  for {set round 1} {$round <= 3 && $setup ne "" && $setup < $route_setup_margin_ps} {incr round} {
+    set changed {}
+    dict for {name inst} $added {
+      set slack [cell_slack $name]
+      if {$slack ne "" && $slack < $route_setup_margin_ps} {
+        set next [faster [[$inst getMaster] getName]]
+        if {$next ne ""} {
+          dict set changed $name [[$inst getMaster] getName]
+          replace_cell [get_cells $name] $next
+        }
       }
     }
-    if {[catch {repair_timing -setup -setup_margin $route_setup_margin_ps -sequence "sizeup,vt_swap" \
-        -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_last_gasp} message]} {
-      puts "eco: sizing stopped: $message"
+    set previous [list $setup $hold]
+    lassign [report_new $added "sizing round $round ([dict size $changed] cells)"] setup hold
+    if {$setup < [lindex $previous 0]} {
+      dict for {name master} $changed {
+        replace_cell [get_cells $name] $master
+      }
+      lassign $previous setup hold
+      puts "eco: sizing round $round taken back"
+      break
     }
-    lassign [report_new $added sized] setup hold
-    if {$setup < $route_setup_margin_ps && [catch {repair_timing -setup -setup_margin $route_setup_margin_ps \
-        -skip_gate_cloning -skip_pin_swap -skip_last_gasp} message]} {
-      puts "eco: buffering stopped: $message"
+    if {![dict size $changed]} {
+      break
     }
-    lassign [report_new $added buffered] setup hold
-    foreach inst $held_insts {
-      $inst setDoNotTouch 0
+  }
+  dict for {name inst} $added {
+    if {[[$inst getMaster] getName] ne [dict get $before_repair $name]} {
+      incr sized
     }
-    foreach net $held_nets {
-      $net setDoNotTouch 0
-    }
+  }
+  if {$sized} {
+    puts "eco: $sized new cells sized"
+  }
+  if {$setup ne "" && $setup < $route_setup_margin_ps} {
+    puts "eco: the new logic misses setup, with the margin of $route_setup_margin_ps ps, by\
+      [format %.1f [expr {$route_setup_margin_ps - $setup}]] ps"
   }
 
   # Hold is mended one endpoint at a time. repair_timing takes every hold miss of the base too, and with the base

@@ -250,6 +250,45 @@ The scan check on the trial's netlist (``tests/scan/scan_check.sh``, 1,084 shift
 the placement's band lengths (956 and 946 flops against 954 and 948) and passed 16 of 16 with the ECO's lengths. The
 count failed a copy of the trial's DEF with 301 more cells moved by one site (306 over the limit of 300).
 
+Real edit lists on route-6
+--------------------------
+
+The edit part was run on route-6 with the edit lists committed on the two ECOs' branches, copied to this build
+folder. s2kill's list names registers only, so it was run as committed. rtprio's list finds some combinational nets
+by function in a given netlist, so it was generated again from route-6's ``6_final.v`` by its own generator
+(``eco/rtprio_edits.py``), which gave 233 cells in place of the 211 for the frozen RTL's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s2kill
+     - rtprio
+   * - cells added (registers)
+     - 113 (0)
+     - 233 (37)
+   * - chains grown
+     - none
+     - 6, 7 and 8, from 954 to 969, 967 and 963 flops
+   * - new logic after placement, setup and hold
+     - 98.1 ps, 23.3 ps
+     - -326.5 ps, 8.3 ps
+   * - nets to route
+     - 243
+     - RTPRIO_NETS
+   * - edit part, peak memory
+     - 3.1 min, 5.3 GB
+     - RTPRIO_TIME
+
+s2kill's list makes every net under its cell's name (``make_instance s2kill_active`` and ``make_net s2kill_active``).
+The edit part renames all 113 of them ``NAME_net``, since extraction takes a net's nodes for the pins of a cell of the
+same name, as it did on route-6's scan enable buffers.
+
+RTPRIO_TEXT
+
+Neither list was routed. The base's own detailed routing started at 04:14, and the routing part of the s2kill run,
+started at the same moment, was stopped while it read the database.
+
 Not run or open
 ---------------
 
