@@ -610,6 +610,15 @@ if {$part eq "edit"} {
     legalise $block $free_lookup
   }
   lassign [report_new $added final] setup hold
+  set outputs {}
+  foreach name [dict keys $added] {
+    lappend outputs {*}[get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
+  }
+  if {[llength $outputs]} {
+    report_checks -path_delay max -through $outputs -corner ss -fields {fanout cap slew} \
+      > $eco_reports/eco_new_paths.txt
+    report_checks -path_delay min -through $outputs -corner ff >> $eco_reports/eco_new_paths.txt
+  }
   write_list $eco_reports/eco_slack.txt [list "new_setup_slack_ps $setup" "new_hold_slack_ps $hold"]
 
   # nets of moved cells and nets whose pins changed lose their wires

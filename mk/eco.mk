@@ -42,7 +42,7 @@ $(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/tree/design.json flow/synth.tcl flow/abc_spee
 # 6_final.def and 5_2_eco.spef), e.g. for the trial.
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
-ECO_BASE ?= $(FLOW_DIR)
+ECO_BASE ?= build/flow
 ECO_LIMIT := 300
 ECO_TRIAL_BASE ?= build/route6
 ECO_LAYOUTS := $(ECO_NAMES) trial
@@ -115,7 +115,7 @@ $(addprefix eco-xsim-,$(ECO_NAMES)): eco-xsim-%: $(XSIM_DIR)/clock_gate.v $(ECO_
 	  $$(python3 scripts/eco_files.py $(ECO_DIR)/$*/tree)
 
 # the [power] table of signoff/mmu.toml, shared by the ECO configurations
-signoff/mmu_power.toml: $(FLOW_DIR)/reports/power_sources.toml
+signoff/mmu_power.toml: build/flow/reports/power_sources.toml
 	{ echo "# the base's [power] table for the ECO configurations, copied by make power-sources (mk/eco.mk)"; \
 	  cat $<; } > $@
 power-sources: signoff/mmu_power.toml

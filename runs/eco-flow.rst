@@ -273,18 +273,26 @@ by function in a given netlist, so it was generated again from route-6's ``6_fin
    * - new logic after placement, setup and hold
      - 98.1 ps, 23.3 ps
      - -326.5 ps, 8.3 ps
+   * - new logic after sizing, setup
+     - no sizing needed
+     - -273.9 ps (188 cells sized)
    * - nets to route
      - 243
-     - RTPRIO_NETS
+     - 424
    * - edit part, peak memory
      - 3.1 min, 5.3 GB
-     - RTPRIO_TIME
+     - 6.4 min, 5.3 GB
 
 s2kill's list makes every net under its cell's name (``make_instance s2kill_active`` and ``make_net s2kill_active``).
 The edit part renames all 113 of them ``NAME_net``, since extraction takes a net's nodes for the pins of a cell of the
 same name, as it did on route-6's scan enable buffers.
 
-RTPRIO_TEXT
+rtprio's new logic misses setup at SS by 318.9 ps with the 45 ps margin, before its nets have any wire. The first
+sizing round (188 cells one step faster) took the worst slack from -326.5 to -273.9 ps. The second (128 cells) made
+it worse, -305.9 ps, through the larger loads on the base's drivers, and was taken back. Route-6's own worst setup
+slack is -41.7 ps, so the edit lengthens paths that were already near the period. The flow reports such a miss and
+goes on, and sign-off's slack check then fails the revision. An edit of this depth needs retiming in the RTL or
+buffering that the flow does not yet do.
 
 Neither list was routed. The base's own detailed routing started at 04:14, and the routing part of the s2kill run,
 started at the same moment, was stopped while it read the database.
