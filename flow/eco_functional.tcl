@@ -61,6 +61,23 @@ proc is_register {inst} {
   return 0
 }
 
+proc new_slack {names kind} {
+  set worst ""
+  foreach name $names {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet $name]]
+    if {![llength $pins]} {
+      error "eco: the timer finds no pin of $name"
+    }
+    foreach pin $pins {
+      set slack [get_property $pin slack_$kind]
+      if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 if {$part eq "edit"} {
   set base_db [setting ECO_BASE build/flow/6_final.odb]
   set base_spef [setting ECO_SPEF build/flow/5_2_eco.spef]
@@ -444,25 +461,9 @@ if {$part eq "edit"} {
   # look better and hold worse than it will be, so setup keeps the flow's margin at global routing and hold the
   # base ECO stage's.
   set eco_hold_margin_ps [setting ECO_HOLD_MARGIN 5]
-  proc new_slack {added kind} {
-    set worst ""
-    foreach name [dict keys $added] {
-      set pins [get_pins -quiet -of_objects [get_cells -quiet $name]]
-      if {![llength $pins]} {
-        error "eco: the timer finds no pin of $name"
-      }
-      foreach pin $pins {
-        set slack [get_property $pin slack_$kind]
-        if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
-          set worst $slack
-        }
-      }
-    }
-    return $worst
-  }
   proc report_new {added when} {
-    set setup [new_slack $added max]
-    set hold [new_slack $added min]
+    set setup [new_slack [dict keys $added] max]
+    set hold [new_slack [dict keys $added] min]
     puts "eco: new logic $when: setup [expr {$setup eq "" ? "none" : $setup}] ps,\
       hold [expr {$hold eq "" ? "none" : $hold}] ps"
     return [list $setup $hold]
@@ -821,6 +822,13 @@ if {$part eq "report"} {
   foreach corner {ss ff} {
     puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
     puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+  }
+  set placed [read_list $eco_reports/eco_moved.txt]
+  if {[llength $placed]} {
+    foreach {label kind} {setup max hold min} {
+      set slack [new_slack $placed $kind]
+      puts $report "new_logic_${label}_slack_ps [expr {$slack eq "" ? "none" : [format %.1f $slack]}]"
+    }
   }
   set channel [open $eco_reports/eco_drc.rpt]
   puts $report "router_violations [regexp -all {violation type} [read $channel]]"
