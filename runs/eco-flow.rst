@@ -7,9 +7,10 @@ routes only the nets that changed and writes the final database, netlist, DEF, G
 ``build/eco/NAME/flow``. The patched RTL is synthesised by the base's own script for sign-off's equivalence check, and
 each revision is signed off with its own configuration, ``signoff/mmu_NAME.toml``.
 
-The flow was proved on route-6's routed database with a trial change of five cells, and the edit part was run with
-the real edit lists of both ECOs on route-6. Neither ECO was routed or signed off, since the frozen base's routed
-database was not finished.
+The flow was proved on route-6's routed database with a trial change of five cells, and then run with the real edit
+lists of both ECOs on route-6. s2kill routed with no marker. rtprio misses setup by some 300 ps in its new logic, and
+its routing was stopped when the router passed 14 GB. Neither ECO was run on the frozen base, whose routed database
+was not finished, and neither was signed off.
 
 Method
 ------
@@ -276,12 +277,21 @@ by function in a given netlist, so it was generated again from route-6's ``6_fin
    * - new logic after sizing, setup
      - no sizing needed
      - -273.9 ps (188 cells sized)
-   * - nets to route
-     - 243
-     - 424
+   * - nets that lost their wires in the edit part, and nets over new cells released
+     - 243, 278
+     - 424, 499
    * - edit part, peak memory
      - 3.1 min, 5.3 GB
      - 6.4 min, 5.3 GB
+   * - router markers after each pass
+     - 2116 359 199 14 2 2 1 1 0
+     - 1,644 at 60% of the first pass (stopped)
+   * - route part, peak memory
+     - 18.9 min (router 17.4), 8.5 GB
+     - stopped after 9.5 min at 14.1 GB
+   * - cells added, removed, resized, moved, nets rerouted
+     - 113, 0, 0, 0, 518
+     - not reached
 
 s2kill's list makes every net under its cell's name (``make_instance s2kill_active`` and ``make_net s2kill_active``).
 The edit part renames all 113 of them ``NAME_net``, since extraction takes a net's nodes for the pins of a cell of the
@@ -294,19 +304,62 @@ slack is -41.7 ps, so the edit lengthens paths that were already near the period
 goes on, and sign-off's slack check then fails the revision. An edit of this depth needs retiming in the RTL or
 buffering that the flow does not yet do.
 
-Neither list was routed. The base's own detailed routing started at 04:14, and the routing part of the s2kill run,
-started at the same moment, was stopped while it read the database.
+Routing waited for the base's own detailed routing, which began at 04:14: the s2kill route part, started at the same
+moment, was stopped while it read the database, and run again at 05:05. On s2kill the router took nine passes
+where the trial took six, since 521 nets with new cells among the held wires left 2,116 markers after the first pass.
+rtprio's 923 nets grew the session to 14.1 GB in its first pass, against the 8 GB that this work was given, with the
+machine's free memory at 13 GB, so it was stopped.
+
+s2kill's routed layout on route-6, against route-6 itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-6
+     - s2kill
+   * - worst setup slack at SS, FF
+     - -41.7 ps, 251.6 ps
+     - -41.7 ps, 253.4 ps
+   * - worst hold slack at SS, FF
+     - -4.8 ps, -4.4 ps
+     - -4.8 ps, -4.4 ps
+   * - new logic on extracted wires, setup and hold
+     -
+     - 93.7 ps, 41.7 ps
+   * - clock report at SS, insertion and skew
+     - not run
+     - 286.3 ps, 68.7 ps (pass)
+   * - SLVT share
+     -
+     - 6.6% (pass)
+   * - scan shift simulation
+     -
+     - 16 of 16 chains (pass)
+   * - sign-off's frozen check
+     -
+     - 4 of 4 items (pass)
+
+Sign-off's frozen check counted 518 rerouted nets where the count first gave 519. The one net apart
+(``_014422_``) held the same segments in another order in the DEF, so the count now compares each net's segments as
+a set, and gives 518.
 
 Not run or open
 ---------------
 
-* Neither ECO was implemented, because ``eco/s2kill_edits.tcl`` and ``eco/rtprio_edits.tcl`` did not exist.
-* No whole sign-off run was made on an ECO. Only ``--only frozen`` ran, on the trial.
-* The clock report and SLVT share were not run on the trial.
-* The synthesis rule ran on the s2kill patch of its task's branch (copied here, not committed); equivalence of an ECO
-  netlist to it was not run.
-* ``make eco-trial`` and ``make signoff`` were not run whole; the parts were run by hand as above.
-* New nets have no parasitics when the new logic is judged, so a path that fails only with its wires is found by the
-  report part, after routing.
+* Neither ECO ran on the frozen base, whose routed database was not finished, and no ECO was signed off: only
+  ``--only frozen`` ran, on the trial and on s2kill. ``make eco-NAME``, ``make eco-signoff-NAME`` and ``make
+  signoff`` were not run; ``make eco-trial`` was.
+* rtprio on route-6 was not routed (stopped at 14.1 GB), and its new logic misses setup by 318.9 ps with the margin.
+  The flow has no buffering or restructuring for such a miss.
+* The synthesis rule ran on s2kill's patch from its branch (copied here, not committed; 86,752 cells, about two
+  minutes). Equivalence of an ECO netlist to it was not run, and rtprio's patch was not synthesised.
+* The four-state reset simulation ran on s2kill's patched RTL (``make eco-xsim-s2kill``, pass), not on rtprio's.
+* The trial ran with the script of commit b2a53d5. The later sizing, renaming and reporting changes ran only on the
+  real edit lists, and the hold repair only in the edit part of one trial run with ``ECO_HOLD_MARGIN=20``.
+* ``signoff validate`` of an ECO configuration needs that ECO's run, since it includes the run's
+  ``eco_frozen.toml``; it was validated with the trial's.
+* New nets have no parasitics when the new logic is judged in the edit part, so a path that fails only with its
+  wires shows first in the report part (``new_logic_setup_slack_ps``).
 * The router's markers cover the routed nets against everything else; markers between two held nets are not checked
-  again.
+  again. Sign-off's routing and drc checks were not run on any ECO layout.

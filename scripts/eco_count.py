@@ -6,6 +6,7 @@ import re
 import sys
 
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+SEGMENT = re.compile(r"\+ ROUTED |\+ FIXED | NEW ")
 
 
 # components and routed nets of a DEF, one statement at a time
@@ -50,8 +51,10 @@ def read_def(path):
                     routing = statement.find("+ ROUTED")
                     if routing < 0:
                         routing = statement.find("+ FIXED")
-                    wire = statement[routing:] if routing >= 0 else ""
-                    nets[name] = hashlib.sha1(wire.encode()).hexdigest() if wire else None
+                    # the same segments in another order are the same wire
+                    wire = statement[routing:].rstrip(" ;") if routing >= 0 else ""
+                    segments = sorted(part.strip() for part in SEGMENT.split(wire) if part.strip())
+                    nets[name] = hashlib.sha1("\n".join(segments).encode()).hexdigest() if segments else None
     missing = {"COMPONENTS", "NETS"} - found
     if missing:
         raise ValueError(f"{path} has no {' or '.join(sorted(missing))} section")
