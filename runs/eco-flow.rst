@@ -77,17 +77,24 @@ Timing of the new logic
 
 Only pins of new cells are judged, with the base's extracted wires and no wire on the new nets. A missing wire makes
 setup look better and hold worse than after routing, so setup keeps the flow's margin at global routing (45 ps) and
-hold the base ECO stage's (5 ps). Where setup fails, every base cell and net is set dont-touch and
-``repair_timing`` sizes the new cells, then buffers their nets if sizing is not enough. Hold is mended one endpoint at
-a time with ``insert_buffer`` (``BUFx2_ASAP7_75t_L``, at most four an endpoint) on the D and SI pins that new cells
-feed. ``repair_timing -hold`` took every hold miss of the base too, and with the base held it stopped on a new net
-(RSZ-3009). New buffers are legalised with the new cells.
+hold the base ECO stage's (5 ps).
+
+Setup is mended by sizing alone. In each of up to three rounds every new cell with a failing pin takes the next faster
+member of its family (the SLVT flavor, then the next drive strength), and a round that leaves the worst slack lower
+is taken back. ``repair_timing`` with every base cell and net set dont-touch took all of the block's setup misses
+(1,144 on rtprio's edit) and had not finished its first endpoint after ten minutes. Trying each size of each cell in
+turn was as slow, since every change updates the timing of the whole block.
+
+Hold is mended one endpoint at a time with ``insert_buffer`` (``BUFx2_ASAP7_75t_L``, at most four an endpoint) on
+the D and SI pins that new cells feed. ``repair_timing -hold`` took every hold miss of the base too, and with the
+base held it stopped on a new net (RSZ-3009). New buffers are legalised with the new cells. A miss that remains is
+printed and the run goes on, and the report part gives the new logic's slack on extracted wires.
 
 Routing
 ~~~~~~~
 
 Nets of moved and new cells and nets whose pins changed lose their wires before ``global_route -end_incremental``.
-The route part then uses the base ECO stage's method (``flow/eco.tcl``, runs/eco-2): every other net is held as
+The route part then uses the base ECO stage's method (``flow/eco.tcl``, eco-2 run record): every other net is held as
 special wiring with its guides set aside, nets with M1 or M2 wiring over a moved cell are routed again too, the old
 pin access points are destroyed, and after ``detailed_route`` each held net gets its own wire and guides back. Fill
 and the GDS follow the finish stage.
@@ -111,8 +118,8 @@ Sign-off configurations
 -----------------------
 
 ``signoff/mmu_s2kill.toml`` and ``signoff/mmu_rtprio.toml`` hold the layout parts below and a copy of the base's
-function settings, which the function side of each ECO replaces. Each is named ``mmu-NAME``, so that the base's
-pending rows (``mmu:...``) cover it.
+function settings, which the function side of each ECO replaces. Each is named ``mmu-NAME``. Whether sign-off
+applies the base's pending rows (``mmu:...``) to that name was not checked.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +140,9 @@ pending rows (``mmu:...``) cover it.
 ``make power-sources`` copies the ``[power]`` table that ``flow/bumps.tcl`` writes (``reports/power_sources.toml``)
 to ``signoff/mmu_power.toml``, so both ECOs share the base's bumps. Sign-off counts each new register as a change of
 the frozen clock tree, and an ``except`` entry that matches no change fails, so the edit part writes the new
-registers' names to ``reports/eco_frozen.toml``, which the configuration includes. Fill that comes and goes around
-the new cells is not counted by the frozen placement. ``signoff validate`` therefore needs the ECO's run first.
+registers' names to ``reports/eco_frozen.toml``, which the configuration includes. ``signoff validate`` of an ECO
+configuration therefore needs that ECO's run first. Fill that comes and goes around the new cells is not counted by
+the frozen placement and needs no entry.
 
 Make targets
 ------------
@@ -243,8 +251,8 @@ The project's own checks on the trial's layout:
      - -4.4 ps
      - -4.4 ps
 
-The worst paths are the base's own (route-6's pending setup and hold misses at the bank macros). The new logic
-needed no repair. To try the hold repair, the edit part was run once more with ``ECO_HOLD_MARGIN=20``: three buffers
+The worst paths are route-6's own: its pending setup miss, and hold into a bank's macro. The new logic needed no
+repair. To try the hold repair, the edit part was run once more with ``ECO_HOLD_MARGIN=20``: three buffers
 took the new logic's hold from 13.6 to 21.9 ps. That run was not routed.
 
 The scan check on the trial's netlist (``tests/scan/scan_check.sh``, 1,084 shifts) failed chains 13 and 15 against
