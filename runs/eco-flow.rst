@@ -308,7 +308,17 @@ same name, as it did on route-6's scan enable buffers.
 rtprio's new logic misses setup at SS by 318.9 ps with the 45 ps margin, before its nets have any wire. The first
 sizing round (188 cells one step faster) took the worst slack from -326.5 to -273.9 ps. The second (128 cells) made
 it worse, -305.9 ps, through the larger loads on the base's drivers, and was taken back. Route-6's own worst setup
-slack is -41.7 ps, so the edit lengthens paths that were already near the period. The flow reports such a miss and
+slack is -41.7 ps, so the edit lengthens paths that were already near the period. The worst path after sizing
+(``reports/eco_new_paths.txt`` of a second edit run) runs from ``port[4].miss_port.read_slot`` through the port's
+credit test (``_085318_``, the net that the edit cuts) and eight new cells (``rtprio_cut_4`` to
+``rtprio_credit_cut_3_0``, 262 ps at SS) into the request path of ``bank[0].tlb_bank.request_address[3]``::
+
+     2   11.00  200.16   76.32  592.12 v _085318_/Y (AOI221x1_ASAP7_75t_L)
+     1    0.99   59.17   30.40  622.52 ^ rtprio_cut_4/Y (INVx1_ASAP7_75t_SL)
+    23   10.16   81.89   74.32  772.09 v rtprio_waiting_3/Y (OR4x1_ASAP7_75t_SL)
+     1    0.85   14.06   20.97  853.92 v rtprio_credit_cut_3_0/Y (AO21x1_ASAP7_75t_SL)
+                               -273.90   slack (VIOLATED)
+ The flow reports such a miss and
 goes on, and sign-off's slack check then fails the revision. An edit of this depth needs retiming in the RTL or
 buffering that the flow does not yet do.
 
