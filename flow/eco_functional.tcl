@@ -478,16 +478,6 @@ if {$part eq "edit"} {
   # flavor, then the next drive strength), all at once, for up to three rounds. repair_timing with the base held
   # took every setup miss of the block (1,144 on rtprio's edit on route-6) and had not finished its first endpoint
   # after ten minutes, and trying each size of each cell in turn took as long.
-  proc cell_slack {name} {
-    set worst ""
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $name]] {
-      set slack [get_property $pin slack_max]
-      if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-      }
-    }
-    return $worst
-  }
   proc speed_rank {master} {
     regexp {x([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> drive flavor
     return [expr {2 * $drive + ($flavor eq "SL")}]
@@ -524,7 +514,7 @@ if {$part eq "edit"} {
   for {set round 1} {$round <= 3 && $setup ne "" && $setup < $route_setup_margin_ps} {incr round} {
     set changed {}
     dict for {name inst} $added {
-      set slack [cell_slack $name]
+      set slack [new_slack [list $name] max]
       if {$slack ne "" && $slack < $route_setup_margin_ps} {
         set next [faster [[$inst getMaster] getName]]
         if {$next ne ""} {
