@@ -373,8 +373,10 @@ Not run or open
 * The synthesis rule ran on s2kill's patch from its branch (copied here, not committed; 86,752 cells, about two
   minutes). Equivalence of an ECO netlist to it was not run, and rtprio's patch was not synthesised.
 * The four-state reset simulation ran on s2kill's patched RTL (``make eco-xsim-s2kill``, pass), not on rtprio's.
-* The trial ran with the script of commit b2a53d5. The later sizing, renaming and reporting changes ran only on the
-  real edit lists, and the hold repair only in the edit part of one trial run with ``ECO_HOLD_MARGIN=20``.
+* The trial was routed with the script of commit b2a53d5, s2kill with that of 47369a2. The edit part of the final
+  script (ee7a228) ran on rtprio with the same figures, and the one before it on the trial; the route and report
+  parts have not changed since s2kill's run, apart from the new logic's slack in the report. The hold repair ran only
+  in the edit part of one trial run with ``ECO_HOLD_MARGIN=20``.
 * ``signoff validate`` of an ECO configuration needs that ECO's run, since it includes the run's
   ``eco_frozen.toml``; it was validated with the trial's.
 * New nets have no parasitics when the new logic is judged in the edit part, so a path that fails only with its
