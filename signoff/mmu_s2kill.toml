@@ -1,6 +1,8 @@
-include = "signoff/mmu.limits.toml"
+# mmu_power.toml: the base's bump feed points (make power-sources); eco_frozen.toml: the new registers, written by
+# the ECO run (make eco-s2kill)
+include = ["signoff/mmu.limits.toml", "signoff/mmu_power.toml", "$layout/reports/eco_frozen.toml"]
+name = "mmu-s2kill"
 design = "build/eco/s2kill/tree/design.json"
-# flat, some 112,000 cells
 patience = 3
 
 # macro models for the bench and gate simulations
@@ -11,6 +13,21 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+[vars]
+# -D base=... and -D layout=... judge an ECO of another base database
+base = "build/flow"
+layout = "build/eco/s2kill/flow"
+
+[files]
+synth = "build/eco/s2kill/synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
+
+[frozen]
+start = "$base/6_final.odb"
+keep = ["pins", "outline", "clock_tree", "placement"]
+reason = "the ECO's new registers join existing clock leaves and scan chains, next to a register of the same leaf, and no clock cell is added; they are listed under except in eco_frozen.toml"
 
 [[mode]]
 name = "func"
@@ -32,6 +49,16 @@ what = "constant_output"
 names = ["ace_araddr[0]", "ace_araddr[1]", "ace_araddr[2]", "ace_arlen", "ace_arsize", "ace_arburst", "ace_arcache",
   "ace_arprot", "ace_arqos", "ace_arsnoop", "ace_ardomain"]
 reason = "every walk read is a ReadOnce of one aligned 8-byte descriptor, so these AR fields are fixed (MMU block interface, ACE read port)"
+
+[[allow]]
+what = "constant_output"
+names = ["miss*_rsp_data[37]", "miss*_rsp_data[38]"]
+reason = "bits 38 and 37 of a response are zero in the response format (MMU block specification, Request and response packets)"
+
+[[allow]]
+what = "constant_output"
+names = ["ace_arid[3]"]
+reason = "ace_arid is the walker's index, and the eight walkers of NUM_WALKERS = 8 use IDs 0 to 7; the port keeps four ID bits for up to 16 walkers"
 
 [[allow]]
 what = "unread_input"
