@@ -9,7 +9,7 @@ import math
 import re
 import sys
 
-PARTS = ["feed", "M9", "V8", "M8", "stacks", "macro bars", "rails"]
+PARTS = ["feed", "M9", "V8", "M8", "rail stacks", "rails", "macro stacks", "macro bars"]
 
 
 def fail(message):
@@ -60,13 +60,13 @@ def read_network(path):
     return resistance, pins
 
 
-def part_of(a, b, feeds, pad_half):
+def part_of(a, b, feeds, pad_half, bottom):
     if a[0] == b[0]:
         layer = a[0]
         if layer in ("M1", "M2"):
             return "rails"
         if layer == "M4":
-            return "macro bars"
+            return "macro bars" if bottom == 4 else "rail stacks"
         if layer == "M8":
             return "M8"
         if layer == "M9":
@@ -74,13 +74,30 @@ def part_of(a, b, feeds, pad_half):
                 if all(abs(n[1] - x) <= pad_half and abs(n[2] - y) <= pad_half for n in (a, b)):
                     return "feed"
             return "M9"
-        return "stacks"
+        return "macro stacks" if bottom == 4 else "rail stacks"
     layers = {a[0], b[0]}
     if layers == {"M1", "M2"}:
         return "rails"
     if layers == {"M8", "M9"}:
         return "V8"
-    return "stacks"
+    return "macro stacks" if bottom == 4 else "rail stacks"
+
+
+def pad_centers(sources, die, pitch, pad, dbu):
+    """Centre of the bump pad over each source box, on the bump grid centred on the die."""
+    width, height = die
+    x0 = math.fmod(width / 2, pitch)
+    y0 = math.fmod(height / 2, pitch)
+    centers = set()
+    for layer, bx0, by0, bx1, by1 in sources:
+        x = (bx0 + bx1) / 2 / dbu
+        y = (by0 + by1) / 2 / dbu
+        cx = x0 + round((x - x0) / pitch) * pitch
+        cy = y0 + round((y - y0) / pitch) * pitch
+        if abs(x - cx) > pad / 2 or abs(y - cy) > pad / 2:
+            fail(f"source {layer} at {x:.3f} {y:.3f} lies under no pad of the bump grid (nearest at {cx:.3f} {cy:.3f})")
+        centers.add((cx * dbu, cy * dbu))
+    return sorted(centers)
 
 
 def main():
@@ -89,6 +106,12 @@ def main():
     parser.add_argument("net")
     parser.add_argument("network", help="write_pg_spice netlist of the same database and net")
     parser.add_argument("--pad", type=float, default=20.0, help="pad edge in um; M9 inside it counts as feed")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um: pads lie on the bump grid centred on it, else around each source")
+    parser.add_argument("--bump-pitch", type=float, default=50.0)
+    parser.add_argument("--node", nargs=3, action="append", default=[], metavar=("LAYER", "X", "Y"),
+                        help="also split the node of LAYER nearest to X Y (um)")
+    parser.add_argument("--trace", action="store_true", help="print the path that each split follows")
     parser.add_argument("--macro", action="append", default=[], help="instance pattern of a macro, not compared")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--tolerance", type=float, default=0.01, help="allowed mismatch, as a share of the worst drop")
@@ -142,8 +165,30 @@ def main():
             fail(f"no {layer} node in the source box {x0} {y0} {x1} {y1}")
         starts.extend(inside)
         feeds.append(((x0 + x1) / 2, (y0 + y1) / 2))
+    if args.die:
+        feeds = pad_centers(sources, args.die, args.bump_pitch, args.pad, dbu)
+        print(f"{args.net}: {len(sources)} sources under {len(feeds)} pads")
     pad_half = args.pad * dbu / 2
-    parts = [PARTS.index(part_of(nodes[a], nodes[b], feeds, pad_half)) for a, b, _, _ in edges]
+
+    # Via columns, joined below M8, each with its lowest metal: 4 for a stack down to a macro's bars. The nodes of one
+    # stack sit at slightly different places on each layer, so a column is found by its vias rather than its place.
+    column = list(range(len(nodes)))
+
+    def root(i):
+        while column[i] != i:
+            column[i] = column[column[i]]
+            i = column[i]
+        return i
+
+    for a, b, _, _ in edges:
+        if nodes[a][0] != nodes[b][0] and "M9" not in (nodes[a][0], nodes[b][0]):
+            column[root(a)] = root(b)
+    lowest = {}
+    for i, n in enumerate(nodes):
+        r = root(i)
+        lowest[r] = min(lowest.get(r, 99), int(n[0][1:]))
+    bottoms = [lowest[root(i)] for i in range(len(nodes))]
+    parts = [PARTS.index(part_of(nodes[a], nodes[b], feeds, pad_half, bottoms[a])) for a, b, _, _ in edges]
 
     # The CSVs hold current magnitudes only. A node's drop is the least sum of |I| R over the paths from a source: a
     # path that runs only downhill sums to the drop, and no path sums to less. The pins' drops in the voltage file
@@ -171,6 +216,7 @@ def main():
     # Several downhill paths reach most nodes, each with the same sum. The split follows the one that brings the
     # node most of its current: the largest current from an uphill neighbour, step by step.
     split = [None] * len(nodes)
+    uphill = [None] * len(nodes)
     for n in order:
         best = None
         for number in neighbours[n]:
@@ -182,6 +228,7 @@ def main():
             split[n] = (0.0,) * len(PARTS)
             continue
         number, _, m = best
+        uphill[n] = (number, m)
         step = drop[n] - drop[m]
         split[n] = tuple(s + (step if k == parts[number] else 0.0) for k, s in enumerate(split[m]))
 
@@ -220,14 +267,44 @@ def main():
     worst_node = max(range(len(nodes)), key=lambda n: drop[n])
     name, pin_node, _ = max(pins, key=lambda p: p[2])
     mean = [sum(split[node][k] for _, node, _ in pins) / len(pins) for k in range(len(PARTS))]
-    rows = [("worst node " + "{} {:.3f} {:.3f}".format(nodes[worst_node][0], nodes[worst_node][1] / dbu,
-                                                      nodes[worst_node][2] / dbu), split[worst_node]),
-            (f"worst pin {name} " + "{:.3f} {:.3f}".format(nodes[pin_node][1] / dbu, nodes[pin_node][2] / dbu),
-             split[pin_node]),
-            ("mean of pins", mean)]
-    print(f"{'':44s}" + "".join(f"{p:>11s}" for p in PARTS) + f"{'total':>11s}")
-    for label, values in rows:
-        print(f"{label[:44]:44s}" + "".join(f"{v * 1e3:11.2f}" for v in values) + f"{sum(values) * 1e3:11.2f}")
+    def label(node):
+        return "{} {:.3f} {:.3f}".format(nodes[node][0], nodes[node][1] / dbu, nodes[node][2] / dbu)
+
+    rows = [("worst node " + label(worst_node), worst_node),
+            (f"worst pin {name} " + label(pin_node)[3:], pin_node)]
+    for layer, x, y in args.node:
+        spot = (float(x) * dbu, float(y) * dbu)
+        near = [i for i, n in enumerate(nodes) if n[0] == layer]
+        if not near:
+            fail(f"no {layer} node for --node {x} {y}")
+        node = min(near, key=lambda i: (nodes[i][1] - spot[0]) ** 2 + (nodes[i][2] - spot[1]) ** 2)
+        rows.append((label(node), node))
+    print(f"{'':44s}" + "".join(f"{p:>13s}" for p in PARTS) + f"{'total':>13s}")
+    for text, node in rows:
+        print(f"{text[:44]:44s}" + "".join(f"{v * 1e3:13.2f}" for v in split[node]) + f"{drop[node] * 1e3:13.2f}")
+    print(f"{'mean of pins':44s}" + "".join(f"{v * 1e3:13.2f}" for v in mean) + f"{sum(mean) * 1e3:13.2f}")
+
+    # each path, one line for each run of segments in one part
+    if args.trace:
+        for text, node in rows:
+            print(f"path to {text}")
+            runs = []
+            n = node
+            while uphill[n] is not None:
+                number, m = uphill[n]
+                part = PARTS[parts[number]]
+                current = edges[number][3]
+                if runs and runs[-1][0] == part:
+                    runs[-1][2] = m
+                    runs[-1][3] += drop[n] - drop[m]
+                    runs[-1][4] = max(runs[-1][4], current)
+                    runs[-1][5] += 1
+                else:
+                    runs.append([part, n, m, drop[n] - drop[m], current, 1])
+                n = m
+            for part, end, start, step, current, count in reversed(runs):
+                print(f"  {part:12s} {label(start):>24s} to {label(end):>24s}  {step * 1e3:7.2f} mV  "
+                      f"{count:5d} segments, up to {current * 1e3:.3f} mA")
 
     # current into the grid at each source point
     spot_current = []
