@@ -78,8 +78,8 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_width 1.6
-set strap_spacing 1.6
+set strap_width 2.2
+set strap_spacing 1.0
 set channel_strap_width 0.8
 set m8_width 0.36
 # three rail pairs
@@ -87,9 +87,11 @@ set m8_pitch 1.62
 set m8_offset 5.0
 # rows from a VSS strap's centre to the VDD strap's, odd
 set m8_pair_rows 3
-set feed_strap_width 1.2
-# centre of each feed pair from the midpoint between two rail strap pairs
-set feed_pair_offset 3.175
+set feed_strap_width 1.24
+set feed_strap_spacing 1.0
+# Centre of each feed pair from the midpoint between two rail strap pairs. The westmost pair just fits in the core,
+# and no strap covers only part of a macro.
+set feed_pair_offset 2.87
 set m8_m9_cut_pitch 0.114
 # Cuts across the width of each via stack from an M2 rail to an M9 strap. With the whole strap width (14 cuts) the
 # stacks' pads on M3 to M7 made columns that 43% of the router's second-pass markers touched (runs/route-4.rst).
@@ -98,6 +100,10 @@ set rail_stack_margin 0.0
 # Cuts across each stack from an M4 macro bar to an M9 strap: a full strap's width made M7 pads over the 0.64 um
 # maximum width.
 set macro_stack_cuts 4
+# M8 straps across the macros: every third bar of a net (bar pitch 0.768 um in the macros' LEF)
+set macro_bar_pitch 0.768
+set macro_m8_width 0.48
+set macro_m8_pitch 2.304
 set bump_pitch 50.0
 # SoC's pad edge, and the spacing of feed points along a strap under it
 set bump_pad 20.0

@@ -66,13 +66,20 @@ add_pdn_stripe -grid upper -layer M8 -width $m8_width -pitch $m8_pitch -offset $
 
 # feed straps on M9, two pairs in each gap between rail strap pairs that holds no channel straps, joined to M8 only so
 # that they add no stack through M3 to M7
-# pdngen can drop a strap near a strap of another add_pdn_stripe without a message (seen at 1.6 and 1.8 um), so the
-# feed straps are counted after it.
+# pdngen can drop a strap near a strap of another add_pdn_stripe without a message (seen at 1.6 to 1.96 um), so both
+# pairs of a gap come from one add_pdn_stripe, over 2.2 um from the rail straps, and the feed straps are counted after
+# it.
 set core_x1 [expr {[$core xMax] / double($dbu)}]
-set half_pair [expr {1.5 * $feed_strap_width}]
+set half_pair [expr {$feed_strap_width + $feed_strap_spacing / 2}]
 set pair_center [expr {$first + ($strap_width + $strap_spacing) / 2}]
 set pair_center [expr {$pair_center - $strap_pitch * ceil(($pair_center - $core_x0) / $strap_pitch)}]
-set feed_centers {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] >= 0} {
+    lappend macro_boxes [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]]
+  }
+}
+set gaps {}
 set middle [expr {$pair_center + $strap_pitch / 2}]
 for {} {$middle < $core_x1} {set middle [expr {$middle + $strap_pitch}]} {
   set free 1
@@ -81,15 +88,59 @@ for {} {$middle < $core_x1} {set middle [expr {$middle + $strap_pitch}]} {
       set free 0
     }
   }
+  # A strap that covers only the ends of a macro's bars would get stacks beside the macro's pins: such a pair is left
+  # out.
+  set centers {}
   foreach side {-1 1} {
     set center [expr {$middle + $side * $feed_pair_offset}]
-    if {$free && $center - $half_pair >= $core_x0 && $center + $half_pair <= $core_x1} {
-      lappend feed_centers $center
-      add_pdn_stripe -grid upper -layer M9 -width $feed_strap_width -spacing $feed_strap_width -pitch $strap_pitch \
-        -offset [expr {$center - $feed_strap_width - $core_x0}] -number_of_straps 1
+    if {!$free || $center - $half_pair < $core_x0 || $center + $half_pair > $core_x1} {
+      continue
+    }
+    set partial 0
+    foreach x0 [list [expr {$center - $half_pair}] [expr {$center + $feed_strap_spacing / 2}]] {
+      foreach box $macro_boxes {
+        lassign $box left right
+        foreach edge [list $left $right] {
+          if {$x0 < $edge && $x0 + $feed_strap_width > $edge} {
+            set partial 1
+          }
+        }
+      }
+    }
+    if {$partial} {
+      puts "pdn: feed pair at [format %.3f $center] um left out, a strap would cover part of a macro"
+    } else {
+      lappend centers $center
     }
   }
+  if {[llength $centers] > 0} {
+    lappend gaps $centers
+  }
 }
+
+# Rails that end at the core's edge or at an end of the macro row are fed from one side only, over up to a strap
+# pitch. The feed straps of a gap within a strap pitch of such an end are joined to the rails as well.
+set row_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+set row_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 1}]]
+set feed_centers {}
+set joined {}
+foreach centers $gaps {
+  set middle [expr {([lindex $centers 0] + [lindex $centers end]) / 2}]
+  set grid upper
+  foreach end [list $core_x0 $core_x1 $row_x0 $row_x1] {
+    if {abs($end - $middle) < $strap_pitch} {
+      set grid core
+    }
+  }
+  if {$grid eq "core"} {
+    lappend joined {*}[lmap center $centers {format %.3f $center}]
+  }
+  add_pdn_stripe -grid $grid -layer M9 -width $feed_strap_width -spacing $feed_strap_spacing \
+    -pitch [expr {2 * $feed_pair_offset}] -number_of_straps [llength $centers] \
+    -offset [expr {[lindex $centers 0] - $half_pair + $feed_strap_width / 2 - $core_x0}]
+  lappend feed_centers {*}$centers
+}
+puts "pdn: feed pairs at $joined um joined to the rails"
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # macro supply bars on M4, reached by stacks where the M9 straps cross them
@@ -97,10 +148,25 @@ add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name macros -macro -cells $macro_masters -halo {0 0 0 0} -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $m8_m9_cut_pitch -max_columns $macro_stack_cuts
 
+# M8 straps across each macro, each centred on a bar of its own net
+# Both masters have the same bars, VSS at the lower edge. A strap clears the stacks of the other net's bars on either
+# side, and VDD and VSS straps alternate 1.5 bar pitches apart.
+set centres {}
+foreach mpin [[[[ord::get_db] findMaster [lindex $macro_masters 0]] findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set vdd_bar [lindex [lsort -real $centres] 0]
+set vss_bar [expr {$vdd_bar + 1.5 * $macro_bar_pitch}]
+add_pdn_stripe -grid macros -layer M8 -width $macro_m8_width -pitch $macro_m8_pitch -offset $vdd_bar -nets VDD
+add_pdn_stripe -grid macros -layer M8 -width $macro_m8_width -pitch $macro_m8_pitch -offset $vss_bar -nets VSS
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
 pdngen
 
-# The stack of the rail under an M8 strap ends in V8 cuts that merge with the strap's own via array (V8 width and
-# spacing in the deck). Those stacks stop at M8, where the strap takes them to M9 through its array.
+# The stack of a rail or a macro bar under an M8 strap ends in V8 cuts that merge with the strap's own via array (V8
+# width and spacing in the deck). Those stacks stop at M8, where the strap takes them to M9 through its array.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m8 [[[ord::get_db] getTech] findLayer M8]
@@ -114,7 +180,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
       set via [$box getBlockVia]
       if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] >= round($m8_width * $dbu)} {
         lappend straps $box
-      } elseif {[$box isVia] && $via ne "NULL" && [regexp {^via8_9_.*_1_[12]_114_114$} [$via getName]]} {
+      } elseif {[$box isVia] && $via ne "NULL" && [regexp {^via8_9_.*_1_[124]_114_114$} [$via getName]]} {
         lappend tops $box
       }
     }
@@ -146,7 +212,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
   }
 }
-puts "pdn: $stopped rail stacks end at an M8 strap"
+puts "pdn: $stopped rail and macro stacks end at an M8 strap"
 
 # M8 of one net must not touch a strap of the other
 set shorts 0
