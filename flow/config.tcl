@@ -104,6 +104,8 @@ set macro_stack_cuts 4
 set macro_bar_pitch 0.768
 set macro_m8_width 0.48
 set macro_m8_pitch 2.304
+# gap from a macro's edge to an M9 strap that its M8 straps run on to
+set macro_m8_reach 1.5
 set bump_pitch 50.0
 # SoC's pad edge, and the spacing of feed points along a strap under it
 set bump_pad 20.0

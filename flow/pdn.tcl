@@ -165,6 +165,113 @@ add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen
 
+# A macro's M8 straps, which pdngen ends at the outermost M9 straps of their net over the macro, run on to a strap of
+# their net whose near edge stands just beyond the macro, where nothing of the other net lies on M8 between them. At the walk cache this reaches the VDD feed strap beside its east edge, which
+# two VDD pads feed directly.
+set tech [[ord::get_db] getTech]
+set m8 [$tech findLayer M8]
+set reach [expr {round($macro_m8_reach * $dbu)}]
+set bloat [expr {round(0.04 * $dbu)}]
+set extended 0
+foreach net {VDD VSS} other {VSS VDD} {
+  set m9_straps {}
+  set strips {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_straps $box
+      } elseif {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] == round($macro_m8_width * $dbu)} {
+        lappend strips $box
+      }
+    }
+  }
+  set blocking {}
+  set via_on_m8 {}
+  foreach swire [[$block findNet $other] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[$box getTechLayer] eq $m8} {
+          lappend blocking $box
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set name [$via getName]
+      if {![dict exists $via_on_m8 $name]} {
+        dict set via_on_m8 $name [expr {[lsearch -exact [lmap shape [$via getBoxes] {[$shape getTechLayer] getName}] M8] >= 0}]
+      }
+      if {[dict get $via_on_m8 $name]} {
+        lappend blocking $box
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach strap $m9_straps {
+      if {[$strap xMin] > [$bbox xMax] && [$strap xMin] - [$bbox xMax] <= $reach} {
+        set side east
+      } elseif {[$strap xMax] < [$bbox xMin] && [$bbox xMin] - [$strap xMax] <= $reach} {
+        set side west
+      } else {
+        continue
+      }
+      set over_macro 0
+      foreach box $macro_boxes {
+        lassign $box left right
+        if {[$strap xMax] > round($left * $dbu) && [$strap xMin] < round($right * $dbu)} {
+          set over_macro 1
+        }
+      }
+      if {$over_macro} {
+        continue
+      }
+      set via {}
+      foreach candidate [$block getVias] {
+        if {[string match "via8_9_[expr {[$strap getDX] * 1000 / $dbu}]_[expr {round($macro_m8_width * 1000)}]_*" \
+          [$candidate getName]]} {
+          set via $candidate
+          break
+        }
+      }
+      foreach strip $strips {
+        if {[$strip xMin] < [$bbox xMin] || [$strip xMax] > [$bbox xMax] ||
+          [$strip yMin] < [$strap yMin] || [$strip yMax] > [$strap yMax]} {
+          continue
+        }
+        if {$side eq "east"} {
+          set x0 [$strip xMax]
+          set x1 [$strap xMax]
+        } else {
+          set x0 [$strap xMin]
+          set x1 [$strip xMin]
+        }
+        set clear 1
+        foreach box $blocking {
+          if {[$box xMax] + $bloat > $x0 && [$box xMin] - $bloat < $x1 &&
+            [$box yMax] + $bloat > [$strip yMin] && [$box yMin] - $bloat < [$strip yMax]} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear || $via eq ""} {
+          continue
+        }
+        odb::dbSBox_create [$strip getSWire] $m8 $x0 [$strip yMin] $x1 [$strip yMax] STRIPE
+        odb::dbSBox_create [$strip getSWire] $via [expr {([$strap xMin] + [$strap xMax]) / 2}] \
+          [expr {([$strip yMin] + [$strip yMax]) / 2}] STRIPE
+        incr extended
+      }
+    }
+  }
+}
+puts "pdn: $extended macro M8 straps run on to a strap beyond the macro"
+
 # The stack of a rail or a macro bar under an M8 strap ends in V8 cuts that merge with the strap's own via array (V8
 # width and spacing in the deck). Those stacks stop at M8, where the strap takes them to M9 through its array.
 set block [ord::get_db_block]
