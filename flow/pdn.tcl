@@ -240,8 +240,8 @@ foreach net {VDD VSS} other {VSS VDD} {
         }
       }
       foreach strip $strips {
-        if {[$strip xMin] < [$bbox xMin] || [$strip xMax] > [$bbox xMax] ||
-          [$strip yMin] < [$strap yMin] || [$strip yMax] > [$strap yMax]} {
+        if {[$strip xMin] < [$bbox xMin] || [$strip xMax] > [$bbox xMax] || [$strip yMin] < [$bbox yMin] ||
+          [$strip yMax] > [$bbox yMax] || [$strip yMin] < [$strap yMin] || [$strip yMax] > [$strap yMax]} {
           continue
         }
         if {$side eq "east"} {
