@@ -1387,26 +1387,31 @@ Structure
      - 0.018 um
      - 0.54 um (every row boundary)
      - rail straps, by stacks of 2 cuts
-   * - rail straps (pairs)
+   * - rail straps (pairs, 1.0 um apart)
      - M9
-     - 1.6 um
+     - 2.2 um
      - 20.25 um
-     - rails, M8 straps, macro bars
+     - rails, M8 straps, macro M8 straps, macro bars
    * - channel straps (pairs)
      - M9
      - 0.8 um
      - one in each macro channel
      - rails, M8 straps
-   * - feed straps (two pairs in each gap between rail strap pairs that holds no channel)
+   * - feed straps (pairs 1.0 um apart, two pairs in each gap between rail strap pairs that holds no channel)
      - M9
-     - 1.2 um
+     - 1.24 um
      - 40.5 um over the macro row, 20.25 um east of it
-     - M8 straps, macro bars
+     - M8 straps, macro M8 straps, macro bars, and rails near the ends of the core and of the macro row
    * - M8 straps
      - M8
      - 0.36 um
      - 1.62 um (every third rail pair)
      - all M9 straps of the net
+   * - macro M8 straps
+     - M8, over each macro
+     - 0.48 um
+     - 2.304 um (every third bar)
+     - the M9 straps over the macro, and an M9 strap of the net just beyond its edge
    * - macro bars
      - M4 (the macros' own pins)
      - \-
@@ -1422,16 +1427,34 @@ clear the M3 shorts beside them (run record route-4).
 The M8 straps run parallel to the rails, each centred on a rail of its own net, VDD three rows above VSS. A strap is
 0.36 um wide so that the stacks of the other net's rails on either side, which pass through M8 to M9, clear it by 70
 nm. Straps 1.6 um wide covered three rails of the other net, whose stacks shorted VDD to VSS on M8 (run record
-signoff-1). The stack of the rail under a strap ends at M8, where the strap joins it to M9. The M8 straps stop at the
+signoff-1). The stack of the rail under a strap ends at M8, where the strap joins it to M9. These straps stop at the
 macros, because an M8 strap parallel to a macro's bars was joined to them by stacks as wide as the macro, which close
 M5 and M7 to routes across it.
 
-The feed straps fill the gaps between rail strap pairs on M9 that hold no channel straps, two pairs in each, 2.75 um
-from each other and from the rail straps. They are joined to M8 and to the macro bars under them, never to the rails,
-so they add no stack beside the cells. Each strap of one net is joined to every crossing M8 strap of that net by a via
-array at the 0.114 um cut pitch. The macros' supply bars are horizontal M4 bars across the whole macro, VSS every
-0.768 um from its lower edge and VDD halfway between. Every M9 strap that crosses a macro reaches its bars through
-stacks four cuts wide, since stacks across a whole strap's width left M7 pads wider than M7's limit of 0.64 um.
+Each macro has M8 straps of its own instead. They are centred on every third bar of a net, VDD and VSS 1.152 um
+apart, and are 0.48 um wide, so they clear the stacks on the other net's bars on either side by 0.10 um. They are
+joined to every M9 strap that crosses the macro and never to the bars beneath them, and they end at the macro's
+edges: across a channel they would have to clear the rail stacks of the channel straps as well, which lie on the rows'
+grid and not on the bars'. They tie the M9 straps over a macro together along its whole height. pdngen ends them at
+the outermost M9 straps of their net over the macro. Where an M9 strap of the net stands within 1.5 um beyond the
+macro's edge, with nothing of the other net on M8 between, they run on to it: the walk cache's VDD straps reach the
+VDD feed strap 0.05 um beyond its east edge, which two VDD pads feed directly.
+
+The feed straps fill the gaps between rail strap pairs on M9 that hold no channel straps, two pairs in each, 2.26 um
+from each other and 2.8 um from the rail straps. Both pairs of a gap come from one pdngen command, since pdngen
+silently drops a strap that lies within about 2 um of a strap of another command. The westmost pair just fits inside
+the core, which sets their offset, and a pair whose strap would cover only the ends of a macro's bars is left out,
+since its stacks would stand beside the macro's pins. The feed straps are joined to M8 and to the macro bars under
+them, and not to the rails, so that they add no stack beside the cells. The exception is the gaps within a strap pitch
+of either end of the core or of the macro row, where the rails end and would otherwise be fed from one side over up
+to a strap pitch: there the feed straps are joined to the rails too. On the present floorplan that covers the
+westmost gap, the two gaps on either side of the walk cache's east edge and the gap at the core's east edge, where the
+last VDD rail strap lies 18.4 um inside the edge because the next one falls outside the core. Each strap of one net is
+joined to every crossing M8 strap of that net by a via array at the 0.114 um cut pitch. The macros' supply bars are
+horizontal M4 bars across the whole macro, VSS every 0.768 um from its lower edge and VDD halfway between. Every M9
+strap that crosses a macro reaches its bars through stacks four cuts wide, since stacks across a whole strap's width
+left M7 pads wider than M7's limit of 0.64 um. Each macro is crossed by one rail strap and one feed strap of each
+net, 3.44 um of M9, and the walk cache by a third feed strap of VSS.
 
 Bumps
 ~~~~~
@@ -1440,14 +1463,12 @@ The supply comes from the SoC's bumps, on a 50 um grid centred on the die, VDD a
 (VDD at the die's centre). Every site whose centre lies on the die is used, 23 VDD and 22 VSS sites on the present
 die. Each bump has a square pad 20 um wide on the block's M9. The pad lands on every M9 strap of its net that lies
 wholly under it, over the whole length that it covers, and sign-off feeds each of those straps at points at most 2 um
-apart along that length. At 40 of the 45 sites the pad feeds two or three straps of its net, and at the other five,
-over a channel or at the die's east edge, one. Inside the bump grid no point is more than 50 um from a bump of each
-net.
+apart along that length. At 35 of the 45 sites the pad feeds two or three straps of its net, and at the other ten
+one. Inside the bump grid no point is more than 50 um from a bump of each net.
 
 The pad size is the SoC's and is an assumption of this block (MMU block integration, section "Supply"). At a 50 um
 pitch a micro-bump is typically 20 to 25 um across, and the smaller value is taken: a larger pad covers more straps
-and only lowers the drop, while a smaller one meets a single strap of its net at more sites (with 16 um pads the mesh
-estimate below rises from 8.6 to 9.6 mV).
+and only lowers the drop, while a smaller one meets a single strap of its net at more sites.
 
 Static drop budget
 ~~~~~~~~~~~~~~~~~~
@@ -1456,84 +1477,87 @@ The limit of 2% of 0.63 V, 12.6 mV on each net, is the block's share of the SoC'
 pads to the cells' and macros' supply pins. The drop of the SoC's supply from its regulator to the pads (package,
 bumps, the SoC's own pad metal and the vias from a pad down to M9) is the SoC's share and comes on top of it.
 
-The current is taken at the workload's power at 0.63 V:
+The current is taken at the workload's power at 0.63 V. Sign-off adds the power that its limits give for each macro
+to what the macro's Liberty gives at the workload, about 2.3 mW for either size, so the macro row draws three
+quarters of the block's current:
 
 .. list-table::
    :header-rows: 1
 
    * - load
-     - power
+     - power (sign-off, route-6)
      - current on each net
-   * - cells (workload at sign-off, signoff-1)
-     - 64.3 mW
-     - 102 mA
-   * - 16 macros of 256x128, 1.5 mW each
-     - 24 mW
-     - 38 mA
-   * - 2 macros of 256x64, 0.8 mW each
-     - 1.6 mW
-     - 2.5 mA
+   * - cells
+     - 22.1 mW
+     - 35 mA
+   * - 16 macros of 256x128, 2.29 mW and 1.5 mW each
+     - 60.6 mW
+     - 96 mA
+   * - 2 macros of 256x64, 2.30 mW and 0.8 mW each
+     - 6.2 mW
+     - 9.8 mA
    * - block
-     - 89.9 mW
-     - 143 mA
+     - 88.9 mW
+     - 141 mA
 
-A bump of one net inside the grid serves 5,000 um2 (its nets' bumps lie on a square lattice 70.7 um apart, turned by
-45 degrees), which draws 8.2 mA at the block's mean density. Bumps over the macro row draw up to 13.4 mA (signoff-1
-measured up to 12.0 mA at 0.7 V). The budget is split by the part of the grid that the current crosses. The rows of
-cells and the macro row differ, because the macro row has no M8 and its rails carry little current:
+A TLB macro then draws 4.3 uA/um2 and a walk-cache macro 7.0 uA/um2, against 0.64 uA/um2 for the cells on average.
+
+**Macro row.** Between the macros the row has no M8, so its current runs vertically on the M9 straps over each
+macro, from the M8 mesh at the row's edges and from the pads over its middle, one of each net every 100 um. A column
+of M9 of width w for each net that carries a current I spread over the row's height L = 84 um, fed at both ends,
+drops I (0.401 / w) L / 8 at its middle. Over a TLB macro, with one rail strap and one feed strap of each net
+(w = 3.44 um), that is 7.4 mV, and 9.0 mV with route-6's 2.8 um. The walk cache's column draws 9.8 mA, and its 3.44
+um of VDD alone would lose 12.0 mV. Its VDD is therefore also taken from the feed strap beside its east edge, over
+its M8 straps, and its VSS has a third strap over it and a pad over the row's middle beside it. The macro stacks and
+bars, four cuts at every bar under each strap, lose 0.5 to 3.3 mV (below).
+
+**Rows of cells.** The cells' current is small next to the macros', but uneven. A rail stack passes V2 to V8 with 2
+cuts, except V5 with one, 46 ohm in all, and M1 and M2 in parallel give 27.9 ohm/um. In the densest rows the cells
+draw up to about 4 uA/um of rail, where the rail loses lambda r s^2 / 8 = 5.7 mV midway between stacks s = 20.25 um
+apart and a stack 3.7 mV. A rail that ends at the core's edge or at the macro row and is fed from one side only would
+lose four times as much over a strap pitch, so the feed straps of the gaps next to those ends are joined to the rails.
+The mesh of M8 straps (1.80 ohm a square across) and M9 straps (4.68 um of each net in 20.25 um, 1.74 ohm a square
+along) adds under 2 mV.
+
+**Check.** Sign-off's ir check on route-6's routed database with this grid rebuilt (run record ir-2) measured, at
+0.7 V and 10% less current:
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - rows of cells
-     - macro row
-   * - pad and M8/M9 mesh
-     - 4.6 mV
-     - 8.6 mV
-   * - rail stacks
-     - 1.8 mV
+   * - place
+     - M9
+     - M8 and V8
+     - stacks and bars
+     - rails
+     - total
+   * - VDD, bank 1 way 1 (worst)
+     - 9.3 mV
+     - 1.1 mV
+     - 0.5 mV
      - \-
-   * - rails
-     - 2.7 mV
+     - 10.9 mV
+   * - VDD, walk cache
+     - 2.9 mV
+     - 1.3 mV
+     - 2.2 mV
      - \-
-   * - macro stacks and bars
+     - 6.4 mV
+   * - VDD, worst cell pin
+     - 0.7 mV
+     - 1.5 mV
+     - 0.9 mV
+     - 5.3 mV
+     - 8.4 mV
+   * - VSS, bank 1 way 2 (worst)
+     - 6.2 mV
+     - 1.3 mV
+     - 3.3 mV
      - \-
-     - 3.0 mV
-   * - sum
-     - 9.1 mV
-     - 11.6 mV
+     - 10.8 mV
 
-**Mesh.** A set of straps of width w every p on a layer of sheet resistance R (0.401 ohm a square on M8 and M9 in
-sign-off) acts as a sheet of R p / w. Over the macros the rail, channel and feed straps give 6.4 um of M9 for each net
-in every 40.5 um, 2.4 um of it in feed straps: 2.54 ohm a square vertically, and 2.03 east of the macros. The M8
-straps give 1.80 ohm a square horizontally. For a pad of equivalent radius 11.3 um in a bump's area of equivalent
-radius 39.9 um, the drop from the pad to the farthest point is I (R_M8 R_M9)^(1/2) (ln(39.9 / 11.3) - 0.5) / (2 pi),
-that is 0.12 I (R_M8 R_M9)^(1/2): 3.4 mV at 13.4 mA. The macro row has no M8, so its straps carry current only
-vertically, from pads in the row and from the M8 mesh above and below it. A relaxation of the two sheets over the
-floorplan, with the cells' and macros' current spread over their areas, gives 8.6 mV at the worst point of the macro
-row, over the TLB macros at its east end, 4.6 mV at the worst point among the rows of cells and 2.1 mV on average over
-the cells. On signoff-1's grid, fed at one point a bump, the same relaxation gave 25% less than sign-off at the worst
-point and 20% more on average. Fed at one point on one strap instead of a pad, the spreading term ln(39.9 / r) rises
-from 1.3 to 3.8.
-
-**Rail stacks.** A stack passes V2 to V8 with 2 cuts, except V5 with one: 8.6, 8.6, 5.9, 11.8, 4.1, 4.1 and 3.15 ohm,
-46 ohm in all. The cells draw 102 mA from about 108,000 um of VDD rail, 0.94 uA/um, and twice that in the densest
-rows. A stack then carries 2 x 0.94 uA/um x 20.25 um = 38 uA, and drops 1.8 mV.
-
-**Rails.** M1 and M2 in parallel give 27.9 ohm/um. Between two stacks s = 20.25 um apart, the drop at the middle is
-lambda r s^2 / 8 = 2.7 mV at twice the mean density lambda.
-
-**Macro row.** Signoff-1 lost 7.1 mV in the stacks and bars of the walk cache's macros, crossed by one M9 strap of
-each net. The feed straps add a second, which halves both the current of a stack and the length of bar to it, so the
-share is about 3 mV.
-
-The worst points of the mesh, the rails and the stacks are added although they lie in different places. The macro row
-keeps 1 mV of margin, less than the relaxation's error on signoff-1's grid, so it is the first place to look at in
-sign-off's analysis. Running M8 across the macro row would bring the mesh there to 2.6 mV (same relaxation), once M8
-straps can cross a macro without being joined to its bars. Sign-off's static analysis judges the grid at the
-workload's power at its supply of 0.7 V, where the limit of 2% is 14 mV and the current 10% lower.
-
-The stacks could be spaced more closely along the rails by joining the feed straps to the rails too. That would halve
-the rails' and stacks' shares, but it adds a column of pads on M3 to M7 every 20 um for each net. It is not done while
-the mesh holds within its share.
+Sign-off judges 2% of its supply of 0.7 V, 14 mV, and the grid passes it on both nets with 1.56% and 1.55%. At the
+specification's 0.63 V the same power draws 11% more current, which puts the worst points at about 12.1 mV on VDD and
+12.0 mV on VSS, within the limit of 12.6 mV. The TLB macros in the middle of the row keep the least margin, and most
+of their drop is in the M9 over them. M8 straps that cross the channels between macros would let the pads over the
+row's middle feed them sideways, once such straps can clear the channel straps' rail stacks.
