@@ -110,7 +110,7 @@ set bump_pitch 50.0
 # SoC's pad edge, and the spacing of feed points along a strap under it
 set bump_pad 20.0
 set bump_point_pitch 2.0
-set signoff_config signoff/mmu.toml
+set signoff_power signoff/mmu_power.toml
 
 # scan
 set scan_chains 16

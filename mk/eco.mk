@@ -119,16 +119,11 @@ $(addprefix eco-xsim-,$(ECO_NAMES)): eco-xsim-%: $(XSIM_DIR)/clock_gate.v $(ECO_
 	  $(addprefix $(ECO_DIR)/$*/tree/,$(XSIM_MODELS)) \
 	  $$(python3 scripts/eco_files.py $(ECO_DIR)/$*/tree)
 
-# the [power] table of signoff/mmu.toml, shared by the ECO configurations
-signoff/mmu_power.toml: build/flow/reports/power_sources.toml
-	{ echo "# the base's [power] table for the ECO configurations, copied by make power-sources (mk/eco.mk)"; \
-	  cat $<; } > $@
-power-sources: signoff/mmu_power.toml
 
 # sign-off of an ECO revision: the command on its layout, then the project's own checks
 ECO_OWN := eco-count eco-count-broken eco-scan-sim eco-clock-report eco-vt-share eco-xsim
 
-$(addprefix eco-signoff-,$(ECO_NAMES)): eco-signoff-%: eco-% signoff/mmu_power.toml
+$(addprefix eco-signoff-,$(ECO_NAMES)): eco-signoff-%: eco-% power-sources
 	@mkdir -p build/signoff
 	@failed=""; \
 	echo "eco-signoff: signoff run signoff/mmu_$*.toml"; \
