@@ -157,11 +157,14 @@ foreach bank [lsort -integer [dict keys $ways]] {
 }
 
 # walk cache stacked at the east end, pins east
+# The upper macro's lowest pin lies 0.048 um above its edge, and the lower macro's obstruction needs 0.072 um as wide
+# metal on M4, so the two are stacked one row apart (route-5 to route-7 had the marker there).
+set stack_gap 0.27
 set y $row_y
 foreach name [lsort $walk_cache] {
   set inst [$block findInst $name]
   place_macro -macro_name $name -location "$x $y" -orientation MY -exact
-  set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+  set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $stack_gap}]
 }
 set row_end [expr {$x + [[[$block findInst [lindex $walk_cache 0]] getMaster] getWidth] / double($dbu)}]
 set row_top [expr {$row_y + $macro_height}]
