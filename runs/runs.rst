@@ -269,3 +269,35 @@ global router's, and DRC the detailed router's count.
      - 1 router marker; drc beyond a stock block's: none; lvs: no short, no open
      - 88.9 mW; static drop 5.10% (VDD), 2.62% (VSS)
      - route-6.rst
+   * - route-7
+     - ea1017e (RTL 531ae77), ECO stage of ce388b7
+     - GDS; detailed route in 49 passes (47 minutes), ECO stage with 45 threshold swaps and 60 hold buffers
+     - -5.9 (flow's extraction, SS, after the ECO stage; -21.6 before it)
+     - not recorded
+     - +2.3 (FF, flow's extraction, after the ECO stage; -1.2 before it)
+     - no congestion report written
+     - 1 (the walk-cache pin; the ECO stage's own route: 0)
+     - 86,686 cells at synthesis, 102,302 after placement, 113,096 in the final netlist
+     - route-7.rst
+   * - signoff-2
+     - cc39179 configuration, route-7
+     - whole ``signoff run --record``, SIGNOFF FAIL (structure, routing, power, drc, parasitics; open ir, slack,
+       electrical)
+     - -5.9 (extracted, SS, 9 endpoints)
+     - -18.4 (endpoints)
+     - +4.4 (worst of every corner and mode)
+     - as route-7
+     - routing check 169 markers, 168 on nets of the ECO stage; drc beyond a stock block's: 52 in 3 rules on 173 of 861
+       windows; lvs: no short, no open
+     - 89.0 mW; static drop 5.09% (VDD), 2.62% (VSS); 17,135 um2 cell area
+     - signoff-2.rst
+   * - ir-2
+     - 7147e58 grid on a copy of route-6's routed database
+     - ``signoff run --only ir`` on route-6 with the grid rebuilt (trial; signal wires kept)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run (new vias not checked against the signal wires)
+     - static drop 1.56% (VDD), 1.55% (VSS)
+     - ir-2.rst

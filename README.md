@@ -8,53 +8,61 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![layout](doc/images/mmu_layout.png)
 
-The picture is the routed block of run `route-6` (the eight-walker netlist), filled and streamed by the finishing
-script: wire density of M2 to M7 (darker where more wire runs, tinted by layer) around the row of 18 macros, drawn by
+The picture is the finished block of run `route-7` (the frozen RTL through the whole flow, ECO stage included): wire
+density of M2 to M7 (darker where more wire runs, tinted by layer) around the row of 18 macros, drawn by
 `make layout-picture`'s script from the final DEF. The placement picture of place-8, coloured by unit with a legend, is
 doc/images/mmu_place.png (`make picture`).
 
 ## Status
 
-The RTL, the testbench, the protocol models and the flow scripts to GDS are in place at full size. The RTL is frozen at
-commit `531ae77` (below). The block is **not signed off**: no whole `signoff run` has been made on the current RTL and
-flow. The last one (signoff-1, runs/signoff-1.rst) read route-5, a database of the twelve-walker RTL and the previous
-flow. Since then route-6, the eight-walker netlist routed by the current flow, has passed drc, lvs, hold, clocks and
-corners in sign-off; setup, slew, static drop, one router marker and a naming clash of the scan enable buffers remain,
-each in signoff/pending with its figure. Figures below
-come from commit `aab2927` (RTL `4c5662b`, which differs from the frozen RTL only in a decode that is equal in
-function) unless a row names another run. Rows marked sign-off are from `signoff run --only` on route-6's database,
-filled and streamed without the ECO stage (runs/route-6.rst), not from a whole run, and each run has its record in runs/.
-`make ci` passed on a clean clone of `8e11de9` in 30.7 minutes, with other jobs running on the machine.
+The RTL, the testbench, the protocol models, the flow scripts to GDS and the two functional ECOs are in place at full
+size. The RTL is frozen at commit `531ae77`. The block is **not signed off**. The last whole sign-off run, signoff-2
+(runs/signoff-2.rst), judged route-7, the frozen RTL through the flow of `ea1017e` and the ECO stage of `ce388b7`, and
+failed in setup by 5.9 ps, in slew on 27 pins, in static drop, and in routing and DRC markers that the ECO stage's own
+routing left. Each miss stands in signoff/pending with its figure and cause. The figures below come from signoff-2 and
+route-7 unless a row names another run.
+
+Three flow changes landed after route-7 and have run only through placement (in CI) or on a trial: the power grid with
+M8 straps across the macros (runs/ir-2.rst, 1.56% and 1.55% of drop on a copy of route-6 rebuilt with it), the
+walk-cache macros stacked one row apart (the router's marker at the walk-cache pin, runs/route-7.rst), and the bump
+feed points in one generated file for all three configurations. `make ci` passed on a clean clone of `3e678da`
+(below).
+
+The functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are patches in eco/ with their bench
+cases, gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Their function
+checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Their layouts have run
+only as trials (runs/eco-flow.rst), and neither is signed off: the real-time priority edit misses setup by about
+270 ps in its new logic on route-6.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, `make ci` at `8e11de9` |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, `make ci` at `8e11de9` |
-| bench runs | all pass | 12 of 12 runs, BENCH PASS | `make ci` at `8e11de9` |
-| line and branch coverage | 90% | 99.74% and 99.75%, pass | `make ci` at `8e11de9` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% of 30 and 100% of 20 in control, pass; survivors 28 and 12 (below) | `make ci` at `8e11de9` |
-| gate-level bench, equivalence, RTL match, crossings, structure | pass | not run on this RTL (passed on signoff-1's netlist of the previous RTL) | signoff-1 |
-| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 954, 1,082 shifts | `make scan-sim` on place-8's netlist after global routing |
-| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges; it failed at `4c5662b` (below) | `make xsim` at `531ae77` |
-| size | about 50,000 instances (estimate) | 86,331 cells at synthesis; 111,546 placed after global routing, with 10,129 taps and 18 macros | place-8 |
-| cells | at most 100,000 (limits file) | 86,331 at synthesis | place-8 |
-| utilization at floorplan | 47% | 46.8% | place-8 |
-| outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | place-8 |
-| scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | place-8 |
-| setup at SS | met on extracted wires | -41.7 ps, 94 of 33,498 endpoints, before any ECO (+16.9 ps on global routes after repair) (pending) | route-6, sign-off |
-| hold, every corner and mode | met on extracted wires | met, worst +2.6 ps, before any ECO | route-6, sign-off |
-| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 284.3 ps and 66.7 ps on extracted wires | route-6, `make clock-report`'s script |
-| insertion and skew at FF | reported | 205.1 ps and 52.5 ps on extracted wires | route-6 |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | 1,922 pins over the slew limit at SS; capacitance and fanout pass; 35 ports without a buffer (pending) | route-6, sign-off |
-| global routing overflow | none | no congestion report written | place-8 |
-| detailed routing | no violation | 1 after 47 passes: Metal Spacing on M4 at a pin of the upper walk-cache macro (route-5 had 128) (pending) | route-6 |
-| DRC, rules beyond a stock block's | none | none (173 of 861 windows) | route-6, sign-off |
-| LVS | no short or open | no short, no open | route-6, sign-off |
-| static IR drop | 2% on each net | 5.10% on VDD (at the upper walk-cache macro), 2.62% on VSS (pending) | route-6 with the scan enable buffers renamed, sign-off |
-| power | reported | 88.9 mW | route-6 with the scan enable buffers renamed, sign-off |
-| SLVT share | at most 32% | 4,597 of 100,519 cells (4.6%) after placement | place-8 |
-| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass | route-6, sign-off |
-| parasitics | every loaded net extracted | 326 scan enable nets without parasitics (a naming clash, fixed in the floorplan, not yet rerun) (pending) | route-6, sign-off |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, signoff-2 |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, signoff-2 |
+| bench runs | all pass | BENCH PASS, 15 of 15 items | signoff-2 |
+| line and branch coverage | 90% | 99.74% and 99.75% | signoff-2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | signoff-2 |
+| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 189 of 48,810 compare points (`hit_attr` of the banks) on 20,000 random cycles; structure after two constant outputs were listed with their reasons | signoff-2, `--only structure` after it |
+| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 954, 1,082 shifts | `make scan-sim` on route-7 |
+| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim`, route-7's run |
+| size | about 50,000 instances (estimate) | 86,668 cells at synthesis, 113,277 placed (taps and fill aside) with 18 macros | signoff-2 |
+| cells | at most 100,000 at synthesis (limits file) | 86,668 | signoff-2 |
+| utilization at floorplan | 47% | 46.8% | route-7 |
+| outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | signoff-2 |
+| scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | route-7 |
+| setup at SS | met on extracted wires | -5.9 ps, 9 of 33,460 endpoints (pending) | signoff-2 |
+| hold, every corner and mode | met on extracted wires | met, worst +4.4 ps (FF) | signoff-2 |
+| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 286.3 ps and 72.1 ps | `make clock-report` on route-7 |
+| insertion and skew at FF | reported | 205.7 ps and 53.6 ps | `make clock-report` on route-7 |
+| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (port skew 42.1 ps, clock slew 53.7 ps) | signoff-2 |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | 27 pins over the slew limit at SS (route-6: 1,922); capacitance, fanout and port buffers pass (pending) | signoff-2 |
+| global routing overflow | none | no congestion report written | route-7 |
+| detailed routing | no violation | 1 after 49 passes (the walk-cache pin); 169 in sign-off's routing check after the ECO stage, 168 of them on nets that it routed again (pending) | route-7, signoff-2 |
+| DRC, rules beyond a stock block's | none | 52 in 3 rules on 173 of 861 windows, at the ECO stage's nets (pending) | signoff-2 |
+| LVS | no short or open | no short, no open | signoff-2 |
+| static IR drop | 2% on each net | 5.09% on VDD (at the walk-cache macros), 2.62% on VSS (pending); 1.56% and 1.55% with the new grid on a copy of route-6 | signoff-2, ir-2 |
+| power | reported | 89.0 mW, 66.8 mW of it in the macros | signoff-2 |
+| SLVT share | at most 32% | 7,616 of 113,096 cells (6.7%) | `make vt-share` on route-7 |
+| parasitics | every loaded net extracted | pass | signoff-2 |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -83,37 +91,32 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- A whole `make signoff` of the frozen RTL with the flow as it now stands. Since route-6 the flow buffers every port,
-  gives every tie load its own tie cell, repairs slew on global routes and names the scan enable buffers apart from
-  their nets (runs/route-6.rst); none of these has run through routing.
-- Setup: -41.7 ps at SS on route-6, on the miss path from a bank's hit register to the dispatcher's miss buffer. The ECO
-  stage is meant to close it.
-- Static drop: 5.10% on VDD and 2.62% on VSS on route-6, worst at the macros, where the grid's own estimate was far
-  lower. The drop of this run is still to be split by grid part (scripts/ir_split.py).
-- The router's one marker, at a pin of the upper walk-cache macro on M4, in the same place on route-5 and route-6.
-- The layer RC of the estimates was fitted to route-5's extraction (runs/rc-1.rst), and the margins of 45 ps (setup)
-  and 15 ps (hold) cover the 75th and 99th percentile of the losses measured there. Hold held on route-6; setup lost
-  about 60 ps on its worst path, in the tail that the margin does not cover.
-- The ECO stage (flow/eco.tcl). OpenROAD's detailed router has no incremental mode, so the stage now holds every net
-  it did not touch as fixed special wiring while the router runs: a trial of 15 cells routed 52 nets in 4.7 minutes
-  with no marker and left 123,427 nets exactly as they were (runs/eco-2.rst). The repair of route-5 (820 cells resized,
-  14 hold buffers) still left the router 3,790 nets, because the incremental global routing drops wires during the
-  repair, and went over 20 GB; it has not run to the end, and not on route-6.
-- The power grid was rederived from the budget (runs/ir-1.rst: M8 straps every 1.62 um per net, M9 feed straps, each
-  bump fed where its 20 um pad meets every M9 strap of its net). The 20 um pad is an assumption for the SoC to confirm
-  (doc/integration.rst).
-- Clock skew of 66.7 ps at SS on route-6 meets the limit of 80 ps but not the aim of 60 ps.
+- A whole `make signoff` of the three revisions from a clean checkout, with the new grid and the walk-cache gap.
+- The ECO stage's routing. It holds every net that it did not touch as special wiring while the router runs, and the
+  router keeps only plain spacing to special wiring. On route-7 its 345 routed nets came out with 168 corner-spacing
+  and end-of-line markers in sign-off's routing check and 52 in drc (runs/signoff-2.rst), where route-7's own routing
+  had one. The nets whose wires lie near the new routes must be regular nets for the router.
+- Setup: -5.9 ps at SS on the miss path from bank 3 to the dispatcher's miss buffer, all SLVT already, with the capture
+  clock 44 ps early. A trial of the ECO stage with `repair_design` and sizing on route-7's routed database reached
+  +7.9 ps setup and +4.2 ps hold on the flow's extraction (routing markers as above); it is not committed.
+- Slew: 27 pins over 320 ps at SS, long nets that the repair on global routes left.
+- Static drop: the grid of runs/ir-2.rst passed sign-off's ir on a copy of route-6 and has not yet run through
+  placement and routing. Sign-off adds the assumed macro power of the limits to the macros' Liberty power, so the
+  macros draw 66.8 of 89.0 mW. The 20 um pad is an assumption for the SoC to confirm (doc/integration.rst).
+- The functional ECOs: neither layout has run on route-7 through sign-off. The real-time priority edit missed setup by
+  about 270 ps in its new logic on route-6 (runs/eco-flow.rst), since the flow only sizes the new cells. Its real-time
+  hit latency is 7 cycles, the specification's limit, because the class select is a register (doc/design_review.rst,
+  P7).
+- Hand-off: `make handoff-check` compares the views with flat timing of their database, and on route-6 the views'
+  clock-to-output came out up to 33.9 ps early at SS (runs/handoff-1.rst), so the integration notes have the top time paths out of the block flat.
+- Clock skew of 72.1 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
   stuck at 0 in the S1_RESULT compare) is reached only where the walk-cache result pulse cannot arrive; survivor 12 (a
   clock gate's test pin stuck at 1) only lets that gate's clock run, and every register behind it loads only on its
   own write. Both are equivalent by reasoning, not proved by a tool. Bit 1 of the stage-2 level, a survivor of an
   earlier draw, is equivalent for the same kind of reason (the level is set to 1 before it is read).
 - Placement holds no unit in a region. A trial that held the walkers and the east units in the strip east of the macro
-  row made them compact but pulled the response crossbar after them, and setup got worse (runs/place-7.rst). place-8's
-  picture (doc/images/mmu_place.png, coloured by unit) has the walkers above banks 2 and 3 and the dispatcher in the
-  south band.
-- The gate-level bench and equivalence have not been run on this RTL's netlist. The routed database of route-6 comes
-  from the netlist of `4c5662b`; the next synthesis takes the frozen RTL.
+  row made them compact but pulled the response crossbar after them, and setup got worse (runs/place-7.rst).
 - The protocol models run at a reduced size (doc/model.rst says what they leave out).
 
 ## Use
@@ -126,7 +129,7 @@ and take cell models from the kit's Liberty through Yosys.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check (also on a broken copy, which must fail) |
-| `make signoff` | every stage to GDS as its inputs require, `signoff run signoff/mmu.toml`, then the project's own checks below; it ends in "signed off" only if the verdict is SIGNOFF PASS and every own check passes |
+| `make signoff` | the base: every stage to GDS as its inputs require, `signoff run signoff/mmu.toml` and the project's own checks below; then each functional ECO on the base's routed database (`make eco-signoff-NAME`); it ends in "signed off" only if every revision gives SIGNOFF PASS and passes its own checks |
 | `make bench` | the bench runs of design.json in Verilator, outside sign-off |
 | `make model` | the two Murphi models |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make gds` | the flow by stage, into build/flow/ |
@@ -135,8 +138,9 @@ and take cell models from the kit's Liberty through Yosys.
 | `make clock-report`, `make clock-report-broken` | insertion and skew at SS (held to the limits) and FF, and the same on a database without a tree, which must fail |
 | `make vt-share`, `make vt-share-broken` | share of SLVT cells (at most 32%), and the same on a copy with every cell swapped to SLVT, which must fail |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
-| `make power-sources` | the bump feed points for the `[power]` table of signoff/mmu.toml, from this outline |
-| `make handoff` | the hand-off views (GDS, LEF, SS and FF Liberty, SPEF, netlists, SDC) into build/handoff |
+| `make power-sources` | the bump feed points of signoff/mmu_power.toml, which every sign-off configuration includes, from the built power grid |
+| `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty, SPEF, netlists, SDC) with the revision's sign-off results and a manifest, into build/handoff/REVISION; `make handoff-check` compares the Liberty views with flat timing |
+| `make eco-tree-NAME`, `make eco-NAME` | a functional ECO (s2kill, rtprio): the patched copy of the frozen tree, its synthesis, and the ECO on the base's routed database into build/eco/NAME, with the count of cells added and moved |
 | `make picture` | the placement picture of the README |
 | `make layout-picture` | the layout picture of the README (wire density of M2 to M7 and the macros) from the final DEF |
 
