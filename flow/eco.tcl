@@ -55,12 +55,16 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   # above zero.
   set eco_setup_margin_ps 15
   set eco_hold_margin_ps 12
-  # Setup is repaired by threshold swaps only. A swap keeps the cell's outline and wires, so the router gets only
-  # the hold buffers' nets. Sizing up moved 629 cells on route-5 and gave the router 3,790 nets, past 25 GB. Every
+  # slew and capacitance on the extracted wires, which the repair on global routes missed on a few long nets (at
+  # 5% margin, 2 of 27 pins stayed up to 3% over on route-7)
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Setup is repaired by threshold swaps first, which keep the cell's outline and wires, and then by sizing. On
+  # route-5, at -42 ps over 94 endpoints, sizing moved 629 cells and gave the router 3,790 nets, past 25 GB. Every
   # other move ran into the incremental global routes of the routed database: rebuffering stopped on a net whose
   # route missed two of its pins (RSZ-0074), and with estimated global-route parasitics the update of the changed
   # routes failed (GRT-0703).
-  repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "vt_swap" -skip_buffering \
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "vt_swap,sizeup" -skip_buffering \
     -skip_gate_cloning -skip_pin_swap -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 }

@@ -49,9 +49,9 @@ Function
 --------
 
 ``make eco-tree-rtprio``, then ``signoff run signoff/mmu_rtprio.toml --only lock,design,bench,coverage,mutants --out
-build/signoff/rtprio-function -j 2`` (report in ``build/signoff/rtprio-function/report.json``)::
+build/signoff/rtprio-function -j 2`` (report in ``build/signoff/rtprio-function/report.json``), in a checkout
+without the locked limits' source, so lock was not compared there::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  design       14 of 14 items passed
   PASS  bench        15 of 15 items passed
   PASS  coverage     3 of 3 items passed

@@ -130,6 +130,26 @@ threshold swap is left, and the capture clock arrives 44 ps before the launch cl
      - 47 min, 20.8 GB
      - 9.8 min for 345 nets
 
+Trial of a wider ECO repair
+---------------------------
+
+Sign-off then found 27 slew misses and -5.9 ps of setup on this database (runs/signoff-2.rst). A copy of route-7's
+routed database went through the ECO stage once more with ``repair_design`` at 5% margin ahead of the setup repair and
+with sizing allowed after the threshold swaps (``openroad -threads 4``, scratch folder, not committed as run)::
+
+  [INFO RSZ-0034] Found 24 slew violations.
+  [INFO RSZ-0038] Inserted 24 buffers in 24 nets.
+  [INFO RSZ-0051] Resized 44 instances: 7 up, 0 up match, 0 down, 37 VT
+  [INFO RSZ-0032] Inserted 62 hold buffers.
+  eco: 93 cells added or of another outline, 37 swapped in place
+  eco: 115955 nets held, 384 left to the router, after 220 s
+
+The router ended with no marker on its nets after 6.6 minutes, 10.8 minutes into the stage, at 19.0 GB (four
+threads). The flow's extraction gave
++7.9 ps of setup at SS and +4.2 ps of hold at FF. ``signoff run --only slack,electrical,drc`` on the filled copy
+passed slack at every corner and mode, and left 2 slew pins at SS (331 ps, 3% over) of the 27. The ECO stage now
+runs ``repair_design`` at 10% margin and sizes after the swaps (this commit); a whole run with it has not been made.
+
 Not run
 -------
 
