@@ -97,9 +97,11 @@ a reason from a report, a review finding or a failing test, and each is named in
   and end-of-line markers in sign-off's routing check and 52 in drc (runs/signoff-2.rst), where route-7's own routing
   had one. The nets whose wires lie near the new routes must be regular nets for the router.
 - Setup: -5.9 ps at SS on the miss path from bank 3 to the dispatcher's miss buffer, all SLVT already, with the capture
-  clock 44 ps early. A trial of the ECO stage with `repair_design` and sizing on route-7's routed database reached
-  +7.9 ps setup and +4.2 ps hold on the flow's extraction (routing markers as above); it is not committed.
-- Slew: 27 pins over 320 ps at SS, long nets that the repair on global routes left.
+  clock 44 ps early. A trial of the ECO stage with `repair_design` and sizing on a copy of route-7's routed database
+  passed sign-off's slack at every corner and mode (runs/route-7.rst). The stage now repairs that way; no whole run has
+  used it yet.
+- Slew: 27 pins over 320 ps at SS, long nets that the repair on global routes left. The same trial left 2, at 331 ps;
+  the stage now repairs at 10% margin.
 - Static drop: the grid of runs/ir-2.rst passed sign-off's ir on a copy of route-6 and has not yet run through
   placement and routing. Sign-off adds the assumed macro power of the limits to the macros' Liberty power, so the
   macros draw 66.8 of 89.0 mW. The 20 um pad is an assumption for the SoC to confirm (doc/integration.rst).
