@@ -57,7 +57,7 @@ Function checks
 ``make eco-tree-s2kill`` copies the frozen tree to ``build/eco/s2kill/tree`` and applies the patch. Sign-off reads the
 paths in a design.json from the project root, not from the file's folder: with the tree's copy as it was, its design
 check failed on the new case file (``1 named files do not exist``), and the bench would have built the root's RTL.
-The rule now rewrites the copy's paths to name the tree's own files (``scripts/eco_design_paths.py``), and the bench
+The rule now rewrites the copy's paths to name the tree's own files (``mk/eco.mk``), and the bench
 keeps its new trace inline, because it opens its case files from the project root.
 
 ``signoff run signoff/mmu_s2kill.toml --only lock,design,bench,coverage,mutants --out build/signoff/s2kill-function -j 2``

@@ -147,7 +147,9 @@ with sizing allowed after the threshold swaps (``openroad -threads 4``, scratch 
 The router ended with no marker on its nets after 6.6 minutes, 10.8 minutes into the stage, at 19.0 GB (four
 threads). The flow's extraction gave
 +7.9 ps of setup at SS and +4.2 ps of hold at FF. ``signoff run --only slack,electrical,drc`` on the filled copy
-passed slack at every corner and mode, and left 2 slew pins at SS (331 ps, 3% over) of the 27. The ECO stage now
+passed slack at every corner and mode (setup +7.9 ps, hold +11.9 ps), left 2 slew pins at SS (331 ps, 3% over) of
+the 27, and found 52 drc markers in the same three rules as signoff-2 (M2.S.6 9, M3.S.6 39, M4.S.2 4), so the
+routing against held special wiring gives them whatever the repair. The ECO stage now
 runs ``repair_design`` at 10% margin and sizes after the swaps (this commit); a whole run with it has not been made.
 
 Not run
