@@ -44,7 +44,7 @@ flow_hash_global_route = $(call flow_files_hash,flow/global_route.tcl flow/route
   $(call flow_config_hash,placement|routing) $(flow_openroad_version)
 flow_hash_route = $(call flow_files_hash,flow/route.tcl flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,routing) $(flow_openroad_version)
-flow_hash_eco = $(call flow_files_hash,flow/eco.tcl flow/timing.tcl constraints/mmu_func.sdc) \
+flow_hash_eco = $(call flow_files_hash,flow/eco.tcl flow/eco_route.tcl flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,placement|clock tree|routing) $(flow_openroad_version)
 flow_hash_finish = $(call flow_files_hash,flow/finish.tcl) $(call flow_config_hash,finishing) $(flow_openroad_version)
 

@@ -1,0 +1,123 @@
+# Every net that the change left alone is held as special wiring while the router runs, and gets its own wire and
+# guides back after. The router reworks every regular net of the block in its first pass, whatever their wires, and
+# stops at the guides of a special net (DRT-0218). It keeps only plain spacing to special wiring, so its corner and
+# end-of-line rules are not checked against the held nets (runs/signoff-2.rst).
+# Held wires on M1 and M2 over a moved cell can leave its pins no access but through them, so those nets are routed
+# again too. Boxes of the moved cells are kept in 10 um bins.
+proc route_changed_nets {block nets moved drc_report} {
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  array set bins {}
+  foreach inst $moved {
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign $cell x1 y1 x2 y2
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+      for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+        lappend bins($x,$y) $cell
+      }
+    }
+  }
+
+  set held {}
+  set released 0
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set boxes {}
+    set over 0
+    $path_itr begin $wire
+    while {!$over && [$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getBottomLayer]
+          lappend boxes [list $via [$point getX] [$point getY]]
+        } else {
+          set layer [$shape getTechLayer]
+          lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        if {[$layer getName] in {M1 M2} &&
+            [over_moved bins $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set over 1
+          break
+        }
+      }
+    }
+    if {$over} {
+      odb::dbWire_destroy $wire
+      dict set nets [$net getName] $net
+      incr released
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $boxes {
+      odb::dbSBox_create $swire {*}$box NONE
+    }
+    $wire detach
+    $net setSpecial
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+    }
+    $net clearGuides
+    lappend held $net $wire $swire $guides
+  }
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+      incr routed
+    }
+  }
+  puts "eco: $released nets over moved cells routed again"
+  puts "eco: [expr {[llength $held] / 4}] nets held, $routed left to the router"
+
+  # The router stops with signal 11 in dbITerm::setAccessPoint as it writes its result when the pin access points of
+  # the first routing are still stored.
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+
+  set rect [odb::new_Rect 0 0 0 0]
+  foreach {net wire swire guides} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    foreach {layer via_layer x1 y1 x2 y2 congested jumper term} $guides {
+      $rect init $x1 $y1 $x2 $y2
+      set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+}
+
+proc over_moved {bins_name bin x1 y1 x2 y2} {
+  upvar 1 $bins_name bins
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {[info exists bins($x,$y)]} {
+        foreach cell $bins($x,$y) {
+          lassign $cell cx1 cy1 cx2 cy2
+          if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
