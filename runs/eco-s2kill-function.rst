@@ -214,6 +214,10 @@ On route-6 at SS with its extracted parasitics and ideal clocks, the poison regi
 setup slack and the ``cache_block`` registers' D pins 361.7 to 568.0 ps. The edit adds an OR2 to the first and an AND5
 and the OR2 to the second. Timing after the edit was not measured, because the new cells are not placed.
 
+Sign-off's equivalence on route-7 later failed the eight walkers' ``fill_valid`` registers, which read the poison's
+next state too and were left out of the edit and of the proof above (runs/eco-3.rst). The edit now also ANDs each
+``fill_valid`` input with a NAND4 of the kill's terms, without the reset and start gating, 16 cells more (129 in all).
+
 Not run
 -------
 
