@@ -155,5 +155,7 @@ runs ``repair_design`` at 10% margin and sizes after the swaps (this commit); a 
 Not run
 -------
 
-Sizing in the ECO stage, which could move the bank 3 miss path's cells, was left out to keep the router's share small.
-The floorplan gap between the walk-cache macros has not been routed.
+The floorplan gap between the walk-cache macros has not been routed. The ECO stage with its routing moved into
+``flow/eco_route.tcl`` ran on a copy of route-7 as far as its detailed routing, twice, and was stopped both times for
+memory (once by the kernel's OOM killer, which its score pointed at) while sign-off runs needed the machine; the
+functional ECO flow ran the same file to the end on both ECOs (runs/eco-3.rst).
