@@ -301,3 +301,43 @@ global router's, and DRC the detailed router's count.
      - not run (new vias not checked against the signal wires)
      - static drop 1.56% (VDD), 1.55% (VSS)
      - ir-2.rst
+   * - eco-flow
+     - ECO flow on a copy of route-6
+     - functional ECO trial edits and both real edits, placed, stitched and routed (trial)
+     - -41.7 (route-6's path; trial and s2kill)
+     - not recorded
+     - -4.4 (route-6's)
+     - not run
+     - 0 on the routed nets (trial, s2kill); rtprio stopped at 14.1 GB
+     - 5 and 113 cells added
+     - eco-flow.rst
+   * - eco-3, s2kill
+     - 6c46e90 edit, route-7
+     - stage-2 kill on route-7: edit, routing, ``signoff run --only`` of seven checks
+     - -5.9 (the base's path; new logic +98.5)
+     - -18.1 (endpoints)
+     - +2.3 (FF, flow's extraction)
+     - as route-7
+     - 0 on the routed nets
+     - 129 cells added, 0 moved, 590 nets routed again
+     - eco-3.rst
+   * - eco-3, rtprio
+     - d6eef28 edit, route-7
+     - real-time priority on route-7: edit, 41 flops stitched, routing, ``signoff run --only`` of five checks
+     - -324.3 (new logic)
+     - -109,200 (666 endpoints)
+     - +3.0 (worst of every corner)
+     - as route-7
+     - 0 on the routed nets; 806 in sign-off's routing check
+     - 245 cells added, 0 moved, 991 nets routed again
+     - eco-3.rst
+   * - handoff-1
+     - hand-off of route-6 (renamed copy)
+     - ``make handoff`` views and their check against flat timing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - views in 4 min 52 s; clock to output up to 33.9 ps early at SS
+     - handoff-1.rst

@@ -30,9 +30,11 @@ feed points in one generated file for all three configurations. `make ci` passed
 
 The functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are patches in eco/ with their bench
 cases, gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Their function
-checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Their layouts have run
-only as trials (runs/eco-flow.rst), and neither is signed off: the real-time priority edit misses setup by about
-270 ps in its new logic on route-6.
+checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Both ECOs were laid
+out on route-7 by `make eco-NAME` and judged by `signoff run --only` (runs/eco-3.rst), and neither is signed off. The
+stage-2 kill adds 129 cells and moves none, and passes frozen, structure and the netlist's match to its RTL, with the
+base's setup miss and the ECO routing's markers. The real-time priority edit adds 245 cells with 41 flops in the scan
+chains and passes frozen, but misses setup by 324 ps in its new logic and skew by 4 ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -105,10 +107,12 @@ a reason from a report, a review finding or a failing test, and each is named in
 - Static drop: the grid of runs/ir-2.rst passed sign-off's ir on a copy of route-6 and has not yet run through
   placement and routing. Sign-off adds the assumed macro power of the limits to the macros' Liberty power, so the
   macros draw 66.8 of 89.0 mW. The 20 um pad is an assumption for the SoC to confirm (doc/integration.rst).
-- The functional ECOs: neither layout has run on route-7 through sign-off. The real-time priority edit missed setup by
-  about 270 ps in its new logic on route-6 (runs/eco-flow.rst), since the flow only sizes the new cells. Its real-time
-  hit latency is 7 cycles, the specification's limit, because the class select is a register (doc/design_review.rst,
-  P7).
+- The functional ECOs (runs/eco-3.rst). The real-time priority edit cuts into the ports' credit test and misses setup
+  by 324 ps on route-7, which sizing the new cells cannot recover: the class select needs another cut. Its 41 flops on
+  existing clock leaves raised skew at SS to 84.1 ps. Sign-off's equivalence left 8 bank registers outside the change
+  undecided on it. Its real-time hit latency is 7 cycles, the specification's limit, because the class select is a
+  register (doc/design_review.rst, P7). The ECO configurations include the ECO run's list of new registers, so their
+  function checks run only after `make eco-NAME`.
 - Hand-off: `make handoff-check` compares the views with flat timing of their database, and on route-6 the views'
   clock-to-output came out up to 33.9 ps early at SS (runs/handoff-1.rst), so the integration notes have the top time paths out of the block flat.
 - Clock skew of 72.1 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
