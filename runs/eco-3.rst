@@ -38,13 +38,17 @@ checks (``make eco-scan-sim-NAME``, ``eco-clock-report-NAME``, ``eco-vt-share-NA
      - pass
      - pass
    * - sign-off equivalence to the patched RTL's synthesis
-     - see below
+     - error: no register differs, 21 of 15,256 undecided (``hit_attr`` and ``hit_data`` bits of the banks, outside the
+       change)
      - error: no register differs, 8 of 15,297 undecided (``hit_attr`` bits of banks 0, 2 and 3, outside the change)
    * - sign-off rtl (the netlist against the patched RTL)
      - pass; 189 of 48,810 points rest on 20,000 random cycles, as on the base
      - not run
+   * - sign-off gate-level bench
+     - pass, 24 of 24
+     - not run
    * - sign-off routing
-     - see below
+     - 546 markers of the same rules as signoff-2's, on the nets that the flow routed again
      - 806 markers of the same rules as signoff-2's, on the nets that the flow routed again
    * - sign-off structure
      - pass
@@ -72,7 +76,10 @@ well, and the edit had changed only the poison register's input. The own proof o
 the poison cones alone. An AND into each ``fill_valid`` input, with the inverted kill, still failed: the kill of the
 edit is gated by the reset and start of a walk through ``cache_block``'s next state, and sign-off compares the next
 states in every state, reachable or not, where the RTL's ``fill_valid`` takes the kill ungated. The edit now builds that
-term from the VMID compare, the executing invalidate and "begun" alone (a NAND4), 129 cells in all.
+term from the VMID compare, the executing invalidate and "begun" alone (a NAND4), 129 cells in all. With it no
+register differs, but the proof left 21 bank registers that neither ECO touches undecided, where signoff-2 decided them
+all on the base's netlist, so equivalence ends in an error. The RTL match, which rests such points on random runs, and
+the gate-level bench pass.
 
 Real-time priority
 ------------------

@@ -32,8 +32,9 @@ The functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are 
 cases, gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Their function
 checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Both ECOs were laid
 out on route-7 by `make eco-NAME` and judged by `signoff run --only` (runs/eco-3.rst), and neither is signed off. The
-stage-2 kill adds 129 cells and moves none, and passes frozen, structure and the netlist's match to its RTL, with the
-base's setup miss and the ECO routing's markers. The real-time priority edit adds 245 cells with 41 flops in the scan
+stage-2 kill adds 129 cells and moves none, and passes frozen, structure, the gate-level bench and the netlist's match
+to its RTL; its equivalence finds no register that differs but leaves 21 bank registers outside the change undecided,
+and it keeps the base's setup miss and the ECO routing's markers. The real-time priority edit adds 245 cells with 41 flops in the scan
 chains and passes frozen, but misses setup by 324 ps in its new logic and skew by 4 ps.
 
 | target | limit | measured | run |
