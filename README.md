@@ -22,11 +22,12 @@ failed in setup by 5.9 ps, in slew on 27 pins, in static drop, and in routing an
 routing left. Each miss stands in signoff/pending with its figure and cause. The figures below come from signoff-2 and
 route-7 unless a row names another run.
 
-Three flow changes landed after route-7 and have run only through placement (in CI) or on a trial: the power grid with
+Four flow changes landed after route-7 and have run only through placement (in CI) or on a trial: the power grid with
 M8 straps across the macros (runs/ir-2.rst, 1.56% and 1.55% of drop on a copy of route-6 rebuilt with it), the
-walk-cache macros stacked one row apart (the router's marker at the walk-cache pin, runs/route-7.rst), and the bump
-feed points in one generated file for all three configurations. `make ci` passed on a clean clone of `3e678da`
-(below).
+walk-cache macros stacked one row apart (the router's marker at the walk-cache pin, runs/route-7.rst), the ECO stage's
+repair with `repair_design` and sizing (its trial in runs/route-7.rst), and the bump feed points in one generated file
+for all three configurations. `make ci` passed on a clean clone of `b2c8b6c` in 24.9 minutes; later commits change
+only documents, run records and signoff/pending.
 
 The functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are patches in eco/ with their bench
 cases, gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Their function
@@ -34,8 +35,8 @@ checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-
 out on route-7 by `make eco-NAME` and judged by `signoff run --only` (runs/eco-3.rst), and neither is signed off. The
 stage-2 kill adds 129 cells and moves none, and passes frozen, structure, the gate-level bench and the netlist's match
 to its RTL; its equivalence finds no register that differs but leaves 21 bank registers outside the change undecided,
-and it keeps the base's setup miss and the ECO routing's markers. The real-time priority edit adds 245 cells with 41 flops in the scan
-chains and passes frozen, but misses setup by 324 ps in its new logic and skew by 4 ps.
+and it keeps the base's setup miss and the ECO routing's markers. The real-time priority edit adds 245 cells with 41
+flops in the scan chains and passes frozen, but misses setup by 324 ps in its new logic and skew by 4 ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
