@@ -118,6 +118,28 @@ for {} {$middle < $core_x1} {set middle [expr {$middle + $strap_pitch}]} {
   }
 }
 
+# macro edges that carry signal pins
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] {
+      if {abs([$pin xMin] - $edge) < $dbu || abs([$pin xMax] - $edge) < $dbu} {
+        lappend pin_edges [expr {$edge / double($dbu)}]
+      }
+    }
+  }
+}
+set pin_edges [lsort -unique -real $pin_edges]
+puts "pdn: macro pins at x = $pin_edges um"
+
 # Rails that end at the core's edge or at an end of the macro row are fed from one side only, over up to a strap
 # pitch. The feed straps of a gap within a strap pitch of such an end are joined to the rails as well.
 set row_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
@@ -130,6 +152,16 @@ foreach centers $gaps {
   foreach end [list $core_x0 $core_x1 $row_x0 $row_x1] {
     if {abs($end - $middle) < $strap_pitch} {
       set grid core
+    }
+  }
+  # Stacks to the rails beside a macro's pins wall them in. On route-8 the walk cache's east pins, 0.05 um from a
+  # joined VDD feed strap, had no way out of six router workers (DRT-0255), so a pair within 8 um of a pin edge stays
+  # on M8.
+  set low [expr {[lindex $centers 0] - $half_pair}]
+  set high [expr {[lindex $centers end] + $half_pair}]
+  foreach edge $pin_edges {
+    if {$edge > $low - 8.0 && $edge < $high + 8.0} {
+      set grid upper
     }
   }
   if {$grid eq "core"} {
