@@ -158,8 +158,9 @@ foreach bank [lsort -integer [dict keys $ways]] {
 
 # walk cache stacked at the east end, pins east
 # The upper macro's lowest pin lies 0.048 um above its edge, and the lower macro's obstruction needs 0.072 um as wide
-# metal on M4, so the two are stacked one row apart (route-5 to route-7 had the marker there).
-set stack_gap 0.27
+# metal on M4 (route-5 to route-7 had the marker there). The gap is two M4 track pitches, so that the upper macro's M4
+# pins stay on the tracks: one row (0.27 um) put them off, and route-8's router found no way into them (DRT-0255).
+set stack_gap 0.096
 set y $row_y
 foreach name [lsort $walk_cache] {
   set inst [$block findInst $name]

@@ -183,11 +183,14 @@ foreach inst $walk_cache {
   lappend stack [list [$box xMin] [$box yMin] [$box yMax]]
 }
 set stack [lsort -integer -index 1 $stack]
-# one row between the two, clear of the wide-metal spacing at the upper macro's lowest pin
+# a gap clear of the wide-metal spacing at the upper macro's lowest pin, in whole M4 track pitches
 set stack_gap [expr {[lindex $stack 1 1] - [lindex $stack 0 2]}]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set stack_shift [expr {[lindex $stack 1 1] - [lindex $stack 0 1]}]
 if {[llength $stack] != 2 || [lindex $stack 0 0] != [lindex $stack 1 0] || $stack_gap < 0.072 * $dbu
-    || $stack_gap > $macro_halo * $dbu || [lindex $stack 0 1] != [lindex $row_bottom 0]} {
-  lappend bad "walk-cache macros not stacked in the row, [microns $stack_gap] apart"
+    || $stack_gap > $macro_halo * $dbu || [lindex $stack 0 1] != [lindex $row_bottom 0]
+    || $stack_shift % $m4_pitch != 0} {
+  lappend bad "walk-cache macros not stacked in the row, [microns $stack_gap] apart, [microns $stack_shift] between their origins"
 }
 result "walk cache stacked at the east end, pins east" [expr {![llength $bad]}] [join $bad ", "]
 
