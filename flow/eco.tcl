@@ -165,24 +165,9 @@ foreach {net wire} [concat {*}[dict values $kept]] {
 global_connect
 puts "eco: [dict size $nets] nets routed again, [dict size $kept] kept on swapped cells"
 
-# the touched nets alone, every other net held
+# the touched nets alone, every other net held; flow/eco_check.tcl and flow/eco_recheck.tcl follow
 source flow/eco_route.tcl
-route_changed_nets $block $nets [dict values $moved] $report_dir/${eco_name}_drc.rpt
+file delete -force $report_dir/eco_routed.txt
+route_changed_nets $block $nets [dict values $moved] $report_dir/${eco_name}_drc.rpt $report_dir/eco_routed.txt
 puts "eco: detailed routing done after [expr {[clock seconds] - $start}] s"
 write_db $build_dir/5_2_${eco_name}.odb
-
-# reports on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_${eco_name}.spef
-read_spef $build_dir/5_2_${eco_name}.spef
-set report [open $report_dir/${eco_name}_timing.txt w]
-foreach corner {ss ff} {
-  puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
-  puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
-}
-set channel [open $report_dir/${eco_name}_drc.rpt]
-puts $report "router_violations [regexp -all {violation type} [read $channel]]"
-close $channel
-close $report
-report_checks -path_delay max -group_path_count 5 -corner ss > $report_dir/${eco_name}_paths.txt
-report_checks -path_delay min -group_path_count 5 -corner ff >> $report_dir/${eco_name}_paths.txt

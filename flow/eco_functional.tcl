@@ -81,7 +81,7 @@ proc new_slack {names kind} {
 if {$part eq "edit"} {
   set base_db [setting ECO_BASE build/flow/6_final.odb]
   set base_spef [setting ECO_SPEF build/flow/5_2_eco.spef]
-  set edits [setting ECO_EDITS eco/${eco}_edits.tcl]
+  set edits [setting ECO_EDITS build/eco/${eco}/edits.tcl]
   foreach file [list $base_db $base_spef $edits] {
     if {![file exists $file]} {
       error "eco: no $file"
@@ -672,10 +672,18 @@ if {$part eq "route"} {
   }
   set moved [lmap name [read_list $eco_reports/eco_moved.txt] {$block findInst $name}]
 
-  # the touched nets alone, every other net held, as the base's ECO stage does
+  # the touched nets alone, every other net held, as the base's ECO stage does; flow/eco_check.tcl and
+  # flow/eco_recheck.tcl follow
   source flow/eco_route.tcl
-  route_changed_nets $block $nets $moved $eco_reports/eco_drc.rpt
+  file delete -force $eco_reports/eco_routed.txt
+  route_changed_nets $block $nets $moved $eco_reports/eco_drc.rpt $eco_reports/eco_routed.txt
   puts "eco: detailed routing done after [elapsed]"
+  write_db $eco_dir/5_eco_routed.odb
+  exit 0
+}
+
+if {$part eq "finish"} {
+  read_db $eco_dir/5_eco_routed.odb
 
   # fill and stream out, as the finish stage does
   filler_placement $fill_cells
@@ -715,10 +723,13 @@ if {$part eq "report"} {
   set channel [open $eco_reports/eco_drc.rpt]
   puts $report "router_violations [regexp -all {violation type} [read $channel]]"
   close $channel
+  foreach line [read_list $eco_reports/eco_check.txt] {
+    puts $report $line
+  }
   close $report
   report_checks -path_delay max -group_path_count 5 -corner ss > $eco_reports/eco_paths.txt
   report_checks -path_delay min -group_path_count 5 -corner ff >> $eco_reports/eco_paths.txt
   exit 0
 }
 
-error "eco: ECO_PART $part is none of edit, route, report"
+error "eco: ECO_PART $part is none of edit, route, finish, report"

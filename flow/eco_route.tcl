@@ -1,10 +1,32 @@
 # Every net that the change left alone is held as special wiring while the router runs, and gets its own wire and
 # guides back after. The router reworks every regular net of the block in its first pass, whatever their wires, and
-# stops at the guides of a special net (DRT-0218). It keeps only plain spacing to special wiring, so its corner and
-# end-of-line rules are not checked against the held nets (runs/signoff-2.rst).
+# stops at the guides of a special net (DRT-0218).
+# The router keeps only plain spacing to special wiring, so its corner and end-of-line rules are not met against the
+# held nets (runs/signoff-2.rst). flow/eco_check.tcl runs the router's checker on the written database, and
+# flow/eco_recheck.tcl routes the nets at its markers once more. Each needs a session of its own: in the router's
+# session the checker missed every marker against a held net, and a router run after the checker works on the
+# checker's copy of the block, in which no net is held. The round removes about a fifth of the markers, since the
+# nets routed again meet other held wiring (runs/eco-4.rst).
+proc route_changed_nets {block nets moved drc_report routed_list} {
+  set routed [route_alone $block $nets $moved $drc_report]
+  set channel [open $routed_list a]
+  foreach name [dict keys $routed] {
+    puts $channel $name
+  }
+  close $channel
+  return [dict size $routed]
+}
+
+proc read_names {path} {
+  set channel [open $path]
+  set names [regexp -all -inline {\S+} [read $channel]]
+  close $channel
+  return $names
+}
+
 # Held wires on M1 and M2 over a moved cell can leave its pins no access but through them, so those nets are routed
-# again too. Boxes of the moved cells are kept in 10 um bins.
-proc route_changed_nets {block nets moved drc_report} {
+# again too. Boxes of the moved cells are kept in 10 um bins. Returns the nets routed.
+proc route_alone {block nets moved drc_report} {
   set bin [expr {10 * [$block getDbUnitsPerMicron]}]
   array set bins {}
   foreach inst $moved {
@@ -80,7 +102,9 @@ proc route_changed_nets {block nets moved drc_report} {
       incr routed
     }
   }
-  puts "eco: $released nets over moved cells routed again"
+  if {[llength $moved] > 0} {
+    puts "eco: $released nets over moved cells routed again"
+  }
   puts "eco: [expr {[llength $held] / 4}] nets held, $routed left to the router"
 
   # The router stops with signal 11 in dbITerm::setAccessPoint as it writes its result when the pin access points of
@@ -103,6 +127,7 @@ proc route_changed_nets {block nets moved drc_report} {
       $guide setIsConnectedToTerm $term
     }
   }
+  return $nets
 }
 
 proc over_moved {bins_name bin x1 y1 x2 y2} {

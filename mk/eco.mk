@@ -28,7 +28,7 @@ $(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256 eco/%.patch
 
 $(addprefix eco-tree-,$(ECO_NAMES)): eco-tree-%: $(ECO_DIR)/%/tree/design.json
 
-.PRECIOUS: $(ECO_DIR)/%/tree/design.json $(ECO_DIR)/%/synth.v $(ECO_DIR)/%/flow/6_final.gds
+.PRECIOUS: $(ECO_DIR)/%/tree/design.json $(ECO_DIR)/%/synth.v $(ECO_DIR)/%/edits.tcl $(ECO_DIR)/%/flow/6_final.gds
 
 # the patched RTL, synthesised by the base's own script in a scratch folder of its own: the script writes to
 # build/flow relative to where it runs, and so leaves the base's netlist alone
@@ -42,31 +42,46 @@ $(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/tree/design.json flow/synth.tcl flow/abc_spee
 	@grep -E '^ +[0-9]+ .* cells$$' $(ECO_DIR)/$*/synth/build/flow/reports/synth_stat.txt
 	cp $(ECO_DIR)/$*/synth/build/flow/synth.v $@
 
-# The ECO on the base's routed database: edits, placement and scan in one session, routing and fill in a second
-# without timing data, extraction and timing in a third. ECO_BASE names another base folder (6_final.odb,
-# 6_final.def and 5_2_eco.spef), e.g. for the trial.
+# The ECO on the base's routed database: edits, placement and scan in one session, routing without timing data in a
+# second, the router's checker, one round of routing again the nets at its markers and the checker once more, fill,
+# and extraction and timing.
+# ECO_BASE names another base folder (6_final.odb, 6_final.def and 5_2_eco.spef), e.g. for the trial.
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_BASE ?= build/flow
 ECO_LIMIT := 300
 ECO_TRIAL_BASE ?= build/route6
 ECO_LAYOUTS := $(ECO_NAMES) trial
-ECO_SCRIPTS := flow/eco_functional.tcl flow/eco_route.tcl flow/config.tcl flow/timing.tcl flow/gds.py constraints/mmu_func.sdc
+ECO_SCRIPTS := flow/eco_functional.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_recheck.tcl flow/config.tcl flow/timing.tcl flow/gds.py constraints/mmu_func.sdc
 
 define eco_layout
 	@mkdir -p $(ECO_DIR)/$(1)/flow/logs
-	@for part in edit route report; do \
+	@for part in edit route check0 recheck check1 finish report; do \
 	  echo "eco: $(1) $$part"; \
+	  script=flow/eco_functional.tcl; \
+	  case $$part in check*) script=flow/eco_check.tcl;; recheck*) script=flow/eco_recheck.tcl;; esac; \
 	  ECO=$(1) ECO_PART=$$part ECO_BASE=$(2)/6_final.odb ECO_SPEF=$(2)/5_2_eco.spef ECO_EDITS=$(3) \
-	    $(ECO_OPENROAD) flow/eco_functional.tcl > $(ECO_DIR)/$(1)/flow/logs/$$part.log 2>&1 || \
+	  ECO_DB=$(ECO_DIR)/$(1)/flow/5_eco_routed.odb ECO_REPORTS=$(ECO_DIR)/$(1)/flow/reports \
+	    $(ECO_OPENROAD) $$script > $(ECO_DIR)/$(1)/flow/logs/$$part.log 2>&1 || \
 	    { tail -n 30 $(ECO_DIR)/$(1)/flow/logs/$$part.log; echo "eco: $(1) $$part failed"; exit 1; }; \
 	  grep '^eco:' $(ECO_DIR)/$(1)/flow/logs/$$part.log | tail -n 4; \
 	done
 endef
 
+# The edits name the base's nets, so they are generated from the netlist of the base that they go on.
+$(ECO_DIR)/s2kill/edits.tcl: eco/s2kill_edits.py
+	@mkdir -p $(@D)
+	python3 eco/s2kill_edits.py > $@.part
+	mv $@.part $@
+
+$(ECO_DIR)/rtprio/edits.tcl: eco/rtprio_edits.py $(ECO_BASE)/6_final.gds
+	@mkdir -p $(@D)
+	python3 eco/rtprio_edits.py $(ECO_BASE)/6_final.v $@.part
+	mv $@.part $@
+
 $(addprefix $(ECO_DIR)/,$(addsuffix /flow/6_final.gds,$(ECO_NAMES))): $(ECO_DIR)/%/flow/6_final.gds: \
-  $(ECO_BASE)/6_final.gds eco/%_edits.tcl $(ECO_SCRIPTS)
-	$(call eco_layout,$*,$(ECO_BASE),eco/$*_edits.tcl)
+  $(ECO_BASE)/6_final.gds $(ECO_DIR)/%/edits.tcl $(ECO_SCRIPTS)
+	$(call eco_layout,$*,$(ECO_BASE),$(ECO_DIR)/$*/edits.tcl)
 
 $(ECO_DIR)/trial/flow/6_final.gds: $(ECO_TRIAL_BASE)/6_final.odb tests/cases/eco_trial_edits.tcl $(ECO_SCRIPTS)
 	$(call eco_layout,trial,$(ECO_TRIAL_BASE),tests/cases/eco_trial_edits.tcl)
