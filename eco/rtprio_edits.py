@@ -4,11 +4,13 @@
 usage: eco/rtprio_edits.py NETLIST.v OUTPUT.tcl [LIBERTY...]
 
 NETLIST.v is the database's own flat netlist. Registers are found by name. The few combinational nets that the edit
-reads or cuts have no stable names, so each is found by its function over the registers that it depends on.
+reads or cuts have no stable names. Each is found by its function over the registers that it depends on, as a truth
+table where the registers are few and by random simulation where they are many.
 """
 
 import gzip
 import os
+import random
 import re
 import sys
 from collections import defaultdict
@@ -214,6 +216,76 @@ class Netlist:
 MASK = 0
 
 
+# random simulation: the Q of every register and every undriven net take random words, other nets follow their cells
+
+class Simulation:
+    def __init__(self, netlist, width=4096, seed=1):
+        self.netlist = netlist
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.random = random.Random(seed)
+        self.leaves = {}
+        self.values = {}
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = self.random.getrandbits(self.width)
+        return self.leaves[key]
+
+    def register(self, canonical):
+        self.netlist.register(canonical)
+        return self.leaf(canonical)
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        netlist = self.netlist
+        driver = netlist.driver.get(net)
+        if driver is None:
+            value = self.leaf("net " + net)
+        else:
+            inst, pin = driver
+            cell, pins = netlist.insts[inst]
+            if netlist.is_register(inst):
+                value = self.leaf(inst.split("$")[0])
+                value = value ^ self.mask if pin == "QN" else value
+            else:
+                function = netlist.functions[cell][pin].strip()
+                if function in ("0", "1"):
+                    value = self.mask if function == "1" else 0
+                else:
+                    inputs = {name: self.value(pins[name]) for name in re.findall(r"[A-Za-z_]\w*", function)}
+                    code = netlist.code.setdefault(function, compile(python_of(function), function, "eval"))
+                    value = eval(code, {"MASK": self.mask}, {"v": inputs})
+        self.values[net] = value
+        return value
+
+    # nets in the fan-out of the given nets whose words equal one of the targets, in either polarity
+    def matches(self, starts, targets, depth):
+        netlist = self.netlist
+        frontier, seen = list(starts), set(starts)
+        found = []
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                value = self.value(net)
+                for key, target in targets.items():
+                    if value == target:
+                        found.append((key, net, True))
+                    elif value == target ^ self.mask:
+                        found.append((key, net, False))
+                for inst, pin in netlist.loads[net]:
+                    if netlist.is_register(inst):
+                        continue
+                    for out in netlist.functions.get(netlist.insts[inst][0], {}):
+                        net_out = netlist.insts[inst][1].get(out)
+                        if net_out and net_out not in seen:
+                            seen.add(net_out)
+                            following.append(net_out)
+            frontier = following
+        return found
+
+
 # the edit
 
 class Edit:
@@ -313,12 +385,9 @@ def main():
     def inverter(name, net):
         return edit.cell(name, f"INVx1_{L}", {"A": net}, name + "_y")
 
-    def tap(names, signal, what, name, build=None):
+    def tap(names, signal, what, name):
         found = netlist.find(names, signal)
         positive, negative = one(found, True), one(found, False)
-        if positive is None and negative is None and build is not None:
-            notes.append(f"# {what}: built from its registers")
-            return build()
         if positive is None and negative is None:
             sys.exit(f"rtprio_edits: no net with the function of {what}")
         notes.append(f"# {what}: {positive or '-'} (true), {negative or '-'} (inverted)")
@@ -339,6 +408,7 @@ def main():
                        "rtprio_exec_real_time_qn")
     exec_p = inverter("rtprio_exec", exec_n)
     real_time_n = []
+    real_time = []
     for k in range(8):
         name = f"invalidate.real_time[{k}]$_SDFFE_PP0P_"
         real_time_n.append(edit.net(f"rtprio_real_time_{k}_qn"))
@@ -347,19 +417,58 @@ def main():
                       {"A1": exec_p, "A2": vmid_n, "B1": exec_n, "B2": real_time_n[k], "C": reset.p()},
                       f"rtprio_real_time_{k}_d_y")
         edit.flop(name, "invalidate.walk_cache_enable", d, real_time_n[k])
+        real_time.append(inverter(f"rtprio_real_time_{k}", real_time_n[k]))
 
-    # ports: a real-time request that can be granted, and the head's bank
+    # class select registers of the banks, their inputs below
+    waited_n = []
+    waited = []
+    waited_d = []
+    for b in range(4):
+        waited_d.append(edit.net(f"rtprio_waiting_{b}_y"))
+        waited_n.append(edit.net(f"rtprio_waited_{b}_qn"))
+        edit.flop(f"request_xbar.bank[{b}].real_time_waited$_SDFF_PP0_", f"request_xbar.bank[{b}].priority_mask[1]",
+                  waited_d[b], waited_n[b])
+        waited.append(inverter(f"rtprio_waited_{b}", waited_n[b]))
+
+    # The request of a port reaches the banks through its credit test (or the credit test with the head's valid
+    # bit, where synthesis folded them together), which lies at the port. The cut moves from there along the
+    # request to the last nets before it fans out into the banks' arbiters, so that the gate sits at the banks,
+    # where the request arrives late and the class selects are near. Each net of the cut implies the credit test.
+    simulation = Simulation(netlist)
+    mask = simulation.mask
+
+    def far_end(roots, test, limit=2):
+        cut = list(roots)
+        while True:
+            following = []
+            for net, _ in cut:
+                outputs = []
+                for inst, pin in netlist.loads[net]:
+                    if netlist.is_register(inst):
+                        outputs = None
+                        break
+                    outputs += [netlist.insts[inst][1][out] for out in netlist.functions[netlist.insts[inst][0]]]
+                if not outputs:
+                    return cut
+                for out in outputs:
+                    word = simulation.value(out)
+                    if word and not word & ~test & mask:
+                        following.append((out, True))
+                    elif word != mask and not (word ^ mask) & ~test & mask:
+                        following.append((out, False))
+                    else:
+                        return cut
+            following = list(dict.fromkeys(following))
+            if len(following) > limit:
+                return cut
+            cut = following
+
     emit()
-    emit("# requests of real-time ports")
-    credit_cut = {}
-    real_time_request = []
-    bank_bits = []
+    emit("# credit tests cut at the banks")
     for p in range(8):
         port = f"port[{p}].miss_port"
         credits = [f"{port}.credits[{k}]" for k in range(4)] + [f"{port}.response_taken"]
         head = [f"{port}.buffer_valid[0]", f"{port}.buffer_valid[1]", f"{port}.read_slot"]
-        # The cut is the credit test if synthesis left it as a net of its own, else the credit test with the head's
-        # valid bit. Its loads move to a copy that is low for a best-effort port held back.
         for kind, names, signal in (("credit", credits, lambda *c: any(c)),
                                     ("head", credits + head,
                                      lambda c0, c1, c2, c3, taken, v0, v1, s: (v1 if s else v0) and
@@ -371,113 +480,116 @@ def main():
                 break
         if not roots:
             sys.exit(f"rtprio_edits: no net with the function of port {p}'s credit test")
-        credit_cut[p] = roots
-        notes.append(f"# port {p} {kind} test, cut at: " + ", ".join(f"{net} ({'true' if pos else 'inverted'})"
-                                                                  for net, pos in roots))
-        cut_n = None
-        for net, positive in found:
-            if not positive and net == roots[0][0]:
-                cut_n = net
-        if cut_n is None:
-            cut_n = inverter(f"rtprio_cut_{p}", roots[0][0]) if roots[0][1] else roots[0][0]
-        # The read slot drives the request mux through a tree of buffers. The edit takes it at the register, so
-        # that the head's bank bits reach the cut a gate or two after the flop.
+        test = simulation.register(f"{port}.response_taken")
+        for k in range(4):
+            test |= simulation.register(f"{port}.credits[{k}]")
+        if kind == "head":
+            slot = simulation.register(f"{port}.read_slot")
+            valid = [simulation.register(f"{port}.buffer_valid[{k}]") for k in range(2)]
+            test &= slot & valid[1] | (slot ^ mask) & valid[0]
+        cut = far_end([(net, positive) for net, positive in roots], test)
+        notes.append(f"# port {p} {kind} test at " + ", ".join(net for net, _ in roots) + ", cut at " +
+                     ", ".join(f"{net} ({'true' if positive else 'inverted'})" for net, positive in cut))
+
+        # the head's bank bits, inverted, from the read slot and the entries' registers at the port
         slot_n = netlist.pin_net(f"{port}.read_slot", "QN")
-        slot = Signal(edit, f"rtprio_slot_{p}", negative=slot_n)
-        if kind == "credit":
-            head_invalid = edit.cell(f"rtprio_head_invalid_{p}", f"AO22x1_{L}",
-                                     {"A1": slot.p(), "A2": netlist.pin_net(f"{port}.buffer_valid[1]", "QN"),
-                                      "B1": slot_n,
-                                      "B2": netlist.pin_net(f"{port}.buffer_valid[0]", "QN")},
-                                     f"rtprio_head_invalid_{p}_y")
-            blocked = edit.cell(f"rtprio_blocked_{p}", f"NOR3x1_{L}",
-                                {"A": head_invalid, "B": cut_n, "C": real_time_n[p]}, f"rtprio_blocked_{p}_y")
-        else:
-            blocked = edit.cell(f"rtprio_blocked_{p}", f"NOR2x1_{L}", {"A": cut_n, "B": real_time_n[p]},
-                                f"rtprio_blocked_{p}_y")
-        hits = []
-        for b in range(4):
-            hits += [f"bank[{b}].tlb_bank.hit_valid"] + [f"bank[{b}].tlb_bank.hit_port[{k}]" for k in range(3)]
-        # the hit write of the port, else the select of each bank's hit
-        def selects(p=p):
-            terms = []
-            for b in range(4):
-                names = [f"bank[{b}].tlb_bank.hit_valid"] + [f"bank[{b}].tlb_bank.hit_port[{k}]" for k in range(3)]
-                terms.append(tap(names, lambda v, h0, h1, h2: v and h0 + 2 * h1 + 4 * h2 == p,
-                                 f"port {p} hit from bank {b}", f"rtprio_hit_{p}_{b}"))
-            if sum(term.negative is not None for term in terms) > 2:
-                none = edit.cell(f"rtprio_hit_write_{p}_n", f"AND4x1_{L}",
-                                 dict(zip("ABCD", [term.n() for term in terms])), f"rtprio_hit_write_{p}_n_y")
-                return Signal(edit, f"rtprio_hit_write_{p}", negative=none)
-            some = edit.cell(f"rtprio_hit_write_{p}", f"OR4x1_{L}", dict(zip("ABCD", [term.p() for term in terms])),
-                             f"rtprio_hit_write_{p}_y")
-            return Signal(edit, f"rtprio_hit_write_{p}", positive=some)
-        hit_write = tap(hits, lambda *h: any(h[4 * b] and h[4 * b + 1] + 2 * h[4 * b + 2] + 4 * h[4 * b + 3] == p
-                                                for b in range(4)), f"port {p} hit write", f"rtprio_hit_write_{p}",
-                           selects)
-        real_time_request.append(edit.cell(f"rtprio_request_{p}", f"OA21x2_{L}",
-                                           {"A1": netlist.pin_net(f"{port}.allowance[2]", "QN"), "A2": hit_write.p(),
-                                            "B": blocked}, f"rtprio_request_{p}_y"))
+        slot = tap([f"{port}.read_slot"], lambda s: s, f"port {p} read slot", f"rtprio_slot_{p}").p()
+        head_n = []
+        for k in range(2):
+            name = f"rtprio_head_{p}_{k}_n"
+            head_n.append(edit.cell(name, f"AO22x2_{L}",
+                                    {"A1": slot, "A2": netlist.pin_net(f"{port}.buffer_entry1[{k}]", "QN"),
+                                     "B1": slot_n, "B2": netlist.pin_net(f"{port}.buffer_entry0[{k}]", "QN")},
+                                    name + "_y"))
+        head = [inverter(f"rtprio_head_{p}_{k}", head_n[k]) for k in range(2)]
+        lower = edit.cell(f"rtprio_hold_{p}_lower", f"AO22x1_{L}",
+                          {"A1": head_n[0], "A2": waited[0], "B1": head[0], "B2": waited[1]}, f"rtprio_hold_{p}_lower_y")
+        upper = edit.cell(f"rtprio_hold_{p}_upper", f"AO22x1_{L}",
+                          {"A1": head_n[0], "A2": waited[2], "B1": head[0], "B2": waited[3]}, f"rtprio_hold_{p}_upper_y")
+        held = {"A1": real_time_n[p], "A2": head_n[1], "A3": lower, "B1": real_time_n[p], "B2": head[1], "B3": upper}
+        hold_p = None
+        for index, (net, positive) in enumerate(cut):
+            loads = list(netlist.loads[net])
+            name = f"rtprio_credit_cut_{p}_{index}"
+            if positive:
+                if hold_p is None:
+                    hold_n = edit.cell(f"rtprio_hold_{p}", f"AO33x2_{L}", held, f"rtprio_hold_{p}_y")
+                    hold_p = inverter(f"rtprio_hold_{p}_n", hold_n)
+                gate = edit.cell(name, f"AND2x2_{L}", {"A": net, "B": hold_p}, name + "_y")
+            else:
+                gate = edit.cell(name, f"AO331x2_{L}", dict(held, C=net), name + "_y")
+            for inst, pin in loads:
+                edit.disconnect(net, f"{inst}/{pin}")
+                edit.connect(gate, f"{inst}/{pin}")
+
+    # each port's candidate at each bank, found by random simulation of the head, credit and allowance registers
+    # and the banks' hit registers; behind the cut it is the eligible bit, which equals the candidate for a
+    # real-time port
+    hit = [0] * 8
+    for b in range(4):
+        valid = simulation.register(f"bank[{b}].tlb_bank.hit_valid")
+        port_bits = [simulation.register(f"bank[{b}].tlb_bank.hit_port[{k}]") for k in range(3)]
+        for p in range(8):
+            match = valid
+            for k in range(3):
+                match &= port_bits[k] if p >> k & 1 else port_bits[k] ^ mask
+            hit[p] |= match
+    candidates = {}
+    for p in range(8):
+        port = f"port[{p}].miss_port"
+        slot = simulation.register(f"{port}.read_slot")
+        valid = [simulation.register(f"{port}.buffer_valid[{k}]") for k in range(2)]
+        credit = simulation.register(f"{port}.response_taken")
+        for k in range(4):
+            credit |= simulation.register(f"{port}.credits[{k}]")
+        allowance = simulation.register(f"{port}.allowance[2]")
+        request = ((slot & valid[1]) | (slot ^ mask) & valid[0]) & credit & (allowance ^ mask | hit[p])
         bits = []
         for k in range(2):
-            entries = {f"A1": slot.p(), "A2": netlist.pin_net(f"{port}.buffer_entry1[{k}]", "QN"), "B1": slot_n,
-                       "B2": netlist.pin_net(f"{port}.buffer_entry0[{k}]", "QN")}
-            bank_n = edit.cell(f"rtprio_bank_{p}_{k}_n", f"AO22x1_{L}", entries, f"rtprio_bank_{p}_{k}_n_y")
-            bank = edit.cell(f"rtprio_bank_{p}_{k}_p", f"AOI22x1_{L}", entries, f"rtprio_bank_{p}_{k}_p_y")
-            bits.append(Signal(edit, f"rtprio_bank_{p}_{k}", bank, bank_n))
-        bank_bits.append(bits)
+            entries = [simulation.register(f"{port}.buffer_entry{index}[{k}]") for index in range(2)]
+            bits.append(slot & entries[1] | (slot ^ mask) & entries[0])
+        targets = {"request": request, "bit0": bits[0], "bit1": bits[1]}
+        for b in range(4):
+            targets[b] = request & (bits[0] if b & 1 else bits[0] ^ mask) & (bits[1] if b & 2 else bits[1] ^ mask)
+        starts = [netlist.pin_net(f"{port}.{name}", "QN")
+                  for name in ["read_slot", "buffer_valid[0]", "buffer_valid[1]", "response_taken", "allowance[2]"] +
+                  [f"credits[{k}]" for k in range(4)] + [f"buffer_entry{s}[{k}]" for s in range(2) for k in range(2)]]
+        found = simulation.matches(starts, targets, 8)
+        for b in range(4):
+            exact = [(net, positive) for key, net, positive in found if key == b]
+            term = next((net for net, positive in exact if positive), None)
+            if term is None and exact:
+                term = inverter(f"rtprio_candidate_{p}_{b}", exact[0][0])
+            if term is None:
+                # no net carries the candidate alone, so it is built from the request and bank bits
+                parts = []
+                for key in ("request", "bit0", "bit1"):
+                    choice = [(net, positive) for name, net, positive in found if name == key]
+                    if not choice:
+                        sys.exit(f"rtprio_edits: port {p} has no net for its {key} or its candidate at bank {b}")
+                    net, positive = choice[0]
+                    wanted = key == "request" or b >> (key == "bit1") & 1
+                    parts.append(net if positive == bool(wanted) else inverter(f"rtprio_{key}_{p}_{b}", net))
+                term = edit.cell(f"rtprio_candidate_{p}_{b}", f"AND3x1_{L}", dict(zip("ABC", parts)),
+                                 f"rtprio_candidate_{p}_{b}_y")
+                notes.append(f"# port {p} at bank {b}: built from " + ", ".join(parts))
+            else:
+                notes.append(f"# port {p} at bank {b}: {term}")
+            candidates[p, b] = term
 
-    # banks: the class select, registered
+    # class select: a real-time candidate at the bank
     emit()
     emit("# class select of each bank")
-    waiting = []
-    waiting_n = []
     for b in range(4):
         terms = []
         for group, ports in enumerate(((0, 1, 2), (3, 4, 5), (6, 7))):
             pins = {}
             for side, p in zip("ABC", ports):
-                high_bit = bank_bits[p][1].p() if b & 2 else bank_bits[p][1].n()
-                low_bit = bank_bits[p][0].p() if b & 1 else bank_bits[p][0].n()
-                pins.update({f"{side}1": real_time_request[p], f"{side}2": high_bit, f"{side}3": low_bit})
-            master = f"AO333x1_{L}" if len(ports) == 3 else f"AO33x2_{L}"
+                pins.update({f"{side}1": candidates[p, b], f"{side}2": real_time[p]})
+            master = f"AO222x2_{L}" if len(ports) == 3 else f"AO22x2_{L}"
             terms.append(edit.cell(f"rtprio_waiting_{b}_{group}", master, pins, f"rtprio_waiting_{b}_{group}_y"))
-        d = edit.cell(f"rtprio_waiting_{b}", f"OA31x2_{L}",
-                      {"A1": terms[0], "A2": terms[1], "A3": terms[2], "B1": reset_n}, f"rtprio_waiting_{b}_y")
-        flag_n = edit.net(f"rtprio_waited_{b}_qn")
-        edit.flop(f"request_xbar.bank[{b}].real_time_waited$_SDFF_PP0_", f"request_xbar.bank[{b}].priority_mask[1]",
-                  d, flag_n)
-        waiting_n.append(flag_n)
-        waiting.append(inverter(f"rtprio_waited_{b}", flag_n))
-
-    # ports: best-effort requests held back at a bank where a real-time request waits
-    emit()
-    emit("# best-effort requests held back")
-    for p in range(8):
-        high, high_n = bank_bits[p][1].p(), bank_bits[p][1].n()
-        low, low_n = bank_bits[p][0].p(), bank_bits[p][0].n()
-        lower = edit.cell(f"rtprio_hold_{p}_lower", f"AO33x2_{L}",
-                          {"A1": waiting[0], "A2": high_n, "A3": low_n, "B1": waiting[1], "B2": high_n, "B3": low},
-                          f"rtprio_hold_{p}_lower_y")
-        upper = edit.cell(f"rtprio_hold_{p}_upper", f"AO33x2_{L}",
-                          {"A1": waiting[2], "A2": high, "A3": low_n, "B1": waiting[3], "B2": high, "B3": low},
-                          f"rtprio_hold_{p}_upper_y")
-        for index, (net, positive) in enumerate(credit_cut[p]):
-            # every load of the credit test moves to its held-back copy
-            loads = list(netlist.loads[net])
-            if positive:
-                hold_n = edit.cell(f"rtprio_hold_{p}_{index}_n", f"AOI22x1_{L}",
-                                   {"A1": real_time_n[p], "A2": lower, "B1": real_time_n[p], "B2": upper},
-                                   f"rtprio_hold_{p}_{index}_n_y")
-                cut = edit.cell(f"rtprio_credit_cut_{p}_{index}", f"AND2x2_{L}", {"A": net, "B": hold_n},
-                                f"rtprio_credit_cut_{p}_{index}_y")
-            else:
-                cut = edit.cell(f"rtprio_credit_cut_{p}_{index}", f"AO221x1_{L}",
-                                {"A1": real_time_n[p], "A2": lower, "B1": real_time_n[p], "B2": upper, "C": net},
-                                f"rtprio_credit_cut_{p}_{index}_y")
-            for inst, pin in loads:
-                edit.disconnect(net, f"{inst}/{pin}")
-                edit.connect(cut, f"{inst}/{pin}")
+        edit.cell(f"rtprio_waiting_{b}", f"OA31x2_{L}",
+                  {"A1": terms[0], "A2": terms[1], "A3": terms[2], "B1": reset_n}, waited_d[b])
 
     # banks: the class pointer ahead of the arbiter, and the best-effort pointer
     emit()
@@ -492,7 +604,7 @@ def main():
             hold = edit.cell(f"rtprio_best_effort_{b}_{k}_hold", f"NOR2x1_{L}", {"A": reset.p(), "B": best_n},
                              f"rtprio_best_effort_{b}_{k}_hold_y")
             d = edit.cell(f"rtprio_best_effort_{b}_{k}_d", f"AO22x1_{L}",
-                          {"A1": waiting[b], "A2": hold, "B1": waiting_n[b], "B2": d_old},
+                          {"A1": waited[b], "A2": hold, "B1": waited_n[b], "B2": d_old},
                           f"rtprio_best_effort_{b}_{k}_d_y")
             edit.flop(f"request_xbar.bank[{b}].best_effort_mask[{k}]$_SDFFE_PP0P_", canonical, d, best_n)
             # the class pointer takes over every load of the old pointer's output but its scan path
@@ -505,7 +617,7 @@ def main():
                     edit.connect(last_n, f"{inst}/{pin}")
             name = f"rtprio_pointer_{b}_{k}"
             emit(f"make_instance {{{name}}} OA22x2_{L}")
-            for pin, net in {"A1": waiting_n[b], "A2": last_n, "B1": waiting[b], "B2": best_n}.items():
+            for pin, net in {"A1": waited_n[b], "A2": last_n, "B1": waited[b], "B2": best_n}.items():
                 edit.connect(net, f"{name}/{pin}")
             edit.connect(old_qn, f"{name}/Y")
             edit.cells += 1
@@ -520,4 +632,5 @@ def main():
 
 
 if __name__ == "__main__":
+    sys.setrecursionlimit(100000)
     main()

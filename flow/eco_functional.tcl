@@ -125,6 +125,26 @@ if {$part eq "edit"} {
   read_spef -corner ff $base_spef
   puts "eco: base read after [elapsed]"
 
+  # latest clock arrival of each leaf before the change, as the clock report takes it
+  set leaf_arrival {}
+  foreach pin [all_registers -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
+    if {$late eq "" || $early eq "" || $net eq "NULL"} {
+      continue
+    }
+    set arrival [expr {($late + $early) / 2}]
+    set name [$net getName]
+    if {![dict exists $leaf_arrival $name] || [dict get $leaf_arrival $name] < $arrival} {
+      dict set leaf_arrival $name $arrival
+    }
+  }
+  if {![dict size $leaf_arrival]} {
+    error "eco: no clock arrival on any register"
+  }
+  set latest_arrival [tcl::mathfunc::max {*}[dict values $leaf_arrival]]
+
   # The network edit commands warn and return 0 on a name that matches nothing, so each one is checked here and an
   # edit list with a wrong name stops the run. make_net of this OpenROAD appends a number to the name that it is
   # given (eco_trial_mix became eco_trial_mix66445), so nets are made in the database under their own names.
@@ -340,6 +360,71 @@ if {$part eq "edit"} {
   }
   legalise $block $free_lookup
   puts "eco: [llength $free] cells placed after [elapsed]"
+
+  # Each new register moves to the nearest leaf of its own gating domain (the clones of one clock gate, or the
+  # ungated leaf buffers) that arrives at least ECO_LEAF_MARGIN before the block's latest register and has taken
+  # fewer than ECO_LEAF_LOAD new registers. Left on the leaves that an edit names, the new load can make the latest
+  # arrival later and the skew too large.
+  proc leaf_domain {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          return "gate [regsub {_clone[0-9]+$} [$driver getName] {}]"
+        }
+        if {[string match clock_leaf_* [$driver getName]]} {
+          return free
+        }
+        return "driver [$driver getName]"
+      }
+    }
+    return "net [$net getName]"
+  }
+  set leaf_margin [setting ECO_LEAF_MARGIN 15]
+  set leaf_load [setting ECO_LEAF_LOAD 2]
+  set leaves {}
+  dict for {name arrival} $leaf_arrival {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $arrival > $latest_arrival - $leaf_margin} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        dict lappend leaves [leaf_domain $net] [list $net [$box xMin] [$box yMin]]
+      }
+    }
+  }
+  set leaf_taken {}
+  dict for {name inst} $added {
+    if {![is_register $inst]} {
+      continue
+    }
+    set clock [pin_net $inst CLK]
+    set domain [leaf_domain $clock]
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach leaf [expr {[dict exists $leaves $domain] ? [dict get $leaves $domain] : {}}] {
+      lassign $leaf net lx ly
+      set taken [expr {[dict exists $leaf_taken [$net getName]] ? [dict get $leaf_taken [$net getName]] : 0}]
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$taken < $leaf_load && ($best eq "" || $distance < [lindex $best 1])} {
+        set best [list $net $distance]
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: $name keeps [$clock getName], no leaf of its domain ($domain) has room"
+      continue
+    }
+    set leaf [lindex $best 0]
+    dict incr leaf_taken [$leaf getName]
+    if {$leaf ne $clock} {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $leaf
+    }
+    puts [format "eco: %s on %s, arriving at %.1f ps, %.1f um away" $name [$leaf getName] \
+      [dict get $leaf_arrival [$leaf getName]] [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
+  }
 
   # flops of each chain, traced back from scan_out through scan flops and the buffers of the shift path
   proc chain_lengths {block} {
