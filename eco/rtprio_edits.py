@@ -419,6 +419,14 @@ def main():
         edit.flop(name, "invalidate.walk_cache_enable", d, real_time_n[k])
         real_time.append(inverter(f"rtprio_real_time_{k}", real_time_n[k]))
 
+    # the real-time bit inverted again at the banks, for cuts of the inverted request
+    local_n = {}
+
+    def real_time_local_n(p):
+        if p not in local_n:
+            local_n[p] = inverter(f"rtprio_real_time_{p}_n", real_time[p])
+        return local_n[p]
+
     # class select registers of the banks, their inputs below
     waited_n = []
     waited = []
@@ -491,33 +499,50 @@ def main():
         notes.append(f"# port {p} {kind} test at " + ", ".join(net for net, _ in roots) + ", cut at " +
                      ", ".join(f"{net} ({'true' if positive else 'inverted'})" for net, positive in cut))
 
-        # the head's bank bits, inverted, from the read slot and the entries' registers at the port
+        # The head's bank bits in both polarities, decoded at the port from the read slot and entry registers and
+        # driven strongly, since only these four nets cross from the port. Every other cell of the hold reaches the
+        # class selects and the cut at the banks, so the flow places it there.
+        # The netlist's own true read slot is late behind its load (91 ps at SS on route-7's port 3), so the
+        # decode takes the flop's output through an inverter of its own.
         slot_n = netlist.pin_net(f"{port}.read_slot", "QN")
-        slot = tap([f"{port}.read_slot"], lambda s: s, f"port {p} read slot", f"rtprio_slot_{p}").p()
+        slot = inverter(f"rtprio_slot_{p}", slot_n)
         head_n = []
+        head = []
         for k in range(2):
-            name = f"rtprio_head_{p}_{k}_n"
-            head_n.append(edit.cell(name, f"AO22x2_{L}",
-                                    {"A1": slot, "A2": netlist.pin_net(f"{port}.buffer_entry1[{k}]", "QN"),
-                                     "B1": slot_n, "B2": netlist.pin_net(f"{port}.buffer_entry0[{k}]", "QN")},
-                                    name + "_y"))
-        head = [inverter(f"rtprio_head_{p}_{k}", head_n[k]) for k in range(2)]
-        lower = edit.cell(f"rtprio_hold_{p}_lower", f"AO22x1_{L}",
-                          {"A1": head_n[0], "A2": waited[0], "B1": head[0], "B2": waited[1]}, f"rtprio_hold_{p}_lower_y")
-        upper = edit.cell(f"rtprio_hold_{p}_upper", f"AO22x1_{L}",
-                          {"A1": head_n[0], "A2": waited[2], "B1": head[0], "B2": waited[3]}, f"rtprio_hold_{p}_upper_y")
-        held = {"A1": real_time_n[p], "A2": head_n[1], "A3": lower, "B1": real_time_n[p], "B2": head[1], "B3": upper}
-        hold_p = None
+            entries = {"A1": slot, "A2": netlist.pin_net(f"{port}.buffer_entry1[{k}]", "QN"),
+                       "B1": slot_n, "B2": netlist.pin_net(f"{port}.buffer_entry0[{k}]", "QN")}
+            head_n.append(edit.cell(f"rtprio_head_{p}_{k}_n", f"AO22x2_{L}", entries, f"rtprio_head_{p}_{k}_n_y"))
+            head.append(edit.cell(f"rtprio_head_{p}_{k}", f"INVx3_{L}", {"A": head_n[k]}, f"rtprio_head_{p}_{k}_y"))
+
+        # class select at the head's bank, both polarities as the cut needs them
+        def select(polarity, flags):
+            name = f"rtprio_select_{p}_{polarity}"
+            lower = edit.cell(f"{name}_lower", f"AO22x1_{L}",
+                              {"A1": head_n[0], "A2": flags[0], "B1": head[0], "B2": flags[1]}, f"{name}_lower_y")
+            upper = edit.cell(f"{name}_upper", f"AO22x1_{L}",
+                              {"A1": head_n[0], "A2": flags[2], "B1": head[0], "B2": flags[3]}, f"{name}_upper_y")
+            return lower, upper
+
+        selects = {}
         for index, (net, positive) in enumerate(cut):
             loads = list(netlist.loads[net])
             name = f"rtprio_credit_cut_{p}_{index}"
             if positive:
-                if hold_p is None:
-                    hold_n = edit.cell(f"rtprio_hold_{p}", f"AO33x2_{L}", held, f"rtprio_hold_{p}_y")
-                    hold_p = inverter(f"rtprio_hold_{p}_n", hold_n)
-                gate = edit.cell(name, f"AND2x2_{L}", {"A": net, "B": hold_p}, name + "_y")
+                # request and (real-time, or no class select set at the head's bank)
+                if "clear" not in selects:
+                    selects["clear"] = select("clear", waited_n)
+                lower, upper = selects["clear"]
+                gate = edit.cell(name, f"AO332x2_{L}",
+                                 {"A1": net, "A2": head_n[1], "A3": lower, "B1": net, "B2": head[1], "B3": upper,
+                                  "C1": net, "C2": real_time[p]}, name + "_y")
             else:
-                gate = edit.cell(name, f"AO331x2_{L}", dict(held, C=net), name + "_y")
+                # no request, or best-effort with the class select set at the head's bank
+                if "set" not in selects:
+                    selects["set"] = select("set", waited)
+                lower, upper = selects["set"]
+                gate = edit.cell(name, f"AO331x2_{L}",
+                                 {"A1": real_time_local_n(p), "A2": head_n[1], "A3": lower,
+                                  "B1": real_time_local_n(p), "B2": head[1], "B3": upper, "C": net}, name + "_y")
             for inst, pin in loads:
                 edit.disconnect(net, f"{inst}/{pin}")
                 edit.connect(gate, f"{inst}/{pin}")
@@ -577,6 +602,34 @@ def main():
                 notes.append(f"# port {p} at bank {b}: {term}")
             candidates[p, b] = term
 
+    # Reset of each bank's new logic from the branch of the reset tree that reaches the bank's pointer, so that
+    # the flow places the gates at the bank and not at the reset register.
+    reset_word = simulation.register("ace_read.reset")
+    local_reset_n = []
+    for b in range(4):
+        frontier = [netlist.pin_net(f"request_xbar.bank[{b}].priority_mask[1]", "D")]
+        seen = set(frontier)
+        found_reset_n = None
+        for _ in range(4):
+            following = []
+            for net in frontier:
+                if simulation.value(net) == reset_word ^ mask:
+                    found_reset_n = found_reset_n or net
+                driver = netlist.driver.get(net)
+                if driver is None or netlist.is_register(driver[0]):
+                    continue
+                for pin, net_in in netlist.insts[driver[0]][1].items():
+                    if pin != driver[1] and net_in not in seen:
+                        seen.add(net_in)
+                        following.append(net_in)
+            frontier = following
+        local_reset_n.append(found_reset_n or reset_n)
+        notes.append(f"# bank {b} reset, inverted: {local_reset_n[b]}")
+    local_reset = []
+    for b in range(4):
+        first = local_reset_n.index(local_reset_n[b])
+        local_reset.append(local_reset[first] if first < b else inverter(f"rtprio_reset_{b}", local_reset_n[b]))
+
     # class select: a real-time candidate at the bank
     emit()
     emit("# class select of each bank")
@@ -589,7 +642,7 @@ def main():
             master = f"AO222x2_{L}" if len(ports) == 3 else f"AO22x2_{L}"
             terms.append(edit.cell(f"rtprio_waiting_{b}_{group}", master, pins, f"rtprio_waiting_{b}_{group}_y"))
         edit.cell(f"rtprio_waiting_{b}", f"OA31x2_{L}",
-                  {"A1": terms[0], "A2": terms[1], "A3": terms[2], "B1": reset_n}, waited_d[b])
+                  {"A1": terms[0], "A2": terms[1], "A3": terms[2], "B1": local_reset_n[b]}, waited_d[b])
 
     # banks: the class pointer ahead of the arbiter, and the best-effort pointer
     emit()
@@ -601,7 +654,7 @@ def main():
             old_qn = netlist.pin_net(canonical, "QN")
             d_old = netlist.pin_net(canonical, "D")
             best_n = edit.net(f"rtprio_best_effort_{b}_{k}_qn")
-            hold = edit.cell(f"rtprio_best_effort_{b}_{k}_hold", f"NOR2x1_{L}", {"A": reset.p(), "B": best_n},
+            hold = edit.cell(f"rtprio_best_effort_{b}_{k}_hold", f"NOR2x1_{L}", {"A": local_reset[b], "B": best_n},
                              f"rtprio_best_effort_{b}_{k}_hold_y")
             d = edit.cell(f"rtprio_best_effort_{b}_{k}_d", f"AO22x1_{L}",
                           {"A1": waited[b], "A2": hold, "B1": waited_n[b], "B2": d_old},
