@@ -504,15 +504,25 @@ def main():
         # class selects and the cut at the banks, so the flow places it there.
         # The netlist's own true read slot is late behind its load (91 ps at SS on route-7's port 3), so the
         # decode takes the flop's output through an inverter of its own.
+        # Bit 0 feeds the class select mux ahead of the cut gate, so its true polarity is decoded from the entries'
+        # true bits as well, a gate earlier than an inverter after the decode.
         slot_n = netlist.pin_net(f"{port}.read_slot", "QN")
-        slot = inverter(f"rtprio_slot_{p}", slot_n)
+        slot = edit.cell(f"rtprio_slot_{p}", f"INVx2_{L}", {"A": slot_n}, f"rtprio_slot_{p}_y")
         head_n = []
         head = []
         for k in range(2):
-            entries = {"A1": slot, "A2": netlist.pin_net(f"{port}.buffer_entry1[{k}]", "QN"),
-                       "B1": slot_n, "B2": netlist.pin_net(f"{port}.buffer_entry0[{k}]", "QN")}
-            head_n.append(edit.cell(f"rtprio_head_{p}_{k}_n", f"AO22x2_{L}", entries, f"rtprio_head_{p}_{k}_n_y"))
-            head.append(edit.cell(f"rtprio_head_{p}_{k}", f"INVx3_{L}", {"A": head_n[k]}, f"rtprio_head_{p}_{k}_y"))
+            entry_n = [netlist.pin_net(f"{port}.buffer_entry{index}[{k}]", "QN") for index in range(2)]
+            head_n.append(edit.cell(f"rtprio_head_{p}_{k}_n", f"AO22x2_{L}",
+                                    {"A1": slot, "A2": entry_n[1], "B1": slot_n, "B2": entry_n[0]},
+                                    f"rtprio_head_{p}_{k}_n_y"))
+            if k == 0:
+                entry = [inverter(f"rtprio_entry_{p}_{index}_{k}", entry_n[index]) for index in range(2)]
+                head.append(edit.cell(f"rtprio_head_{p}_{k}", f"AO22x2_{L}",
+                                      {"A1": slot, "A2": entry[1], "B1": slot_n, "B2": entry[0]},
+                                      f"rtprio_head_{p}_{k}_y"))
+            else:
+                head.append(edit.cell(f"rtprio_head_{p}_{k}", f"INVx3_{L}", {"A": head_n[k]},
+                                      f"rtprio_head_{p}_{k}_y"))
 
         # class select at the head's bank, both polarities as the cut needs them
         def select(polarity, flags):

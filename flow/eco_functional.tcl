@@ -125,8 +125,11 @@ if {$part eq "edit"} {
   read_spef -corner ff $base_spef
   puts "eco: base read after [elapsed]"
 
-  # latest clock arrival of each leaf before the change, as the clock report takes it
+  # Latest clock arrival of each leaf before the change, as the clock report takes it, and the worst setup slack
+  # that its registers launch and the worst hold slack that they capture. A new load makes the leaf later, which
+  # costs setup on the paths it launches and hold on the paths it captures.
   set leaf_arrival {}
+  set leaf_slack {}
   foreach pin [all_registers -clock_pins] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -139,6 +142,21 @@ if {$part eq "edit"} {
     if {![dict exists $leaf_arrival $name] || [dict get $leaf_arrival $name] < $arrival} {
       dict set leaf_arrival $name $arrival
     }
+    lassign [expr {[dict exists $leaf_slack $name] ? [dict get $leaf_slack $name] : {1e9 1e9}}] setup hold
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set slack [get_property $other slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $setup} {
+          set setup $slack
+        }
+      } elseif {[get_full_name $other] ne [get_full_name $pin]} {
+        set slack [get_property $other slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+    dict set leaf_slack $name [list $setup $hold]
   }
   if {![dict size $leaf_arrival]} {
     error "eco: no clock arrival on any register"
@@ -362,8 +380,9 @@ if {$part eq "edit"} {
   puts "eco: [llength $free] cells placed after [elapsed]"
 
   # Each new register moves to the nearest leaf of its own gating domain (the clones of one clock gate, or the
-  # ungated leaf buffers) that arrives at least ECO_LEAF_MARGIN before the block's latest register and has taken
-  # fewer than ECO_LEAF_LOAD new registers. Left on the leaves that an edit names, the new load can make the latest
+  # ungated leaf buffers) that arrives at least ECO_LEAF_MARGIN before the block's latest register, whose registers
+  # launch with ECO_LEAF_SETUP of setup slack and capture with ECO_LEAF_HOLD of hold slack, and that has taken fewer
+  # than ECO_LEAF_LOAD new registers. Left on the leaves that an edit names, the new load can make the latest
   # arrival later and the skew too large.
   proc leaf_domain {net} {
     foreach iterm [$net getITerms] {
@@ -382,10 +401,13 @@ if {$part eq "edit"} {
   }
   set leaf_margin [setting ECO_LEAF_MARGIN 15]
   set leaf_load [setting ECO_LEAF_LOAD 2]
+  set leaf_setup [setting ECO_LEAF_SETUP 30]
+  set leaf_hold [setting ECO_LEAF_HOLD 10]
   set leaves {}
   dict for {name arrival} $leaf_arrival {
     set net [$block findNet $name]
-    if {$net eq "NULL" || $arrival > $latest_arrival - $leaf_margin} {
+    lassign [dict get $leaf_slack $name] setup hold
+    if {$net eq "NULL" || $arrival > $latest_arrival - $leaf_margin || $setup < $leaf_setup || $hold < $leaf_hold} {
       continue
     }
     foreach iterm [$net getITerms] {
