@@ -331,7 +331,10 @@ class Edit:
         return output
 
     def flop(self, name, clock_of, d_net, qn_net):
-        self.emit(f"make_instance {{{name}}} SDFHx1_ASAP7_75t_L")
+        # The database keeps the base's register names with escaped brackets, and extraction writes every name that
+        # way, so a new register is made under the escaped name. Without it SPEF's reader found none of its pins.
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        self.emit(f"make_instance {{{escaped}}} SDFHx1_ASAP7_75t_L")
         self.net(qn_net)
         self.connect(self.netlist.pin_net(clock_of, "CLK"), f"{name}/CLK")
         self.connect(d_net, f"{name}/D")
@@ -499,13 +502,10 @@ def main():
         notes.append(f"# port {p} {kind} test at " + ", ".join(net for net, _ in roots) + ", cut at " +
                      ", ".join(f"{net} ({'true' if positive else 'inverted'})" for net, positive in cut))
 
-        # The head's bank bits in both polarities, decoded at the port from the read slot and entry registers and
-        # driven strongly, since only these four nets cross from the port. Every other cell of the hold reaches the
-        # class selects and the cut at the banks, so the flow places it there.
-        # The netlist's own true read slot is late behind its load (91 ps at SS on route-7's port 3), so the
-        # decode takes the flop's output through an inverter of its own.
-        # Bit 0 feeds the class select mux ahead of the cut gate, so its true polarity is decoded from the entries'
-        # true bits as well, a gate earlier than an inverter after the decode.
+        # The head's bank bits, decoded at the port and driven strongly, are the only new nets that cross from the
+        # port. Every other hold cell reaches the class selects and the cut, so the flow places it at the banks. The
+        # read slot takes an inverter of its own, since the netlist's true read slot is late behind its load, and
+        # bit 0, which passes the class select mux, takes the larger inverter.
         slot_n = netlist.pin_net(f"{port}.read_slot", "QN")
         slot = edit.cell(f"rtprio_slot_{p}", f"INVx2_{L}", {"A": slot_n}, f"rtprio_slot_{p}_y")
         head_n = []
@@ -515,14 +515,8 @@ def main():
             head_n.append(edit.cell(f"rtprio_head_{p}_{k}_n", f"AO22x2_{L}",
                                     {"A1": slot, "A2": entry_n[1], "B1": slot_n, "B2": entry_n[0]},
                                     f"rtprio_head_{p}_{k}_n_y"))
-            if k == 0:
-                entry = [inverter(f"rtprio_entry_{p}_{index}_{k}", entry_n[index]) for index in range(2)]
-                head.append(edit.cell(f"rtprio_head_{p}_{k}", f"AO22x2_{L}",
-                                      {"A1": slot, "A2": entry[1], "B1": slot_n, "B2": entry[0]},
-                                      f"rtprio_head_{p}_{k}_y"))
-            else:
-                head.append(edit.cell(f"rtprio_head_{p}_{k}", f"INVx3_{L}", {"A": head_n[k]},
-                                      f"rtprio_head_{p}_{k}_y"))
+            head.append(edit.cell(f"rtprio_head_{p}_{k}", f"INVx4_{L}" if k == 0 else f"INVx3_{L}",
+                                  {"A": head_n[k]}, f"rtprio_head_{p}_{k}_y"))
 
         # class select at the head's bank, both polarities as the cut needs them
         def select(polarity, flags):
