@@ -292,9 +292,16 @@ base=/var/cache/mmu-route7/flow --out build/signoff/rtprio-timing -j 4``):
        all. It counts as open only because the pending row written for eco-3's miss matches it.
    * - corners
      - pass, 11 of 11
-   * - exceptions, clocks, constrained, sdc
-     - still running when this record was written (on the fourth routing's layout they took 35 min; clocks failed
-       there on clock slew at TT, 70.0 ps against 60 ps on ``dispatch.entry[16][12]``, 106 pins)
+   * - exceptions, constrained, sdc
+     - pass, 3 of 3, 19 of 19, 20 of 20
+   * - clocks
+     - fail, 8 of 10: clock slew at TT 75.7 ps (at most 60) on ``request_xbar.bank[0].best_effort_mask[2]``, 126 of
+       15,297 pins over; the fourth routing's layout had 106 pins over, worst 70.0 ps on the base's
+       ``dispatch.entry[16][12]``
+
+The verdict is ``SIGNOFF FAIL`` (6 passed; failed: clocks, electrical; open: slack). The clock slew miss is on a new
+register that the leaf choice put 28 to 35 um from its leaf buffer; the choice bounds arrival and load, but not the
+distance or the slew at the new pin.
 
 The slew misses at SS are the real-time bit's long nets and the base's own output buffer (``output43663/A``), which
 the fourth routing's check also reported.
@@ -330,6 +337,8 @@ Open
 * Port 7's cut missed by 5.3 ps even without the new registers' wires. Bit 0 of its head reaches the class select mux
   late because its entry registers are slow; decoding it from the entries' true bits helped the northern ports but
   placed port 7's inverters away from the port (the 67.8 ps trial).
+* Clock slew at TT fails on new registers placed far from their leaf buffers (75.7 ps against 60 ps); the leaf choice
+  needs a bound on distance or on the slew at the new pin.
 * The base's path from ``bank[3].tlb_bank.miss_valid`` lost 3.9 ps to a later launch clock whose cause was not found.
 * The edit is generated from route-7's netlist and names its nets. Another base needs ``eco/rtprio_edits.py`` run
   again on its ``6_final.v``, and its cut and placement checked again, since both follow that netlist's structure.
