@@ -11,8 +11,8 @@ file delete -force $report
 drt::check_drc -output_file $report
 
 # A bare check also reports markers at the edges of its own tiles, and markers within one net where sign-off's
-# routing check finds none, so only markers between two objects that touch a net of the ECO's routing are taken, with
-# every signal net that each of them names. Clock nets keep their wires.
+# routing check finds none, so only markers between two objects that touch a net of the ECO's routing are counted, and
+# the signal nets that they name are listed.
 set routed {}
 foreach name [read_names $reports/eco_routed.txt] {
   dict set routed $name 1
@@ -75,4 +75,4 @@ set channel [open $reports/eco_check.txt w]
 puts $channel "checker_markers $markers"
 puts $channel "checker_markers_on_routed_nets $touched"
 close $channel
-puts "eco: checker: $markers markers, $touched of them on routed nets, [dict size $marked] nets to route again"
+puts "eco: checker: $markers markers, $touched of them on routed nets, which name [dict size $marked] signal nets"

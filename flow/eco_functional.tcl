@@ -779,8 +779,7 @@ if {$part eq "route"} {
   }
   set moved [lmap name [read_list $eco_reports/eco_moved.txt] {$block findInst $name}]
 
-  # the touched nets alone, every other net held, as the base's ECO stage does; flow/eco_check.tcl and
-  # flow/eco_recheck.tcl follow
+  # the touched nets alone, every other net held, as the base's ECO stage does; flow/eco_check.tcl follows
   source flow/eco_route.tcl
   file delete -force $eco_reports/eco_routed.txt
   route_changed_nets $block $nets $moved $eco_reports/eco_drc.rpt $eco_reports/eco_routed.txt

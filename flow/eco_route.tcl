@@ -1,12 +1,9 @@
 # Every net that the change left alone is held as special wiring while the router runs, and gets its own wire and
 # guides back after. The router reworks every regular net of the block in its first pass, whatever their wires, and
 # stops at the guides of a special net (DRT-0218).
-# The router keeps only plain spacing to special wiring, so its corner and end-of-line rules are not met against the
-# held nets (runs/signoff-2.rst). flow/eco_check.tcl runs the router's checker on the written database, and
-# flow/eco_recheck.tcl routes the nets at its markers once more. Each needs a session of its own: in the router's
-# session the checker missed every marker against a held net, and a router run after the checker works on the
-# checker's copy of the block, in which no net is held. The round removes about a fifth of the markers, since the
-# nets routed again meet other held wiring (runs/eco-4.rst).
+# The router does not judge corner spacing and end-of-line rules against special wiring, so the routed nets can break
+# them against held nets (runs/eco-4.rst). flow/eco_check.tcl counts those markers with the router's checker, in a
+# session of its own: in the router's session the checker missed every marker against a held net.
 proc route_changed_nets {block nets moved drc_report routed_list} {
   set routed [route_alone $block $nets $moved $drc_report]
   set channel [open $routed_list a]

@@ -8,7 +8,7 @@
 #                flow/route_hold.tcl   5_1_global_route.odb (hold repaired), reports/global_route_timing.txt
 #   route       flow/route.tcl      5_route.odb, 5_route.spef, reports/route_*.txt
 #   eco         flow/eco.tcl        5_2_eco.odb (hold and setup repaired on extracted wires), reports/eco_*.txt
-#               flow/eco_check.tcl, eco_recheck.tcl the nets at the router's checker markers routed again
+#               flow/eco_check.tcl  the router's checker on the nets that the stage routed
 #               flow/eco_report.tcl 5_2_eco.spef, reports/eco_timing.txt
 #   finish      flow/finish.tcl     6_final.odb, 6_final.def, 6_final.v, 6_final.gds
 # A stage reruns when its stamp (stamps/STAGE.sha256) changes: the hash of its script, its sections of
@@ -46,8 +46,8 @@ flow_hash_global_route = $(call flow_files_hash,flow/global_route.tcl flow/route
   $(call flow_config_hash,placement|routing) $(flow_openroad_version)
 flow_hash_route = $(call flow_files_hash,flow/route.tcl flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,routing) $(flow_openroad_version)
-flow_hash_eco = $(call flow_files_hash,flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_recheck.tcl \
-  flow/eco_report.tcl flow/timing.tcl constraints/mmu_func.sdc) \
+flow_hash_eco = $(call flow_files_hash,flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_report.tcl \
+  flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,placement|clock tree|routing) $(flow_openroad_version)
 flow_hash_finish = $(call flow_files_hash,flow/finish.tcl) $(call flow_config_hash,finishing) $(flow_openroad_version)
 
@@ -104,16 +104,13 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.sha256 $(FLOW_DIR)/5_1_global_
 	$(call flow_sdc_matches,route)
 	@cat $(FLOW_DIR)/reports/route_timing.txt
 
-# The router's checker on the written database, one round of routing again the nets at its markers, and the checker
-# once more, each in a session of its own.
+# the router's checker on the written database, in a session of its own
 FLOW_ECO_FILES = ECO_DB=$(FLOW_DIR)/5_2_eco.odb ECO_REPORTS=$(FLOW_DIR)/reports
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/stamps/eco.sha256 $(FLOW_DIR)/5_route.odb
 	$(call flow_run,eco,$(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_sdc_matches,eco)
-	$(call flow_run,eco_check_0,$(FLOW_ECO_FILES) $(FLOW_OPENROAD) flow/eco_check.tcl)
-	$(call flow_run,eco_recheck,$(FLOW_ECO_FILES) $(FLOW_OPENROAD) flow/eco_recheck.tcl)
-	$(call flow_run,eco_check_1,$(FLOW_ECO_FILES) $(FLOW_OPENROAD) flow/eco_check.tcl)
-	@grep -h '^eco:' $(addprefix $(FLOW_DIR)/logs/,$(addsuffix .log,eco_check_0 eco_recheck eco_check_1))
+	$(call flow_run,eco_check,$(FLOW_ECO_FILES) $(FLOW_OPENROAD) flow/eco_check.tcl)
+	@grep '^eco:' $(FLOW_DIR)/logs/eco_check.log
 	$(call flow_run,eco_report,$(FLOW_OPENROAD) flow/eco_report.tcl)
 	$(call flow_sdc_matches,eco_report)
 	@cat $(FLOW_DIR)/reports/eco_timing.txt

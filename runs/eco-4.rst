@@ -83,7 +83,8 @@ Ways tried
      - result
    * - route again both nets of each marker, every other net held
      - 321
-     - 205 markers on routed nets after the round, from 252; the router ended with none of its own
+     - 205 markers on routed nets after the round, from 252; the router ended with none of its own (on route-8: 439
+       from 397, with 4 of the router's own left)
    * - route again only the held neighbour of each marker
      - 156
      - 200 markers on routed nets, from 204
@@ -107,14 +108,29 @@ corner or line end as plain spacing allows, whether it is the ECO's net or a nei
 stays near one marker for every two nets routed. A round of routing again therefore replaces most markers with new
 ones. Without the held wiring the router reworks every net of the block (runs/eco-2.rst).
 
+On route-8
+----------
+
+route-8's ECO stage (runs/route-8.rst) ran with one round of routing again both nets of each marker, the method of
+the first row above::
+
+  eco: 169 cells added or of another outline, 47 swapped in place
+  eco: 115965 nets held, 722 left to the router
+  eco: checker: 1125 markers, 397 of them on routed nets, 492 nets to route again
+  eco: 116195 nets held, 492 left to the router
+  eco: checker: 1172 markers, 439 of them on routed nets, 519 nets to route again
+
+The round raised the markers on routed nets from 397 to 439, and its router kept 4 violations of its own (end-of-line
+on M3) through 40 passes. The gain on route-7's copy did not carry over, so the round was taken out of the flow after
+route-8.
+
 What the flow keeps
 -------------------
 
 The ECO stage (``flow/eco.tcl``) and the functional ECO flow route the changed nets with every other net held, as
-before, then run ``flow/eco_check.tcl`` (the checker in a fresh session, with the nets at its markers listed),
-``flow/eco_recheck.tcl`` (those nets routed once more, everything else held) and the checker once more, whose count
-goes into ``reports/eco_timing.txt`` as ``checker_markers_on_routed_nets``. The round costs two sessions of about
-17 GB and some 12 minutes, and gains about a fifth of the markers.
+before, then run ``flow/eco_check.tcl``: the checker in a fresh session, whose markers between two objects that touch
+a routed net go into ``reports/eco_timing.txt`` as ``checker_markers_on_routed_nets``, with the nets they name in
+``reports/eco_marked.txt``. The session takes about 17 GB and 4 minutes.
 
 Not done
 --------
