@@ -330,11 +330,11 @@ class Edit:
         self.cells += 1
         return output
 
-    def flop(self, name, clock_of, d_net, qn_net):
+    def flop(self, name, clock_of, d_net, qn_net, master="SDFHx1_ASAP7_75t_L"):
         # The database keeps the base's register names with escaped brackets, and extraction writes every name that
         # way, so a new register is made under the escaped name. Without it SPEF's reader found none of its pins.
         escaped = name.replace("[", "\\[").replace("]", "\\]")
-        self.emit(f"make_instance {{{escaped}}} SDFHx1_ASAP7_75t_L")
+        self.emit(f"make_instance {{{escaped}}} {master}")
         self.net(qn_net)
         self.connect(self.netlist.pin_net(clock_of, "CLK"), f"{name}/CLK")
         self.connect(d_net, f"{name}/D")
@@ -419,8 +419,13 @@ def main():
         d = edit.cell(f"rtprio_real_time_{k}_d", f"AOI221x1_{L}",
                       {"A1": exec_p, "A2": vmid_n, "B1": exec_n, "B2": real_time_n[k], "C": reset.p()},
                       f"rtprio_real_time_{k}_d_y")
-        edit.flop(name, "invalidate.walk_cache_enable", d, real_time_n[k])
-        real_time.append(inverter(f"rtprio_real_time_{k}", real_time_n[k]))
+        edit.flop(name, "invalidate.walk_cache_enable", d, real_time_n[k], f"SDFHx4_{L}")
+
+        # The bit crosses about 180 um from the invalidate engine to the banks. The inverter and the buffer behind it
+        # are placed between their neighbours, so the wire is cut in three.
+        middle = edit.cell(f"rtprio_real_time_{k}", f"INVx3_{L}", {"A": real_time_n[k]}, f"rtprio_real_time_{k}_y")
+        real_time.append(edit.cell(f"rtprio_real_time_{k}_far", f"BUFx4f_{L}", {"A": middle},
+                                   f"rtprio_real_time_{k}_far_y"))
 
     # the real-time bit inverted again at the banks, for cuts of the inverted request
     local_n = {}
@@ -438,8 +443,8 @@ def main():
         waited_d.append(edit.net(f"rtprio_waiting_{b}_y"))
         waited_n.append(edit.net(f"rtprio_waited_{b}_qn"))
         edit.flop(f"request_xbar.bank[{b}].real_time_waited$_SDFF_PP0_", f"request_xbar.bank[{b}].priority_mask[1]",
-                  waited_d[b], waited_n[b])
-        waited.append(inverter(f"rtprio_waited_{b}", waited_n[b]))
+                  waited_d[b], waited_n[b], f"SDFHx4_{L}")
+        waited.append(edit.cell(f"rtprio_waited_{b}", f"INVx3_{L}", {"A": waited_n[b]}, f"rtprio_waited_{b}_y"))
 
     # The request of a port reaches the banks through its credit test (or the credit test with the head's valid
     # bit, where synthesis folded them together), which lies at the port. The cut moves from there along the
@@ -629,10 +634,9 @@ def main():
             frontier = following
         local_reset_n.append(found_reset_n or reset_n)
         notes.append(f"# bank {b} reset, inverted: {local_reset_n[b]}")
-    local_reset = []
-    for b in range(4):
-        first = local_reset_n.index(local_reset_n[b])
-        local_reset.append(local_reset[first] if first < b else inverter(f"rtprio_reset_{b}", local_reset_n[b]))
+    # one inverter per bank, since a shared one drove 21 hold gates in three banks
+    local_reset = [edit.cell(f"rtprio_reset_{b}", f"INVx2_{L}", {"A": local_reset_n[b]}, f"rtprio_reset_{b}_y")
+                   for b in range(4)]
 
     # class select: a real-time candidate at the bank
     emit()

@@ -383,7 +383,9 @@ if {$part eq "edit"} {
   # ungated leaf buffers) that arrives at least ECO_LEAF_MARGIN before the block's latest register, whose registers
   # launch with ECO_LEAF_SETUP of setup slack and capture with ECO_LEAF_HOLD of hold slack, and that has taken fewer
   # than ECO_LEAF_LOAD new registers. Left on the leaves that an edit names, the new load can make the latest
-  # arrival later and the skew too large.
+  # arrival later and the skew too large. A register further than ECO_LEAF_DISTANCE from its leaf buffer is moved
+  # next to the buffer and legalised again, because a longer branch on a full leaf took the clock slew at TT over its
+  # limit for every register on the leaf.
   proc leaf_domain {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -403,6 +405,7 @@ if {$part eq "edit"} {
   set leaf_load [setting ECO_LEAF_LOAD 2]
   set leaf_setup [setting ECO_LEAF_SETUP 30]
   set leaf_hold [setting ECO_LEAF_HOLD 10]
+  set leaf_distance [expr {[setting ECO_LEAF_DISTANCE 12] * [$block getDbUnitsPerMicron]}]
   set leaves {}
   dict for {name arrival} $leaf_arrival {
     set net [$block findNet $name]
@@ -418,6 +421,7 @@ if {$part eq "edit"} {
     }
   }
   set leaf_taken {}
+  set moved_to_leaf {}
   dict for {name inst} $added {
     if {![is_register $inst]} {
       continue
@@ -446,6 +450,30 @@ if {$part eq "edit"} {
     }
     puts [format "eco: %s on %s, arriving at %.1f ps, %.1f um away" $name [$leaf getName] \
       [dict get $leaf_arrival [$leaf getName]] [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
+    if {[lindex $best 1] > $leaf_distance} {
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set box [[$iterm getInst] getBBox]
+          $inst setLocation [$box xMin] [$box yMin]
+        }
+      }
+      lappend moved_to_leaf $name
+    }
+  }
+  if {[llength $moved_to_leaf]} {
+    legalise $block $free_lookup
+    foreach name $moved_to_leaf {
+      set inst [dict get $added $name]
+      set clock [pin_net $inst CLK]
+      lassign [$inst getLocation] x y
+      foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set box [[$iterm getInst] getBBox]
+          puts [format "eco: %s moved to %s, %.1f um away" $name [$clock getName] \
+            [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double([$block getDbUnitsPerMicron])}]]
+        }
+      }
+    }
   }
 
   # flops of each chain, traced back from scan_out through scan flops and the buffers of the shift path
