@@ -421,8 +421,8 @@ def main():
                       f"rtprio_real_time_{k}_d_y")
         edit.flop(name, "invalidate.walk_cache_enable", d, real_time_n[k], f"SDFHx4_{L}")
 
-        # The bit crosses about 180 um from the invalidate engine to the banks. The inverter and the buffer behind it
-        # are placed between their neighbours, so the wire is cut in three.
+        # The bit crosses about 190 um from the invalidate engine to the banks. The flow places the inverter beside
+        # the register and the buffer at the banks, so the inverter drives the whole crossing.
         middle = edit.cell(f"rtprio_real_time_{k}", f"INVx3_{L}", {"A": real_time_n[k]}, f"rtprio_real_time_{k}_y")
         real_time.append(edit.cell(f"rtprio_real_time_{k}_far", f"BUFx4f_{L}", {"A": middle},
                                    f"rtprio_real_time_{k}_far_y"))
