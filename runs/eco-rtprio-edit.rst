@@ -342,3 +342,204 @@ Open
 * The base's path from ``bank[3].tlb_bank.miss_valid`` lost 3.9 ps to a later launch clock whose cause was not found.
 * The edit is generated from route-7's netlist and names its nets. Another base needs ``eco/rtprio_edits.py`` run
   again on its ``6_final.v``, and its cut and placement checked again, since both follow that netlist's structure.
+
+Drive of the new nets and leaf distance
+---------------------------------------
+
+The edit above was changed in two places and routed once more on the copy of route-7, with the same commands and four
+threads. The real-time path now meets setup, and the worst path of the new logic is port 7's head decode at -14.8 ps.
+
+Cause
+~~~~~
+
+Each real-time bit came from an ``SDFHx1`` placed by the invalidate engine, whose output crossed about 180 um to an
+``INVx1`` at the banks. The inverter drove the class selects of four banks and the port's cut gates. Sign-off read
+546 ps of slew at SS on the inverter's input. Of the 82 pins over the 320 ps limit, 47 are on new cells and
+registers and 7 are the scan inputs that the real-time registers feed. The hold gates of banks 0, 2 and 3 shared one
+``INVx1`` on the reset branch (21 loads, 320.1 ps). The other 28 are base pins at 320 to 341 ps, four output buffers
+among them, whose cause was not looked into.
+
+Every one of the 126 clock pins over 60 ps at TT sits on one of the eight leaves (``clock_leaf_90``, ``91``, ``92``,
+``94``, ``99``, ``186``, ``314`` and ``434``) that took a new register 17 to 35 um from the leaf buffer. They are 14
+new registers and 112 of the base. No base register changed its clock net. Leaves whose new registers lay within
+12 um of the buffer stayed at or below 51.3 ps.
+
+Change
+~~~~~~
+
+* The real-time registers are ``SDFHx4``. Their output passes an ``INVx3`` and a ``BUFx4f``. The flow placed each
+  inverter beside its register, where most pins of its nets are, and each buffer at the banks, so the ``INVx3``
+  drives the whole 190 um.
+* The class-select registers are ``SDFHx4`` and their inverters ``INVx3``.
+* Each bank has its own ``INVx2`` on the reset branch.
+* A new register that lies more than ``ECO_LEAF_DISTANCE`` (12 um) from the buffer of the leaf chosen for it is
+  moved beside that buffer, and the new cells are legalised again. On route-7, 22 of the 41 registers were moved and
+  ended 0.3 to 2.4 um from their buffers. The other 19 stayed 2.6 to 11.1 um away.
+
+The edit grew from 239 to 249 cells (8 buffers and 2 reset inverters). A first edit part that only refused leaves
+beyond 12 um left 20 registers of the banks on the leaves named by the edit, since no leaf with room and enough slack
+lies that close to them, so the register is moved instead. That run was not routed.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - previous edit
+     - this edit
+     - from
+   * - cells added (flops), moved
+     - 239 (41), 0
+     - 249 (41), 0
+     - ``make eco-rtprio ECO_BASE=/var/cache/mmu-route7/flow ECO_THREADS=4 FLOW_THREADS=4`` (``eco_count.txt``)
+   * - nets routed again
+     - 898
+     - 1,313
+     - ``eco_count.txt``
+   * - new logic before routing, setup at SS
+     - +47.2 ps (3 cells sized)
+     - +47.2 ps (3 cells sized)
+     - edit part, ``logs/edit.log``
+   * - new logic, setup and hold
+     - -128.6 ps, +13.9 ps
+     - -14.8 ps, +12.8 ps
+     - report part, ``eco_timing.txt``
+   * - block, setup and hold at SS
+     - -128.6 ps, +6.6 ps
+     - -14.8 ps, +16.1 ps
+     - ``eco_timing.txt``
+   * - block, setup and hold at FF
+     - +253.4 ps, +2.3 ps
+     - +253.4 ps, +2.3 ps
+     - ``eco_timing.txt``
+   * - router markers, checker markers after the second routing round
+     - 0, not run
+     - 0, 1,269 (412 on routed nets)
+     - ``eco_timing.txt``
+   * - slew at SS over 320 ps
+     - 82 pins, worst 546.1 ps (54 on the edit's nets)
+     - 34 pins, worst 406.9 ps (2 on the edit's nets, worst 333.0 ps)
+     - sign-off, electrical
+   * - clock slew at TT over 60 ps
+     - 126 pins, worst 75.7 ps
+     - 0 pins, worst 56.1 ps (``clock_leaf_92``)
+     - sign-off, clocks
+   * - port skew at SS, TT and FF
+     - 42.7, 34.5 and 30.4 ps
+     - 42.8, 34.6 and 30.5 ps
+     - sign-off, clocks
+   * - setup at SS, endpoints that miss
+     - -128.6 ps, 287
+     - -14.8 ps, 33 (228.5 ps in all)
+     - sign-off, slack
+   * - edit part, time and peak memory
+     - 3.9 min, 5.6 GB
+     - 3.6 min, 5.6 GB
+     - ``/usr/bin/time -v``
+   * - route part
+     - 15.2 min, 12.9 GB
+     - 13.0 min, 12.9 GB
+     - ``/usr/bin/time -v``
+   * - checker, second routing round, checker
+     -
+     - 4.1, 15.2 and 3.5 min, up to 17.6 GB
+     - ``/usr/bin/time -v``
+   * - finish and report parts
+     -
+     - 0.6 and 3.3 min, 3.3 GB
+     - ``/usr/bin/time -v``
+
+The sign-off figures come from ``signoff run signoff/mmu_rtprio.toml --only timing,frozen -D
+base=/var/cache/mmu-route7/flow --out build/signoff/rtprio-timing2 -j 4``. The parts were run one by one with the
+commands of ``make eco-rtprio``, so that memory could be checked before routing, and ``make eco-rtprio`` then found the
+layout current and ran synthesis of the patched tree and the count.
+
+Sign-off's verdict is ``SIGNOFF FAIL`` (6 passed; failed: clocks; open: slack, electrical). Clock slew at TT now
+passes on every pin, so the pending row written for the earlier miss matches nothing, and the clocks group fails on
+that row alone (``nothing fails under the pending row mmu-rtprio:clocks:slew/*: remove the row``). The worst clock
+pin is a base register on ``clock_leaf_92``, which took two of the moved registers, and the worst new register is at
+55.9 ps on the same leaf. Frozen, parasitics, corners, exceptions, constrained and sdc pass.
+
+Timed at SS on the report part's extraction (``6_final.spef``) in a separate STA session, the worst setup slack of
+paths from the real-time registers is +141.6 ps (it was -128.6 ps), from the class-select registers +194.0 ps and
+from the best-effort pointers +296.8 ps. The worst path now starts at port 7's entry register and reaches the cut
+gate through the head decode and the class select mux::
+
+  port[7].miss_port.buffer_entry1[0]$_DFFE_PP_/QN (SDFHx1)   160.81   445.92
+  rtprio_head_7_0_n/Y (AO22x2)                               112.21   558.13
+  rtprio_head_7_0/Y (INVx4)                                   47.66   605.79
+  rtprio_select_7_set_lower/Y (AO22x1)                       110.50   716.29
+  rtprio_credit_cut_7_0/Y (AO331x2)                           68.02   784.32
+  ...
+  bank[0].tlb_bank.request_packet[79]$_DFF_P_/D             -14.81 slack
+
+This is the port 7 miss of the fourth routing (-5.3 ps without the new registers' wires), now timed with them. The
+entry register is an ``SDFHx1`` with its own base loads, and the select mux cell is an ``AO22x1``.
+
+Of the 34 pins over the slew limit at SS, two are on the edit's nets: the buffer inputs of bits 3 and 7 (333.0 and
+324.4 ps) at the far end of the ``INVx3``. The other 32 are base pins at 320.4 to 406.9 ps. 28 of them were over in the
+previous routing too, and the worst is the base's output buffer ``output43663/A`` at 406.9 ps in both. Slew at SS is
+therefore not yet met on the edit's own nets.
+
+Launch clock of miss_valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's path from ``bank[3].tlb_bank.miss_valid`` is at -13.3 ps in this routing (-5.9 ps on route-7). Its launch
+clock arrives 3.9 ps later (269.7 against 265.8 ps), and its data path is 4.3 ps slower. The clock path
+(``htree_root`` to ``htree_2_2``, ``htree_3_9``, ``htree_4_38`` and the pipeline gate clone ``gate_clone178``) has the
+same cells and the same wires as in route-7, and none of its nets was routed again. The stage delays at SS grew by
+0.6 ps at ``htree_2_2``, 1.4 ps at ``htree_3_9``, 1.5 ps at ``htree_4_38`` and 0.4 ps at the gate. The loads of these
+stages grew because new and rerouted signal wires now run beside them, and extraction counts their coupling
+capacitance:
+
+.. list-table:: Total capacitance of the clock nets above ``miss_valid``, from the SPEF files
+   :header-rows: 1
+
+   * - net
+     - route-7 (``5_2_eco.spef``)
+     - previous edit
+     - this edit
+   * - ``htree_2_2_clk``
+     - 14.5 fF
+     - 17.0 fF
+     - 17.3 fF
+   * - ``htree_4_38_clk``
+     - 4.4 fF
+     - 5.4 fF
+     - 5.6 fF
+   * - ``gate_clone178_gclk``
+     - 3.7 fF
+     - 3.7 fF
+     - 3.7 fF
+
+The new neighbours of ``htree_2_2_clk`` include rerouted base nets (``net56110``, ``net57775``) and the best-effort
+pointers' inputs (``rtprio_best_effort_1_1_d_y``, ``rtprio_best_effort_0_5_d_y``). ``htree_4_38_clk`` runs beside
+``rtprio_best_effort_0_2_qn`` and port 0's bank bit (``rtprio_head_0_0_n_y``). In the previous edit the leaf branches
+of ``clock_leaf_188`` and ``clock_leaf_434`` ran beside ``htree_2_2_clk`` instead. No new register hangs below this
+path, so the leaf choice's slack filter does not reach it. Keeping new wires off the tracks beside the H-tree (a
+routing blockage or wider spacing on the H-tree nets) was not tried. The data path's extra 4.3 ps was not traced.
+
+Not run in this round
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``make eco-clock-report-rtprio`` was not run, because the second routing round took 15 minutes and the time went to
+  sign-off, so insertion and skew at SS and FF are not measured for this edit.
+* Sign-off's groups other than timing and frozen, ``make eco-scan-sim-rtprio``, ``eco-vt-share-rtprio``,
+  ``eco-xsim-rtprio`` and ``eco-count-broken-rtprio`` were not run.
+* The function check by random simulation (Function) was not repeated. The change adds a buffer behind each
+  real-time inverter and one reset inverter per bank on the same net, and changes drive strengths. This was read from
+  the edit list, not simulated.
+* The STA sessions behind the path slacks and stage delays above were run from the build folder and are not part of
+  the flow.
+* The leaf move was run on rtprio only. The trial edit was not run again with it.
+
+Open in this round
+~~~~~~~~~~~~~~~~~~
+
+* Setup misses by 14.8 ps at SS on port 7's head decode (Results). The edit is not ready for sign-off.
+* Bits 3 and 7 of the real-time registers miss the slew limit at SS by 13.0 and 4.4 ps, because their ``INVx3`` lands
+  beside the register. A larger inverter, or a buffer that the edit places halfway, was not tried.
+* The base's ``miss_valid`` path lost 7.4 ps to coupling on the H-tree above bank 3's pipeline gate and to its own
+  data wires.
