@@ -346,8 +346,8 @@ Open
 Drive of the new nets and leaf distance
 ---------------------------------------
 
-The edit above was changed in two places and routed once more on the copy of route-7, with the same commands and four
-threads. The real-time path now meets setup, and the worst path of the new logic is port 7's head decode at -14.8 ps.
+The edit's drivers and the flow's leaf choice were changed, and the result was routed once more on the copy of
+route-7 with the same commands and four threads. The real-time path now meets setup, and the worst path of the new logic is port 7's head decode at -14.8 ps.
 
 Cause
 ~~~~~
@@ -524,8 +524,11 @@ routing blockage or wider spacing on the H-tree nets) was not tried. The data pa
 Not run in this round
 ~~~~~~~~~~~~~~~~~~~~~
 
-* ``make eco-clock-report-rtprio`` was not run, because the second routing round took 15 minutes and the time went to
-  sign-off, so insertion and skew at SS and FF are not measured for this edit.
+* ``make eco-clock-report-rtprio`` was not run, so insertion and block skew at SS and FF are not measured for this
+  edit. It was started after sign-off, but the generator's comment had changed after the routing, so make began the
+  ECO layout again and was stopped in its edit part. That overwrote ``logs/edit.log`` of this routing. The edit part's
+  figures above were read from it before, and the regenerated edit list is identical to the routed one, but make
+  will now take the layout for out of date.
 * Sign-off's groups other than timing and frozen, ``make eco-scan-sim-rtprio``, ``eco-vt-share-rtprio``,
   ``eco-xsim-rtprio`` and ``eco-count-broken-rtprio`` were not run.
 * The function check by random simulation (Function) was not repeated. The change adds a buffer behind each
