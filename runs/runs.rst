@@ -331,6 +331,36 @@ global router's, and DRC the detailed router's count.
      - 0 on the routed nets; 806 in sign-off's routing check
      - 245 cells added, 0 moved, 991 nets routed again
      - eco-3.rst
+   * - route-8a
+     - c8f7729 (RTL 531ae77)
+     - detailed routing, stopped in its first pass (DRT-0255 at the walk cache's upper macro, pins off the M4 tracks)
+     - -28.6 (placement); -0.1 (clock tree)
+     - -296.6 (placement)
+     - -0.4 (FF, clock tree)
+     - not run
+     - not reached
+     - 86,686 cells at synthesis
+     - route-8.rst
+   * - route-8b
+     - 57b73c0
+     - as route-8a, the same six workers
+     - as route-8a
+     - as route-8a
+     - as route-8a
+     - not run
+     - not reached
+     - as route-8a
+     - route-8.rst
+   * - eco-4
+     - 64f3625 ECO stage on a copy of route-7's routed database
+     - ECO stage, the router's checker and one round of routing again; sign-off's routing check on the finished copy
+     - +7.4 (flow's extraction, SS)
+     - not recorded
+     - +3.7 (FF, flow's extraction)
+     - as route-7
+     - 0 from the router; 253 in sign-off's routing check before the round, 205 on routed nets in the checker after it
+     - 119 cells added or resized to another outline, 493 nets routed
+     - eco-4.rst
    * - handoff-1
      - hand-off of route-6 (renamed copy)
      - ``make handoff`` views and their check against flat timing
