@@ -174,16 +174,22 @@ class Netlist:
                     found.append((net, True))
                 elif table == expected ^ MASK:
                     found.append((net, False))
-                for inst, pin in self.loads[net]:
-                    if self.is_register(inst):
-                        continue
-                    for out in self.functions.get(self.insts[inst][0], {}):
-                        net_out = self.insts[inst][1].get(out)
-                        if net_out and net_out not in seen:
-                            seen.add(net_out)
-                            following.append(net_out)
+                for net_out in self.driven_from(net):
+                    if net_out not in seen:
+                        seen.add(net_out)
+                        following.append(net_out)
             frontier = following
         return found
+
+    # nets that the combinational loads of a net drive
+    def driven_from(self, net):
+        for inst, pin in self.loads[net]:
+            if self.is_register(inst):
+                continue
+            for out in self.functions.get(self.insts[inst][0], {}):
+                net_out = self.insts[inst][1].get(out)
+                if net_out:
+                    yield net_out
 
     # a load on the scan path: a scan input, or a buffer that feeds scan inputs only
     def scan_only(self, inst, pin):
@@ -274,14 +280,10 @@ class Simulation:
                         found.append((key, net, True))
                     elif value == target ^ self.mask:
                         found.append((key, net, False))
-                for inst, pin in netlist.loads[net]:
-                    if netlist.is_register(inst):
-                        continue
-                    for out in netlist.functions.get(netlist.insts[inst][0], {}):
-                        net_out = netlist.insts[inst][1].get(out)
-                        if net_out and net_out not in seen:
-                            seen.add(net_out)
-                            following.append(net_out)
+                for net_out in netlist.driven_from(net):
+                    if net_out not in seen:
+                        seen.add(net_out)
+                        following.append(net_out)
             frontier = following
         return found
 

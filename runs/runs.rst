@@ -351,6 +351,16 @@ global router's, and DRC the detailed router's count.
      - not reached
      - as route-8a
      - route-8.rst
+   * - route-8
+     - d580556 (RTL 531ae77), ECO stage of 5921152
+     - GDS; detailed route in 8 passes (42 minutes), ECO stage with 169 cells added or resized and 47 threshold swaps
+     - -21.4 (flow's extraction, SS, after the ECO stage; -28.1 before it)
+     - not recorded
+     - -0.1 (FF, flow's extraction, after the ECO stage; -1.8 before it)
+     - no congestion report written
+     - 0 from the router; 397 of its checker on the ECO stage's 722 nets
+     - 86,686 cells at synthesis
+     - route-8.rst
    * - eco-4
      - 64f3625 ECO stage on a copy of route-7's routed database
      - ECO stage, the router's checker and one round of routing again; sign-off's routing check on the finished copy

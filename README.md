@@ -8,7 +8,7 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![layout](doc/images/mmu_layout.png)
 
-The picture is the finished block of run `route-7` (the frozen RTL through the whole flow, ECO stage included): wire
+The picture is the finished block of run `route-8` (the frozen RTL through the whole flow, ECO stage included): wire
 density of M2 to M7 (darker where more wire runs, tinted by layer) around the row of 18 macros, drawn by
 `make layout-picture`'s script from the final DEF. The placement picture of place-8, coloured by unit with a legend, is
 doc/images/mmu_place.png (`make picture`).
@@ -22,12 +22,23 @@ failed in setup by 5.9 ps, in slew on 27 pins, in static drop, and in routing an
 routing left. Each miss stands in signoff/pending with its figure and cause. The figures below come from signoff-2 and
 route-7 unless a row names another run.
 
-Four flow changes landed after route-7 and have run only through placement (in CI) or on a trial: the power grid with
-M8 straps across the macros (runs/ir-2.rst, 1.56% and 1.55% of drop on a copy of route-6 rebuilt with it), the
-walk-cache macros stacked one row apart (the router's marker at the walk-cache pin, runs/route-7.rst), the ECO stage's
-repair with `repair_design` and sizing (its trial in runs/route-7.rst), and the bump feed points in one generated file
-for all three configurations. `make ci` passed on a clean clone of `b2c8b6c` in 24.9 minutes; later commits change
-only documents, run records and signoff/pending.
+route-8 (runs/route-8.rst) takes the frozen RTL through the flow with the changes that landed after route-7: the power
+grid with M8 straps across the macros (runs/ir-2.rst), the walk-cache macros stacked apart, the ECO stage's repair
+with `repair_design` and sizing, and the router's checker after the ECO stage's routing. Its first two attempts
+stopped in detailed routing at the walk cache, whose upper macro a one-row gap had put off the M4 tracks; the
+macros are now two M4 pitches apart. route-8 then routed with no marker in eight passes and passed sign-off's ir
+on its routed database (1.57% on VDD, 1.55% on VSS, against 5.09% and 2.62% on route-7), but its ECO stage ended at
+-21.4 ps of setup at SS and -0.1 ps of hold at FF on the flow's extraction, and it has not been through sign-off.
+
+The ECO stage routes only the nets that it changes and holds every other net as special wiring, and the router does
+not judge corner spacing and end-of-line rules against special wiring. runs/eco-4.rst measured this on a copy of
+route-7 (253 markers in sign-off's routing check, one for every two nets routed) and tried five ways round it; none
+reaches zero. Routing the nets at the markers again helped on route-7's copy and made things worse on route-8, so the
+flow now only counts these markers with the router's checker.
+
+`make ci` passed on a clean clone of `64f3625` in 40.1 minutes, with the machine shared with route-8. Later commits
+change the ECO scripts and the real-time priority edit's generator, which `make ci` does not run, besides documents,
+run records and signoff/pending; on the last commit `make -n ci` was only parsed, not run.
 
 The functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are patches in eco/ with their bench
 cases, gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Their function
@@ -53,17 +64,17 @@ flops in the scan chains and passes frozen, but misses setup by 324 ps in its ne
 | utilization at floorplan | 47% | 46.8% | route-7 |
 | outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | signoff-2 |
 | scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | route-7 |
-| setup at SS | met on extracted wires | -5.9 ps, 9 of 33,460 endpoints (pending) | signoff-2 |
-| hold, every corner and mode | met on extracted wires | met, worst +4.4 ps (FF) | signoff-2 |
+| setup at SS | met on extracted wires | -5.9 ps, 9 of 33,460 endpoints (pending); route-8: -21.4 ps on the flow's extraction after its ECO stage | signoff-2, route-8 |
+| hold, every corner and mode | met on extracted wires | met, worst +4.4 ps (FF); route-8: -0.1 ps at FF on the flow's extraction | signoff-2, route-8 |
 | insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 286.3 ps and 72.1 ps | `make clock-report` on route-7 |
 | insertion and skew at FF | reported | 205.7 ps and 53.6 ps | `make clock-report` on route-7 |
 | clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (port skew 42.1 ps, clock slew 53.7 ps) | signoff-2 |
 | slew, capacitance and fanout | Liberty's and the SDC's limits | 27 pins over the slew limit at SS (route-6: 1,922); capacitance, fanout and port buffers pass (pending) | signoff-2 |
 | global routing overflow | none | no congestion report written | route-7 |
-| detailed routing | no violation | 1 after 49 passes (the walk-cache pin); 169 in sign-off's routing check after the ECO stage, 168 of them on nets that it routed again (pending) | route-7, signoff-2 |
+| detailed routing | no violation | route-8: 0 after 8 passes, then 397 markers of the router's checker on the 722 nets that the ECO stage routed again; route-7: 169 in sign-off's routing check, 168 of them on the ECO stage's nets (pending) | route-8, signoff-2 |
 | DRC, rules beyond a stock block's | none | 52 in 3 rules on 173 of 861 windows, at the ECO stage's nets (pending) | signoff-2 |
 | LVS | no short or open | no short, no open | signoff-2 |
-| static IR drop | 2% on each net | 5.09% on VDD (at the walk-cache macros), 2.62% on VSS (pending); 1.56% and 1.55% with the new grid on a copy of route-6 | signoff-2, ir-2 |
+| static IR drop | 2% on each net | 1.57% on VDD (11.0 mV, beside the walk cache), 1.55% on VSS (10.8 mV, bank 1 way 2), on route-8's routed database before its ECO stage; route-7: 5.09% and 2.62% | `signoff run --only ir` on route-8, signoff-2 |
 | power | reported | 89.0 mW, 66.8 mW of it in the macros | signoff-2 |
 | SLVT share | at most 32% | 7,616 of 113,096 cells (6.7%) | `make vt-share` on route-7 |
 | parasitics | every loaded net extracted | pass | signoff-2 |
@@ -95,26 +106,39 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- A whole `make signoff` of the three revisions from a clean checkout, with the new grid and the walk-cache gap.
-- The ECO stage's routing. It holds every net that it did not touch as special wiring while the router runs, and the
-  router keeps only plain spacing to special wiring. On route-7 its 345 routed nets came out with 168 corner-spacing
-  and end-of-line markers in sign-off's routing check and 52 in drc (runs/signoff-2.rst), where route-7's own routing
-  had one. The nets whose wires lie near the new routes must be regular nets for the router.
-- Setup: -5.9 ps at SS on the miss path from bank 3 to the dispatcher's miss buffer, all SLVT already, with the capture
-  clock 44 ps early. A trial of the ECO stage with `repair_design` and sizing on a copy of route-7's routed database
-  passed sign-off's slack at every corner and mode (runs/route-7.rst). The stage now repairs that way; no whole run has
-  used it yet.
-- Slew: 27 pins over 320 ps at SS, long nets that the repair on global routes left. The same trial left 2, at 331 ps;
-  the stage now repairs at 10% margin.
-- Static drop: the grid of runs/ir-2.rst passed sign-off's ir on a copy of route-6 and has not yet run through
-  placement and routing. Sign-off adds the assumed macro power of the limits to the macros' Liberty power, so the
-  macros draw 66.8 of 89.0 mW. The 20 um pad is an assumption for the SoC to confirm (doc/integration.rst).
-- The functional ECOs (runs/eco-3.rst). The real-time priority edit cuts into the ports' credit test and misses setup
-  by 324 ps on route-7, which sizing the new cells cannot recover: the class select needs another cut. Its 41 flops on
-  existing clock leaves raised skew at SS to 84.1 ps. Sign-off's equivalence left 8 bank registers outside the change
-  undecided on it. Its real-time hit latency is 7 cycles, the specification's limit, because the class select is a
-  register (doc/design_review.rst, P7). The ECO configurations include the ECO run's list of new registers, so their
-  function checks run only after `make eco-NAME`.
+- A whole `make signoff` of the three revisions on route-8.
+- route-8's ECO stage reached +15.8 ps of setup on its estimate and -21.4 ps on extracted wires, on the path from bank
+  0's `hit_port` to the dispatcher's miss buffer through one 161 ps wire (runs/route-8.rst): the estimate for the nets
+  that it routes again was 37 ps too good there. Hold at FF ended at -0.1 ps.
+- The ECO stage's routing (runs/eco-4.rst). The router does not judge corner and end-of-line rules against the held
+  wiring, so about one marker is left for every two nets that an ECO routes, and no way tried reaches zero. A route
+  that sees the held nets' corners and line ends needs them as regular nets that the router leaves in place, which
+  this router does not offer.
+- Setup on route-7: -5.9 ps at SS on the miss path from bank 3 to the dispatcher's miss buffer, all SLVT already, with
+  the capture clock 44 ps early (signoff-2).
+- Slew: 27 pins over 320 ps at SS on route-7, long nets that the repair on global routes left. A trial of the ECO
+  stage left 2 (runs/route-7.rst); the stage now repairs at 10% margin, and route-8 has not been judged.
+- Static drop: the grid of runs/ir-2.rst passed sign-off's ir on route-8's routed database (1.57% and 1.55%) but has
+  not been through a whole sign-off run. Sign-off adds the assumed macro power of the limits to the macros' Liberty
+  power, so the macros draw 66.8 of 89.0 mW (signoff-2). The 20 um pad is an assumption for the SoC to confirm
+  (doc/integration.rst).
+- The functional ECOs (runs/eco-3.rst, runs/eco-rtprio-edit.rst). The real-time priority edit of eco-3 cut into the
+  ports' credit test and missed setup by 324 ps on route-7. It now cuts each port's request where it fans out to the
+  banks, drives the real-time bits and class selects from strong flops and inverters, and the flow puts each new
+  register on a clock leaf with room and near its buffer. On route-7 that brought skew back to 72.1 ps and clock
+  slew at TT to 56.1 ps, but setup still misses by 14.8 ps at port 7's head decode and two of its nets exceed the
+  slew limit (333 and 324 ps). Neither ECO has run on route-8. eco-3's real-time figures were measured without
+  parasitics on the new registers, whose names the flow had made unescaped.
+  Its real-time hit latency is 7 cycles, the specification's limit, because the class select is a register
+  (doc/design_review.rst, P7). The ECO configurations include the ECO run's list of new registers, so their function
+  checks run only after `make eco-NAME`.
+- Equivalence of both ECOs leaves bank registers outside the change undecided (21 on the stage-2 kill, 8 on the
+  real-time priority), where the base's proof decided them all. Their cones hold the parity trees of the way compare.
+  Synthesis maps the flattened block in one ABC run whose timing-driven steps see the whole netlist, so the patched
+  RTL's synthesis can draw those trees differently from the base's, and equivalence of two differently drawn XOR
+  trees is hard for the solver, which stops at its conflict limit (`&sat -C 50000` in the check's log). That is the
+  likely cause, not a proven one. Mapping each module on its own before flattening would keep the unchanged modules
+  alike; it changes the base's synthesis and has not been tried.
 - Hand-off: `make handoff-check` compares the views with flat timing of their database, and on route-6 the views'
   clock-to-output came out up to 33.9 ps early at SS (runs/handoff-1.rst), so the integration notes have the top time paths out of the block flat.
 - Clock skew of 72.1 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
