@@ -158,10 +158,22 @@ with the same 161 ps wire. So the round was not the cause: the stage's estimate 
      - 1.57%, 1.55% (before the ECO stage)
      - as before
 
+Sign-off's timing groups
+------------------------
+
+``signoff run signoff/mmu.toml --only slack,electrical`` on the final database (10 minutes at 8 jobs)::
+
+  fail setup/func/SS: -0.021438 ns (at least 0), bank[0].tlb_bank.hit_port[0]$_DFF_P_/QN to dispatch.entry[30][54]$_DFFE_PP_/D; 12 of 33486 endpoints miss, by 0.1051 ns in all
+  fail slew/func/SS: 1 pins over; worst clone64204/A 0.3217 ns (at most 0.32)
+  figures: period_ns=1.25 setup_slack_ns=-0.021438 hold_slack_ns=0.010385
+
+Hold passes at every corner and mode (+10.4 ps), where the flow's extraction at FF gave -0.1 ps, and the slew repair
+at 10% margin left one pin 0.5% over (route-7: 27).
+
 Not run
 -------
 
-No sign-off run judged route-8's final database: the third attempt finished detailed routing four and a half hours into the
+No whole sign-off run judged route-8's final database: the third attempt finished detailed routing four and a half hours into the
 session, and the ECO stage ran twice. Its timing misses above, and the routing markers of the ECO stage, are the next
 work, with ``make signoff`` of the three revisions on it. The walk cache's pins routed clean, but sign-off's routing and
 drc checks have not seen them.

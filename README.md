@@ -28,7 +28,9 @@ with `repair_design` and sizing, and the router's checker after the ECO stage's 
 stopped in detailed routing at the walk cache, whose upper macro a one-row gap had put off the M4 tracks; the
 macros are now two M4 pitches apart. route-8 then routed with no marker in eight passes and passed sign-off's ir
 on its routed database (1.57% on VDD, 1.55% on VSS, against 5.09% and 2.62% on route-7), but its ECO stage ended at
--21.4 ps of setup at SS and -0.1 ps of hold at FF on the flow's extraction, and it has not been through sign-off.
+-21.4 ps of setup at SS. `signoff run --only slack,electrical` on its final database confirms the setup miss
+(12 endpoints), passes hold at every corner and mode (+10.4 ps), and finds one pin 0.5% over the slew limit; no whole
+sign-off run has judged it.
 
 The ECO stage routes only the nets that it changes and holds every other net as special wiring, and the router does
 not judge corner spacing and end-of-line rules against special wiring. runs/eco-4.rst measured this on a copy of
@@ -64,12 +66,12 @@ flops in the scan chains and passes frozen, but misses setup by 324 ps in its ne
 | utilization at floorplan | 47% | 46.8% | route-7 |
 | outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | signoff-2 |
 | scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | route-7 |
-| setup at SS | met on extracted wires | -5.9 ps, 9 of 33,460 endpoints (pending); route-8: -21.4 ps on the flow's extraction after its ECO stage | signoff-2, route-8 |
-| hold, every corner and mode | met on extracted wires | met, worst +4.4 ps (FF); route-8: -0.1 ps at FF on the flow's extraction | signoff-2, route-8 |
+| setup at SS | met on extracted wires | route-8: -21.4 ps, 12 of 33,486 endpoints (pending); route-7: -5.9 ps | `signoff run --only slack` on route-8, signoff-2 |
+| hold, every corner and mode | met on extracted wires | route-8: met, worst +10.4 ps; route-7: +4.4 ps (FF) | `signoff run --only slack` on route-8, signoff-2 |
 | insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 286.3 ps and 72.1 ps | `make clock-report` on route-7 |
 | insertion and skew at FF | reported | 205.7 ps and 53.6 ps | `make clock-report` on route-7 |
 | clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (port skew 42.1 ps, clock slew 53.7 ps) | signoff-2 |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | 27 pins over the slew limit at SS (route-6: 1,922); capacitance, fanout and port buffers pass (pending) | signoff-2 |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | route-8: 1 pin over the slew limit (321.7 ps at SS); route-7: 27 pins; capacitance, fanout and port buffers pass (pending) | `signoff run --only electrical` on route-8, signoff-2 |
 | global routing overflow | none | no congestion report written | route-7 |
 | detailed routing | no violation | route-8: 0 after 8 passes, then 397 markers of the router's checker on the 722 nets that the ECO stage routed again; route-7: 169 in sign-off's routing check, 168 of them on the ECO stage's nets (pending) | route-8, signoff-2 |
 | DRC, rules beyond a stock block's | none | 52 in 3 rules on 173 of 861 windows, at the ECO stage's nets (pending) | signoff-2 |
@@ -109,15 +111,15 @@ a reason from a report, a review finding or a failing test, and each is named in
 - A whole `make signoff` of the three revisions on route-8.
 - route-8's ECO stage reached +15.8 ps of setup on its estimate and -21.4 ps on extracted wires, on the path from bank
   0's `hit_port` to the dispatcher's miss buffer through one 161 ps wire (runs/route-8.rst): the estimate for the nets
-  that it routes again was 37 ps too good there. Hold at FF ended at -0.1 ps.
+  that it routes again was 37 ps too good there. Sign-off's slack check agrees on setup (12 endpoints) and passes
+  hold.
 - The ECO stage's routing (runs/eco-4.rst). The router does not judge corner and end-of-line rules against the held
   wiring, so about one marker is left for every two nets that an ECO routes, and no way tried reaches zero. A route
   that sees the held nets' corners and line ends needs them as regular nets that the router leaves in place, which
   this router does not offer.
 - Setup on route-7: -5.9 ps at SS on the miss path from bank 3 to the dispatcher's miss buffer, all SLVT already, with
   the capture clock 44 ps early (signoff-2).
-- Slew: 27 pins over 320 ps at SS on route-7, long nets that the repair on global routes left. A trial of the ECO
-  stage left 2 (runs/route-7.rst); the stage now repairs at 10% margin, and route-8 has not been judged.
+- Slew: one pin over the limit on route-8 (321.7 ps at SS, `clone64204/A`), against 27 on route-7.
 - Static drop: the grid of runs/ir-2.rst passed sign-off's ir on route-8's routed database (1.57% and 1.55%) but has
   not been through a whole sign-off run. Sign-off adds the assumed macro power of the limits to the macros' Liberty
   power, so the macros draw 66.8 of 89.0 mW (signoff-2). The 20 um pad is an assumption for the SoC to confirm
