@@ -817,7 +817,7 @@ if {$part eq "route"} {
 }
 
 if {$part eq "finish"} {
-  read_db $eco_dir/5_eco_routed.odb
+  read_db $eco_dir/5_eco_swapped.odb
 
   # fill and stream out, as the finish stage does
   filler_placement $fill_cells

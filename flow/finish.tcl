@@ -1,7 +1,7 @@
 source flow/config.tcl
 set_thread_count $threads
 
-read_db $build_dir/5_2_eco.odb
+read_db $build_dir/5_3_swap.odb
 set block [ord::get_db_block]
 
 # fill

@@ -43,7 +43,7 @@ $(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/tree/design.json flow/synth.tcl flow/abc_spee
 	cp $(ECO_DIR)/$*/synth/build/flow/synth.v $@
 
 # The ECO on the base's routed database: edits, placement and scan in one session, routing without timing data in a
-# second, the router's checker in a third, fill, and extraction and timing.
+# second, the router's checker in a third, threshold swaps on the extracted wires, fill, and extraction and timing.
 # ECO_BASE names another base folder (6_final.odb, 6_final.def and 5_2_eco.spef), e.g. for the trial.
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
@@ -51,19 +51,21 @@ ECO_BASE ?= build/flow
 ECO_LIMIT := 300
 ECO_TRIAL_BASE ?= build/route6
 ECO_LAYOUTS := $(ECO_NAMES) trial
-ECO_SCRIPTS := flow/eco_functional.tcl flow/eco_route.tcl flow/eco_check.tcl flow/config.tcl flow/timing.tcl flow/gds.py constraints/mmu_func.sdc
+ECO_SCRIPTS := flow/eco_functional.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_swap.tcl flow/config.tcl flow/timing.tcl flow/gds.py constraints/mmu_func.sdc
 
 define eco_layout
 	@mkdir -p $(ECO_DIR)/$(1)/flow/logs
-	@for part in edit route check finish report; do \
+	@for part in edit route check swap finish report; do \
 	  echo "eco: $(1) $$part"; \
 	  script=flow/eco_functional.tcl; \
-	  case $$part in check) script=flow/eco_check.tcl;; esac; \
+	  case $$part in check) script=flow/eco_check.tcl;; swap) script=flow/eco_swap.tcl;; esac; \
+	  SWAP_INPUT=$(ECO_DIR)/$(1)/flow/5_eco_routed.odb SWAP_SPEF=$(ECO_DIR)/$(1)/flow/5_eco_routed.spef SWAP_EXTRACT=1 \
+	  SWAP_OUTPUT=$(ECO_DIR)/$(1)/flow/5_eco_swapped.odb SWAP_REPORTS=$(ECO_DIR)/$(1)/flow/reports SWAP_KEEP_CLOCK=1 \
 	  ECO=$(1) ECO_PART=$$part ECO_BASE=$(2)/6_final.odb ECO_SPEF=$(2)/5_2_eco.spef ECO_EDITS=$(3) \
 	  ECO_DB=$(ECO_DIR)/$(1)/flow/5_eco_routed.odb ECO_REPORTS=$(ECO_DIR)/$(1)/flow/reports \
 	    $(ECO_OPENROAD) $$script > $(ECO_DIR)/$(1)/flow/logs/$$part.log 2>&1 || \
 	    { tail -n 30 $(ECO_DIR)/$(1)/flow/logs/$$part.log; echo "eco: $(1) $$part failed"; exit 1; }; \
-	  grep '^eco:' $(ECO_DIR)/$(1)/flow/logs/$$part.log | tail -n 4; \
+	  grep -E '^(eco|swap):' $(ECO_DIR)/$(1)/flow/logs/$$part.log | grep -v ' to ' | tail -n 4; \
 	done
 endef
 

@@ -1,0 +1,173 @@
+source flow/config.tcl
+source flow/timing.tcl
+set_thread_count $threads
+suppress_message STA 1212
+
+# The base's stage by default. A functional ECO names its routed database, a SPEF to extract into, its output and
+# its report folder, and keeps the clock tree's cells and every register as they are, since its sign-off holds
+# them to the base.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set input_db [setting SWAP_INPUT $build_dir/5_2_eco.odb]
+set spef [setting SWAP_SPEF $build_dir/5_2_eco.spef]
+set output_db [setting SWAP_OUTPUT $build_dir/5_3_swap.odb]
+set swap_reports [setting SWAP_REPORTS $report_dir]
+set extract [setting SWAP_EXTRACT 0]
+set keep_clock [setting SWAP_KEEP_CLOCK 0]
+
+read_corners
+read_db $input_db
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+if {$extract} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# The resizer's callbacks need the global router's grid, even when no net is routed again.
+global_route -start_incremental -allow_congestion
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+set kept {}
+if {$keep_clock} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+      dict set kept [$inst getName] 1
+    }
+  }
+  # buffers and inverters of the clock tree, from the clk port down to the registers
+  set nets [list [[$block findBTerm clk] getNet]]
+  set visited {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] ||
+            ([$master isSequential] && ![string match ICG* [$master getName]]) ||
+            [dict exists $visited [$inst getName]]} {
+          continue
+        }
+        dict set visited [$inst getName] 1
+        dict set kept [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach name [dict keys $kept] {
+    set_dont_touch [get_cells $name]
+  }
+  puts "swap: [dict size $kept] registers and clock cells kept"
+}
+
+proc swap_slacks {when} {
+  foreach corner {ss ff} {
+    puts [format "swap: %s: setup %.1f ps, hold %.1f ps at %s" $when [sta::worst_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] $corner]
+  }
+}
+swap_slacks "extracted"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Nets that the ECO stage routed again came out up to 37 ps slower than their estimate on route-8 (the router
+# detours round the held wiring). Threshold swaps keep every wire, so this round works on the extracted wires
+# themselves and its result is the final timing.
+set swap_setup_margin_ps 5
+repair_timing -setup -setup_margin $swap_setup_margin_ps -sequence "vt_swap" -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_size_down -skip_last_gasp
+
+# drivers of nets over the slew limit take the SLVT flavor of their cell
+proc slew_drivers {report} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name]} {
+      continue
+    }
+    set slash [string last / $pin_name]
+    # the report prints the names that the database keeps with escaped brackets
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "swap: no instance for the slew pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  close $channel
+  return $drivers
+}
+dict for {name inst} [slew_drivers $swap_reports/swap_slew.txt] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $kept $name]} {
+    puts "swap: slew driver $name ($master) is kept"
+  } elseif {[regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL faster] &&
+      [[ord::get_db] findMaster $faster] ne "NULL"} {
+    replace_cell [get_cells $name] $faster
+  } else {
+    puts "swap: slew driver $name ($master) has no faster flavor"
+  }
+}
+swap_slacks "swapped"
+
+# only the flavor may change here
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "swap: new instance $name"
+  }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    regsub {_ASAP7_75t_[A-Z]+$} $old {} old_stem
+    regsub {_ASAP7_75t_[A-Z]+$} $new {} new_stem
+    if {$old_stem ne $new_stem} {
+      error "swap: $name changed from $old to $new"
+    }
+    puts "swap: $name $old to $new"
+    incr swapped
+  }
+}
+puts "swap: $swapped cells swapped in place"
+
+set report [open $swap_reports/swap_timing.txt w]
+foreach corner {ss ff} {
+  puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
+  puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
+puts $report "swapped_cells $swapped"
+close $report
+report_check_types -max_slew -max_capacitance -violators > $swap_reports/swap_slew.txt
+report_checks -path_delay max -group_path_count 5 -corner ss > $swap_reports/swap_paths.txt
+report_checks -path_delay min -group_path_count 5 -corner ff >> $swap_reports/swap_paths.txt
+
+# the router's grid is left as it was; no wire changes
+write_db $output_db
