@@ -154,9 +154,7 @@ foreach centers $gaps {
       set grid core
     }
   }
-  # Stacks to the rails beside a macro's pins wall them in. On route-8 the walk cache's east pins, 0.05 um from a
-  # joined VDD feed strap, had no way out of six router workers (DRT-0255), so a pair within 8 um of a pin edge stays
-  # on M8.
+  # Stacks to the rails beside a macro's pins wall them in, so a pair within 8 um of a pin edge stays on M8.
   set low [expr {[lindex $centers 0] - $half_pair}]
   set high [expr {[lindex $centers end] + $half_pair}]
   foreach edge $pin_edges {
@@ -197,11 +195,66 @@ add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen
 
-# A macro's M8 straps, which pdngen ends at the outermost M9 straps of their net over the macro, run on to a strap of
-# their net whose near edge stands just beyond the macro, where nothing of the other net lies on M8 between them. At the walk cache this reaches the VDD feed strap beside its east edge, which
-# two VDD pads feed directly.
 set tech [[ord::get_db] getTech]
 set m8 [$tech findLayer M8]
+
+# M8 corners of a via's own shapes, placed
+proc via_m8_box {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    return {}
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach pad [$via getBoxes] {
+    if {[[$pad getTechLayer] getName] eq "M8"} {
+      return [list [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] [expr {$x + [$pad xMax]}] \
+        [expr {$y + [$pad yMax]}]]
+    }
+  }
+  return {}
+}
+
+# The M8 straps of the top and bottom rails lie half outside the core. pdngen drops the straps but keeps their via
+# arrays to M9, which then overlap the rails' own stacks (V8 spacing and width, M8 length at route-8's sign-off).
+# An array whose M8 is wider than a stack's and lies on no M8 wire of its net is removed.
+set orphans 0
+foreach net {VDD VSS} {
+  set wires {}
+  set arrays {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8} {
+        lappend wires $box
+      } elseif {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via8_9_* [[$box getBlockVia] getName]]} {
+        lappend arrays $box
+      }
+    }
+  }
+  foreach array $arrays {
+    set pad [via_m8_box $array]
+    lassign $pad x0 y0 x1 y1
+    if {$y1 - $y0 < round(0.1 * $dbu)} {
+      continue
+    }
+    set covered 0
+    foreach wire $wires {
+      if {[$wire xMin] <= $x0 && [$wire xMax] >= $x1 && [$wire yMin] <= $y0 && [$wire yMax] >= $y1} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      odb::dbSBox_destroy $array
+      incr orphans
+    }
+  }
+}
+puts "pdn: $orphans M8 to M9 via arrays of clipped straps removed"
+
+# A macro's M8 straps, which pdngen ends at the outermost M9 straps of their net over the macro, run on to a strap of
+# their net whose near edge stands just beyond the macro, where nothing of the other net lies on M8 between them. At
+# the walk cache this reaches the VDD feed strap beside its east edge, which two VDD pads feed directly.
 set reach [expr {round($macro_m8_reach * $dbu)}]
 set bloat [expr {round(0.04 * $dbu)}]
 set extended 0
@@ -217,6 +270,24 @@ foreach net {VDD VSS} other {VSS VDD} {
       }
     }
   }
+  # A strap array of the same net beside a macro strap's new array gave two overlapping arrays on route-8 (V8 spacing
+  # and width at the walk cache), and a wire of the same net that overlaps the run on by less than the M8 length rule
+  # leaves a step too short. Such a macro strap is not run on. The rails' stacks have smaller arrays, which the
+  # stacks' step below merges into the strap.
+  set own_arrays {}
+  set own_wires {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8 && [lsearch -exact $strips $box] < 0} {
+        lappend own_wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box isVia] && [set pad [via_m8_box $box]] ne "" &&
+          [lindex $pad 3] - [lindex $pad 1] >= round(0.1 * $dbu)} {
+        lappend own_arrays $pad
+      }
+    }
+  }
+  set array_gap [expr {round(0.06 * $dbu)}]
+  set m8_step [expr {round(0.04 * $dbu)}]
   set blocking {}
   set via_on_m8 {}
   foreach swire [[$block findNet $other] getSWires] {
@@ -289,6 +360,23 @@ foreach net {VDD VSS} other {VSS VDD} {
             [$box yMax] + $bloat > [$strip yMin] && [$box yMin] - $bloat < [$strip yMax]} {
             set clear 0
             break
+          }
+        }
+        foreach box $own_arrays {
+          lassign $box left bottom right top
+          if {$right + $array_gap > [$strap xMin] && $left - $array_gap < [$strap xMax] &&
+              $top + $array_gap > [$strip yMin] && $bottom - $array_gap < [$strip yMax]} {
+            set clear 0
+          }
+        }
+        foreach box $own_wires {
+          lassign $box left bottom right top
+          if {$right > $x0 && $left < $x1 && $top > [$strip yMin] && $bottom < [$strip yMax]} {
+            foreach step [list [expr {abs($bottom - [$strip yMin])}] [expr {abs($top - [$strip yMax])}]] {
+              if {$step > 0 && $step < $m8_step} {
+                set clear 0
+              }
+            }
           }
         }
         if {!$clear || $via eq ""} {
