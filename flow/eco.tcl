@@ -51,13 +51,13 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   set eco_name eco_trial
 } else {
   set eco_name eco
-  # The changed nets' new wires cost up to 8 ps of the slack that the repair reached on route-7, so the repair aims
-  # above zero.
-  set eco_setup_margin_ps 15
-  set eco_hold_margin_ps 12
-  # slew and capacitance on the extracted wires, which the repair on global routes missed on a few long nets (at
-  # 5% margin, 2 of 27 pins stayed up to 3% over on route-7)
-  repair_design -slew_margin 10 -cap_margin 10
+  # Every net routed here again left about one marker of the router's checker for two nets on route-8 (397 on 722
+  # nets), so the repair changes as little as it can. Setup and slew get small margins, because the threshold swaps
+  # of flow/eco_swap.tcl follow on the extracted wires (-21.4 to +14.4 ps and the last slew pin on route-8), and hold
+  # a small one, because the flow's extraction gave sign-off's hold exactly there (+10.4 ps at FF).
+  set eco_setup_margin_ps 5
+  set eco_hold_margin_ps 4
+  repair_design -slew_margin 3 -cap_margin 3
 
   # Setup is repaired by threshold swaps first, which keep the cell's outline and wires, and then by sizing. On
   # route-5, at -42 ps over 94 endpoints, sizing moved 629 cells and gave the router 3,790 nets, past 25 GB. Every
