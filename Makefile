@@ -30,13 +30,31 @@ layout-picture: finish
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # Whole sign-off of the three revisions: the base, with every stage rebuilt as its inputs require, the command on its
-# layout and the project's own checks of what the command does not measure; then each functional ECO on the base's
-# routed database (make eco-signoff-NAME). Only SIGNOFF PASS with every own check passing is signed off.
+# layout and the project's own checks of what the command does not measure; and each functional ECO on the base's
+# routed database (make eco-signoff-NAME). The three run side by side once the base is finished, which keeps a run
+# from a clean checkout within a working day; the ECO flows still follow one another (ECO_SERIAL), since each takes
+# up to 18 GB while it routes and checks. Only SIGNOFF PASS with every own check passing is signed off.
 SIGNOFF_OWN := clock-report clock-report-broken vt-share vt-share-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xsim xsim-broken
+SIGNOFF_REVISIONS := signoff-base $(addprefix eco-signoff-,$(ECO_NAMES))
+
+.PHONY: signoff-base
 
 signoff: finish power-sources
 	@mkdir -p build/signoff
-	@failed=""; base=""; \
+	@rm -f build/signoff/verdict-*.txt
+	@$(MAKE) --no-print-directory -j 3 -k ECO_SERIAL=1 $(SIGNOFF_REVISIONS) > build/signoff/revisions.log 2>&1; \
+	failed=""; \
+	for name in base $(ECO_NAMES); do \
+	  if [ -f build/signoff/verdict-$$name.txt ]; then cat build/signoff/verdict-$$name.txt; \
+	  else echo "signoff: $$name gave no verdict, see build/signoff/revisions.log"; fi; \
+	  grep -q 'signed off$$' build/signoff/verdict-$$name.txt 2>/dev/null || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: base and $(ECO_NAMES) signed off"
+
+signoff-base: finish power-sources
+	@mkdir -p build/signoff
+	@base=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) > build/signoff/run.log 2>&1; \
 	tail -n 1 build/signoff/run.log; \
@@ -46,12 +64,6 @@ signoff: finish power-sources
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || base="$$base $$check"; \
 	  tail -n 3 build/signoff/$$check.log; \
 	done; \
-	if [ -n "$$base" ]; then echo "signoff: base not signed off, failed: $$base"; failed="base"; \
-	else echo "signoff: base signed off"; fi; \
-	for eco in $(ECO_NAMES); do \
-	  echo "signoff: make eco-signoff-$$eco"; \
-	  $(MAKE) --no-print-directory eco-signoff-$$eco > build/signoff/eco-$$eco.log 2>&1 || failed="$$failed $$eco"; \
-	  grep -E '^(SIGNOFF|eco-signoff:|eco:) ' build/signoff/eco-$$eco.log | tail -n 2; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: not signed off: $$failed"; exit 1; fi; \
-	echo "signoff: base and $(ECO_NAMES) signed off"
+	if [ -n "$$base" ]; then \
+	  echo "signoff: base not signed off, failed: $$base" | tee build/signoff/verdict-base.txt; exit 1; fi; \
+	echo "signoff: base signed off" | tee build/signoff/verdict-base.txt

@@ -84,6 +84,11 @@ $(addprefix $(ECO_DIR)/,$(addsuffix /flow/6_final.gds,$(ECO_NAMES))): $(ECO_DIR)
   $(ECO_BASE)/6_final.gds $(ECO_DIR)/%/edits.tcl $(ECO_SCRIPTS)
 	$(call eco_layout,$*,$(ECO_BASE),$(ECO_DIR)/$*/edits.tcl)
 
+# in make signoff, one ECO flow at a time
+ifneq ($(ECO_SERIAL),)
+$(ECO_DIR)/rtprio/flow/6_final.gds: | $(ECO_DIR)/s2kill/flow/6_final.gds
+endif
+
 $(ECO_DIR)/trial/flow/6_final.gds: $(ECO_TRIAL_BASE)/6_final.odb tests/cases/eco_trial_edits.tcl $(ECO_SCRIPTS)
 	$(call eco_layout,trial,$(ECO_TRIAL_BASE),tests/cases/eco_trial_edits.tcl)
 
@@ -151,5 +156,6 @@ $(addprefix eco-signoff-,$(ECO_NAMES)): eco-signoff-%: eco-% power-sources
 	  $(MAKE) --no-print-directory $$check-$* > build/signoff/$*-$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -n 3 build/signoff/$*-$$check.log; \
 	done; \
-	if [ -n "$$failed" ]; then echo "eco-signoff: $* not signed off, failed: $$failed"; exit 1; fi; \
-	echo "eco-signoff: $* signed off"
+	if [ -n "$$failed" ]; then \
+	  echo "eco-signoff: $* not signed off, failed: $$failed" | tee build/signoff/verdict-$*.txt; exit 1; fi; \
+	echo "eco-signoff: $* signed off" | tee build/signoff/verdict-$*.txt
