@@ -14,7 +14,6 @@ proc setting {name default} {
 }
 set input_db [setting SWAP_INPUT $build_dir/5_2_eco.odb]
 set spef [setting SWAP_SPEF $build_dir/5_2_eco.spef]
-set output_db [setting SWAP_OUTPUT $build_dir/5_3_swap.odb]
 set swap_reports [setting SWAP_REPORTS $report_dir]
 set extract [setting SWAP_EXTRACT 0]
 set keep_clock [setting SWAP_KEEP_CLOCK 0]
@@ -138,7 +137,7 @@ dict for {name inst} [slew_drivers $swap_reports/swap_slew.txt] {
 swap_slacks "swapped"
 
 # only the flavor may change here
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -153,21 +152,15 @@ foreach inst [$block getInsts] {
       error "swap: $name changed from $old to $new"
     }
     puts "swap: $name $old to $new"
-    incr swapped
+    lappend swaps "$name $new"
   }
 }
-puts "swap: $swapped cells swapped in place"
+set channel [open $swap_reports/swap_list.txt w]
+puts -nonewline $channel [join [lmap line $swaps {string cat $line \n}] ""]
+close $channel
+puts "swap: [llength $swaps] cells to swap"
 
-set report [open $swap_reports/swap_timing.txt w]
-foreach corner {ss ff} {
-  puts $report [format "worst_setup_slack_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
-  puts $report [format "worst_hold_slack_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
-}
-puts $report "swapped_cells $swapped"
-close $report
-report_check_types -max_slew -max_capacitance -violators > $swap_reports/swap_slew.txt
-report_checks -path_delay max -group_path_count 5 -corner ss > $swap_reports/swap_paths.txt
-report_checks -path_delay min -group_path_count 5 -corner ff >> $swap_reports/swap_paths.txt
-
-# the router's grid is left as it was; no wire changes
-write_db $output_db
+# In this session the resizer's moves dropped the wires of every net on a swapped cell (12 opens in sign-off's LVS
+# on route-8), so the swaps are made again on the database as read, by the database alone, in a session of its own.
+set ::env(SWAP_LIST) $swap_reports/swap_list.txt
+exec openroad -no_init -threads $threads -exit flow/eco_swap_apply.tcl >@ stdout 2>@ stderr

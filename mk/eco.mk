@@ -51,7 +51,7 @@ ECO_BASE ?= build/flow
 ECO_LIMIT := 300
 ECO_TRIAL_BASE ?= build/route6
 ECO_LAYOUTS := $(ECO_NAMES) trial
-ECO_SCRIPTS := flow/eco_functional.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_swap.tcl flow/config.tcl flow/timing.tcl flow/gds.py constraints/mmu_func.sdc
+ECO_SCRIPTS := flow/eco_functional.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/config.tcl flow/timing.tcl flow/gds.py constraints/mmu_func.sdc
 
 define eco_layout
 	@mkdir -p $(ECO_DIR)/$(1)/flow/logs

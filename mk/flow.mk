@@ -10,7 +10,8 @@
 #   eco         flow/eco.tcl        5_2_eco.odb (hold and setup repaired on extracted wires), reports/eco_*.txt
 #               flow/eco_check.tcl  the router's checker on the nets that the stage routed
 #               flow/eco_report.tcl 5_2_eco.spef, reports/eco_timing.txt
-#   swap        flow/eco_swap.tcl   5_3_swap.odb (threshold swaps on the extracted wires), reports/swap_*.txt
+#   swap        flow/eco_swap.tcl   5_3_swap.odb (threshold swaps on the extracted wires, made by
+#               flow/eco_swap_apply.tcl in a session of its own), reports/swap_*.txt
 #   finish      flow/finish.tcl     6_final.odb, 6_final.def, 6_final.v, 6_final.gds
 # A stage reruns when its stamp (stamps/STAGE.sha256) changes: the hash of its script, its sections of
 # flow/config.tcl, its sources and the tool's version. Dates play no part. FLOW_RTL="a.v b.v" replaces rtl/*.v.
@@ -50,7 +51,7 @@ flow_hash_route = $(call flow_files_hash,flow/route.tcl flow/timing.tcl constrai
 flow_hash_eco = $(call flow_files_hash,flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_report.tcl \
   flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,placement|clock tree|routing) $(flow_openroad_version)
-flow_hash_swap = $(call flow_files_hash,flow/eco_swap.tcl flow/timing.tcl constraints/mmu_func.sdc) \
+flow_hash_swap = $(call flow_files_hash,flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,placement|clock tree|routing) $(flow_openroad_version)
 flow_hash_finish = $(call flow_files_hash,flow/finish.tcl) $(call flow_config_hash,finishing) $(flow_openroad_version)
 
@@ -121,7 +122,7 @@ $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/stamps/eco.sha256 $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_3_swap.odb: $(FLOW_DIR)/stamps/swap.sha256 $(FLOW_DIR)/5_2_eco.odb
 	$(call flow_run,swap,$(FLOW_OPENROAD) flow/eco_swap.tcl)
 	$(call flow_sdc_matches,swap)
-	@grep '^swap: [a-z]*ed:' $(FLOW_DIR)/logs/swap.log
+	@grep -E '^swap: ([a-z]*ed:|[0-9]+ cells)' $(FLOW_DIR)/logs/swap.log
 	@cat $(FLOW_DIR)/reports/swap_timing.txt
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/finish.sha256 $(FLOW_DIR)/5_3_swap.odb
