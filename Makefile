@@ -31,9 +31,10 @@ layout-picture: finish
 
 # Whole sign-off of the three revisions: the base, with every stage rebuilt as its inputs require, the command on its
 # layout and the project's own checks of what the command does not measure; and each functional ECO on the base's
-# routed database (make eco-signoff-NAME). The three run side by side once the base is finished, which keeps a run
-# from a clean checkout within a working day; the ECO flows still follow one another (ECO_SERIAL), since each takes
-# up to 18 GB while it routes and checks. Only SIGNOFF PASS with every own check passing is signed off.
+# routed database (make eco-signoff-NAME). The base's sign-off runs beside the ECOs once the base is finished, which
+# keeps a run from a clean checkout within a working day. The ECO flows follow one another, and the ECOs' sign-offs
+# start when both are done (ECO_SERIAL), since a flow takes up to 18 GB while it routes and checks. Only SIGNOFF PASS
+# with every own check passing is signed off.
 SIGNOFF_OWN := clock-report clock-report-broken vt-share vt-share-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xsim xsim-broken
 SIGNOFF_REVISIONS := signoff-base $(addprefix eco-signoff-,$(ECO_NAMES))
 

@@ -84,9 +84,12 @@ $(addprefix $(ECO_DIR)/,$(addsuffix /flow/6_final.gds,$(ECO_NAMES))): $(ECO_DIR)
   $(ECO_BASE)/6_final.gds $(ECO_DIR)/%/edits.tcl $(ECO_SCRIPTS)
 	$(call eco_layout,$*,$(ECO_BASE),$(ECO_DIR)/$*/edits.tcl)
 
-# in make signoff, one ECO flow at a time
+# In make signoff, one ECO flow at a time, and the ECOs' sign-offs only once both flows are done: with the base's
+# sign-off, the stage-2 kill's sign-off and the real-time priority's routing side by side, the router was killed for
+# want of memory.
 ifneq ($(ECO_SERIAL),)
 $(ECO_DIR)/rtprio/flow/6_final.gds: | $(ECO_DIR)/s2kill/flow/6_final.gds
+eco-signoff-s2kill: | $(ECO_DIR)/rtprio/flow/6_final.gds
 endif
 
 $(ECO_DIR)/trial/flow/6_final.gds: $(ECO_TRIAL_BASE)/6_final.odb tests/cases/eco_trial_edits.tcl $(ECO_SCRIPTS)
