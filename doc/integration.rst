@@ -294,9 +294,8 @@ The drops of the two levels add, so the SoC's limit on static drop is shared bet
 the supply on each net, from the pads to the cells' and macros' supply pins, and its sign-off holds it to that. The
 top's share is what is left of the SoC's limit, and covers the drop from its supply through the package, the bumps,
 the pads and their vias down to M9. Where the SoC's limit is sign-off's default bar of 5%, the top may add at most 3%
-at each instance's pads. Route-7 measured 5.09% on VDD and 2.62% on VSS inside the block, over its share (an open item
-of the block), which on VDD would leave the top nothing under that bar. The grid that replaced it measured 1.56% and
-1.55% on a trial and has not yet been signed off on a routed block.
+at each instance's pads. The block's sign-off measured 1.56% on VDD and 1.55% on VSS on route-9 (runs/signoff-4.rst),
+so about 0.45% of the block's share is left unused.
 
 Constraints at the top
 ----------------------

@@ -381,3 +381,38 @@ global router's, and DRC the detailed router's count.
      - not run
      - views in 4 min 52 s; clock to output up to 33.9 ps early at SS
      - handoff-1.rst
+   * - signoff-3
+     - 3ad9456 configuration, route-8
+     - whole ``signoff run``, SIGNOFF FAIL (routing, drc, lvs; open slack, electrical)
+     - -21.4 (extracted, SS, 12 endpoints)
+     - -105.1 (endpoints)
+     - +10.4 (worst of every corner and mode)
+     - as route-8
+     - routing check 393 markers on the ECO stage's nets, one of them a short; drc beyond a stock block's: 223 in 7
+       rules on 173 of 861 windows, 119 of them in the power grid; lvs: the one short
+     - 89.3 mW; static drop 1.56% (VDD), 1.55% (VSS); 17,169 um2 cell area
+     - signoff-3.rst
+   * - route-9
+     - d3a9a28 (RTL 531ae77), swap stage of 33188b7
+     - GDS; detailed route in 8 passes (38.6 minutes, 20.7 GB), ECO stage with 32 cells added or resized, swap stage
+       with 8 threshold swaps
+     - +5.1 (flow's extraction, SS, after the swap stage; -8.4 after the ECO stage, -28.1 before it)
+     - 0
+     - +5.3 (FF, swap stage's session)
+     - no congestion report written
+     - 0 from the router; 129 of its checker on the ECO stage's 162 nets
+     - 86,668 cells at synthesis
+     - route-9.rst
+   * - signoff-4
+     - make signoff of bcfca8e on route-9; ECOs of 8ce39fc
+     - base SIGNOFF FAIL (slack and electrical only through stale pending rows; open routing, drc); stage-2 kill and
+       real-time priority SIGNOFF FAIL (drc without a row; open equiv, routing, electrical, and slack on the real-time
+       priority)
+     - +5.1 base, +5.1 stage-2 kill, -4.8 real-time priority (SS)
+     - 0 base, -22.4 real-time priority (endpoints)
+     - +6.3 base (FF)
+     - as route-9
+     - routing check 129 (base), 470 and 510 (ECOs), all on nets routed again; drc 37, 145 and 124; lvs passes on all
+       three
+     - 89.3 mW; static drop 1.56% (VDD), 1.55% (VSS); 17,159 um2 cell area
+     - signoff-4.rst

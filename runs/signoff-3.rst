@@ -71,5 +71,14 @@ What followed
 
 The setup miss and the slew pin were taken by the threshold-swap stage (``flow/eco_swap.tcl``, ``592dff9``): on
 route-8's ECO database and its extracted wires, seven swaps to SLVT gave +14.4 ps at SS, +10.4 ps hold at FF and no
-slew or capacitance pin over. The routing, DRC and LVS misses of the ECO stage's routing stay (runs/eco-4.rst); the
+slew or capacitance pin over. A second whole sign-off of that database was stopped after lvs, which found 12 opens:
+the resizer's session had dropped the wires of the 12 nets on the swapped cells, although the timing it reported
+still used the extracted wires::
+
+  fail opens: 12 of 116864 nets open: _013311_ (_085618_/A on M1 at 140.113 58.086 um does not reach _103892_/A), ...
+
+The swaps are now made again by the database alone in a session of its own (``flow/eco_swap_apply.tcl``,
+``33188b7``), which fails if a wire is lost; on route-8 it left no net without its wire and gave the same +14.4 ps.
+The applying session's wire check has not been seen to fail, since no bad input for it could be made. The routing,
+DRC and LVS misses of the ECO stage's routing stay (runs/eco-4.rst); the
 stage now changes fewer nets (``d3a9a28``). route-9 takes the grid's fix through the whole flow.

@@ -13,3 +13,31 @@ mmu,setup_slack_ns,-0.005884
 mmu,synth_cells,86668
 mmu,timed_endpoints,67808
 mmu,wire_length_um,1.55316e+06
+mmu-rtprio,bench_hit_latency_cycles,6
+mmu-rtprio,bench_lookups_per_kcycle,4000
+mmu-rtprio,cell_area_um2,17200.4
+mmu-rtprio,core_area_um2,79056.7
+mmu-rtprio,die_area_um2,84267.3
+mmu-rtprio,excepted_endpoints,0
+mmu-rtprio,exceptions,2
+mmu-rtprio,hold_slack_ns,0.0063
+mmu-rtprio,period_ns,1.25
+mmu-rtprio,power_mw,89.3521
+mmu-rtprio,setup_slack_ns,-0.00481
+mmu-rtprio,synth_cells,86861
+mmu-rtprio,timed_endpoints,68024
+mmu-rtprio,wire_length_um,1.56644e+06
+mmu-s2kill,bench_hit_latency_cycles,6
+mmu-s2kill,bench_lookups_per_kcycle,4000
+mmu-s2kill,cell_area_um2,17178.9
+mmu-s2kill,core_area_um2,79056.7
+mmu-s2kill,die_area_um2,84267.3
+mmu-s2kill,excepted_endpoints,0
+mmu-s2kill,exceptions,2
+mmu-s2kill,hold_slack_ns,0.006644
+mmu-s2kill,period_ns,1.25
+mmu-s2kill,power_mw,89.2873
+mmu-s2kill,setup_slack_ns,0.005135
+mmu-s2kill,synth_cells,86734
+mmu-s2kill,timed_endpoints,67860
+mmu-s2kill,wire_length_um,1.56537e+06
