@@ -165,7 +165,7 @@ foreach {net wire} [concat {*}[dict values $kept]] {
 global_connect
 puts "eco: [dict size $nets] nets routed again, [dict size $kept] kept on swapped cells"
 
-# the touched nets alone, every other net held; flow/eco_check.tcl follows
+# the changed nets among every other net's wires (flow/eco_route.tcl); flow/eco_check.tcl follows
 source flow/eco_route.tcl
 file delete -force $report_dir/eco_routed.txt
 route_changed_nets $block $nets [dict values $moved] $report_dir/${eco_name}_drc.rpt $report_dir/eco_routed.txt

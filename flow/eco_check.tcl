@@ -21,6 +21,7 @@ set channel [open $report]
 set text [read $channel]
 close $channel
 set markers 0
+set between 0
 set touched 0
 set marked {}
 foreach line [split $text "\n"] {
@@ -48,6 +49,7 @@ foreach line [split $text "\n"] {
   if {[llength $objects] < 2} {
     continue
   }
+  incr between
   set hit 0
   foreach net $nets {
     if {[dict exists $routed [$net getName]]} {
@@ -73,6 +75,7 @@ puts $channel [join [dict keys $marked] "\n"]
 close $channel
 set channel [open $reports/eco_check.txt w]
 puts $channel "checker_markers $markers"
+puts $channel "checker_markers_between_two_objects $between"
 puts $channel "checker_markers_on_routed_nets $touched"
 close $channel
-puts "eco: checker: $markers markers, $touched of them on routed nets, which name [dict size $marked] signal nets"
+puts "eco: checker: $markers markers, $between between two objects, $touched of them on routed nets, which name [dict size $marked] signal nets"

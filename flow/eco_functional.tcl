@@ -476,6 +476,84 @@ if {$part eq "edit"} {
     }
   }
 
+  # A new cell's output net whose pins span more than ECO_BUFFER_LENGTH (half-perimeter, um) is driven through a
+  # strong buffer placed next to its driver, which then drives the long wire to every load. On route-9 the new nets
+  # over the slew limit of 320 ps at SS were two of 141 and 176 um, driven by an AND4x2 and an AO22x2 in SLVT (333.7
+  # and 369.7 ps), the largest of their families; the sizing below mends setup only. A buffer at the loads' centroid
+  # cleared the slew in the flow's extraction, but where the loads are spread it left long wires on both of its
+  # sides, and the real-time priority's select path lost 215 ps in two such buffers (runs/eco-5.rst).
+  set buffer_length [expr {[setting ECO_BUFFER_LENGTH 120] * [$block getDbUnitsPerMicron]}]
+  set buffer_master [[ord::get_db] findMaster [setting ECO_BUFFER_CELL BUFx12f_ASAP7_75t_L]]
+  if {$buffer_master eq "NULL"} {
+    error "eco: no buffer cell [setting ECO_BUFFER_CELL BUFx12f_ASAP7_75t_L]"
+  }
+  set buffered {}
+  foreach {name inst} $added {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      set loads {}
+      foreach other [$net getITerms] {
+        set box [[$other getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$other ne $iterm} {
+          lappend loads $other
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {![llength $loads] || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $buffer_length} {
+        continue
+      }
+      set buffer_name ${name}_[[$iterm getMTerm] getName]_eco_buffer
+      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+      set buffered_net [odb::dbNet_create $block ${buffer_name}_y]
+      foreach load $loads {
+        set pin [$load getMTerm]
+        set load_inst [$load getInst]
+        $load disconnect
+        [$load_inst findITerm [$pin getName]] connect $buffered_net
+      }
+      set box [$inst getBBox]
+      $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMax]))}] \
+        [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin]))}]
+      $buffer setPlacementStatus PLACED
+      foreach buffer_pin [$buffer getITerms] {
+        set mterm [$buffer_pin getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+          $buffer_pin connect $net
+        } else {
+          $buffer_pin connect $buffered_net
+        }
+      }
+      dict set buffered $buffer_name $buffer
+    }
+  }
+  if {[dict size $buffered]} {
+    dict for {buffer_name buffer} $buffered {
+      dict set added $buffer_name $buffer
+      dict set free_lookup $buffer_name 1
+      lappend free $buffer_name
+    }
+    legalise $block $free_lookup
+    puts "eco: [dict size $buffered] new nets longer than [setting ECO_BUFFER_LENGTH 120] um buffered at their drivers"
+  }
+
   # flops of each chain, traced back from scan_out through scan flops and the buffers of the shift path
   proc chain_lengths {block} {
     global scan_chains
@@ -807,7 +885,7 @@ if {$part eq "route"} {
   }
   set moved [lmap name [read_list $eco_reports/eco_moved.txt] {$block findInst $name}]
 
-  # the touched nets alone, every other net held, as the base's ECO stage does; flow/eco_check.tcl follows
+  # the changed nets among every other net's wires, as the base's ECO stage routes them; flow/eco_check.tcl follows
   source flow/eco_route.tcl
   file delete -force $eco_reports/eco_routed.txt
   route_changed_nets $block $nets $moved $eco_reports/eco_drc.rpt $eco_reports/eco_routed.txt

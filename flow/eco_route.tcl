@@ -1,11 +1,16 @@
-# Every net that the change left alone is held as special wiring while the router runs, and gets its own wire and
-# guides back after. The router reworks every regular net of the block in its first pass, whatever their wires, and
-# stops at the guides of a special net (DRT-0218).
-# The router does not judge corner spacing and end-of-line rules against special wiring, so the routed nets can break
-# them against held nets (runs/eco-4.rst). flow/eco_check.tcl counts those markers with the router's checker, in a
-# session of its own: in the router's session the checker missed every marker against a held net.
+# Routing of an ECO's changed nets. By default every net stays regular with its wires and guides (route_in_place),
+# so the router judges the changed nets against every neighbour; with ECO_ROUTE=held every net that the change left
+# alone is held as special wiring while the router runs, and gets its own wire and guides back after (route_alone).
+# The router does not judge corner spacing and end-of-line rules against special wiring, so held routing left about
+# one marker of sign-off's routing check for every two nets routed (runs/eco-4.rst); routing in place left none
+# (runs/eco-5.rst). flow/eco_check.tcl counts the checker's markers in a session of its own: in the router's session
+# the checker missed every marker against a held net.
 proc route_changed_nets {block nets moved drc_report routed_list} {
-  set routed [route_alone $block $nets $moved $drc_report]
+  if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"} {
+    set routed [route_alone $block $nets $moved $drc_report]
+  } else {
+    set routed [route_in_place $block $nets $drc_report]
+  }
   set channel [open $routed_list a]
   foreach name [dict keys $routed] {
     puts $channel $name
@@ -142,4 +147,26 @@ proc over_moved {bins_name bin x1 y1 x2 y2} {
     }
   }
   return 0
+}
+
+# Every net stays regular with its wires and guides, so the router judges the changed nets against their neighbours'
+# corners and line ends, and may move a neighbour to clear a marker. Its first pass still works over every worker of
+# the die (runs/eco-2.rst), starting from the routed wires; the passes after it work only where markers are. Detailed
+# routing gets the threads of the route stage. Returns the nets whose wires the change destroyed.
+proc route_in_place {block nets drc_report} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+      incr routed
+    }
+  }
+  puts "eco: [dict size $nets] nets without wires, $routed regular nets with guides, none held"
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  file delete -force $drc_report
+  set_thread_count 12
+  detailed_route -output_drc $drc_report -verbose 1
+  set_thread_count $::threads
+  return $nets
 }

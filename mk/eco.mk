@@ -105,7 +105,8 @@ $(ECO_DIR)/%/flow/reports/eco_count.txt: $(ECO_DIR)/%/flow/6_final.gds scripts/e
 .PHONY: eco-trial $(addprefix eco-,$(ECO_NAMES)) $(addprefix eco-signoff-,$(ECO_NAMES)) \
   $(addprefix eco-count-,$(ECO_LAYOUTS)) $(addprefix eco-scan-sim-,$(ECO_LAYOUTS)) \
   $(addprefix eco-clock-report-,$(ECO_LAYOUTS)) $(addprefix eco-vt-share-,$(ECO_LAYOUTS)) \
-  $(addprefix eco-xsim-,$(ECO_NAMES)) $(addprefix eco-count-broken-,$(ECO_LAYOUTS))
+  $(addprefix eco-xsim-,$(ECO_NAMES)) $(addprefix eco-count-broken-,$(ECO_LAYOUTS)) \
+  $(addprefix eco-equiv-miter-,$(ECO_NAMES)) $(addprefix eco-equiv-miter-broken-,$(ECO_NAMES))
 
 $(addprefix eco-,$(ECO_NAMES)): eco-%: eco-tree-% $(ECO_DIR)/%/synth.v $(ECO_DIR)/%/flow/reports/eco_count.txt
 eco-trial: $(ECO_DIR)/trial/flow/reports/eco_count.txt
@@ -145,7 +146,21 @@ $(addprefix eco-xsim-,$(ECO_NAMES)): eco-xsim-%: $(XSIM_DIR)/clock_gate.v $(ECO_
 
 
 # sign-off of an ECO revision: the command on its layout, then the project's own checks
-ECO_OWN := eco-count eco-count-broken eco-scan-sim eco-clock-report eco-vt-share eco-xsim
+ECO_OWN := eco-count eco-count-broken eco-scan-sim eco-clock-report eco-vt-share eco-xsim eco-equiv-miter \
+  eco-equiv-miter-broken
+
+# Sign-off's equivalence check leaves registers undecided at its conflict limit on both ECOs (its ABC script runs
+# &fraig and &sat at -C 50000), while ABC's iprove proves the miter that it wrote within seconds. That miter is solved
+# again here, as a stand-in until the check decides it; the check's own item stays open.
+$(addprefix eco-equiv-miter-,$(ECO_NAMES)): eco-equiv-miter-%:
+	scripts/equiv_miter.sh build/signoff/$*/equiv/abc.aig build/signoff/$*/equiv_miter.log
+
+# the stand-in must fail a miter with a satisfiable output
+$(addprefix eco-equiv-miter-broken-,$(ECO_NAMES)): eco-equiv-miter-broken-%:
+	@mkdir -p build/signoff
+	@if scripts/equiv_miter.sh tests/cases/sat_miter.blif build/signoff/$*_sat_miter.log; then \
+	  echo "eco: the miter check passed a satisfiable miter"; exit 1; fi
+	@echo "eco: the miter check fails a satisfiable miter, as it must"
 
 $(addprefix eco-signoff-,$(ECO_NAMES)): eco-signoff-%: eco-% power-sources
 	@mkdir -p build/signoff
