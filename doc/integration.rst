@@ -126,37 +126,48 @@ Accuracy of the timing models
 
 ``make handoff-check`` times 11 sampled inputs and every output that a register drives through each view and through
 the flat database on ``mmu.spef``, at the same corner and with the same plain constraints (port delays of 0 at the
-block's pins, 5 fF loads, no derate), and fails a difference above 5 ps. It fails route-6's views (run record
-handoff-1), which differ from flat timing as follows (view minus flat):
+block's pins, 5 fF loads, no derate), and fails a difference above 5 ps. It fails route-10's views, as it failed
+route-6's (run record handoff-1). They differ from flat timing as follows (view minus flat):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - SS
-     - FF
+     - SS, route-10
+     - FF, route-10
+     - SS, route-6
+     - FF, route-6
    * - setup at 11 inputs
+     - 0 ps
+     - 0 ps
      - 0 to +0.8 ps
      - 0 to +0.3 ps
    * - hold at 11 inputs
      - 0 ps
      - 0 ps
+     - 0 ps
+     - 0 ps
    * - latest clock to output, 444 outputs
+     - -1.4 to -0.3 ps
+     - -1.3 to -0.3 ps
      - -33.9 to -0.4 ps, 63 beyond 5 ps
      - -14.7 to -0.4 ps, 129 beyond 5 ps
    * - earliest clock to output, 444 outputs
+     - +13.2 to +34.5 ps, all beyond 5 ps
+     - +7.8 to +19.3 ps, all beyond 5 ps
      - -15.0 to +25.2 ps
      - -4.2 to +13.3 ps
 
 A Liberty arc has one table for the early and the late path. The views' earliest clock-to-output times lie close to the
-flat late path, while the flat early path is faster because it takes the cells' minimum pin capacitances. They are up
-to 25 ps late, which makes hold at the top optimistic. The latest clock-to-output times are up to 34 ps early, which
-makes setup at the top optimistic, and the cause of that is not yet known. Inputs agree.
+flat late path, while the flat early path is faster because it takes the cells' minimum pin capacitances. On route-10
+they are up to 34.5 ps late at SS and 19.3 ps at FF, which makes hold at the top optimistic. The latest
+clock-to-output times agree within 1.4 ps on route-10. On route-6, with the same scripts, they were up to 34 ps early,
+and the cause of that was not found. Inputs agree.
 
 Paths from the block's outputs to the top's registers are therefore signed off at the top by flat timing, with
 ``mmu.v`` and ``mmu.spef`` read for each instance (``read_spef -path``). The views serve for implementation at the top,
-with a setup and a hold margin on those paths of at least the differences that the revision's check reports (35 ps
-and 25 ps at SS, 15 ps and 15 ps at FF on route-6).
+with a hold margin on those paths of at least the difference that the revision's check reports (35 ps at SS and 20 ps
+at FF on route-10).
 
 Clock
 -----
@@ -167,7 +178,7 @@ to the block's pin earlier than to the facing registers of the cores and of the 
 insertion delay. It is balanced at SS, and the difference at FF, where the block's tree and the top's scale apart,
 counts against the top's own skew.
 
-.. list-table:: Clock arrival from the ``clk`` pin on route-6
+.. list-table:: Clock arrival from the ``clk`` pin on route-10 (signoff-5 and its views)
    :header-rows: 1
 
    * - figure
@@ -175,22 +186,22 @@ counts against the top's own skew.
      - TT
      - FF
    * - mean at the port registers (sign-off's ``clock_arrival_clk_func_CORNER_ns``), the balance target
-     - 255 ps
-     - 206 ps
-     - 181 ps
+     - 262 ps
+     - 212 ps
+     - 187 ps
    * - earliest register (``min_clock_tree_path``, rise)
-     - 205 ps
+     - 210 ps
      -
-     - 145 ps
+     - 149 ps
    * - latest register (``max_clock_tree_path``, rise)
-     - 283 ps
+     - 299 ps
      -
-     - 206 ps
+     - 218 ps
 
 Each revision's own figures are in its ``report.json`` and views. The specification's limit on the latest arrival is
 350 ps at SS. Note that ``max_clock_tree_path`` is the latest register, not the mean. A top tree balanced to it clocks
-the block's port registers about 28 ps (SS) ahead of the cores, which the port budgets do not allow for. Sign-off
-holds every port register within 62.5 ps of the mean (36 ps on route-6).
+the block's port registers about 37 ps (SS) ahead of the cores, which the port budgets do not allow for. Sign-off
+holds every port register within 62.5 ps of the mean (38.6 ps on route-10).
 
 The timing arcs of the views include the block's own tree, so timing at the top with the views is right whatever the
 balance. The balance only decides whether the budgets are met. ``scan_clk`` (10 ns) enters on the same pin.
@@ -230,9 +241,9 @@ The port is a read-only ACE5-Lite manager. The interconnect port that serves it 
 Pins
 ----
 
-The pins lie on fixed edges (MMU block specification, section "Floorplan"). Their places below are those of route-6's
-``mmu.lef``, in um from the lower left corner of the 402.192 x 209.52 um die, and ``make handoff-pins`` confirms that
-every revision's abstract has the same pins, supply straps and size.
+The pins lie on fixed edges (MMU block specification, section "Floorplan"). Their places below, in um from the lower
+left corner of the 402.192 x 209.52 um die, were read from route-6's ``mmu.lef`` and match route-10's to 0.1 um, and
+``make handoff-pins`` confirms that every revision's abstract has the same pins, supply straps and size.
 
 .. list-table::
    :header-rows: 1
@@ -287,14 +298,14 @@ specification, section "Power grid"). For each instance the top must place:
 The pad size is an assumption of the block. A smaller pad lands on fewer straps and raises the block's drop, so the
 top must confirm 20 um or more. Sign-off feeds the grid at the points where each pad meets a strap, every 2 um along
 the strap under the pad. They are the ``[power]`` sources of the sign-off configuration, which ``make power-sources``
-writes from the built power grid. Each instance draws about 90 mW on the workload (89.9 mW in signoff-1, 88.9 mW on
-route-6), which the specification takes as 143 mA on each net at 0.63 V.
+writes from the built power grid. Each instance draws about 90 mW on the workload (89.9 mW in signoff-1, 89.3 mW on
+route-10), which the specification takes as 143 mA on each net at 0.63 V.
 
 The drops of the two levels add, so the SoC's limit on static drop is shared between them. The block's share is 2% of
 the supply on each net, from the pads to the cells' and macros' supply pins, and its sign-off holds it to that. The
 top's share is what is left of the SoC's limit, and covers the drop from its supply through the package, the bumps,
 the pads and their vias down to M9. Where the SoC's limit is sign-off's default bar of 5%, the top may add at most 3%
-at each instance's pads. The block's sign-off measured 1.56% on VDD and 1.55% on VSS on route-9 (runs/signoff-4.rst),
+at each instance's pads. The block's sign-off measured 1.56% on VDD and 1.55% on VSS on route-10 (runs/signoff-5.rst),
 so about 0.45% of the block's share is left unused.
 
 Constraints at the top

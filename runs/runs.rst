@@ -416,3 +416,34 @@ global router's, and DRC the detailed router's count.
        three
      - 89.3 mW; static drop 1.56% (VDD), 1.55% (VSS); 17,159 um2 cell area
      - signoff-4.rst
+   * - eco-5
+     - 957dba9, ECO stage on a copy of route-9's routed database
+     - ECO stage routed in place (every net regular), checker, swap stage
+     - +8.5 (flow's extraction, SS)
+     - 0
+     - +5.4 (FF, swap stage's session)
+     - as route-9
+     - 0 from the router after 6 passes; 0 of its checker on routed nets
+     - 32 cells added or resized to another outline, 62 nets without wires
+     - eco-5.rst
+   * - route-10
+     - 957dba9 (RTL 531ae77): route-9's routed database through the ECO, swap and finishing stages
+     - GDS
+     - +8.5 (flow's extraction, SS; no swap)
+     - 0
+     - +5.4 (FF, swap stage's session)
+     - as route-9
+     - 0 from the router; sign-off's routing check passes
+     - 86,668 cells at synthesis
+     - route-10.rst
+   * - signoff-5
+     - signoff 1.6d on route-10 and on both ECOs of 957dba9 on it
+     - base SIGNOFF PASS (28 passed); stage-2 kill and real-time priority SIGNOFF OPEN (28 passed, open: equiv,
+       a "tool:" row)
+     - +8.5 base (SS); ECO figures in the record
+     - 0 base
+     - +6.3 base (FF)
+     - as route-9
+     - routing check, drc and lvs pass on all three
+     - 89.3 mW; static drop 1.56% (VDD), 1.55% (VSS)
+     - signoff-5.rst

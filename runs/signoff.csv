@@ -1,43 +1,43 @@
 name,figure,value
 mmu,bench_hit_latency_cycles,6
 mmu,bench_lookups_per_kcycle,4000
-mmu,cell_area_um2,17134.7
+mmu,cell_area_um2,17159
 mmu,core_area_um2,79056.7
 mmu,die_area_um2,84267.3
 mmu,excepted_endpoints,0
 mmu,exceptions,2
-mmu,hold_slack_ns,0.004404
+mmu,hold_slack_ns,0.006317
 mmu,period_ns,1.25
-mmu,power_mw,89.0181
-mmu,setup_slack_ns,-0.005884
+mmu,power_mw,89.2697
+mmu,setup_slack_ns,0.008454
 mmu,synth_cells,86668
-mmu,timed_endpoints,67808
-mmu,wire_length_um,1.55316e+06
+mmu,timed_endpoints,67860
+mmu,wire_length_um,1.55754e+06
 mmu-rtprio,bench_hit_latency_cycles,6
 mmu-rtprio,bench_lookups_per_kcycle,4000
-mmu-rtprio,cell_area_um2,17200.4
+mmu-rtprio,cell_area_um2,17205.6
 mmu-rtprio,core_area_um2,79056.7
 mmu-rtprio,die_area_um2,84267.3
 mmu-rtprio,excepted_endpoints,0
 mmu-rtprio,exceptions,2
-mmu-rtprio,hold_slack_ns,0.0063
+mmu-rtprio,hold_slack_ns,0.006307
 mmu-rtprio,period_ns,1.25
-mmu-rtprio,power_mw,89.3521
-mmu-rtprio,setup_slack_ns,-0.00481
+mmu-rtprio,power_mw,89.3388
+mmu-rtprio,setup_slack_ns,0.007912
 mmu-rtprio,synth_cells,86861
 mmu-rtprio,timed_endpoints,68024
-mmu-rtprio,wire_length_um,1.56644e+06
+mmu-rtprio,wire_length_um,1.56591e+06
 mmu-s2kill,bench_hit_latency_cycles,6
 mmu-s2kill,bench_lookups_per_kcycle,4000
-mmu-s2kill,cell_area_um2,17178.9
+mmu-s2kill,cell_area_um2,17183.4
 mmu-s2kill,core_area_um2,79056.7
 mmu-s2kill,die_area_um2,84267.3
 mmu-s2kill,excepted_endpoints,0
 mmu-s2kill,exceptions,2
-mmu-s2kill,hold_slack_ns,0.006644
+mmu-s2kill,hold_slack_ns,0.006583
 mmu-s2kill,period_ns,1.25
-mmu-s2kill,power_mw,89.2873
-mmu-s2kill,setup_slack_ns,0.005135
+mmu-s2kill,power_mw,89.2748
+mmu-s2kill,setup_slack_ns,0.008386
 mmu-s2kill,synth_cells,86734
 mmu-s2kill,timed_endpoints,67860
-mmu-s2kill,wire_length_um,1.56537e+06
+mmu-s2kill,wire_length_um,1.56495e+06

@@ -8,7 +8,7 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![layout](doc/images/mmu_layout.png)
 
-The picture is the finished block of run `route-9` (the frozen RTL through the whole flow, ECO and swap stages
+The picture is the finished block of run `route-10` (the frozen RTL through the whole flow, ECO and swap stages
 included): wire density of M2 to M7 (darker where more wire runs, tinted by layer) around the row of 18 macros, drawn
 by `make layout-picture`'s script from the final DEF. The placement picture of place-8, coloured by unit with a
 legend, is doc/images/mmu_place.png (`make picture`).
@@ -16,63 +16,67 @@ legend, is doc/images/mmu_place.png (`make picture`).
 ## Status
 
 The RTL, the testbench, the protocol models, the flow scripts to GDS and the two functional ECOs are in place at full
-size. The RTL is frozen at commit `531ae77`. The block is **not signed off**. The figures below come from route-9
-(runs/route-9.rst), the frozen RTL through the flow of commit `33188b7`, and from signoff-4, the `make signoff` run on
-it (runs/signoff-4.rst), unless a row names another run.
+size. The RTL is frozen at commit `531ae77`. The figures below come from route-10 (runs/route-10.rst), route-9's
+routed database through the ECO, swap and finishing stages of commit `957dba9`, and from signoff-5, the sign-off of
+route-10 and of both ECOs on it (runs/signoff-5.rst), unless a row names another run.
 
-On route-9 the base meets timing, slew, static drop, LVS and every other check of sign-off but two: the routing
-check and DRC, whose 129 and 37 markers all lie on the 162 nets that the ECO stage routed again. The ECO stage routes
-only the nets that it changes and holds every other net as special wiring, and the router does not judge corner
-spacing and end-of-line rules against special wiring. runs/eco-4.rst tried five ways round that, and none reaches
-zero; the stage now changes as little as it can (129 markers, against 393 on route-8). These misses stand in
-signoff/pending with their cause. signoff-4 ended in SIGNOFF FAIL because the pending rows for setup and slew had
-nothing left under them; those rows were then removed, which leaves routing and drc open.
+**The base is signed off**: `signoff run signoff/mmu.toml` on route-10 ends in `SIGNOFF PASS mmu: 28 passed`
+(signoff-5, recorded in runs/signoff.csv), and every own check of the project passes on the same database (scan shift
+through every chain, four-state reset, clock insertion and skew, SLVT share, floorplan and scan check). route-10 was
+built in a copy of route-9's build folder from its routed database, whose stages this commit leaves unchanged; one
+`make signoff` from a clean checkout, which rebuilds every stage, has not been run on this commit yet (Release 1.0,
+below).
 
-route-9 differs from route-8 in three ways. The power grid no longer leaves via arrays of clipped M8 straps at the
-core's top and bottom edges or runs the walk cache's M8 straps on to a feed strap beside another strap's array (the
-V8 and M8 markers of signoff-3, runs/signoff-3.rst). The ECO stage repairs with small margins. A swap stage follows it
-and swaps cells to SLVT on the extracted wires, which keeps every wire: on route-9 eight swaps took setup at SS from
--8.4 ps to +5.1 ps.
-
-`make ci` passed on a clean clone of `bcfca8e` in 37.3 minutes. Later commits change the swap stage, the stage-2
-kill's edit generator, the order of `make signoff`'s parts, documents and run records, none of which `make ci` runs.
+route-10 differs from route-9 in the ECO stage's detailed routing alone. Until route-9 the stage routed only the nets
+that its repair changed and held every other net as special wiring, against which the router does not judge corner
+spacing and end-of-line rules: 129 routing and 37 DRC markers were left on its nets. It now routes with every net
+regular and in place, so the router sees every neighbour (runs/eco-5.rst). Its first pass works over the whole die
+from the routed wires (13 minutes and 28 GB, against 4 minutes and 16 GB), and it ends with no marker in sign-off's
+routing check or DRC. Setup at SS came out at +8.5 ps with no threshold swap in the swap stage, against +5.1 ps after
+8 swaps on route-9.
 
 The functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are patches in eco/ with their bench
 cases, gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Their function
-checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Both ran on route-9
-in signoff-4; their results are in the table and in runs/signoff-4.rst.
+checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Both ran on route-10
+with the same in-place routing, and the ECO flow now drives each new net longer than 120 um through a BUFx12f next to
+its driver, which cleared the slew pins of route-9 (runs/eco-5.rst). Both end in SIGNOFF OPEN in signoff-5 (28 passed,
+open: equiv): every check passes but equivalence, which stays open on a pending row whose reason starts with "tool:"
+(Open, below).
+
+`make ci` (`.ci/run`, empty HOME) passed on a clean clone of `957dba9` in 37.1 minutes. The commit after it changes
+documents, run records, the pending rows and the layout picture only.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, signoff-4 |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, signoff-4 |
-| bench runs | all pass | BENCH PASS, 15 of 15 items | signoff-4 |
-| line and branch coverage | 90% | 99.74% and 99.75% | signoff-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | signoff-4 |
-| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 190 of 48,810 compare points (`hit_attr` of the banks) on 20,000 random cycles | signoff-4 |
-| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 954, 1,082 shifts | `make scan-sim` in signoff-4 |
-| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` in signoff-4 |
-| size | about 50,000 instances (estimate) | 86,668 cells at synthesis, 113,519 placed (taps and fill aside) with 18 macros | signoff-4 |
-| cells | at most 100,000 at synthesis (limits file) | 86,668 | signoff-4 |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, signoff-5 |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, signoff-5 |
+| bench runs | all pass | BENCH PASS, 15 of 15 items | signoff-5 |
+| line and branch coverage | 90% | 99.74% and 99.75% | signoff-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | signoff-5 |
+| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 190 of 48,810 compare points (`hit_attr` of the banks) on 20,000 random cycles | signoff-5 |
+| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 954, 1,082 shifts | `make scan-sim` in signoff-5 |
+| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` in signoff-5 |
+| size | about 50,000 instances (estimate) | 86,668 cells at synthesis, 113,519 placed (taps and fill aside) with 18 macros | signoff-5 |
+| cells | at most 100,000 at synthesis (limits file) | 86,668 | signoff-5 |
 | utilization at floorplan | 47% | 46.8% | route-9 |
-| outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | signoff-4 |
-| scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | `make check-floorplan` in signoff-4 |
-| setup at SS | met on extracted wires | met, worst +5.1 ps | signoff-4 |
-| hold, every corner and mode | met on extracted wires | met, worst +6.3 ps (FF) | signoff-4 |
-| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 299.7 ps and 77.3 ps | `make clock-report` in signoff-4 |
-| insertion and skew at FF | reported | 217.3 ps and 61.0 ps | `make clock-report` in signoff-4 |
-| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (clock slew 56.2 ps) | signoff-4 |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | pass | signoff-4 |
+| outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | signoff-5 |
+| scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | `make check-floorplan` in signoff-5 |
+| setup at SS | met on extracted wires | met, worst +8.5 ps | signoff-5 |
+| hold, every corner and mode | met on extracted wires | met, worst +6.3 ps (FF) | signoff-5 |
+| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 299.4 ps and 77.0 ps | `make clock-report` in signoff-5 |
+| insertion and skew at FF | reported | 217.1 ps and 60.8 ps | `make clock-report` in signoff-5 |
+| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (38.6 ps from the mean, clock slew 56.2 ps) | signoff-5 |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | pass | signoff-5 |
 | global routing overflow | none | no congestion report written | route-9 |
-| detailed routing | no violation | 0 from the router after 8 passes; 129 in sign-off's routing check, every one on the 162 nets that the ECO stage routed again (pending) | route-9, signoff-4 |
-| DRC, rules beyond a stock block's | none | 37 in 3 rules on 173 of 861 windows, at the ECO stage's nets (pending); the grid's markers of signoff-3 are gone | signoff-4 |
-| LVS | no short or open | no short, no open | signoff-4 |
-| static IR drop | 2% on each net | 1.56% on VDD (10.9 mV, bank 1 way 1), 1.55% on VSS (10.8 mV, bank 1 way 2) | signoff-4 |
-| power | reported | 89.3 mW, 66.8 mW of it in the macros | signoff-4 |
-| SLVT share | at most 32% | 7,802 of 113,338 cells (6.9%) | `make vt-share` in signoff-4 |
-| parasitics | every loaded net extracted | pass | signoff-4 |
-| stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 138 cells; setup +5.1 ps, hold met; open: 2 slew pins (333.7 ps), 2 undecided registers in equivalence, 470 routing and 145 DRC markers at the nets routed again; lvs, frozen and the rest pass | signoff-4 |
-| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 249 cells (41 flops); open: setup -4.8 ps on the base's miss path, 2 slew pins (369.7 ps), 6 undecided registers, 510 routing and 124 DRC markers; lvs, frozen, skew (76.7 ps) and the rest pass | signoff-4 |
+| detailed routing | no violation | none: 0 from the router, and sign-off's routing check passes | route-9, route-10, signoff-5 |
+| DRC, rules beyond a stock block's | none | none on 173 of 861 windows | signoff-5 |
+| LVS | no short or open | no short, no open | signoff-5 |
+| static IR drop | 2% on each net | 1.56% on VDD (10.9 mV, bank 1 way 1), 1.55% on VSS (10.8 mV, bank 1 way 2) | signoff-5 |
+| power | reported | 89.3 mW | signoff-5 |
+| SLVT share | at most 32% | 7,794 of 113,338 cells (6.9%) | `make vt-share` in signoff-5 |
+| parasitics | every loaded net extracted | pass | signoff-5 |
+| stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 155 cells (17 of them buffers of long new nets); setup +8.4 ps, hold +6.6 ps; slew, routing, DRC, LVS, frozen and every other check pass; open: equivalence, 2 registers that the check leaves undecided at its conflict limit (a "tool:" row), which the stand-in proves | signoff-5 |
+| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 269 cells (41 flops, 20 buffers of long new nets); setup +7.9 ps, hold +6.3 ps; slew, routing, DRC, LVS, frozen, clocks and every other check pass; open: equivalence, 6 registers that the check leaves undecided (a "tool:" row), which the stand-in proves | signoff-5 |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -101,34 +105,29 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- The ECO stage's routing (runs/eco-4.rst, runs/route-9.rst). The router does not judge corner and end-of-line rules
-  against the held wiring, so about one marker is left for every one or two nets that an ECO routes, and no way tried
-  reaches zero. On route-9 this leaves 129 markers in sign-off's routing check and 37 in DRC, all on the ECO stage's
-  162 nets. A route that sees the held nets' corners and line ends needs them as regular nets that the router leaves
-  in place, which this router does not offer. Without the ECO stage's routing, route-9 would need setup and slew
-  repaired by threshold swaps alone: on route-8's routed database, which route-9's equals, they reached -17.8 ps
-  from -28.1 ps (runs/route-9.rst).
-- The functional ECOs (runs/signoff-4.rst). Both pass lvs, frozen, the benches and the clock limits on route-9 and stay
-  open in routing and DRC for the reason above. The stage-2 kill keeps two slew pins on walker 7's VMID compare
-  (333.7 ps). The real-time priority misses setup by 4.8 ps on the base's miss path, which has only 5.1 ps on the base
-  and loses about 10 ps beside the edit's nets and new clock loads, and two slew pins of its select clear net
-  (369.7 ps). The ECO flow sizes new cells for setup only; sizing them for slew and keeping the edit's loads off the
-  miss path's leaves are the next steps. Its real-time hit latency is 7 cycles, the specification's limit, because
-  the class select is a register (doc/design_review.rst, P7). The ECO configurations include the ECO run's list of
-  new registers, so their function checks run only after `make eco-NAME`.
-- Equivalence of both ECOs has left bank registers outside the change undecided (2 on the stage-2 kill and 6 on the
-  real-time priority in signoff-4), where the base's proof decided them all. Their cones hold the
-  parity trees of the way compare. Synthesis maps the flattened block in one ABC run whose timing-driven steps see
-  the whole netlist, so the patched RTL's synthesis can draw those trees differently from the base's, and equivalence
-  of two differently drawn XOR trees is hard for the solver, which stops at its conflict limit (`&sat -C 50000` in the
-  check's log). That is the likely cause, not a proven one. Mapping each module on its own before flattening would
-  keep the unchanged modules alike; it changes the base's synthesis and has not been tried.
-- Hand-off: the views were last made and checked on route-6 (runs/handoff-1.rst), whose clock-to-output came out up to
-  33.9 ps early at SS, so the integration notes have the top time paths out of the block flat. They have not been
-  made from route-9.
-- Release 1.0 has not been made: it needs one `make signoff` from a clean checkout, which now runs the three
-  revisions side by side once the base is finished.
-- Clock skew of 77.3 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
+- The functional ECOs (runs/signoff-5.rst): both pass every check of sign-off but equivalence (the next item). Routing
+  in place left no marker, the buffers of long new nets cleared every slew pin, and setup is +8.4 and +7.9 ps with no
+  threshold swap. The real-time priority's real-time hit latency is 7 cycles, the specification's limit, because the
+  class select is a register (doc/design_review.rst, P7). The ECO configurations include the ECO run's list of new
+  registers, so their function checks run only after `make eco-NAME`.
+- Equivalence of both ECOs (a pending row whose reason starts with "tool:"). Sign-off's check leaves bank registers
+  outside the change undecided (the banks' `hit_attr`, 2 on the stage-2 kill and 6 on the real-time priority in
+  signoff-5), since its ABC script stops at 50,000 conflicts (`&fraig -x -C 50000; &sat -a -z -C 50000` in its log),
+  where the base's proof decided them all. ABC's own `iprove` proves the miter that the check wrote (`equiv/abc.aig`
+  in its folder) unsatisfiable, with every output ORed into one, in seconds. `make eco-equiv-miter-NAME` does that as
+  the stand-in, and `make eco-equiv-miter-broken-NAME` shows it failing a miter with a satisfiable output
+  (tests/cases/sat_miter.blif). The stand-in solves the check's own miter; it does not build one of its own. The item
+  stays open until the command decides it.
+- Hand-off: the views of route-10 are made (`make handoff REVISION=base`), and `make handoff-check` fails them, as it
+  failed route-6's: the views' earliest clock-to-output is 13.2 to 34.5 ps later than flat timing's at SS (7.8 to 19.3
+  ps at FF); doc/integration.rst gives the likely cause (a Liberty arc has one table for the early and the late path).
+  The latest clock-to-output now agrees within 1.4 ps. doc/integration.rst asks the top to time paths out of the block
+  flat, or to keep that margin. The stage-2 kill's and the real-time priority's views are made too (`make handoff
+  REVISION=NAME`); the hand-off marks them for trial integration only, since their verdict is OPEN, and `make
+  handoff-pins` confirms that the three abstracts have the same pins, supply straps and size.
+- Release 1.0 has not been made: it needs one `make signoff` from a clean checkout, and every revision passing or its
+  open items listed as the specification allows.
+- Clock skew of 77.0 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
 - The walk cache's VDD M8 straps no longer run on to the feed strap beside it; the drop stays at 1.56%, in bank 1.
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
   stuck at 0 in the S1_RESULT compare) is reached only where the walk-cache result pulse cannot arrive; survivor 12 (a
@@ -163,6 +162,7 @@ and take cell models from the kit's Liberty through Yosys.
 | `make power-sources` | the bump feed points of signoff/mmu_power.toml, which every sign-off configuration includes, from the built power grid |
 | `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty, SPEF, netlists, SDC) with the revision's sign-off results and a manifest, into build/handoff/REVISION; `make handoff-check` compares the Liberty views with flat timing |
 | `make eco-tree-NAME`, `make eco-NAME` | a functional ECO (s2kill, rtprio): the patched copy of the frozen tree, its synthesis, and the ECO on the base's routed database into build/eco/NAME, with the count of cells added and moved |
+| `make eco-equiv-miter-NAME`, `make eco-equiv-miter-broken-NAME` | the stand-in for the ECO's equivalence item: ABC's iprove on the miter that the ECO's sign-off wrote, with every output ORed into one, and the same on a satisfiable miter, which must fail; part of `make eco-signoff-NAME` |
 | `make picture` | the placement picture of the README |
 | `make layout-picture` | the layout picture of the README (wire density of M2 to M7 and the macros) from the final DEF |
 
