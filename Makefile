@@ -32,9 +32,12 @@ layout-picture: finish
 # Whole sign-off of the three revisions: the base, with every stage rebuilt as its inputs require, the command on its
 # layout and the project's own checks of what the command does not measure; and each functional ECO on the base's
 # routed database (make eco-signoff-NAME). The base's sign-off runs beside the ECOs once the base is finished, which
-# keeps a run from a clean checkout within a working day. The ECO flows follow one another, and the ECOs' sign-offs
-# start when both are done (ECO_SERIAL), since a flow takes up to 18 GB while it routes and checks. Only SIGNOFF PASS
-# with every own check passing is signed off.
+# keeps a run from a clean checkout within a working day. The ECO flows follow one another, and the ECOs' sign-off
+# commands start when both are done and run one at a time (ECO_SERIAL and a lock), since a flow takes up to 28 GB
+# while it routes and a sign-off up to 18 GB. Only SIGNOFF PASS with every own check passing is signed off.
+# SIGNOFF_FLAGS=--release for a release: the command's release bars on every revision, with its figures held to
+# runs/signoff.csv
+SIGNOFF_FLAGS :=
 SIGNOFF_OWN := clock-report clock-report-broken vt-share vt-share-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xsim xsim-broken
 SIGNOFF_REVISIONS := signoff-base $(addprefix eco-signoff-,$(ECO_NAMES))
 
@@ -57,7 +60,7 @@ signoff-base: finish power-sources
 	@mkdir -p build/signoff
 	@base=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) > build/signoff/run.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) > build/signoff/run.log 2>&1; \
 	tail -n 1 build/signoff/run.log; \
 	tail -n 1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || base="signoff"; \
 	for check in $(SIGNOFF_OWN); do \

@@ -86,7 +86,7 @@ $(addprefix $(ECO_DIR)/,$(addsuffix /flow/6_final.gds,$(ECO_NAMES))): $(ECO_DIR)
 
 # In make signoff, one ECO flow at a time, and the ECOs' sign-offs only once both flows are done: with the base's
 # sign-off, the stage-2 kill's sign-off and the real-time priority's routing side by side, the router was killed for
-# want of memory.
+# want of memory. The two sign-off commands then take turns on a lock, since side by side they were killed too.
 ifneq ($(ECO_SERIAL),)
 $(ECO_DIR)/rtprio/flow/6_final.gds: | $(ECO_DIR)/s2kill/flow/6_final.gds
 eco-signoff-s2kill: | $(ECO_DIR)/rtprio/flow/6_final.gds
@@ -166,7 +166,8 @@ $(addprefix eco-signoff-,$(ECO_NAMES)): eco-signoff-%: eco-% power-sources
 	@mkdir -p build/signoff
 	@failed=""; \
 	echo "eco-signoff: signoff run signoff/mmu_$*.toml"; \
-	signoff run signoff/mmu_$*.toml -j $(FLOW_THREADS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	flock build/signoff/eco-signoff.lock \
+	  signoff run signoff/mmu_$*.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
 	tail -n 1 build/signoff/$*.log; \
 	tail -n 1 build/signoff/$*.log | grep -q '^SIGNOFF PASS' || failed="signoff"; \
 	for check in $(ECO_OWN); do \
