@@ -64,6 +64,10 @@ writes all three. Each step runs in an OpenROAD session of its own, logged under
    * - ``mmu_ff.lib``
      - timing model at FF (0.77 V, 0 C)
      - ``write_timing_model``, mode ``func``, FF cell libraries only
+   * - ``mmu_ss_early.lib``, ``mmu_ff_early.lib``
+     - early timing models at SS and FF, read for early paths (``read_liberty -min``)
+     - ``write_timing_model`` on copies of the corner's cell libraries at their lowest pin capacitances
+       (``scripts/min_caps.py``), merged into the late model by ``scripts/early_view.py``
    * - ``mmu.spef``
      - extracted parasitics of the block's signal nets, for every corner
      - ``extract_parasitics`` with the kit's rules
@@ -113,6 +117,18 @@ from its sign-off (``power_mw`` in ``report.json``).
 Each view is written in a session of its own, with only that corner's cell libraries loaded. With both corners in one
 session the fast view would take the slow corner's clock-to-output times, which hides hold misses at the top.
 
+A Liberty arc has one table for early and late paths, and ``write_timing_model`` fills it from the late path. The cell
+libraries give each input pin a capacitance range, and OpenSTA times early paths on the low end of it and late paths
+on the high end, so an early path out of the block through its clock tree and output buffers is up to 35 ps faster at
+SS than the late view says. Each corner therefore has a second view, ``mmu_CORNER_early.lib``. Its clock-to-output
+arcs are written in a session that reads copies of the cell libraries with every pin at the low end of its range
+(``scripts/min_caps.py``, into ``logs/libs_CORNER/``), where the late path equals the flat early path. Its input
+checks and the clock's tree paths are those of the late view, since a hold check at an input pairs the early data path
+outside the block with the late clock inside it. The top reads both views of a corner, for example in OpenSTA::
+
+  read_liberty -corner ss -max mmu_ss.lib
+  read_liberty -corner ss -min mmu_ss_early.lib
+
 The SDC that the views are made from is ``mmu_func.sdc`` without its ``set_driving_cell``. ``write_timing_model`` would
 count the driving cell into every arc, and the top, which times its own drivers into the block's pins, would then count
 it twice. The views hold no derate and no clock uncertainty, so the top applies its own to them.
@@ -124,10 +140,11 @@ which is typical.
 Accuracy of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check`` times 11 sampled inputs and every output that a register drives through each view and through
-the flat database on ``mmu.spef``, at the same corner and with the same plain constraints (port delays of 0 at the
-block's pins, 5 fF loads, no derate), and fails a difference above 5 ps. It fails route-10's views, as it failed
-route-6's (run record handoff-1). They differ from flat timing as follows (view minus flat):
+``make handoff-check`` times 11 sampled inputs and every output that a register drives through each corner's views
+(the late view for late paths, the early view for early ones) and through the flat database on ``mmu.spef``, at the
+same corner and with the same plain constraints (port delays of 0 at the block's pins, 5 fF loads, no derate), and
+fails a difference above 5 ps. On route-10 it passes for all three revisions at both corners (run record handoff-2).
+The differences, view minus flat, are:
 
 .. list-table::
    :header-rows: 1
@@ -135,39 +152,29 @@ route-6's (run record handoff-1). They differ from flat timing as follows (view 
    * - figure
      - SS, route-10
      - FF, route-10
-     - SS, route-6
-     - FF, route-6
+     - SS, route-10, late view alone
    * - setup at 11 inputs
      - 0 ps
      - 0 ps
-     - 0 to +0.8 ps
-     - 0 to +0.3 ps
-   * - hold at 11 inputs
      - 0 ps
+   * - hold at 11 inputs
      - 0 ps
      - 0 ps
      - 0 ps
    * - latest clock to output, 444 outputs
      - -1.4 to -0.3 ps
      - -1.3 to -0.3 ps
-     - -33.9 to -0.4 ps, 63 beyond 5 ps
-     - -14.7 to -0.4 ps, 129 beyond 5 ps
+     - -1.4 to -0.3 ps
    * - earliest clock to output, 444 outputs
+     - -1.3 to -0.3 ps
+     - -1.3 to -0.3 ps
      - +13.2 to +34.5 ps, all beyond 5 ps
-     - +7.8 to +19.3 ps, all beyond 5 ps
-     - -15.0 to +25.2 ps
-     - -4.2 to +13.3 ps
 
-A Liberty arc has one table for the early and the late path. The views' earliest clock-to-output times lie close to the
-flat late path, while the flat early path is faster because it takes the cells' minimum pin capacitances. On route-10
-they are up to 34.5 ps late at SS and 19.3 ps at FF, which makes hold at the top optimistic. The latest
-clock-to-output times agree within 1.4 ps on route-10. On route-6, with the same scripts, they were up to 34 ps early,
-and the cause of that was not found. Inputs agree.
-
-Paths from the block's outputs to the top's registers are therefore signed off at the top by flat timing, with
-``mmu.v`` and ``mmu.spef`` read for each instance (``read_spef -path``). The views serve for implementation at the top,
-with a hold margin on those paths of at least the difference that the revision's check reports (35 ps at SS and 20 ps
-at FF on route-10).
+The figures are those of the base. The stage-2 kill's and the real-time priority's views differ from them by at most
+0.1 ps. The last column is the late view read for early paths too, as a tool that reads one Liberty file for a corner
+would: its earliest clock-to-output times are up to 34.5 ps late, which makes hold at the top optimistic. A top that
+cannot read a separate early view must time the paths out of the block flat, with ``mmu.v`` and ``mmu.spef`` read for
+each instance (``read_spef -path``), or keep a hold margin of 35 ps at SS and 20 ps at FF on them.
 
 Clock
 -----
@@ -322,11 +329,9 @@ Not checked
 - The memories have a typical Liberty view only. Every figure that rests on them is an estimate: the memories'
   timing in both views (derated by 10% in the block's sign-off, and without that derate in the views), their power
   (1.5 and 0.8 mW each) and the drop in the macro row.
-- The views' clock-to-output times differ from flat timing (see Accuracy of the timing models), and the check samples
-  11 of the block's 1,036 data inputs.
+- The check of the views against flat timing samples 11 of the block's 1,036 data inputs. It times every output.
 - There is no TT view, and no view of mode ``shift``.
 - No top has been built or timed flat with two instances, and no SoC drop analysis has included the package and bumps.
-- The views of s2kill and rtprio have not been written, since their databases did not exist when this was written.
 
 Rebuilding the views
 --------------------
@@ -344,7 +349,8 @@ script is newer.
    * - ``make handoff-all``
      - every revision, then ``handoff-pins``
    * - ``make handoff-check``, ``handoff-check-broken``
-     - the views against flat timing, and the same check failing a view of the other corner and a 5% slow arc
+     - the views against flat timing, and the same check failing a view of the other corner, a 5% slow arc and the
+       late view read for early paths
    * - ``make handoff-pins``, ``handoff-pins-broken``
      - the revisions' abstracts against the base, and the same check failing a moved pin
    * - ``HANDOFF_DB``, ``HANDOFF_GDS``

@@ -12,7 +12,23 @@ foreach input [list $database $out/mmu.spef] {
 }
 
 # one corner a session: with two loaded, the fast view takes the slow corner's clock to output
-foreach lib [concat [corner_libs $corner] $macro_libs] {
+set libs [corner_libs $corner]
+set target $out/$view.lib
+
+# The early arcs come from copies of the cell libraries at their lowest pin capacitances, on which the late path that
+# write_timing_model times is the early path (scripts/early_view.py makes the early view from them).
+if {[info exists ::env(HANDOFF_EARLY)]} {
+  file mkdir $out/logs/libs_$corner
+  set copies {}
+  foreach lib $libs {
+    set copy $out/logs/libs_$corner/[file rootname [file tail [string map {.gz ""} $lib]]].lib
+    puts [exec python3 scripts/min_caps.py $lib $copy]
+    lappend copies $copy
+  }
+  set libs $copies
+  set target $out/logs/${view}_early_arcs.lib
+}
+foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
 read_db $database
@@ -26,11 +42,12 @@ if {[regsub -all -line {^set_driving_cell .*$} $sdc "" sdc] != 1} {
   error "handoff: expected exactly one set_driving_cell in constraints/mmu_func.sdc"
 }
 file mkdir $out/logs
-set channel [open $out/logs/$view.sdc w]
+set sdc_file $out/logs/[file rootname [file tail $target]].sdc
+set channel [open $sdc_file w]
 puts -nonewline $channel $sdc
 close $channel
 set ::clock_tree_built 1
-read_sdc $out/logs/$view.sdc
+read_sdc $sdc_file
 
 # parasitics on every net that has a load
 read_spef $out/mmu.spef
@@ -63,4 +80,4 @@ if {[llength $unannotated]} {
   error "handoff: [llength $unannotated] loaded nets without parasitics, e.g. [lrange $unannotated 0 4]"
 }
 
-write_timing_model -library_name $view -cell_name mmu $out/$view.lib
+write_timing_model -library_name $view -cell_name mmu $target

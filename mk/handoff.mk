@@ -14,8 +14,8 @@ HANDOFF_PARASITICS ?= extract
 HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
   openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mmu.gds mmu.lef mmu_ss.lib mmu_ff.lib mmu.spef mmu.v mmu_lvs.v \
-  mmu_func.sdc mmu_shift.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mmu.gds mmu.lef mmu_ss.lib mmu_ff.lib mmu_ss_early.lib mmu_ff_early.lib \
+  mmu.spef mmu.v mmu_lvs.v mmu_func.sdc mmu_shift.sdc)
 
 # run one session: log under logs/, the log's tail on failure, and the database it read
 define handoff_run
@@ -98,6 +98,15 @@ $(HANDOFF_DIR)/mmu_ss.lib $(HANDOFF_DIR)/mmu_ff.lib: $(HANDOFF_DIR)/mmu_%.lib: $
 	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)' $(HANDOFF_DIR)/logs/timing_$*.log || \
 	  { echo "handoff: timing_$*: an SDC name matches nothing"; rm -f $@; exit 1; }
 
+# The early views: the late view with the clock-to-output arcs of early paths, for read_liberty -min
+$(HANDOFF_DIR)/mmu_ss_early.lib $(HANDOFF_DIR)/mmu_ff_early.lib: $(HANDOFF_DIR)/mmu_%_early.lib: $(HANDOFF_DIR)/mmu_%.lib \
+    flow/handoff.tcl constraints/mmu_func.sdc scripts/min_caps.py scripts/early_view.py scripts/liberty_text.py
+	$(call handoff_run,timing_$*_early,{ HANDOFF_EARLY=1 CORNER=$(shell echo $* | tr a-z A-Z) $(HANDOFF_OPENROAD) \
+	  flow/handoff.tcl && python3 scripts/early_view.py $< $(HANDOFF_DIR)/logs/mmu_$*_early_arcs.lib $@ \
+	  --library mmu_$*_early; })
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)' $(HANDOFF_DIR)/logs/timing_$*_early.log || \
+	  { echo "handoff: timing_$*_early: an SDC name matches nothing"; rm -f $@; exit 1; }
+
 # mode constraints
 $(HANDOFF_DIR)/mmu_func.sdc $(HANDOFF_DIR)/mmu_shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -118,9 +127,11 @@ $(HANDOFF_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/mmu.spef scripts/view_timing.tcl
 	CORNER=$(shell echo $* | tr a-z A-Z) TIMING_OUT=$@ $(HANDOFF_CHECK) scripts/view_timing.tcl \
 	  > $(HANDOFF_CHECK_DIR)/flat_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/flat_$*.log; rm -f $@; exit 1; }
 
-$(HANDOFF_CHECK_DIR)/view_%.tsv: $(HANDOFF_DIR)/mmu_%.lib $(HANDOFF_DIR)/mmu.lef scripts/view_timing.tcl
+$(HANDOFF_CHECK_DIR)/view_%.tsv: $(HANDOFF_DIR)/mmu_%.lib $(HANDOFF_DIR)/mmu_%_early.lib $(HANDOFF_DIR)/mmu.lef \
+    scripts/view_timing.tcl
 	@mkdir -p $(@D)
-	CORNER=$(shell echo $* | tr a-z A-Z) VIEW_LIB=$< TIMING_OUT=$@ $(HANDOFF_CHECK) scripts/view_timing.tcl \
+	CORNER=$(shell echo $* | tr a-z A-Z) VIEW_LIB=$< VIEW_EARLY_LIB=$(HANDOFF_DIR)/mmu_$*_early.lib TIMING_OUT=$@ \
+	  $(HANDOFF_CHECK) scripts/view_timing.tcl \
 	  > $(HANDOFF_CHECK_DIR)/view_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/view_$*.log; rm -f $@; exit 1; }
 
 handoff-check: $(foreach corner,ss ff,$(HANDOFF_CHECK_DIR)/flat_$(corner).tsv $(HANDOFF_CHECK_DIR)/view_$(corner).tsv)
@@ -130,8 +141,9 @@ handoff-check: $(foreach corner,ss ff,$(HANDOFF_CHECK_DIR)/flat_$(corner).tsv $(
 	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	done; exit $$failed
 
-# The check must fail the FF database against the SS view, and a view with one arc 5% slow, on figures that the
-# views as written pass: setup at the inputs, and inv_sync_done's latest clock to output.
+# The check must fail the FF database against the SS view, a view with one arc 5% slow, and the late view read for
+# early paths too, on figures that the views as written pass: setup at the inputs, inv_sync_done's latest clock to
+# output, and the earliest clock to output.
 handoff-check-broken: $(HANDOFF_CHECK_DIR)/flat_ff.tsv $(HANDOFF_CHECK_DIR)/view_ss.tsv $(HANDOFF_DIR)/mmu_ss.lib \
     $(HANDOFF_CHECK_DIR)/flat_ss.tsv $(HANDOFF_DIR)/mmu.lef
 	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_ff.tsv $(HANDOFF_CHECK_DIR)/view_ss.tsv \
@@ -148,7 +160,16 @@ handoff-check-broken: $(HANDOFF_CHECK_DIR)/flat_ff.tsv $(HANDOFF_CHECK_DIR)/view
 	  echo "handoff: compare_views passed a view with one slow arc"; exit 1; fi
 	@grep -E '^FAIL  clock_to_output_max +inv_sync_done ' $(HANDOFF_CHECK_DIR)/broken_arc.log || \
 	  { echo "handoff: compare_views failed the slow arc for another reason"; exit 1; }
-	@echo "handoff: compare_views fails a view of another corner and a view with one slow arc, as it must"
+	CORNER=SS VIEW_LIB=$(HANDOFF_DIR)/mmu_ss.lib VIEW_EARLY_LIB=$(HANDOFF_DIR)/mmu_ss.lib \
+	  TIMING_OUT=$(HANDOFF_CHECK_DIR)/late_as_early_ss.tsv $(HANDOFF_CHECK) scripts/view_timing.tcl \
+	  > $(HANDOFF_CHECK_DIR)/late_as_early.log 2>&1
+	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_ss.tsv $(HANDOFF_CHECK_DIR)/late_as_early_ss.tsv \
+	    > $(HANDOFF_CHECK_DIR)/broken_early.log 2>&1; then \
+	  echo "handoff: compare_views passed the late view read as the early one"; exit 1; fi
+	@grep -E '^kind  clock_to_output_min .* [1-9][0-9]* over 5 ps' $(HANDOFF_CHECK_DIR)/broken_early.log || \
+	  { echo "handoff: compare_views failed the late view as the early one for another reason"; exit 1; }
+	@echo "handoff: compare_views fails a view of another corner, a view with one slow arc and the late view read as"
+	@echo "handoff: the early one, as it must"
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)

@@ -447,3 +447,13 @@ global router's, and DRC the detailed router's count.
      - routing check, drc and lvs pass on all three
      - 89.3 mW; static drop 1.56% (VDD), 1.55% (VSS)
      - signoff-5.rst
+   * - handoff-2
+     - hand-off scripts after 3daa6b8, on route-10 and both ECOs of it
+     - ``make handoff`` with early views, ``make handoff-check`` on all three revisions
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - views within 1.4 ps of flat timing at SS and FF on all three (earliest clock to output +34.5 ps before)
+     - handoff-2.rst

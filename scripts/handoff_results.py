@@ -21,6 +21,10 @@ VIEWS = [
     ("mmu.spef", "spef", "flow/handoff_spef.tcl, extract_parasitics"),
     ("mmu_ss.lib", "timing_ss", "flow/handoff.tcl, write_timing_model at SS on mmu.spef"),
     ("mmu_ff.lib", "timing_ff", "flow/handoff.tcl, write_timing_model at FF on mmu.spef"),
+    ("mmu_ss_early.lib", "timing_ss_early",
+     "flow/handoff.tcl with HANDOFF_EARLY, write_timing_model at SS on lowest pin capacitances, and scripts/early_view.py"),
+    ("mmu_ff_early.lib", "timing_ff_early",
+     "flow/handoff.tcl with HANDOFF_EARLY, write_timing_model at FF on lowest pin capacitances, and scripts/early_view.py"),
     ("mmu.v", "netlist", "flow/handoff_netlist.tcl, write_verilog -remove_cells"),
     ("mmu_lvs.v", "netlist", "flow/handoff_netlist.tcl, write_verilog -include_pwr_gnd"),
 ]

@@ -11,7 +11,12 @@ if {[info exists ::env(VIEW_LIB)]} {
   set source $::env(VIEW_LIB)
   read_lef $tech_lef
   read_lef $::env(HANDOFF_DIR)/mmu.lef
-  read_liberty $source
+  if {[info exists ::env(VIEW_EARLY_LIB)]} {
+    read_liberty -max $source
+    read_liberty -min $::env(VIEW_EARLY_LIB)
+  } else {
+    read_liberty $source
+  }
   set cell [sta::find_liberty_cell mmu]
   if {$cell eq "NULL" || $cell eq ""} {
     error "view_timing: no cell mmu in $source"

@@ -75,6 +75,7 @@ documents, run records, the pending rows and the layout picture only.
 | power | reported | 89.3 mW | signoff-5 |
 | SLVT share | at most 32% | 7,794 of 113,338 cells (6.9%) | `make vt-share` in signoff-5 |
 | parasitics | every loaded net extracted | pass | signoff-5 |
+| hand-off timing views against flat timing | within 5 ps | within 1.4 ps at SS and FF on all three revisions (910 figures each), with the early views read for early paths | `make handoff-check`, handoff-2 |
 | stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 155 cells (17 of them buffers of long new nets); setup +8.4 ps, hold +6.6 ps; slew, routing, DRC, LVS, frozen and every other check pass; open: equivalence, 2 registers that the check leaves undecided at its conflict limit (a "tool:" row), which the stand-in proves | signoff-5 |
 | real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 269 cells (41 flops, 20 buffers of long new nets); setup +7.9 ps, hold +6.3 ps; slew, routing, DRC, LVS, frozen, clocks and every other check pass; open: equivalence, 6 registers that the check leaves undecided (a "tool:" row), which the stand-in proves | signoff-5 |
 
@@ -112,19 +113,15 @@ a reason from a report, a review finding or a failing test, and each is named in
   registers, so their function checks run only after `make eco-NAME`.
 - Equivalence of both ECOs (a pending row whose reason starts with "tool:"). Sign-off's check leaves bank registers
   outside the change undecided (the banks' `hit_attr`, 2 on the stage-2 kill and 6 on the real-time priority in
-  signoff-5), since its ABC script stops at 50,000 conflicts (`&fraig -x -C 50000; &sat -a -z -C 50000` in its log),
+  signoff-5, and the same again in a run of the check alone on the same databases, 20 and 23 minutes), since its ABC
+  script stops at 50,000 conflicts (`&fraig -x -C 50000; &sat -a -z -C 50000` in its log),
   where the base's proof decided them all. ABC's own `iprove` proves the miter that the check wrote (`equiv/abc.aig`
   in its folder) unsatisfiable, with every output ORed into one, in seconds. `make eco-equiv-miter-NAME` does that as
   the stand-in, and `make eco-equiv-miter-broken-NAME` shows it failing a miter with a satisfiable output
   (tests/cases/sat_miter.blif). The stand-in solves the check's own miter; it does not build one of its own. The item
   stays open until the command decides it.
-- Hand-off: the views of route-10 are made (`make handoff REVISION=base`), and `make handoff-check` fails them, as it
-  failed route-6's: the views' earliest clock-to-output is 13.2 to 34.5 ps later than flat timing's at SS (7.8 to 19.3
-  ps at FF); doc/integration.rst gives the likely cause (a Liberty arc has one table for the early and the late path).
-  The latest clock-to-output now agrees within 1.4 ps. doc/integration.rst asks the top to time paths out of the block
-  flat, or to keep that margin. The stage-2 kill's and the real-time priority's views are made too (`make handoff
-  REVISION=NAME`); the hand-off marks them for trial integration only, since their verdict is OPEN, and `make
-  handoff-pins` confirms that the three abstracts have the same pins, supply straps and size.
+- Hand-off views of the stage-2 kill and the real-time priority are marked for trial integration only, since their
+  verdict is OPEN.
 - Release 1.0 has not been made: it needs one `make signoff` from a clean checkout, and every revision passing or its
   open items listed as the specification allows.
 - Clock skew of 77.0 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
@@ -160,7 +157,7 @@ and take cell models from the kit's Liberty through Yosys.
 | `make vt-share`, `make vt-share-broken` | share of SLVT cells (at most 32%), and the same on a copy with every cell swapped to SLVT, which must fail |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make power-sources` | the bump feed points of signoff/mmu_power.toml, which every sign-off configuration includes, from the built power grid |
-| `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty, SPEF, netlists, SDC) with the revision's sign-off results and a manifest, into build/handoff/REVISION; `make handoff-check` compares the Liberty views with flat timing |
+| `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty with an early view of each, SPEF, netlists, SDC) with the revision's sign-off results and a manifest, into build/handoff/REVISION; `make handoff-check` compares the Liberty views with flat timing |
 | `make eco-tree-NAME`, `make eco-NAME` | a functional ECO (s2kill, rtprio): the patched copy of the frozen tree, its synthesis, and the ECO on the base's routed database into build/eco/NAME, with the count of cells added and moved |
 | `make eco-equiv-miter-NAME`, `make eco-equiv-miter-broken-NAME` | the stand-in for the ECO's equivalence item: ABC's iprove on the miter that the ECO's sign-off wrote, with every output ORed into one, and the same on a satisfiable miter, which must fail; part of `make eco-signoff-NAME` |
 | `make picture` | the placement picture of the README |
