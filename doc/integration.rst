@@ -37,6 +37,10 @@ netlist, the layout, the parasitics and the timing differ, and each revision is 
      - ``build/eco/rtprio/flow/6_final.odb``
      - ``build/signoff/rtprio``
 
+Release 1.0 delivers the three revisions from one build (run record release-1). The base is signed off. The s2kill
+and rtprio revisions pass every check of their sign-off but equivalence, whose proof the sign-off command leaves
+undecided on registers outside the change, so their views are for trial integration only.
+
 The packet format and reset value of the real-time bits, and the exact set of walks that s2kill poisons, are those of
 the ECO's RTL, which the revision's own bench and sign-off cover.
 

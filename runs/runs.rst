@@ -457,3 +457,14 @@ global router's, and DRC the detailed router's count.
      - not run
      - views within 1.4 ps of flat timing at SS and FF on all three (earliest clock to output +34.5 ps before)
      - handoff-2.rst
+   * - release-1
+     - 3daa6b8 from a clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS of all three revisions; base SIGNOFF PASS (28 passed, release bars); stage-2 kill and real-time priority
+       SIGNOFF FAIL on equiv alone, which the release bars do not let stand as pending
+     - +8.5 base, +8.4 stage-2 kill, +7.9 real-time priority (SS)
+     - 0
+     - +6.3 base (FF)
+     - as route-9
+     - 0 from the router; routing check, drc and lvs pass on all three
+     - the same final DEFs as route-10 and its ECOs
+     - release-1.rst

@@ -15,17 +15,21 @@ legend, is doc/images/mmu_place.png (`make picture`).
 
 ## Status
 
-The RTL, the testbench, the protocol models, the flow scripts to GDS and the two functional ECOs are in place at full
-size. The RTL is frozen at commit `531ae77`. The figures below come from route-10 (runs/route-10.rst), route-9's
-routed database through the ECO, swap and finishing stages of commit `957dba9`, and from signoff-5, the sign-off of
-route-10 and of both ECOs on it (runs/signoff-5.rst), unless a row names another run.
+**Release 1.0.** One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `3daa6b8` rebuilt every stage
+from the frozen RTL and both functional ECOs, and ran the sign-off command with its release bars on each revision
+(runs/release-1.rst). The base is signed off: `SIGNOFF PASS mmu: 28 passed`, with every own check of the project
+passing (scan shift through every chain, four-state reset, clock insertion and skew, SLVT share, floorplan and scan
+check). The stage-2 kill and the real-time priority are not signed off. With the release bars each ends in `SIGNOFF
+FAIL ... 28 passed; failed: equiv`, since the bars let no pending row stand, and without them in `SIGNOFF OPEN`
+(signoff-5). Equivalence is their only miss: the command's proof stops at its conflict limit on registers outside the
+change (a "tool:" row), and the project's stand-in proves the check's own miter. Every own check passes on both. The
+hand-off views of the same build were written by `make handoff` at commit `d9e58b3`, which changes only the hand-off
+scripts and documents, and agree with flat timing within 1.4 ps (runs/handoff-2.rst).
 
-**The base is signed off**: `signoff run signoff/mmu.toml` on route-10 ends in `SIGNOFF PASS mmu: 28 passed`
-(signoff-5, recorded in runs/signoff.csv), and every own check of the project passes on the same database (scan shift
-through every chain, four-state reset, clock insertion and skew, SLVT share, floorplan and scan check). route-10 was
-built in a copy of route-9's build folder from its routed database, whose stages this commit leaves unchanged; one
-`make signoff` from a clean checkout, which rebuilds every stage, has not been run on this commit yet (Release 1.0,
-below).
+The RTL is frozen at commit `531ae77`. The release build reproduced route-10 exactly (the same final DEF and netlist,
+runs/release-1.rst), so the figures below come from route-10 (runs/route-10.rst) and its sign-off, signoff-5
+(runs/signoff-5.rst), and equal release-1's, unless a row names another run. route-10 is route-9's routed database
+through the ECO, swap and finishing stages of commit `957dba9`, whose earlier stages are unchanged since route-9.
 
 route-10 differs from route-9 in the ECO stage's detailed routing alone. Until route-9 the stage routed only the nets
 that its repair changed and held every other net as special wiring, against which the router does not judge corner
@@ -37,14 +41,13 @@ routing check or DRC. Setup at SS came out at +8.5 ps with no threshold swap in 
 
 The functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are patches in eco/ with their bench
 cases, gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Their function
-checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Both ran on route-10
-with the same in-place routing, and the ECO flow now drives each new net longer than 120 um through a BUFx12f next to
-its driver, which cleared the slew pins of route-9 (runs/eco-5.rst). Both end in SIGNOFF OPEN in signoff-5 (28 passed,
-open: equiv): every check passes but equivalence, which stays open on a pending row whose reason starts with "tool:"
-(Open, below).
+checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Both run on the base's
+routed database with the same in-place routing, and the ECO flow drives each new net longer than 120 um through a
+BUFx12f next to its driver (runs/eco-5.rst). Every check of sign-off passes on both but equivalence, which stays open
+on a pending row whose reason starts with "tool:" (Open, below).
 
-`make ci` (`.ci/run`, empty HOME) passed on a clean clone of `957dba9` in 37.1 minutes. The commit after it changes
-documents, run records, the pending rows and the layout picture only.
+`make ci` (`.ci/run`, empty HOME) passed on clean clones of `3daa6b8` in 32.3 minutes and of `d9e58b3` in 33.3 minutes.
+The commit after them changes documents and run records only.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -112,18 +115,17 @@ a reason from a report, a review finding or a failing test, and each is named in
   class select is a register (doc/design_review.rst, P7). The ECO configurations include the ECO run's list of new
   registers, so their function checks run only after `make eco-NAME`.
 - Equivalence of both ECOs (a pending row whose reason starts with "tool:"). Sign-off's check leaves bank registers
-  outside the change undecided (the banks' `hit_attr`, 2 on the stage-2 kill and 6 on the real-time priority in
-  signoff-5, and the same again in a run of the check alone on the same databases, 20 and 23 minutes), since its ABC
-  script stops at 50,000 conflicts (`&fraig -x -C 50000; &sat -a -z -C 50000` in its log),
-  where the base's proof decided them all. ABC's own `iprove` proves the miter that the check wrote (`equiv/abc.aig`
-  in its folder) unsatisfiable, with every output ORed into one, in seconds. `make eco-equiv-miter-NAME` does that as
-  the stand-in, and `make eco-equiv-miter-broken-NAME` shows it failing a miter with a satisfiable output
-  (tests/cases/sat_miter.blif). The stand-in solves the check's own miter; it does not build one of its own. The item
-  stays open until the command decides it.
-- Hand-off views of the stage-2 kill and the real-time priority are marked for trial integration only, since their
-  verdict is OPEN.
-- Release 1.0 has not been made: it needs one `make signoff` from a clean checkout, and every revision passing or its
-  open items listed as the specification allows.
+  outside the change undecided (the banks' `hit_attr`, 2 on the stage-2 kill and 6 on the real-time priority, in
+  signoff-5, in a run of the check alone on the same databases, and in release-1), since its ABC script stops at 50,000
+  conflicts (`&fraig -x -C 50000; &sat -a -z -C 50000` in its log), where the base's proof decides them all. ABC's own
+  `iprove` proves the miter that the check wrote (`equiv/abc.aig` in its folder) unsatisfiable, with every output ORed
+  into one, in seconds. `make eco-equiv-miter-NAME` does that as the stand-in, and `make eco-equiv-miter-broken-NAME`
+  shows it failing a miter with a satisfiable output (tests/cases/sat_miter.blif). The stand-in solves the check's own
+  miter; it does not build one of its own. The item stays open until the command decides it, and the release bars
+  count it as a failure.
+- Hand-off views of the stage-2 kill and the real-time priority are for trial integration only, since neither is
+  signed off. On the release build their hand-off leaves the manifest incomplete, because the release bars turn the
+  open equivalence item into an error (runs/release-1.rst).
 - Clock skew of 77.0 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
 - The walk cache's VDD M8 straps no longer run on to the feed strap beside it; the drop stays at 1.56%, in bank 1.
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
@@ -147,7 +149,7 @@ and take cell models from the kit's Liberty through Yosys.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check (also on a broken copy, which must fail) |
-| `make signoff` | the base: every stage to GDS as its inputs require, then `signoff run signoff/mmu.toml` with the project's own checks below (`make signoff-base`) beside each functional ECO on the base's routed database (`make eco-signoff-NAME`); it ends in "signed off" only if every revision gives SIGNOFF PASS and passes its own checks |
+| `make signoff` | the base: every stage to GDS as its inputs require, then `signoff run signoff/mmu.toml` with the project's own checks below (`make signoff-base`) beside each functional ECO on the base's routed database (`make eco-signoff-NAME`); it ends in "signed off" only if every revision gives SIGNOFF PASS and passes its own checks; `SIGNOFF_FLAGS=--release` runs each revision's sign-off with the command's release bars |
 | `make bench` | the bench runs of design.json in Verilator, outside sign-off |
 | `make model` | the two Murphi models |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make swap`, `make gds` | the flow by stage, into build/flow/ |
