@@ -10,10 +10,19 @@ include $(wildcard mk/*.mk)
 all: place
 
 # function checks on the RTL and bench
+CHECK_FUNCTION_JOBS := 6
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	@start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function || exit 1; \
+	echo "ci: check-function took $$(( $$(date +%s) - start )) s"
 
-ci: check-function ci-place
+# The function checks run beside the flow through placement, 6 and 8 threads on 15 cores. Each side's output is
+# printed whole when it ends.
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse check-function ci-place || exit 1; \
+	echo "ci: make ci took $$(( $$(date +%s) - start )) s"
 
 # placement picture of the README, coloured by unit, with the spread of each unit in build/picture/units.txt
 picture: place

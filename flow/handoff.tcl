@@ -4,7 +4,11 @@ suppress_message STA 1212
 set database $::env(HANDOFF_DB)
 set out $::env(HANDOFF_DIR)
 set corner $::env(CORNER)
-set view mmu_[string tolower $corner]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "handoff: MODE $mode is neither func nor shift"
+}
+set view [expr {$mode eq "func" ? "mmu" : "mmu_shift"}]_[string tolower $corner]
 foreach input [list $database $out/mmu.spef] {
   if {![file exists $input]} {
     error "handoff: no $input"
@@ -18,10 +22,11 @@ set target $out/$view.lib
 # The early arcs come from copies of the cell libraries at their lowest pin capacitances, on which the late path that
 # write_timing_model times is the early path (scripts/early_view.py makes the early view from them).
 if {[info exists ::env(HANDOFF_EARLY)]} {
-  file mkdir $out/logs/libs_$corner
+  set folder $out/logs/libs_[expr {$mode eq "func" ? "" : "shift_"}]$corner
+  file mkdir $folder
   set copies {}
   foreach lib $libs {
-    set copy $out/logs/libs_$corner/[file rootname [file tail [string map {.gz ""} $lib]]].lib
+    set copy $folder/[file rootname [file tail [string map {.gz ""} $lib]]].lib
     puts [exec python3 scripts/min_caps.py $lib $copy]
     lappend copies $copy
   }
@@ -33,13 +38,19 @@ foreach lib [concat $libs $macro_libs] {
 }
 read_db $database
 
-# The view is written from the func SDC less its set_driving_cell. write_timing_model would count the port driver
+# The view is written from the mode's SDC less its set_driving_cell. write_timing_model would count the port driver
 # into every arc, and the top, which times its own driver, would see it twice.
-set channel [open constraints/mmu_func.sdc]
+set channel [open constraints/mmu_$mode.sdc]
 set sdc [read $channel]
 close $channel
 if {[regsub -all -line {^set_driving_cell .*$} $sdc "" sdc] != 1} {
-  error "handoff: expected exactly one set_driving_cell in constraints/mmu_func.sdc"
+  error "handoff: expected exactly one set_driving_cell in constraints/mmu_$mode.sdc"
+}
+
+# The shift view also leaves scan_en free. Held at 1 by the mode's case analysis it would have no arc, and the top
+# could not time its change between shift and capture.
+if {$mode eq "shift" && [regsub -all -line {^set_case_analysis 1 \[get_ports scan_en\]$} $sdc "" sdc] != 1} {
+  error "handoff: expected exactly one set_case_analysis on scan_en in constraints/mmu_shift.sdc"
 }
 file mkdir $out/logs
 set sdc_file $out/logs/[file rootname [file tail $target]].sdc

@@ -59,7 +59,9 @@ flow_hash_finish = $(call flow_files_hash,flow/finish.tcl) $(call flow_config_ha
 define flow_run
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@echo "flow: $(1)"
-	@$(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }
+	@start=$$(date +%s); $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; \
+	  echo "flow: $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
+	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 # an SDC name that matches nothing is only a warning to OpenSTA
@@ -68,7 +70,7 @@ define flow_sdc_matches
 	  { echo "flow: $(1): an SDC name matches nothing"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts global-route route eco swap finish gds ci-place signoff-early check-floorplan \
+.PHONY: synth floorplan pdn place cts global-route route eco swap finish gds ci-place signoff-early global-route-overflow check-floorplan \
   check-floorplan-broken clock-report clock-report-broken vt-share vt-share-broken \
   power-sources unit-size clean-flow FORCE
 
@@ -162,10 +164,11 @@ check-floorplan-broken: place
 	    cat $(FLOW_DIR)/logs/check_floorplan_broken.log; exit 1; }
 	@echo "flow: check_floorplan fails the turned macro, as it must"
 
+# the early sign-off beside the floorplan checks, which take one thread each
 ci-place: place
-	$(MAKE) signoff-early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-broken
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-early check-floorplan check-floorplan-broken || exit 1; \
+	echo "ci: checks of the placed design took $$(( $$(date +%s) - start )) s"
 
 # insertion and skew at SS (held to the limits) and FF, one corner a session
 clock-report: cts
@@ -217,3 +220,29 @@ power-sources: $(FLOW_DIR)/reports/power_sources.toml
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/*.odb $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.*
+
+# The global router's own overflow figures. flow/global_route.tcl and flow/route_hold.tcl run the router without
+# -verbose, so their logs have no congestion table. This reruns both steps on the built 4_cts.odb in build/overflow,
+# with the router verbose, and confirms that the rerun's slacks after each step equal those in the flow's logs. The
+# databases themselves differ in a few dozen bytes from run to run.
+OVERFLOW_DIR := build/overflow
+
+global-route-overflow: $(FLOW_DIR)/5_1_global_route.odb
+	rm -rf $(OVERFLOW_DIR)
+	mkdir -p $(OVERFLOW_DIR)/build/flow/reports
+	ln -s $(abspath flow) $(abspath constraints) $(abspath rtl) $(OVERFLOW_DIR)/
+	ln -s $(abspath $(FLOW_DIR)/4_cts.odb) $(OVERFLOW_DIR)/build/flow/4_cts.odb
+	@for stage in global_route route_hold; do \
+	  echo "flow: $$stage, router verbose, in $(OVERFLOW_DIR)"; \
+	  (cd $(OVERFLOW_DIR) && STAGE=$$stage $(FLOW_OPENROAD) $(abspath scripts/global_route_verbose.tcl) \
+	    > $$stage.log 2>&1) || { tail -n 30 $(OVERFLOW_DIR)/$$stage.log; exit 1; }; \
+	  grep '^route: .* at [a-z]*$$' $(OVERFLOW_DIR)/$$stage.log > $(OVERFLOW_DIR)/$$stage.slacks; \
+	  grep '^route: .* at [a-z]*$$' $(FLOW_DIR)/logs/$$stage.log | diff - $(OVERFLOW_DIR)/$$stage.slacks || \
+	    { echo "flow: the rerun's slacks differ from the flow's $$stage step"; exit 1; }; \
+	  echo "flow: the rerun's $$(grep -c . $(OVERFLOW_DIR)/$$stage.slacks) slack lines equal the flow's $$stage step"; \
+	  sed -n '/GRT-0096/,/GRT-0018/p' $(OVERFLOW_DIR)/$$stage.log > $(OVERFLOW_DIR)/$$stage.overflow; \
+	  grep -q '^Total ' $(OVERFLOW_DIR)/$$stage.overflow || \
+	    { echo "flow: no congestion table in $(OVERFLOW_DIR)/$$stage.log"; exit 1; }; \
+	done
+	@echo "flow: final congestion table of the global-route stage (route_hold step):"
+	@sed -n '/GRT-0096/,/GRT-0018/p' $(OVERFLOW_DIR)/route_hold.log | tail -n 14

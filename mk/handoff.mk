@@ -15,7 +15,8 @@ HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_P
   openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mmu.gds mmu.lef mmu_ss.lib mmu_ff.lib mmu_ss_early.lib mmu_ff_early.lib \
-  mmu.spef mmu.v mmu_lvs.v mmu_func.sdc mmu_shift.sdc)
+  mmu_shift_ss.lib mmu_shift_ff.lib mmu_shift_ss_early.lib mmu_shift_ff_early.lib mmu.spef mmu.v mmu_lvs.v mmu_func.sdc \
+  mmu_shift.sdc)
 
 # run one session: log under logs/, the log's tail on failure, and the database it read
 define handoff_run
@@ -107,10 +108,30 @@ $(HANDOFF_DIR)/mmu_ss_early.lib $(HANDOFF_DIR)/mmu_ff_early.lib: $(HANDOFF_DIR)/
 	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)' $(HANDOFF_DIR)/logs/timing_$*_early.log || \
 	  { echo "handoff: timing_$*_early: an SDC name matches nothing"; rm -f $@; exit 1; }
 
-# mode constraints
-$(HANDOFF_DIR)/mmu_func.sdc $(HANDOFF_DIR)/mmu_shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# the views of mode shift, late and early
+$(HANDOFF_DIR)/mmu_shift_ss.lib $(HANDOFF_DIR)/mmu_shift_ff.lib: $(HANDOFF_DIR)/mmu_shift_%.lib: $(HANDOFF_DIR)/mmu.spef \
+    flow/handoff.tcl constraints/mmu_shift.sdc
+	$(call handoff_run,timing_shift_$*,MODE=shift CORNER=$(shell echo $* | tr a-z A-Z) $(HANDOFF_OPENROAD) flow/handoff.tcl)
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)' $(HANDOFF_DIR)/logs/timing_shift_$*.log || \
+	  { echo "handoff: timing_shift_$*: an SDC name matches nothing"; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/mmu_shift_ss_early.lib $(HANDOFF_DIR)/mmu_shift_ff_early.lib: $(HANDOFF_DIR)/mmu_shift_%_early.lib: \
+    $(HANDOFF_DIR)/mmu_shift_%.lib flow/handoff.tcl constraints/mmu_shift.sdc scripts/min_caps.py scripts/early_view.py \
+    scripts/liberty_text.py
+	$(call handoff_run,timing_shift_$*_early,{ MODE=shift HANDOFF_EARLY=1 CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(HANDOFF_OPENROAD) flow/handoff.tcl && python3 scripts/early_view.py $< \
+	  $(HANDOFF_DIR)/logs/mmu_shift_$*_early_arcs.lib $@ --library mmu_shift_$*_early; })
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)' \
+	  $(HANDOFF_DIR)/logs/timing_shift_$*_early.log || \
+	  { echo "handoff: timing_shift_$*_early: an SDC name matches nothing"; rm -f $@; exit 1; }
+
+# Mode constraints as plain SDC: the port budgets against a reference pin by name, chosen on this revision's database
+$(HANDOFF_DIR)/mmu_func.sdc $(HANDOFF_DIR)/mmu_shift.sdc: $(HANDOFF_DIR)/mmu_%.sdc: $(HANDOFF_DIR)/mmu.spef \
+    constraints/mmu_%.sdc flow/handoff_sdc.tcl flow/timing.tcl scripts/plain_sdc.py
+	$(call handoff_run,sdc_$*,MODE=$* $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)' $(HANDOFF_DIR)/logs/sdc_$*.log || \
+	  { echo "handoff: sdc_$*: an SDC name matches nothing"; rm -f $@; exit 1; }
+	@grep '^handoff: $*:' $(HANDOFF_DIR)/logs/sdc_$*.log
 
 # Sign-off results of the same database beside the views, and the manifest. HANDOFF_SIGNOFF may name several
 # output folders of partial runs; each result is taken from the first that has it.
@@ -118,44 +139,91 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_VIEWS) scripts/handoff_results.py FORCE
 	python3 scripts/handoff_results.py --revision $(REVISION) --dir $(HANDOFF_DIR) --database $(HANDOFF_DB) \
 	  --layout $(HANDOFF_GDS) --signoff $(HANDOFF_SIGNOFF)
 
-# Liberty views against flat timing of their database, one corner a session for each side
+# Liberty views against flat timing of their database, and the hand-off SDC against constraints/ on the hand-off
+# netlist, each in a session of its own for each mode and corner
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
-HANDOFF_CHECK = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_CHECK_THREADS ?= 2
+HANDOFF_CHECK = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -threads $(HANDOFF_CHECK_THREADS) -exit
+HANDOFF_STA = HANDOFF_DIR=$(HANDOFF_DIR) sta -no_init -threads $(HANDOFF_CHECK_THREADS) -exit
+HANDOFF_CHECKS := func_ss func_ff shift_ss shift_ff
+HANDOFF_SDC_MATCHES = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)'
 
-$(HANDOFF_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/mmu.spef scripts/view_timing.tcl
-	@mkdir -p $(@D)
-	CORNER=$(shell echo $* | tr a-z A-Z) TIMING_OUT=$@ $(HANDOFF_CHECK) scripts/view_timing.tcl \
-	  > $(HANDOFF_CHECK_DIR)/flat_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/flat_$*.log; rm -f $@; exit 1; }
+# arguments: mode, corner, the corner in capitals, the late view's name
+define handoff_check_rules
+$(HANDOFF_CHECK_DIR)/flat_$(1)_$(2).tsv: $(HANDOFF_DIR)/mmu.spef scripts/view_timing.tcl
+	@mkdir -p $$(@D)
+	MODE=$(1) CORNER=$(3) TIMING_OUT=$$@ $(HANDOFF_CHECK) scripts/view_timing.tcl \
+	  > $(HANDOFF_CHECK_DIR)/flat_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/flat_$(1)_$(2).log; rm -f $$@; exit 1; }
 
-$(HANDOFF_CHECK_DIR)/view_%.tsv: $(HANDOFF_DIR)/mmu_%.lib $(HANDOFF_DIR)/mmu_%_early.lib $(HANDOFF_DIR)/mmu.lef \
+$(HANDOFF_CHECK_DIR)/view_$(1)_$(2).tsv: $(HANDOFF_DIR)/$(4).lib $(HANDOFF_DIR)/$(4)_early.lib $(HANDOFF_DIR)/mmu.lef \
     scripts/view_timing.tcl
-	@mkdir -p $(@D)
-	CORNER=$(shell echo $* | tr a-z A-Z) VIEW_LIB=$< VIEW_EARLY_LIB=$(HANDOFF_DIR)/mmu_$*_early.lib TIMING_OUT=$@ \
+	@mkdir -p $$(@D)
+	MODE=$(1) CORNER=$(3) VIEW_LIB=$$< VIEW_EARLY_LIB=$(HANDOFF_DIR)/$(4)_early.lib TIMING_OUT=$$@ \
 	  $(HANDOFF_CHECK) scripts/view_timing.tcl \
-	  > $(HANDOFF_CHECK_DIR)/view_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/view_$*.log; rm -f $@; exit 1; }
+	  > $(HANDOFF_CHECK_DIR)/view_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/view_$(1)_$(2).log; rm -f $$@; exit 1; }
 
-handoff-check: $(foreach corner,ss ff,$(HANDOFF_CHECK_DIR)/flat_$(corner).tsv $(HANDOFF_CHECK_DIR)/view_$(corner).tsv)
-	@failed=0; for corner in ss ff; do \
-	  python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_$$corner.tsv $(HANDOFF_CHECK_DIR)/view_$$corner.tsv \
-	    | tee $(HANDOFF_CHECK_DIR)/compare_$$corner.txt | grep -E '^(flat|kind|PASS|FAIL  [0-9])'; \
-	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+$(HANDOFF_CHECK_DIR)/sdc_$(1)_$(2).tsv: $(HANDOFF_DIR)/mmu_$(1).sdc $(HANDOFF_DIR)/mmu.v $(HANDOFF_DIR)/mmu.spef \
+    scripts/sdc_timing.tcl
+	@mkdir -p $$(@D)
+	CORNER=$(3) SDC_FILE=$$< TIMING_OUT=$$@ $(HANDOFF_STA) scripts/sdc_timing.tcl \
+	  > $(HANDOFF_CHECK_DIR)/sdc_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
+	@$$(HANDOFF_SDC_MATCHES) $(HANDOFF_CHECK_DIR)/sdc_$(1)_$(2).log || \
+	  { echo "handoff: $$<: a name matches nothing on mmu.v"; rm -f $$@; exit 1; }
+
+$(HANDOFF_CHECK_DIR)/constraints_$(1)_$(2).tsv: constraints/mmu_$(1).sdc $(HANDOFF_DIR)/mmu.v $(HANDOFF_DIR)/mmu.spef \
+    scripts/sdc_timing.tcl
+	@mkdir -p $$(@D)
+	CORNER=$(3) SDC_FILE=$$< SDC_HELPER=1 TIMING_OUT=$$@ $(HANDOFF_STA) scripts/sdc_timing.tcl \
+	  > $(HANDOFF_CHECK_DIR)/constraints_$(1)_$(2).log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_CHECK_DIR)/constraints_$(1)_$(2).log; rm -f $$@; exit 1; }
+	@$$(HANDOFF_SDC_MATCHES) $(HANDOFF_CHECK_DIR)/constraints_$(1)_$(2).log || \
+	  { echo "handoff: $$<: a name matches nothing on mmu.v"; rm -f $$@; exit 1; }
+endef
+$(foreach check,$(HANDOFF_CHECKS),$(eval $(call handoff_check_rules,$(word 1,$(subst _, ,$(check))),$(word 2,$(subst _, \
+  ,$(check))),$(shell echo $(word 2,$(subst _, ,$(check))) | tr a-z A-Z),$(if $(filter shift_%,$(check)),mmu_shift,mmu)_$(word \
+  2,$(subst _, ,$(check))))))
+
+# every port of each mode and corner: the views within 5 ps of flat timing, the hand-off SDC within 1 ps of
+# constraints/; the summary of each comparison, with its first ten failing ports
+handoff-check: $(foreach check,$(HANDOFF_CHECKS),$(foreach side,flat view sdc constraints,$(HANDOFF_CHECK_DIR)/$(side)_$(check).tsv))
+	@failed=0; for check in $(HANDOFF_CHECKS); do \
+	  for compare in views sdc; do \
+	    if [ $$compare = views ]; then \
+	      echo "handoff-check: $(REVISION) $$check, views against flat timing"; sides="flat view"; \
+	    else echo "handoff-check: $(REVISION) $$check, hand-off SDC against constraints/"; sides="constraints sdc"; fi; \
+	    result=$(HANDOFF_CHECK_DIR)/compare_$${compare}_$$check.txt; \
+	    python3 scripts/compare_$$compare.py $(foreach side,1 2,$(HANDOFF_CHECK_DIR)/$$(echo $$sides | cut -d ' ' -f $(side))_$$check.tsv) \
+	      > $$result || failed=1; \
+	    grep -E '^FAIL  [a-z]' $$result | head -n 10; \
+	    grep -E '^(flat|view|constraints|hand-off|kind|group|PASS|FAIL  [0-9])' $$result; \
+	  done; \
 	done; exit $$failed
 
-# The check must fail the FF database against the SS view, a view with one arc 5% slow, and the late view read for
-# early paths too, on figures that the views as written pass: setup at the inputs, inv_sync_done's latest clock to
-# output, and the earliest clock to output.
-handoff-check-broken: $(HANDOFF_CHECK_DIR)/flat_ff.tsv $(HANDOFF_CHECK_DIR)/view_ss.tsv $(HANDOFF_DIR)/mmu_ss.lib \
-    $(HANDOFF_CHECK_DIR)/flat_ss.tsv $(HANDOFF_DIR)/mmu.lef
-	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_ff.tsv $(HANDOFF_CHECK_DIR)/view_ss.tsv \
+# every revision in turn, each revision's sessions side by side, with the broken cases
+handoff-check-all:
+	@failed=""; for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory -k -j $(HANDOFF_CHECK_JOBS) handoff-check handoff-check-broken REVISION=$$revision \
+	    > $(HANDOFF_ROOT)/check_$$revision.log 2>&1 || failed="$$failed $$revision"; \
+	  grep -E '^(handoff-check|handoff: |kind|group|PASS|FAIL)' $(HANDOFF_ROOT)/check_$$revision.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi
+HANDOFF_CHECK_JOBS ?= 6
+
+# The check must fail the FF database against the SS view, a view with one arc 5% slow, the late view read for early
+# paths too, on figures that the views as written pass (setup at the inputs, inv_sync_done's latest clock to output,
+# and the earliest clock to output), and a hand-off SDC that still sources the sign-off tool's procedures.
+handoff-check-broken: $(HANDOFF_CHECK_DIR)/flat_func_ff.tsv $(HANDOFF_CHECK_DIR)/view_func_ss.tsv $(HANDOFF_DIR)/mmu_ss.lib \
+    $(HANDOFF_CHECK_DIR)/flat_func_ss.tsv $(HANDOFF_DIR)/mmu.lef $(HANDOFF_DIR)/mmu_func.sdc $(HANDOFF_DIR)/mmu.v
+	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_func_ff.tsv $(HANDOFF_CHECK_DIR)/view_func_ss.tsv \
 	    > $(HANDOFF_CHECK_DIR)/broken_corner.log 2>&1; then \
 	  echo "handoff: compare_views passed the SS view against the FF database"; exit 1; fi
-	@grep -E '^FAIL  setup ' $(HANDOFF_CHECK_DIR)/broken_corner.log || \
+	@grep -m 3 -E '^FAIL  setup ' $(HANDOFF_CHECK_DIR)/broken_corner.log || \
 	  { echo "handoff: compare_views failed the SS view against the FF database for another reason"; exit 1; }
 	python3 tests/cases/slow_view_arc.py $(HANDOFF_DIR)/mmu_ss.lib $(HANDOFF_CHECK_DIR)/slow_arc_ss.lib \
 	  > $(HANDOFF_CHECK_DIR)/slow_arc.log
 	CORNER=SS VIEW_LIB=$(HANDOFF_CHECK_DIR)/slow_arc_ss.lib TIMING_OUT=$(HANDOFF_CHECK_DIR)/slow_arc_ss.tsv \
 	  $(HANDOFF_CHECK) scripts/view_timing.tcl >> $(HANDOFF_CHECK_DIR)/slow_arc.log 2>&1
-	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_ss.tsv $(HANDOFF_CHECK_DIR)/slow_arc_ss.tsv \
+	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_func_ss.tsv $(HANDOFF_CHECK_DIR)/slow_arc_ss.tsv \
 	    > $(HANDOFF_CHECK_DIR)/broken_arc.log 2>&1; then \
 	  echo "handoff: compare_views passed a view with one slow arc"; exit 1; fi
 	@grep -E '^FAIL  clock_to_output_max +inv_sync_done ' $(HANDOFF_CHECK_DIR)/broken_arc.log || \
@@ -163,13 +231,20 @@ handoff-check-broken: $(HANDOFF_CHECK_DIR)/flat_ff.tsv $(HANDOFF_CHECK_DIR)/view
 	CORNER=SS VIEW_LIB=$(HANDOFF_DIR)/mmu_ss.lib VIEW_EARLY_LIB=$(HANDOFF_DIR)/mmu_ss.lib \
 	  TIMING_OUT=$(HANDOFF_CHECK_DIR)/late_as_early_ss.tsv $(HANDOFF_CHECK) scripts/view_timing.tcl \
 	  > $(HANDOFF_CHECK_DIR)/late_as_early.log 2>&1
-	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_ss.tsv $(HANDOFF_CHECK_DIR)/late_as_early_ss.tsv \
+	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_func_ss.tsv $(HANDOFF_CHECK_DIR)/late_as_early_ss.tsv \
 	    > $(HANDOFF_CHECK_DIR)/broken_early.log 2>&1; then \
 	  echo "handoff: compare_views passed the late view read as the early one"; exit 1; fi
 	@grep -E '^kind  clock_to_output_min .* [1-9][0-9]* over 5 ps' $(HANDOFF_CHECK_DIR)/broken_early.log || \
 	  { echo "handoff: compare_views failed the late view as the early one for another reason"; exit 1; }
+	{ grep -m 1 '^source ' constraints/mmu_func.sdc; cat $(HANDOFF_DIR)/mmu_func.sdc; } > $(HANDOFF_CHECK_DIR)/sourcing.sdc
+	@if CORNER=SS SDC_FILE=$(HANDOFF_CHECK_DIR)/sourcing.sdc TIMING_OUT=$(HANDOFF_CHECK_DIR)/sourcing_ss.tsv \
+	    $(HANDOFF_STA) scripts/sdc_timing.tcl > $(HANDOFF_CHECK_DIR)/broken_sdc.log 2>&1; then \
+	  echo "handoff: sdc_timing read an SDC that sources a file"; exit 1; fi
+	@grep -E 'sdc_timing: the SDC sources ' $(HANDOFF_CHECK_DIR)/broken_sdc.log || \
+	  { echo "handoff: sdc_timing failed the sourcing SDC for another reason"; tail -n 5 $(HANDOFF_CHECK_DIR)/broken_sdc.log; \
+	    exit 1; }
 	@echo "handoff: compare_views fails a view of another corner, a view with one slow arc and the late view read as"
-	@echo "handoff: the early one, as it must"
+	@echo "handoff: the early one, and sdc_timing fails an SDC that sources a file, as they must"
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)

@@ -25,10 +25,21 @@ VIEWS = [
      "flow/handoff.tcl with HANDOFF_EARLY, write_timing_model at SS on lowest pin capacitances, and scripts/early_view.py"),
     ("mmu_ff_early.lib", "timing_ff_early",
      "flow/handoff.tcl with HANDOFF_EARLY, write_timing_model at FF on lowest pin capacitances, and scripts/early_view.py"),
+    ("mmu_shift_ss.lib", "timing_shift_ss", "flow/handoff.tcl with MODE=shift, write_timing_model at SS on mmu.spef"),
+    ("mmu_shift_ff.lib", "timing_shift_ff", "flow/handoff.tcl with MODE=shift, write_timing_model at FF on mmu.spef"),
+    ("mmu_shift_ss_early.lib", "timing_shift_ss_early",
+     "flow/handoff.tcl with MODE=shift and HANDOFF_EARLY, write_timing_model at SS on lowest pin capacitances, and "
+     "scripts/early_view.py"),
+    ("mmu_shift_ff_early.lib", "timing_shift_ff_early",
+     "flow/handoff.tcl with MODE=shift and HANDOFF_EARLY, write_timing_model at FF on lowest pin capacitances, and "
+     "scripts/early_view.py"),
     ("mmu.v", "netlist", "flow/handoff_netlist.tcl, write_verilog -remove_cells"),
     ("mmu_lvs.v", "netlist", "flow/handoff_netlist.tcl, write_verilog -include_pwr_gnd"),
+    ("mmu_func.sdc", "sdc_func",
+     "flow/handoff_sdc.tcl and scripts/plain_sdc.py, constraints/mmu_func.sdc with its budgets against a reference pin"),
+    ("mmu_shift.sdc", "sdc_shift",
+     "flow/handoff_sdc.tcl and scripts/plain_sdc.py, constraints/mmu_shift.sdc with its budgets against a reference pin"),
 ]
-CONSTRAINTS = ["mmu_func.sdc", "mmu_shift.sdc"]
 
 
 def sha256(path):
@@ -99,13 +110,10 @@ def main():
             if sha256(path) != layout_hash:
                 errors.append(f"mmu.gds differs from {args.layout}")
         views.append(entry)
-    for name in CONSTRAINTS:
+    for name in ("mmu_func.sdc", "mmu_shift.sdc"):
         path = args.dir / name
-        source = Path("constraints") / name
-        if not path.is_file() or sha256(path) != sha256(source):
-            errors.append(f"{name}: missing or not equal to {source}")
-            continue
-        views.append({"file": name, "sha256": sha256(path), "source": str(source), "written_by": "copy"})
+        if path.is_file() and ("source " in path.read_text() or "$" in path.read_text().replace("$_", "")):
+            errors.append(f"{name}: sources a file or uses a variable")
 
     # A result counts only from a sign-off run on the database that the views were written from.
     reports = []

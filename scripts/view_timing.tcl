@@ -3,8 +3,7 @@ suppress_message STA 1212
 
 set corner $::env(CORNER)
 set out $::env(TIMING_OUT)
-set inputs {miss0_req_valid miss3_req_data[17] miss4_rsp_ready miss6_req_data[90] ace_arready ace_rvalid ace_rid[2]
-  ace_rdata[100] inv_valid inv_data[3] rst_n}
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # the view with its abstract in a wrapper of its own ports, or the flat database on the hand-off's parasitics
 if {[info exists ::env(VIEW_LIB)]} {
@@ -60,10 +59,17 @@ if {[info exists ::env(VIEW_LIB)]} {
 }
 
 # The same plain constraints on both sides: no derate, uncertainty, driver or port budget, and a port delay of 0 against
-# the clock at the pin. The view's arcs then stand alone and can be compared with flat paths one for one.
-create_clock -name clk -period 1250 [get_ports clk]
+# the clock at the pin. The view's arcs then stand alone and can be compared with flat paths one for one. In shift,
+# scan_en is left free, as in the shift views, so that its paths to the scan flops and clock gates are timed.
+if {$mode eq "func"} {
+  create_clock -name clk -period 1250 [get_ports clk]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  error "view_timing: MODE $mode is neither func nor shift"
+}
 set_propagated_clock [get_clocks clk]
-set_case_analysis 0 [get_ports scan_en]
 set_load 5 [all_outputs]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
@@ -74,15 +80,13 @@ if {![info exists ::env(VIEW_LIB)]} {
   read_spef $::env(HANDOFF_DIR)/mmu.spef
 }
 
-# slack of the worst path from an input
-proc input_slack {port delay} {
-  sta::redirect_string_begin
-  report_checks -from [get_ports $port] -path_delay $delay -digits 3
-  set report [sta::redirect_string_end]
-  if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $report -> slack]} {
-    error "view_timing: no slack for $delay from $port\n$report"
+# worst slack of the paths from an input, or none where no path starts there
+proc input_slack {port side} {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return none
   }
-  return $slack
+  return [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
 
 # arrival at every output that a register drives, one line an output
@@ -109,8 +113,17 @@ proc output_arrivals {delay} {
   return $arrivals
 }
 
+# the view's supply pins have no arcs and no flat counterpart
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {$name ni {VDD VSS}} {
+    lappend inputs $name
+  }
+}
+set inputs [lsort -dictionary $inputs]
 set channel [open $out w]
-puts $channel "# corner $corner, [file tail $source]"
+puts $channel "# corner $corner, mode $mode, [file tail $source]"
 foreach port $inputs {
   puts $channel "setup\t$port\t[input_slack $port max]"
   puts $channel "hold\t$port\t[input_slack $port min]"
@@ -121,4 +134,4 @@ foreach {kind delay} {clock_to_output_max max clock_to_output_min min} {
   }
 }
 close $channel
-puts "view_timing: [llength $inputs] inputs and every timed output of [file tail $source] at $corner into $out"
+puts "view_timing: [llength $inputs] inputs and every timed output of [file tail $source] at $corner in $mode into $out"
