@@ -12,9 +12,10 @@ Both instances must be of the same revision, because the views of every revision
 Revisions
 ---------
 
-The block is delivered in three revisions. The ECOs change no pin, so the abstract, the pins' places and the mode
-constraints are the same in all three, and the SoC can move from one to another without changing its wiring. The
-netlist, the layout, the parasitics and the timing differ, and each revision is signed off on its own.
+The block is delivered in three revisions. The ECOs change no pin, so the abstract and the pins' places are the same
+in all three, and the SoC can move from one to another without changing its wiring. The netlist, the layout, the
+parasitics and the timing differ, and each revision is signed off on its own. The mode constraints differ only in the
+register that their port budgets count from (see Constraints at the top).
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,9 @@ netlist, the layout, the parasitics and the timing differ, and each revision is 
 
 Release 1.0 delivers the three revisions from one build (run record release-1). The base is signed off. The s2kill
 and rtprio revisions pass every check of their sign-off but equivalence, whose proof the sign-off command leaves
-undecided on registers outside the change, so their views are for trial integration only.
+undecided on registers outside the change, so their views are for trial integration only. Release 1.0.1 keeps the
+layouts and sign-off results of release 1.0 and adds plain mode constraints and views of mode ``shift`` to each
+revision's hand-off (run record handoff-3).
 
 The packet format and reset value of the real-time bits, and the exact set of walks that s2kill poisons, are those of
 the ECO's RTL, which the revision's own bench and sign-off cover.
@@ -72,6 +75,9 @@ writes all three. Each step runs in an OpenROAD session of its own, logged under
      - early timing models at SS and FF, read for early paths (``read_liberty -min``)
      - ``write_timing_model`` on copies of the corner's cell libraries at their lowest pin capacitances
        (``scripts/min_caps.py``), merged into the late model by ``scripts/early_view.py``
+   * - ``mmu_shift_ss.lib``, ``mmu_shift_ff.lib``, ``mmu_shift_ss_early.lib``, ``mmu_shift_ff_early.lib``
+     - the same four models in mode ``shift``, at the scan clock, with ``scan_en`` free
+     - as the models of mode ``func``, from ``mmu_shift.sdc``
    * - ``mmu.spef``
      - extracted parasitics of the block's signal nets, for every corner
      - ``extract_parasitics`` with the kit's rules
@@ -82,8 +88,8 @@ writes all three. Each step runs in an OpenROAD session of its own, logged under
      - gate-level netlist with every cell and the supply connections, for LVS
      - ``write_verilog -include_pwr_gnd``
    * - ``mmu_func.sdc``, ``mmu_shift.sdc``
-     - the block's mode constraints, unchanged
-     - copies
+     - the block's mode constraints as plain SDC, with the port budgets against a register clock pin by name
+     - ``flow/handoff_sdc.tcl`` and ``scripts/plain_sdc.py`` from ``constraints/``
    * - ``signoff/``
      - the revision's sign-off results: ``report.json`` and the reports of timing, IR and equivalence
      - copies from the sign-off output
@@ -112,7 +118,7 @@ at the pins. The VDD and VSS pins are the M9 straps, which the SoC's bumps feed 
 Timing models
 ~~~~~~~~~~~~~
 
-The Liberty views are made from mode ``func``, with ``scan_en`` held at 0 and the clock propagated through the built
+The Liberty views of mode ``func`` are made with ``scan_en`` held at 0 and the clock propagated through the built
 tree, on the parasitics of ``mmu.spef``. Each holds setup and hold arcs from ``clk`` to the inputs, clock-to-output arcs
 over the output load, and the block's clock insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of ``clk``. VDD and VSS appear as input pins without arcs. The views carry no power, and the top takes the block's power
@@ -133,9 +139,17 @@ outside the block with the late clock inside it. The top reads both views of a c
   read_liberty -corner ss -max mmu_ss.lib
   read_liberty -corner ss -min mmu_ss_early.lib
 
-The SDC that the views are made from is ``mmu_func.sdc`` without its ``set_driving_cell``. ``write_timing_model`` would
+The SDC that the views are made from is the mode's SDC without its ``set_driving_cell``. ``write_timing_model`` would
 count the driving cell into every arc, and the top, which times its own drivers into the block's pins, would then count
 it twice. The views hold no derate and no clock uncertainty, so the top applies its own to them.
+
+The views of mode ``shift`` are made in the same way from ``mmu_shift.sdc``, with ``clk`` at the scan clock's 10 ns,
+less the case analysis that holds ``scan_en`` at 1. Held at 1, ``scan_en`` would have no arc, and the top could not
+time its change between shift and capture. OpenSTA would also pass no clock edge through the clock gates (see
+Constraints at the top). With ``scan_en`` free, the shift views clock every register and carry the shift paths
+through the scan inputs, the setup and hold arcs of ``scan_en`` to the scan flops and clock gates, and the D paths of
+the functional inputs at the scan clock. The top reads them in its scan shift mode, in place of the views of mode
+``func``.
 
 ASAP7 has one RC extraction rule set, and sign-off's extractions at SS, TT and FF are equal, so one SPEF serves every
 corner. The hand-off confirms that ``mmu.spef`` equals each of them. Both views use the memories' only Liberty view,
@@ -144,39 +158,48 @@ which is typical.
 Accuracy of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check`` times 11 sampled inputs and every output that a register drives through each corner's views
-(the late view for late paths, the early view for early ones) and through the flat database on ``mmu.spef``, at the
-same corner and with the same plain constraints (port delays of 0 at the block's pins, 5 fF loads, no derate), and
-fails a difference above 5 ps. On route-10 it passes for all three revisions at both corners (run record handoff-2).
-The differences, view minus flat, are:
+``make handoff-check`` times every port through each corner's views of each mode (the late view for late paths, the
+early view for early ones) and through the flat database on ``mmu.spef``, at the same corner and with the same plain
+constraints (port delays of 0 at the block's pins, 5 fF loads, no derate, ``scan_en`` at 0 in ``func`` and free in
+``shift``). Each input gives the worst setup and hold slack of the paths that start at it, and each output the latest
+and earliest clock-to-output time. The check fails a difference above 5 ps, and a port that is timed on one side
+only. On the release-1 databases it passes for all three revisions at both corners in both modes (run record
+handoff-3). The worst differences, view minus flat, of the base are:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - SS, route-10
-     - FF, route-10
-     - SS, route-10, late view alone
-   * - setup at 11 inputs
-     - 0 ps
-     - 0 ps
-     - 0 ps
-   * - hold at 11 inputs
-     - 0 ps
-     - 0 ps
-     - 0 ps
-   * - latest clock to output, 444 outputs
-     - -1.4 to -0.3 ps
-     - -1.3 to -0.3 ps
-     - -1.4 to -0.3 ps
-   * - earliest clock to output, 444 outputs
-     - -1.3 to -0.3 ps
-     - -1.3 to -0.3 ps
-     - +13.2 to +34.5 ps, all beyond 5 ps
+   * - ports
+     - setup and hold at inputs
+     - latest clock to output
+     - earliest clock to output
+   * - miss ports (784 inputs, 384 outputs)
+     - 0.0 ps
+     - -1.4 ps
+     - -1.3 ps
+   * - ACE port (109 and 42)
+     - 0.0 ps
+     - -1.2 ps
+     - -1.2 ps
+   * - invalidate channel (67 and 2)
+     - 0.0 ps
+     - -0.7 ps
+     - -0.7 ps
+   * - ``rst_n``
+     - 0.0 ps
+     -
+     -
+   * - scan (16 inputs, 17 with ``scan_en`` in ``shift``, and 16 outputs)
+     - 0.0 ps
+     - -0.4 ps
+     - -0.4 ps
 
-The figures are those of the base. The stage-2 kill's and the real-time priority's views differ from them by at most
-0.1 ps. The last column is the late view read for early paths too, as a tool that reads one Liberty file for a corner
-would: its earliest clock-to-output times are up to 34.5 ps late, which makes hold at the top optimistic. A top that
+Each figure is the worst of SS and FF and of both modes, and the stage-2 kill's and the real-time priority's are the
+same. Ports without a timed path have none on either side. They are the reserved and unused inputs, the constant
+outputs, and ``scan_en`` in ``func``.
+
+The late view read for early paths too, as a tool that reads one Liberty file for a corner would, gives earliest
+clock-to-output times up to 34.5 ps late, which makes hold at the top optimistic (run record handoff-2). A top that
 cannot read a separate early view must time the paths out of the block flat, with ``mmu.v`` and ``mmu.spef`` read for
 each instance (``read_spef -path``), or keep a hold margin of 35 ps at SS and 20 ps at FF on them.
 
@@ -322,10 +345,54 @@ so about 0.45% of the block's share is left unused.
 Constraints at the top
 ----------------------
 
-``mmu_func.sdc`` and ``mmu_shift.sdc`` are the modes that the block is signed off in. They make ``clk`` a propagated
-clock only when ``::clock_tree_built`` is set, and they source the sign-off tool's port-budget procedures
-(``at_mean_arrival``), so they are read where that tool is installed. In mode ``shift`` the flops form 16 chains. The
-scan flops have only an inverted output, so each hop inverts the shifted data.
+``mmu_func.sdc`` and ``mmu_shift.sdc`` are the modes that the block is signed off in, written as plain SDC for the
+top's timing of the block flat on ``mmu.v`` and ``mmu.spef``. They hold the clock, its uncertainty, the derates, the
+case analysis on ``scan_en``, the port drivers and loads, and the port budgets, as signed off, in ps and fF. They name
+no file and no variable, and source nothing.
+
+The block's own constraints in ``constraints/`` count each port budget from the mean clock arrival at the registers,
+through the sign-off tool's procedure ``at_mean_arrival``, which takes the register clock pin nearest that mean as the
+budgets' ``-reference_pin``. Sign-off reads the SDC one corner a session, so it takes the nearest register of each
+corner. The hand-off SDC names one register clock pin for every corner, the one nearest the mean at SS, TT and FF
+together, chosen on each revision's database with all three corners loaded (``flow/handoff_sdc.tcl``). Its comment
+above the budgets gives the pin's distance from the mean at each corner. On the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - reference pin
+     - SS
+     - TT
+     - FF
+   * - ``func``
+     - ``context_base[377]$_DFF_P_/CLK``
+     - -0.09 ps
+     - +0.12 ps
+     - +0.10 ps
+   * - ``shift``
+     - ``port[1].miss_port.buffer_entry0[18]$_DFFE_PP_/CLK``
+     - +0.20 ps
+     - -0.18 ps
+     - -0.37 ps
+
+Each mode's pin is chosen in a session of that mode. In OpenSTA a clock gate whose enable is held at 1 passes no
+clock edge, so with ``scan_en`` held at 1 it clocks only the 7,192 registers that no clock gate drives, of 15,256
+(the block's sign-off clocks them all). The shift pin is therefore the one nearest the mean of those registers, and
+lies 0.5 to 0.7 ps early against the mean of all registers, which sign-off's budgets in mode ``shift`` count from.
+For the same reason a top that times mode ``shift`` in OpenSTA under ``mmu_shift.sdc`` leaves the registers behind
+the clock gates untimed, and with them 13 of the 16 ``scan_in`` and 11 of the 16 ``scan_out`` ports. The shift views,
+which leave ``scan_en`` free, time every register.
+
+``make handoff-check`` reads each hand-off SDC in OpenSTA on the hand-off netlist and SPEF, in a session that refuses
+to source a file and fails on a name that matches nothing, and compares every port's worst setup and hold slack at SS
+and FF with the same session under ``constraints/``. The largest difference on the three revisions is 0.908 ps,
+against the check's limit of 1 ps (run record handoff-3). It comes from the reference pin alone. OpenSTA on the
+netlist chooses another register under ``constraints/``, with the same midpoint of early and late arrival but a
+different spread, and a budget counts from the late arrival for setup and from the early one for hold.
+
+In mode ``shift`` the flops form 16 chains. The scan flops have only an inverted output, so each hop inverts the
+shifted data.
 
 Not checked
 -----------
@@ -333,8 +400,11 @@ Not checked
 - The memories have a typical Liberty view only. Every figure that rests on them is an estimate: the memories'
   timing in both views (derated by 10% in the block's sign-off, and without that derate in the views), their power
   (1.5 and 0.8 mW each) and the drop in the macro row.
-- The check of the views against flat timing samples 11 of the block's 1,036 data inputs. It times every output.
-- There is no TT view, and no view of mode ``shift``.
+- Sign-off holds ``scan_en`` by case analysis in both modes, so it times no path from ``scan_en``. Its arcs in the
+  shift views are held to the block's own flat timing by ``make handoff-check`` and have not been signed off. Timed
+  flat on the base with no input delay, its worst setup slack against the 10 ns scan clock is 9,316 ps at SS, and its
+  hold check asks it to stay 73 ps (SS) and 37 ps (FF) after the clock edge at the pin.
+- There is no TT view.
 - No top has been built or timed flat with two instances, and no SoC drop analysis has included the package and bumps.
 
 Rebuilding the views
@@ -353,8 +423,12 @@ script is newer.
    * - ``make handoff-all``
      - every revision, then ``handoff-pins``
    * - ``make handoff-check``, ``handoff-check-broken``
-     - the views against flat timing, and the same check failing a view of the other corner, a 5% slow arc and the
-       late view read for early paths
+     - the views against flat timing and the hand-off SDC against ``constraints/``, on every port of both modes at SS
+       and FF, and the same checks failing a view of the other corner, a 5% slow arc, the late view read for early
+       paths and an SDC that sources a file
+   * - ``make handoff-check-all``
+     - ``handoff-check`` of every revision, with ``HANDOFF_CHECK_JOBS`` sessions (default 6) of
+       ``HANDOFF_CHECK_THREADS`` threads (default 2) side by side
    * - ``make handoff-pins``, ``handoff-pins-broken``
      - the revisions' abstracts against the base, and the same check failing a moved pin
    * - ``HANDOFF_DB``, ``HANDOFF_GDS``

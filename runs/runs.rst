@@ -399,7 +399,7 @@ global router's, and DRC the detailed router's count.
      - +5.1 (flow's extraction, SS, after the swap stage; -8.4 after the ECO stage, -28.1 before it)
      - 0
      - +5.3 (FF, swap stage's session)
-     - no congestion report written
+     - 0 on every layer after each global routing of the stage (overflow-1, the stage rerun with the router verbose)
      - 0 from the router; 129 of its checker on the ECO stage's 162 nets
      - 86,668 cells at synthesis
      - route-9.rst
@@ -468,3 +468,44 @@ global router's, and DRC the detailed router's count.
      - 0 from the router; routing check, drc and lvs pass on all three
      - the same final DEFs as route-10 and its ECOs
      - release-1.rst
+   * - equiv-1
+     - signoff 1.6d on the release-1 ECO databases, ``--only equiv``
+     - equivalence of both ECOs tried again: OPEN, the same 2 and 6 bank registers undecided
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20.7 and 23.9 minutes; iprove stand-in proves both miters
+     - equiv-1.rst
+   * - overflow-1
+     - 56f3c6f, release-1's 4_cts.odb (route-10's)
+     - global-route stage rerun in its own folder with the router verbose, slacks equal to the flow's at every step
+     - +23.1 (global routes, SS, as release-1)
+     - not recorded
+     - +9.9 (FF, global routes after hold repair)
+     - 0 on every layer (26.10% usage after the first routing, 26.14% after setup repair)
+     - not run
+     - 27.5 minutes at 8 threads
+     - overflow-1.rst
+   * - handoff-3
+     - 56f3c6f hand-off scripts on the release-1 databases of all three revisions
+     - ``make handoff-all``, ``make handoff-check-all``: plain SDC, shift views, every port checked
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - views within 1.4 ps of flat timing on every port of both modes; hand-off SDC within 0.908 ps of
+       constraints/
+     - handoff-3.rst
+   * - ci-1
+     - 56f3c6f, two clean clones, ``bash .ci/run``
+     - placement (CI), function checks beside the flow
+     - -12.7 (placement)
+     - -477.1
+     - not run
+     - not run
+     - not run
+     - 30.0 and 28.3 minutes (32.3 and 33.3 before)
+     - ci-1.rst

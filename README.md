@@ -15,6 +15,19 @@ legend, is doc/images/mmu_place.png (`make picture`).
 
 ## Status
 
+**Release 1.0.1** is commit `56f3c6f`, with the documents and run records of the commits after it, which change no
+file that a build reads. It changes the hand-off alone. No stage of the flow from synthesis to GDS and no sign-off
+configuration changed, so the layouts, the databases and every layout and sign-off figure below are release 1.0's
+(release-1). Each revision's hand-off now holds its mode constraints as plain SDC, with the port budgets against a
+register clock pin by name and no sourced file, and timing views of mode `shift` beside those of mode `func`. `make
+handoff-check` holds every port of both modes at SS and FF to flat timing (views within 1.4 ps) and the plain SDC to
+`constraints/` in OpenSTA on the hand-off netlist (port slacks within 0.908 ps), on all three revisions
+(runs/handoff-3.rst). The global router's overflow on route-10, from the stage rerun with the router verbose, is 0
+on every layer (runs/overflow-1.rst). `make ci` now runs the function checks beside the flow, and passed on clean
+clones of `56f3c6f` in 30.0 and 28.3 minutes (runs/ci-1.rst). The ECOs' equivalence check, run again on the
+release-1 databases, leaves the same registers undecided (runs/equiv-1.rst), so the stage-2 kill and the real-time
+priority are still not signed off.
+
 **Release 1.0.** One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `3daa6b8` rebuilt every stage
 from the frozen RTL and both functional ECOs, and ran the sign-off command with its release bars on each revision
 (runs/release-1.rst). The base is signed off: `SIGNOFF PASS mmu: 28 passed`, with every own check of the project
@@ -70,7 +83,7 @@ The commit after them changes documents and run records only.
 | insertion and skew at FF | reported | 217.1 ps and 60.8 ps | `make clock-report` in signoff-5 |
 | clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (38.6 ps from the mean, clock slew 56.2 ps) | signoff-5 |
 | slew, capacitance and fanout | Liberty's and the SDC's limits | pass | signoff-5 |
-| global routing overflow | none | no congestion report written | route-9 |
+| global routing overflow | none | 0 on M1 to M7 (max H / max V / total 0 / 0 / 0) after each global routing of the stage | overflow-1 (route-10's stage rerun, router verbose) |
 | detailed routing | no violation | none: 0 from the router, and sign-off's routing check passes | route-9, route-10, signoff-5 |
 | DRC, rules beyond a stock block's | none | none on 173 of 861 windows | signoff-5 |
 | LVS | no short or open | no short, no open | signoff-5 |
@@ -78,7 +91,8 @@ The commit after them changes documents and run records only.
 | power | reported | 89.3 mW | signoff-5 |
 | SLVT share | at most 32% | 7,794 of 113,338 cells (6.9%) | `make vt-share` in signoff-5 |
 | parasitics | every loaded net extracted | pass | signoff-5 |
-| hand-off timing views against flat timing | within 5 ps | within 1.4 ps at SS and FF on all three revisions (910 figures each), with the early views read for early paths | `make handoff-check`, handoff-2 |
+| hand-off timing views against flat timing | within 5 ps | within 1.4 ps on every port (2,960 figures a mode and corner) in modes `func` and `shift` at SS and FF on all three revisions, with the early views read for early paths | `make handoff-check`, handoff-3 |
+| hand-off SDC against `constraints/` | every port's slack within 1 ps, read in OpenSTA without the sign-off tool's file | within 0.908 ps (3,060 port slacks a mode and corner) at SS and FF on all three revisions | `make handoff-check`, handoff-3 |
 | stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 155 cells (17 of them buffers of long new nets); setup +8.4 ps, hold +6.6 ps; slew, routing, DRC, LVS, frozen and every other check pass; open: equivalence, 2 registers that the check leaves undecided at its conflict limit (a "tool:" row), which the stand-in proves | signoff-5 |
 | real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 269 cells (41 flops, 20 buffers of long new nets); setup +7.9 ps, hold +6.3 ps; slew, routing, DRC, LVS, frozen, clocks and every other check pass; open: equivalence, 6 registers that the check leaves undecided (a "tool:" row), which the stand-in proves | signoff-5 |
 
@@ -116,16 +130,31 @@ a reason from a report, a review finding or a failing test, and each is named in
   registers, so their function checks run only after `make eco-NAME`.
 - Equivalence of both ECOs (a pending row whose reason starts with "tool:"). Sign-off's check leaves bank registers
   outside the change undecided (the banks' `hit_attr`, 2 on the stage-2 kill and 6 on the real-time priority, in
-  signoff-5, in a run of the check alone on the same databases, and in release-1), since its ABC script stops at 50,000
-  conflicts (`&fraig -x -C 50000; &sat -a -z -C 50000` in its log), where the base's proof decides them all. ABC's own
-  `iprove` proves the miter that the check wrote (`equiv/abc.aig` in its folder) unsatisfiable, with every output ORed
-  into one, in seconds. `make eco-equiv-miter-NAME` does that as the stand-in, and `make eco-equiv-miter-broken-NAME`
-  shows it failing a miter with a satisfiable output (tests/cases/sat_miter.blif). The stand-in solves the check's own
+  signoff-5, in a run of the check alone on the same databases, in release-1, and in runs of the check alone on the
+  release-1 databases, runs/equiv-1.rst), since its ABC script stops at 50,000 conflicts (`&fraig -x -C 50000; &sat
+  -a -z -C 50000` in its log), where the base's proof decides them all. ABC's own `iprove` proves the miter that the
+  check wrote (`equiv/abc.aig` in its folder) unsatisfiable, with every output ORed into one, in seconds. `make
+  eco-equiv-miter-NAME` does that as the stand-in, and `make eco-equiv-miter-broken-NAME` shows it failing a miter
+  with a satisfiable output (tests/cases/sat_miter.blif). The stand-in solves the check's own
   miter; it does not build one of its own. The item stays open until the command decides it, and the release bars
   count it as a failure.
 - Hand-off views of the stage-2 kill and the real-time priority are for trial integration only, since neither is
   signed off. On the release build their hand-off leaves the manifest incomplete, because the release bars turn the
   open equivalence item into an error (runs/release-1.rst).
+- `make ci` takes 30.0 and 28.3 minutes on clean clones, against the aim of 20 (runs/ci-1.rst). The placement stage
+  alone takes 21 to 22 minutes (global placement 9 to 10, repair 11 to 12) and the power grid 5, one after the
+  other, and both are stages of the frozen flow, which this release may not change. The flow repeats exactly only at
+  its fixed thread count of 8, so more threads could give CI another placement than the delivered one.
+- Sign-off times no path from `scan_en`, which both modes hold by case analysis. Its arcs in the hand-off's shift
+  views are held to flat timing by `make handoff-check` alone (doc/integration.rst, Not checked).
+- In OpenSTA, a clock gate whose enable is held at 1 passes no clock edge, so under the plain `mmu_shift.sdc` OpenSTA
+  clocks only the 7,192 ungated registers of 15,256 (sign-off clocks them all). The SDC check in mode `shift` therefore
+  leaves 13 `scan_in` and 11 `scan_out` ports untimed on both sides, and the shift SDC's reference pin lies 0.5 to
+  0.7 ps early against the mean of all registers (runs/handoff-3.rst).
+- The hand-off SDC agrees with `constraints/` within 0.908 ps at worst (the stage-2 kill at SS), close to the
+  check's limit of 1 ps. OpenSTA on the netlist chooses another reference register under `constraints/`, with the
+  same midpoint of early and late clock arrival but a different spread; a pin chosen by its late and early arrival
+  too would leave more margin (runs/handoff-3.rst).
 - Clock skew of 77.0 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
 - The walk cache's VDD M8 straps no longer run on to the feed strap beside it; the drop stays at 1.56%, in bank 1.
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
@@ -148,7 +177,7 @@ and take cell models from the kit's Liberty through Yosys.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check (also on a broken copy, which must fail) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database beside the floorplan and scan check (also on a broken copy, which must fail) |
 | `make signoff` | the base: every stage to GDS as its inputs require, then `signoff run signoff/mmu.toml` with the project's own checks below (`make signoff-base`) beside each functional ECO on the base's routed database (`make eco-signoff-NAME`); it ends in "signed off" only if every revision gives SIGNOFF PASS and passes its own checks; `SIGNOFF_FLAGS=--release` runs each revision's sign-off with the command's release bars |
 | `make bench` | the bench runs of design.json in Verilator, outside sign-off |
 | `make model` | the two Murphi models |
@@ -159,7 +188,9 @@ and take cell models from the kit's Liberty through Yosys.
 | `make vt-share`, `make vt-share-broken` | share of SLVT cells (at most 32%), and the same on a copy with every cell swapped to SLVT, which must fail |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make power-sources` | the bump feed points of signoff/mmu_power.toml, which every sign-off configuration includes, from the built power grid |
-| `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty with an early view of each, SPEF, netlists, SDC) with the revision's sign-off results and a manifest, into build/handoff/REVISION; `make handoff-check` compares the Liberty views with flat timing |
+| `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty of modes `func` and `shift` with an early view of each, SPEF, netlists, plain SDC of each mode) with the revision's sign-off results and a manifest, into build/handoff/REVISION |
+| `make handoff-check`, `make handoff-check-broken`, `make handoff-check-all` | every port of both modes at SS and FF: the Liberty views against flat timing (5 ps) and the plain SDC against `constraints/` in OpenSTA on the hand-off netlist (1 ps); the broken cases must fail; `-all` runs both on every revision |
+| `make global-route-overflow` | the global-route stage rerun on the built clock tree in build/overflow with the router verbose, for its overflow table, held to the flow's slacks at every step |
 | `make eco-tree-NAME`, `make eco-NAME` | a functional ECO (s2kill, rtprio): the patched copy of the frozen tree, its synthesis, and the ECO on the base's routed database into build/eco/NAME, with the count of cells added and moved |
 | `make eco-equiv-miter-NAME`, `make eco-equiv-miter-broken-NAME` | the stand-in for the ECO's equivalence item: ABC's iprove on the miter that the ECO's sign-off wrote, with every output ORed into one, and the same on a satisfiable miter, which must fail; part of `make eco-signoff-NAME` |
 | `make picture` | the placement picture of the README |
