@@ -153,8 +153,9 @@ a reason from a report, a review finding or a failing test, and each is named in
   0.7 ps early against the mean of all registers (runs/handoff-3.rst).
 - The hand-off SDC agrees with `constraints/` within 0.908 ps at worst (the stage-2 kill at SS), close to the
   check's limit of 1 ps. OpenSTA on the netlist chooses another reference register under `constraints/`, with the
-  same midpoint of early and late clock arrival but a different spread; a pin chosen by its late and early arrival
-  too would leave more margin (runs/handoff-3.rst).
+  same midpoint of early and late clock arrival but a different spread. The hand-off's one pin for every corner lies
+  up to 0.56 ps from the mean late arrival at SS; only an SDC for each corner would remove that part
+  (runs/handoff-3.rst).
 - Clock skew of 77.0 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
 - The walk cache's VDD M8 straps no longer run on to the feed strap beside it; the drop stays at 1.56%, in bank 1.
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
