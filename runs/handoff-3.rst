@@ -122,8 +122,9 @@ the late arrival for ``-max`` and from the early one for ``-min``, and the two p
 The hand-off pin's late arrival is 281.374 ps, 0.907 ps earlier. The margin to the 1 ps limit is therefore small.
 Both pins add to it. A trial on the base that ranked the registers by their early and late arrivals at the three
 corners, not by the midpoint, chose the same two hand-off pins, whose early and late arrivals lie within 0.56 ps of
-the means of all registers (``func``, late arrival at SS 0.56 ps early). The register that OpenSTA chooses under
-``constraints/`` on the netlist adds the rest, and the hand-off cannot choose it. Only a hand-off SDC for each corner would bring the first part near zero.
+the registers' means (in ``func`` the late arrival at SS is 0.56 ps early). The register that OpenSTA chooses under
+``constraints/`` on the netlist adds the rest, and the hand-off cannot choose it. Only a hand-off SDC for each corner
+would bring the first part near zero.
 
 The untimed ports are the reserved and unused inputs and the constant outputs that the sign-off configuration lists,
 and ``scan_en``, which both modes hold by case analysis: 109 ports in ``func``. In ``shift`` they also include 13 of
