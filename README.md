@@ -59,8 +59,10 @@ routed database with the same in-place routing, and the ECO flow drives each new
 BUFx12f next to its driver (runs/eco-5.rst). Every check of sign-off passes on both but equivalence, which stays open
 on a pending row whose reason starts with "tool:" (Open, below).
 
-`make ci` (`.ci/run`, empty HOME) passed on clean clones of `3daa6b8` in 32.3 minutes and of `d9e58b3` in 33.3 minutes.
-The commit after them changes documents and run records only.
+For release 1.0, `make ci` (`.ci/run`, empty HOME) passed on clean clones of `3daa6b8` in 32.3 minutes and of
+`d9e58b3` in 33.3 minutes, and the commit after them changed documents and run records only. For release 1.0.1 it
+passed on two clean clones of `56f3c6f` in 30.0 and 28.3 minutes (runs/ci-1.rst), and the commits after it change
+documents and run records only.
 
 | target | limit | measured | run |
 |---|---|---|---|
