@@ -359,3 +359,70 @@ epoch. The results come from the patched tree of ``eco/s2kill.patch`` (``make ec
        in the base. The interface states the cost.
      - ``+test=sync +s2kill``, the sweep sends 15 by-IPA invalidates, each with two walks started around its end,
        passes
+
+Spare cells
+-----------
+
+Rows X1 to X7 were found by working a fix of 50 gates and 8 flops through the specification's "Spare cells" in each
+unit (walkers, banks, both crossbars, invalidate engine, walk-cache control, miss ports, dispatcher, ACE port and
+contexts), on release-1's placement with the spare groups of the first plan (16 gates and 2 flops a group) inserted
+by ``flow/spares.tcl`` and legalized, before the flow run. A fix was placed at each compact cluster of 60 cells of a
+unit, and the spares within reach of it were counted. The plan was then changed as the rows say. The covering figures
+come from ``make check-floorplan`` on the placement of the run that carries the changed plan (runs/place-11.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - X1. A fix of 50 gates and 8 flops at any cluster of any unit finds at most 32 gates and 4 flops within 30 um,
+       and the median logic cell has 32 and 4. The eighth flop lies a median 40 um away, and the spares that such a
+       fix takes span a median 61 um, so most fixes would need a net longer than the unbuffered 60 um.
+     - serious
+     - The fix rule is stated at 60 um: from every logic cell at least 50 spare gates and 8 spare flops lie within
+       60 um, and a net between two spares of a fix farther apart than that takes a spare ``BUFx4``. The group grows to
+       17 gates and 3 flops (2.0% of the logic cells). Groups four times as large would meet the 30 um reach but take
+       5.3% of the cell area, against the plan's 1 to 2% of the cells.
+     - ``make check-floorplan``, "50 spare gates and 8 flops within 60 um of every logic cell"; on the trial
+       placement of the first plan it fails (48 gates and 6 flops at the north-east corner)
+   * - X2. The same fix in all eight walkers, whose state machines lie within x 241 to 344 um and y 174 to 192 um,
+       needs 400 gates and 64 flops, where 250 gates and 32 flops of the first plan lie within 60 um. A fix to the
+       four banks' request registers (all near x 217 to 227 um, y 47 um) or two fixes side by side in the invalidate
+       engine and port 7 also run short within 60 um.
+     - serious
+     - No fix: spares for every replicated change would pass 2% of the cells several times over. The specification
+       states that a change repeated in every instance is sized as all the instances together, and takes spares from
+       farther away with buffers or is made as an all-layer change.
+     - no run can check it until such a change is known
+   * - X3. In the trial placement the spare flops are in no scan chain (scan input open, output open), against the
+       plan's chains of up to 970 flops.
+     - serious
+     - The trial inserted the spares after the chains were stitched. The flow inserts them after global placement and
+       before the stitching, so the spare flops join the chains by location.
+     - ``make check-floorplan``, "16 chains from scan_in to scan_out, every scan flop in one" and "spare inputs tied,
+       outputs open, flops clocked and in the chains"
+   * - X4. Within 30 um of a cell lie a median 4 XOR or XNOR and 4 flops, so a 16-bit compare or an 8-bit counter does
+       not fit. 57% of the netlist's gates (OA211, AO21, OA21, AND2 and others) have no single spare of their own kind.
+     - minor
+     - A second ``XNOR2x1`` and a third flop in each group. Gates of other kinds are built from two spares (a NAND2
+       and an inverter for an AND2), because more kinds in every group would pass 2% of the cells.
+     - ``make check-floorplan``, "86 spare groups, each of the planned kinds"
+   * - X5. A spare driving 60 um costs 78 to 85 ps at SS, more than the 60 ps by which placement may miss, and a fix
+       through three or four spares in series costs 240 to 340 ps.
+     - minor
+     - No fix: the cost follows from the grid. The specification states the cost of a spare on a path, so that a fix
+       goes where the path has that slack.
+     - no run can check it until a fix is known
+   * - X6. A unit is not always in one place: walker 0's state machine lies at x 206 to 258 um and its stage-2 base
+       register at x 301 to 385 um, so a fix that joins them spans about 130 um whatever the spares.
+     - minor
+     - No fix: such a net takes a spare buffer as a repeater, as X1 states for nets between spares.
+     - no run can check it until a fix is known
+   * - X7. The specification gave a group as 9.67 um of row and 2.61 um2, where the cells of the first plan add up to
+       9.07 um and 2.45 um2.
+     - minor
+     - The figures were recomputed from the cells' widths for the changed group: 11.07 um of row and 2.99 um2.
+     - the specification's table of spare totals, against ``make check-floorplan``'s count by kind

@@ -1297,6 +1297,108 @@ At placement the worst slow-corner path must be within about 60 ps of met, with 
 uncertainty in. LVT is the default threshold. SLVT is used on critical paths for at most 32% of cells, with an aim of
 25%, and RVT can be used for leakage.
 
+Spare cells
+-----------
+
+The base carries spare cells so that a fix found after its masks are made can be taken on the metal layers alone. A
+spare is a standard cell with every input tied low and every output open. A metal change cuts the tie at the pins it
+needs and wires the cell into the logic. The spares serve a fix in any unit, so they are spread over the whole
+standard-cell area in groups that are all alike.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - inverter, two drives
+     - ``INVx1``, ``INVx2``
+     - 2, 1
+   * - buffer, two drives
+     - ``BUFx2``, ``BUFx4``
+     - 1, 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - AOI and OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - XOR and XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1, 2
+   * - 2:1 mux
+     - ``AO22x1``, with a spare ``INVx1`` on the select
+     - 1
+   * - flop
+     - ``SDFHx1``
+     - 3
+   * - tie
+     - ``TIELOx1``, driving every tied input of the group
+     - 1
+
+All are LVT. The kit has no mux cell, so the group's ``AO22x1`` and one of its inverters make one. The second XNOR
+serves equality compares, which most fixes of a tag or VMID match need. A group holds 17 gates, 3 flops and a tie
+cell, 11.07 um of row (2.99 um2).
+
+A new net must not need a buffer. A spare of drive 1 at SS, with 40 ps input slew, drives 60 um of routed wire
+(12.5 fF with its load pins, at the 0.191 fF/um that the flow's wire estimate uses) in 78 to 85 ps with an output slew
+of 147 to 154 ps, which is 7% of the 1,250 ps period. A fix joins spares to the logic it changes and to one another.
+If every spare that it takes lies within 30 um of that logic, no two of them are more than 60 um apart, so the groups
+sit on a grid that puts a group centre within 30 um of every point:
+
+- in each band above and below the macro row, two rows at a quarter and three quarters of the band's height, with 14
+  columns spread evenly over the core's width (28.1 um apart);
+- in the macro row, in each of the eight channels and in the strip east of the row, three groups at a sixth, a half
+  and five sixths of the row's height, in one column in a channel and two in the strip.
+
+That gives 56 groups in the bands and 30 in the macro row, 86 in all. From any point of the standard-cell area the
+nearest group centre is at most 29 um away, measured as routed (x plus y). A group spreads by up to about 4 um about
+its centre once legalized, so the nearest spare of each kind lies within 32 um of every logic cell.
+
+.. list-table:: Spare totals
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - groups
+     - 86
+   * - spare gates, flops
+     - 1,462, 258
+   * - tie cells
+     - 86
+   * - spares against the 86,192 logic cells of the synthesized netlist
+     - 2.0%
+   * - area of spares and ties
+     - 257 um2, 1.5% of the placed cell area and 0.33% of the core
+
+A 30 um reach holds only about two groups, so a larger fix draws on more of them. A fix of 50 gates and 8 flops in
+one unit finds its cells within 60 um of its logic: from every logic cell at least 50 spare gates and 8 spare flops lie
+that close, and the fewest are found at the core's corners. Its nets from the logic to a spare then stay within the
+unbuffered length. A net between two of its spares that lie on opposite sides of the logic can reach 120 um, and
+takes one of the spare ``BUFx4`` cells as a repeater. Each spare on a path adds about 80 ps at SS, so a fix through
+several spares in series must go where the path has that slack.
+
+A change that repeats in every instance of a unit is as large as all the instances together. The eight walkers'
+state machines share about 100 um of the north band, so the same fix in all eight walkers needs about eight times the
+spares that lie within 60 um of them. Such a change takes spares from farther away, with buffers, or is made as an
+all-layer change.
+
+The spares go in at placement, after global placement and before the chains are stitched. The macro halos, the pin
+edges and the stitching rule stay as they are, and the floorplan's starting utilization stays at 46.8%. Each spare
+gate and tie cell is marked do-not-touch, so that repair neither resizes nor removes it, and each tie net too. The
+flops are not marked, because the clock tree and hold repair must be able to reach their clock and scan pins. They
+drive the next flop of their chain, so no repair removes them.
+
+A spare flop's clock pin is on ``clk`` before the clock tree, so the tree takes it into the leaf cluster beside it,
+and a metal change that uses it adds no clock cell. Its data input is tied. It also sits in a scan chain, stitched by
+location like every other flop, with its scan enable on the nearest branch of the ``scan_en`` tree. A flop that a
+change takes into use is then already scanned, and the change only cuts the data input from the tie and joins the
+output to the logic, which keeps full scan without restitching a chain. The 258 flops lengthen the 16 chains from 954
+to at most 970 flops.
+
+Every spare is named ``spare_GG_KIND_N`` (group GG, ``KIND`` the cell in lower case, N its index in the group), and
+the group's tie cell and tie net are ``spare_GG_tie``. Any check can list the spares by the prefix ``spare_``.
+
 Clock tree
 ----------
 
