@@ -129,6 +129,23 @@ set place_padding 1
 set port_buffer BUFx2_ASAP7_75t_L
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFLQ* DFFASR* DHL* DLL* SDFL*}
 set setup_margin_ps 0
+# Spare cells in groups, each input tied low by the group's tie cell and each output open. A group centre lies within
+# 30 um of every point of the standard-cell area, so that two spares that a fix takes near its logic are at most the
+# 60 um apart that a spare of drive 1 drives unbuffered at SS.
+set spare_prefix spare
+set spare_pitch 30.0
+set spare_suffix _ASAP7_75t_L
+set spare_kinds {
+  INVx1 2 INVx2 1 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 2
+  AO22x1 1 SDFHx1 3
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+# two rows of 14 in the bands, and three heights in the eight channels and the east strip, which takes two columns
+set spare_group_count 86
+set spare_reach 32.0
+set spare_fix_reach 60.0
+set spare_fix_gates 50
+set spare_fix_flops 8
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 

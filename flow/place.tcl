@@ -31,6 +31,8 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
   -pad_right $place_padding -keep_resize_below_overflow 0
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
+source flow/spares.tcl
+
 # scan chains by location: bands from south to north, each a loop that leaves and returns at the west edge
 # SDFH has only QN, so every hop inverts the shifted data. Test patterns must allow for it.
 set flops {}
@@ -132,12 +134,16 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 >> $report_dir/place_paths.txt
 
 set counts {}
+set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
     dict incr counts macros
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     dict incr counts taps
+  } elseif {[string match ${spare_prefix}_* [$inst getName]]} {
+    dict incr counts spares
   } else {
     dict incr counts cells
     regexp {_ASAP7_75t_(\w+)$} [$master getName] -> tag
@@ -146,6 +152,8 @@ foreach inst [$block getInsts] {
 }
 set report [open $report_dir/place_area.txt w]
 puts $report [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
+set core [$block getCoreArea]
+puts $report [format "utilization_pct %.2f" [expr {100 * $used / ([$core dx] * double([$core dy]))}]]
 dict for {key value} $counts {
   puts $report "$key $value"
 }

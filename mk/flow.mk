@@ -2,7 +2,8 @@
 #   synth       flow/synth.tcl      synth.v, reports/synth_stat.txt
 #   floorplan   flow/floorplan.tcl  1_floorplan.odb (flops swapped for scan flops), reports/floorplan.txt
 #   pdn         flow/pdn.tcl        2_pdn.odb
-#   place       flow/place.tcl      3_place.odb (chains stitched, repaired at SS), reports/place_*.txt
+#   place       flow/place.tcl      3_place.odb (spares added by flow/spares.tcl, chains stitched, repaired at SS),
+#                                   reports/place_*.txt
 #   cts         flow/cts.tcl        4_cts.odb, reports/cts_*.txt
 #   global-route flow/global_route.tcl 5_1_global_route_setup.odb (setup repaired), reports/route_congestion.rpt
 #                flow/route_hold.tcl   5_1_global_route.odb (hold repaired), reports/global_route_timing.txt
@@ -39,7 +40,7 @@ flow_hash_synth = $(call flow_files_hash,$(FLOW_RTL_FILES) flow/synth.tcl flow/a
 flow_hash_floorplan = $(call flow_files_hash,flow/floorplan.tcl) $(call flow_config_hash,floorplan|scan) \
   $(flow_openroad_version)
 flow_hash_pdn = $(call flow_files_hash,flow/pdn.tcl) $(call flow_config_hash,power grid) $(flow_openroad_version)
-flow_hash_place = $(call flow_files_hash,flow/place.tcl constraints/mmu_func.sdc) \
+flow_hash_place = $(call flow_files_hash,flow/place.tcl flow/spares.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,scan|placement|routing) $(flow_openroad_version)
 flow_hash_cts = $(call flow_files_hash,flow/cts.tcl flow/timing.tcl constraints/mmu_func.sdc) \
   $(call flow_config_hash,placement|clock tree|routing) $(flow_openroad_version)
@@ -71,7 +72,7 @@ define flow_sdc_matches
 endef
 
 .PHONY: synth floorplan pdn place cts global-route route eco swap finish gds ci-place signoff-early global-route-overflow check-floorplan \
-  check-floorplan-broken clock-report clock-report-broken vt-share vt-share-broken \
+  check-floorplan-broken check-floorplan-spares-broken clock-report clock-report-broken vt-share vt-share-broken \
   power-sources unit-size clean-flow FORCE
 
 $(FLOW_DIR)/stamps/%.sha256: FORCE
@@ -164,10 +165,26 @@ check-floorplan-broken: place
 	    cat $(FLOW_DIR)/logs/check_floorplan_broken.log; exit 1; }
 	@echo "flow: check_floorplan fails the turned macro, as it must"
 
+# and a spare group taken out
+check-floorplan-spares-broken: place
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_OPENROAD) tests/cases/remove_spare_group.tcl > $(FLOW_DIR)/logs/remove_spare_group.log 2>&1
+	@if PLACED_DB=$(FLOW_DIR)/broken/spares.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/logs/check_floorplan_spares_broken.log 2>&1; then \
+	  echo "flow: check_floorplan passed a missing spare group"; exit 1; fi
+	@grep -q '^FAIL  [0-9]* spare groups, each of the planned kinds: [0-9]* groups$$' \
+	    $(FLOW_DIR)/logs/check_floorplan_spares_broken.log && \
+	  grep -q '^FAIL  a spare of each kind within ' $(FLOW_DIR)/logs/check_floorplan_spares_broken.log || \
+	  { echo "flow: check_floorplan failed the missing spare group for another reason"; \
+	    grep -E '^(FAIL|remove)' $(FLOW_DIR)/logs/check_floorplan_spares_broken.log; exit 1; }
+	@grep '^remove_spare_group:' $(FLOW_DIR)/logs/remove_spare_group.log
+	@echo "flow: check_floorplan fails a missing spare group, as it must"
+
 # the early sign-off beside the floorplan checks, which take one thread each
 ci-place: place
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-early check-floorplan check-floorplan-broken || exit 1; \
+	$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-early check-floorplan check-floorplan-broken \
+	  check-floorplan-spares-broken || exit 1; \
 	echo "ci: checks of the placed design took $$(( $$(date +%s) - start )) s"
 
 # insertion and skew at SS (held to the limits) and FF, one corner a session

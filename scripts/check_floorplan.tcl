@@ -447,5 +447,219 @@ foreach inst [$block getInsts] {
 result "scan_en drives every scan flop and clock gate" [expr {![llength $bad]}] \
   "[llength $bad] not, e.g. [lrange $bad 0 2]"
 
+# spare cells
+set spare_masters {}
+foreach {kind count} $spare_kinds {
+  dict set spare_masters $kind$spare_suffix $count
+}
+dict set spare_masters $spare_tie 1
+set spare_groups {}
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [regexp {^(DECAP|FILLER)} $master_name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[regexp "^${spare_prefix}_(\[0-9\]+)_" [$inst getName] -> group]} {
+    dict lappend spare_groups [scan $group %d] [list $inst $master_name $x $y]
+  } else {
+    lappend logic [list $x $y]
+  }
+}
+
+set bad {}
+set totals {}
+dict for {group members} $spare_groups {
+  set found {}
+  foreach member $members {
+    dict incr found [lindex $member 1]
+    dict incr totals [lindex $member 1]
+  }
+  dict for {master count} $spare_masters {
+    set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    if {$have != $count} {
+      lappend bad "group $group has $have $master"
+    }
+  }
+  foreach master [dict keys $found] {
+    if {![dict exists $spare_masters $master]} {
+      lappend bad "group $group has a $master"
+    }
+  }
+}
+set group_count [dict size $spare_groups]
+if {$group_count != $spare_group_count} {
+  lappend bad "$group_count groups"
+}
+result "$spare_group_count spare groups, each of the planned kinds" [expr {![llength $bad]}] [join [lrange $bad 0 5] ", "]
+puts "      spares by kind: [join [lmap master [dict keys $spare_masters] {
+  string cat $master " " [expr {[dict exists $totals $master] ? [dict get $totals $master] : 0}]
+}] {, }]"
+
+# ties, open outputs, do-not-touch, clock and chains
+set clock_net [[$block findBTerm clk] getNet]
+set bad {}
+dict for {group members} $spare_groups {
+  set tie_net ""
+  foreach member $members {
+    set inst [lindex $member 0]
+    if {[lindex $member 1] eq $spare_tie} {
+      set tie_net [[$inst findITerm L] getNet]
+    }
+  }
+  if {$tie_net eq "" || $tie_net eq "NULL" || ![$tie_net isDoNotTouch]} {
+    lappend bad "group $group has no do-not-touch tie net"
+    continue
+  }
+  foreach iterm [$tie_net getITerms] {
+    if {![string match [format "%s_%02d_*" $spare_prefix $group] [[$iterm getInst] getName]]} {
+      lappend bad "[$tie_net getName] reaches [[$iterm getInst] getName]"
+    }
+  }
+  foreach member $members {
+    set inst [lindex $member 0]
+    if {![string match SDFH* [lindex $member 1]] && ![$inst isDoNotTouch]} {
+      lappend bad "[$inst getName] not do-not-touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        # a flop's output goes on along its chain only
+        if {[lindex $member 1] eq $spare_tie || $net eq "NULL"} {
+          continue
+        }
+        foreach load [buffered_loads $net] {
+          if {[string match *BTerm* $load]} {
+            set chained [string match scan_out* [$load getName]]
+            set reached [$load getName]
+          } else {
+            set chained [expr {[[$load getMTerm] getName] eq "SI" && [string match SDFH* [lindex $member 1]]}]
+            set reached "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+          if {!$chained} {
+            lappend bad "[$inst getName]/$pin drives $reached"
+          }
+        }
+      } elseif {$pin eq "CLK"} {
+        if {$net ne $clock_net} {
+          lappend bad "[$inst getName]/CLK not on clk"
+        }
+      } elseif {$pin eq "SI"} {
+        if {![dict exists $scan_flops [$inst getName]] || ![dict get $scan_flops [$inst getName]]} {
+          lappend bad "[$inst getName] in no chain"
+        }
+      } elseif {$pin eq "SE"} {
+        if {![dict exists $enabled "[$inst getName]/SE"]} {
+          lappend bad "[$inst getName]/SE not on scan_en"
+        }
+      } elseif {$net ne $tie_net} {
+        lappend bad "[$inst getName]/$pin not tied"
+      }
+    }
+  }
+}
+result "spare inputs tied, outputs open, flops clocked and in the chains, gates and ties do-not-touch" [expr {![llength $bad]}] \
+  "[llength $bad] faults, e.g. [join [lrange $bad 0 4] {, }]"
+
+# reach: the nearest spare of each kind from every logic cell, as routed (x plus y)
+set centres {}
+set spread 0
+dict for {group members} $spare_groups {
+  set cx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
+  foreach member $members {
+    set spread [expr {max($spread, abs([lindex $member 2] - $cx) + abs([lindex $member 3] - $cy))}]
+  }
+  lappend centres $group $cx $cy
+}
+set worst {}
+foreach master [dict keys $spare_masters] {
+  dict set worst $master {0 {}}
+}
+# and the spare gates and flops within the reach of a whole fix
+set fix_reach [expr {round($spare_fix_reach * $dbu)}]
+set fewest {}
+foreach point $logic {
+  lassign $point x y
+  set nearest {}
+  set distances {}
+  foreach {group cx cy} $centres {
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    lappend distances $group $distance
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set best {}
+  set gates 0
+  set flops 0
+  foreach {group distance} $distances {
+    if {$distance > $nearest + 2 * $spread && $distance > $fix_reach + $spread} {
+      continue
+    }
+    foreach member [dict get $spare_groups $group] {
+      lassign $member inst master sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {![dict exists $best $master] || $distance < [dict get $best $master]} {
+        dict set best $master $distance
+      }
+      if {$distance <= $fix_reach && $master ne $spare_tie} {
+        if {[string match SDFH* $master]} {
+          incr flops
+        } else {
+          incr gates
+        }
+      }
+    }
+  }
+  dict for {master distance} $best {
+    if {$distance > [lindex [dict get $worst $master] 0]} {
+      dict set worst $master [list $distance $point]
+    }
+  }
+  if {![dict exists $fewest gates] || $gates < [lindex [dict get $fewest gates] 0]} {
+    dict set fewest gates [list $gates $point]
+  }
+  if {![dict exists $fewest flops] || $flops < [lindex [dict get $fewest flops] 0]} {
+    dict set fewest flops [list $flops $point]
+  }
+}
+set reach [expr {round($spare_reach * $dbu)}]
+set bad {}
+set farthest 0
+dict for {master entry} $worst {
+  lassign $entry distance point
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $reach} {
+    lappend bad [format "%s %.1f um from the cell at %.1f %.1f" $master [microns $distance] \
+      {*}[lmap value $point {microns $value}]]
+  }
+}
+result "a spare of each kind within $spare_reach um of every logic cell" [expr {![llength $bad] && $group_count}] \
+  [join [lrange $bad 0 4] ", "]
+puts [format "      farthest %.1f um over %d logic cells, groups spread %.1f um about their centres" \
+  [microns $farthest] [llength $logic] [microns $spread]]
+set bad {}
+set figures {}
+foreach {kind need} [list gates $spare_fix_gates flops $spare_fix_flops] {
+  lassign [expr {[dict exists $fewest $kind] ? [dict get $fewest $kind] : {0 {0 0}}}] have point
+  set figure [format "%d %s from the cell at %.1f %.1f" $have $kind {*}[lmap value $point {microns $value}]]
+  lappend figures $figure
+  if {$have < $need} {
+    lappend bad $figure
+  }
+}
+result "$spare_fix_gates spare gates and $spare_fix_flops flops within $spare_fix_reach um of every logic cell" \
+  [expr {![llength $bad]}] [join $bad ", "]
+puts "      fewest: [join $figures {, }]"
+
 puts "$passed passed, $failed failed, $open open"
 exit [expr {$failed > 0}]
