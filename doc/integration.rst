@@ -90,6 +90,9 @@ writes all three. Each step runs in an OpenROAD session of its own, logged under
    * - ``mmu_func.sdc``, ``mmu_shift.sdc``
      - the block's mode constraints as plain SDC, with the port budgets against a register clock pin by name
      - ``flow/handoff_sdc.tcl`` and ``scripts/plain_sdc.py`` from ``constraints/``
+   * - ``mmu_spares.csv``
+     - the spare cells, with their places and what drives their inputs (see Spare cells)
+     - ``flow/handoff_spares.tcl``
    * - ``signoff/``
      - the revision's sign-off results: ``report.json`` and the reports of timing, IR and equivalence
      - copies from the sign-off output
@@ -341,6 +344,35 @@ top's share is what is left of the SoC's limit, and covers the drop from its sup
 the pads and their vias down to M9. Where the SoC's limit is sign-off's default bar of 5%, the top may add at most 3%
 at each instance's pads. The block's sign-off measured 1.56% on VDD and 1.55% on VSS on route-10 (runs/signoff-5.rst),
 so about 0.45% of the block's share is left unused.
+
+Spare cells
+-----------
+
+From release 1.1 the base holds 86 groups of spare cells for a later change on the metal layers alone (MMU block
+specification, section "Spare cells"). Every spare is named ``spare_GG_KIND_N``, and each group's tie cell and tie net
+are ``spare_GG_tie``. The ECO revisions carry the same spares, since they are made on the base's layout. ``make
+handoff`` lists every spare of a revision in ``mmu_spares.csv``, one row a cell, from the revision's final database.
+
+.. list-table:: Columns of ``mmu_spares.csv``
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``name``, ``master``, ``group``
+     - instance, cell and group number
+   * - ``x_um``, ``y_um``, ``orient``
+     - lower-left corner of the cell in the block's coordinates, and its orientation
+   * - ``inputs``
+     - each input pin with what drives it: the group's ``TIELOx1`` for a gate's inputs and a flop's data input, the
+       clock tree's leaf buffer for a flop's clock, a ``scan_en`` buffer for its scan enable, and the flop or buffer
+       before it in its chain for its scan input
+   * - ``outputs``
+     - each output pin, ``open`` for a gate, and the number of loads for a flop, whose output goes on along its chain
+
+The spares appear in ``mmu.v`` and ``mmu_lvs.v`` like any other cell. Their outputs are open, so they add no timing
+arc to the views. A metal change cuts a tie at the pins that it needs and joins the spare to the logic. A flop taken
+into use is already clocked and in its chain, so the change cuts its data input from the tie and joins its output to
+the logic, which keeps the chain whole.
 
 Constraints at the top
 ----------------------

@@ -16,7 +16,7 @@ HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_P
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mmu.gds mmu.lef mmu_ss.lib mmu_ff.lib mmu_ss_early.lib mmu_ff_early.lib \
   mmu_shift_ss.lib mmu_shift_ff.lib mmu_shift_ss_early.lib mmu_shift_ff_early.lib mmu.spef mmu.v mmu_lvs.v mmu_func.sdc \
-  mmu_shift.sdc)
+  mmu_shift.sdc mmu_spares.csv)
 
 # run one session: log under logs/, the log's tail on failure, and the database it read
 define handoff_run
@@ -88,6 +88,11 @@ $(HANDOFF_DIR)/mmu.lef: $(HANDOFF_DIR)/stamps/database.sha256 flow/handoff_abstr
 
 $(HANDOFF_DIR)/mmu.v $(HANDOFF_DIR)/mmu_lvs.v &: $(HANDOFF_DIR)/stamps/database.sha256 flow/handoff_netlist.tcl
 	$(call handoff_run,netlist,$(HANDOFF_OPENROAD) flow/handoff_netlist.tcl)
+
+# spare cells for a later metal change
+$(HANDOFF_DIR)/mmu_spares.csv: $(HANDOFF_DIR)/stamps/database.sha256 flow/handoff_spares.tcl
+	$(call handoff_run,spares,$(HANDOFF_OPENROAD) flow/handoff_spares.tcl)
+	@grep '^handoff: ' $(HANDOFF_DIR)/logs/spares.log
 
 # parasitics and timing
 $(HANDOFF_DIR)/mmu.spef: $(HANDOFF_DIR)/stamps/database.sha256 flow/handoff_spef.tcl

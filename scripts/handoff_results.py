@@ -39,6 +39,7 @@ VIEWS = [
      "flow/handoff_sdc.tcl and scripts/plain_sdc.py, constraints/mmu_func.sdc with its budgets against a reference pin"),
     ("mmu_shift.sdc", "sdc_shift",
      "flow/handoff_sdc.tcl and scripts/plain_sdc.py, constraints/mmu_shift.sdc with its budgets against a reference pin"),
+    ("mmu_spares.csv", "spares", "flow/handoff_spares.tcl, every spare cell with its place and the drivers of its inputs"),
 ]
 
 
