@@ -37,7 +37,7 @@ define handoff_stamp
 endef
 
 .PHONY: handoff handoff-all handoff-revision handoff-views handoff-pins handoff-pins-broken handoff-check \
-  handoff-check-broken clean-handoff
+  handoff-check-broken handoff-check-broken-gates clean-handoff
 
 handoff: $(HANDOFF_DIR)/manifest.json
 
@@ -184,7 +184,8 @@ $(foreach check,$(HANDOFF_CHECKS),$(eval $(call handoff_check_rules,$(word 1,$(s
   2,$(subst _, ,$(check))))))
 
 # every port of each mode and corner: the views within 5 ps of flat timing, the hand-off SDC within 1 ps of
-# constraints/; the summary of each comparison, with its first ten failing ports
+# constraints/, with every register clocked and every scan port timed on both sides; the summary of each comparison,
+# with its first ten failing ports
 handoff-check: $(foreach check,$(HANDOFF_CHECKS),$(foreach side,flat view sdc constraints,$(HANDOFF_CHECK_DIR)/$(side)_$(check).tsv))
 	@failed=0; for check in $(HANDOFF_CHECKS); do \
 	  for compare in views sdc; do \
@@ -195,7 +196,7 @@ handoff-check: $(foreach check,$(HANDOFF_CHECKS),$(foreach side,flat view sdc co
 	    python3 scripts/compare_$$compare.py $(foreach side,1 2,$(HANDOFF_CHECK_DIR)/$$(echo $$sides | cut -d ' ' -f $(side))_$$check.tsv) \
 	      > $$result || failed=1; \
 	    grep -E '^FAIL  [a-z]' $$result | head -n 10; \
-	    grep -E '^(flat|view|constraints|hand-off|kind|group|PASS|FAIL  [0-9])' $$result; \
+	    grep -E '^(flat|view|constraints|hand-off|clocks|scan|kind|group|PASS|FAIL  [0-9])' $$result; \
 	  done; \
 	done; exit $$failed
 
@@ -204,15 +205,16 @@ handoff-check-all:
 	@failed=""; for revision in $(HANDOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory -k -j $(HANDOFF_CHECK_JOBS) handoff-check handoff-check-broken REVISION=$$revision \
 	    > $(HANDOFF_ROOT)/check_$$revision.log 2>&1 || failed="$$failed $$revision"; \
-	  grep -E '^(handoff-check|handoff: |kind|group|PASS|FAIL)' $(HANDOFF_ROOT)/check_$$revision.log; \
+	  grep -E '^(handoff-check|handoff: |clocks|scan|kind|group|PASS|FAIL)' $(HANDOFF_ROOT)/check_$$revision.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi
 HANDOFF_CHECK_JOBS ?= 6
 
 # The check must fail the FF database against the SS view, a view with one arc 5% slow, the late view read for early
 # paths too, on figures that the views as written pass (setup at the inputs, inv_sync_done's latest clock to output,
-# and the earliest clock to output), and a hand-off SDC that still sources the sign-off tool's procedures.
-handoff-check-broken: $(HANDOFF_CHECK_DIR)/flat_func_ff.tsv $(HANDOFF_CHECK_DIR)/view_func_ss.tsv $(HANDOFF_DIR)/mmu_ss.lib \
+# and the earliest clock to output), a hand-off SDC that still sources the sign-off tool's procedures, and a shift SDC
+# without its don't care on the clock gates.
+handoff-check-broken: handoff-check-broken-gates $(HANDOFF_CHECK_DIR)/flat_func_ff.tsv $(HANDOFF_CHECK_DIR)/view_func_ss.tsv $(HANDOFF_DIR)/mmu_ss.lib \
     $(HANDOFF_CHECK_DIR)/flat_func_ss.tsv $(HANDOFF_DIR)/mmu.lef $(HANDOFF_DIR)/mmu_func.sdc $(HANDOFF_DIR)/mmu.v
 	@if python3 scripts/compare_views.py $(HANDOFF_CHECK_DIR)/flat_func_ff.tsv $(HANDOFF_CHECK_DIR)/view_func_ss.tsv \
 	    > $(HANDOFF_CHECK_DIR)/broken_corner.log 2>&1; then \
@@ -245,6 +247,23 @@ handoff-check-broken: $(HANDOFF_CHECK_DIR)/flat_func_ff.tsv $(HANDOFF_CHECK_DIR)
 	    exit 1; }
 	@echo "handoff: compare_views fails a view of another corner, a view with one slow arc and the late view read as"
 	@echo "handoff: the early one, and sdc_timing fails an SDC that sources a file, as they must"
+
+# Without its set_logic_dc, the shift SDC leaves the registers behind the clock gates unclocked in OpenSTA, and with
+# them most scan ports.
+handoff-check-broken-gates: $(HANDOFF_DIR)/mmu_shift.sdc $(HANDOFF_CHECK_DIR)/constraints_shift_ss.tsv $(HANDOFF_DIR)/mmu.v \
+    $(HANDOFF_DIR)/mmu.spef scripts/sdc_timing.tcl scripts/compare_sdc.py
+	@grep -q '^set_logic_dc ' $< || { echo "handoff: $< holds no set_logic_dc"; exit 1; }
+	sed '/^set_logic_dc /,/^}]$$/d' $< > $(HANDOFF_CHECK_DIR)/gates_held.sdc
+	CORNER=SS SDC_FILE=$(HANDOFF_CHECK_DIR)/gates_held.sdc TIMING_OUT=$(HANDOFF_CHECK_DIR)/gates_held_ss.tsv \
+	  $(HANDOFF_STA) scripts/sdc_timing.tcl > $(HANDOFF_CHECK_DIR)/gates_held_ss.log 2>&1
+	@if python3 scripts/compare_sdc.py $(HANDOFF_CHECK_DIR)/constraints_shift_ss.tsv $(HANDOFF_CHECK_DIR)/gates_held_ss.tsv \
+	    > $(HANDOFF_CHECK_DIR)/broken_gates.log 2>&1; then \
+	  echo "handoff: compare_sdc passed a shift SDC without the clock gates' don't care"; exit 1; fi
+	@grep -E '^(clocks|scan) +hand-off ' $(HANDOFF_CHECK_DIR)/broken_gates.log
+	@grep -E '^FAIL  hand-off: [1-9][0-9]* registers and ' $(HANDOFF_CHECK_DIR)/broken_gates.log && \
+	  grep -E '^FAIL  hand-off: scan_(in|out) ports untimed' $(HANDOFF_CHECK_DIR)/broken_gates.log || \
+	  { echo "handoff: compare_sdc failed the shift SDC without don't care for another reason"; exit 1; }
+	@echo "handoff: compare_sdc fails a shift SDC that leaves the clock gates' test enables at 1, as it must"
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)

@@ -6,9 +6,43 @@ set corner $::env(CORNER)
 set sdc $::env(SDC_FILE)
 set out $::env(TIMING_OUT)
 
+# The block's own constraints are read as its sign-off times them, with each clock gate's falling-only CLK to GCLK
+# arc made unconditional. While that arc's condition (ENA + !ENA*SE) is 1, OpenSTA disables the gate's unconditional
+# arc, and a gate held open would pass no rising edge.
+proc open_gates {lib folder} {
+  set channel [open $lib]
+  if {[file extension $lib] eq ".gz"} {
+    zlib push gunzip $channel
+  }
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {clock_gating_integrated_cell\s*:} $text]
+  if {!$gates} {
+    return $lib
+  }
+  set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$mended != $gates} {
+    error "sdc_timing: $lib has $gates clock gates, and $mended of their falling-only arcs were found"
+  }
+  set copy $folder/[file rootname [file tail $lib]].lib
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
 # the hand-off netlist and parasitics, as the top reads them
-foreach lib [concat [corner_libs $corner] $macro_libs] {
+set libs [concat [corner_libs $corner] $macro_libs]
+if {[info exists ::env(SDC_HELPER)]} {
+  set folder $out.libs
+  file mkdir $folder
+  set libs [lmap lib $libs { open_gates $lib $folder }]
+}
+foreach lib $libs {
   read_liberty $lib
+}
+if {[info exists ::env(SDC_HELPER)]} {
+  file delete -force $folder
 }
 read_verilog $dir/mmu.v
 link_design mmu
@@ -44,12 +78,56 @@ proc port_slack {port side} {
   return [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
 
+# registers and memories that see their active clock edge
+proc active_edge {vertex} {
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $active
+}
+
+proc clocked {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [active_edge $vertex]
+  if {$edge eq ""} {
+    return 0
+  }
+  set paths [$vertex path_iterator $edge max]
+  set found 0
+  while {[$paths has_next]} {
+    if {[regexp {\(clock (prop|ideal)\)} [[$paths next] tag]]} {
+      set found 1
+    }
+  }
+  $paths finish
+  return $found
+}
+
+sta::worst_slack_cmd max
+set count {registers 0 memories 0 registers_clocked 0 memories_clocked 0}
+foreach pin [all_registers -clock_pins] {
+  set kind [expr {[get_property [$pin instance] ref_name] in $macro_masters ? "memories" : "registers"}]
+  dict incr count $kind
+  if {[clocked $pin]} {
+    dict incr count ${kind}_clocked
+  }
+}
+
 set ports [lsort -dictionary [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]]
 set channel [open $out w]
-puts $channel "# corner $corner, [file tail $sdc] on [file tail $dir]/mmu.v"
+puts $channel [format "# corner %s, %s on %s/mmu.v, %d of %d registers and %d of %d memories clocked" $corner \
+  [file tail $sdc] [file tail $dir] [dict get $count registers_clocked] [dict get $count registers] \
+  [dict get $count memories_clocked] [dict get $count memories]]
 foreach port $ports {
   puts $channel "setup\t$port\t[port_slack $port max]"
   puts $channel "hold\t$port\t[port_slack $port min]"
 }
 close $channel
-puts "sdc_timing: [llength $ports] ports of [file tail $dir]/mmu.v at $corner under [file tail $sdc] into $out"
+puts "sdc_timing: [llength $ports] ports of [file tail $dir]/mmu.v at $corner under [file tail $sdc] into $out,\
+  [dict get $count registers_clocked] of [dict get $count registers] registers clocked"
