@@ -72,6 +72,7 @@ file mkdir [file dirname $held_file]
 set channel [open $held_file w]
 puts $channel [join $held \n]
 close $channel
+set first [lindex [array names ::clock_arrival::chosen $clock,*] 0]
 if {[llength $held]} {
   set_logic_dc [get_pins $held]
   array unset ::clock_arrival::chosen
@@ -111,3 +112,10 @@ puts "handoff: $mode: $note"
 
 exec python3 scripts/plain_sdc.py constraints/mmu_$mode.sdc $out/mmu_$mode.sdc --clock $clock --reference $reference \
   --note $note --held-open $held_file
+
+# The SDC as it would be without the don't care, with the pin chosen among the registers that OpenSTA then clocks.
+# The check must fail it.
+if {[llength $held]} {
+  exec python3 scripts/plain_sdc.py constraints/mmu_$mode.sdc $out/logs/mmu_${mode}_gates_held.sdc --clock $clock \
+    --reference [string range $first [string length $clock,] end]
+}

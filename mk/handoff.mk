@@ -249,12 +249,15 @@ handoff-check-broken: handoff-check-broken-gates $(HANDOFF_CHECK_DIR)/flat_func_
 	@echo "handoff: the early one, and sdc_timing fails an SDC that sources a file, as they must"
 
 # Without its set_logic_dc, the shift SDC leaves the registers behind the clock gates unclocked in OpenSTA, and with
-# them most scan ports.
+# them most scan ports. flow/handoff_sdc.tcl writes that SDC beside the hand-off one, with its reference pin chosen
+# among the registers still clocked.
 handoff-check-broken-gates: $(HANDOFF_DIR)/mmu_shift.sdc $(HANDOFF_CHECK_DIR)/constraints_shift_ss.tsv $(HANDOFF_DIR)/mmu.v \
     $(HANDOFF_DIR)/mmu.spef scripts/sdc_timing.tcl scripts/compare_sdc.py
 	@grep -q '^set_logic_dc ' $< || { echo "handoff: $< holds no set_logic_dc"; exit 1; }
-	sed '/^set_logic_dc /,/^}]$$/d' $< > $(HANDOFF_CHECK_DIR)/gates_held.sdc
-	CORNER=SS SDC_FILE=$(HANDOFF_CHECK_DIR)/gates_held.sdc TIMING_OUT=$(HANDOFF_CHECK_DIR)/gates_held_ss.tsv \
+	@test $(HANDOFF_DIR)/logs/mmu_shift_gates_held.sdc -nt $(HANDOFF_DIR)/logs/held_open_shift.txt || \
+	  { echo "handoff: no $(HANDOFF_DIR)/logs/mmu_shift_gates_held.sdc written with $<"; exit 1; }
+	! grep -q '^set_logic_dc ' $(HANDOFF_DIR)/logs/mmu_shift_gates_held.sdc
+	CORNER=SS SDC_FILE=$(HANDOFF_DIR)/logs/mmu_shift_gates_held.sdc TIMING_OUT=$(HANDOFF_CHECK_DIR)/gates_held_ss.tsv \
 	  $(HANDOFF_STA) scripts/sdc_timing.tcl > $(HANDOFF_CHECK_DIR)/gates_held_ss.log 2>&1
 	@if python3 scripts/compare_sdc.py $(HANDOFF_CHECK_DIR)/constraints_shift_ss.tsv $(HANDOFF_CHECK_DIR)/gates_held_ss.tsv \
 	    > $(HANDOFF_CHECK_DIR)/broken_gates.log 2>&1; then \
