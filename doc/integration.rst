@@ -371,28 +371,75 @@ above the budgets gives the pin's distance from the mean at each corner. On the 
      - +0.12 ps
      - +0.10 ps
    * - ``shift``
-     - ``port[1].miss_port.buffer_entry0[18]$_DFFE_PP_/CLK``
-     - +0.20 ps
-     - -0.18 ps
-     - -0.37 ps
+     - ``context_base[377]$_DFF_P_/CLK``
+     - -0.09 ps
+     - +0.12 ps
+     - +0.10 ps
 
-Each mode's pin is chosen in a session of that mode. In OpenSTA a clock gate whose enable is held at 1 passes no
-clock edge, so with ``scan_en`` held at 1 it clocks only the 7,192 registers that no clock gate drives, of 15,256
-(the block's sign-off clocks them all). The shift pin is therefore the one nearest the mean of those registers, and
-lies 0.5 to 0.7 ps early against the mean of all registers, which sign-off's budgets in mode ``shift`` count from.
-For the same reason a top that times mode ``shift`` in OpenSTA under ``mmu_shift.sdc`` leaves the registers behind
-the clock gates untimed, and with them 13 of the 16 ``scan_in`` and 11 of the 16 ``scan_out`` ports. The shift views,
-which leave ``scan_en`` free, time every register.
-
-``make handoff-check`` reads each hand-off SDC in OpenSTA on the hand-off netlist and SPEF, in a session that refuses
-to source a file and fails on a name that matches nothing, and compares every port's worst setup and hold slack at SS
-and FF with the same session under ``constraints/``. The largest difference on the three revisions is 0.908 ps,
-against the check's limit of 1 ps (run record handoff-3). It comes from the reference pin alone. OpenSTA on the
-netlist chooses another register under ``constraints/``, with the same midpoint of early and late arrival but a
-different spread, and a budget counts from the late arrival for setup and from the early one for hold.
+Each mode's pin is chosen in a session of that mode with every register clocked, so both modes take the same pin.
 
 In mode ``shift`` the flops form 16 chains. The scan flops have only an inverted output, so each hop inverts the
 shifted data.
+
+Clock gates in mode shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test enable (SE) of every clock gate is driven from ``scan_en``. The gate's cell (ICG) has three arcs from CLK to
+GCLK: an unconditional one for both edges, and two for the falling edge only, under the conditions ``ENA + !ENA*SE``
+and ``!ENA*!SE``. OpenSTA disables an unconditional arc while a conditional arc between the same pins evaluates to 1.
+With ``scan_en`` held at 1, the first condition is 1 whatever ENA is, so the gate passes only the falling edge and the
+registers behind it see no clock. Under the case analysis alone, OpenSTA clocks 7,192 of the 15,256 registers of the
+base, and 13 of the 16 ``scan_in`` and 11 of the 16 ``scan_out`` ports have no timed path. ``report_disabled_edges``
+gives for each gate::
+
+  bank[0].tlb_bank.pipeline_gate.gate CLK GCLK constant SE=1
+  bank[0].tlb_bank.pipeline_gate.gate CLK GCLK when: !ENA*!SE constant SE=1
+
+``mmu_shift.sdc`` therefore sets the SE pins that the case analysis holds at 1 to don't care (``set_logic_dc``), with
+the pins listed by name right after the case analysis. The gates' unconditional arc then stays enabled and OpenSTA
+clocks every register, while ``scan_en`` still holds every scan flop on its scan input. The gates are open in shift
+whatever their enable, and the don't care only keeps SE out of the arcs' conditions. OpenSTA warns once for each pin
+(STA-1521) that the propagated value 1 differs from the don't care. ``flow/handoff_sdc.tcl`` finds the pins on each
+revision's database: every pin at 1 that disables a clock gate's unconditional arc while a conditional arc between the
+same pins passes. The list holds the SE pins of all 749 clock gates on each revision, and ``mmu_func.sdc`` needs
+none. The block's sign-off reads the falling-only arc without its condition, and also clocks every register in mode
+``shift``.
+
+Note that with SE as don't care, OpenSTA applies both the unconditional setup and hold checks of ENA and those that the
+cell library gives for SE at 0. Sign-off applies only the first. The port slacks agree within the check's tolerance
+(below), but a gate's own enable check can read tighter under the hand-off SDC than in sign-off.
+
+Check of the hand-off SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads each hand-off SDC in OpenSTA on the hand-off netlist and SPEF, in a session that refuses
+to source a file and fails on a name that matches nothing, and compares every port's worst setup and hold slack at SS
+and FF with a second session under ``constraints/``. The second session reads ``constraints/`` as the block's sign-off
+does, with the sign-off tool's procedures and with the clock gates' falling-only arc unconditional (in copies of the
+sequential cell libraries), so that it clocks every register without any don't care. It is therefore independent of
+the fix that it checks. Both sessions count the registers and memories that see their active clock edge, and the scan
+ports with a timed setup and hold path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the comparison fails
+     - limit
+   * - a port slack that differs between the two sessions
+     - 1 ps
+   * - a port timed in one session only
+     - none
+   * - a register or memory without its clock edge, in either session
+     - none
+   * - a ``scan_in`` or ``scan_out`` port without a timed setup and hold path, in either session
+     - none
+
+The largest difference on the three revisions is 0.908 ps in ``func`` and 0.907 ps in ``shift``, against the limit of
+1 ps (run record handoff-4). It comes from the reference pin alone. OpenSTA on the netlist chooses another register
+under ``constraints/``, with the same midpoint of early and late arrival but a different spread, and a budget counts
+from the late arrival for setup and from the early one for hold. ``make handoff-check-broken`` includes the shift SDC
+without its ``set_logic_dc``, which the comparison fails on every revision. Under it OpenSTA clocks 7,192 of the
+base's 15,256 registers, and 13 ``scan_in`` and 11 ``scan_out`` ports have no timed path.
 
 Not checked
 -----------
@@ -405,6 +452,9 @@ Not checked
   flat on the base with no input delay, its worst setup slack against the 10 ns scan clock is 9,316 ps at SS, and its
   hold check asks it to stay 73 ps (SS) and 37 ps (FF) after the clock edge at the pin.
 - There is no TT view.
+- No sign-off run has read the hand-off ``mmu_shift.sdc``. Its ``set_logic_dc`` is an exception in the sign-off tool's
+  terms, with its reason written right above it as the tool asks. The tool's own sessions mend the clock gates in
+  their cell libraries and need no don't care.
 - No top has been built or timed flat with two instances, and no SoC drop analysis has included the package and bumps.
 
 Rebuilding the views
@@ -425,7 +475,9 @@ script is newer.
    * - ``make handoff-check``, ``handoff-check-broken``
      - the views against flat timing and the hand-off SDC against ``constraints/``, on every port of both modes at SS
        and FF, and the same checks failing a view of the other corner, a 5% slow arc, the late view read for early
-       paths and an SDC that sources a file
+       paths, an SDC that sources a file and a shift SDC without the clock gates' don't care
+   * - ``make handoff-check-broken-gates``
+     - the last of these alone
    * - ``make handoff-check-all``
      - ``handoff-check`` of every revision, with ``HANDOFF_CHECK_JOBS`` sessions (default 6) of
        ``HANDOFF_CHECK_THREADS`` threads (default 2) side by side
