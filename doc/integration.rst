@@ -349,9 +349,9 @@ Spare cells
 -----------
 
 From release 1.1 the base holds 86 groups of spare cells for a later change on the metal layers alone (MMU block
-specification, section "Spare cells"). Every spare is named ``spare_GG_KIND_N``, and each group's tie cell and tie net
-are ``spare_GG_tie``. The ECO revisions carry the same spares, since they are made on the base's layout. ``make
-handoff`` lists every spare of a revision in ``mmu_spares.csv``, one row a cell, from the revision's final database.
+specification, section "Spare cells"). Every spare is named ``spare_GG_KIND_N``, each group's tie cell is
+``spare_GG_tie`` and its tie net ``spare_GG_low``. The ECO revisions carry the same spares, since they are made on the
+base's layout. ``make handoff`` lists every spare of a revision in ``mmu_spares.csv``, one row a cell, from the revision's final database.
 
 .. list-table:: Columns of ``mmu_spares.csv``
    :header-rows: 1

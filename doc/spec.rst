@@ -1397,7 +1397,7 @@ output to the logic, which keeps full scan without restitching a chain. The 258 
 to at most 970 flops.
 
 Every spare is named ``spare_GG_KIND_N`` (group GG, ``KIND`` the cell in lower case, N its index in the group), and
-the group's tie cell and tie net are ``spare_GG_tie``. Any check can list the spares by the prefix ``spare_``.
+the group's tie cell is ``spare_GG_tie`` and its tie net ``spare_GG_low``. Any check can list the spares by the prefix ``spare_``.
 
 Clock tree
 ----------

@@ -110,7 +110,8 @@ foreach centre $centres {
   lassign $centre cx cy
   set prefix [format "%s_%02d" $spare_prefix $group]
   set tie [odb::dbInst_create $block $tie_master "${prefix}_tie"]
-  set tie_net [odb::dbNet_create $block "${prefix}_tie"]
+  # A cell and a net of one name made read_spef take the net's nodes (spare_73_tie:61) for pins of the cell.
+  set tie_net [odb::dbNet_create $block "${prefix}_low"]
   [$tie findITerm L] connect $tie_net
   foreach iterm [$tie getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {

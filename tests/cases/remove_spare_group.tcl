@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 # every cell of that group and its tie net
-set tie_net [$block findNet "${spare_prefix}_${chosen}_tie"]
+set tie_net [[[$block findInst "${spare_prefix}_${chosen}_tie"] findITerm L] getNet]
 $tie_net setDoNotTouch 0
 set removed 0
 foreach inst [$block getInsts] {
