@@ -21,6 +21,7 @@ UNITS = [
     ("clock tree", (0, 0, 0)),
     ("repair buffers", (170, 170, 170)),
     ("other", (225, 225, 225)),
+    ("spare cells", (230, 0, 200)),
 ]
 MACRO = (90, 90, 90)
 
@@ -73,6 +74,8 @@ for cell in cells:
     name, master = cell[0], cell[1]
     if master.startswith(("TAPCELL", "FILL", "DECAP")) or name.startswith("PHY_EDGE"):
         cell[5] = "skip"
+    elif name.startswith("spare_"):
+        cell[5] = "spare cells"
     elif master.startswith("ICG") or CLOCK_NAMES.match(name):
         cell[5] = "clock tree"
     elif REPAIR_NAMES.match(name):
@@ -203,9 +206,14 @@ def text(left, top, words):
 
 colours = dict(UNITS)
 for cell in cells:
-    if cell[5] == "skip":
+    if cell[5] in ("skip", "spare cells"):
         continue
     draw(cell[2], MACRO if cell[1].startswith("fakeram") else colours[cell[5]])
+# spares on top, each grown by half a micron so that a group shows at this scale
+for cell in cells:
+    if cell[5] == "spare cells":
+        grow = units_per_um // 2
+        draw((cell[2][0] - grow, cell[2][1] - grow, cell[2][2] + grow, cell[2][3] + grow), colours["spare cells"])
 fill(0, block_height, width, block_height + 1, (0, 0, 0))
 
 for number, (label, colour) in enumerate(entries):
