@@ -8,6 +8,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} {
     set master [$db findMaster $twin]
     if {$master ne "NULL"} {
+      # spare cells are do-not-touch, which bars a swap
+      $inst setDoNotTouch 0
       $inst swapMaster $master
       incr swapped
     }
