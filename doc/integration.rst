@@ -348,8 +348,9 @@ so about 0.45% of the block's share is left unused.
 Spare cells
 -----------
 
-From release 1.1 the base holds 86 groups of spare cells for a later change on the metal layers alone (MMU block
-specification, section "Spare cells"). Every spare is named ``spare_GG_KIND_N``, each group's tie cell is
+The base from commit ``23380a4`` on holds 86 groups of spare cells for a later change on the metal layers alone
+(MMU block specification, section "Spare cells"). That base is not signed off yet (run record route-12), so the
+delivered layouts of release 1.0.1 hold no spares. Every spare is named ``spare_GG_KIND_N``, each group's tie cell is
 ``spare_GG_tie`` and its tie net ``spare_GG_low``. The ECO revisions carry the same spares, since they are made on the
 base's layout. ``make handoff`` lists every spare of a revision in ``mmu_spares.csv``, one row a cell, from the revision's final database.
 

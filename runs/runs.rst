@@ -509,3 +509,73 @@ global router's, and DRC the detailed router's count.
      - not run
      - 30.0 and 28.3 minutes (32.3 and 33.3 before)
      - ci-1.rst
+   * - place-9
+     - a1dc291 before the fix, release-1's power grid
+     - stopped at the stitching of the chains: spare flops marked do-not-touch (ODB-0369)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - place-11.rst
+   * - place-10
+     - a1dc291 before the fix, release-1's power grid
+     - stopped at placement's supply check: global_connect skips do-not-touch cells (3,096 pins)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - place-11.rst
+   * - place-11
+     - a1dc291, release-1's power grid
+     - placement with 86 spare groups; 28 of 28 floorplan checks
+     - -28.1
+     - -832.2
+     - not run
+     - not run
+     - not run
+     - 40,370 with macros (utilization 51.07%)
+     - place-11.rst
+   * - ci-2
+     - a1dc291, clean clone, ``bash .ci/run``
+     - placement (CI), beside route-11's detailed routing
+     - -28.1 (placement)
+     - -832.2
+     - not run
+     - not run
+     - not run
+     - 31.0 minutes
+     - ci-2.rst
+   * - handoff-4
+     - shift SDC scripts of 833ef4f on the release-1 databases of all three revisions
+     - hand-off shift SDC with the clock gates' test enables as don't care, SDC check of every register and scan port
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - every register clocked and all 32 scan ports timed; scan ports within 0.907 ps of constraints/
+     - handoff-4.rst
+   * - route-11
+     - a1dc291 (place-11's placement)
+     - stopped after detailed routing on the route stage's name check (spare cell and tie net of one name)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - route-12.rst
+   * - route-12
+     - 23380a4, clean clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS and base sign-off: SIGNOFF FAIL on slack and record, 26 checks passed
+     - -17.1 (extracted, SS; -35.2 after detailed routing)
+     - -55.4 (7 endpoints)
+     - +5.1 (FF)
+     - not measured (global routing not verbose)
+     - 0
+     - 17,411
+     - route-12.rst

@@ -8,12 +8,40 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![layout](doc/images/mmu_layout.png)
 
-The picture is the finished block of run `route-10` (the frozen RTL through the whole flow, ECO and swap stages
-included): wire density of M2 to M7 (darker where more wire runs, tinted by layer) around the row of 18 macros, drawn
-by `make layout-picture`'s script from the final DEF. The placement picture of place-8, coloured by unit with a
-legend, is doc/images/mmu_place.png (`make picture`).
+The picture is the finished base with spare cells of run `route-12` (the frozen RTL through the whole flow of commit
+`23380a4`, which is not signed off yet, see Status): wire density of M2 to M7 (darker where more wire runs, tinted by
+layer) around the row of 18 macros, drawn by `make layout-picture`'s script from the final DEF. The placement picture
+of the same run, coloured by unit with a legend and with the 86 spare groups on top, is doc/images/mmu_place.png
+(`make picture`).
 
 ## Status
+
+**Release 1.1 is not made yet.** It puts spare cells into the base for a later change on the metal layers alone.
+The specification has a section "Spare cells" (86 groups of 17 gates, 3 scan flops and a tie cell, on a grid that
+puts a group within 30 um of every point, 1,720 spares or 2.0% of the logic cells), reviewed against a fix of 50
+gates and 8 flops in each unit before the run (doc/design_review.rst, rows X1 to X7). The placement stage inserts the
+groups with `flow/spares.tcl` after global placement (place-11), `make check-floorplan` counts them, checks their
+ties, chains and reach and fails a copy with a group removed, and the hand-off lists them in `mmu_spares.csv`. The
+hand-off's `mmu_shift.sdc` now clocks every register in plain OpenSTA and times every scan port (runs/handoff-4.rst,
+on release-1's databases). The run meant as the release, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of commit `23380a4` (route-12), passes every check of sign-off on the base but setup: -17.1 ps at SS on 7 endpoints
+from the banks to the dispatcher's miss buffer, after the ECO stage, with the record check failing on the same figure
+(runs/route-12.rst). Of the project's own checks, all passed (clock report, SLVT share, floorplan and spare check,
+scan shift through 16 chains of up to 970 flops) but the broken case of the SLVT check, whose generator the spares'
+do-not-touch mark stopped; it is fixed in commit `e9cf724`. Both rows stand in signoff/pending. Release 1.0.1 stays the delivered design, and its layouts and
+figures (release-1) are those of the table below. The functional ECOs were not rebuilt on the new base.
+
+| figure (base) | release-1 | route-12 (spare cells) | change |
+|---|---|---|---|
+| placed cells (taps and fill aside) | 113,519 | 115,198 | +1,679 (1,806 spares and ties) |
+| cell area | 17,159 um2 | 17,411 um2 | +252 um2 (+1.5%) |
+| placed utilization (cells, taps, macros) at placement | 50.74% | 51.07% | +0.33 points |
+| leakage power (sign-off's corner) | 2.637 mW | 2.638 mW | +0.001 mW |
+| total power on the workload | 89.27 mW | 89.51 mW | +0.24 mW (clock +0.14) |
+| setup at SS, hold at FF | +8.5 ps, +6.3 ps | -17.1 ps, +5.1 ps | -25.6 ps, -1.2 ps |
+| clock insertion and skew at SS (`make clock-report`) | 299.4 ps, 77.0 ps | 292.4 ps, 74.7 ps | -7.0 ps, -2.3 ps |
+| static IR drop | 1.555% | 1.556% | +0.001 points |
+| routing, DRC, LVS, IR, power, equivalence, function checks | pass | pass | |
 
 **Release 1.0.1** is commit `56f3c6f`, with the documents and run records of the commits after it, which change no
 file that a build reads. It changes the hand-off alone. No stage of the flow from synthesis to GDS and no sign-off
@@ -94,7 +122,7 @@ documents and run records only.
 | SLVT share | at most 32% | 7,794 of 113,338 cells (6.9%) | `make vt-share` in signoff-5 |
 | parasitics | every loaded net extracted | pass | signoff-5 |
 | hand-off timing views against flat timing | within 5 ps | within 1.4 ps on every port (2,960 figures a mode and corner) in modes `func` and `shift` at SS and FF on all three revisions, with the early views read for early paths | `make handoff-check`, handoff-3 |
-| hand-off SDC against `constraints/` | every port's slack within 1 ps, read in OpenSTA without the sign-off tool's file | within 0.908 ps (3,060 port slacks a mode and corner) at SS and FF on all three revisions | `make handoff-check`, handoff-3 |
+| hand-off SDC against `constraints/` | every port's slack within 1 ps, read in OpenSTA without the sign-off tool's file | within 0.908 ps (3,060 port slacks a mode and corner) at SS and FF on all three revisions; in mode `shift` with every register clocked on both sides and all 32 scan ports timed, within 0.907 ps | `make handoff-check`, handoff-3, handoff-4 (release-1's databases) |
 | stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 155 cells (17 of them buffers of long new nets); setup +8.4 ps, hold +6.6 ps; slew, routing, DRC, LVS, frozen and every other check pass; open: equivalence, 2 registers that the check leaves undecided at its conflict limit (a "tool:" row), which the stand-in proves | signoff-5 |
 | real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 269 cells (41 flops, 20 buffers of long new nets); setup +7.9 ps, hold +6.3 ps; slew, routing, DRC, LVS, frozen, clocks and every other check pass; open: equivalence, 6 registers that the check leaves undecided (a "tool:" row), which the stand-in proves | signoff-5 |
 
@@ -125,6 +153,11 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
+- The base with spare cells misses setup at SS by 17.1 ps (route-12, 7 of 33,744 endpoints, bank hit registers to the
+  dispatcher's miss buffer). Setup fell 69.5 ps from global routes to the extraction of detailed routing, past the
+  45 ps margin of the global-route stage's repair, and the ECO stage repairs only by threshold swaps and sizing, while
+  the failing paths are SLVT already and are long wires with the capture clock 57 ps early (runs/route-12.rst). Until
+  the base closes, release 1.1, its ECO revisions and their hand-off wait.
 - The functional ECOs (runs/signoff-5.rst): both pass every check of sign-off but equivalence (the next item). Routing
   in place left no marker, the buffers of long new nets cleared every slew pin, and setup is +8.4 and +7.9 ps with no
   threshold swap. The real-time priority's real-time hit latency is 7 cycles, the specification's limit, because the
@@ -143,16 +176,16 @@ a reason from a report, a review finding or a failing test, and each is named in
 - Hand-off views of the stage-2 kill and the real-time priority are for trial integration only, since neither is
   signed off. On the release build their hand-off leaves the manifest incomplete, because the release bars turn the
   open equivalence item into an error (runs/release-1.rst).
-- `make ci` takes 30.0 and 28.3 minutes on clean clones, against the aim of 20 (runs/ci-1.rst). The placement stage
-  alone takes 21 to 22 minutes (global placement 9 to 10, repair 11 to 12) and the power grid 5, one after the
-  other, and both are stages of the frozen flow, which this release may not change. The flow repeats exactly only at
-  its fixed thread count of 8, so more threads could give CI another placement than the delivered one.
+- `make ci` takes 28 to 31 minutes on clean clones, against the aim of 20 (runs/ci-1.rst, runs/ci-2.rst). Synthesis,
+  the power grid, placement repair and the placed-design checks alone come to about 18 minutes besides global
+  placement (9 to 10), so a higher thread count would have to make global placement five times faster; no other
+  count was run, and the flow repeats exactly only at its fixed count of 8.
 - Sign-off times no path from `scan_en`, which both modes hold by case analysis. Its arcs in the hand-off's shift
   views are held to flat timing by `make handoff-check` alone (doc/integration.rst, Not checked).
-- In OpenSTA, a clock gate whose enable is held at 1 passes no clock edge, so under the plain `mmu_shift.sdc` OpenSTA
-  clocks only the 7,192 ungated registers of 15,256 (sign-off clocks them all). The SDC check in mode `shift` therefore
-  leaves 13 `scan_in` and 11 `scan_out` ports untimed on both sides, and the shift SDC's reference pin lies 0.5 to
-  0.7 ps early against the mean of all registers (runs/handoff-3.rst).
+- The hand-off shift SDC holds the clock gates' test-enable pins as don't care (`set_logic_dc`), so that plain OpenSTA
+  keeps the gates' rising clock arc and clocks every register (runs/handoff-4.rst). No sign-off run has read that
+  SDC, and under it OpenSTA applies the gates' enable checks for a test enable of 0, which sign-off does not; the
+  gates' own enable checks were not compared. OpenSTA prints one warning for each of the 749 pins.
 - The hand-off SDC agrees with `constraints/` within 0.908 ps at worst (the stage-2 kill at SS), close to the
   check's limit of 1 ps. OpenSTA on the netlist chooses another reference register under `constraints/`, with the
   same midpoint of early and late clock arrival but a different spread. The hand-off's one pin for every corner lies
@@ -180,7 +213,7 @@ and take cell models from the kit's Liberty through Yosys.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database beside the floorplan and scan check (also on a broken copy, which must fail) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database beside the floorplan, scan and spare check (also on a copy with a macro turned and one with a spare group removed, which must fail) |
 | `make signoff` | the base: every stage to GDS as its inputs require, then `signoff run signoff/mmu.toml` with the project's own checks below (`make signoff-base`) beside each functional ECO on the base's routed database (`make eco-signoff-NAME`); it ends in "signed off" only if every revision gives SIGNOFF PASS and passes its own checks; `SIGNOFF_FLAGS=--release` runs each revision's sign-off with the command's release bars |
 | `make bench` | the bench runs of design.json in Verilator, outside sign-off |
 | `make model` | the two Murphi models |
@@ -189,9 +222,9 @@ and take cell models from the kit's Liberty through Yosys.
 | `make xsim`, `make xsim-broken` | four-state reset simulation of the RTL in Icarus, and the same with one reset removed, which must fail |
 | `make clock-report`, `make clock-report-broken` | insertion and skew at SS (held to the limits) and FF, and the same on a database without a tree, which must fail |
 | `make vt-share`, `make vt-share-broken` | share of SLVT cells (at most 32%), and the same on a copy with every cell swapped to SLVT, which must fail |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
+| `make check-floorplan`, `make check-floorplan-spares-broken` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers and spare cells (count by kind, ties, chains, reach) of the placed design, and the same on a copy with a spare group removed, which must fail |
 | `make power-sources` | the bump feed points of signoff/mmu_power.toml, which every sign-off configuration includes, from the built power grid |
-| `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty of modes `func` and `shift` with an early view of each, SPEF, netlists, plain SDC of each mode) with the revision's sign-off results and a manifest, into build/handoff/REVISION |
+| `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty of modes `func` and `shift` with an early view of each, SPEF, netlists, plain SDC of each mode, the list of spare cells) with the revision's sign-off results and a manifest, into build/handoff/REVISION |
 | `make handoff-check`, `make handoff-check-broken`, `make handoff-check-all` | every port of both modes at SS and FF: the Liberty views against flat timing (5 ps) and the plain SDC against `constraints/` in OpenSTA on the hand-off netlist (1 ps); the broken cases must fail; `-all` runs both on every revision |
 | `make global-route-overflow` | the global-route stage rerun on the built clock tree in build/overflow with the router verbose, for its overflow table, held to the flow's slacks at every step |
 | `make eco-tree-NAME`, `make eco-NAME` | a functional ECO (s2kill, rtprio): the patched copy of the frozen tree, its synthesis, and the ECO on the base's routed database into build/eco/NAME, with the count of cells added and moved |
