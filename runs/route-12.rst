@@ -49,6 +49,13 @@ The flow
      - 0 cells to swap; setup -17.1 ps
      - 0 cells to swap; setup +8.5 ps
 
+``make global-route-overflow`` reran the global-route stage on route-12's clock tree with the router verbose, and its
+slacks equal the flow's at every step (9 and 9 lines). Overflow is 0 on every layer after each global routing::
+
+  Total         10218179       2674775           26.18%             0 /  0 /  0
+  Total         10218179       2678180           26.21%             0 /  0 /  0
+  Total         10218312        108141            1.06%             0 /  0 /  0
+
 Setup fell by 69.5 ps from global routes to the extraction of detailed routing, against 51.2 ps on release-1 and the
 45 ps margin that the global-route stage repairs to. The ECO stage repairs setup only by threshold swaps and sizing
 (flow/eco.tcl), and it reached -29.4 ps on the extracted wires before routing and -17.1 ps after.

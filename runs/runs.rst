@@ -575,7 +575,7 @@ global router's, and DRC the detailed router's count.
      - -17.1 (extracted, SS; -35.2 after detailed routing)
      - -55.4 (7 endpoints)
      - +5.1 (FF)
-     - not measured (global routing not verbose)
+     - 0 on every layer (26.21% usage), ``make global-route-overflow``
      - 0
      - 17,411
      - route-12.rst

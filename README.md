@@ -41,6 +41,7 @@ figures (release-1) are those of the table below. The functional ECOs were not r
 | setup at SS, hold at FF | +8.5 ps, +6.3 ps | -17.1 ps, +5.1 ps | -25.6 ps, -1.2 ps |
 | clock insertion and skew at SS (`make clock-report`) | 299.4 ps, 77.0 ps | 292.4 ps, 74.7 ps | -7.0 ps, -2.3 ps |
 | static IR drop | 1.555% | 1.556% | +0.001 points |
+| global routing overflow (`make global-route-overflow`) | 0 on every layer | 0 on every layer | |
 | routing, DRC, LVS, IR, power, equivalence, function checks | pass | pass | |
 
 **Release 1.0.1** is commit `56f3c6f`, with the documents and run records of the commits after it, which change no
