@@ -50,3 +50,7 @@ besides global placement, which would then have to finish in two minutes, almost
 threads, on a machine of 15 cores. That holds only if repair and the power grid do not get faster with more threads,
 which was not measured. A different thread count could also change the placement, which CI shares with the release
 build, so the count stays at 8.
+
+A second run on a fresh clone of ``5a35c7e`` (spare tie nets renamed, route-12's records), with only the global-route
+overflow rerun beside it, passed every item in 1,776 s (29.6 minutes): function checks 243 s, synthesis 99 s, power
+grid 293 s, placement 1,271 s, placed-design checks 106 s.
