@@ -136,6 +136,125 @@ dict for {name inst} [slew_drivers $swap_reports/swap_slew.txt] {
 }
 swap_slacks "swapped"
 
+# Useful skew by flavor, on the base only (a functional ECO keeps the base's tree). On route-12 the last setup misses
+# were all-SLVT paths from the banks' hit registers into the dispatcher's miss buffer, whose capture clock came 57 ps
+# before the launch clock through an SLVT leaf buffer; a threshold swap of a data cell could not reach them. A failing
+# endpoint's leaf buffer (a buffer of the tree that drives only register clock pins), and then the tree's buffer
+# that drives that leaf, takes a slower flavor, RVT or LVT, which keeps its outline and wires and delays the capture
+# edge of its registers. A swap stays only where the endpoint's slack rises, the worst setup slack at SS does not
+# fall, the total negative setup slack at SS does not grow, the worst hold slack at each corner stays at or above the
+# smaller of its value before and the hold margin, and no more pins break a slew limit: the library's, and 60 ps on
+# clock pins, which sign-off holds at typical and this session at SS.
+proc clock_buffer {inst {flavors SL}} {
+  return [expr {$inst ne "NULL" && [regexp "^BUFx\[0-9\]+f?_ASAP7_75t_($flavors)\$" [[$inst getMaster] getName]]}]
+}
+# the leaf buffer that clocks a register, and the tree's buffer that drives that leaf, where each is a buffer whose
+# loads are only register clock pins or, for the second, buffers; of the two, those still SLVT
+proc clock_drivers {register_pin} {
+  set block [ord::get_db_block]
+  set name [get_full_name $register_pin]
+  set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+    return {}
+  }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      set net [$iterm getNet]
+    }
+  }
+  set drivers {}
+  for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {!([$iterm isClocked] || ($level > 0 && [clock_buffer [$iterm getInst] SL|L|R]))} {
+        return $drivers
+      }
+    }
+    if {![clock_buffer $driver SL|L|R]} {
+      return $drivers
+    }
+    if {[clock_buffer $driver]} {
+      lappend drivers $driver
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $drivers
+}
+proc endpoint_slack {pin} {
+  set path_end [lindex [find_timing_paths -path_delay max -corner ss -to $pin] 0]
+  return [sta::time_sta_ui [$path_end slack]]
+}
+proc setup_state {} {
+  return [list [sta::worst_slack -max -corner ss] [sta::total_negative_slack -corner ss -max] \
+    [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff] [sta::max_slew_violation_count]]
+}
+if {!$keep_clock} {
+  set skew_hold_margin_ps 4
+  set_max_transition -clock_path 60 [get_clocks clk]
+  set tried {}
+  set skewed 0
+  while {[sta::worst_slack -max -corner ss] < $swap_setup_margin_ps} {
+    set buffer NULL
+    foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $swap_setup_margin_ps] {
+      set endpoint [[$path_end vertex] pin]
+      foreach candidate [clock_drivers $endpoint] {
+        if {![dict exists $tried [$candidate getName]]} {
+          set buffer $candidate
+          break
+        }
+      }
+      if {$buffer ne "NULL"} {
+        break
+      }
+    }
+    if {$buffer eq "NULL"} {
+      break
+    }
+    set buffer_name [$buffer getName]
+    dict set tried $buffer_name 1
+    set master [[$buffer getMaster] getName]
+    set endpoint_name [get_full_name $endpoint]
+    set slack [endpoint_slack $endpoint]
+    lassign [setup_state] worst tns hold_ss hold_ff slews
+    set best {}
+    foreach flavor {R L} {
+      regsub {_SL$} $master _$flavor slower
+      replace_cell [get_cells $buffer_name] $slower
+      lassign [setup_state] worst_now tns_now hold_ss_now hold_ff_now slews_now
+      set slack_now [endpoint_slack $endpoint]
+      set taken [expr {$slack_now > $slack && $worst_now >= $worst && $tns_now >= $tns && $slews_now <= $slews &&
+        $hold_ss_now >= min($hold_ss, $skew_hold_margin_ps) && $hold_ff_now >= min($hold_ff, $skew_hold_margin_ps)}]
+      puts [format "swap: clock buffer %s to %s for %s: slack %.1f to %.1f ps, worst %.1f to %.1f ps, hold %.1f/%.1f ps%s" \
+        $buffer_name $slower $endpoint_name $slack $slack_now $worst $worst_now $hold_ss_now $hold_ff_now \
+        [expr {$taken ? "" : ", not taken"}]]
+      if {$taken && ($best eq "" || $slack_now > [lindex $best 1])} {
+        set best [list $slower $slack_now]
+      }
+    }
+    if {$best eq ""} {
+      replace_cell [get_cells $buffer_name] $master
+    } else {
+      replace_cell [get_cells $buffer_name] [lindex $best 0]
+      incr skewed
+    }
+  }
+  puts "swap: $skewed clock buffers of [dict size $tried] tried take a slower flavor"
+  swap_slacks "skewed"
+}
+
 # only the flavor may change here
 set swaps {}
 foreach inst [$block getInsts] {

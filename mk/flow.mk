@@ -11,7 +11,8 @@
 #   eco         flow/eco.tcl        5_2_eco.odb (hold and setup repaired on extracted wires), reports/eco_*.txt
 #               flow/eco_check.tcl  the router's checker on the nets that the stage routed
 #               flow/eco_report.tcl 5_2_eco.spef, reports/eco_timing.txt
-#   swap        flow/eco_swap.tcl   5_3_swap.odb (threshold swaps on the extracted wires, made by
+#   swap        flow/eco_swap.tcl   5_3_swap.odb (threshold swaps on the extracted wires, and on the base
+#                                   slower clock buffers for failing endpoints, made by
 #               flow/eco_swap_apply.tcl in a session of its own), reports/swap_*.txt
 #   finish      flow/finish.tcl     6_final.odb, 6_final.def, 6_final.v, 6_final.gds
 # A stage reruns when its stamp (stamps/STAGE.sha256) changes: the hash of its script, its sections of
