@@ -12,8 +12,7 @@ foreach input [list $database $out/mmu.spef] {
   }
 }
 
-# Every corner that sign-off times is loaded, so that at_mean_arrival takes the register nearest the mean at all
-# three. Sign-off reads the SDC one corner a session and takes the nearest register of that corner.
+# Every corner that sign-off times is loaded, and the reference register is chosen below against each of them.
 set corners {ss tt ff}
 read_corners $corners
 read_db $database
@@ -92,22 +91,64 @@ if {[llength $unclocked]} {
   error "handoff: $mode: no clock edge at [lrange $unclocked 0 4]"
 }
 
-set chosen [array names ::clock_arrival::chosen $clock,*]
-if {[llength $chosen] != 1} {
-  error "handoff: at_mean_arrival chose [llength $chosen] reference pins for $clock"
+# Sign-off reads the SDC one corner a session, and at_mean_arrival then takes the register whose clock arrival,
+# midway between early and late, is nearest the mean at that corner: another register at each corner. A budget counts
+# from the late arrival for setup and from the early one for hold, and registers with the same midpoint differ in
+# their spread: the 20 registers nearest the mean of release 1.1's base lie within 0.014 ps of it, and their early and
+# late arrivals over 2.2 ps. Which of them a session takes rests on hundredths of a ps, and came out differently in a
+# session on the database and in OpenSTA on the hand-off netlist and SPEF, as the top reads them. The choice is
+# therefore taken from that reading: for each corner, an OpenSTA session of scripts/sdc_timing.tcl reads the block's
+# constraints as make handoff-check does and writes the register that it takes and every register's early and late
+# arrival. The hand-off SDC names the register whose arrivals lie nearest, at worst, to those of the taken register at
+# each corner.
+set taken {}
+set arrivals {}
+foreach corner {SS TT FF} {
+  set dump $out/logs/reference_${mode}_[string tolower $corner].txt
+  file delete -force $dump
+  exec env CORNER=$corner SDC_FILE=constraints/mmu_$mode.sdc SDC_HELPER=1 TIMING_OUT=$dump.tsv REFERENCE_OUT=$dump \
+    HANDOFF_DIR=$out sta -no_init -threads $threads -exit scripts/sdc_timing.tcl > $dump.log 2>@ stderr
+  if {![file exists $dump]} {
+    error "handoff: $mode: the reference session at $corner wrote no $dump (see $dump.log)"
+  }
+  set channel [open $dump]
+  foreach line [split [string trim [read $channel]] \n] {
+    switch [lindex $line 0] {
+      chosen { if {[lindex $line 1] eq $clock} { dict set taken $corner [lindex $line 2] } }
+      arrival {
+        lassign $line - key_clock register early late
+        if {$key_clock eq $clock} { dict set arrivals $register $corner [list $early $late] }
+      }
+      default { error "handoff: $mode: unparsed line in $dump: $line" }
+    }
+  }
+  close $channel
+  if {![dict exists $taken $corner]} {
+    error "handoff: $mode: at_mean_arrival chose no register for $clock at $corner"
+  }
+  if {![dict exists $arrivals [dict get $taken $corner]]} {
+    error "handoff: $mode: $dump gives no arrival of the register taken at $corner"
+  }
+  puts "handoff: $mode: at $corner the block's constraints take [dict get $taken $corner]"
 }
-set reference [string range [lindex $chosen 0] [string length $clock,] end]
-set pin $::clock_arrival::chosen([lindex $chosen 0])
-
-# the pin's clock arrival against the mean at each corner
-lassign [::clock_arrival::measure $clock] name pins means
-set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
-set offsets {}
-foreach corner $corners {
-  lappend offsets [format "%s %+.2f ps" $corner [expr {([dict get $arrivals $corner] - [dict get $means $corner]) * 1e12}]]
+proc worst_off {register corners} {
+  global arrivals taken
+  set off 0
+  foreach corner $corners {
+    foreach mine [dict get $arrivals $register $corner] theirs [dict get $arrivals [dict get $taken $corner] $corner] {
+      set off [expr {max($off, abs($mine - $theirs))}]
+    }
+  }
+  return $off
 }
-set note "port budgets against the clock at $reference, the register nearest the mean clock arrival at SS, TT and\
-  FF ([join $offsets {, }] from the mean)"
+set ranked {}
+dict for {register corners} $arrivals {
+  if {[dict size $corners] == 3} { lappend ranked [list [worst_off $register {SS TT FF}] $register] }
+}
+set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+set offsets [lmap corner {SS TT FF} {format "%s %.2f ps" $corner [expr {[worst_off $reference $corner] * 1e12}]}]
+set note "port budgets against the clock at $reference, whose early and late clock arrivals lie nearest those of\
+  the register that the block's constraints take at each corner (at worst [join $offsets {, }] from theirs)"
 puts "handoff: $mode: $note"
 
 exec python3 scripts/plain_sdc.py constraints/mmu_$mode.sdc $out/mmu_$mode.sdc --clock $clock --reference $reference \

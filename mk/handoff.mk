@@ -132,7 +132,8 @@ $(HANDOFF_DIR)/mmu_shift_ss_early.lib $(HANDOFF_DIR)/mmu_shift_ff_early.lib: $(H
 
 # Mode constraints as plain SDC: the port budgets against a reference pin by name, chosen on this revision's database
 $(HANDOFF_DIR)/mmu_func.sdc $(HANDOFF_DIR)/mmu_shift.sdc: $(HANDOFF_DIR)/mmu_%.sdc: $(HANDOFF_DIR)/mmu.spef \
-    constraints/mmu_%.sdc flow/handoff_sdc.tcl flow/timing.tcl scripts/plain_sdc.py
+    $(HANDOFF_DIR)/mmu.v constraints/mmu_%.sdc flow/handoff_sdc.tcl flow/timing.tcl scripts/plain_sdc.py \
+    scripts/sdc_timing.tcl
 	$(call handoff_run,sdc_$*,MODE=$* $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
 	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.?$$|no valid objects)' $(HANDOFF_DIR)/logs/sdc_$*.log || \
 	  { echo "handoff: sdc_$*: an SDC name matches nothing"; rm -f $@; exit 1; }

@@ -68,6 +68,35 @@ if {[info exists ::env(SDC_HELPER)]} {
 # Read again after set_load, which OpenSTA times wrongly on a net whose parasitics were read before it.
 read_spef $dir/mmu.spef
 
+# With REFERENCE_OUT, the session only writes the register that at_mean_arrival chose and every register's early and
+# late rising clock arrival (seconds), for flow/handoff_sdc.tcl to choose the hand-off SDC's reference from.
+if {[info exists ::env(REFERENCE_OUT)]} {
+  # arrivals are searched only on demand, as in the procedures' own latencies
+  sta::worst_slack_cmd max
+  set channel [open $::env(REFERENCE_OUT) w]
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts $channel [list chosen [lindex [split $key ,] 0] [get_full_name $pin]]
+  }
+  foreach register [sta::all_registers -clock_pins] {
+    set vertex [lindex [$register vertices] 0]
+    if {[::clock_arrival::active_edge $vertex] ne "rise"} continue
+    set times {}
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+        lassign $key key_clock key_corner key_edge
+        if {$key_edge eq "rise"} { dict set times $key_clock $side $time }
+      }
+    }
+    dict for {key_clock sides} $times {
+      if {[dict exists $sides min] && [dict exists $sides max]} {
+        puts $channel [list arrival $key_clock [get_full_name $register] [dict get $sides min] [dict get $sides max]]
+      }
+    }
+  }
+  close $channel
+  exit
+}
+
 # worst slack of the paths from an input or to an output, or none where no path starts or ends there
 proc port_slack {port side} {
   set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
