@@ -42,7 +42,9 @@ Release 1.0 delivers the three revisions from one build (run record release-1). 
 and rtprio revisions pass every check of their sign-off but equivalence, whose proof the sign-off command leaves
 undecided on registers outside the change, so their views are for trial integration only. Release 1.0.1 keeps the
 layouts and sign-off results of release 1.0 and adds plain mode constraints and views of mode ``shift`` to each
-revision's hand-off (run record handoff-3).
+revision's hand-off (run record handoff-3). Release 1.1 delivers the three revisions again from one build (run record
+release-2), on a base that carries spare cells for a later change on the metal layers alone (see Spare cells). Its
+layouts, netlists, parasitics and views differ from release 1.0's; its pins and abstract outline do not.
 
 The packet format and reset value of the real-time bits, and the exact set of walks that s2kill poisons, are those of
 the ECO's RTL, which the revision's own bench and sign-off cover.
@@ -166,8 +168,10 @@ early view for early ones) and through the flat database on ``mmu.spef``, at the
 constraints (port delays of 0 at the block's pins, 5 fF loads, no derate, ``scan_en`` at 0 in ``func`` and free in
 ``shift``). Each input gives the worst setup and hold slack of the paths that start at it, and each output the latest
 and earliest clock-to-output time. The check fails a difference above 5 ps, and a port that is timed on one side
-only. On the release-1 databases it passes for all three revisions at both corners in both modes (run record
-handoff-3). The worst differences, view minus flat, of the base are:
+only. On the release-1 databases it passed for all three revisions at both corners in both modes (run record
+handoff-3), and on release 1.1's it passes again (run record release-2). The worst differences, view minus flat, of
+release 1.0's base are below; on release 1.1's, every clock-to-output figure lies within -1.3 to -0.3 ps and every
+setup and hold figure within 0.0 ps, on all three revisions:
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +219,7 @@ to the block's pin earlier than to the facing registers of the cores and of the 
 insertion delay. It is balanced at SS, and the difference at FF, where the block's tree and the top's scale apart,
 counts against the top's own skew.
 
-.. list-table:: Clock arrival from the ``clk`` pin on route-10 (signoff-5 and its views)
+.. list-table:: Clock arrival from the ``clk`` pin on release 1.1's base (release-2's sign-off and views), with release 1.0's (route-10, signoff-5) after the slash
    :header-rows: 1
 
    * - figure
@@ -223,22 +227,23 @@ counts against the top's own skew.
      - TT
      - FF
    * - mean at the port registers (sign-off's ``clock_arrival_clk_func_CORNER_ns``), the balance target
-     - 262 ps
-     - 212 ps
-     - 187 ps
+     - 257 / 262 ps
+     - 208 / 212 ps
+     - 182 / 187 ps
    * - earliest register (``min_clock_tree_path``, rise)
-     - 210 ps
+     - 205 / 210 ps
      -
-     - 149 ps
+     - 146 / 149 ps
    * - latest register (``max_clock_tree_path``, rise)
-     - 299 ps
+     - 292 / 299 ps
      -
-     - 218 ps
+     - 213 / 218 ps
 
 Each revision's own figures are in its ``report.json`` and views. The specification's limit on the latest arrival is
 350 ps at SS. Note that ``max_clock_tree_path`` is the latest register, not the mean. A top tree balanced to it clocks
-the block's port registers about 37 ps (SS) ahead of the cores, which the port budgets do not allow for. Sign-off
-holds every port register within 62.5 ps of the mean (38.6 ps on route-10).
+the block's port registers about 35 ps (SS) ahead of the cores, which the port budgets do not allow for. Sign-off
+holds every port register within 62.5 ps of the mean (39.2 ps on release 1.1's base, 38.6 ps on route-10). The
+mean moved by 5 ps at SS from release 1.0 to 1.1, so a top balanced to release 1.0's block is to be balanced again.
 
 The timing arcs of the views include the block's own tree, so timing at the top with the views is right whatever the
 balance. The balance only decides whether the budgets are met. ``scan_clk`` (10 ns) enters on the same pin.
@@ -336,21 +341,20 @@ The pad size is an assumption of the block. A smaller pad lands on fewer straps 
 top must confirm 20 um or more. Sign-off feeds the grid at the points where each pad meets a strap, every 2 um along
 the strap under the pad. They are the ``[power]`` sources of the sign-off configuration, which ``make power-sources``
 writes from the built power grid. Each instance draws about 90 mW on the workload (89.9 mW in signoff-1, 89.3 mW on
-route-10), which the specification takes as 143 mA on each net at 0.63 V.
+route-10, 89.5 mW on release 1.1's base in release-2), which the specification takes as 143 mA on each net at 0.63 V.
 
 The drops of the two levels add, so the SoC's limit on static drop is shared between them. The block's share is 2% of
 the supply on each net, from the pads to the cells' and macros' supply pins, and its sign-off holds it to that. The
 top's share is what is left of the SoC's limit, and covers the drop from its supply through the package, the bumps,
 the pads and their vias down to M9. Where the SoC's limit is sign-off's default bar of 5%, the top may add at most 3%
-at each instance's pads. The block's sign-off measured 1.56% on VDD and 1.55% on VSS on route-10 (runs/signoff-5.rst),
-so about 0.45% of the block's share is left unused.
+at each instance's pads. The block's sign-off measured 1.56% on VDD and 1.55% on VSS on route-10 (runs/signoff-5.rst)
+and again on release 1.1's base (runs/release-2.rst), so about 0.45% of the block's share is left unused.
 
 Spare cells
 -----------
 
-The base from commit ``23380a4`` on holds 86 groups of spare cells for a later change on the metal layers alone
-(MMU block specification, section "Spare cells"). That base is not signed off yet (run record route-12), so the
-delivered layouts of release 1.0.1 hold no spares. Every spare is named ``spare_GG_KIND_N``, each group's tie cell is
+The base of release 1.1 holds 86 groups of spare cells for a later change on the metal layers alone (MMU block
+specification, section "Spare cells"); the layouts of release 1.0 and 1.0.1 hold none. Every spare is named ``spare_GG_KIND_N``, each group's tie cell is
 ``spare_GG_tie`` and its tie net ``spare_GG_low``. The ECO revisions carry the same spares, since they are made on the
 base's layout. ``make handoff`` lists every spare of a revision in ``mmu_spares.csv``, one row a cell, from the revision's final database.
 
@@ -385,31 +389,35 @@ no file and no variable, and source nothing.
 
 The block's own constraints in ``constraints/`` count each port budget from the mean clock arrival at the registers,
 through the sign-off tool's procedure ``at_mean_arrival``, which takes the register clock pin nearest that mean as the
-budgets' ``-reference_pin``. Sign-off reads the SDC one corner a session, so it takes the nearest register of each
-corner. The hand-off SDC names one register clock pin for every corner, the one nearest the mean at SS, TT and FF
-together, chosen on each revision's database with all three corners loaded (``flow/handoff_sdc.tcl``). Its comment
-above the budgets gives the pin's distance from the mean at each corner. On the base:
+budgets' ``-reference_pin``. A budget then counts from that pin's late arrival for setup and from its early one for
+hold. The SDC is read one corner a session, so each corner has its own pin. Which pin that is rests on hundredths of
+a ps: on release 1.1's base the 20 registers nearest the mean lie within 0.014 ps of it, while their early and late
+arrivals spread over 2.2 ps, and a session on the database and OpenSTA on the hand-off netlist and SPEF took other
+pins. The hand-off SDC names one register clock pin for every corner: ``flow/handoff_sdc.tcl`` reads the block's
+constraints in OpenSTA on the hand-off netlist and SPEF at SS, TT and FF, one corner a session as ``make
+handoff-check`` does (``scripts/sdc_timing.tcl``), and takes the register whose early and late arrivals lie nearest,
+at worst, to those of the pin that each session takes. Its comment above the budgets gives that distance at each
+corner. On the base of release 1.1 (both modes alike):
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - reference pin
+   * - figure
      - SS
      - TT
      - FF
-   * - ``func``
-     - ``context_base[377]$_DFF_P_/CLK``
-     - -0.09 ps
-     - +0.12 ps
-     - +0.10 ps
-   * - ``shift``
-     - ``context_base[377]$_DFF_P_/CLK``
-     - -0.09 ps
-     - +0.12 ps
-     - +0.10 ps
+   * - pin that ``constraints/`` takes
+     - ``port[4].miss_port.buffer_entry1[37]$_DFFE_PP_/CLK``
+     - ``dispatch.entry[17][32]$_DFFE_PP_/CLK``
+     - ``bank[0].tlb_bank.fill_compare.inv_page[15]$_DFFE_PP_/CLK``
+   * - the hand-off's pin, ``port[3].miss_port.output_epoch$_DFFE_PP_/CLK``, early and late arrival from it, at worst
+     - 0.19 ps
+     - 0.41 ps
+     - 0.80 ps
 
-Each mode's pin is chosen in a session of that mode with every register clocked, so both modes take the same pin.
+Each mode's pin is chosen in sessions of that mode with every register clocked, so both modes take the same pin.
+Until release 1.1 the hand-off took the register nearest the mean at all three corners at once, which on release
+1.1's base missed the budgets of ``constraints/`` by 1.26 ps at SS, over the check's 1 ps.
 
 In mode ``shift`` the flops form 16 chains. The scan flops have only an inverted output, so each hop inverts the
 shifted data.
@@ -421,8 +429,9 @@ The test enable (SE) of every clock gate is driven from ``scan_en``. The gate's 
 GCLK: an unconditional one for both edges, and two for the falling edge only, under the conditions ``ENA + !ENA*SE``
 and ``!ENA*!SE``. OpenSTA disables an unconditional arc while a conditional arc between the same pins evaluates to 1.
 With ``scan_en`` held at 1, the first condition is 1 whatever ENA is, so the gate passes only the falling edge and the
-registers behind it see no clock. Under the case analysis alone, OpenSTA clocks 7,192 of the 15,256 registers of the
-base, and 13 of the 16 ``scan_in`` and 11 of the 16 ``scan_out`` ports have no timed path. ``report_disabled_edges``
+registers behind it see no clock. Under the case analysis alone, OpenSTA clocked 7,192 of the 15,256 registers of
+release 1.0's base, and 13 of the 16 ``scan_in`` and 11 of the 16 ``scan_out`` ports had no timed path; on release
+1.1's base, with the spare flops, it clocks 7,450 of 15,514, and 13 ``scan_in`` and 9 ``scan_out`` ports have none. ``report_disabled_edges``
 gives for each gate::
 
   bank[0].tlb_bank.pipeline_gate.gate CLK GCLK constant SE=1
@@ -467,12 +476,11 @@ ports with a timed setup and hold path:
    * - a ``scan_in`` or ``scan_out`` port without a timed setup and hold path, in either session
      - none
 
-The largest difference on the three revisions is 0.908 ps in ``func`` and 0.907 ps in ``shift``, against the limit of
-1 ps (run record handoff-4). It comes from the reference pin alone. OpenSTA on the netlist chooses another register
-under ``constraints/``, with the same midpoint of early and late arrival but a different spread, and a budget counts
-from the late arrival for setup and from the early one for hold. ``make handoff-check-broken`` includes the shift SDC
-without its ``set_logic_dc``, which the comparison fails on every revision. Under it OpenSTA clocks 7,192 of the
-base's 15,256 registers, and 13 ``scan_in`` and 11 ``scan_out`` ports have no timed path.
+The largest difference on the three revisions of release 1.1 is 0.820 ps (the real-time priority at FF, both modes),
+against the limit of 1 ps (run record release-2); on release 1.0's it was 0.908 ps (run record handoff-4). It comes
+from the reference pin (see Constraints at the top). ``make handoff-check-broken`` includes the shift SDC without its
+``set_logic_dc``, which the comparison fails on every revision. Under it OpenSTA clocks 7,450 of the base's 15,514
+registers, and 13 ``scan_in`` and 9 ``scan_out`` ports have no timed path.
 
 Not checked
 -----------

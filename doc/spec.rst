@@ -1527,6 +1527,16 @@ at SS: BUFx4f to BUFx24 for taps, BUFx2 to BUFx16f for leaf and macro buffers, I
 down that leaves a driver's output slew over 75 ps at SS is taken back. Slew at TT is about 0.7 of that at SS on this
 tree, so the clock pins stay under the 60 ps that sign-off allows at TT.
 
+The tree's buffers are SLVT. On the routed base, the swap stage (``flow/eco_swap.tcl``) may give the leaf buffer of a
+register whose setup still fails at SS, and then the tap above that leaf, a slower flavor (RVT or LVT) of the same
+cell. The swap keeps the cell's outline and every wire, and delays the capture clock of that leaf's registers by
+about 5 to 15 ps. It is kept only where the register's slack rises, the worst setup slack and the total negative slack
+at SS do not get worse, the worst hold slack at SS and FF stays at or above the smaller of its old value and 4 ps, and
+no further pin breaks a slew limit, with clock pins held to 60 ps at SS. A functional ECO keeps the base's tree as it
+is. The base with spare cells needed this: the registers of one miss-buffer entry had their clock 57 ps earlier than
+the bank registers that launch into them, over paths that were SLVT already and had two wire segments of about 140 ps
+each.
+
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
 

@@ -579,3 +579,13 @@ global router's, and DRC the detailed router's count.
      - 0
      - 17,411
      - route-12.rst
+   * - release-2
+     - 369642b, clean clone, ``make signoff SIGNOFF_FLAGS=--release`` on route-12's stages through the ECO stage
+     - GDS and sign-off of the three revisions: base SIGNOFF PASS (28 passed) and every own check; s2kill SIGNOFF PASS (29 passed); rtprio SIGNOFF FAIL on equiv alone (9 registers undecided, "tool:" row); hand-off of all three, handoff-check-all
+     - +6.7 (SS, after 11 clock buffers to RVT in the swap stage)
+     - 0
+     - +5.1 (FF)
+     - 0 on every layer (route-12's routing)
+     - 0
+     - 17,411
+     - release-2.rst

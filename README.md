@@ -8,46 +8,56 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![layout](doc/images/mmu_layout.png)
 
-The picture is the finished base with spare cells of run `route-12` (the frozen RTL through the whole flow of commit
-`23380a4`, which is not signed off yet, see Status): wire density of M2 to M7 (darker where more wire runs, tinted by
-layer) around the row of 18 macros, drawn by `make layout-picture`'s script from the final DEF. The placement picture
-of the same run, coloured by unit with a legend and with the 86 spare groups on top, is doc/images/mmu_place.png
-(`make picture`).
+The picture is the signed-off base of release 1.1 (run `release-2`, commit `369642b`): wire density of M2 to M7
+(darker where more wire runs, tinted by layer) around the row of 18 macros, drawn by `make layout-picture`'s script
+from the final DEF. The placement picture of the same base, coloured by unit with a legend and with the 86 spare
+groups on top, is doc/images/mmu_place.png (`make picture`).
 
 ## Status
 
-**Release 1.1 is not made yet.** It puts spare cells into the base for a later change on the metal layers alone.
-The specification has a section "Spare cells" (86 groups of 17 gates, 3 scan flops and a tie cell, on a grid that
-puts a group within 30 um of every point, 1,720 spares or 2.0% of the logic cells), reviewed against a fix of 50
-gates and 8 flops in each unit before the run (doc/design_review.rst, rows X1 to X7). The placement stage inserts the
-groups with `flow/spares.tcl` after global placement (place-11), `make check-floorplan` counts them, checks their
-ties, chains and reach and fails a copy with a group removed, and the hand-off lists them in `mmu_spares.csv`. The
-hand-off's `mmu_shift.sdc` now clocks every register in plain OpenSTA and times every scan port (runs/handoff-4.rst,
-on release-1's databases). The run meant as the release, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of commit `23380a4` (route-12), passes every check of sign-off on the base but setup: -17.1 ps at SS on 7 endpoints
-from the banks to the dispatcher's miss buffer, after the ECO stage, with the record check failing on the same figure
-(runs/route-12.rst). Of the project's own checks, all passed (clock report, SLVT share, floorplan and spare check,
-scan shift through 16 chains of up to 970 flops) but the broken case of the SLVT check, whose generator the spares'
-do-not-touch mark stopped; it is fixed in commit `e9cf724`. Both rows stand in signoff/pending. Release 1.0.1 stays the delivered design, and its layouts and
-figures (release-1) are those of the table below. The functional ECOs were not rebuilt on the new base.
+**Release 1.1** is commit `369642b` for the layouts and sign-off, with the hand-off scripts of `29025b6`, which
+`make signoff` does not read, and the documents and run records of the commits after them. It puts spare cells into
+the base, so that a later change can be made on the metal layers alone, and closes the base again. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `369642b` (run
+record runs/release-2.rst) gives `SIGNOFF PASS mmu: 28 passed` on the base, with every own check of the project
+passing and each broken case failing, and rebuilds both functional ECOs on the new base. The stage-2 kill is signed
+off (`SIGNOFF PASS mmu-s2kill: 29 passed`, 155 cells, every own check passing): the equivalence check now decides
+every register. The real-time priority (269 cells) passes every check but equivalence, which leaves 9 bank registers
+outside the change undecided at its conflict limit (a "tool:" row; the project's stand-in proves the check's miter),
+so it is not signed off, as in release 1.0.
 
-| figure (base) | release-1 | route-12 (spare cells) | change |
+- The specification's section "Spare cells" (doc/spec.rst) sets 86 groups of 17 gates (inverters and buffers of two
+  drives, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, AO22), 3 scan flops and a `TIELOx1` each, on a grid
+  that puts a group within 30 um of every point of the cell area: 1,720 spares, 2.0% of the logic cells. It was
+  reviewed against a fix of 50 gates and 8 flops in each unit before the run (doc/design_review.rst, rows X1 to X7).
+- The placement stage inserts the groups with `flow/spares.tcl` after global placement (place-11). `make
+  check-floorplan` counts them by kind and checks their ties, chains, clocks and reach (28 of 28 on the release
+  build), and fails a copy with a group removed.
+- The base's routing is route-12's. Its last setup miss, -17.1 ps at SS into one entry of the dispatcher's miss
+  buffer over paths that were SLVT already, is closed by the swap stage, which gives 10 leaf clock buffers and one tap
+  above them the RVT flavor of their cell (useful skew without a new cell or wire, doc/spec.rst, Clock tree).
+- The hand-off lists every spare in `mmu_spares.csv`, and its `mmu_shift.sdc` clocks every register in plain OpenSTA
+  and times every scan port (runs/handoff-4.rst). The views of all three revisions were written again from release-2's
+  databases, and `make handoff-check-all` passes on them with its broken cases failing: views within 1.3 ps of flat
+  timing, and the hand-off SDC within 0.82 ps of `constraints/`, now that its reference register is chosen against
+  the ones that OpenSTA takes under `constraints/` at each corner (runs/release-2.rst, Hand-off).
+
+| figure (base) | release-1 | release-2 (spare cells) | change |
 |---|---|---|---|
 | placed cells (taps and fill aside) | 113,519 | 115,198 | +1,679 (1,806 spares and ties) |
 | cell area | 17,159 um2 | 17,411 um2 | +252 um2 (+1.5%) |
 | placed utilization (cells, taps, macros) at placement | 50.74% | 51.07% | +0.33 points |
 | leakage power (sign-off's corner) | 2.637 mW | 2.638 mW | +0.001 mW |
-| total power on the workload | 89.27 mW | 89.51 mW | +0.24 mW (clock +0.14) |
-| setup at SS, hold at FF | +8.5 ps, +6.3 ps | -17.1 ps, +5.1 ps | -25.6 ps, -1.2 ps |
+| total power on the workload | 89.27 mW | 89.49 mW | +0.22 mW (clock +0.13) |
+| setup at SS, hold at FF | +8.5 ps, +6.3 ps | +6.7 ps, +5.1 ps | -1.8 ps, -1.2 ps |
 | clock insertion and skew at SS (`make clock-report`) | 299.4 ps, 77.0 ps | 292.4 ps, 74.7 ps | -7.0 ps, -2.3 ps |
+| SLVT share (`make vt-share`) | 6.9% | 6.8% | -0.1 points |
 | static IR drop | 1.555% | 1.556% | +0.001 points |
-| global routing overflow (`make global-route-overflow`) | 0 on every layer | 0 on every layer | |
+| global routing overflow (`make global-route-overflow`) | 0 on every layer | 0 on every layer (route-12's routing) | |
 | routing, DRC, LVS, IR, power, equivalence, function checks | pass | pass | |
 
 **Release 1.0.1** is commit `56f3c6f`, with the documents and run records of the commits after it, which change no
 file that a build reads. It changes the hand-off alone. No stage of the flow from synthesis to GDS and no sign-off
-configuration changed, so the layouts, the databases and every layout and sign-off figure below are release 1.0's
-(release-1). Each revision's hand-off now holds its mode constraints as plain SDC, with the port budgets against a
+configuration changed, so its layouts, databases and layout and sign-off figures are release 1.0's (release-1). Each revision's hand-off now holds its mode constraints as plain SDC, with the port budgets against a
 register clock pin by name and no sourced file, and timing views of mode `shift` beside those of mode `func`. `make
 handoff-check` holds every port of both modes at SS and FF to flat timing (views within 1.4 ps) and the plain SDC to
 `constraints/` in OpenSTA on the hand-off netlist (port slacks within 0.908 ps), on all three revisions
@@ -68,10 +78,13 @@ change (a "tool:" row), and the project's stand-in proves the check's own miter.
 hand-off views of the same build were written by `make handoff` at commit `d9e58b3`, which changes only the hand-off
 scripts and documents, and agree with flat timing within 1.4 ps (runs/handoff-2.rst).
 
-The RTL is frozen at commit `531ae77`. The release build reproduced route-10 exactly (the same final DEF and netlist,
-runs/release-1.rst), so the figures below come from route-10 (runs/route-10.rst) and its sign-off, signoff-5
-(runs/signoff-5.rst), and equal release-1's, unless a row names another run. route-10 is route-9's routed database
-through the ECO, swap and finishing stages of commit `957dba9`, whose earlier stages are unchanged since route-9.
+The RTL is frozen at commit `531ae77`. The figures below are those of release 1.1's run, release-2
+(runs/release-2.rst), unless a row names another run. Its placement with the spares is place-11's
+(runs/place-11.rst), and its clock tree, routing and ECO stage are route-12's (runs/route-12.rst), which release-2
+took over by their content stamps and finished with the swap stage of `369642b`. Release 1.0's figures are in
+runs/release-1.rst; its build reproduced route-10 (runs/route-10.rst) exactly, and its sign-off figures are
+signoff-5's (runs/signoff-5.rst). route-10 is route-9's routed database through the ECO, swap and finishing stages of
+commit `957dba9`.
 
 route-10 differs from route-9 in the ECO stage's detailed routing alone. Until route-9 the stage routed only the nets
 that its repair changed and held every other net as special wiring, against which the router does not judge corner
@@ -85,47 +98,49 @@ The functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are 
 cases, gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Their function
 checks pass on the patched trees (runs/eco-s2kill-function.rst, runs/eco-rtprio-function.rst). Both run on the base's
 routed database with the same in-place routing, and the ECO flow drives each new net longer than 120 um through a
-BUFx12f next to its driver (runs/eco-5.rst). Every check of sign-off passes on both but equivalence, which stays open
-on a pending row whose reason starts with "tool:" (Open, below).
+BUFx12f next to its driver (runs/eco-5.rst). On release 1.1's base the stage-2 kill passes every check of sign-off,
+and the real-time priority every check but equivalence, which stays open on a pending row whose reason starts with
+"tool:" (Open, below).
 
 For release 1.0, `make ci` (`.ci/run`, empty HOME) passed on clean clones of `3daa6b8` in 32.3 minutes and of
 `d9e58b3` in 33.3 minutes, and the commit after them changed documents and run records only. For release 1.0.1 it
-passed on two clean clones of `56f3c6f` in 30.0 and 28.3 minutes (runs/ci-1.rst), and the commits after it change
+passed on two clean clones of `56f3c6f` in 30.0 and 28.3 minutes (runs/ci-1.rst). For release 1.1 it passed on a clean
+clone of `29025b6` in 34.0 minutes beside the hand-off runs (runs/release-2.rst, CI), and the commits after it change
 documents and run records only.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, signoff-5 |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, signoff-5 |
-| bench runs | all pass | BENCH PASS, 15 of 15 items | signoff-5 |
-| line and branch coverage | 90% | 99.74% and 99.75% | signoff-5 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | signoff-5 |
-| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 190 of 48,810 compare points (`hit_attr` of the banks) on 20,000 random cycles | signoff-5 |
-| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 954, 1,082 shifts | `make scan-sim` in signoff-5 |
-| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` in signoff-5 |
-| size | about 50,000 instances (estimate) | 86,668 cells at synthesis, 113,519 placed (taps and fill aside) with 18 macros | signoff-5 |
-| cells | at most 100,000 at synthesis (limits file) | 86,668 | signoff-5 |
-| utilization at floorplan | 47% | 46.8% | route-9 |
-| outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | signoff-5 |
-| scan | 16 chains, at most 1,000 flops | 16 chains of at most 954 (15,256 flops) | `make check-floorplan` in signoff-5 |
-| setup at SS | met on extracted wires | met, worst +8.5 ps | signoff-5 |
-| hold, every corner and mode | met on extracted wires | met, worst +6.3 ps (FF) | signoff-5 |
-| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 299.4 ps and 77.0 ps | `make clock-report` in signoff-5 |
-| insertion and skew at FF | reported | 217.1 ps and 60.8 ps | `make clock-report` in signoff-5 |
-| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (38.6 ps from the mean, clock slew 56.2 ps) | signoff-5 |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | pass | signoff-5 |
-| global routing overflow | none | 0 on M1 to M7 (max H / max V / total 0 / 0 / 0) after each global routing of the stage | overflow-1 (route-10's stage rerun, router verbose) |
-| detailed routing | no violation | none: 0 from the router, and sign-off's routing check passes | route-9, route-10, signoff-5 |
-| DRC, rules beyond a stock block's | none | none on 173 of 861 windows | signoff-5 |
-| LVS | no short or open | no short, no open | signoff-5 |
-| static IR drop | 2% on each net | 1.56% on VDD (10.9 mV, bank 1 way 1), 1.55% on VSS (10.8 mV, bank 1 way 2) | signoff-5 |
-| power | reported | 89.3 mW | signoff-5 |
-| SLVT share | at most 32% | 7,794 of 113,338 cells (6.9%) | `make vt-share` in signoff-5 |
-| parasitics | every loaded net extracted | pass | signoff-5 |
-| hand-off timing views against flat timing | within 5 ps | within 1.4 ps on every port (2,960 figures a mode and corner) in modes `func` and `shift` at SS and FF on all three revisions, with the early views read for early paths | `make handoff-check`, handoff-3 |
-| hand-off SDC against `constraints/` | every port's slack within 1 ps, read in OpenSTA without the sign-off tool's file | within 0.908 ps (3,060 port slacks a mode and corner) at SS and FF on all three revisions; in mode `shift` with every register clocked on both sides and all 32 scan ports timed, within 0.907 ps | `make handoff-check`, handoff-3, handoff-4 (release-1's databases) |
-| stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 155 cells (17 of them buffers of long new nets); setup +8.4 ps, hold +6.6 ps; slew, routing, DRC, LVS, frozen and every other check pass; open: equivalence, 2 registers that the check leaves undecided at its conflict limit (a "tool:" row), which the stand-in proves | signoff-5 |
-| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 269 cells (41 flops, 20 buffers of long new nets); setup +7.9 ps, hold +6.3 ps; slew, routing, DRC, LVS, frozen, clocks and every other check pass; open: equivalence, 6 registers that the check leaves undecided (a "tool:" row), which the stand-in proves | signoff-5 |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, release-2 |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, release-2 |
+| bench runs | all pass | BENCH PASS, 15 of 15 items | release-2 |
+| line and branch coverage | 90% | 99.74% and 99.75% | release-2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | release-2 |
+| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 191 of 48,958 compare points (`hit_attr` of the banks) on 20,000 random cycles | release-2 |
+| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 970, 1,098 shifts | `make scan-sim` in release-2 |
+| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` in release-2 |
+| size | about 50,000 instances (estimate) | 86,668 cells at synthesis, 115,198 placed (taps and fill aside, 1,806 spares and ties among them) with 18 macros | release-2 |
+| cells | at most 100,000 at synthesis (limits file) | 86,668 | release-2 |
+| utilization at floorplan | 47% | 46.8% (51.07% placed, with the spares) | route-9, place-11 |
+| outline | 2:1, at most 87,600 um2 | 393.552 x 200.880 um core, 402.192 x 209.520 um die (84,267 um2) | release-2 |
+| scan | 16 chains, at most 1,000 flops | 16 chains of at most 970 (15,256 flops and 258 spare flops) | `make check-floorplan` in release-2 |
+| setup at SS | met on extracted wires | met, worst +6.7 ps | release-2 |
+| hold, every corner and mode | met on extracted wires | met, worst +5.1 ps (FF) | release-2 |
+| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 292.4 ps and 74.7 ps | `make clock-report` in release-2 |
+| insertion and skew at FF | reported | 211.3 ps and 57.7 ps | `make clock-report` in release-2 |
+| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (39.2 ps from the mean, clock slew 55.3 ps) | release-2 |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | pass | release-2 |
+| global routing overflow | none | 0 on M1 to M7 (max H / max V / total 0 / 0 / 0) after each global routing of the stage | route-12 (the stage rerun with the router verbose; release-2 uses route-12's routing) |
+| detailed routing | no violation | none: 0 from the router, and sign-off's routing check passes | route-12, release-2 |
+| DRC, rules beyond a stock block's | none | none on 173 of 861 windows | release-2 |
+| LVS | no short or open | no short, no open | release-2 |
+| static IR drop | 2% on each net | 1.56% on VDD (10.9 mV), 1.55% on VSS (10.8 mV) | release-2 |
+| power | reported | 89.5 mW | release-2 |
+| SLVT share | at most 32% | 7,785 of 114,931 cells (6.8%) | `make vt-share` in release-2 |
+| parasitics | every loaded net extracted | pass | release-2 |
+| hand-off timing views against flat timing | within 5 ps | within 1.3 ps on every port (2,960 figures a mode and corner) in modes `func` and `shift` at SS and FF on all three revisions, with the early views read for early paths | `make handoff-check-all`, release-2 |
+| hand-off SDC against `constraints/` | every port's slack within 1 ps, read in OpenSTA without the sign-off tool's file | within 0.820 ps (3,060 port slacks a mode and corner) at SS and FF on all three revisions, in mode `shift` with every register clocked on both sides and all 32 scan ports timed | `make handoff-check-all`, release-2 |
+| stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | SIGNOFF PASS, 29 passed; 155 cells (17 of them buffers of long new nets); setup +6.7 ps, hold +5.1 ps; every own check passes | release-2 |
+| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 269 cells (41 flops, 20 buffers of long new nets); setup +5.9 ps, hold +5.1 ps; slew, routing, DRC, LVS, frozen, clocks and every other check pass; open: equivalence, 9 registers that the check leaves undecided (a "tool:" row), which the stand-in proves | release-2 |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -154,30 +169,35 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- The base with spare cells misses setup at SS by 17.1 ps (route-12, 7 of 33,744 endpoints, bank hit registers to the
-  dispatcher's miss buffer). Setup fell 69.5 ps from global routes to the extraction of detailed routing, past the
-  45 ps margin of the global-route stage's repair, and the ECO stage repairs only by threshold swaps and sizing, while
-  the failing paths are SLVT already and are long wires with the capture clock 57 ps early (runs/route-12.rst). Until
-  the base closes, release 1.1, its ECO revisions and their hand-off wait.
-- The functional ECOs (runs/signoff-5.rst): both pass every check of sign-off but equivalence (the next item). Routing
-  in place left no marker, the buffers of long new nets cleared every slew pin, and setup is +8.4 and +7.9 ps with no
-  threshold swap. The real-time priority's real-time hit latency is 7 cycles, the specification's limit, because the
-  class select is a register (doc/design_review.rst, P7). The ECO configurations include the ECO run's list of new
-  registers, so their function checks run only after `make eco-NAME`.
-- Equivalence of both ECOs (a pending row whose reason starts with "tool:"). Sign-off's check leaves bank registers
-  outside the change undecided (the banks' `hit_attr`, 2 on the stage-2 kill and 6 on the real-time priority, in
-  signoff-5, in a run of the check alone on the same databases, in release-1, and in runs of the check alone on the
-  release-1 databases, runs/equiv-1.rst), since its ABC script stops at 50,000 conflicts (`&fraig -x -C 50000; &sat
-  -a -z -C 50000` in its log), where the base's proof decides them all. ABC's own `iprove` proves the miter that the
-  check wrote (`equiv/abc.aig` in its folder) unsatisfiable, with every output ORed into one, in seconds. `make
-  eco-equiv-miter-NAME` does that as the stand-in, and `make eco-equiv-miter-broken-NAME` shows it failing a miter
-  with a satisfiable output (tests/cases/sat_miter.blif). The stand-in solves the check's own
-  miter; it does not build one of its own. The item stays open until the command decides it, and the release bars
-  count it as a failure.
-- Hand-off views of the stage-2 kill and the real-time priority are for trial integration only, since neither is
-  signed off. On the release build their hand-off leaves the manifest incomplete, because the release bars turn the
-  open equivalence item into an error (runs/release-1.rst).
-- `make ci` takes 28 to 31 minutes on clean clones, against the aim of 20 (runs/ci-1.rst, runs/ci-2.rst). Synthesis,
+- The spares have not been used yet: no change has been made on them, and the flow has no stage for a change on the
+  metal layers alone. Their reach and counts are measured by `make check-floorplan`; whether a real fix closes timing
+  on them is not known.
+- The swap stage's useful skew (RVT leaf clock buffers) is judged on the flow's own extraction, which gave the same
+  setup slack as sign-off on route-12 and release-2 (-17.1 and +6.7 ps). Its conditions hold the worst setup, total
+  negative slack, hold and slew; it has not been tried on a base where it must refuse a swap, so its refusal is seen
+  only in the code. The swapped buffers leave the base's setup at +6.7 ps, 1.8 ps less than release 1.0's.
+- The functional ECOs on release 1.1's base (runs/release-2.rst): the stage-2 kill is signed off; the real-time
+  priority passes every check of sign-off but equivalence (the next item). The router's own checker leaves 4 and 5
+  end-of-line spacing markers on nets that the ECO routed, which sign-off's routing check and DRC pass (on release 1.0
+  it left none); they are not looked into further. The real-time priority's new logic came out at -5.3 ps before
+  routing and -65.0 ps on its extracted wires, and 10 threshold swaps of the swap stage closed it at +5.9 ps. Its
+  real-time hit latency is 7 cycles, the specification's limit, because the class select is a register
+  (doc/design_review.rst, P7). The ECO configurations include the ECO run's list of new registers, so their function
+  checks run only after `make eco-NAME`.
+- Equivalence of the real-time priority (a pending row whose reason starts with "tool:"). Sign-off's check leaves bank
+  registers outside the change undecided (the banks' `hit_attr`: 9 of 15,445 registers on release-2; 6 in signoff-5,
+  release-1 and runs of the check alone on the release-1 databases, runs/equiv-1.rst), since its ABC script stops at
+  50,000 conflicts (`&fraig -x -C 50000; &sat -a -z -C 50000` in its log), where the base's proof decides them all.
+  ABC's own `iprove` proves the miter that the check wrote (`equiv/abc.aig` in its folder) unsatisfiable, with every
+  output ORed into one, in 22.6 s. `make eco-equiv-miter-NAME` does that as the stand-in, and `make
+  eco-equiv-miter-broken-NAME` shows it failing a miter with a satisfiable output (tests/cases/sat_miter.blif). The
+  stand-in solves the check's own miter; it does not build one of its own. The item stays open until the command
+  decides it, and the release bars count it as a failure. On the stage-2 kill the check decided every register on
+  release-2, and its row was removed.
+- Hand-off views of the real-time priority are for trial integration only, since it is not signed off. On the release
+  build its hand-off leaves the manifest incomplete, because the release bars turn the open equivalence item into an
+  error.
+- `make ci` takes 28 to 34 minutes on clean clones, against the aim of 20 (runs/ci-1.rst, runs/ci-2.rst, release-2). Synthesis,
   the power grid, placement repair and the placed-design checks alone come to about 18 minutes besides global
   placement (9 to 10), so a higher thread count would have to make global placement five times faster; no other
   count was run, and the flow repeats exactly only at its fixed count of 8.
@@ -187,12 +207,16 @@ a reason from a report, a review finding or a failing test, and each is named in
   keeps the gates' rising clock arc and clocks every register (runs/handoff-4.rst). No sign-off run has read that
   SDC, and under it OpenSTA applies the gates' enable checks for a test enable of 0, which sign-off does not; the
   gates' own enable checks were not compared. OpenSTA prints one warning for each of the 749 pins.
-- The hand-off SDC agrees with `constraints/` within 0.908 ps at worst (the stage-2 kill at SS), close to the
-  check's limit of 1 ps. OpenSTA on the netlist chooses another reference register under `constraints/`, with the
-  same midpoint of early and late clock arrival but a different spread. The hand-off's one pin for every corner lies
-  up to 0.56 ps from the mean late arrival at SS; only an SDC for each corner would remove that part
-  (runs/handoff-3.rst).
-- Clock skew of 77.0 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
+- The hand-off SDC agrees with `constraints/` within 0.820 ps at worst (the real-time priority at FF), against the
+  check's limit of 1 ps. Which register `at_mean_arrival` takes under `constraints/` rests on hundredths of a ps (the
+  20 registers nearest the mean lie within 0.014 ps of it, their early and late arrivals over 2.2 ps) and differs from
+  corner to corner and between tools, so one reference register for every corner leaves up to 0.8 ps; only an SDC
+  for each corner would remove it. Sign-off's own choice on its own netlist was not compared.
+- runs/signoff.csv, which the release bars hold each revision's figures to, still holds release 1.0's figures. Release
+  1.1's lie within its tolerances (the record check passed on all three revisions in release-2: setup 6.7 against 8.5
+  ps, cell area +1.5%), and were not written to it, since `signoff run --record` is a whole run of its own for each
+  revision.
+- Clock skew of 74.7 ps at SS meets the limit of 80 ps but not the aim of 60 ps.
 - The walk cache's VDD M8 straps no longer run on to the feed strap beside it; the drop stays at 1.56%, in bank 1.
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
   stuck at 0 in the S1_RESULT compare) is reached only where the walk-cache result pulse cannot arrive; survivor 12 (a
