@@ -1,4 +1,3 @@
-diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -51,7 +51,7 @@
@@ -10,10 +9,9 @@ diff -ruN a/design.json b/design.json
        "+test=reset",
        "+test=reset_min",
        "+test=faults +tlb_upset=2d00",
-diff -ruN a/rtl/mmu_walker.v b/rtl/mmu_walker.v
 --- a/rtl/mmu_walker.v
 +++ b/rtl/mmu_walker.v
-@@ -197,7 +197,12 @@
+@@ -197,7 +197,12 @@ module mmu_walker (
      .cache_block (block_match)
    );
  
@@ -27,10 +25,9 @@ diff -ruN a/rtl/mmu_walker.v b/rtl/mmu_walker.v
    wire cache_block_next = cache_block | block_match;
  
    always @(posedge walker_clk) begin
-diff -ruN a/tb/mmu_tb.sv b/tb/mmu_tb.sv
 --- a/tb/mmu_tb.sv
 +++ b/tb/mmu_tb.sv
-@@ -962,6 +962,7 @@
+@@ -968,6 +968,7 @@ module mmu_tb;
    `include "case_s2ap.svh"
    `include "case_random.svh"
    `include "case_model.svh"
@@ -38,7 +35,7 @@ diff -ruN a/tb/mmu_tb.sv b/tb/mmu_tb.sv
  
    task automatic finish_run();
      wait_quiet(20000, "end of test");
-@@ -1070,6 +1071,8 @@
+@@ -1076,6 +1077,8 @@ module mmu_tb;
        "random": run_random();
        default: error($sformatf("unknown test %s", test_name));
      endcase
@@ -47,7 +44,6 @@ diff -ruN a/tb/mmu_tb.sv b/tb/mmu_tb.sv
      finish_run();
    end
  
-diff -ruN a/tests/cases/case_model.svh b/tests/cases/case_model.svh
 --- a/tests/cases/case_model.svh
 +++ b/tests/cases/case_model.svh
 @@ -100,13 +100,6 @@
@@ -83,8 +79,7 @@ diff -ruN a/tests/cases/case_model.svh b/tests/cases/case_model.svh
      note($sformatf("model case %s", name));
  
      // a clean TLB and walk cache for VMID 1, and a table tree of the case's own
-diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
---- a/tests/cases/case_s2kill.svh
+--- /dev/null
 +++ b/tests/cases/case_s2kill.svh
 @@ -0,0 +1,224 @@
 +  // stage-2 kill: a by-IPA poisons every walk of its VMID that has begun stage-2 reads
@@ -311,7 +306,6 @@ diff -ruN a/tests/cases/case_s2kill.svh b/tests/cases/case_s2kill.svh
 +    run_model_lines("s2kill table content", table_content_lines);
 +    check_walk_cache_used(space_a5, 106, "walk cache after the stage-2 kill");
 +  endtask
-diff -ruN a/tests/cases/case_walkers.svh b/tests/cases/case_walkers.svh
 --- a/tests/cases/case_walkers.svh
 +++ b/tests/cases/case_walkers.svh
 @@ -124,7 +124,7 @@

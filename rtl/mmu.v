@@ -139,6 +139,10 @@ module mmu #(
   reg  reset;
   wire reset_next = !reset_entry;
 
+  // The ready outputs and ace_arvalid clear at the edge at which the entry register first samples rst_n low,
+  // since the distributed reset reaches the registers behind them two edges later.
+  wire reset_early = !rst_n;
+
   always @(posedge clk) begin
     reset_entry <= rst_n;
     reset <= reset_next;
@@ -185,6 +189,7 @@ module mmu #(
         .clk              (clk),
         .reset            (reset),
         .reset_next       (reset_next),
+        .reset_early      (reset_early),
         .scan_en          (scan_en),
         .init_done        (init_done),
         .miss_req_valid   (port_req_valid[i]),
@@ -534,6 +539,7 @@ module mmu #(
   ) ace_read (
     .clk          (clk),
     .reset        (reset),
+    .reset_early  (reset_early),
     .read_valid   (read_valid),
     .read_address (read_address),
     .read_taken   (read_taken),
@@ -564,6 +570,7 @@ module mmu #(
   mmu_inv invalidate (
     .clk                         (clk),
     .reset                       (reset),
+    .reset_early                 (reset_early),
     .inv_valid                   (inv_valid),
     .inv_ready                   (inv_ready),
     .inv_data                    (inv_data),

@@ -3,6 +3,7 @@ module mmu_ace_rd #(
 ) (
   input  wire                      clk,
   input  wire                      reset,
+  input  wire                      reset_early,
   input  wire [NUM_WALKERS-1:0]    read_valid,
   input  wire [NUM_WALKERS*37-1:0] read_address,
   output wire [NUM_WALKERS-1:0]    read_taken,
@@ -67,7 +68,7 @@ module mmu_ace_rd #(
   reg [36:0] address;
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset | reset_early)
       ace_arvalid <= 1'b0;
     else if (address_load)
       ace_arvalid <= request_any;
@@ -142,13 +143,17 @@ module mmu_ace_rd #(
   reg         beat_error;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset | reset_early)
       ace_rready <= 1'b0;
-      beat_valid <= 1'b0;
-    end else begin
+    else
       ace_rready <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      beat_valid <= 1'b0;
+    else
       beat_valid <= ace_rvalid & ace_rready;
-    end
   end
 
   always @(posedge clk) begin

@@ -1,6 +1,7 @@
 module mmu_inv (
   input  wire        clk,
   input  wire        reset,
+  input  wire        reset_early,
   input  wire        inv_valid,
   output reg         inv_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -190,7 +191,7 @@ module mmu_inv (
   wire busy_next = take | packet_valid | (inv_active & !finishing) | (sync_waiting & !sync_finishing);
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset | reset_early)
       inv_ready <= 1'b0;
     else
       inv_ready <= init_done & !busy_next;

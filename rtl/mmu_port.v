@@ -2,6 +2,7 @@ module mmu_port (
   input  wire        clk,
   input  wire        reset,
   input  wire        reset_next,
+  input  wire        reset_early,
   input  wire        scan_en,
   input  wire        init_done,
 
@@ -253,7 +254,7 @@ module mmu_port (
   end
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset | reset_early)
       miss_req_ready <= 1'b0;
     else
       miss_req_ready <= init_done & !walk_gap & !(&buffer_valid_next);

@@ -215,6 +215,11 @@ module mmu_tb;
 
   task automatic check_reset_rules(longint n);
     bit [PORTS-1:0] ready_expected;
+    // rst_n clears the ready outputs and ace_arvalid from L0 itself, ahead of the distributed reset
+    if (n >= reset_low_edge && n < reset_low_edge + 2 &&
+        (req_ready !== '0 || ace_arvalid !== 1'b0 || ace_rready !== 1'b0 || inv_ready !== 1'b0))
+      error($sformatf("ready or ace_arvalid high after L%0d: req_ready=%b arvalid=%b rready=%b inv_ready=%b",
+                      n - reset_low_edge, req_ready, ace_arvalid, ace_rready, inv_ready));
     if (n < reset_low_edge + 2)
       return;
     if (in_reset(n) || n == reset_high_edge + 1) begin
@@ -958,6 +963,7 @@ module mmu_tb;
   `include "case_by_va.svh"
   `include "case_sync.svh"
   `include "case_reset.svh"
+  `include "case_reset_handshake.svh"
   `include "case_faults.svh"
   `include "case_s2ap.svh"
   `include "case_random.svh"

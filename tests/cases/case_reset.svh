@@ -178,6 +178,7 @@
     traffic(400, 2);
     wait_quiet(8000, "traffic after the reset with the memory port");
     check_walkers_free(spaces_extra[2], 90, "walkers after two resets", pages);
+    reset_handshake_cases();
   endtask
 
   // reset for exactly the specification's minimum of four cycles, from a random state
