@@ -11,7 +11,7 @@
    "spec": "doc/spec.rst",
 --- a/rtl/mmu.v
 +++ b/rtl/mmu.v
-@@ -152,6 +152,7 @@
+@@ -156,6 +156,7 @@ module mmu #(
    // invalidate broadcast
    wire        epoch;
    wire        walk_cache_enable;
@@ -19,7 +19,7 @@
    wire        inv_active;
    wire [1:0]  inv_kind;
    wire [7:0]  inv_vmid;
-@@ -222,6 +223,7 @@
+@@ -227,6 +228,7 @@ module mmu #(
      .clk            (clk),
      .reset          (reset),
      .epoch          (epoch),
@@ -27,7 +27,7 @@
      .request_valid  (request_valid),
      .request_data   (request_data),
      .grant          (grant),
-@@ -572,6 +574,7 @@
+@@ -579,6 +581,7 @@ module mmu #(
      .old_epoch_empty             (old_epoch_empty),
      .epoch                       (epoch),
      .walk_cache_enable           (walk_cache_enable),
@@ -37,7 +37,7 @@
      .inv_vmid                    (inv_vmid),
 --- a/rtl/mmu_inv.v
 +++ b/rtl/mmu_inv.v
-@@ -11,6 +11,7 @@
+@@ -12,6 +12,7 @@ module mmu_inv (
    input  wire [7:0]  old_epoch_empty,
    output reg         epoch,
    output reg         walk_cache_enable,
@@ -45,7 +45,7 @@
    output reg         inv_active,
    output reg  [1:0]  inv_kind,
    output reg  [7:0]  inv_vmid,
-@@ -52,6 +53,7 @@
+@@ -53,6 +54,7 @@ module mmu_inv (
    wire       decode_sync = packet_valid & (opcode == 4'd5);
    wire       decode_context = packet_valid & (opcode == 4'd6);
    wire       decode_global = packet_valid & (opcode == 4'd7);
@@ -53,7 +53,7 @@
  
    wire [1:0] packet_kind = opcode[1:0] - 2'd1;
    wire       packet_by_va = (opcode == 4'd1);
-@@ -73,6 +75,7 @@
+@@ -74,6 +76,7 @@ module mmu_inv (
  
    // execute register
    reg exec_global;
@@ -61,7 +61,7 @@
  
    always @(posedge clk) begin
      if (packet_valid) begin
-@@ -91,6 +94,13 @@
+@@ -92,6 +95,13 @@ module mmu_inv (
        exec_global <= decode_global;
    end
  
@@ -75,7 +75,7 @@
    assign context_write_vmid = inv_vmid;
    assign context_write_enable = inv_asid[0];
    assign context_write_stage2_enable = inv_asid[1];
-@@ -104,6 +114,14 @@
+@@ -105,6 +115,14 @@ module mmu_inv (
        walk_cache_enable <= inv_size[0];
    end
  
@@ -92,7 +92,7 @@
    reg       draining;
 --- a/rtl/mmu_req_xbar.v
 +++ b/rtl/mmu_req_xbar.v
-@@ -2,6 +2,7 @@
+@@ -2,6 +2,7 @@ module mmu_req_xbar (
    input  wire         clk,
    input  wire         reset,
    input  wire         epoch,
@@ -100,32 +100,25 @@
  
    input  wire [7:0]   request_valid,
    input  wire [767:0] request_data,
-@@ -27,21 +28,48 @@
+@@ -27,21 +28,41 @@ module mmu_req_xbar (
          assign candidate[p] = request_valid[p] & (request_data[p*96 +: 2] == b);
        end
  
 -      // round robin over the ports, starting above the last grant
 -      reg  [7:0] priority_mask;
-+      // Real-time ports ahead of best-effort ones. The class select is registered, because every port's request
-+      // would otherwise go to the bank and back to the ports ahead of the grant, which the cycle cannot hold.
-+      reg        real_time_waited;
-+      wire [7:0] eligible = real_time_waited ? candidate & real_time : candidate;
++      // Real-time ports ahead of best-effort ones. The class select is taken from the candidates of the same
++      // cycle, so it lies on the path from the requests to the grants.
++      wire       real_time_present = |(candidate & real_time);
++      wire [7:0] eligible = real_time_present ? candidate & real_time : candidate;
  
 -      wire [7:0] masked = candidate & priority_mask;
-+      always @(posedge clk) begin
-+        if (reset)
-+          real_time_waited <= 1'b0;
-+        else
-+          real_time_waited <= |(candidate & real_time);
-+      end
-+
 +      // Round robin within each class. The best-effort pointer moves on best-effort grants only. The real-time
 +      // pointer is the base's register with its next-state logic unchanged, which now reads the class pointer in
 +      // place of its own value, so it follows every grant and takes the best-effort pointer in a cycle with no
-+      // grant while best-effort ports are selected. Bit 0 of both is always 0.
++      // grant while no real-time port is a candidate. Bit 0 of both is always 0.
 +      reg  [7:1] priority_mask;
 +      reg  [7:1] best_effort_mask;
-+      wire [7:0] pointer = {real_time_waited ? priority_mask : best_effort_mask, 1'b0};
++      wire [7:0] pointer = {real_time_present ? priority_mask : best_effort_mask, 1'b0};
 +
 +      wire [7:0] masked = eligible & pointer;
        wire [7:0] masked_first = masked & ~(masked - 8'd1);
@@ -151,45 +144,33 @@
 +      always @(posedge clk) begin
 +        if (reset)
 +          best_effort_mask <= 7'd0;
-+        else if (lookup_valid[b] & !real_time_waited)
++        else if (lookup_valid[b] & !real_time_present)
 +          best_effort_mask <= next_mask[7:1];
        end
  
        // request mux
-@@ -54,7 +82,7 @@
-           selected_data = selected_data | ({96{winner[port_index]}} & request_data[port_index*96 +: 96]);
-       end
- 
--      assign lookup_valid[b] = lookup_open[b] & (|candidate);
-+      assign lookup_valid[b] = lookup_open[b] & (|eligible);
-       assign lookup_port[b*3 +: 3] = {|winner[7:4],
-                                       |{winner[7:6], winner[3:2]},
-                                       |{winner[7], winner[5], winner[3], winner[1]}};
 --- a/tb/mmu_model.sv
 +++ b/tb/mmu_model.sv
-@@ -343,6 +343,43 @@
+@@ -343,6 +343,40 @@ package mmu_model_pkg;
      endfunction
    endclass
  
-+  // lookup arbiter of one bank: real-time ports first, selected by the cycle before, and round robin within each class
++  // lookup arbiter of one bank: real-time ports first, selected in the same cycle, and round robin within each class
 +  class bank_arbiter;
 +    bit [7:0] real_time_pointer;
 +    bit [7:0] best_effort_pointer;
-+    bit       real_time_waited;
 +
 +    function new();
 +      real_time_pointer = 0;
 +      best_effort_pointer = 0;
-+      real_time_waited = 0;
 +    endfunction
 +
 +    // one cycle of the bank; -1 when nothing is granted
 +    function int cycle(bit [7:0] candidates, bit [7:0] real_time, bit open = 1);
-+      bit selected = real_time_waited;
++      bit selected = (candidates & real_time) != 0;
 +      bit [7:0] eligible = selected ? candidates & real_time : candidates;
 +      bit [7:0] pointer = selected ? real_time_pointer : best_effort_pointer;
 +      int winner = -1;
-+      real_time_waited = (candidates & real_time) != 0;
 +      if (!open || eligible == 0) begin
 +        real_time_pointer = pointer;
 +        return -1;
@@ -213,7 +194,7 @@
      response = '0;
 --- a/tb/mmu_tb.sv
 +++ b/tb/mmu_tb.sv
-@@ -153,6 +153,8 @@
+@@ -153,6 +153,8 @@ module mmu_tb;
    longint         sync_done_at;
    bit             sync_done_previous;
    bit             walk_cache_enabled;
@@ -222,7 +203,7 @@
  
    // ACE memory
    read_record     reads [$];
-@@ -278,6 +280,7 @@
+@@ -283,6 +285,7 @@ module mmu_tb;
      packet_next_allowed = 0;
      sync_done_previous = 0;
      walk_cache_enabled = 1;
@@ -230,7 +211,7 @@
      model.reset_contexts();
      if (memory_reset) begin
        reads.delete();
-@@ -528,6 +531,7 @@
+@@ -533,6 +536,7 @@ module mmu_tb;
            model.commit();
        end
        4'd7: walk_cache_enabled = data[4];
@@ -238,7 +219,7 @@
        default: ;
      endcase
    endtask
-@@ -759,6 +763,26 @@
+@@ -764,6 +768,26 @@ module mmu_tb;
      return data;
    endfunction
  
@@ -265,7 +246,7 @@
    function automatic bit [95:0] packet_global(bit walk_cache);
      bit [95:0] data = noise96();
      data[3:0] = 4'd7;
-@@ -961,6 +985,7 @@
+@@ -967,6 +991,7 @@ module mmu_tb;
    `include "case_faults.svh"
    `include "case_s2ap.svh"
    `include "case_random.svh"
@@ -273,7 +254,7 @@
    `include "case_model.svh"
  
    task automatic finish_run();
-@@ -1068,6 +1093,7 @@
+@@ -1074,6 +1099,7 @@ module mmu_tb;
        "reset_min": run_reset_min();
        "faults": run_faults();
        "random": run_random();
@@ -311,9 +292,9 @@
      build_pool(20, 8);
      for (int i = 0; i < 12000; i++) begin
        if (i % 500 == 0)
---- a/tests/cases/case_rtprio.svh
+--- /dev/null
 +++ b/tests/cases/case_rtprio.svh
-@@ -0,0 +1,378 @@
+@@ -0,0 +1,498 @@
 +  // real-time priority
 +
 +  bank_arbiter arbiters [4];
@@ -388,6 +369,7 @@
 +      if (g > last)
 +        last = g;
 +    end
++    check_classes(items, what, closed);
 +    for (int p = 0; p < PORTS; p++)
 +      next_index[p] = 0;
 +    for (longint c = arbiter_cycle[bank] + 1; c < first && c < arbiter_cycle[bank] + 3; c++)
@@ -416,13 +398,79 @@
 +    arbiter_cycle[bank] = last;
 +  endtask
 +
-+  // a real-time request of the group waits for the bank in the cycle before the grant edge g
-+  function automatic bit real_time_waits(lookup items [$], longint g);
-+    foreach (items[j])
-+      if (real_time_grant(items[j]) && items[j].taken < g - 1 && grant_of(items[j]) >= g - 1)
-+        return 1;
-+    return 0;
-+  endfunction
++  // One bank's group seen from the pins alone, each grant placed five edges before the first cycle of its response.
++  // In every cycle a port waits with its oldest request of the group from the edge after the handshake. A
++  // best-effort grant passes over every real-time request that waits, and a cycle with no grant while a request
++  // waits leaves the bank idle, which only a scan may cause.
++  task automatic check_classes(lookup items [$], string what, bit closed = 0);
++    lookup    by_port [PORTS][$];
++    bit       passed [PORTS][$];
++    int       next_index [PORTS];
++    longint   first = NEVER;
++    longint   last = 0;
++    bit [7:0] candidates;
++    bit [7:0] ports;
++    int       got;
++    int       real_time_count = 0;
++    int       passed_count = 0;
++    longint   passed_first = -1;
++    int       passed_port = -1;
++    int       idle_count = 0;
++    longint   idle_first = -1;
++    bit [7:0] idle_candidates;
++
++    foreach (items[i]) begin
++      by_port[items[i].port].push_back(items[i]);
++      passed[items[i].port].push_back(0);
++      if (items[i].taken + 1 < first)
++        first = items[i].taken + 1;
++      if (grant_of(items[i]) > last)
++        last = grant_of(items[i]);
++      if (real_time_grant(items[i]))
++        real_time_count++;
++    end
++    for (int p = 0; p < PORTS; p++)
++      next_index[p] = 0;
++
++    for (longint c = first; c <= last; c++) begin
++      candidates = 0;
++      got = -1;
++      for (int p = 0; p < PORTS; p++) begin
++        while (next_index[p] < by_port[p].size() && grant_of(by_port[p][next_index[p]]) < c)
++          next_index[p]++;
++        if (next_index[p] < by_port[p].size() && by_port[p][next_index[p]].taken < c) begin
++          candidates[p] = 1;
++          if (grant_of(by_port[p][next_index[p]]) == c)
++            got = p;
++        end
++      end
++      ports = real_time_at(c);
++      if (got >= 0 && !ports[got] && (candidates & ports) != 0)
++        for (int p = 0; p < PORTS; p++)
++          if (candidates[p] && ports[p] && !passed[p][next_index[p]]) begin
++            passed[p][next_index[p]] = 1;
++            passed_count++;
++            if (passed_first < 0) begin
++              passed_first = c;
++              passed_port = got;
++            end
++          end
++      if (got < 0 && candidates != 0 && !closed) begin
++        idle_count++;
++        if (idle_first < 0) begin
++          idle_first = c;
++          idle_candidates = candidates;
++        end
++      end
++    end
++
++    if (passed_count > 0)
++      error($sformatf("%s: %0d of %0d real-time requests passed over for a best-effort grant while they waited, first at edge %0d to port %0d",
++                      what, passed_count, real_time_count, passed_first, passed_port));
++    if (idle_count > 0)
++      error($sformatf("%s: %0d cycles with no grant while requests waited, first at edge %0d (waiting %b)", what,
++                      idle_count, idle_first, idle_candidates));
++  endtask
 +
 +  // A best-effort request at the head of its port waits at most for one grant to each other best-effort port,
 +  // and for every cycle in which a real-time request for the bank is granted.
@@ -468,6 +516,71 @@
 +    note($sformatf("%s: a best-effort request waited at most %0d cycles besides real-time grants", what, most));
 +  endtask
 +
++  // Single hits of one real-time port, each 10 to 30 cycles after the response to the last, while the seven
++  // best-effort ports keep their request buffers full of hits to the same bank. Every real-time hit is the only
++  // real-time candidate there, so it is granted at the edge after its handshake and answered in 6 cycles.
++  task automatic real_time_singles(int port, int bank, int count);
++    string  what = $sformatf("real-time port %0d's single hits on bank %0d", port, bank);
++    lookup  items [$];
++    lookup  singles [$];
++    lookup  single;
++    int     next_index [PORTS];
++    longint not_before;
++    longint mark;
++    int     waited;
++    int     latencies [int];
++    int     slow = 0;
++    string  text = "";
++
++    note(what);
++    set_real_time(8'(1) << port);
++    wait_packets(100, "real-time write");
++    tick(4);
++    mark = cycle;
++    for (int p = 0; p < PORTS; p++)
++      next_index[p] = p;
++    not_before = cycle + 20;
++    for (int i = 0; i < count; i++) begin
++      single = hit_on(port, bank, i, not_before);
++      items.push_back(single);
++      singles.push_back(single);
++      waited = 0;
++      while (!single.done() && waited < 1000) begin
++        for (int p = 0; p < PORTS; p++)
++          while (p != port && send_queue[p].size() < 2) begin
++            items.push_back(hit_on(p, bank, next_index[p]));
++            next_index[p]++;
++          end
++        tick();
++        waited++;
++      end
++      if (!single.done()) begin
++        error($sformatf("%s: no response to hit %0d", what, i));
++        return;
++      end
++      not_before = single.answered + random.range(10, 30);
++    end
++    wait_quiet(2000, what);
++    if (reads_since(mark) != 0 || packet_taken_at[packet_taken_at.size() - 1] >= mark)
++      error($sformatf("%s: %0d reads and a packet at %0d during the case, which should hold hits alone", what,
++                      reads_since(mark), packet_taken_at[packet_taken_at.size() - 1]));
++
++    foreach (singles[i]) begin
++      latencies[singles[i].latency]++;
++      if (singles[i].latency != 6)
++        slow++;
++    end
++    foreach (latencies[l])
++      text = {text, $sformatf(" %0d cycles: %0d,", l, latencies[l])};
++    note($sformatf("%s: %0d best-effort hits beside them, latencies%s", what, items.size() - singles.size(),
++                   text.substr(0, text.len() - 2)));
++    if (slow > 0)
++      error($sformatf("%s: %0d of %0d took other than 6 cycles from handshake to rsp_valid", what, slow,
++                      singles.size()));
++    check_grants(bank, items, what);
++    check_best_effort_wait(items, what);
++  endtask
++
 +  task automatic write_in_stream(int delay);
 +    lookup items [$];
 +    lookup item;
@@ -494,7 +607,7 @@
 +      error($sformatf("port 1 not granted at edge %0d or %0d, before the write taken at %0d applies", written + 1,
 +                      written + 2, written));
 +    foreach (items[i])
-+      if (items[i].port == 1 && grant_of(items[i]) >= written + 4 && grant_of(items[i]) < written + 20)
++      if (items[i].port == 1 && grant_of(items[i]) >= written + 3 && grant_of(items[i]) < written + 20)
 +        error($sformatf("port 1 granted at edge %0d, after the write taken at %0d made port 5 real-time",
 +                        grant_of(items[i]), written));
 +  endtask
@@ -502,7 +615,6 @@
 +  task automatic run_rtprio();
 +    lookup items [$];
 +    lookup last;
-+    longint end_of_real_time;
 +    longint taken_before;
 +    longint answered_before;
 +
@@ -521,6 +633,10 @@
 +    wait_quiet(2000, "eight ports on bank 0");
 +    check_grants(0, items, "eight ports after reset");
 +
++    // one real-time port against seven best-effort ports that keep its bank busy
++    real_time_singles(6, 1, 100);
++    real_time_singles(0, 3, 90);
++
 +    // real-time ports 2 and 5 first, each class in round robin
 +    note("real-time ports 2 and 5 against six best-effort ports");
 +    set_real_time(8'b0010_0100);
@@ -532,10 +648,6 @@
 +        items.push_back(hit_on(p, 1, p + i));
 +    wait_quiet(2000, "two real-time ports on bank 1");
 +    check_grants(1, items, "two real-time ports on bank 1");
-+    foreach (items[i])
-+      if (items[i].port != 2 && items[i].port != 5 && real_time_waits(items, grant_of(items[i])))
-+        error($sformatf("best-effort port %0d granted at %0d after a cycle in which a real-time port waited",
-+                        items[i].port, grant_of(items[i])));
 +
 +    // real-time port 0 every other cycle: the three best-effort ports still take turns
 +    note("real-time port 0 every other cycle against three best-effort ports");
@@ -569,35 +681,24 @@
 +    wait_quiet(3000, "real-time ports 1 and 6 on bank 3");
 +    check_grants(3, items, "saturated bank 3");
 +    check_best_effort_wait(items, "saturated bank 3");
-+    end_of_real_time = 0;
-+    foreach (items[i])
-+      if ((items[i].port == 1 || items[i].port == 6) && grant_of(items[i]) > end_of_real_time)
-+        end_of_real_time = grant_of(items[i]);
-+    foreach (items[i])
-+      if ((items[i].port == 0 || items[i].port == 3) && real_time_waits(items, grant_of(items[i])))
-+        error($sformatf("best-effort port %0d granted at %0d, inside the real-time stream that ends at %0d",
-+                        items[i].port, grant_of(items[i]), end_of_real_time));
 +
-+    // a real-time port's hits take at most 7 cycles under best-effort load on its bank, and 6 once it streams
++    // a real-time port's hits take 6 cycles under best-effort load on its bank
 +    note("real-time port 4 under seven best-effort streams on bank 0");
 +    set_real_time(8'b0001_0000);
 +    wait_packets(100, "real-time write");
 +    tick(4);
 +    items.delete();
 +    for (int i = 0; i < 60; i++)
-+      items.push_back(hit_on(4, 0, i, 0, i < 4 ? 0 : 6));
++      items.push_back(hit_on(4, 0, i, 0, 6));
 +    for (int i = 0; i < 30; i++)
 +      for (int p = 0; p < PORTS; p++)
 +        if (p != 4)
 +          items.push_back(hit_on(p, 0, p + i));
 +    wait_quiet(3000, "real-time port 4 on bank 0");
 +    check_grants(0, items, "real-time port under best-effort load");
-+    for (int i = 0; i < 4; i++)
-+      if (items[i].latency > 7)
-+        error($sformatf("hit %0d of real-time port 4 took %0d cycles under best-effort load", i, items[i].latency));
 +
-+    // The bits apply to grants from the third edge after the transfer, and the class select from the fourth, to
-+    // requests that already wait too. Two phases of the write against the stream's turns.
++    // The bits apply to grants from the third edge after the transfer, to requests that already wait too. Two
++    // phases of the write against the stream's turns.
 +    for (int phase = 0; phase < 2; phase++)
 +      write_in_stream(20 + phase);
 +

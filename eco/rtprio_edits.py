@@ -437,16 +437,9 @@ def main():
             local_n[p] = inverter(f"rtprio_real_time_{p}_n", real_time[p])
         return local_n[p]
 
-    # class select registers of the banks, their inputs below
-    waited_n = []
-    waited = []
-    waited_d = []
-    for b in range(4):
-        waited_d.append(edit.net(f"rtprio_waiting_{b}_y"))
-        waited_n.append(edit.net(f"rtprio_waited_{b}_qn"))
-        edit.flop(f"request_xbar.bank[{b}].real_time_waited$_SDFF_PP0_", f"request_xbar.bank[{b}].priority_mask[1]",
-                  waited_d[b], waited_n[b], f"SDFHx4_{L}")
-        waited.append(edit.cell(f"rtprio_waited_{b}", f"INVx3_{L}", {"A": waited_n[b]}, f"rtprio_waited_{b}_y"))
+    # class select of each bank in both polarities, their drivers below
+    selected_n = [edit.net(f"rtprio_class_{b}_n_y") for b in range(4)]
+    selected = [edit.net(f"rtprio_class_{b}_y") for b in range(4)]
 
     # The request of a port reaches the banks through its credit test (or the credit test with the head's valid
     # bit, where synthesis folded them together), which lies at the port. The cut moves from there along the
@@ -483,6 +476,8 @@ def main():
 
     emit()
     emit("# credit tests cut at the banks")
+    cut_nets = set()
+    head_bits = []
     for p in range(8):
         port = f"port[{p}].miss_port"
         credits = [f"{port}.credits[{k}]" for k in range(4)] + [f"{port}.response_taken"]
@@ -506,6 +501,7 @@ def main():
             valid = [simulation.register(f"{port}.buffer_valid[{k}]") for k in range(2)]
             test &= slot & valid[1] | (slot ^ mask) & valid[0]
         cut = far_end([(net, positive) for net, positive in roots], test)
+        cut_nets.update(net for net, _ in cut)
         notes.append(f"# port {p} {kind} test at " + ", ".join(net for net, _ in roots) + ", cut at " +
                      ", ".join(f"{net} ({'true' if positive else 'inverted'})" for net, positive in cut))
 
@@ -524,6 +520,7 @@ def main():
                                     f"rtprio_head_{p}_{k}_n_y"))
             head.append(edit.cell(f"rtprio_head_{p}_{k}", f"INVx4_{L}" if k == 0 else f"INVx3_{L}",
                                   {"A": head_n[k]}, f"rtprio_head_{p}_{k}_y"))
+        head_bits.append((head_n, head))
 
         # class select at the head's bank, both polarities as the cut needs them
         def select(polarity, flags):
@@ -541,7 +538,7 @@ def main():
             if positive:
                 # request and (real-time, or no class select set at the head's bank)
                 if "clear" not in selects:
-                    selects["clear"] = select("clear", waited_n)
+                    selects["clear"] = select("clear", selected_n)
                 lower, upper = selects["clear"]
                 gate = edit.cell(name, f"AO332x2_{L}",
                                  {"A1": net, "A2": head_n[1], "A3": lower, "B1": net, "B2": head[1], "B3": upper,
@@ -549,7 +546,7 @@ def main():
             else:
                 # no request, or best-effort with the class select set at the head's bank
                 if "set" not in selects:
-                    selects["set"] = select("set", waited)
+                    selects["set"] = select("set", selected)
                 lower, upper = selects["set"]
                 gate = edit.cell(name, f"AO331x2_{L}",
                                  {"A1": real_time_local_n(p), "A2": head_n[1], "A3": lower,
@@ -558,9 +555,21 @@ def main():
                 edit.disconnect(net, f"{inst}/{pin}")
                 edit.connect(gate, f"{inst}/{pin}")
 
-    # each port's candidate at each bank, found by random simulation of the head, credit and allowance registers
-    # and the banks' hit registers; behind the cut it is the eligible bit, which equals the candidate for a
-    # real-time port
+    # The class select reads each request ahead of its cut. Every net behind a cut carries the eligible request,
+    # and a select built from one of them would close a loop through the cut.
+    behind = set()
+    frontier = list(cut_nets)
+    while frontier:
+        following = []
+        for net in frontier:
+            for net_out in netlist.driven_from(net):
+                if net_out not in behind:
+                    behind.add(net_out)
+                    following.append(net_out)
+        frontier = following
+
+    # each port's request with its real-time bit, from the request or its parts, found by random simulation of the
+    # head, credit and allowance registers and the banks' hit registers
     hit = [0] * 8
     for b in range(4):
         valid = simulation.register(f"bank[{b}].tlb_bank.hit_valid")
@@ -570,48 +579,50 @@ def main():
             for k in range(3):
                 match &= port_bits[k] if p >> k & 1 else port_bits[k] ^ mask
             hit[p] |= match
-    candidates = {}
+    real_time_request = []
     for p in range(8):
         port = f"port[{p}].miss_port"
         slot = simulation.register(f"{port}.read_slot")
         valid = [simulation.register(f"{port}.buffer_valid[{k}]") for k in range(2)]
+        head = (slot & valid[1]) | (slot ^ mask) & valid[0]
         credit = simulation.register(f"{port}.response_taken")
         for k in range(4):
             credit |= simulation.register(f"{port}.credits[{k}]")
-        allowance = simulation.register(f"{port}.allowance[2]")
-        request = ((slot & valid[1]) | (slot ^ mask) & valid[0]) & credit & (allowance ^ mask | hit[p])
-        bits = []
-        for k in range(2):
-            entries = [simulation.register(f"{port}.buffer_entry{index}[{k}]") for index in range(2)]
-            bits.append(slot & entries[1] | (slot ^ mask) & entries[0])
-        targets = {"request": request, "bit0": bits[0], "bit1": bits[1]}
-        for b in range(4):
-            targets[b] = request & (bits[0] if b & 1 else bits[0] ^ mask) & (bits[1] if b & 2 else bits[1] ^ mask)
+        allowance = simulation.register(f"{port}.allowance[2]") ^ mask | hit[p]
+        targets = {"request": head & credit & allowance, "head and credit": head & credit, "allowance": allowance,
+                   "head": head, "credit": credit}
         starts = [netlist.pin_net(f"{port}.{name}", "QN")
                   for name in ["read_slot", "buffer_valid[0]", "buffer_valid[1]", "response_taken", "allowance[2]"] +
-                  [f"credits[{k}]" for k in range(4)] + [f"buffer_entry{s}[{k}]" for s in range(2) for k in range(2)]]
-        found = simulation.matches(starts, targets, 8)
-        for b in range(4):
-            exact = [(net, positive) for key, net, positive in found if key == b]
-            term = next((net for net, positive in exact if positive), None)
-            if term is None and exact:
-                term = inverter(f"rtprio_candidate_{p}_{b}", exact[0][0])
-            if term is None:
-                # no net carries the candidate alone, so it is built from the request and bank bits
-                parts = []
-                for key in ("request", "bit0", "bit1"):
-                    choice = [(net, positive) for name, net, positive in found if name == key]
-                    if not choice:
-                        sys.exit(f"rtprio_edits: port {p} has no net for its {key} or its candidate at bank {b}")
-                    net, positive = choice[0]
-                    wanted = key == "request" or b >> (key == "bit1") & 1
-                    parts.append(net if positive == bool(wanted) else inverter(f"rtprio_{key}_{p}_{b}", net))
-                term = edit.cell(f"rtprio_candidate_{p}_{b}", f"AND3x1_{L}", dict(zip("ABC", parts)),
-                                 f"rtprio_candidate_{p}_{b}_y")
-                notes.append(f"# port {p} at bank {b}: built from " + ", ".join(parts))
-            else:
-                notes.append(f"# port {p} at bank {b}: {term}")
-            candidates[p, b] = term
+                  [f"credits[{k}]" for k in range(4)]]
+        found = [(key, net, positive) for key, net, positive in simulation.matches(starts, targets, 8)
+                 if net not in behind]
+        for keys in (["request"], ["head and credit", "allowance"], ["head", "credit", "allowance"]):
+            if all(any(key == name for name, _, _ in found) for key in keys):
+                break
+        else:
+            sys.exit(f"rtprio_edits: port {p} has no net ahead of the cut for its request or its parts, found "
+                     + (", ".join(sorted({key for key, _, _ in found})) or "none"))
+        # The parts are taken in one polarity where they all have it, so that no inverter lies on the request. The
+        # kit's only NOR4 cells are weak flavors that placement does not use, so three parts are always taken true.
+        choices = [[(net, positive) for name, net, positive in found if name == key] for key in keys]
+        negative = len(keys) < 3 and not all(any(positive for _, positive in choice) for choice in choices) and \
+            all(any(not positive for _, positive in choice) for choice in choices)
+        parts = []
+        for index, choice in enumerate(choices):
+            net = next((net for net, positive in choice if positive != negative), None)
+            if net is None:
+                net = inverter(f"rtprio_request_{p}_{index}", choice[0][0])
+            parts.append(net)
+        notes.append(f"# port {p} request ahead of the cut: " +
+                     ", ".join(f"{key} {net}" for key, net in zip(keys, parts)) + (" (inverted)" if negative else ""))
+        if negative:
+            master = {1: "NOR2x1", 2: "NOR3x1"}[len(parts)]
+            parts.append(real_time_local_n(p))
+        else:
+            master = {1: "AND2x2", 2: "AND3x1", 3: "AND4x1"}[len(parts)]
+            parts.append(real_time[p])
+        real_time_request.append(edit.cell(f"rtprio_request_{p}", f"{master}_{L}", dict(zip("ABCD", parts)),
+                                           f"rtprio_request_{p}_y"))
 
     # Reset of each bank's new logic from the branch of the reset tree that reaches the bank's pointer, so that
     # the flow places the gates at the bank and not at the reset register.
@@ -640,7 +651,7 @@ def main():
     local_reset = [edit.cell(f"rtprio_reset_{b}", f"INVx2_{L}", {"A": local_reset_n[b]}, f"rtprio_reset_{b}_y")
                    for b in range(4)]
 
-    # class select: a real-time candidate at the bank
+    # class select: a real-time request with its head at the bank
     emit()
     emit("# class select of each bank")
     for b in range(4):
@@ -648,11 +659,13 @@ def main():
         for group, ports in enumerate(((0, 1, 2), (3, 4, 5), (6, 7))):
             pins = {}
             for side, p in zip("ABC", ports):
-                pins.update({f"{side}1": candidates[p, b], f"{side}2": real_time[p]})
-            master = f"AO222x2_{L}" if len(ports) == 3 else f"AO22x2_{L}"
-            terms.append(edit.cell(f"rtprio_waiting_{b}_{group}", master, pins, f"rtprio_waiting_{b}_{group}_y"))
-        edit.cell(f"rtprio_waiting_{b}", f"OA31x2_{L}",
-                  {"A1": terms[0], "A2": terms[1], "A3": terms[2], "B1": local_reset_n[b]}, waited_d[b])
+                head_n, head = head_bits[p]
+                pins.update({f"{side}1": real_time_request[p], f"{side}2": head[0] if b & 1 else head_n[0],
+                             f"{side}3": head[1] if b & 2 else head_n[1]})
+            master = f"AO333x2_{L}" if len(ports) == 3 else f"AO33x2_{L}"
+            terms.append(edit.cell(f"rtprio_class_{b}_{group}", master, pins, f"rtprio_class_{b}_{group}_y"))
+        edit.cell(f"rtprio_class_{b}_n", f"NOR3x2_{L}", dict(zip("ABC", terms)), selected_n[b])
+        edit.cell(f"rtprio_class_{b}", f"OR3x4_{L}", dict(zip("ABC", terms)), selected[b])
 
     # banks: the class pointer ahead of the arbiter, and the best-effort pointer
     emit()
@@ -667,7 +680,7 @@ def main():
             hold = edit.cell(f"rtprio_best_effort_{b}_{k}_hold", f"NOR2x1_{L}", {"A": local_reset[b], "B": best_n},
                              f"rtprio_best_effort_{b}_{k}_hold_y")
             d = edit.cell(f"rtprio_best_effort_{b}_{k}_d", f"AO22x1_{L}",
-                          {"A1": waited[b], "A2": hold, "B1": waited_n[b], "B2": d_old},
+                          {"A1": selected[b], "A2": hold, "B1": selected_n[b], "B2": d_old},
                           f"rtprio_best_effort_{b}_{k}_d_y")
             edit.flop(f"request_xbar.bank[{b}].best_effort_mask[{k}]$_SDFFE_PP0P_", canonical, d, best_n)
             # the class pointer takes over every load of the old pointer's output but its scan path
@@ -680,7 +693,7 @@ def main():
                     edit.connect(last_n, f"{inst}/{pin}")
             name = f"rtprio_pointer_{b}_{k}"
             emit(f"make_instance {{{name}}} OA22x2_{L}")
-            for pin, net in {"A1": waited_n[b], "A2": last_n, "B1": waited[b], "B2": best_n}.items():
+            for pin, net in {"A1": selected_n[b], "A2": last_n, "B1": selected[b], "B2": best_n}.items():
                 edit.connect(net, f"{name}/{pin}")
             edit.connect(old_qn, f"{name}/Y")
             edit.cells += 1
