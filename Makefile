@@ -47,7 +47,7 @@ layout-picture: finish
 # SIGNOFF_FLAGS=--release for a release: the command's release bars on every revision, with its figures held to
 # runs/signoff.csv
 SIGNOFF_FLAGS :=
-SIGNOFF_OWN := clock-report clock-report-broken vt-share vt-share-broken check-floorplan check-floorplan-broken check-floorplan-spares-broken scan-sim scan-sim-broken xsim xsim-broken
+SIGNOFF_OWN := clock-report clock-report-broken vt-share vt-share-broken check-floorplan check-floorplan-broken check-floorplan-die-broken check-floorplan-spares-broken scan-sim scan-sim-broken xsim xsim-broken
 SIGNOFF_REVISIONS := signoff-base $(addprefix eco-signoff-,$(ECO_NAMES))
 
 .PHONY: signoff-base

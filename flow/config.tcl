@@ -140,8 +140,8 @@ set spare_kinds {
   AO22x1 1 SDFHx1 3
 }
 set spare_tie TIELOx1_ASAP7_75t_L
-# two rows of 14 in the bands, and three heights in the eight channels and the east strip, which takes two columns
-set spare_group_count 86
+# two rows of 14 in the bands, and three heights in the eight channels and the east strip, which takes three columns
+set spare_group_count 89
 set spare_reach 32.0
 set spare_fix_reach 60.0
 set spare_fix_gates 50

@@ -97,12 +97,19 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
+# The die, not the core, has the aspect ratio, so the core width is the ratio times the core height with both
+# margins, less both margins. The height solves that area equation and is rounded up to 8 rows (2.16 um).
+proc core_height_for {area ratio margin} {
+  set extra [expr {2.0 * $margin * ($ratio - 1.0)}]
+  return [snap_up [expr {(sqrt($extra * $extra + 4.0 * $ratio * $area) - $extra) / (2.0 * $ratio)}] 2.16]
+}
+
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] 2.16]
+set core_height [core_height_for $core_area $aspect_ratio $core_margin]
 set tap_estimate [expr {($core_height / $row_height) * (ceil($core_height * $aspect_ratio / $tap_distance) + 4) * $tap_area}]
 set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $target_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] 2.16]
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
+set core_height [core_height_for $core_area $aspect_ratio $core_margin]
+set core_width [expr {$aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin

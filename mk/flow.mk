@@ -73,7 +73,7 @@ define flow_sdc_matches
 endef
 
 .PHONY: synth floorplan pdn place cts global-route route eco swap finish gds ci-place signoff-early global-route-overflow check-floorplan \
-  check-floorplan-broken check-floorplan-spares-broken clock-report clock-report-broken vt-share vt-share-broken \
+  check-floorplan-broken check-floorplan-die-broken check-floorplan-spares-broken clock-report clock-report-broken vt-share vt-share-broken \
   power-sources unit-size clean-flow FORCE
 
 $(FLOW_DIR)/stamps/%.sha256: FORCE
@@ -166,6 +166,18 @@ check-floorplan-broken: place
 	    cat $(FLOW_DIR)/logs/check_floorplan_broken.log; exit 1; }
 	@echo "flow: check_floorplan fails the turned macro, as it must"
 
+# and a die that is not 2:1
+check-floorplan-die-broken: place
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_OPENROAD) tests/cases/stretch_die.tcl > $(FLOW_DIR)/logs/stretch_die.log 2>&1
+	@if PLACED_DB=$(FLOW_DIR)/broken/stretched.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/logs/check_floorplan_die_broken.log 2>&1; then \
+	  echo "flow: check_floorplan passed a die of 1.92:1"; exit 1; fi
+	@grep -q '^FAIL  die aspect ratio 2:1' $(FLOW_DIR)/logs/check_floorplan_die_broken.log || \
+	  { echo "flow: check_floorplan failed the stretched die for another reason"; \
+	    grep -E '^FAIL' $(FLOW_DIR)/logs/check_floorplan_die_broken.log; exit 1; }
+	@echo "flow: check_floorplan fails a die of 1.92:1, as it must"
+
 # and a spare group taken out
 check-floorplan-spares-broken: place
 	@mkdir -p $(FLOW_DIR)/logs
@@ -185,7 +197,7 @@ check-floorplan-spares-broken: place
 ci-place: place
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-early check-floorplan check-floorplan-broken \
-	  check-floorplan-spares-broken || exit 1; \
+	  check-floorplan-die-broken check-floorplan-spares-broken || exit 1; \
 	echo "ci: checks of the placed design took $$(( $$(date +%s) - start )) s"
 
 # insertion and skew at SS (held to the limits) and FF, one corner a session

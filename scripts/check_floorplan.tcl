@@ -45,7 +45,6 @@ foreach file [list $floorplan_db $placed_db] {
 
 # flow settings
 result "target utilization 47%" [expr {abs($target_utilization - 0.47) < 1e-6}] $target_utilization
-result "aspect ratio 2:1" [expr {abs($aspect_ratio - 2.0) < 1e-6}] $aspect_ratio
 result "macro channel 6 to 8 um" [expr {$macro_channel >= 6.0 && $macro_channel <= 7.9}] $macro_channel
 result "tap distance at most 30 um" [expr {$tap_distance <= 30}] $tap_distance
 result "16 chains of at most 1000" [expr {$scan_chains == 16 && $scan_max_length <= 1000}] "$scan_chains $scan_max_length"
@@ -77,6 +76,11 @@ set core [$block getCoreArea]
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
+
+# outline
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+result "die aspect ratio 2:1 within 0.5%" [expr {abs($die_ratio - 2.0) <= 0.01}] \
+  [format "%.3f x %.3f um, %.4f" [microns [$die dx]] [microns [$die dy]] $die_ratio]
 
 # macros legal
 set macros {}

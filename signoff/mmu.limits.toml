@@ -84,3 +84,10 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 87600
+
+# outline: the die, which the SoC floorplan reserves for each instance, is a 2:1 rectangle (within 0.5%)
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
