@@ -6,7 +6,9 @@ plan, for ordinary operation, for limits, errors and mode changes, and for the b
 shown with a failing case is listed below with its fix, and the plan was changed to match. Rows R1 to R10 are
 serious and m1 to m7 minor. Rows L1 to L5 are cases found later against the changed plan, which held and were fixed
 the same way. Rows G1 to G7 were found by working cases through the specification's changes for eight walkers, the
-enable registers of the clock gates and the stage-2 read permission.
+enable registers of the clock gates and the stage-2 read permission. Rows F1 to F3 are faults of release 1.1 that
+cases worked against the requirements showed after its layout, fixed in the RTL, the real-time priority patch and the
+floorplan.
 
 Bench runs are named by their ``+test=`` argument in ``design.json``. Each runs the directed cases of one file in
 ``tests/cases/`` (``tb/mmu_tb.sv`` selects it), and a case is named below by the comment that heads it. The replays of
@@ -209,13 +211,9 @@ record in runs/.
        result back at every port before the arbiter. On route-6 at SS the hit writes that the requests depend on
        arrive at 261 to 338 ps and the ports' credit tests must settle by 344 to 488 ps.
      - serious
-     - The select is registered from the cycle before. A real-time request can lose one grant in its first cycle,
-       so a real-time hit takes at most 7 cycles under best-effort load (6 in a stream), and the cycle after a
-       real-time burst passes with no grant.
-     - ``+test=rtprio``, case "a real-time port's hits take at most 7 cycles under best-effort load on its bank, and
-       6 once it streams" (the first four hits within 7 cycles, the other 56 at exactly 6), passes; on the base's
-       extraction at SS, with the new nets still without wires, the cut points keep 45.7 ps of setup slack
-       (runs/eco-rtprio-function.rst); the ECO flow has not placed or routed the edit
+     - No fix: a registered select loses a real-time request's first cycle at the bank (F2), so the select is made in
+       the grant cycle and its timing is closed on the routed ECO.
+     - the real-time priority ECO's setup at SS in its sign-off (runs/release-3.rst)
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
      - serious
@@ -409,7 +407,7 @@ come from ``make check-floorplan`` on the placement of the run that carries the 
      - minor
      - A second ``XNOR2x1`` and a third flop in each group. Gates of other kinds are built from two spares (a NAND2
        and an inverter for an AND2), because more kinds in every group would pass 2% of the cells.
-     - ``make check-floorplan``, "86 spare groups, each of the planned kinds"
+     - ``make check-floorplan``, "89 spare groups, each of the planned kinds"
    * - X5. A spare driving 60 um costs 78 to 85 ps at SS, more than the 60 ps by which placement may miss, and a fix
        through three or four spares in series costs 240 to 340 ps.
      - minor
@@ -426,3 +424,33 @@ come from ``make check-floorplan`` on the placement of the run that carries the 
      - minor
      - The figures were recomputed from the cells' widths for the changed group: 11.07 um of row and 2.99 um2.
      - the specification's table of spare totals, against ``make check-floorplan``'s count by kind
+   * - F1. The block is idle and ``rst_n`` is first sampled low at edge L0. A core raises ``miss0_req_valid`` and
+       software a sync on ``inv_valid`` after L1. ``miss0_req_ready`` and ``inv_ready`` are still high at L2, the
+       edge at which the registers behind them are reset, so both transfers are taken and lost. A read address
+       waiting on ``ace_arready`` keeps ``ace_arvalid`` high at L0 to L2 while the interconnect port is reset with the
+       block, against the AXI reset rule.
+     - serious
+     - ``rst_n`` itself clears the ready output registers and ``ace_arvalid`` at every edge at which it is sampled
+       low, so they are low from the edge after L0. Release is unchanged.
+     - ``+test=reset``, the cases of ``case_reset_handshake.svh`` at its end (six idle resets with requests and a
+       sync raised from L1, four resets with a read address waiting on ``ace_arready``), and the pin rule of every
+       reset in ``tb/mmu_tb.sv`` (ready outputs and ``ace_arvalid`` low after L0 and L1); they fail on the RTL before
+       the fix
+   * - F2. Real-time priority revision: port r is real-time and seven best-effort ports keep bank b busy. Port r's
+       single hits lose their first cycle at the bank, because the class select is a register loaded from the
+       cycle before, so a best-effort port is granted first and the hit takes 7 cycles. The cycle after a real-time
+       burst passes with no grant while best-effort ports wait.
+     - serious
+     - The class select is made in the grant cycle from the bank's real-time candidates (specification, "Real-time
+       priority"), in place of P7's register.
+     - ``+test=rtprio``, case "real-time singles against seven best-effort streams" (every real-time hit in 6
+       cycles) and the pin-level class check of every group (no best-effort grant while a real-time request waits,
+       no idle bank while a request waits); both fail on the patch before the fix
+   * - F3. The floorplan made the core height sqrt(area / 2) and added the 4.32 um margin on every side, so the die
+       was 402.192 x 209.520 um (1.920:1) and the core 1.959:1, against a 2:1 outline. The floorplan check compared
+       the setting with 2 and never read the layout.
+     - serious
+     - The die is 2:1: the core width is twice the core height plus twice the margin. The check measures the die
+       of the placed database.
+     - ``make check-floorplan``, "die aspect ratio 2:1 within 0.5%", and ``make check-floorplan-die-broken``, which
+       must fail a copy with a 1.92:1 die; sign-off's goal ``die_aspect_ratio``

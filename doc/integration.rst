@@ -258,7 +258,9 @@ register clocked by the same ``clk``, after its own reset synchronizer. Each ins
 - It is asserted only while the block's ACE port is idle, with no AR pending and no read outstanding, or together with
   the reset of the interconnect port that serves the block, because a read in flight cannot be withdrawn. Where the
   SoC cannot stop the cores' misses before a reset, it resets that interconnect port with the block.
-- The cores drop their unanswered requests when the block is reset.
+- The cores drop their unanswered requests when the block is reset. The ready outputs and ``ace_arvalid`` are low
+  from the edge after the first at which ``rst_n`` is sampled low, so no transfer is taken during reset and an AR
+  address still pending then is withdrawn, as the AXI reset rule allows for an interconnect port reset with the block.
 - A request or packet can be taken from edge H259, the 259th edge after the first at which ``rst_n`` is sampled high,
   once ``miss<i>_req_ready`` and ``inv_ready`` have risen. A reset asserted again before then starts the sequence over.
 
@@ -284,8 +286,10 @@ Pins
 ----
 
 The pins lie on fixed edges (MMU block specification, section "Floorplan"). Their places below, in um from the lower
-left corner of the 402.192 x 209.52 um die, were read from route-6's ``mmu.lef`` and match route-10's to 0.1 um, and
-``make handoff-pins`` confirms that every revision's abstract has the same pins, supply straps and size.
+left corner of the 414.72 x 207.36 um die of release 1.2, were read from the placed database of run release-3, and
+``make handoff-pins`` confirms that every revision's abstract has the same pins, supply straps and size. Release 1.2's
+2:1 die is 12.528 um wider and 2.16 um lower than the 402.192 x 209.52 um die of releases 1.0 to 1.1, so every pin
+has moved.
 
 .. list-table::
    :header-rows: 1
@@ -297,11 +301,11 @@ left corner of the 402.192 x 209.52 um die, were read from route-6's ``mmu.lef``
    * - miss port 0, 1, 2, 3
      - north
      - M5
-     - x = 81.6 to 95.7, 175.0 to 189.1, 211.2 to 225.3, 304.6 to 318.7
+     - x = 84.6 to 98.7, 181.2 to 195.3, 217.4 to 231.5, 313.9 to 328.0
    * - ``clk``, ``rst_n``
      - north
      - M5
-     - x = 200.1, 202.0
+     - x = 206.4, 208.3
    * - miss port 4, 5, 6, 7
      - south
      - M5
@@ -309,15 +313,15 @@ left corner of the 402.192 x 209.52 um die, were read from route-6's ``mmu.lef``
    * - ACE port
      - east
      - M4
-     - y = 150.9 to 171.2
+     - y = 148.7 to 169.0
    * - invalidate channel
      - east
      - M4
-     - y = 6.4 to 62.7
+     - y = 6.4 to 60.6
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - west
      - M4
-     - y = 62.8, and 7.3 to 206.2
+     - y = 60.6, and 7.2 to 202.0
    * - VDD, VSS
      - over the die
      - M9
@@ -353,8 +357,8 @@ and again on release 1.1's base (runs/release-2.rst), so about 0.45% of the bloc
 Spare cells
 -----------
 
-The base of release 1.1 holds 86 groups of spare cells for a later change on the metal layers alone (MMU block
-specification, section "Spare cells"); the layouts of release 1.0 and 1.0.1 hold none. Every spare is named ``spare_GG_KIND_N``, each group's tie cell is
+The base holds 89 groups of spare cells for a later change on the metal layers alone (MMU block specification,
+section "Spare cells"); release 1.1 held 86 on its narrower die, and the layouts of release 1.0 and 1.0.1 hold none. Every spare is named ``spare_GG_KIND_N``, each group's tie cell is
 ``spare_GG_tie`` and its tie net ``spare_GG_low``. The ECO revisions carry the same spares, since they are made on the
 base's layout. ``make handoff`` lists every spare of a revision in ``mmu_spares.csv``, one row a cell, from the revision's final database.
 

@@ -12,7 +12,8 @@ Ports
 
 Every data and valid input is captured by a register at the pin, and every output is driven by a register, so every
 boundary path is flop to flop. The ready inputs ``miss<i>_rsp_ready`` and ``ace_arready`` drive the load enable of an
-output register and the pop of the queue behind it, which is also a path from a pin to a register.
+output register and the pop of the queue behind it, which is also a path from a pin to a register. ``rst_n`` clears
+the ready output registers and ``ace_arvalid`` as well as the reset entry register, so it too reaches only registers.
 
 .. list-table:: Delay budgets in mode ``func`` (1,250 ps)
    :header-rows: 1
@@ -199,7 +200,7 @@ mode ``shift`` (``scan_clk``, 10 ns) the scan ports keep 30% of the period and e
      - in
      - 1
      - input delay 625 ps in ``func``, 5 ns in ``shift``
-     - reset entry register
+     - reset entry register, and the registers of the ready outputs and ``ace_arvalid``
    * - ``scan_en``
      - in
      - 1
@@ -281,8 +282,10 @@ rules:
 - An R beat whose ID has no read outstanding is taken and dropped, at any time.
 
 ``rst_n`` must be asserted only while the port is idle, with no AR pending and no read outstanding, or together with the
-reset of the interconnect port that serves it. The block can raise ``ace_arvalid`` until its registers are reset (see
-Reset below), so in practice the port is idle only when no walk is in progress. Where the SoC cannot stop the cores'
+reset of the interconnect port that serves it. ``ace_arvalid`` is low from the edge after the first at which ``rst_n``
+is sampled low (see Reset below), so an address still pending at that edge is withdrawn, which the AXI reset rule
+allows only while the interconnect port is in reset too. In practice the port is idle only when no walk is in
+progress. Where the SoC cannot stop the cores'
 misses and wait for their responses before the reset, it must reset the interconnect port with the block.
 
 Invalidate channel and configuration
@@ -336,7 +339,9 @@ fault 8 until its VMID's context has been written. While ``walk_cache_enable`` i
 nor filled, but invalidates still remove its matching entries, so entries that it holds when it is enabled again are
 current.
 
-``inv_sync_done`` is high for exactly one cycle when a sync completes, once for each sync. No response transferred at or
+``inv_sync_done`` is high for exactly one cycle when a sync completes, once for each sync. ``inv_sync_done`` is sampled
+high at the fourth edge after the later of the edge at which the sync enters the execute register and the handshake of
+the last response of the old epoch. No response transferred at or
 after the edge at which ``inv_sync_done`` is sampled high carries a translation removed by an invalidate that was
 transferred before the sync. The one exception is the by-IPA case in "An invalidate against a walk" below. Requests on
 the miss ports keep flowing while a sync waits, and they do not delay it.
@@ -360,7 +365,7 @@ specification's "Real-time priority".
      - opcode 8
      - [6 + p], that is [13:6] for ports 7 to 0
      - 0, every port best-effort
-     - for grants from the third edge after the packet's transfer, and for the class select from the fourth
+     - for grants from the third edge after the packet's transfer
 
 The packet replaces all eight bits. Its other bits are ignored, and opcodes 0 and 9 to 15 remain reserved. A reset
 returns every port to best-effort. With every bit clear the ports meet as in "Bank conflicts between ports" below.
@@ -368,9 +373,8 @@ returns every port to best-effort. With every bit clear the ports meet as in "Ba
 A write to the real-time bits against requests in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a packet transferred at edge N, grants at edge N+2 and earlier use the old bits. From edge N+3 the new bits
-decide which ports a real-time select admits, and from edge N+4 they also decide when the select is set, so a port
-made real-time wins its bank from edge N+4. A request already granted is not affected. A request waiting in its
+For a packet transferred at edge N, grants at edge N+2 and earlier use the old bits, and grants from edge N+3 the new
+ones, so a port made real-time wins its bank from edge N+3. A request already granted is not affected. A request waiting in its
 port's buffer takes its port's new class, whenever it was transferred. The write does not wait for requests in
 flight, and a sync is not needed for it.
 
@@ -378,26 +382,26 @@ Real-time and best-effort ports at one bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A real-time port that can be granted (it holds a credit and an allowance, and its oldest request is for the bank)
-wins the bank over every best-effort port from its second cycle. In its first cycle it takes part in the round robin
-of all ports, unless a real-time port waited for the bank the cycle before. It waits at most for that one grant and
-one grant to each other real-time port that waits for the bank, plus the bank's invalidate accesses and fills. A real-time hit with no other real-time request, invalidate
-access or fill in its bank is answered within 7 cycles under any best-effort load, and in 6 cycles when its port's
-requests to the bank follow each other with no gap.
+wins the bank over every best-effort port from its first cycle as a candidate. It waits at most for one grant to each
+other real-time port that waits for the bank, plus the bank's invalidate accesses and fills. A real-time hit with no
+other real-time request, invalidate access or fill in its bank is answered in exactly 6 cycles under any best-effort
+load.
 
-A best-effort port waits at most for one grant to each other port in the cycles in which no real-time port waited
-the cycle before, plus every cycle in which one did, plus the invalidate accesses and fills. The cycle after the last
-grant of a burst of real-time requests passes with no grant. Nothing in the block bounds the cycles of real-time
+A best-effort port waits at most for one grant to each other port in the cycles in which no real-time port waits for
+the bank, plus every cycle in which one does, plus the invalidate accesses and fills. A bank with a request that can
+be granted grants one in every cycle in which it is open. Nothing in the block bounds the cycles of real-time
 ports. Real-time ports that request one bank in every cycle starve its best-effort ports, and a starved port's
 younger requests to other banks wait behind its oldest. Each real-time lookup for the bank costs a best-effort port
-about one cycle, so software bounds a best-effort port's wait by limiting the real-time cores' lookups to each bank.
+one cycle, so software bounds a best-effort port's wait by limiting the real-time cores' lookups to each bank.
 A real-time port without credits, because its core holds ``miss<i>_rsp_ready`` low, holds back no best-effort port.
 
 Reset
 -----
 
 ``rst_n`` is active low and synchronous. It passes through an entry register and one distribution register, so the
-block's registers take their reset values from the third rising edge at which ``rst_n`` is sampled low. In the table, L0
-is the first edge at which ``rst_n`` is sampled low and H0 the first edge at which it is sampled high again.
+block's registers take their reset values from the third rising edge at which ``rst_n`` is sampled low. The ready
+outputs and ``ace_arvalid`` are also cleared by ``rst_n`` itself, from the first such edge. In the table, L0 is the first
+edge at which ``rst_n`` is sampled low and H0 the first edge at which it is sampled high again.
 
 .. list-table:: Reset seen at the pins
    :header-rows: 1
@@ -407,15 +411,14 @@ is the first edge at which ``rst_n`` is sampled low and H0 the first edge at whi
      - pins after the edge
    * - L0
      - low
-     - unchanged, and a transfer at L0 takes place normally
+     - ``miss<i>_req_ready``, ``ace_arvalid``, ``ace_rready`` and ``inv_ready`` low, and they stay low. A transfer at L0
+       still takes place, because the pins held their old values up to the edge.
    * - L1
      - low
-     - unchanged, and a transfer at L1 takes place normally
+     - no request, packet, read address or R beat is taken from L1 on. A response transferred at L1 is valid.
    * - L2
      - low
-     - ``miss<i>_req_ready``, ``miss<i>_rsp_valid``, ``ace_arvalid``, ``ace_rready``, ``inv_ready`` and
-       ``inv_sync_done`` low, and they stay low. A transfer at L2 still takes place, because the pins held their old
-       values up to the edge.
+     - ``miss<i>_rsp_valid`` and ``inv_sync_done`` low, and they stay low. A response transferred at L2 is valid.
    * - L3
      - low
      - low. This is the last edge of the shortest legal reset, 4 cycles.
@@ -439,9 +442,9 @@ is the first edge at which ``rst_n`` is sampled low and H0 the first edge at whi
 Data outputs have no defined value while their valid is low. A reset asserted again before H258 starts the sequence
 again from L0, and the sweep starts over. A pulse shorter than 4 cycles is outside the specification.
 
-A reset in mid-traffic discards everything that the block holds. A request transferred at L2 or earlier whose response
+A reset in mid-traffic discards everything that the block holds. A request transferred at L0 or earlier whose response
 has not been transferred by L2 never gets one, so a core must drop its unanswered requests when the block is reset.
-Responses transferred at L2 or earlier are valid. A packet transferred at L2 or earlier that has not finished is
+Responses transferred at L2 or earlier are valid. A packet transferred at L0 or earlier that has not finished is
 abandoned, and a sync in progress never pulses ``inv_sync_done``. Nothing stale survives, because the sweep clears every
 TLB and walk-cache entry. The contexts return to disabled and ``walk_cache_enable`` to 1.
 
@@ -507,8 +510,8 @@ again on its next request.
 A walk of another VMID, and a walk whose context has stage 2 off, is not poisoned by the rule. A walk that starts in the
 last two cycles of the compare, or later, presents its first stage-2 read after the compare has ended and is not
 poisoned. With ``ace_arready`` high and no other read pending, the first read of the last walk that is poisoned is
-handshaken in the cycle in which ``inv_ready`` rises after the invalidate, and that of the first walk left alone in
-the cycle after.
+handshaken at the first edge at which ``inv_ready`` is sampled high after the invalidate, and that of the first walk
+left alone at the edge after.
 
 Every walk of the VMID in flight during a by-IPA invalidate, started before it or during it, is refilled once. The
 responses, their order and the sync are as in the base. The exception named in "Invalidate channel and configuration"

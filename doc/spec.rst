@@ -246,7 +246,9 @@ Request and response packets
    * - 9
      - stage-2 permission fault: the stage-2 translation of a stage-1 table address does not allow reads
 
-Codes 10 to 15 are never returned. The first fault that the walk meets ends it.
+Codes 10 to 15 are never returned. The first fault that the walk meets ends it. A descriptor is checked for an
+external abort, then a translation fault, then an address size fault, then an access flag fault, and the first that
+fails gives the code.
 
 The permissions of the two stages are reported apart and are not combined in the block, because a request carries no
 access type and a core reports a stage-1 permission fault to EL1 and a stage-2 one to EL2. A read is allowed at EL1
@@ -485,14 +487,17 @@ base plus 8 times the index.
      - PXNTable, UXNTable, APTable (table descriptors)
      -
 
+Bits that the table does not list are ignored, and so are the output address bits below the size of a block.
+
 The walk proceeds as follows. Every stage-1 table address is an IPA that stage 2 translates before the read, and so
 is the final IPA. A stage-2 translation first looks up the walk cache. The stage-1 walk first looks up the stage-1
 entry for VA[47:21] and, on a hit, reads the level-3 descriptor straight from the cached table's PA. A cold walk makes
 19 dependent reads. When the context has stage 2 off, every IPA is used as the PA, with S2AP 2'b11 and XN 0. The
 use of S2AP is given in "Stage-2 permissions" below.
 
-A completed walk sends its response to the port through the response crossbar and, unless it faulted or was poisoned,
-fills the bank and sends its walk-cache fills. A walk that faults returns its fault code and fills no TLB entry. Walk-cache entries of translations that the walk
+A completed walk sends its response to the port through the response crossbar. It fills the bank unless it faulted or
+was poisoned. It sends a stage-2 walk-cache entry when a stage-2 leaf passes its checks, and the stage-1 entry when the
+level-3 descriptor does. A walk that faults returns its fault code and fills no TLB entry. Walk-cache entries of translations that the walk
 completed before the fault can already have been filled, which is harmless because they are correct.
 
 A bank takes the TLB fills that wait for it one at a time, at most one every three cycles, in round-robin order of
@@ -603,8 +608,7 @@ The bits are written by the configuration packet with opcode 8, which takes them
 for port p, and ignores the other bits. Opcodes 0 and 9 to 15 stay reserved, and the global control write (opcode
 7) leaves the bits unchanged. The packet executes in one cycle like the other configuration writes. For a packet
 taken at edge N it enters the execute register at edge N+1, and the bits change at edge N+2. Grants from edge N+3
-take their eligible ports from the new bits, and from edge N+4 the class select is made with them too (see below), so
-a port made real-time wins its bank from edge N+4. A lookup granted earlier keeps its place in the pipeline and its
+are made with the new bits, so a port made real-time wins its bank from edge N+3. A lookup granted earlier keeps its place in the pipeline and its
 latency. A request waiting in a port's buffer has no class of its own and is arbitrated with its port's bit at each
 grant edge.
 
@@ -612,16 +616,14 @@ Arbitration
 ~~~~~~~~~~~
 
 The candidates at a bank are the ports whose oldest buffered request is for the bank and which hold a credit and an
-allowance (see Hit pipeline). Each bank has a class select register, which is set at an edge when a candidate at the
-bank was real-time in the cycle before. While it is set, only the real-time candidates take part, and the bank grants
-nothing when none is left. While it is clear, every candidate takes part. The bank grants the first taking part at
-or above the pointer in use, else the first of them from port 0. A real-time port that has run out of credits or
-allowance is not a candidate and holds back no best-effort port.
+allowance (see Hit pipeline). Each bank's class select is set in a cycle in which one of its candidates is real-time.
+While it is set, only the real-time candidates take part. While it is clear, every candidate takes part. The bank
+grants the first taking part at or above the pointer in use, else the first of them from port 0, so an open bank with
+a candidate always grants one. A real-time port that has run out of credits or allowance is not a candidate and holds
+back no best-effort port.
 
-The select is a register because a select made in the grant cycle takes every port's request to the bank and the
-result back to every port ahead of the arbiter. On route-6's wires at SS the ports' hit writes arrive at 261 to 338
-ps and their credit tests must settle by 344 to 488 ps, which leaves no room for six more gates and a round trip of
-some 600 um across the block.
+The select is made in the grant cycle from the candidates themselves, an OR of the eight real-time candidates at the
+bank that chooses the eligible ports and the pointer in use ahead of the priority find.
 
 .. list-table:: Pointers of each bank
    :header-rows: 1
@@ -641,19 +643,15 @@ some 600 um across the block.
 
 The real-time pointer is the base block's pointer register, which keeps its next-state logic and reads the pointer in
 use in place of its own value. This is why it follows every grant and takes the best-effort pointer in a cycle with
-no grant and the select clear. Only grants made while the select is set read it, and the first of them follows a
-cycle with a grant or a closed bank.
+no candidate.
 
-A real-time candidate waits at most for one grant to another port, in its first cycle when the select is still
-clear, then for one grant to each other real-time candidate, plus the invalidate accesses and fills of the bank. A
-real-time hit with no other real-time candidate, invalidate access or fill in its bank therefore takes at most 7
-cycles under any best-effort load, the limit of the hit pipeline, and exactly 6 when its port had a candidate for
-the bank in the cycle before its request reached the head of the buffer, as in a stream.
+A real-time candidate waits at most for one grant to each other real-time candidate, plus the invalidate accesses and
+fills of the bank. A real-time hit with no other real-time candidate, invalidate access or fill in its bank therefore
+takes exactly 6 cycles under any best-effort load.
 
 A best-effort candidate waits at most for one grant to each other candidate in the cycles with the select clear,
-plus every cycle with the select set, plus the invalidate accesses and fills. Each cycle with a real-time candidate
-at the bank sets the select for the next, and the cycle after a burst of real-time grants passes with no grant. The
-block places no bound on these cycles. Real-time ports that keep a bank busy in every cycle starve its best-effort
+plus every cycle with a real-time candidate at the bank, plus the invalidate accesses and fills. The block places no
+bound on these cycles. Real-time ports that keep a bank busy in every cycle starve its best-effort
 ports, and because a port forwards only its oldest request, the starved port's requests to other banks wait as
 well. A real-time port with its responses taken at full rate sustains one lookup a cycle to one bank, so the only
 bound is the real-time cores' own rate. Software that needs a bound for a best-effort port must limit the real-time
@@ -878,10 +876,15 @@ Reset and initialization
 ------------------------
 
 ``rst_n`` is synchronous and active low. It is registered on entry and distributed through one more register stage, so
-the block is reset from the second rising edge at which ``rst_n`` is sampled low, and leaves reset at the second edge
-at which it is sampled high. ``rst_n`` must stay low for at least 4 cycles. During reset every valid and ready output is
-low, the queues and walkers are emptied, the contexts and global controls take their reset values, and every clock
-gate is enabled so that the gated registers see the reset.
+the registers take their reset values at every edge from the third at which ``rst_n`` is sampled low (L2) to the second
+at which it is sampled high (H1). ``rst_n`` must stay low for at least 4 cycles. During reset every valid and ready
+output is low, the queues and walkers are emptied, the contexts and global controls take their reset values, and every
+clock gate is enabled so that the gated registers see the reset.
+
+The ready outputs (``miss<i>_req_ready``, ``inv_ready`` and ``ace_rready``) and ``ace_arvalid`` are also cleared by
+``rst_n`` itself at every edge at which it is sampled low, so they are low from the edge after L0 and no port takes a
+transfer from then until the block is up again. They cannot be low at L0, because a synchronous reset with registered
+outputs acts only at the edge that first samples it.
 
 After reset the initialization sweep writes a zero word to every set of every bank and every walk-cache entry, in 256
 cycles. ``miss<i>_req_ready`` and ``inv_ready`` stay low until it ends, and rise together in the 258th cycle after the
@@ -1212,12 +1215,14 @@ limit of 1,000.
 Floorplan
 ---------
 
-The core is a 2:1 rectangle sized for 47% utilization, counting cells, taps and macros, at the first synthesis. About
-8,000 um2 of cells and 23,876 um2 of macros need 31,876 / 0.47 = 67,800 um2, which at 2:1 gives 368 x 184 um. On the
-kit's grid that is 6,815 sites of 0.054 um by 682 rows of 0.27 um (368.01 x 184.14 um, 47.0%). The outline is kept
-once it is set.
+The die is a 2:1 rectangle, which the SoC floorplan reserves for each instance, and the core lies 4.32 um inside it
+on every side. A core of height h is therefore 2h + 8.64 um wide. It is sized for 47% utilization of the synthesized
+netlist, counting cells, taps and macros: h solves (2h + 8.64) h = area / 0.47 and is rounded up to 8 rows (2.16 um),
+which keeps the width on the site grid. The netlist of release 1.2 has 12,865 um2 of cells, 23,876 um2 of macros and
+about 425 um2 of taps, which need 79,077 um2, so h = 198.72 um (92 x 2.16 um), the core is 406.08 x 198.72 um and the
+die 414.72 x 207.36 um (85,997 um2, exactly 2:1), 45.9% used at the floorplan.
 
-The 18 macros form one row across the vertical middle of the core, from y = 50 to 134 um, which leaves a band of 50 um
+The 18 macros form one row across the vertical middle of the core, 84 um tall, which leaves a band of about 57 um
 for logic above and below it. Every macro has all its signal pins on one long edge, on M4, which is the west edge when
 the macro is unrotated (R0). Read data lies along the lower part of that edge, write data above it, and the address,
 enables and clock at the top. The two ways of a pair therefore face each other across a channel, which holds the pair's
@@ -1247,9 +1252,9 @@ The logic follows the data flow. Misses flow east from the banks to the dispatch
 invalidates flow west from the walkers and the invalidate engine, and hits flow north and south to the ports. Ports 0
 to 3, with their request buffers and response queues, lie in the north band in order from west to east, and ports 4
 to 7 lie in the south band. The walkers, dispatcher, walk-cache control, ACE port, invalidate engine and contexts lie
-in the east. The strip east of the row is 368 - (284.24 + 8c) = 20 to 36 um wide, which gives 1,700 to 3,000 um2
-beside the row's 84 um. That is less than the about 4,400 um2 of cells in the east logic, so the east logic also takes
-the east ends of both bands, above and below banks 2 and 3, between the row and the logic of ports 2, 3, 6 and 7 at the
+in the east. The strip east of the row is 406.08 - (284.24 + 8c) = 58 to 74 um wide (65.8 um with the 7 um channel
+of the flow), which gives about 5,500 um2 beside the row's 84 um. The east logic can also take the east ends of both
+bands, above and below banks 2 and 3, between the row and the logic of ports 2, 3, 6 and 7 at the
 edges. The crossbar wires cross the macros on M5 to M7, which the macros leave free because they block only M1 to M4.
 
 Placement holds no unit in a region. The east logic goes east by the pull of its pins and the walk-cache macros,
@@ -1347,11 +1352,11 @@ If every spare that it takes lies within 30 um of that logic, no two of them are
 sit on a grid that puts a group centre within 30 um of every point:
 
 - in each band above and below the macro row, two rows at a quarter and three quarters of the band's height, with 14
-  columns spread evenly over the core's width (28.1 um apart);
+  columns spread evenly over the core's width (29.0 um apart);
 - in the macro row, in each of the eight channels and in the strip east of the row, three groups at a sixth, a half
-  and five sixths of the row's height, in one column in a channel and two in the strip.
+  and five sixths of the row's height, in one column in a channel and three in the strip.
 
-That gives 56 groups in the bands and 30 in the macro row, 86 in all. From any point of the standard-cell area the
+That gives 56 groups in the bands and 33 in the macro row, 89 in all. From any point of the standard-cell area the
 nearest group centre is at most 29 um away, measured as routed (x plus y). A group spreads by up to about 4 um about
 its centre once legalized, so the nearest spare of each kind lies within 32 um of every logic cell.
 
@@ -1361,15 +1366,15 @@ its centre once legalized, so the nearest spare of each kind lies within 32 um o
    * - item
      - figure
    * - groups
-     - 86
+     - 89
    * - spare gates, flops
-     - 1,462, 258
+     - 1,513, 267
    * - tie cells
-     - 86
-   * - spares against the 86,192 logic cells of the synthesized netlist
-     - 2.0%
+     - 89
+   * - spares against the 86,421 cells of the synthesized netlist
+     - 2.1%
    * - area of spares and ties
-     - 257 um2, 1.5% of the placed cell area and 0.33% of the core
+     - 266 um2, 1.5% of the placed cell area and 0.33% of the core
 
 A 30 um reach holds only about two groups, so a larger fix draws on more of them. A fix of 50 gates and 8 flops in
 one unit finds its cells within 60 um of its logic: from every logic cell at least 50 spare gates and 8 spare flops lie
