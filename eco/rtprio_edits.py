@@ -423,11 +423,10 @@ def main():
                       f"rtprio_real_time_{k}_d_y")
         edit.flop(name, "invalidate.walk_cache_enable", d, real_time_n[k], f"SDFHx4_{L}")
 
-        # The bit crosses about 190 um from the invalidate engine to the banks. The flow places the inverter beside
-        # the register and the buffer at the banks, so the inverter drives the whole crossing.
-        middle = edit.cell(f"rtprio_real_time_{k}", f"INVx3_{L}", {"A": real_time_n[k]}, f"rtprio_real_time_{k}_y")
-        real_time.append(edit.cell(f"rtprio_real_time_{k}_far", f"BUFx4f_{L}", {"A": middle},
-                                   f"rtprio_real_time_{k}_far_y"))
+        # The bit crosses about 190 um from the invalidate engine to the banks. It is early, and the flow's buffer
+        # for long new nets drives the crossing, so no buffer of its own is made.
+        real_time.append(edit.cell(f"rtprio_real_time_{k}", f"INVx3_{L}", {"A": real_time_n[k]},
+                                   f"rtprio_real_time_{k}_y"))
 
     # the real-time bit inverted again at the banks, for cuts of the inverted request
     local_n = {}
@@ -476,8 +475,9 @@ def main():
 
     emit()
     emit("# credit tests cut at the banks")
-    cut_nets = set()
+    cut_nets = {}
     head_bits = []
+    at_bank = []
     for p in range(8):
         port = f"port[{p}].miss_port"
         credits = [f"{port}.credits[{k}]" for k in range(4)] + [f"{port}.response_taken"]
@@ -501,14 +501,13 @@ def main():
             valid = [simulation.register(f"{port}.buffer_valid[{k}]") for k in range(2)]
             test &= slot & valid[1] | (slot ^ mask) & valid[0]
         cut = far_end([(net, positive) for net, positive in roots], test)
-        cut_nets.update(net for net, _ in cut)
+        for net, positive in cut:
+            cut_nets[net] = (p, positive)
         notes.append(f"# port {p} {kind} test at " + ", ".join(net for net, _ in roots) + ", cut at " +
                      ", ".join(f"{net} ({'true' if positive else 'inverted'})" for net, positive in cut))
 
-        # The head's bank bits, decoded at the port and driven strongly, are the only new nets that cross from the
-        # port. Every other hold cell reaches the class selects and the cut, so the flow places it at the banks. The
-        # read slot takes an inverter of its own, since the netlist's true read slot is late behind its load, and
-        # bit 0, which passes the class select mux, takes the larger inverter.
+        # The head's bank bits are decoded at the port and driven strongly. The read slot takes an inverter of its
+        # own, since the netlist's true read slot is late behind its load.
         slot_n = netlist.pin_net(f"{port}.read_slot", "QN")
         slot = edit.cell(f"rtprio_slot_{p}", f"INVx2_{L}", {"A": slot_n}, f"rtprio_slot_{p}_y")
         head_n = []
@@ -518,47 +517,55 @@ def main():
             head_n.append(edit.cell(f"rtprio_head_{p}_{k}_n", f"AO22x2_{L}",
                                     {"A1": slot, "A2": entry_n[1], "B1": slot_n, "B2": entry_n[0]},
                                     f"rtprio_head_{p}_{k}_n_y"))
-            head.append(edit.cell(f"rtprio_head_{p}_{k}", f"INVx4_{L}" if k == 0 else f"INVx3_{L}",
-                                  {"A": head_n[k]}, f"rtprio_head_{p}_{k}_y"))
+            head.append(edit.cell(f"rtprio_head_{p}_{k}", f"INVx3_{L}", {"A": head_n[k]}, f"rtprio_head_{p}_{k}_y"))
         head_bits.append((head_n, head))
 
-        # class select at the head's bank, both polarities as the cut needs them
-        def select(polarity, flags):
-            name = f"rtprio_select_{p}_{polarity}"
-            lower = edit.cell(f"{name}_lower", f"AO22x1_{L}",
-                              {"A1": head_n[0], "A2": flags[0], "B1": head[0], "B2": flags[1]}, f"{name}_lower_y")
-            upper = edit.cell(f"{name}_upper", f"AO22x1_{L}",
-                              {"A1": head_n[0], "A2": flags[2], "B1": head[0], "B2": flags[3]}, f"{name}_upper_y")
-            return lower, upper
+        # head at each bank, as simulation words
+        entry = [[simulation.register(f"{port}.buffer_entry{index}[{k}]") for k in range(2)] for index in range(2)]
+        slot_word = simulation.register(f"{port}.read_slot")
+        bits = [slot_word & entry[1][k] | (slot_word ^ mask) & entry[0][k] for k in range(2)]
+        at_bank.append([(bits[0] if b & 1 else bits[0] ^ mask) & (bits[1] if b & 2 else bits[1] ^ mask)
+                        for b in range(4)])
 
-        selects = {}
-        for index, (net, positive) in enumerate(cut):
-            loads = list(netlist.loads[net])
-            name = f"rtprio_credit_cut_{p}_{index}"
-            if positive:
-                # request and (real-time, or no class select set at the head's bank)
-                if "clear" not in selects:
-                    selects["clear"] = select("clear", selected_n)
-                lower, upper = selects["clear"]
-                gate = edit.cell(name, f"AO332x2_{L}",
-                                 {"A1": net, "A2": head_n[1], "A3": lower, "B1": net, "B2": head[1], "B3": upper,
-                                  "C1": net, "C2": real_time[p]}, name + "_y")
-            else:
-                # no request, or best-effort with the class select set at the head's bank
-                if "set" not in selects:
-                    selects["set"] = select("set", selected)
-                lower, upper = selects["set"]
-                gate = edit.cell(name, f"AO331x2_{L}",
-                                 {"A1": real_time_local_n(p), "A2": head_n[1], "A3": lower,
-                                  "B1": real_time_local_n(p), "B2": head[1], "B3": upper, "C": net}, name + "_y")
-            for inst, pin in loads:
-                edit.disconnect(net, f"{inst}/{pin}")
-                edit.connect(gate, f"{inst}/{pin}")
+    # Each load of a cut net serves the arbiter of one bank or of the two banks of a pair ({0, 1} or {2, 3}), so a
+    # single gate with the pair's two class selects cuts it, one level behind the selects. A load that serves more
+    # banks passes the request on, and the cut moves to its output when that output is idle with the request idle.
+    # The banks of a load are those at which toggling its input toggles its output.
+    def output_word(inst, pin, value):
+        cell, pins = netlist.insts[inst]
+        function = next(iter(netlist.functions[cell].values()))
+        inputs = {name: value if name == pin else simulation.value(pins[name])
+                  for name in re.findall(r"[A-Za-z_]\w*", function)}
+        code = netlist.code.setdefault(function, compile(python_of(function), function, "eval"))
+        return eval(code, {"MASK": mask}, {"v": inputs})
 
-    # The class select reads each request ahead of its cut. Every net behind a cut carries the eligible request,
-    # and a select built from one of them would close a loop through the cut.
+    groups = defaultdict(list)
+    frontier = [(net, p, positive, 0) for net, (p, positive) in cut_nets.items()]
+    while frontier:
+        net, p, positive, depth = frontier.pop(0)
+        for inst, pin in netlist.loads[net]:
+            if netlist.is_register(inst) or len(netlist.functions.get(netlist.insts[inst][0], {})) != 1:
+                sys.exit(f"rtprio_edits: {inst} on port {p}'s request {net} is no single-output gate")
+            toggled = output_word(inst, pin, 0) ^ output_word(inst, pin, mask)
+            banks = {b for b in range(4) if toggled & at_bank[p][b]}
+            pair = 0 if banks <= {0, 1} else 1 if banks <= {2, 3} else None
+            if banks and pair is not None:
+                groups[(net, pair)].append((inst, pin))
+                continue
+            idle = output_word(inst, pin, 0 if positive else mask)
+            net_out = netlist.insts[inst][1][next(iter(netlist.functions[netlist.insts[inst][0]]))]
+            if depth > 2 or idle not in (0, mask):
+                sys.exit(f"rtprio_edits: {inst} on port {p}'s request {net} serves banks {sorted(banks)}")
+            notes.append(f"# port {p} cut moved past {inst} to {net_out}")
+            frontier.append((net_out, p, idle == 0, depth + 1))
+            cut_nets[net_out] = (p, idle == 0)
+
+    # The class select reads each request ahead of its cut. Every net behind a cut gate carries the eligible
+    # request, and a select built from one of them would close a loop through the cut.
     behind = set()
-    frontier = list(cut_nets)
+    frontier = [netlist.insts[inst][1][next(iter(netlist.functions[netlist.insts[inst][0]]))]
+                for loads in groups.values() for inst, _ in loads]
+    behind.update(frontier)
     while frontier:
         following = []
         for net in frontier:
@@ -568,8 +575,8 @@ def main():
                     following.append(net_out)
         frontier = following
 
-    # each port's request with its real-time bit, from the request or its parts, found by random simulation of the
-    # head, credit and allowance registers and the banks' hit registers
+    # each port's request, whole or in parts, found by random simulation of the head, credit and allowance
+    # registers and the banks' hit registers
     hit = [0] * 8
     for b in range(4):
         valid = simulation.register(f"bank[{b}].tlb_bank.hit_valid")
@@ -579,7 +586,7 @@ def main():
             for k in range(3):
                 match &= port_bits[k] if p >> k & 1 else port_bits[k] ^ mask
             hit[p] |= match
-    real_time_request = []
+    requests = []
     for p in range(8):
         port = f"port[{p}].miss_port"
         slot = simulation.register(f"{port}.read_slot")
@@ -597,32 +604,41 @@ def main():
         found = [(key, net, positive) for key, net, positive in simulation.matches(starts, targets, 8)
                  if net not in behind]
         for keys in (["request"], ["head and credit", "allowance"], ["head", "credit", "allowance"]):
-            if all(any(key == name for name, _, _ in found) for key in keys):
+            if all(any(key == name and positive for name, _, positive in found) for key in keys):
                 break
         else:
-            sys.exit(f"rtprio_edits: port {p} has no net ahead of the cut for its request or its parts, found "
-                     + (", ".join(sorted({key for key, _, _ in found})) or "none"))
-        # The parts are taken in one polarity where they all have it, so that no inverter lies on the request. The
-        # kit's only NOR4 cells are weak flavors that placement does not use, so three parts are always taken true.
-        choices = [[(net, positive) for name, net, positive in found if name == key] for key in keys]
-        negative = len(keys) < 3 and not all(any(positive for _, positive in choice) for choice in choices) and \
-            all(any(not positive for _, positive in choice) for choice in choices)
-        parts = []
-        for index, choice in enumerate(choices):
-            net = next((net for net, positive in choice if positive != negative), None)
-            if net is None:
-                net = inverter(f"rtprio_request_{p}_{index}", choice[0][0])
-            parts.append(net)
+            keys = None
+        if keys is None:
+            # parts of one polarity only are joined by a request gate of their own, one level more
+            for keys in (["head and credit", "allowance"], ["head", "credit", "allowance"]):
+                if all(any(key == name for name, _, _ in found) for key in keys):
+                    break
+            else:
+                sys.exit(f"rtprio_edits: port {p} has no net ahead of the cut for its request or its parts, found "
+                         + (", ".join(sorted({key for key, _, _ in found})) or "none"))
+            choices = [[(net, positive) for name, net, positive in found if name == key] for key in keys]
+            negative = all(any(not positive for _, positive in choice) for choice in choices)
+            parts = []
+            for index, choice in enumerate(choices):
+                net = next((net for net, positive in choice if positive != negative), None)
+                if net is None:
+                    net = inverter(f"rtprio_request_{p}_{index}", choice[0][0])
+                parts.append(net)
+            master = {2: "NOR2x1", 3: "NOR3x1"}[len(parts)] if negative else {2: "AND2x2", 3: "AND3x1"}[len(parts)]
+            request = edit.cell(f"rtprio_request_{p}", f"{master}_{L}", dict(zip("ABC", parts)),
+                                f"rtprio_request_{p}_y")
+            notes.append(f"# port {p} request ahead of the cut: gate of " +
+                         ", ".join(f"{key} {net}" for key, net in zip(keys, parts)) +
+                         (" (inverted)" if negative else ""))
+            requests.append([request])
+            continue
+        parts = [next(net for name, net, positive in found if name == key and positive) for key in keys]
         notes.append(f"# port {p} request ahead of the cut: " +
-                     ", ".join(f"{key} {net}" for key, net in zip(keys, parts)) + (" (inverted)" if negative else ""))
-        if negative:
-            master = {1: "NOR2x1", 2: "NOR3x1"}[len(parts)]
-            parts.append(real_time_local_n(p))
-        else:
-            master = {1: "AND2x2", 2: "AND3x1", 3: "AND4x1"}[len(parts)]
-            parts.append(real_time[p])
-        real_time_request.append(edit.cell(f"rtprio_request_{p}", f"{master}_{L}", dict(zip("ABCD", parts)),
-                                           f"rtprio_request_{p}_y"))
+                     ", ".join(f"{key} {net}" for key, net in zip(keys, parts)))
+        if len(parts) == 3:
+            parts = [edit.cell(f"rtprio_request_{p}", f"AND3x1_{L}", dict(zip("ABC", parts)),
+                               f"rtprio_request_{p}_y")]
+        requests.append(parts)
 
     # Reset of each bank's new logic from the branch of the reset tree that reaches the bank's pointer, so that
     # the flow places the gates at the bank and not at the reset register.
@@ -651,21 +667,61 @@ def main():
     local_reset = [edit.cell(f"rtprio_reset_{b}", f"INVx2_{L}", {"A": local_reset_n[b]}, f"rtprio_reset_{b}_y")
                    for b in range(4)]
 
-    # class select: a real-time request with its head at the bank
+    # Class select: a real-time request with its head at the bank. The real-time bit and the head's bank are
+    # registers, so they are joined ahead of the select, and each request enters the select's first gate. A whole
+    # request takes the real-time bit with the head's bit 0 and bit 1 alone; parts take all three in one gate.
     emit()
     emit("# class select of each bank")
+    early = {}
+
+    def flags(p, b):
+        head_n, head = head_bits[p]
+        low = head[0] if b & 1 else head_n[0]
+        high = head[1] if b & 2 else head_n[1]
+        if len(requests[p]) == 1:
+            if (p, b & 1) not in early:
+                early[(p, b & 1)] = edit.cell(f"rtprio_real_time_{p}_bank{b & 1}", f"AND2x2_{L}",
+                                              {"A": real_time[p], "B": low}, f"rtprio_real_time_{p}_bank{b & 1}_y")
+            return requests[p] + [early[(p, b & 1)], high]
+        if (p, b) not in early:
+            early[(p, b)] = edit.cell(f"rtprio_real_time_{p}_at_{b}", f"AND3x1_{L}",
+                                      {"A": real_time[p], "B": low, "C": high}, f"rtprio_real_time_{p}_at_{b}_y")
+        return requests[p] + [early[(p, b)]]
+
     for b in range(4):
         terms = []
         for group, ports in enumerate(((0, 1, 2), (3, 4, 5), (6, 7))):
             pins = {}
             for side, p in zip("ABC", ports):
-                head_n, head = head_bits[p]
-                pins.update({f"{side}1": real_time_request[p], f"{side}2": head[0] if b & 1 else head_n[0],
-                             f"{side}3": head[1] if b & 2 else head_n[1]})
+                for index, net in enumerate(flags(p, b)):
+                    pins[f"{side}{index + 1}"] = net
             master = f"AO333x2_{L}" if len(ports) == 3 else f"AO33x2_{L}"
             terms.append(edit.cell(f"rtprio_class_{b}_{group}", master, pins, f"rtprio_class_{b}_{group}_y"))
         edit.cell(f"rtprio_class_{b}_n", f"NOR3x2_{L}", dict(zip("ABC", terms)), selected_n[b])
         edit.cell(f"rtprio_class_{b}", f"OR3x4_{L}", dict(zip("ABC", terms)), selected[b])
+
+    # one cut gate per request net and pair of banks
+    emit()
+    emit("# cut gates")
+    for index, ((net, pair), loads) in enumerate(sorted(groups.items())):
+        p, positive = cut_nets[net]
+        head_n, head = head_bits[p]
+        low, high = 2 * pair, 2 * pair + 1
+        name = f"rtprio_credit_cut_{p}_{index}"
+        if positive:
+            # request and (real-time, or no class select set at the head's bank)
+            gate = edit.cell(name, f"AO332x2_{L}",
+                             {"A1": net, "A2": head_n[0], "A3": selected_n[low], "B1": net, "B2": head[0],
+                              "B3": selected_n[high], "C1": net, "C2": real_time[p]}, name + "_y")
+        else:
+            # no request, or best-effort with the class select set at the head's bank
+            gate = edit.cell(name, f"AO331x2_{L}",
+                             {"A1": real_time_local_n(p), "A2": head_n[0], "A3": selected[low],
+                              "B1": real_time_local_n(p), "B2": head[0], "B3": selected[high], "C": net}, name + "_y")
+        notes.append(f"# {name}: {net} at banks {low} and {high}, {len(loads)} loads")
+        for inst, pin in loads:
+            edit.disconnect(net, f"{inst}/{pin}")
+            edit.connect(gate, f"{inst}/{pin}")
 
     # banks: the class pointer ahead of the arbiter, and the best-effort pointer
     emit()
