@@ -1542,6 +1542,13 @@ is. The base with spare cells needed this: the registers of one miss-buffer entr
 the bank registers that launch into them, over paths that were SLVT already and had two wire segments of about 140 ps
 each.
 
+The same stage then narrows the spread of the arrivals. While the late arrivals at SS spread over more than 1.05 times
+the skew limit less 5 ps (78.8 ps), the driver of the earliest clock pin, a leaf buffer or a gate clone, takes the
+slower flavor that delays that pin the most, under the same conditions on setup, hold and slew, with the worst setup
+slack allowed to fall to the stage's 5 ps margin. The factor is the derate: the late arrival spreads about 5% wider
+than the mean of early and late arrivals that the skew limit is measured on. The earliest pins are on drivers with
+one to three registers, such as the leaves of the spare flops, whose small load makes them early.
+
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
 
