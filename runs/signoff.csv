@@ -1,9 +1,9 @@
 name,figure,value
 mmu,bench_hit_latency_cycles,6
 mmu,bench_lookups_per_kcycle,4000
-mmu,cell_area_um2,17159
-mmu,core_area_um2,79056.7
-mmu,die_area_um2,84267.3
+mmu,cell_area_um2,17692.4
+mmu,core_area_um2,80696.2
+mmu,die_area_um2,85996.3
 mmu,excepted_endpoints,0
 mmu,exceptions,2
 mmu,hold_slack_ns,0.006317
@@ -29,9 +29,9 @@ mmu-rtprio,timed_endpoints,68024
 mmu-rtprio,wire_length_um,1.56591e+06
 mmu-s2kill,bench_hit_latency_cycles,6
 mmu-s2kill,bench_lookups_per_kcycle,4000
-mmu-s2kill,cell_area_um2,17183.4
-mmu-s2kill,core_area_um2,79056.7
-mmu-s2kill,die_area_um2,84267.3
+mmu-s2kill,cell_area_um2,17712.8
+mmu-s2kill,core_area_um2,80696.2
+mmu-s2kill,die_area_um2,85996.3
 mmu-s2kill,excepted_endpoints,0
 mmu-s2kill,exceptions,2
 mmu-s2kill,hold_slack_ns,0.006583
