@@ -423,10 +423,13 @@ def main():
                       f"rtprio_real_time_{k}_d_y")
         edit.flop(name, "invalidate.walk_cache_enable", d, real_time_n[k], f"SDFHx4_{L}")
 
-        # The bit crosses about 190 um from the invalidate engine to the banks. It is early, and the flow's buffer
-        # for long new nets drives the crossing, so no buffer of its own is made.
-        real_time.append(edit.cell(f"rtprio_real_time_{k}", f"INVx3_{L}", {"A": real_time_n[k]},
-                                   f"rtprio_real_time_{k}_y"))
+        # The bit crosses about 190 um from the invalidate engine to the banks. The flow places the inverter beside
+        # the register and the buffer at the banks, so the inverter drives the whole crossing. Without the buffer
+        # the flow's own buffer for the long net took the register's escaped name, which the swap stage's list
+        # could not give back to the database.
+        middle = edit.cell(f"rtprio_real_time_{k}", f"INVx3_{L}", {"A": real_time_n[k]}, f"rtprio_real_time_{k}_y")
+        real_time.append(edit.cell(f"rtprio_real_time_{k}_far", f"BUFx4f_{L}", {"A": middle},
+                                   f"rtprio_real_time_{k}_far_y"))
 
     # the real-time bit inverted again at the banks, for cuts of the inverted request
     local_n = {}
