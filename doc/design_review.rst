@@ -212,8 +212,9 @@ record in runs/.
        arrive at 261 to 338 ps and the ports' credit tests must settle by 344 to 488 ps.
      - serious
      - No fix: a registered select loses a real-time request's first cycle at the bank (F2), so the select is made in
-       the grant cycle and its timing is closed on the routed ECO.
-     - the real-time priority ECO's setup at SS in its sign-off (runs/release-3.rst)
+       the grant cycle. It costs about three gate levels after the late requests on the base's critical
+       request-to-grant path, and the real-time priority revision misses setup at SS (open).
+     - the real-time priority ECO's setup at SS after its swap stage (runs/release-3.rst, signoff/pending)
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
      - serious

@@ -44,7 +44,10 @@ undecided on registers outside the change, so their views are for trial integrat
 layouts and sign-off results of release 1.0 and adds plain mode constraints and views of mode ``shift`` to each
 revision's hand-off (run record handoff-3). Release 1.1 delivers the three revisions again from one build (run record
 release-2), on a base that carries spare cells for a later change on the metal layers alone (see Spare cells). Its
-layouts, netlists, parasitics and views differ from release 1.0's; its pins and abstract outline do not.
+layouts, netlists, parasitics and views differ from release 1.0's; its pins and abstract outline do not. Release 1.2
+lays the base out again on a 2:1 die of 414.72 x 207.36 um with the reset and real-time mends (run record release-3),
+so its outline and every pin differ from release 1.1's (see Pins). It is not signed off, and no hand-off views have
+been written from it.
 
 The packet format and reset value of the real-time bits, and the exact set of walks that s2kill poisons, are those of
 the ECO's RTL, which the revision's own bench and sign-off cover.
@@ -286,8 +289,9 @@ Pins
 ----
 
 The pins lie on fixed edges (MMU block specification, section "Floorplan"). Their places below, in um from the lower
-left corner of the 414.72 x 207.36 um die of release 1.2, were read from the placed database of run release-3, and
-``make handoff-pins`` confirms that every revision's abstract has the same pins, supply straps and size. Release 1.2's
+left corner of the 414.72 x 207.36 um die of release 1.2, were read from the placed database of run release-3.
+``make handoff-pins`` holds every revision's abstract to the same pins, supply straps and size; it has not run on
+release 1.2, whose hand-off has not been written. Release 1.2's
 2:1 die is 12.528 um wider and 2.16 um lower than the 402.192 x 209.52 um die of releases 1.0 to 1.1, so every pin
 has moved.
 

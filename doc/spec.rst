@@ -623,7 +623,11 @@ a candidate always grants one. A real-time port that has run out of credits or a
 back no best-effort port.
 
 The select is made in the grant cycle from the candidates themselves, an OR of the eight real-time candidates at the
-bank that chooses the eligible ports and the pointer in use ahead of the priority find.
+bank that chooses the eligible ports and the pointer in use ahead of the priority find. In the netlist edit it is
+three levels from a port's request to the cut that feeds the arbiter: an AO333 of the requests with the real-time and
+head-bank bits, a NOR3 or OR3, and the cut gate. The requests reach the banks late (about 260 to 540 ps at SS),
+because a hit write goes from the bank to the port and the request comes back, so these levels lie on the block's
+critical path from the ports' requests to the grants, and the revision misses setup at SS.
 
 .. list-table:: Pointers of each bank
    :header-rows: 1

@@ -589,3 +589,23 @@ global router's, and DRC the detailed router's count.
      - 0
      - 17,411
      - release-2.rst
+   * - route-13
+     - 86bf79b to 51ef690, development checkout (2:1 die, reset mend, spread step of the swap stage)
+     - GDS of the base; ``make clock-report`` skew 94.5 ps, then 87.9 ps after the spread step
+     - +7.3 (SS, flow's extraction; -24.3 after detailed routing)
+     - 0
+     - +4.5 (FF)
+     - not measured
+     - 0
+     - 17,692
+     - release-3.rst
+   * - release-3
+     - 481112b, clean clone, ``make signoff SIGNOFF_FLAGS=--release`` on route-13's stages
+     - base sign-off: SIGNOFF FAIL on electrical (3 scan-enable pins' slew) and record (new goal), 26 passed, own clock skew 87.9 ps over 80; both ECO layouts; stopped before the ECO sign-offs
+     - +7.3 (SS)
+     - 0
+     - +4.5 (FF)
+     - not measured
+     - 0
+     - 17,692
+     - release-3.rst

@@ -4,6 +4,7 @@ mmu,bench_lookups_per_kcycle,4000
 mmu,cell_area_um2,17692.4
 mmu,core_area_um2,80696.2
 mmu,die_area_um2,85996.3
+mmu,die_aspect_ratio,2
 mmu,excepted_endpoints,0
 mmu,exceptions,2
 mmu,hold_slack_ns,0.006317
@@ -32,6 +33,7 @@ mmu-s2kill,bench_lookups_per_kcycle,4000
 mmu-s2kill,cell_area_um2,17712.8
 mmu-s2kill,core_area_um2,80696.2
 mmu-s2kill,die_area_um2,85996.3
+mmu-s2kill,die_aspect_ratio,2
 mmu-s2kill,excepted_endpoints,0
 mmu-s2kill,exceptions,2
 mmu-s2kill,hold_slack_ns,0.006583
