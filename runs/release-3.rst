@@ -200,9 +200,19 @@ Both ECO flows ran again on the new base, one after the other beside its sign-of
 - Stage-2 kill: 140 cells added or moved (limit 300), new logic at +188.8 ps before routing, setup +7.3 ps and hold
   +4.5 ps after the swap stage, which swapped nothing; the router's checker left 3 markers on routed nets.
 - Real-time priority: 262 cells of edits, 37 of them flops; its new logic came out at -188.6 ps at SS before routing, 233.6 ps
-  short of the ECO flow's 45 ps margin, against -5.3 ps with release 1.1's registered select.
+  short of the ECO flow's 45 ps margin, against -5.3 ps with release 1.1's registered select. On its routed wires it
+  was at -264.1 ps at SS, and the swap stage's threshold swaps of 895 cells brought it to -71.5 ps, hold +4.5 ps at FF::
 
-The run was stopped at about 20:25, before the sign-off of either ECO, so neither has a verdict on this base.
+    swap: extracted: setup -264.1 ps, hold 24.3 ps at ss
+    swap: swapped: setup -71.5 ps, hold 24.3 ps at ss
+    swap: 895 cells to swap
+
+  The remaining miss is close to the -73 ps that the placed-base estimate gave for the cut gate alone with an ideal
+  select, so the cost lies in the cut on the late requests as much as in the select; the router's checker left 4
+  markers on routed nets.
+
+The run was stopped at 20:23, after the real-time priority's swap stage and before the sign-off of either ECO, so
+neither has a verdict on this base.
 
 CI
 --

@@ -35,7 +35,8 @@ failed: electrical, record`. The electrical miss is 3 scan-enable buffer inputs 
 and the record miss is the new goal `die_aspect_ratio`, which the record did not hold yet (it is recorded now, 2.0).
 Of the project's own checks the clock skew fails (87.9 ps against 80 ps) and every other passes, each broken case
 failing. The run was stopped before the ECOs' sign-offs, which it had not reached: the stage-2 kill's layout is
-finished (140 cells, setup +7.3 ps), and the real-time priority's misses setup (see Open).
+finished (140 cells, setup +7.3 ps), and the real-time priority's misses setup by 71.5 ps at SS after its swap stage
+(see Open).
 
 | figure (base) | release 1.1 (release-2) | release 1.2 (release-3) |
 |---|---|---|
@@ -99,7 +100,7 @@ missing spare group and the 1.92:1 die each fail).
 | parasitics | every loaded net extracted | pass | release-3 |
 | hand-off views and SDC | within 5 ps and 1 ps of flat timing and `constraints/` | not written for release 1.2; release 1.1's views (handoff-check-all in release-2) are of the 1.920:1 die | |
 | stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 140 cells; setup +7.3 ps, hold +4.5 ps on the ECO flow's extraction; its sign-off was not run | release-3 |
-| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 262 cells of edits; new logic at -188.6 ps at SS before routing (its margin is 45 ps); setup missed (pending row); its sign-off was not run | release-3 |
+| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 262 cells of edits; setup **missed**: -264.1 ps at SS on its routed wires, -71.5 ps after 895 threshold swaps of its swap stage (flow's extraction), hold +4.5 ps (pending row); its sign-off was not run | release-3 |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -144,8 +145,9 @@ a reason from a report, a review finding or a failing test, and each is named in
 - Real-time priority setup (pending row `mmu-rtprio:slack:setup/func/SS`). The class select in the grant cycle meets
   the requirement, and the bench shows every real-time hit at 6 cycles, but it adds three gate levels to the
   crossbar's request-to-grant path. Three netlist edits (five levels, three levels, and a select built only from
-  registers ahead of the requests) all came out near -300 ps on the placed base before sizing; the routed ECO's figure
-  is in the run record. A select that meets timing would come from registers that know a cycle ahead which real-time
+  registers ahead of the requests) all came out near -300 ps on the placed base before sizing. The routed ECO of
+  release-3 came out at -264.1 ps at SS and at -71.5 ps after 895 threshold swaps of its swap stage, whose SLVT
+  share was not measured. A select that meets timing would come from registers that know a cycle ahead which real-time
   ports will be candidates, which takes the next state of each port's head, credits and allowance and was estimated
   at 80 to 120 more cells, past the limit of 300 with the rest of the edit.
 - Equivalence of the real-time priority (a pending row whose reason starts with "tool:"). On release 1.1 sign-off's
