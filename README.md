@@ -195,7 +195,7 @@ and take cell models from the kit's Liberty through Yosys.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database beside the floorplan, scan and spare check (also on a copy with a macro turned and one with a spare group removed, which must fail) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database beside the floorplan, scan and spare check (also on a copy with a macro turned, one with a spare group removed and one with a 1.92:1 die, which must fail) |
 | `make signoff` | the base: every stage to GDS as its inputs require, then `signoff run signoff/mmu.toml` with the project's own checks below (`make signoff-base`) beside each functional ECO on the base's routed database (`make eco-signoff-NAME`); it ends in "signed off" only if every revision gives SIGNOFF PASS and passes its own checks; `SIGNOFF_FLAGS=--release` runs each revision's sign-off with the command's release bars |
 | `make bench` | the bench runs of design.json in Verilator, outside sign-off |
 | `make model` | the two Murphi models |
@@ -204,7 +204,7 @@ and take cell models from the kit's Liberty through Yosys.
 | `make xsim`, `make xsim-broken` | four-state reset simulation of the RTL in Icarus, and the same with one reset removed, which must fail |
 | `make clock-report`, `make clock-report-broken` | insertion and skew at SS (held to the limits) and FF, and the same on a database without a tree, which must fail |
 | `make vt-share`, `make vt-share-broken` | share of SLVT cells (at most 32%), and the same on a copy with every cell swapped to SLVT, which must fail |
-| `make check-floorplan`, `make check-floorplan-spares-broken` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers and spare cells (count by kind, ties, chains, reach) of the placed design, and the same on a copy with a spare group removed, which must fail |
+| `make check-floorplan`, `make check-floorplan-spares-broken`, `make check-floorplan-die-broken` | utilization, the die's 2:1 outline, keep-outs, pin sides, macro orientation, chains, routing layers and spare cells (count by kind, ties, chains, reach) of the placed design, and the same on a copy with a spare group removed and on one with a 1.92:1 die, which must fail |
 | `make power-sources` | the bump feed points of signoff/mmu_power.toml, which every sign-off configuration includes, from the built power grid |
 | `make handoff REVISION=base\|s2kill\|rtprio`, `make handoff-all` | the hand-off views (GDS, LEF, SS and FF Liberty of modes `func` and `shift` with an early view of each, SPEF, netlists, plain SDC of each mode, the list of spare cells) with the revision's sign-off results and a manifest, into build/handoff/REVISION |
 | `make handoff-check`, `make handoff-check-broken`, `make handoff-check-all` | every port of both modes at SS and FF: the Liberty views against flat timing (5 ps) and the plain SDC against `constraints/` in OpenSTA on the hand-off netlist (1 ps); the broken cases must fail; `-all` runs both on every revision |
