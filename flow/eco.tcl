@@ -59,6 +59,66 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   set eco_hold_margin_ps 4
   repair_design -slew_margin 3 -cap_margin 3
 
+  # repeaters on long nets still over the slew limit
+  # repair_design leaves some long nets of the biggest buffers as they are: on route-13 scan_en's net61184 (345 ps
+  # at the far loads on the extracted wires) and net52567 (334 ps), both driven by a BUFx16f, failed sign-off's slew
+  # check. Each net whose pins repair_design did not change and whose extracted slew at a load passes the limit less
+  # the margin gets a buffer halfway from its driver to those loads, which then drives them.
+  set eco_slew_margin_pct 10
+  # the libraries' default max_transition
+  set slew_limit_ps 320
+  set_max_transition [expr {$slew_limit_ps * (100 - $eco_slew_margin_pct) / 100.0}] [current_design]
+  report_check_types -max_slew -violators > $report_dir/eco_slew_before.txt
+  set_max_transition $slew_limit_ps [current_design]
+  set far_loads {}
+  set channel [open $report_dir/eco_slew_before.txt]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+      dict lappend far_loads $name [sta::sta_to_db_pin $pin]
+    }
+  }
+  close $channel
+  set repeaters 0
+  dict for {name loads} $far_loads {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "eco: slew net $name has no driver"
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set load_pins {}
+    foreach iterm [lsort -unique $loads] {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set count [llength $load_pins]
+    set x [expr {($driver_x + $sum_x / $count) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {($driver_y + $sum_y / $count) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load_pins -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater_net
+    puts [format "eco: repeater at (%.1f, %.1f) um for %d loads of %s" $x $y $count $name]
+    incr repeaters
+  }
+  puts "eco: $repeaters repeaters on long nets"
+
   # Setup is repaired by threshold swaps first, which keep the cell's outline and wires, and then by sizing. On
   # route-5, at -42 ps over 94 endpoints, sizing moved 629 cells and gave the router 3,790 nets, past 25 GB. Every
   # other move ran into the incremental global routes of the routed database: rebuffering stopped on a net whose

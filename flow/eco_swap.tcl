@@ -254,15 +254,19 @@ if {!$keep_clock} {
   puts "swap: $skewed clock buffers of [dict size $tried] tried take a slower flavor"
   swap_slacks "skewed"
 
-  # Spread of the clock by flavor. On route-13 routing and the ECO stage spread the arrivals at SS to 94.5 ps, the
-  # earliest on leaves and gate clones that drive one to three registers, so the driver of the earliest clock pin, or
-  # the tap above its leaf, takes a slower flavor, under the same conditions as above, while the spread passes the
-  # limit less a margin. The session holds both corners, so it reads the late arrival, which is the slow corner's and
+  # Spread of the clock by flavor. On route-13 the arrivals at SS spread over 94.5 ps after routing and the ECO
+  # stage. Two of the eight level-2 branches of the H-tree came about 30 ps after the rest, because the level-1 net
+  # above them detours round the trunk that shares its row, and within the branches the earliest pins sat on leaves
+  # and gate clones that drive one to three registers. So, while the spread passes the limit less a margin, one of
+  # the clock cells above the earliest pin that is not above the latest takes a slower flavor, the one nearest the
+  # root first, which moves the most of the early side. A swap stays only where the spread narrows, under the
+  # conditions above. The session holds both corners, so it reads the late arrival, which is the slow corner's and
   # spreads about 5% wider than the mean of early and late that make clock-report holds to the limit.
   set spread_target_ps [expr {1.05 * ($skew_limit_ps - 5)}]
   set clock_pins [all_registers -clock_pins]
   proc clock_spread {pins} {
     set earliest ""
+    set latest ""
     set first 1e9
     set last -1e9
     foreach pin $pins {
@@ -274,59 +278,94 @@ if {!$keep_clock} {
         set first $arrival
         set earliest $pin
       }
-      set last [expr {max($last, $arrival)}]
+      if {$arrival > $last} {
+        set last $arrival
+        set latest $pin
+      }
     }
-    return [list [expr {$last - $first}] $earliest $first]
+    return [list [expr {$last - $first}] $earliest $latest]
+  }
+  # clock cells from a register's clock pin up to the clk port, the nearest first
+  proc clock_path {register_pin} {
+    set block [ord::get_db_block]
+    set name [get_full_name $register_pin]
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+    }
+    set path {}
+    while {$inst ne "NULL"} {
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+          set net [$iterm getNet]
+        }
+      }
+      set inst NULL
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            lappend path $inst
+          }
+        }
+      }
+    }
+    return $path
   }
   set spread_swaps 0
   set spread_tried {}
-  lassign [clock_spread $clock_pins] spread earliest first
+  lassign [clock_spread $clock_pins] spread earliest latest
   puts [format "swap: clock spread %.1f ps at ss (late arrivals), target %.1f ps" $spread $spread_target_ps]
   while {$spread > $spread_target_ps} {
-    # its leaf driver, a buffer or a gate clone, then the tap above a leaf buffer
-    set driver [get_full_name [lindex [get_pins -of_objects [get_nets -of_objects $earliest] \
-      -filter "direction==output"] 0]]
-    set candidates [list [$block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]]]
-    lappend candidates {*}[clock_drivers $earliest]
-    set driver_name ""
-    foreach inst $candidates {
-      if {$inst ne "NULL" && ![dict exists $spread_tried [$inst getName]] &&
+    set above_latest {}
+    foreach inst [clock_path $latest] {
+      dict set above_latest [$inst getName] 1
+    }
+    set candidates {}
+    foreach inst [lreverse [clock_path $earliest]] {
+      if {![dict exists $above_latest [$inst getName]] && ![dict exists $spread_tried [$inst getName]] &&
           [regexp {^(BUFx[0-9]+f?|ICGx[0-9]+)_ASAP7_75t_SL$} [[$inst getMaster] getName]]} {
-        set driver_name [$inst getName]
-        set master [[$inst getMaster] getName]
+        lappend candidates $inst
+      }
+    }
+    set taken_name ""
+    foreach inst $candidates {
+      set driver_name [$inst getName]
+      set master [[$inst getMaster] getName]
+      dict set spread_tried $driver_name 1
+      lassign [setup_state] worst tns hold_ss hold_ff slews
+      set best {}
+      foreach flavor {R L} {
+        regsub {_SL$} $master _$flavor slower
+        replace_cell [get_cells $driver_name] $slower
+        lassign [setup_state] worst_now tns_now hold_ss_now hold_ff_now slews_now
+        set spread_now [lindex [clock_spread $clock_pins] 0]
+        set taken [expr {$spread_now < $spread && $worst_now >= min($worst, $swap_setup_margin_ps) &&
+          $tns_now >= $tns && $slews_now <= $slews &&
+          $hold_ss_now >= min($hold_ss, $skew_hold_margin_ps) && $hold_ff_now >= min($hold_ff, $skew_hold_margin_ps)}]
+        puts [format "swap: clock driver %s to %s for %s: spread %.1f to %.1f ps, worst %.1f to %.1f ps, hold %.1f/%.1f ps%s" \
+          $driver_name $slower [get_full_name $earliest] $spread $spread_now $worst $worst_now $hold_ss_now \
+          $hold_ff_now [expr {$taken ? "" : ", not taken"}]]
+        if {$taken && ($best eq "" || $spread_now < [lindex $best 1])} {
+          set best [list $slower $spread_now]
+        }
+      }
+      if {$best eq ""} {
+        replace_cell [get_cells $driver_name] $master
+      } else {
+        replace_cell [get_cells $driver_name] [lindex $best 0]
+        set taken_name $driver_name
         break
       }
     }
-    if {$driver_name eq ""} {
-      puts "swap: earliest clock pin [get_full_name $earliest] ($driver) has no faster driver left to slow"
+    if {$taken_name eq ""} {
+      puts "swap: no clock cell above the earliest clock pin [get_full_name $earliest] takes a slower flavor"
       break
     }
-    dict set spread_tried $driver_name 1
-    lassign [setup_state] worst tns hold_ss hold_ff slews
-    set best {}
-    foreach flavor {R L} {
-      regsub {_SL$} $master _$flavor slower
-      replace_cell [get_cells $driver_name] $slower
-      lassign [setup_state] worst_now tns_now hold_ss_now hold_ff_now slews_now
-      set arrival_now [get_property $earliest arrival_max_rise]
-      set taken [expr {$arrival_now > $first && $worst_now >= min($worst, $swap_setup_margin_ps) &&
-        $tns_now >= $tns && $slews_now <= $slews &&
-        $hold_ss_now >= min($hold_ss, $skew_hold_margin_ps) && $hold_ff_now >= min($hold_ff, $skew_hold_margin_ps)}]
-      puts [format "swap: clock driver %s to %s for %s: arrival %.1f to %.1f ps, worst %.1f to %.1f ps, hold %.1f/%.1f ps%s" \
-        $driver_name $slower [get_full_name $earliest] $first $arrival_now $worst $worst_now $hold_ss_now \
-        $hold_ff_now [expr {$taken ? "" : ", not taken"}]]
-      if {$taken && ($best eq "" || $arrival_now > [lindex $best 1])} {
-        set best [list $slower $arrival_now]
-      }
-    }
-    if {$best eq ""} {
-      replace_cell [get_cells $driver_name] $master
-      puts "swap: the earliest clock pin's driver takes no slower flavor"
-      break
-    }
-    replace_cell [get_cells $driver_name] [lindex $best 0]
     incr spread_swaps
-    lassign [clock_spread $clock_pins] spread earliest first
+    lassign [clock_spread $clock_pins] spread earliest latest
   }
   puts [format "swap: %d clock drivers take a slower flavor for the spread, now %.1f ps at ss (late arrivals)" \
     $spread_swaps $spread]
