@@ -885,6 +885,26 @@ if {$part eq "route"} {
   }
   set moved [lmap name [read_list $eco_reports/eco_moved.txt] {$block findInst $name}]
 
+  # The router can stop with DRT-1231, a pin without access point, on a net that the change left alone (the stage-2
+  # kill on release-4's base, at walker[2].walk.stage1_fill_sent$_DFFE_PP_/SI). mk/eco.mk then lists the pin and
+  # runs this part again, and the pin's net loses its wire too.
+  set access_list $eco_reports/eco_access.txt
+  if {[file exists $access_list]} {
+    foreach pin_name [read_list $access_list] {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set nets [$net getName] $net
+      puts "eco: [$net getName] routed again for $pin_name"
+    }
+  }
+
   # the changed nets among every other net's wires, as the base's ECO stage routes them; flow/eco_check.tcl follows
   source flow/eco_route.tcl
   file delete -force $eco_reports/eco_routed.txt

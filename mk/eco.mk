@@ -53,19 +53,31 @@ ECO_TRIAL_BASE ?= build/route6
 ECO_LAYOUTS := $(ECO_NAMES) trial
 ECO_SCRIPTS := flow/eco_functional.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/config.tcl flow/timing.tcl flow/gds.py constraints/mmu_func.sdc
 
+# A route part that stops on pins without access point (DRT-1231) runs again with those pins listed in
+# reports/eco_access.txt, at most three times in all.
 define eco_layout
-	@mkdir -p $(ECO_DIR)/$(1)/flow/logs
+	@mkdir -p $(ECO_DIR)/$(1)/flow/logs $(ECO_DIR)/$(1)/flow/reports
+	@rm -f $(ECO_DIR)/$(1)/flow/reports/eco_access.txt
 	@for part in edit route check swap finish report; do \
 	  echo "eco: $(1) $$part"; \
 	  script=flow/eco_functional.tcl; \
 	  case $$part in check) script=flow/eco_check.tcl;; swap) script=flow/eco_swap.tcl;; esac; \
-	  SWAP_INPUT=$(ECO_DIR)/$(1)/flow/5_eco_routed.odb SWAP_SPEF=$(ECO_DIR)/$(1)/flow/5_eco_routed.spef SWAP_EXTRACT=1 \
-	  SWAP_OUTPUT=$(ECO_DIR)/$(1)/flow/5_eco_swapped.odb SWAP_REPORTS=$(ECO_DIR)/$(1)/flow/reports SWAP_KEEP_CLOCK=1 \
-	  ECO=$(1) ECO_PART=$$part ECO_BASE=$(2)/6_final.odb ECO_SPEF=$(2)/5_2_eco.spef ECO_EDITS=$(3) \
-	  ECO_DB=$(ECO_DIR)/$(1)/flow/5_eco_routed.odb ECO_REPORTS=$(ECO_DIR)/$(1)/flow/reports \
-	    $(ECO_OPENROAD) $$script > $(ECO_DIR)/$(1)/flow/logs/$$part.log 2>&1 || \
-	    { tail -n 30 $(ECO_DIR)/$(1)/flow/logs/$$part.log; echo "eco: $(1) $$part failed"; exit 1; }; \
-	  grep -E '^(eco|swap):' $(ECO_DIR)/$(1)/flow/logs/$$part.log | grep -v ' to ' | tail -n 4; \
+	  log=$(ECO_DIR)/$(1)/flow/logs/$$part.log; \
+	  attempt=1; \
+	  until SWAP_INPUT=$(ECO_DIR)/$(1)/flow/5_eco_routed.odb SWAP_SPEF=$(ECO_DIR)/$(1)/flow/5_eco_routed.spef \
+	    SWAP_EXTRACT=1 SWAP_OUTPUT=$(ECO_DIR)/$(1)/flow/5_eco_swapped.odb SWAP_REPORTS=$(ECO_DIR)/$(1)/flow/reports \
+	    SWAP_KEEP_CLOCK=1 ECO=$(1) ECO_PART=$$part ECO_BASE=$(2)/6_final.odb ECO_SPEF=$(2)/5_2_eco.spef \
+	    ECO_EDITS=$(3) ECO_DB=$(ECO_DIR)/$(1)/flow/5_eco_routed.odb ECO_REPORTS=$(ECO_DIR)/$(1)/flow/reports \
+	    $(ECO_OPENROAD) $$script > $$log 2>&1; do \
+	    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $$log); \
+	    if [ $$part != route ] || [ -z "$$pins" ] || [ $$attempt -ge 3 ]; then \
+	      tail -n 30 $$log; echo "eco: $(1) $$part failed"; exit 1; fi; \
+	    echo "$$pins" >> $(ECO_DIR)/$(1)/flow/reports/eco_access.txt; \
+	    mv $$log $$log.$$attempt; \
+	    echo "eco: $(1) route stopped on a pin without access point, again with its net's wire removed: $$pins"; \
+	    attempt=$$((attempt + 1)); \
+	  done; \
+	  grep -E '^(eco|swap):' $$log | grep -v ' to ' | tail -n 4; \
 	done
 endef
 
