@@ -1547,11 +1547,13 @@ the bank registers that launch into them, over paths that were SLVT already and 
 each.
 
 The same stage then narrows the spread of the arrivals. While the late arrivals at SS spread over more than 1.05 times
-the skew limit less 5 ps (78.8 ps), the driver of the earliest clock pin, a leaf buffer or a gate clone, takes the
-slower flavor that delays that pin the most, under the same conditions on setup, hold and slew, with the worst setup
-slack allowed to fall to the stage's 5 ps margin. The factor is the derate: the late arrival spreads about 5% wider
-than the mean of early and late arrivals that the skew limit is measured on. The earliest pins are on drivers with
-one to three registers, such as the leaves of the spare flops, whose small load makes them early.
+the skew limit less 5 ps (78.8 ps), one clock cell above the earliest clock pin that is not above the latest takes a
+slower flavor, the cell nearest the root first, since it moves the most of the early side. A swap is kept only where
+the spread narrows, under the same conditions on setup, hold and slew, with the worst setup slack allowed to fall to
+the stage's 5 ps margin. The factor is the derate: the late arrival spreads about 5% wider than the mean of early and
+late arrivals that the skew limit is measured on. On the routed base two of the eight level-2 branches arrive about
+30 ps after the others, because the level-1 net above them detours round the trunk that shares its row, so the step
+slows the level-1 buffer of the other half and level-2 and level-3 buffers of the early branches.
 
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~

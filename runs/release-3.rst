@@ -149,8 +149,9 @@ Sign-off of the base
 
 The slew miss is on one net: the repair buffer ``wire61201`` (BUFx16f, which the swap stage had already taken from RVT
 to SLVT for this slew) drives 11 scan-enable buffers over 79 x 39 um, and the three farthest inputs see 334.6 ps at SS
-(337.1 ps at FF) against the library's 320 ps. The flow times mode ``func`` with ``scan_en`` held at 0 by case
-analysis, so its repairs leave the net's slew alone; sign-off judges it in both modes. The goal ``die_aspect_ratio``
+(337.1 ps at FF) against the library's 320 ps. The flow leaves ``scan_en`` free and its own extraction gives the
+same slew, but the ECO stage's ``repair_design`` left that net and one other of a BUFx16f as they were (the cause was
+found in release-4, which adds a repeater step for such nets). The goal ``die_aspect_ratio``
 is new in the locked limits and was not in the record; ``signoff run --only placement,goals --record`` wrote it (2.0)
 for the base and the stage-2 kill after the run. The project's own checks, run by ``make signoff-base``:
 
