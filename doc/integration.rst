@@ -45,9 +45,11 @@ layouts and sign-off results of release 1.0 and adds plain mode constraints and 
 revision's hand-off (run record handoff-3). Release 1.1 delivers the three revisions again from one build (run record
 release-2), on a base that carries spare cells for a later change on the metal layers alone (see Spare cells). Its
 layouts, netlists, parasitics and views differ from release 1.0's; its pins and abstract outline do not. Release 1.2
-lays the base out again on a 2:1 die of 414.72 x 207.36 um with the reset and real-time mends (run record release-3),
-so its outline and every pin differ from release 1.1's (see Pins). It is not signed off, and no hand-off views have
-been written from it.
+lays the base out again on a 2:1 die of 414.72 x 207.36 um with the reset and real-time mends, so its outline and
+every pin differ from release 1.1's (see Pins). Its base is signed off, with hand-off views that ``make
+handoff-check`` holds to flat timing (run record release-4). The s2kill revision passes every check of its sign-off
+but equivalence, which the command leaves undecided on registers outside the change and ABC's ``iprove`` proves, and
+the rtprio revision misses setup and slew, so no views of either have been written from release 1.2.
 
 The packet format and reset value of the real-time bits, and the exact set of walks that s2kill poisons, are those of
 the ECO's RTL, which the revision's own bench and sign-off cover.
@@ -222,7 +224,7 @@ to the block's pin earlier than to the facing registers of the cores and of the 
 insertion delay. It is balanced at SS, and the difference at FF, where the block's tree and the top's scale apart,
 counts against the top's own skew.
 
-.. list-table:: Clock arrival from the ``clk`` pin on release 1.1's base (release-2's sign-off and views), with release 1.0's (route-10, signoff-5) after the slash
+.. list-table:: Clock arrival from the ``clk`` pin on release 1.2's base (release-4's sign-off and views), with release 1.1's (release-2) after the slash
    :header-rows: 1
 
    * - figure
@@ -230,23 +232,24 @@ counts against the top's own skew.
      - TT
      - FF
    * - mean at the port registers (sign-off's ``clock_arrival_clk_func_CORNER_ns``), the balance target
-     - 257 / 262 ps
-     - 208 / 212 ps
-     - 182 / 187 ps
+     - 281 / 257 ps
+     - 226 / 208 ps
+     - 196 / 182 ps
    * - earliest register (``min_clock_tree_path``, rise)
-     - 205 / 210 ps
+     - 229 / 205 ps
      -
-     - 146 / 149 ps
+     - 156 / 146 ps
    * - latest register (``max_clock_tree_path``, rise)
-     - 292 / 299 ps
+     - 311 / 292 ps
      -
-     - 213 / 218 ps
+     - 231 / 213 ps
 
 Each revision's own figures are in its ``report.json`` and views. The specification's limit on the latest arrival is
 350 ps at SS. Note that ``max_clock_tree_path`` is the latest register, not the mean. A top tree balanced to it clocks
-the block's port registers about 35 ps (SS) ahead of the cores, which the port budgets do not allow for. Sign-off
-holds every port register within 62.5 ps of the mean (39.2 ps on release 1.1's base, 38.6 ps on route-10). The
-mean moved by 5 ps at SS from release 1.0 to 1.1, so a top balanced to release 1.0's block is to be balanced again.
+the block's port registers about 30 ps (SS) ahead of the cores, which the port budgets do not allow for. Sign-off
+holds every port register within 62.5 ps of the mean (37.6 ps on release 1.2's base, 39.2 ps on release 1.1's). The
+mean moved by 24 ps at SS from release 1.1 to 1.2, with the new die and the slower early half of the tree, so a top
+balanced to an earlier block is to be balanced again.
 
 The timing arcs of the views include the block's own tree, so timing at the top with the views is right whatever the
 balance. The balance only decides whether the budgets are met. ``scan_clk`` (10 ns) enters on the same pin.
@@ -348,15 +351,16 @@ specification, section "Power grid"). For each instance the top must place:
 The pad size is an assumption of the block. A smaller pad lands on fewer straps and raises the block's drop, so the
 top must confirm 20 um or more. Sign-off feeds the grid at the points where each pad meets a strap, every 2 um along
 the strap under the pad. They are the ``[power]`` sources of the sign-off configuration, which ``make power-sources``
-writes from the built power grid. Each instance draws about 90 mW on the workload (89.9 mW in signoff-1, 89.3 mW on
-route-10, 89.5 mW on release 1.1's base in release-2), which the specification takes as 143 mA on each net at 0.63 V.
+writes from the built power grid. Each instance draws about 90 mW on the workload (89.5 mW on release 1.1's base in
+release-2, 90.4 mW on release 1.2's in release-4), which the specification takes as 143 mA on each net at 0.63 V.
 
 The drops of the two levels add, so the SoC's limit on static drop is shared between them. The block's share is 2% of
 the supply on each net, from the pads to the cells' and macros' supply pins, and its sign-off holds it to that. The
 top's share is what is left of the SoC's limit, and covers the drop from its supply through the package, the bumps,
 the pads and their vias down to M9. Where the SoC's limit is sign-off's default bar of 5%, the top may add at most 3%
-at each instance's pads. The block's sign-off measured 1.56% on VDD and 1.55% on VSS on route-10 (runs/signoff-5.rst)
-and again on release 1.1's base (runs/release-2.rst), so about 0.45% of the block's share is left unused.
+at each instance's pads. The block's sign-off measured 1.88% on VDD and 1.59% on VSS on release 1.2's base
+(runs/release-4.rst), against 1.56% and 1.55% on release 1.1's, whose narrower die put the pads on other straps, so
+about 0.12% of the block's share is left unused.
 
 Spare cells
 -----------

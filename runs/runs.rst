@@ -609,3 +609,23 @@ global router's, and DRC the detailed router's count.
      - 0
      - 17,692
      - release-3.rst
+   * - eco-6
+     - 7d502af, development checkout, ECO and swap stages on route-13's routed database
+     - GDS of the base; 20 repeaters on long nets near the slew limit, 7 clock cells to RVT or LVT for the spread; ``make clock-report`` skew 68.9 ps at SS; ``make global-route-overflow`` on route-13
+     - +10.0 (SS, flow's extraction; -51.3 before the swap stage)
+     - 0
+     - +4.5 (FF)
+     - 0 on every layer (route-13's global routing)
+     - 0
+     - 17,695
+     - release-4.rst
+   * - release-4
+     - 8b3a399, clean clone, ``make signoff SIGNOFF_FLAGS=--release`` on eco-6's stages
+     - GDS and sign-off of the three revisions: base SIGNOFF PASS (29 passed) and every own check; s2kill SIGNOFF FAIL on equiv alone (174 registers undecided, "tool:" row; iprove proves the miter); rtprio fails setup (-94.8 ps), slew (21 pins) and equiv (19 registers undecided); base hand-off and handoff-check
+     - +10.0 (SS)
+     - 0
+     - +4.5 (FF)
+     - 0 (route-13)
+     - 0
+     - 17,695
+     - release-4.rst

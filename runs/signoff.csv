@@ -16,9 +16,10 @@ mmu,timed_endpoints,67860
 mmu,wire_length_um,1.55754e+06
 mmu-rtprio,bench_hit_latency_cycles,6
 mmu-rtprio,bench_lookups_per_kcycle,4000
-mmu-rtprio,cell_area_um2,17205.6
-mmu-rtprio,core_area_um2,79056.7
-mmu-rtprio,die_area_um2,84267.3
+mmu-rtprio,cell_area_um2,17740.7
+mmu-rtprio,core_area_um2,80696.2
+mmu-rtprio,die_area_um2,85996.3
+mmu-rtprio,die_aspect_ratio,2
 mmu-rtprio,excepted_endpoints,0
 mmu-rtprio,exceptions,2
 mmu-rtprio,hold_slack_ns,0.006307

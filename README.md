@@ -8,15 +8,16 @@ the invalidate channel, which also carries context and control writes. It is bui
 
 ![layout](doc/images/mmu_layout.png)
 
-The picture is the base of release 1.2 (run record release-3, commit `481112b`): wire density of M2 to M7 (darker
+The picture is the base of release 1.2 (run record release-4, commit `8b3a399`): wire density of M2 to M7 (darker
 where more wire runs, tinted by layer) around the row of 18 macros on the 2:1 die, drawn by `make layout-picture`'s
 script from the final DEF. The placement picture of the same base, coloured by unit with a legend and with the 89
 spare groups on top, is doc/images/mmu_place.png (`make picture`).
 
 ## Status
 
-**Release 1.2 is not signed off.** Commits `46315c2` to `481112b` mend three faults of release 1.1 in one new layout
-of the base, on which both functional ECOs are made again:
+Release 1.2 mends three faults of release 1.1 in one new layout of the base, on which both functional ECOs are made
+again (commits `46315c2` to `481112b`), and closes the base's slew and clock skew in its ECO and swap stages
+(`7d502af`, `b0dcdf9`):
 
 - Reset handshakes. `rst_n` itself clears the ready outputs (`miss<i>_req_ready`, `inv_ready`, `ace_rready`) and
   `ace_arvalid`, so they are low from the edge after the first at which `rst_n` is sampled low, and no port takes a
@@ -29,28 +30,41 @@ of the base, on which both functional ECOs are made again:
   `make check-floorplan` measures the die (doc/spec.rst, Floorplan).
 
 Each fault has a bench case or check that fails before its mend and passes after it (doc/design_review.rst, rows F1
-to F3). The base was laid out anew from synthesis, since the outline changed. A `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of `481112b` (run record release-3) judged the base: `SIGNOFF FAIL mmu (not signed off): 26 passed;
-failed: electrical, record`. The electrical miss is 3 scan-enable buffer inputs at 334.6 ps of slew against 320 ps,
-and the record miss is the new goal `die_aspect_ratio`, which the record did not hold yet (it is recorded now, 2.0).
-Of the project's own checks the clock skew fails (87.9 ps against 80 ps) and every other passes, each broken case
-failing. The run was stopped before the ECOs' sign-offs, which it had not reached: the stage-2 kill's layout is
-finished (140 cells, setup +7.3 ps), and the real-time priority's misses setup by 71.5 ps at SS after its swap stage
-(see Open).
+to F3). The base was laid out anew from synthesis, since the outline changed (route-13). Its first sign-off (release-3)
+failed on the slew of one scan-enable net and the project's clock skew check (87.9 ps). The ECO stage now puts a
+repeater on each long net that `repair_design` leaves near the slew limit, and the swap stage slows whole early
+branches of the clock tree by flavor, which took the skew to 68.9 ps (run record release-4).
 
-| figure (base) | release 1.1 (release-2) | release 1.2 (release-3) |
+The release run release-4 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `8b3a399`) gave:
+
+- Base: `SIGNOFF PASS mmu: 29 passed`, and every own check passes (clock skew 68.9 ps, SLVT 4.4%, floorplan 28 of 28,
+  scan and four-state simulations), each broken case failing. **The base is signed off.**
+- Stage-2 kill (140 cells): `SIGNOFF FAIL mmu-s2kill (not signed off): 29 passed; failed: equiv`. The equivalence
+  check left 174 of 15,425 registers undecided at its conflict limit (the banks' `hit_attr` and others outside the
+  change), a fault of the command's proof and not of the design (pending row `mmu-s2kill:equiv:registers`, "tool:");
+  ABC's `iprove` proves the miter that the check wrote unsatisfiable, with every output ORed into one, in 737 s
+  (`make eco-equiv-miter-s2kill`, which stands in). Every other item and every own check passes (setup +9.6 ps,
+  clock skew 68.9 ps, SLVT 4.3%).
+- Real-time priority (276 cells): its sign-off fails on setup (-94.8 ps at SS) and on slew (21 pins of its new nets
+  over 320 ps), each under a pending row, and on equivalence (19 registers undecided by the command, "tool:" row).
+  Its remaining checks had not ended at landing.
+
+**Release 1.2 is therefore not signed off as a whole**: the base is, the stage-2 kill waits only on the equivalence
+proof that the command cannot finish, and the real-time priority misses setup (see Open).
+
+| figure (base) | release 1.1 (release-2) | release 1.2 (release-4) |
 |---|---|---|
 | die, core | 402.192 x 209.520 um (1.920:1), 393.552 x 200.880 um | 414.720 x 207.360 um (2.000:1), 406.080 x 198.720 um |
 | cells at synthesis | 86,668 | 86,403 |
 | spare groups, spares and ties | 86, 1,806 | 89, 1,869 |
-| cell area | 17,411 um2 | 17,692 um2 |
+| cell area | 17,411 um2 | 17,695 um2 |
 | utilization at floorplan, placed | 46.8%, 51.07% | 45.9%, 50.23% |
 | static IR drop, worst net | 1.556% | 1.880% |
-| setup at SS, hold at FF | +6.7 ps, +5.1 ps | +7.3 ps, +4.5 ps |
-| clock insertion and skew at SS (`make clock-report`) | 292.4 ps, 74.7 ps | 310.7 ps, 87.9 ps (over the limit of 80 ps) |
-| SLVT share (`make vt-share`) | 6.8% | 4.3% |
-| power on the workload | 89.49 mW | 90.42 mW |
-| wire length | 1,555,799 um | 1,578,377 um |
+| setup at SS, hold at FF | +6.7 ps, +5.1 ps | +10.0 ps, +4.5 ps |
+| clock insertion and skew at SS (`make clock-report`) | 292.4 ps, 74.7 ps | 310.8 ps, 68.9 ps |
+| SLVT share (`make vt-share`) | 6.8% | 4.4% |
+| power on the workload | 89.49 mW | 90.41 mW |
+| wire length | 1,555,799 um | 1,578,700 um |
 
 Earlier releases, each with its run record: release 1.1 (commit `369642b`, release-2) put spare cells into the base
 and closed it again; its base and the stage-2 kill were signed off, and the real-time priority was open on
@@ -63,44 +77,41 @@ gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/m
 routed database with in-place routing, and the ECO flow drives each new net longer than 120 um through a BUFx12f next
 to its driver (runs/eco-5.rst).
 
-`make ci` was not run on a clean clone of release 1.2's commits. Its parts were run in the development checkout on the
-same inputs: the function checks (`signoff run --only lock,design,bench,coverage,mutants`, a clean clone of `52de147`,
-641 s at 3 jobs: bench, coverage and mutants pass), and on the placed base `signoff run --early` (SIGNOFF PARTIAL,
-5 passed) and the floorplan, scan and spare check with its three broken copies (28 of 28; the turned macro, the
-missing spare group and the 1.92:1 die each fail).
+`make ci` is the test command and runs on a clean clone at every landing; it took 2,285 s at the landing before
+release-4, whose changes lie outside it (the ECO and swap stages, the ECO flows and signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, release-3 |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, release-3 |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, release-4 |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, release-4 |
 | real-time hit latency (real-time priority) | 6 cycles under any best-effort load | 6 on every real-time hit of `+test=rtprio` | bench of the patched tree, make bench on commit `8dc511f` |
-| bench runs | all pass | BENCH PASS, 15 of 15 items | release-3 |
-| line and branch coverage | 90% | 99.74% and 99.75% | release-3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | release-3 |
-| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 191 of 48,979 compare points (`hit_attr` of the banks) on 20,000 random cycles | release-3 |
-| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 971, 1,099 shifts | `make scan-sim` in release-3 |
-| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` in release-3 |
-| size | about 50,000 instances (estimate) | 86,403 cells at synthesis, 117,122 placed (taps and fill aside, 1,869 spares and ties among them) with 18 macros | release-3 |
-| cells | at most 100,000 at synthesis (limits file) | 86,403 | release-3 |
-| utilization at floorplan | 47% | 45.9% (50.23% placed, with the spares) | release-3 |
-| outline | 2:1 (1.99 to 2.01), at most 87,600 um2 | 414.720 x 207.360 um die (2.000:1, 85,996 um2), 406.080 x 198.720 um core | `make check-floorplan` and sign-off's goal `die_aspect_ratio` (2.0), release-3 |
-| scan | 16 chains, at most 1,000 flops | 16 chains of at most 971 (15,256 flops and 267 spare flops) | `make check-floorplan` in release-3 |
-| setup at SS | met on extracted wires | met, worst +7.3 ps | release-3 |
-| hold, every corner and mode | met on extracted wires | met, worst +4.5 ps (FF) | release-3 |
-| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 310.7 ps and 87.9 ps: **skew missed** by 7.9 ps | `make clock-report` in release-3 |
-| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (40.8 ps from the mean, clock slew 52.5 ps) | release-3 |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | **missed**: 3 input pins of scan-enable buffers at 334.6 ps against 320 ps at SS (6 at FF), on one net of a repair buffer with 11 loads | release-3 |
-| global routing overflow | none | not measured on this layout (`make global-route-overflow` not run) | |
-| detailed routing | no violation | 0 from the router; sign-off's routing check passes | release-3 |
-| DRC, rules beyond a stock block's | none | none on 177 of 882 windows | release-3 |
-| LVS | no short or open | no short, no open | release-3 |
-| static IR drop | 2% on each net | 1.88% (13.2 mV), worst net | release-3 |
-| power | reported | 90.4 mW (clock 10.2 mW, leakage 2.60 mW) | release-3 |
-| SLVT share | at most 32% | 5,080 of 116,852 cells (4.3%) | `make vt-share` in release-3 |
-| parasitics | every loaded net extracted | pass | release-3 |
-| hand-off views and SDC | within 5 ps and 1 ps of flat timing and `constraints/` | not written for release 1.2; release 1.1's views (handoff-check-all in release-2) are of the 1.920:1 die | |
-| stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 140 cells; setup +7.3 ps, hold +4.5 ps on the ECO flow's extraction; its sign-off was not run | release-3 |
-| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 262 cells of edits; setup **missed**: -264.1 ps at SS on its routed wires, -71.5 ps after 895 threshold swaps of its swap stage (flow's extraction), hold +4.5 ps (pending row); its sign-off was not run | release-3 |
+| bench runs | all pass | BENCH PASS, 15 of 15 items | release-4 |
+| line and branch coverage | 90% | 99.74% and 99.75% | release-4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | release-4 |
+| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 191 of 48,979 compare points (`hit_attr` of the banks) on 20,000 random cycles | release-4 |
+| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 971, 1,099 shifts | `make scan-sim` in release-4 |
+| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` in release-4 |
+| size | about 50,000 instances (estimate) | 86,403 cells at synthesis, 117,142 placed (taps and fill aside, 1,869 spares and ties among them) with 18 macros | release-4 |
+| cells | at most 100,000 at synthesis (limits file) | 86,403 | release-4 |
+| utilization at floorplan | 47% | 45.9% (50.23% placed, with the spares) | release-4 |
+| outline | 2:1 (1.99 to 2.01), at most 87,600 um2 | 414.720 x 207.360 um die (2.000:1, 85,996 um2), 406.080 x 198.720 um core | `make check-floorplan` and sign-off's goal `die_aspect_ratio` (2.0), release-4 |
+| scan | 16 chains, at most 1,000 flops | 16 chains of at most 971 (15,256 flops and 267 spare flops) | `make check-floorplan` in release-4 |
+| setup at SS | met on extracted wires | met, worst +10.0 ps | release-4 |
+| hold, every corner and mode | met on extracted wires | met, worst +4.5 ps (FF) | release-4 |
+| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 310.8 ps and 68.9 ps (229.1 ps and 65.8 ps at FF) | `make clock-report` in release-4 |
+| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (37.6 ps from the mean, clock slew 52.5 ps) | release-4 |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | pass in both modes at SS, TT and FF | release-4 |
+| global routing overflow | none | 0 on every layer in both steps of the stage | `make global-route-overflow` on route-13, release-4 |
+| detailed routing | no violation | 0 from the router; sign-off's routing check passes | release-4 |
+| DRC, rules beyond a stock block's | none | none on 177 of 882 windows | release-4 |
+| LVS | no short or open | no short, no open | release-4 |
+| static IR drop | 2% on each net | 1.88% (13.2 mV), worst net | release-4 |
+| power | reported | 90.4 mW (clock 10.2 mW, leakage 2.60 mW) | release-4 |
+| SLVT share | at most 32% | 5,088 of 116,872 cells (4.4%) | `make vt-share` in release-4 |
+| parasitics | every loaded net extracted | pass | release-4 |
+| hand-off views and SDC | within 5 ps and 1 ps of flat timing and `constraints/` | base: views within -1.7 to 0.0 ps, hand-off SDC within 0.564 ps, both modes at SS and FF; the ECO revisions' views not written | `make handoff-check REVISION=base`, release-4 |
+| stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 140 cells; **SIGNOFF FAIL on equivalence alone** (174 registers undecided by the command, "tool:" row); setup +9.6 ps, hold +4.5 ps, skew 68.9 ps, every own check passes | release-4 |
+| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 276 cells; setup **missed**: -287.1 ps at SS on its routed wires, -94.8 ps after 1,050 threshold swaps (flow's extraction, pending row); **slew missed** on 21 pins (511.7 ps at worst); sign-off fails on setup, slew and equiv (19 registers undecided, "tool:" row) | release-4 |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -130,52 +141,49 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- Release 1.2 is not signed off. The release run release-3 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-  `481112b`) was stopped before the functional ECOs' sign-offs, so the stage-2 kill and the real-time priority have
-  layouts but no sign-off verdict on this base (runs/release-3.rst).
-- The base's slew (pending rows `mmu:electrical:slew/...`): three inputs of scan-enable buffers on the net of the
-  repair buffer `wire61201` (a BUFx16f, already SLVT after the swap stage, 11 loads over 79 x 39 um) see 334.6 ps at
-  SS against the library's 320 ps. The flow times mode `func` with `scan_en` held at 0, so its repairs do not see the
-  net; the scan-enable tree that the floorplan builds for the wider die needs another repeater there.
-- Clock skew at SS is 87.9 ps, over the limit of 80 ps (`make clock-report`, pending row `clock-skew`). Routing spread
-  the tree from 68.3 ps on estimated wires to 94.5 ps, the latest pins under bank 1's and bank 0's pipeline gate clones
-  behind the slowest level-2 branch (74.9 ps for that stage against 41.6 ps on another branch). The swap stage's new
-  step slows the earliest pins' drivers by flavor and stops when the earliest driver is no longer SLVT; speeding the
-  late branch needs a change to the tree or its routing, which was not tried.
+- Release 1.2 as a whole is not signed off: the stage-2 kill's sign-off fails on equivalence alone and the real-time
+  priority misses setup (below); the base is signed off (runs/release-4.rst).
+- Equivalence of the stage-2 kill (pending row `mmu-s2kill:equiv:registers`, "tool:"). Sign-off's check left 174 of
+  15,425 registers undecided at its conflict limit on release 1.2, where it passed on release 1.1.
+  The outputs, clocks, resets and macro inputs are proved, and ABC's `iprove` proves the miter that the check wrote,
+  with every output ORed into one, in 737 s (`make eco-equiv-miter-s2kill`; its broken case fails a satisfiable
+  miter).
 - Real-time priority setup (pending row `mmu-rtprio:slack:setup/func/SS`). The class select in the grant cycle meets
   the requirement, and the bench shows every real-time hit at 6 cycles, but it adds three gate levels to the
   crossbar's request-to-grant path. Three netlist edits (five levels, three levels, and a select built only from
-  registers ahead of the requests) all came out near -300 ps on the placed base before sizing. The routed ECO of
-  release-3 came out at -264.1 ps at SS and at -71.5 ps after 895 threshold swaps of its swap stage, whose SLVT
-  share was not measured. A select that meets timing would come from registers that know a cycle ahead which real-time
-  ports will be candidates, which takes the next state of each port's head, credits and allowance and was estimated
-  at 80 to 120 more cells, past the limit of 300 with the rest of the edit.
-- Equivalence of the real-time priority (a pending row whose reason starts with "tool:"). On release 1.1 sign-off's
-  check left 9 of 15,445 registers (the banks' `hit_attr`, outside the change) undecided at its conflict limit
-  (`&fraig -x -C 50000; &sat -a -z -C 50000`), where ABC's `iprove` proves the miter that it wrote, with every output
-  ORed into one, in 22.6 s (`make eco-equiv-miter-NAME`, and `make eco-equiv-miter-broken-NAME` on
-  tests/cases/sat_miter.blif). The check was not run again on release 1.2's real-time priority.
-- Hand-off views were not written for release 1.2. Those of release 1.1 (`make handoff-check-all` passed in release-2)
-  are of the 1.920:1 die and the faulty reset; doc/integration.rst gives the pins of the new die.
-- The global router's overflow was not measured on the new layout; detailed routing ended with no violation.
-- runs/signoff.csv holds the placement figures of release 1.2's base and stage-2 kill (die, core and cell area, more
-  than 2% from release 1.0's) and release 1.0's other figures, which release 1.2's lie within (setup 7.3 against 8.5
-  ps, power 90.4 against 89.3 mW, wire length +1.3%). The real-time priority's row holds release 1.0's figures.
+  registers ahead of the requests) all came out near -300 ps on the placed base before sizing. On release 1.2's base
+  the routed ECO came out at -287.1 ps at SS and at -94.8 ps after 1,050 threshold swaps of its
+  swap stage. On release-3's layout the select's inputs reached the banks at 490 to 720 ps at SS and the cut gates
+  gave the eligible requests at 900 to 920 ps, so about 60 ps of the miss lies in the cut gate and the rest in the
+  select. A select that meets timing would come from registers that know a cycle ahead which real-time ports will be
+  candidates, which takes the next state of each port's head, credits and allowance and was estimated at 80 to 120
+  more cells, past the limit of 300 with the rest of the edit.
+- Slew of the real-time priority's new nets (pending rows `mmu-rtprio:electrical:slew/...`): sign-off finds 21 pins
+  over 320 ps at SS, the worst at the BUFx4f that receives a real-time bit at the banks (511.7 ps), since the bit's
+  inverter beside its register drives the whole 190 um crossing, and the ECO flow's swap stage can only swap flavors.
+- Equivalence of the real-time priority (a pending row whose reason starts with "tool:"), as on release 1.1, where
+  sign-off's check left 9 of 15,445 registers undecided and ABC's `iprove` proved the miter that it wrote in 22.6 s
+  (`make eco-equiv-miter-NAME`, and `make eco-equiv-miter-broken-NAME` on tests/cases/sat_miter.blif).
+- Hand-off views of release 1.2 were written for the base alone (`make handoff REVISION=base`, run record release-4);
+  the ECO revisions' views and `make handoff-check-all` were not run on this release. Those of release 1.1 are of the
+  1.920:1 die and the faulty reset.
 - The bench's real-time check infers each grant from the first cycle of its response, 5 cycles later, which holds for
   hits with the responses taken at once, and its wait rule leaves credits and the allowance aside; its loads never
   come near either limit.
 - The swap stage's list of swaps loses the escapes of a name with brackets (such as a new register's), so a swapped
   cell under such a name stops the stage; the real-time priority's edit names every cell that the stage can swap
-  without brackets. The ECO routing leaves 3 router-checker markers on routed nets in each ECO.
+  without brackets. The ECO routing leaves 2 to 4 router-checker markers on routed nets in each ECO, and the
+  stage-2 kill's routing needs a second try on this base (DRT-1231 on a pin of a net that the change leaves alone).
 - The spares have not been used yet, and the flow has no stage for a change on the metal layers alone.
-- `make ci` took 28 to 34 minutes on clean clones up to release 1.1, against the aim of 20 (runs/ci-1.rst,
-  runs/ci-2.rst); placement alone takes 21 to 24 minutes at the flow's fixed 8 threads. CI was not run on a clean
-  clone of release 1.2's commits; its parts were run in the development checkout (runs/release-3.rst, CI).
+- `make ci` took 28 to 38 minutes on clean clones, against the aim of 20 (runs/ci-1.rst, runs/ci-2.rst); placement
+  alone takes 21 to 24 minutes at the flow's fixed 8 threads.
 - Sign-off times no path from `scan_en`, which both modes hold by case analysis; the hand-off's shift views hold its
   arcs to flat timing through `make handoff-check` alone (doc/integration.rst, Not checked). The hand-off shift SDC
   holds the clock gates' test-enable pins as don't care, which no sign-off run has read.
 - The hand-off SDC agreed with `constraints/` within 0.820 ps of the 1 ps limit on release 1.1, because one reference
   register serves every corner.
+- The static drop rose from 1.56% on release 1.1's die to 1.88% on release 1.2's, whose pads fall on other straps;
+  the cause within the grid was not looked into.
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
   stuck at 0 in the S1_RESULT compare) is reached only where the walk-cache result pulse cannot arrive; survivor 12 (a
   clock gate's test pin stuck at 1) only lets that gate's clock run, and every register behind it loads only on its
