@@ -1552,8 +1552,8 @@ slower flavor, the cell nearest the root first, since it moves the most of the e
 the spread narrows, under the same conditions on setup, hold and slew, with the worst setup slack allowed to fall to
 the stage's 5 ps margin. The factor is the derate: the late arrival spreads about 5% wider than the mean of early and
 late arrivals that the skew limit is measured on. On the routed base two of the eight level-2 branches arrive about
-30 ps after the others, because the level-1 net above them detours round the trunk that shares its row, so the step
-slows the level-1 buffer of the other half and level-2 and level-3 buffers of the early branches.
+30 ps after the others, behind a level-1 arm that jogs about 22 um out of its row, so the step slows the level-1
+buffer of the other half and level-2 and level-3 buffers of the early branches.
 
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~

@@ -1,9 +1,9 @@
-release-4: release 1.2 signed off again, on route-13 with a new ECO and swap stage
-=================================================================================
+release-4: release 1.2 judged again, on route-13 with a new ECO and swap stage
+=============================================================================
 
 release-4 closes the two misses of the base in release-3, the slew of one scan-enable net and the clock skew, by
 changes to the base's ECO stage and swap stage on route-13's routed database (eco-6, in the development checkout),
-and signs off the three revisions again. Synthesis, floorplan, placement, clock tree and routing are those of
+and runs the sign-off of the three revisions again. Synthesis, floorplan, placement, clock tree and routing are those of
 route-13, taken over by their content stamps.
 
 The slew of the long nets
@@ -25,7 +25,7 @@ those loads, which then drives them. On route-13 that gave 20 repeaters, net6118
   eco: repeater at (174.1, 42.3) um for 10 loads of net52567
   eco: 20 repeaters on long nets
 
-The stage added 38 cells and routed 70 nets again (36 and 22 in route-13's ECO stage), with 0 router violations and 1
+The stage added 38 cells and routed 70 nets again (22 and 36 in route-13's ECO stage), with 0 router violations and 1
 checker marker on a routed net. A repeater on the dispatcher's miss-buffer write net took setup to -51.3 ps at SS on
 the stage's extraction, and the swap stage's threshold swaps brought it back to +9.1 ps; no pin was over a slew limit
 in the swap stage's session.
@@ -35,8 +35,9 @@ The clock spread
 
 On route-13's routed base the clock pins under two of the eight level-2 branches of the H-tree, ``htree_2_2`` and
 ``htree_2_3`` (above banks 0 and 1), arrived about 30 ps after the others at SS (mean 286 ps against 252 to 263 ps).
-The level-1 net ``htree_1_0_clk`` detours round the trunk that shares its row on M6: its east arm has 39.4 ps of wire
-delay and 122 ps of slew at the level-2 inputs, against 15.6 ps and 62 ps on its west arm. Release-3's spread step
+The east arm of the level-1 net ``htree_1_0_clk`` jogs about 22 um north and back on M5 and M6 on its way to them,
+in the row along which the level-0 trunk also runs (the jog's cause was not looked into further), and it has 39.4 ps
+of wire delay and 122 ps of slew at the level-2 inputs, against 15.6 ps and 62 ps on the west arm. Release-3's spread step
 slowed only the leaf driver or the tap above the earliest pin, so it could not reach whole branches.
 
 The swap stage of ``7d502af`` takes, above the earliest clock pin and not above the latest, the clock cell nearest the
