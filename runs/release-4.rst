@@ -199,7 +199,8 @@ frozen, crossings, rtl, lvs, macros, power, mutants)::
   ERROR equiv        5 of 6 items passed, 1289 s
           error registers: 19 of 15462 registers' next states are undecided: bank[3].tlb_bank.hit_attr[0], ...
 
-Its drc, clocks, routing, goals and record checks were still running at landing, and so were the revision's own
+By 02:58 drc, ir, clocks, exceptions, constrained and sdc had passed as well; its routing, goals and record checks were
+still running at landing, and so were the revision's own
 checks that follow, its ``iprove`` stand-in among them. ``signoff run signoff/mmu_rtprio.toml --only placement,goals
 --record`` then wrote its placement figures on the 2:1 die to runs/signoff.csv, which still held release 1.0's.
 
