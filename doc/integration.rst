@@ -51,8 +51,8 @@ handoff-check`` holds to flat timing (run record release-4). The s2kill revision
 but equivalence, which the command leaves undecided on registers outside the change and ABC's ``iprove`` proves, and
 the rtprio revision misses setup and slew, so no views of either have been written from release 1.2.
 
-The packet format and reset value of the real-time bits, and the exact set of walks that s2kill poisons, are those of
-the ECO's RTL, which the revision's own bench and sign-off cover.
+The real-time bits are given in the interface's "Real-time ports", and the walks that s2kill poisons in its "A by-IPA
+invalidate against a walk, revision s2kill".
 
 Views
 -----

@@ -295,8 +295,8 @@ Packets are executed one at a time, in the order received, and none waits behind
 transferred at edge N is decoded into the execute register at edge N+1. ``inv_ready`` is low from edge N and stays low
 until the engine is idle again. It does not rise before the packet has finished executing, which for an invalidate is
 its last write-back and for a sync is the edge at which ``inv_sync_done`` pulses. The exact edge at which it rises is
-not fixed, and a testbench must accept any later edge. The execution cycles of each opcode are in the specification's
-"Invalidate channel".
+not fixed, and a testbench must accept any later edge. The read cycles of each opcode, and the write-back that ends
+a packet, are in the specification's "Invalidate channel".
 
 The configuration state is written through the channel and cannot be read back.
 
@@ -542,11 +542,12 @@ A sync against queued responses and poisoned walks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A sync starts only after every earlier invalidate has finished its last write-back, and every lookup granted after that
-edge is counted in the new epoch. It completes when every port has had every response of an older lookup taken by its
-core. This includes responses in the hit pipeline, in the hit and walk response queues and in the output register, and
-the responses of walks still in flight, poisoned or not. A sync therefore lasts at least as long as the longest walk in
-flight when it starts, and it never completes while a core holds ``miss<i>_rsp_ready`` low with such a response waiting.
-``inv_ready`` stays low meanwhile, so a following packet waits on the channel.
+edge is counted in the new epoch. A lookup granted at that edge is counted in the old epoch. It completes when every
+port has had every response of an older lookup taken by its core. This includes responses in the hit pipeline, in the
+hit and walk response queues and in the output register, and the responses of walks still in flight, poisoned or not.
+A sync therefore lasts at least as long as the longest walk in flight when it starts, and it never completes while a
+core holds ``miss<i>_rsp_ready`` low with such a response waiting. ``inv_ready`` stays low meanwhile, so a following
+packet waits on the channel.
 
 A context write against walks in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,7 +581,7 @@ Stray R beats
 An R beat whose ID has no read outstanding is taken (``ace_rready`` is high) and dropped, and it has no effect on any
 walk. This covers IDs of ``NUM_WALKERS`` and above, a second beat for a read that has already returned while its walker
 has no new read out, and beats that arrive during the initialization sweep. A beat whose ID has a read outstanding is
-always taken as that read's data.
+always taken as that read's data. A beat taken at the edge of its ID's AR handshake is dropped as a stray.
 
 Reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~

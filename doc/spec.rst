@@ -361,7 +361,8 @@ invalidate removes every match.
 
 The victim of a miss is the lowest invalid way of the set as read at P4 (a way with a parity error counts as invalid), else the way that the bank's free-running
 8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1, low two bits) gives. The walk's fill writes that way, whatever the set holds by
-then.
+then. The LFSR is 1 after reset and shifts left at every edge, bit 0 taking bit 7 xor bit 5 xor bit 4 xor bit 3. A miss
+takes the low two bits sampled at its P4 edge.
 
 Walk cache
 ----------
@@ -700,7 +701,7 @@ behind another inside the block. Bits of a packet that its opcode does not use a
    * - opcode
      - kind
      - removes
-     - cycles
+     - read cycles
    * - 1
      - by VA
      - TLB entries of the VMID whose ASID matches or which are global, and whose VPN matches under the size mask, and
@@ -737,13 +738,15 @@ behind another inside the block. Bits of a packet that its opcode does not use a
      - nothing; the packet is taken and ignored
      - 1
 
+A packet finishes with its write-back three cycles after its last read.
+
 The size masks compare VA[47:12] (4 KB), VA[47:21] (2 MB) or VA[47:30] (1 GB), and likewise for IPA. Software must
 name the block size when it invalidates a block, because a block is stored as 4 KB splinters in many sets.
 
 A scan reads set s of every bank and entry s of the walk cache in cycle 2s of the scan (s = 0 to 255), and writes a
 zero word to every way and entry that matched three cycles after the read. Lookups and fills use the cycles that the scan leaves
 free. A by-VA invalidate of 4 KB reads one set of one bank, and writes the walk cache's stage-1 entry for the VA. A
-by-VA invalidate of 2 MB reads the 128 sets a bank with VA[21] of the packet, in all four banks. A way whose parity
+by-VA invalidate of 2 MB reads set 128 x VA[21] + s of every bank in cycle 2s (s = 0 to 127). A way whose parity
 fails on an invalidate read is removed as if it matched.
 
 Poison and fill blocking
