@@ -626,9 +626,11 @@ back no best-effort port.
 The select is made in the grant cycle from the candidates themselves, an OR of the eight real-time candidates at the
 bank that chooses the eligible ports and the pointer in use ahead of the priority find. In the netlist edit it is
 three levels from a port's request to the cut that feeds the arbiter: an AO333 of the requests with the real-time and
-head-bank bits, a NOR3 or OR3, and the cut gate. The requests reach the banks late (about 260 to 540 ps at SS),
-because a hit write goes from the bank to the port and the request comes back, so these levels lie on the block's
-critical path from the ports' requests to the grants, and the revision misses setup at SS.
+head-bank bits, a NOR3, and the cut gate. Each bank has four such NOR3s, so that no late load waits on another's: two
+for the cuts of true requests, one behind an INVx6 for the pointer muxes and the cuts of inverted requests, and one
+for the best-effort pointers' next state. The requests reach the banks late, because a hit write goes from the bank
+to the port and the request comes back, so these levels lie on the block's critical path from the ports' requests to
+the grants.
 
 .. list-table:: Pointers of each bank
    :header-rows: 1

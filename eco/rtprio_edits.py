@@ -423,13 +423,12 @@ def main():
                       f"rtprio_real_time_{k}_d_y")
         edit.flop(name, "invalidate.walk_cache_enable", d, real_time_n[k], f"SDFHx4_{L}")
 
-        # The bit crosses about 190 um from the invalidate engine to the banks. The flow places the inverter beside
-        # the register and the buffer at the banks, so the inverter drives the whole crossing. Without the buffer
-        # the flow's own buffer for the long net took the register's escaped name, which the swap stage's list
-        # could not give back to the database.
-        middle = edit.cell(f"rtprio_real_time_{k}", f"INVx3_{L}", {"A": real_time_n[k]}, f"rtprio_real_time_{k}_y")
-        real_time.append(edit.cell(f"rtprio_real_time_{k}_far", f"BUFx4f_{L}", {"A": middle},
-                                   f"rtprio_real_time_{k}_far_y"))
+        # The bit crosses about 300 um from the invalidate engine to the banks, from a buffer that the flow places
+        # beside the register to an inverter among the loads. An inverter in the middle of its loads came to rest
+        # between the engine and the banks, and its loads followed it.
+        near = edit.cell(f"rtprio_real_time_{k}_near", f"BUFx12f_{L}", {"A": real_time_n[k]},
+                         f"rtprio_real_time_{k}_near_y")
+        real_time.append(edit.cell(f"rtprio_real_time_{k}", f"INVx4_{L}", {"A": near}, f"rtprio_real_time_{k}_y"))
 
     # the real-time bit inverted again at the banks, for cuts of the inverted request
     local_n = {}
@@ -442,6 +441,8 @@ def main():
     # class select of each bank in both polarities, their drivers below
     selected_n = [edit.net(f"rtprio_class_{b}_n_y") for b in range(4)]
     selected = [edit.net(f"rtprio_class_{b}_y") for b in range(4)]
+    selected_cut_n = [[edit.net(f"rtprio_class_{b}_cut_{half}_n_y") for half in range(2)] for b in range(4)]
+    selected_late = [edit.net(f"rtprio_class_{b}_late_y") for b in range(4)]
 
     # The request of a port reaches the banks through its credit test (or the credit test with the head's valid
     # bit, where synthesis folded them together), which lies at the port. The cut moves from there along the
@@ -589,6 +590,19 @@ def main():
             for k in range(3):
                 match &= port_bits[k] if p >> k & 1 else port_bits[k] ^ mask
             hit[p] |= match
+    # A net that reaches the banks through a chain of buffers is read at the chain's end. Read at the port, the
+    # select's loads hung a long branch on an x1 driver.
+    def bank_end(net):
+        while net not in cut_nets and len(netlist.loads[net]) == 1:
+            inst, _ = netlist.loads[net][0]
+            if netlist.is_register(inst) or not netlist.insts[inst][0].startswith("BUF"):
+                break
+            following = netlist.insts[inst][1]["Y"]
+            if following in behind:
+                break
+            net = following
+        return net
+
     requests = []
     for p in range(8):
         port = f"port[{p}].miss_port"
@@ -636,12 +650,53 @@ def main():
             requests.append([request])
             continue
         parts = [next(net for name, net, positive in found if name == key and positive) for key in keys]
+        parts = [bank_end(net) for net in parts]
         notes.append(f"# port {p} request ahead of the cut: " +
                      ", ".join(f"{key} {net}" for key, net in zip(keys, parts)))
         if len(parts) == 3:
             parts = [edit.cell(f"rtprio_request_{p}", f"AND3x1_{L}", dict(zip("ABC", parts)),
                                f"rtprio_request_{p}_y")]
         requests.append(parts)
+
+    # A request that starts at a register whose output is buffered for the request data mux waits behind those
+    # buffers, so the gates of its cone take the register's output through a buffer of their own.
+    emit()
+    emit("# request cones off the data mux's buffers")
+    for p in range(8):
+        port = f"port[{p}].miss_port"
+        cone = set()
+        frontier = [net for net in requests[p] if net in netlist.driver]
+        for _ in range(10):
+            following = []
+            for net in frontier:
+                inst, out = netlist.driver.get(net, (None, None))
+                if inst is None or netlist.is_register(inst) or inst in cone:
+                    continue
+                cone.add(inst)
+                following += [net_in for pin, net_in in netlist.insts[inst][1].items() if pin != out]
+            frontier = following
+        for name in ["read_slot", "buffer_valid[0]", "buffer_valid[1]", "response_taken", "allowance[2]"] + \
+                [f"credits[{k}]" for k in range(4)]:
+            output = netlist.pin_net(f"{port}.{name}", "QN")
+            pins = []
+            frontier = [(output, 0)]
+            while frontier:
+                net, depth = frontier.pop()
+                for inst, pin in netlist.loads[net]:
+                    if netlist.insts[inst][0].startswith("BUF"):
+                        frontier.append((netlist.insts[inst][1]["Y"], depth + 1))
+                    elif depth and inst in cone:
+                        pins.append((net, inst, pin))
+            if not pins:
+                continue
+            label = re.sub(r"\W", "_", name).strip("_")
+            driven = edit.cell(f"rtprio_request_drive_{p}_{label}", f"BUFx4f_{L}", {"A": output},
+                               f"rtprio_request_drive_{p}_{label}_y")
+            for net, inst, pin in pins:
+                edit.disconnect(net, f"{inst}/{pin}")
+                edit.connect(driven, f"{inst}/{pin}")
+            notes.append(f"# port {p} {name}: " + ", ".join(f"{inst}/{pin}" for _, inst, pin in pins) +
+                         " off its buffers")
 
     # Reset of each bank's new logic from the branch of the reset tree that reaches the bank's pointer, so that
     # the flow places the gates at the bank and not at the reset register.
@@ -701,7 +756,15 @@ def main():
             master = f"AO333x2_{L}" if len(ports) == 3 else f"AO33x2_{L}"
             terms.append(edit.cell(f"rtprio_class_{b}_{group}", master, pins, f"rtprio_class_{b}_{group}_y"))
         edit.cell(f"rtprio_class_{b}_n", f"NOR3x2_{L}", dict(zip("ABC", terms)), selected_n[b])
-        edit.cell(f"rtprio_class_{b}", f"OR3x4_{L}", dict(zip("ABC", terms)), selected[b])
+        # Each late load has a NOR3 of its own: the AO332 cuts (two, each for half of them), and through a strong
+        # inverter the pointer muxes and the AO331 cuts. The best-effort pointers' inputs take the select behind the other NOR3.
+        for half in range(2):
+            edit.cell(f"rtprio_class_{b}_cut_{half}_n", f"NOR3x2_{L}", dict(zip("ABC", terms)),
+                      selected_cut_n[b][half])
+        fast_n = edit.cell(f"rtprio_class_{b}_fast_n", f"NOR3x2_{L}", dict(zip("ABC", terms)),
+                           f"rtprio_class_{b}_fast_n_y")
+        edit.cell(f"rtprio_class_{b}", f"INVx6_{L}", {"A": fast_n}, selected[b])
+        edit.cell(f"rtprio_class_{b}_late", f"INVx2_{L}", {"A": selected_n[b]}, selected_late[b])
 
     # one cut gate per request net and pair of banks
     emit()
@@ -714,8 +777,9 @@ def main():
         if positive:
             # request and (real-time, or no class select set at the head's bank)
             gate = edit.cell(name, f"AO332x2_{L}",
-                             {"A1": net, "A2": head_n[0], "A3": selected_n[low], "B1": net, "B2": head[0],
-                              "B3": selected_n[high], "C1": net, "C2": real_time[p]}, name + "_y")
+                             {"A1": net, "A2": head_n[0], "A3": selected_cut_n[low][index % 2], "B1": net,
+                              "B2": head[0], "B3": selected_cut_n[high][index % 2], "C1": net, "C2": real_time[p]},
+                             name + "_y")
         else:
             # no request, or best-effort with the class select set at the head's bank
             gate = edit.cell(name, f"AO331x2_{L}",
@@ -739,7 +803,7 @@ def main():
             hold = edit.cell(f"rtprio_best_effort_{b}_{k}_hold", f"NOR2x1_{L}", {"A": local_reset[b], "B": best_n},
                              f"rtprio_best_effort_{b}_{k}_hold_y")
             d = edit.cell(f"rtprio_best_effort_{b}_{k}_d", f"AO22x1_{L}",
-                          {"A1": selected[b], "A2": hold, "B1": selected_n[b], "B2": d_old},
+                          {"A1": selected_late[b], "A2": hold, "B1": selected_n[b], "B2": d_old},
                           f"rtprio_best_effort_{b}_{k}_d_y")
             edit.flop(f"request_xbar.bank[{b}].best_effort_mask[{k}]$_SDFFE_PP0P_", canonical, d, best_n)
             # the class pointer takes over every load of the old pointer's output but its scan path

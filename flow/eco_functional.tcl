@@ -487,6 +487,33 @@ if {$part eq "edit"} {
   if {$buffer_master eq "NULL"} {
     error "eco: no buffer cell [setting ECO_BUFFER_CELL BUFx12f_ASAP7_75t_L]"
   }
+  # a buffer with its lower left corner at x, y in the core, which takes the given loads of the net onto its own
+  proc insert_buffer {block master name net loads x y} {
+    set core [$block getCoreArea]
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered_net [odb::dbNet_create $block ${name}_y]
+    foreach load $loads {
+      set pin [$load getMTerm]
+      set load_inst [$load getInst]
+      $load disconnect
+      [$load_inst findITerm [$pin getName]] connect $buffered_net
+    }
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}] \
+      [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+    $buffer setPlacementStatus PLACED
+    foreach buffer_pin [$buffer getITerms] {
+      set mterm [$buffer_pin getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        $buffer_pin connect $net
+      } else {
+        $buffer_pin connect $buffered_net
+      }
+    }
+    return $buffer
+  }
   set buffered {}
   foreach {name inst} $added {
     if {[string match BUF* [[$inst getMaster] getName]]} {
@@ -517,41 +544,75 @@ if {$part eq "edit"} {
           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $buffer_length} {
         continue
       }
-      set buffer_name ${name}_[[$iterm getMTerm] getName]_eco_buffer
-      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-      set buffered_net [odb::dbNet_create $block ${buffer_name}_y]
-      foreach load $loads {
-        set pin [$load getMTerm]
-        set load_inst [$load getInst]
-        $load disconnect
-        [$load_inst findITerm [$pin getName]] connect $buffered_net
-      }
+      # a plain name, since the swap stage's list cannot give an escaped one back to the database
+      regsub -all {[^A-Za-z0-9_]} ${name}_[[$iterm getMTerm] getName]_eco_buffer _ buffer_name
       set box [$inst getBBox]
-      $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMax]))}] \
-        [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin]))}]
-      $buffer setPlacementStatus PLACED
-      foreach buffer_pin [$buffer getITerms] {
-        set mterm [$buffer_pin getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {[$mterm getIoType] eq "INPUT"} {
-          $buffer_pin connect $net
-        } else {
-          $buffer_pin connect $buffered_net
-        }
-      }
-      dict set buffered $buffer_name $buffer
+      dict set buffered $buffer_name \
+        [insert_buffer $block $buffer_master $buffer_name $net $loads [$box xMax] [$box yMin]]
     }
   }
-  if {[dict size $buffered]} {
-    dict for {buffer_name buffer} $buffered {
-      dict set added $buffer_name $buffer
-      dict set free_lookup $buffer_name 1
-      lappend free $buffer_name
+  # new buffers join the cells that legalisation may move
+  proc place_buffers {block buffers} {
+    upvar added added free_lookup free_lookup free free
+    dict for {name buffer} $buffers {
+      dict set added $name $buffer
+      dict set free_lookup $name 1
+      lappend free $name
     }
     legalise $block $free_lookup
+  }
+  if {[dict size $buffered]} {
+    place_buffers $block $buffered
     puts "eco: [dict size $buffered] new nets longer than [setting ECO_BUFFER_LENGTH 120] um buffered at their drivers"
+  }
+
+  # A net driven by a new buffer that spans more than ECO_REPEATER_LENGTH (half-perimeter, um) gets a second buffer
+  # halfway from the first to its loads' centroid, since one BUFx12f left about 500 ps of slew at SS at the end of
+  # 300 um.
+  set repeater_length [expr {[setting ECO_REPEATER_LENGTH 180] * [$block getDbUnitsPerMicron]}]
+  set repeated {}
+  set drivers {}
+  dict for {name inst} $added {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      dict set drivers $name $inst
+    }
+  }
+  dict for {buffer_name buffer} $drivers {
+    set driver_pin {}
+    foreach buffer_pin [$buffer getITerms] {
+      if {[$buffer_pin isOutputSignal]} {
+        set driver_pin $buffer_pin
+      }
+    }
+    set net [$driver_pin getNet]
+    set box [$buffer getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set xs [list $bx]
+    set ys [list $by]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $driver_pin} {
+        set box [[$other getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend loads $other
+      }
+    }
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $repeater_length} {
+      continue
+    }
+    set cx [expr {([tcl::mathop::+ {*}[lrange $xs 1 end]]) / [llength $loads]}]
+    set cy [expr {([tcl::mathop::+ {*}[lrange $ys 1 end]]) / [llength $loads]}]
+    set x [expr {($bx + $cx) / 2 - [$buffer_master getWidth] / 2}]
+    set y [expr {($by + $cy) / 2 - [$buffer_master getHeight] / 2}]
+    dict set repeated ${buffer_name}_repeater \
+      [insert_buffer $block $buffer_master ${buffer_name}_repeater $net $loads $x $y]
+  }
+  if {[dict size $repeated]} {
+    place_buffers $block $repeated
+    puts "eco: [dict size $repeated] nets of new buffers longer than [setting ECO_REPEATER_LENGTH 180] um repeated halfway"
   }
 
   # flops of each chain, traced back from scan_out through scan flops and the buffers of the shift path
