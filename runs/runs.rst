@@ -629,3 +629,13 @@ global router's, and DRC the detailed router's count.
      - 0
      - 17,695
      - release-4.rst
+   * - eco-7
+     - 38f51eb, development checkout, ``make eco-rtprio`` five times on release-4's base
+     - GDS of the real-time priority (routing 5, 296 cells); no slew over the limit; sign-off of routing 5: 27 passed, failed record (release 1.1's setup figure, recorded again), open slack and equiv
+     - -32.8 (SS, flow's extraction; -243.1 before the swap stage)
+     - -147.3 (21 endpoints)
+     - +2.2 (FF)
+     - not run (ECO)
+     - 0
+     - 17,746
+     - eco-7.rst

@@ -22,12 +22,12 @@ mmu-rtprio,die_area_um2,85996.3
 mmu-rtprio,die_aspect_ratio,2
 mmu-rtprio,excepted_endpoints,0
 mmu-rtprio,exceptions,2
-mmu-rtprio,hold_slack_ns,0.006307
+mmu-rtprio,hold_slack_ns,0.004489
 mmu-rtprio,period_ns,1.25
 mmu-rtprio,power_mw,89.3388
-mmu-rtprio,setup_slack_ns,0.007912
+mmu-rtprio,setup_slack_ns,-0.032808
 mmu-rtprio,synth_cells,86861
-mmu-rtprio,timed_endpoints,68024
+mmu-rtprio,timed_endpoints,68576
 mmu-rtprio,wire_length_um,1.56591e+06
 mmu-s2kill,bench_hit_latency_cycles,6
 mmu-s2kill,bench_lookups_per_kcycle,4000

@@ -52,6 +52,18 @@ The release run release-4 (`make signoff SIGNOFF_FLAGS=--release` on a clean clo
 **Release 1.2 is therefore not signed off as a whole**: the base is, the stage-2 kill waits only on the equivalence
 proof that the command cannot finish, and the real-time priority misses setup (see Open).
 
+Since release-4 the real-time priority's edit and the ECO flow have changed (commit `38f51eb`, run record eco-7,
+routing 5 on the same base): each real-time bit crosses from a BUFx12f beside its register to an INVx4 among its
+loads, the flow puts a second buffer halfway on a new buffer's net longer than 180 um, each bank's select drives its
+cuts and pointer muxes through NOR3s of their own, and three request cones take their registers' outputs ahead of the request data mux's
+buffers. The revision has 296 cells; the flow's extraction gives no pin over a slew limit and setup at -32.8 ps at SS
+after the swap stage (-94.8 ps in release-4). Its sign-off (`make eco-signoff-rtprio`, not a release run) gave
+`SIGNOFF FAIL mmu-rtprio (not signed off): 27 passed; failed: record; open: equiv, slack`: electrical passes in both
+modes at every corner, setup is -32.8 ps at SS on 21 endpoints (pending row), equivalence leaves 19 registers
+undecided ("tool:" row; `iprove` proves the miter in 311 s), and the record held release 1.1's setup figure, which
+`--record` has since replaced. Every own check passes (count 296, scan, clock skew 66.5 ps at SS, SLVT 4.8%, xsim).
+No release is stated for this change.
+
 | figure (base) | release 1.1 (release-2) | release 1.2 (release-4) |
 |---|---|---|
 | die, core | 402.192 x 209.520 um (1.920:1), 393.552 x 200.880 um | 414.720 x 207.360 um (2.000:1), 406.080 x 198.720 um |
@@ -75,7 +87,7 @@ The base's RTL changed at commit `46315c2` for the reset mend, the first change 
 functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are patches in eco/ with their bench cases,
 gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Both run on the base's
 routed database with in-place routing, and the ECO flow drives each new net longer than 120 um through a BUFx12f next
-to its driver (runs/eco-5.rst).
+to its driver (runs/eco-5.rst) and a new buffer's net longer than 180 um through a second one halfway (runs/eco-7.rst).
 
 `make ci` is the test command and runs on a clean clone at every landing; it took 2,285 s at the landing before
 release-4, whose changes lie outside it (the ECO and swap stages, the ECO flows and signoff/pending).
@@ -111,7 +123,7 @@ release-4, whose changes lie outside it (the ECO and swap stages, the ECO flows 
 | parasitics | every loaded net extracted | pass | release-4 |
 | hand-off views and SDC | within 5 ps and 1 ps of flat timing and `constraints/` | base: views within -1.7 to 0.0 ps, hand-off SDC within 0.564 ps, both modes at SS and FF; the ECO revisions' views not written | `make handoff-check REVISION=base`, release-4 |
 | stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 140 cells; **SIGNOFF FAIL on equivalence alone** (174 registers undecided by the command, "tool:" row); setup +9.6 ps, hold +4.5 ps, skew 68.9 ps, every own check passes | release-4 |
-| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 276 cells; setup **missed**: -287.1 ps at SS on its routed wires, -94.8 ps after 1,050 threshold swaps (flow's extraction, pending row); **slew missed** on 21 pins (511.7 ps at worst); sign-off fails on setup, slew and equiv (19 registers undecided, "tool:" row) | release-4 |
+| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 296 cells; setup **missed**: -32.8 ps at SS on 21 endpoints (pending row); slew, hold (+4.5 ps FF), clocks (skew 66.5 ps), DRC, LVS, IR pass; equiv 19 registers undecided ("tool:" row, `iprove` passes); not signed off | eco-7 (routing 5) |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -152,17 +164,14 @@ a reason from a report, a review finding or a failing test, and each is named in
   the requirement, and the bench shows every real-time hit at 6 cycles, but it adds three gate levels to the
   crossbar's request-to-grant path. Three netlist edits (five levels, three levels, and a select built only from
   registers ahead of the requests) all came out near -300 ps on the placed base before sizing. On release 1.2's base
-  the routed ECO came out at -287.1 ps at SS and at -94.8 ps after 1,050 threshold swaps of its
-  swap stage. On release-3's layout the select's inputs reached the banks at 490 to 720 ps at SS and the cut gates
-  gave the eligible requests at 900 to 920 ps, so about 60 ps of the miss lies in the cut gate and the rest in the
-  select. A select that meets timing would come from registers that know a cycle ahead which real-time ports will be
-  candidates, which takes the next state of each port's head, credits and allowance and was estimated at 80 to 120
-  more cells, past the limit of 300 with the rest of the edit.
-- Slew of the real-time priority's new nets (pending rows `mmu-rtprio:electrical:slew/...`): sign-off finds 21 pins
-  over 320 ps at SS, the worst at the BUFx4f that receives a real-time bit at the banks (511.7 ps), since the bit's
-  inverter beside its register drives the whole 190 um crossing, and the ECO flow's swap stage can only swap flavors.
-- Equivalence of the real-time priority (a pending row whose reason starts with "tool:"), as on release 1.1, where
-  sign-off's check left 9 of 15,445 registers undecided and ABC's `iprove` proved the miter that it wrote in 22.6 s
+  the routed ECO is at -243.1 ps at SS and at -32.8 ps after the swap stage (eco-7, routing 5), with 21 endpoints
+  missing: 16 from port 5's credit test, whose request reaches the select at 692 ps, and 5 from port 6's head-bank
+  decode. The edit has 296 of its 300 cells, and neither path has a mend within the 4 that remain. A select that
+  meets timing would come from registers that know a cycle ahead which real-time ports will be candidates, which
+  takes the next state of each port's head, credits and allowance and was estimated at 80 to 120 more cells.
+- Equivalence of the real-time priority (a pending row whose reason starts with "tool:"): sign-off's check leaves 19
+  of 15,462 registers undecided on eco-7's routing 5 (9 of 15,445 on release 1.1), and ABC's `iprove` proves the miter
+  that it wrote in 311 s (22.6 s on release 1.1)
   (`make eco-equiv-miter-NAME`, and `make eco-equiv-miter-broken-NAME` on tests/cases/sat_miter.blif).
 - Hand-off views of release 1.2 were written for the base alone (`make handoff REVISION=base`, run record release-4);
   the ECO revisions' views and `make handoff-check-all` were not run on this release. Those of release 1.1 are of the
@@ -171,8 +180,8 @@ a reason from a report, a review finding or a failing test, and each is named in
   hits with the responses taken at once, and its wait rule leaves credits and the allowance aside; its loads never
   come near either limit.
 - The swap stage's list of swaps loses the escapes of a name with brackets (such as a new register's), so a swapped
-  cell under such a name stops the stage; the real-time priority's edit names every cell that the stage can swap
-  without brackets. The ECO routing leaves 2 to 4 router-checker markers on routed nets in each ECO, and the
+  cell under such a name stops the stage; the real-time priority's edit and the ECO flow's buffers carry names without
+  brackets (eco-7). The ECO routing leaves 2 to 4 router-checker markers on routed nets in each ECO, and the
   stage-2 kill's routing needs a second try on this base (DRT-1231 on a pin of a net that the change leaves alone).
 - The spares have not been used yet, and the flow has no stage for a change on the metal layers alone.
 - `make ci` took 28 to 38 minutes on clean clones, against the aim of 20 (runs/ci-1.rst, runs/ci-2.rst); placement
