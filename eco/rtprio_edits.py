@@ -604,6 +604,7 @@ def main():
         return net
 
     requests = []
+    parts_first = {5}
     for p in range(8):
         port = f"port[{p}].miss_port"
         slot = simulation.register(f"{port}.read_slot")
@@ -620,7 +621,12 @@ def main():
                   [f"credits[{k}]" for k in range(4)]]
         found = [(key, net, positive) for key, net, positive in simulation.matches(starts, targets, 8)
                  if net not in behind]
-        for keys in (["request"], ["head and credit", "allowance"], ["head", "credit", "allowance"]):
+        # Port 5's whole request comes one gate after its parts and reached the select last (692 ps at SS on
+        # eco-7's routing 5), so it is read as its parts, for two more cells.
+        order = [["request"], ["head and credit", "allowance"], ["head", "credit", "allowance"]]
+        if p in parts_first:
+            order = order[1:] + order[:1]
+        for keys in order:
             if all(any(key == name and positive for name, _, positive in found) for key in keys):
                 break
         else:
@@ -742,7 +748,7 @@ def main():
                                               {"A": real_time[p], "B": low}, f"rtprio_real_time_{p}_bank{b & 1}_y")
             return requests[p] + [early[(p, b & 1)], high]
         if (p, b) not in early:
-            early[(p, b)] = edit.cell(f"rtprio_real_time_{p}_at_{b}", f"AND3x1_{L}",
+            early[(p, b)] = edit.cell(f"rtprio_real_time_{p}_at_{b}", f"AND3x2_{L}",
                                       {"A": real_time[p], "B": low, "C": high}, f"rtprio_real_time_{p}_at_{b}_y")
         return requests[p] + [early[(p, b)]]
 
