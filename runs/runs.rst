@@ -639,3 +639,13 @@ global router's, and DRC the detailed router's count.
      - 0
      - 17,746
      - eco-7.rst
+   * - eco-8
+     - 9a01941, development checkout, ``make eco-rtprio`` on release-4's base
+     - GDS of the real-time priority (297 cells), port 5's request read as its parts; sign-off's slack and electrical groups: electrical 13 of 13, setup open at -27.8 ps on one endpoint
+     - -27.8 (SS, flow's extraction and sign-off; -239.8 before the swap stage)
+     - -27.8 (1 endpoint)
+     - +4.5 (FF)
+     - not run (ECO)
+     - 0
+     - 17,746
+     - eco-8.rst
