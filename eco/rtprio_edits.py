@@ -604,7 +604,7 @@ def main():
         return net
 
     requests = []
-    parts_first = {5}
+    parts_first = {5, 7}
     for p in range(8):
         port = f"port[{p}].miss_port"
         slot = simulation.register(f"{port}.read_slot")
@@ -621,8 +621,9 @@ def main():
                   [f"credits[{k}]" for k in range(4)]]
         found = [(key, net, positive) for key, net, positive in simulation.matches(starts, targets, 8)
                  if net not in behind]
-        # Port 5's whole request comes one gate after its parts and reached the select last (692 ps at SS on
-        # eco-7's routing 5), so it is read as its parts, for two more cells.
+        # The whole requests of ports 5 and 7 come one gate after their parts and reached the select last (692 and
+        # 684 ps at SS on eco-7's routing 5 and eco-8), so they are read as their parts. Port 7's request gate
+        # drives 10 loads, and its parts are inverted, so it takes a gate of its own for the select.
         order = [["request"], ["head and credit", "allowance"], ["head", "credit", "allowance"]]
         if p in parts_first:
             order = order[1:] + order[:1]
@@ -630,6 +631,8 @@ def main():
             if all(any(key == name and positive for name, _, positive in found) for key in keys):
                 break
         else:
+            keys = None
+        if p in parts_first and keys == ["request"]:
             keys = None
         if keys is None:
             # parts of one polarity only are joined by a request gate of their own, one level more
@@ -646,8 +649,8 @@ def main():
                 net = next((net for net, positive in choice if positive != negative), None)
                 if net is None:
                     net = inverter(f"rtprio_request_{p}_{index}", choice[0][0])
-                parts.append(net)
-            master = {2: "NOR2x1", 3: "NOR3x1"}[len(parts)] if negative else {2: "AND2x2", 3: "AND3x1"}[len(parts)]
+                parts.append(bank_end(net))
+            master = {2: "NOR2x2", 3: "NOR3x1"}[len(parts)] if negative else {2: "AND2x2", 3: "AND3x1"}[len(parts)]
             request = edit.cell(f"rtprio_request_{p}", f"{master}_{L}", dict(zip("ABC", parts)),
                                 f"rtprio_request_{p}_y")
             notes.append(f"# port {p} request ahead of the cut: gate of " +
