@@ -1,9 +1,9 @@
-eco-8: the real-time priority's port 5 request read as its parts
-================================================================
+eco-8: the real-time priority's late requests read as their parts
+=================================================================
 
-eco-7's routing 5 left the real-time priority 32.8 ps short of setup at SS on 21 endpoints. eco-8 is one more routing
-of the revision on the same base (release 1.2's routed database), with ``make eco-rtprio FLOW_THREADS=8`` on commit
-``9a01941`` in the development checkout. The figures are the flow's own (``swap.log``, ``eco_count.txt``) unless a
+eco-7's routing 5 left the real-time priority 32.8 ps short of setup at SS on 21 endpoints. eco-8 is two more
+routings of the revision on the same base (release 1.2's routed database), each with ``make eco-rtprio
+FLOW_THREADS=8`` in the development checkout: routing 1 on commit ``9a01941`` and routing 2 on ``f4b2a87``. The figures are the flow's own (``swap.log``, ``eco_count.txt``) unless a
 line names sign-off.
 
 Causes and change
@@ -23,15 +23,15 @@ AND3 for each bank (two more cells than the two AND2s of a whole request). The o
 AND3x1 of the real-time bit and the head bank, which drove about 11 fF of wire in 89.7 ps. That gate is an AND3x2 on
 every port, with no change of count.
 
-Result
-------
+Routing 1
+---------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - eco-7 routing 5
-     - eco-8
+     - eco-8 routing 1
    * - cells added or moved (limit 300)
      - 296
      - 297
@@ -74,11 +74,64 @@ slack,electrical``, not a release run) gave the same figure as the flow::
           bank[1].tlb_bank.request_packet[44]$_DFF_P_/D; 1 of 33844 endpoints miss, by 0.02781 ns in all
   figures: period_ns=1.25 setup_slack_ns=-0.027808 hold_slack_ns=0.004489
 
+Routing 2
+---------
+
+Routing 2 reads port 7's request as its two inverted parts, the head-and-credit net at the end of its buffers
+(``net66748``, 635.5 ps on routing 1) and the allowance, through a NOR2x2 of its own that drives only the four
+banks' select gates. The base's NOR2x1 ``_085506_`` still drives the cuts and the base's loads. The cell count stays
+at 297, since port 7's request cone no longer needs the buffer that took its ``buffer_valid[1]`` off the request data
+mux's buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routing 1
+     - routing 2
+   * - setup at SS, routed and after the swap stage
+     - -239.8 ps, -27.8 ps (355 swaps)
+     - -208.4 ps, -4.6 ps (256 swaps)
+   * - new logic at placement (flow's estimate)
+     - -156.4 ps
+     - -124.1 ps
+   * - endpoints missing setup
+     - 1, 27.8 ps
+     - 1, 4.6 ps
+   * - hold at SS and FF after the swap stage
+     - +16.4 ps, +4.5 ps
+     - +15.2 ps, +4.5 ps
+   * - router-checker markers on routed nets
+     - 5
+     - 4
+
+The missing endpoint is the same register, now reached through the new gate::
+
+  rtprio_request_7/A (NOR2x2)                            645
+  rtprio_request_7/Y                                     663
+  rtprio_class_1_2/Y (AO33x2)                            726
+  rtprio_class_1_cut_0_n/Y (NOR3x2)                      783
+  rtprio_credit_cut_2_2/Y (AO332x2)                      854
+  bank[1].tlb_bank.request_packet[44]/D                            slack -4.6 ps
+
+The rest of the path is routing 1's, with the base's OR3x1 that drives 9.6 fF of wire to the register.
+
+Sign-off's slack and electrical groups on routing 2 gave the flow's figure again::
+
+  PASS  electrical   13 of 13 items passed, 516 s
+  OPEN  slack        35 of 36 items passed, 518 s
+          fail setup/func/SS: -0.004583 ns (at least 0), port[7].miss_port.read_slot$_SDFF_PP0_/QN to
+          bank[1].tlb_bank.request_packet[44]$_DFF_P_/D; 1 of 33844 endpoints miss, by 0.004583 ns in all
+  figures: period_ns=1.25 setup_slack_ns=-0.004583 hold_slack_ns=0.004489
+
+The revision misses by 4.6 ps at this one register. The ECO has 3 cells left under its limit, and no change to the
+base's OR3x1 (a size that needs new routing, or a flavor that it already has) is made by the ECO flow.
+
 Not run
 -------
 
-* The full sign-off of the revision and the project's own checks on this routing; sign-off's slack and electrical
+* The full sign-off of the revision and the project's own checks on either routing; sign-off's slack and electrical
   groups alone were run.
-* No release run: ``make signoff SIGNOFF_FLAGS=--release`` was started on a clean clone of this tree at 14:25 UTC
+* No release run: ``make signoff SIGNOFF_FLAGS=--release`` was started on a clean clone of routing 1's tree at 14:25 UTC
   and stopped after four minutes, before any check had ended, because it could not have ended in the time that was
   left.

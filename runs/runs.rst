@@ -640,10 +640,10 @@ global router's, and DRC the detailed router's count.
      - 17,746
      - eco-7.rst
    * - eco-8
-     - 9a01941, development checkout, ``make eco-rtprio`` on release-4's base
-     - GDS of the real-time priority (297 cells), port 5's request read as its parts; sign-off's slack and electrical groups: electrical 13 of 13, setup open at -27.8 ps on one endpoint
-     - -27.8 (SS, flow's extraction and sign-off; -239.8 before the swap stage)
-     - -27.8 (1 endpoint)
+     - 9a01941 and f4b2a87, development checkout, ``make eco-rtprio`` twice on release-4's base
+     - GDS of the real-time priority (297 cells), the requests of ports 5 and 7 read as their parts; sign-off's slack and electrical groups on each: electrical 13 of 13, setup open on one endpoint (-27.8 ps on routing 1)
+     - -4.6 (SS, routing 2, flow's extraction and sign-off; -208.4 before the swap stage)
+     - -4.6 (1 endpoint)
      - +4.5 (FF)
      - not run (ECO)
      - 0

@@ -63,11 +63,11 @@ modes at every corner, setup is -32.8 ps at SS on 21 endpoints (pending row), eq
 undecided ("tool:" row; `iprove` proves the miter in 311 s), and the record held release 1.1's setup figure, which
 `--record` has since replaced. Every own check passes (count 296, scan, clock skew 66.5 ps at SS, SLVT 4.8%, xsim).
 
-Commit `9a01941` (run record eco-8, one more routing on the same base) reads port 5's request as its two parts and
-makes each port's real-time bank flag an AND3x2. The revision has 297 cells and misses setup on one endpoint alone,
-by 27.8 ps at SS (port 7's request to `bank[1].tlb_bank.request_packet[44]`, whose last base gate drives a long
-wire), in the flow's extraction and in sign-off's slack group, which with the electrical group (13 of 13 passed) was
-all that was run of its sign-off. No release is stated for these changes: no `make signoff` from a clean checkout was
+Commits `9a01941` and `f4b2a87` (run record eco-8, two more routings on the same base) read the requests of ports 5
+and 7 as their parts, port 7's through a NOR2x2 of its own, and make each port's real-time bank flag an AND3x2. The
+revision has 297 cells and misses setup on one endpoint alone, by 4.6 ps at SS (port 7's request to
+`bank[1].tlb_bank.request_packet[44]`, whose last base gate drives a long wire), in the flow's extraction and in
+sign-off's slack group, which with the electrical group (13 of 13 passed) was all that was run of its sign-off. No release is stated for these changes: no `make signoff` from a clean checkout was
 made after release-4.
 
 | figure (base) | release 1.1 (release-2) | release 1.2 (release-4) |
@@ -129,7 +129,7 @@ release-4, whose changes lie outside it (the ECO and swap stages, the ECO flows 
 | parasitics | every loaded net extracted | pass | release-4 |
 | hand-off views and SDC | within 5 ps and 1 ps of flat timing and `constraints/` | base: views within -1.7 to 0.0 ps, hand-off SDC within 0.564 ps, both modes at SS and FF; the ECO revisions' views not written | `make handoff-check REVISION=base`, release-4 |
 | stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 140 cells; **SIGNOFF FAIL on equivalence alone** (174 registers undecided by the command, "tool:" row); setup +9.6 ps, hold +4.5 ps, skew 68.9 ps, every own check passes | release-4 |
-| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 297 cells; setup **missed**: -27.8 ps at SS on 1 endpoint (pending row); slew and hold (+4.5 ps FF) pass; on routing 5 of eco-7 (296 cells, -32.8 ps) clocks (skew 66.5 ps), DRC, LVS and IR passed and equiv left 19 registers undecided ("tool:" row, `iprove` passes); not signed off | sign-off's slack and electrical groups on eco-8 |
+| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 297 cells; setup **missed**: -4.6 ps at SS on 1 endpoint (pending row); slew and hold (+4.5 ps FF) pass; on routing 5 of eco-7 (296 cells, -32.8 ps) clocks (skew 66.5 ps), DRC, LVS and IR passed and equiv left 19 registers undecided ("tool:" row, `iprove` passes); not signed off | sign-off's slack and electrical groups on eco-8 (routing 2) |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -170,8 +170,8 @@ a reason from a report, a review finding or a failing test, and each is named in
   the requirement, and the bench shows every real-time hit at 6 cycles, but it adds three gate levels to the
   crossbar's request-to-grant path. Three netlist edits (five levels, three levels, and a select built only from
   registers ahead of the requests) all came out near -300 ps on the placed base before sizing. On release 1.2's base
-  the routed ECO is at -239.8 ps at SS and at -27.8 ps after the swap stage (eco-8), with one endpoint missing:
-  port 7's request reaches the select at 684 ps from a NOR2x1 with ten loads, and the base's OR3x1 ahead of
+  the routed ECO is at -208.4 ps at SS and at -4.6 ps after the swap stage (eco-8, routing 2), with one endpoint
+  missing: port 7's request reaches the select at 663 ps through its own NOR2x2, and the base's OR3x1 ahead of
   `bank[1].tlb_bank.request_packet[44]` drives 9.6 fF of wire (52.5 ps, where the packet's other bits take about
   20 ps). The edit has 297 of its 300 cells. A select that meets timing with room would come from registers that
   know a cycle ahead which real-time ports will be candidates, which
