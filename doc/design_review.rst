@@ -213,8 +213,9 @@ record in runs/.
      - serious
      - No fix: a registered select loses a real-time request's first cycle at the bank (F2), so the select is made in
        the grant cycle. It costs about three gate levels after the late requests on the base's critical
-       request-to-grant path, and the real-time priority revision misses setup at SS (open).
-     - the real-time priority ECO's setup at SS after its swap stage (runs/release-3.rst, signoff/pending)
+       request-to-grant path. The revision meets setup at SS with the base's margin (+5.6 ps) after its swap stage,
+       with two base gates of the last slow path sized in place.
+     - the real-time priority ECO's setup at SS after its swap stage (runs/eco-9.rst)
    * - L1. An invalidate waiting behind a scan was compared with walks from its arrival, so its compare ended before
        its own scan and a walk that started later filled a stale entry.
      - serious

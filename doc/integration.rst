@@ -48,8 +48,9 @@ layouts, netlists, parasitics and views differ from release 1.0's; its pins and 
 lays the base out again on a 2:1 die of 414.72 x 207.36 um with the reset and real-time mends, so its outline and
 every pin differ from release 1.1's (see Pins). Its base is signed off, with hand-off views that ``make
 handoff-check`` holds to flat timing (run record release-4). The s2kill revision passes every check of its sign-off
-but equivalence, which the command leaves undecided on registers outside the change and ABC's ``iprove`` proves, and
-the rtprio revision misses setup, so no views of either have been written from release 1.2.
+but equivalence, which the command leaves undecided on registers outside the change and ABC's ``iprove`` proves. The
+rtprio revision's layout changed after release-4 and meets setup (run record eco-9). No views of either have been
+written from release 1.2.
 
 The real-time bits are given in the interface's "Real-time ports", and the walks that s2kill poisons in its "A by-IPA
 invalidate against a walk, revision s2kill".

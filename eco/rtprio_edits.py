@@ -603,6 +603,26 @@ def main():
             net = following
         return net
 
+    # A base gate on the new logic's slowest paths that is x1 takes the x2 of its family in place, where the family
+    # has one: the ECO flow keeps its origin and routes its nets again, and the size is no added cell. Of a request
+    # read as parts, the head-and-credit gate is sized (port 7's AO221x1 took 86 to 99 ps at SS on eco-8's routing 2,
+    # on the two slowest paths); the allowance arrives hundreds of ps earlier.
+    sized = set()
+
+    def size_up(net, why):
+        inst, _ = netlist.driver[net]
+        master = netlist.insts[inst][0]
+        match = re.fullmatch(r"(\w+)x1_(ASAP7_75t_S?L)", master)
+        if inst in sized or match is None:
+            return
+        larger = f"{match.group(1)}x2_{match.group(2)}"
+        sized.add(inst)
+        if larger not in netlist.functions:
+            notes.append(f"# {inst}: {master} kept, {why}, has no x2")
+            return
+        emit(f"replace_cell [get_cells {{{inst}}}] {larger}")
+        notes.append(f"# {inst}: {master} to {larger}, {why}")
+
     requests = []
     parts_first = {5, 7}
     for p in range(8):
@@ -649,6 +669,8 @@ def main():
                 net = next((net for net, positive in choice if positive != negative), None)
                 if net is None:
                     net = inverter(f"rtprio_request_{p}_{index}", choice[0][0])
+                elif keys[index] != "allowance":
+                    size_up(net, f"the gate of port {p}'s request part {keys[index]}")
                 parts.append(bank_end(net))
             master = {2: "NOR2x2", 3: "NOR3x1"}[len(parts)] if negative else {2: "AND2x2", 3: "AND3x1"}[len(parts)]
             request = edit.cell(f"rtprio_request_{p}", f"{master}_{L}", dict(zip("ABC", parts)),
@@ -659,6 +681,10 @@ def main():
             requests.append([request])
             continue
         parts = [next(net for name, net, positive in found if name == key and positive) for key in keys]
+        if p in parts_first:
+            for key, net in zip(keys, parts):
+                if key != "allowance":
+                    size_up(net, f"the gate of port {p}'s request part {key}")
         parts = [bank_end(net) for net in parts]
         notes.append(f"# port {p} request ahead of the cut: " +
                      ", ".join(f"{key} {net}" for key, net in zip(keys, parts)))
@@ -798,6 +824,14 @@ def main():
         for inst, pin in loads:
             edit.disconnect(net, f"{inst}/{pin}")
             edit.connect(gate, f"{inst}/{pin}")
+
+    # The last base gate ahead of a request register that the new logic reaches late and that drives a long wire:
+    # bank 1's request_packet[44], whose OR3x1 drove 9.6 fF in 52.5 ps at SS on eco-8's routing 2 (about 20 ps on the
+    # other bits), 4.6 ps short of setup after the swap stage.
+    emit()
+    emit("# base gates sized in place")
+    for canonical in ["bank[1].tlb_bank.request_packet[44]"]:
+        size_up(netlist.pin_net(canonical, "D"), f"the last gate ahead of {canonical}")
 
     # banks: the class pointer ahead of the arbiter, and the best-effort pointer
     emit()

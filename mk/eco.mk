@@ -8,14 +8,35 @@ ECO_FROZEN := design.json $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v tests/
 .PHONY: $(addprefix eco-tree-,$(ECO_NAMES))
 .PRECIOUS: $(ECO_DIR)/%/stamps/tree.sha256
 
-$(ECO_DIR)/%/stamps/tree.sha256: FORCE
-	@mkdir -p $(@D)
-	@cat eco/$*.patch $(ECO_FROZEN) | sha256sum | cmp -s - $@ || cat eco/$*.patch $(ECO_FROZEN) | sha256sum > $@
+# Like the base's stages, an ECO's stages rerun when their stamps change, the hashes of their inputs' content, and
+# not for their inputs' dates; a stage's outputs from an earlier stage are taken by date, as those are written only
+# when the stage runs. A checkout made anew (a release run) takes over what a build of the same content holds.
+#   tree    eco/NAME.patch, the frozen files, and the checkout's path, which the copy's links name
+#   synth   eco/NAME.patch, rtl/*.v, the synthesis script and section of flow/config.tcl, the Yosys version
+#   edits   eco/NAME_edits.py and the Python version (rtprio's also reads the base's netlist, taken by date)
+#   layout  the ECO scripts and the OpenROAD version, with the edits and the base's layout taken by date
+eco_stamp = @mkdir -p $(@D); hash="$$( { $(1); } | sha256sum | cut -c1-64)"; \
+  echo "$$hash" | cmp -s - $@ || echo "$$hash" > $@
 
-# The copy is made afresh whenever the patch or a frozen file changes. Sign-off reads the paths of a design.json
-# from the project's root, so the copy's design.json names its own files by their path from the root, and links
-# in the copy make those names and the root's other files resolve from the copy's folder as well.
-$(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256 eco/%.patch
+$(ECO_DIR)/%/stamps/tree.sha256: FORCE
+	$(call eco_stamp,cat eco/$*.patch $(ECO_FROZEN); echo '$(CURDIR)')
+
+$(ECO_DIR)/%/stamps/synth.sha256: FORCE
+	$(call eco_stamp,cat eco/$*.patch $(sort $(wildcard rtl/*.v)) flow/synth.tcl flow/abc_speed.script; \
+	  echo '$(call flow_config_hash,synthesis)'; yosys -V 2>&1 | head -1)
+
+$(ECO_DIR)/%/stamps/edits.sha256: FORCE
+	$(call eco_stamp,cat eco/$*_edits.py; python3 --version 2>&1)
+
+$(ECO_DIR)/%/stamps/layout.sha256: FORCE
+	$(call eco_stamp,cat $(ECO_SCRIPTS); openroad -version 2>&1 | head -1)
+
+.PRECIOUS: $(addprefix $(ECO_DIR)/%/stamps/,synth.sha256 edits.sha256 layout.sha256)
+
+# The copy is made afresh whenever the patch, a frozen file or the checkout changes. Sign-off reads the paths of a
+# design.json from the project's root, so the copy's design.json names its own files by their path from the root,
+# and links in the copy make those names and the root's other files resolve from the copy's folder as well.
+$(ECO_DIR)/%/tree/design.json: $(ECO_DIR)/%/stamps/tree.sha256
 	rm -rf $(ECO_DIR)/$*/tree
 	mkdir -p $(ECO_DIR)/$*/tree/tb $(ECO_DIR)/$*/tree/tests
 	cp -r rtl design.json $(ECO_DIR)/$*/tree/
@@ -32,7 +53,7 @@ $(addprefix eco-tree-,$(ECO_NAMES)): eco-tree-%: $(ECO_DIR)/%/tree/design.json
 
 # the patched RTL, synthesised by the base's own script in a scratch folder of its own: the script writes to
 # build/flow relative to where it runs, and so leaves the base's netlist alone
-$(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/tree/design.json flow/synth.tcl flow/abc_speed.script flow/config.tcl
+$(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/stamps/synth.sha256 | $(ECO_DIR)/%/tree/design.json
 	rm -rf $(ECO_DIR)/$*/synth
 	mkdir -p $(ECO_DIR)/$*/synth/build/flow
 	ln -s $(CURDIR)/flow $(ECO_DIR)/$*/synth/flow
@@ -82,18 +103,18 @@ define eco_layout
 endef
 
 # The edits name the base's nets, so they are generated from the netlist of the base that they go on.
-$(ECO_DIR)/s2kill/edits.tcl: eco/s2kill_edits.py
+$(ECO_DIR)/s2kill/edits.tcl: $(ECO_DIR)/s2kill/stamps/edits.sha256
 	@mkdir -p $(@D)
 	python3 eco/s2kill_edits.py > $@.part
 	mv $@.part $@
 
-$(ECO_DIR)/rtprio/edits.tcl: eco/rtprio_edits.py $(ECO_BASE)/6_final.gds
+$(ECO_DIR)/rtprio/edits.tcl: $(ECO_DIR)/rtprio/stamps/edits.sha256 $(ECO_BASE)/6_final.gds
 	@mkdir -p $(@D)
 	python3 eco/rtprio_edits.py $(ECO_BASE)/6_final.v $@.part
 	mv $@.part $@
 
 $(addprefix $(ECO_DIR)/,$(addsuffix /flow/6_final.gds,$(ECO_NAMES))): $(ECO_DIR)/%/flow/6_final.gds: \
-  $(ECO_BASE)/6_final.gds $(ECO_DIR)/%/edits.tcl $(ECO_SCRIPTS)
+  $(ECO_BASE)/6_final.gds $(ECO_DIR)/%/edits.tcl $(ECO_DIR)/%/stamps/layout.sha256
 	$(call eco_layout,$*,$(ECO_BASE),$(ECO_DIR)/$*/edits.tcl)
 
 # In make signoff, one ECO flow at a time, and the ECOs' sign-offs only once both flows are done: with the base's

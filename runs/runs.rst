@@ -649,3 +649,13 @@ global router's, and DRC the detailed router's count.
      - 0
      - 17,746
      - eco-8.rst
+   * - eco-9
+     - this record's commit, development checkout, ``make eco-rtprio`` on release-4's base
+     - GDS of the real-time priority (297 cells), two base gates of its last slow path sized to x2 in place; sign-off's slack and electrical groups: electrical 13 of 13, setup met (the pending row's removal asked)
+     - +5.6 (SS, flow's extraction and sign-off; -194.7 before the swap stage)
+     - 0
+     - +4.5 (FF)
+     - not run (ECO)
+     - 0
+     - 17,746
+     - eco-9.rst

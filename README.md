@@ -64,11 +64,13 @@ undecided ("tool:" row; `iprove` proves the miter in 311 s), and the record held
 `--record` has since replaced. Every own check passes (count 296, scan, clock skew 66.5 ps at SS, SLVT 4.8%, xsim).
 
 Commits `9a01941` and `f4b2a87` (run record eco-8, two more routings on the same base) read the requests of ports 5
-and 7 as their parts, port 7's through a NOR2x2 of its own, and make each port's real-time bank flag an AND3x2. The
-revision has 297 cells and misses setup on one endpoint alone, by 4.6 ps at SS (port 7's request to
-`bank[1].tlb_bank.request_packet[44]`, whose last base gate drives a long wire), in the flow's extraction and in
-sign-off's slack group, which with the electrical group (13 of 13 passed) was all that was run of its sign-off. No release is stated for these changes: no `make signoff` from a clean checkout was
-made after release-4.
+and 7 as their parts, port 7's through a NOR2x2 of its own, and make each port's real-time bank flag an AND3x2, which
+left setup 4.6 ps short at SS on one endpoint. The edit now also sizes two base gates of that path to x2 in place, at
+their origins: port 7's head-and-credit gate (an AO221x1) and the OR3x1 ahead of
+`bank[1].tlb_bank.request_packet[44]`, which drove a long wire (run record eco-9). The revision has 297 cells and
+meets setup at +5.6 ps at SS and hold at +4.5 ps at FF, in the flow's extraction and in sign-off's slack group, which
+with the electrical group (13 of 13 passed) was all that was run of its sign-off in the development checkout. No
+release is stated for these changes: no `make signoff` from a clean checkout was made after release-4.
 
 | figure (base) | release 1.1 (release-2) | release 1.2 (release-4) |
 |---|---|---|
@@ -129,7 +131,7 @@ release-4, whose changes lie outside it (the ECO and swap stages, the ECO flows 
 | parasitics | every loaded net extracted | pass | release-4 |
 | hand-off views and SDC | within 5 ps and 1 ps of flat timing and `constraints/` | base: views within -1.7 to 0.0 ps, hand-off SDC within 0.564 ps, both modes at SS and FF; the ECO revisions' views not written | `make handoff-check REVISION=base`, release-4 |
 | stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 140 cells; **SIGNOFF FAIL on equivalence alone** (174 registers undecided by the command, "tool:" row); setup +9.6 ps, hold +4.5 ps, skew 68.9 ps, every own check passes | release-4 |
-| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 297 cells; setup **missed**: -4.6 ps at SS on 1 endpoint (pending row); slew and hold (+4.5 ps FF) pass; on routing 5 of eco-7 (296 cells, -32.8 ps) clocks (skew 66.5 ps), DRC, LVS and IR passed and equiv left 19 registers undecided ("tool:" row, `iprove` passes); not signed off | sign-off's slack and electrical groups on eco-8 (routing 2) |
+| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 297 cells, 2 base gates sized in place; setup +5.6 ps at SS, hold +4.5 ps at FF, slew passes; on routing 5 of eco-7 (296 cells) clocks (skew 66.5 ps), DRC, LVS and IR passed and equiv left 19 registers undecided ("tool:" row, `iprove` passes); the rest of its sign-off not run on this layout; not signed off | sign-off's slack and electrical groups on eco-9 |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -159,23 +161,19 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- Release 1.2 as a whole is not signed off: the stage-2 kill's sign-off fails on equivalence alone and the real-time
-  priority misses setup (below); the base is signed off (runs/release-4.rst).
+- Release 1.2 as a whole is not signed off: the stage-2 kill's sign-off fails on equivalence alone (below), and the
+  real-time priority, which now meets setup and slew (eco-9), has had no full sign-off on its present layout; the base
+  is signed off (runs/release-4.rst).
+- The real-time priority's setup margin is +5.6 ps at SS, the base's own (+4.5 to +7.4 ps on its slowest endpoints).
+  The class select in the grant cycle adds three gate levels to the crossbar's request-to-grant path; the routings of
+  eco-7 to eco-9 and two base gates sized in place took it from -94.8 ps (release-4) to that margin. A select from registers that know
+  a cycle ahead which real-time ports will be candidates would leave room, at an estimated 80 to 120 more cells than
+  the 3 left under the ECO's limit.
 - Equivalence of the stage-2 kill (pending row `mmu-s2kill:equiv:registers`, "tool:"). Sign-off's check left 174 of
   15,425 registers undecided at its conflict limit on release 1.2, where it passed on release 1.1.
   The outputs, clocks, resets and macro inputs are proved, and ABC's `iprove` proves the miter that the check wrote,
   with every output ORed into one, in 737 s (`make eco-equiv-miter-s2kill`; its broken case fails a satisfiable
   miter).
-- Real-time priority setup (pending row `mmu-rtprio:slack:setup/func/SS`). The class select in the grant cycle meets
-  the requirement, and the bench shows every real-time hit at 6 cycles, but it adds three gate levels to the
-  crossbar's request-to-grant path. Three netlist edits (five levels, three levels, and a select built only from
-  registers ahead of the requests) all came out near -300 ps on the placed base before sizing. On release 1.2's base
-  the routed ECO is at -208.4 ps at SS and at -4.6 ps after the swap stage (eco-8, routing 2), with one endpoint
-  missing: port 7's request reaches the select at 663 ps through its own NOR2x2, and the base's OR3x1 ahead of
-  `bank[1].tlb_bank.request_packet[44]` drives 9.6 fF of wire (52.5 ps, where the packet's other bits take about
-  20 ps). The edit has 297 of its 300 cells. A select that meets timing with room would come from registers that
-  know a cycle ahead which real-time ports will be candidates, which
-  takes the next state of each port's head, credits and allowance and was estimated at 80 to 120 more cells.
 - Equivalence of the real-time priority (a pending row whose reason starts with "tool:"): sign-off's check leaves 19
   of 15,462 registers undecided on eco-7's routing 5 (9 of 15,445 on release 1.1), and ABC's `iprove` proves the miter
   that it wrote in 311 s (22.6 s on release 1.1)
@@ -238,8 +236,9 @@ and take cell models from the kit's Liberty through Yosys.
 | `make picture` | the placement picture of the README |
 | `make layout-picture` | the layout picture of the README (wire density of M2 to M7 and the macros) from the final DEF |
 
-build/ should be a link to a folder under /var/cache. Each stage of the flow is redone when the content of its inputs
-changes.
+build/ should be a link to a folder under /var/cache. Each stage of the flow, and of each functional ECO (its tree,
+synthesis, edit and layout), is redone when the content of its inputs changes, not their dates, so a new checkout
+that shares build/ takes over what it holds.
 
 ## Documents
 
