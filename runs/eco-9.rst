@@ -69,7 +69,9 @@ left for the setup miss::
           fail pending/setup/func/SS: nothing fails under the pending row mmu-rtprio:slack:setup/func/SS: remove the row
   figures: period_ns=1.25 setup_slack_ns=0.005644 hold_slack_ns=0.004489
 
-The row is removed from signoff/pending with this record.
+The row is removed from signoff/pending with this record. ``signoff run signoff/mmu_rtprio.toml --only slack --record``
+then wrote the new setup figure (+0.005644 ns, against eco-7's -0.032808) to runs/signoff.csv, where the record check
+holds a release run to it within 2% of the period.
 
 Not run
 -------

@@ -25,7 +25,7 @@ mmu-rtprio,exceptions,2
 mmu-rtprio,hold_slack_ns,0.004489
 mmu-rtprio,period_ns,1.25
 mmu-rtprio,power_mw,89.3388
-mmu-rtprio,setup_slack_ns,-0.032808
+mmu-rtprio,setup_slack_ns,0.005644
 mmu-rtprio,synth_cells,86861
 mmu-rtprio,timed_endpoints,68576
 mmu-rtprio,wire_length_um,1.56591e+06
