@@ -47,10 +47,10 @@ release-2), on a base that carries spare cells for a later change on the metal l
 layouts, netlists, parasitics and views differ from release 1.0's; its pins and abstract outline do not. Release 1.2
 lays the base out again on a 2:1 die of 414.72 x 207.36 um with the reset and real-time mends, so its outline and
 every pin differ from release 1.1's (see Pins). Its base is signed off, with hand-off views that ``make
-handoff-check`` holds to flat timing (run record release-4). The s2kill revision passes every check of its sign-off
-but equivalence, which the command leaves undecided on registers outside the change and ABC's ``iprove`` proves. The
-rtprio revision's layout changed after release-4 and meets setup (run record eco-9). No views of either have been
-written from release 1.2.
+handoff-check`` holds to flat timing (run records release-4 and release-5). The s2kill and rtprio revisions pass every
+check of their sign-off but equivalence, which the command leaves undecided on registers outside the change and ABC's
+``iprove`` proves (run record release-5), so they are not signed off and their views, written from release 1.2 with
+manifests left incomplete for that item alone, are for trial integration only.
 
 The real-time bits are given in the interface's "Real-time ports", and the walks that s2kill poisons in its "A by-IPA
 invalidate against a walk, revision s2kill".

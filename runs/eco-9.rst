@@ -3,7 +3,7 @@ eco-9: two base gates of the real-time priority's last path sized in place
 
 eco-8's routing 2 left the real-time priority 4.6 ps short of setup at SS on one endpoint. eco-9 is one more routing
 of the revision on the same base (release 1.2's routed database), with ``make eco-rtprio FLOW_THREADS=8`` in the
-development checkout on the edit of this record's commit. The figures are the flow's own (``swap.log``,
+development checkout on the edit of commit ``4b1987d``. The figures are the flow's own (``swap.log``,
 ``eco_timing.txt``, ``eco_count.txt``) unless a line names sign-off.
 
 Cause and change
@@ -73,7 +73,4 @@ The row is removed from signoff/pending with this record. ``signoff run signoff/
 then wrote the new setup figure (+0.005644 ns, against eco-7's -0.032808) to runs/signoff.csv, where the record check
 holds a release run to it within 2% of the period.
 
-Not run
--------
-
-* The rest of the revision's sign-off and its own checks in the development checkout; they run in the release run.
+The rest of the revision's sign-off and its own checks ran in the release run release-5 (runs/release-5.rst).

@@ -650,7 +650,7 @@ global router's, and DRC the detailed router's count.
      - 17,746
      - eco-8.rst
    * - eco-9
-     - this record's commit, development checkout, ``make eco-rtprio`` on release-4's base
+     - 4b1987d, development checkout, ``make eco-rtprio`` on release-4's base
      - GDS of the real-time priority (297 cells), two base gates of its last slow path sized to x2 in place; sign-off's slack and electrical groups: electrical 13 of 13, setup met (the pending row's removal asked)
      - +5.6 (SS, flow's extraction and sign-off; -194.7 before the swap stage)
      - 0
@@ -659,3 +659,13 @@ global router's, and DRC the detailed router's count.
      - 0
      - 17,746
      - eco-9.rst
+   * - release-5
+     - a7de6de, clean clone, ``make signoff SIGNOFF_FLAGS=--release`` on eco-6's base stages and eco-9's ECO layouts
+     - sign-off of the three revisions: base SIGNOFF PASS (28 passed, lock not applicable in the clone) and every own check; s2kill and rtprio SIGNOFF FAIL on equiv alone (174 and 19 registers undecided, "tool:" rows; iprove proves both miters), every other item and own check passing; ECO hand-off views
+     - +10.0 (SS, base), +9.6 (s2kill), +5.6 (rtprio)
+     - 0
+     - +4.5 (FF)
+     - 0 (route-13)
+     - 0
+     - 17,695
+     - release-5.rst

@@ -35,44 +35,35 @@ failed on the slew of one scan-enable net and the project's clock skew check (87
 repeater on each long net that `repair_design` leaves near the slew limit, and the swap stage slows whole early
 branches of the clock tree by flavor, which took the skew to 68.9 ps (run record release-4).
 
-The release run release-4 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `8b3a399`) gave:
+The real-time priority's edit then took its setup at SS from -94.8 ps (release-4) to +5.6 ps over three run records
+on the same base: each real-time bit crosses to the banks from a BUFx12f beside its register to an INVx4 among its
+loads, the select drives its cuts and pointer muxes through gates of their own (eco-7), the late requests of ports 5
+and 7 are read as their parts (eco-8), and two base gates of the last slow path are sized to x2 in place, at their
+origins (eco-9). Since `4b1987d` the ECO stages, like the base's, are redone only when their inputs' content changes.
 
-- Base: `SIGNOFF PASS mmu: 29 passed`, and every own check passes (clock skew 68.9 ps, SLVT 4.4%, floorplan 28 of 28,
-  scan and four-state simulations), each broken case failing. **The base is signed off.**
-- Stage-2 kill (140 cells): `SIGNOFF FAIL mmu-s2kill (not signed off): 29 passed; failed: equiv`. The equivalence
-  check left 174 of 15,425 registers undecided at its conflict limit (the banks' `hit_attr` and others outside the
+Release 1.2 is made at commit `a7de6de`. Its release run release-5 (`make signoff SIGNOFF_FLAGS=--release` on a clean
+clone, the base's stages and both ECO layouts taken over by their content stamps) gave:
+
+- Base: `SIGNOFF PASS mmu: 28 passed`, and every own check passes (clock skew 68.9 ps, SLVT 4.4%, floorplan 28 of 28,
+  scan and four-state simulations), each broken case failing; its figures equal release-4's. **The base is signed
+  off.** The lock item was not applicable in the clone, which lay outside the folder that holds the locked limits,
+  and passed on each configuration in the development checkout at the same commit.
+- Stage-2 kill (140 cells): `SIGNOFF FAIL mmu-s2kill (not signed off): 28 passed; failed: equiv`. The equivalence
+  check leaves 174 of 15,425 registers undecided at its conflict limit (the banks' `hit_attr` and others outside the
   change), a fault of the command's proof and not of the design (pending row `mmu-s2kill:equiv:registers`, "tool:");
-  ABC's `iprove` proves the miter that the check wrote unsatisfiable, with every output ORed into one, in 737 s
+  ABC's `iprove` proves the miter that the check wrote unsatisfiable, with every output ORed into one, in 611 s
   (`make eco-equiv-miter-s2kill`, which stands in). Every other item and every own check passes (setup +9.6 ps,
   clock skew 68.9 ps, SLVT 4.3%).
-- Real-time priority (276 cells): its sign-off fails on setup (-94.8 ps at SS) and on slew (21 pins of its new nets
-  over 320 ps), each under a pending row, and on equivalence (19 registers undecided by the command, "tool:" row).
-  Its remaining checks had not ended at landing.
+- Real-time priority (297 cells): `SIGNOFF FAIL mmu-rtprio (not signed off): 28 passed; failed: equiv`. Setup +5.6 ps
+  at SS, hold +4.5 ps at FF, slew, frozen, DRC, LVS, IR and record pass; the equivalence check leaves 19 of 15,462
+  registers undecided (the `hit_attr` of bank 3, outside the change; "tool:" row), and `iprove` proves its miter in
+  214 s. Every own check passes (count 297, scan, clock skew 66.8 ps at SS, SLVT 4.6%, xsim).
 
-**Release 1.2 is therefore not signed off as a whole**: the base is, the stage-2 kill waits only on the equivalence
-proof that the command cannot finish, and the real-time priority misses setup (see Open).
+**Neither ECO revision is signed off**: each passes every item of the command and every own check but the
+equivalence proof, which the command cannot finish and ABC's `iprove` stands in for (see Open). The base is signed
+off.
 
-Since release-4 the real-time priority's edit and the ECO flow have changed (commit `38f51eb`, run record eco-7,
-routing 5 on the same base): each real-time bit crosses from a BUFx12f beside its register to an INVx4 among its
-loads, the flow puts a second buffer halfway on a new buffer's net longer than 180 um, each bank's select drives its
-cuts and pointer muxes through NOR3s of their own, and three request cones take their registers' outputs ahead of the request data mux's
-buffers. The revision has 296 cells; the flow's extraction gives no pin over a slew limit and setup at -32.8 ps at SS
-after the swap stage (-94.8 ps in release-4). Its sign-off (`make eco-signoff-rtprio`, not a release run) gave
-`SIGNOFF FAIL mmu-rtprio (not signed off): 27 passed; failed: record; open: equiv, slack`: electrical passes in both
-modes at every corner, setup is -32.8 ps at SS on 21 endpoints (pending row), equivalence leaves 19 registers
-undecided ("tool:" row; `iprove` proves the miter in 311 s), and the record held release 1.1's setup figure, which
-`--record` has since replaced. Every own check passes (count 296, scan, clock skew 66.5 ps at SS, SLVT 4.8%, xsim).
-
-Commits `9a01941` and `f4b2a87` (run record eco-8, two more routings on the same base) read the requests of ports 5
-and 7 as their parts, port 7's through a NOR2x2 of its own, and make each port's real-time bank flag an AND3x2, which
-left setup 4.6 ps short at SS on one endpoint. The edit now also sizes two base gates of that path to x2 in place, at
-their origins: port 7's head-and-credit gate (an AO221x1) and the OR3x1 ahead of
-`bank[1].tlb_bank.request_packet[44]`, which drove a long wire (run record eco-9). The revision has 297 cells and
-meets setup at +5.6 ps at SS and hold at +4.5 ps at FF, in the flow's extraction and in sign-off's slack group, which
-with the electrical group (13 of 13 passed) was all that was run of its sign-off in the development checkout. No
-release is stated for these changes: no `make signoff` from a clean checkout was made after release-4.
-
-| figure (base) | release 1.1 (release-2) | release 1.2 (release-4) |
+| figure (base) | release 1.1 (release-2) | release 1.2 (release-4, release-5) |
 |---|---|---|
 | die, core | 402.192 x 209.520 um (1.920:1), 393.552 x 200.880 um | 414.720 x 207.360 um (2.000:1), 406.080 x 198.720 um |
 | cells at synthesis | 86,668 | 86,403 |
@@ -96,42 +87,43 @@ functional ECOs (doc/spec.rst, "Stage-2 kill" and "Real-time priority") are patc
 gate-level edits and sign-off configurations (signoff/mmu_s2kill.toml, signoff/mmu_rtprio.toml). Both run on the base's
 routed database with in-place routing, and the ECO flow drives each new net longer than 120 um through a BUFx12f next
 to its driver (runs/eco-5.rst) and a new buffer's net longer than 180 um through a second one halfway (runs/eco-7.rst).
+An edit may also size a base cell in place, which keeps its origin and has its nets routed again (runs/eco-9.rst).
 
-`make ci` is the test command and runs on a clean clone at every landing; it took 2,285 s at the landing before
-release-4, whose changes lie outside it (the ECO and swap stages, the ECO flows and signoff/pending).
+`make ci` is the test command and runs on a clean clone at every landing; it took 2,552 s at the landing of
+`fdf7edd`. This release's changes lie outside it (the ECO edit and stages, signoff/pending, runs/signoff.csv).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, release-4 |
-| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, release-4 |
+| lookups per 1,000 cycles, four conflict-free streams | at least 4,000 | 4,000 | bench `+test=workload`, release-5 |
+| hit latency without conflict or backpressure | at most 7 cycles (plan 6) | 6 | every bench run, release-5 |
 | real-time hit latency (real-time priority) | 6 cycles under any best-effort load | 6 on every real-time hit of `+test=rtprio` | bench of the patched tree, make bench on commit `8dc511f` |
-| bench runs | all pass | BENCH PASS, 15 of 15 items | release-4 |
-| line and branch coverage | 90% | 99.74% and 99.75% | release-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | release-4 |
-| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 191 of 48,979 compare points (`hit_attr` of the banks) on 20,000 random cycles | release-4 |
-| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 971, 1,099 shifts | `make scan-sim` in release-4 |
-| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` in release-4 |
-| size | about 50,000 instances (estimate) | 86,403 cells at synthesis, 117,142 placed (taps and fill aside, 1,869 spares and ties among them) with 18 macros | release-4 |
-| cells | at most 100,000 at synthesis (limits file) | 86,403 | release-4 |
-| utilization at floorplan | 47% | 45.9% (50.23% placed, with the spares) | release-4 |
-| outline | 2:1 (1.99 to 2.01), at most 87,600 um2 | 414.720 x 207.360 um die (2.000:1, 85,996 um2), 406.080 x 198.720 um core | `make check-floorplan` and sign-off's goal `die_aspect_ratio` (2.0), release-4 |
-| scan | 16 chains, at most 1,000 flops | 16 chains of at most 971 (15,256 flops and 267 spare flops) | `make check-floorplan` in release-4 |
-| setup at SS | met on extracted wires | met, worst +10.0 ps | release-4 |
-| hold, every corner and mode | met on extracted wires | met, worst +4.5 ps (FF) | release-4 |
-| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 310.8 ps and 68.9 ps (229.1 ps and 65.8 ps at FF) | `make clock-report` in release-4 |
-| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (37.6 ps from the mean, clock slew 52.5 ps) | release-4 |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | pass in both modes at SS, TT and FF | release-4 |
+| bench runs | all pass | BENCH PASS, 15 of 15 items | release-5 |
+| line and branch coverage | 90% | 99.74% and 99.75% | release-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100%; survivors 28 and 12 (below) | release-5 |
+| gate-level bench, equivalence, RTL match, crossings, structure | pass | pass; the RTL match rests 191 of 48,979 compare points (`hit_attr` of the banks) on 20,000 random cycles | release-5 |
+| scan shift through every chain | pass | SCAN PASS, 16 chains of up to 971, 1,099 shifts | `make scan-sim` in release-5 |
+| four-state reset simulation | no unknown control output | XSIM PASS, 20 outputs over 902 edges | `make xsim` in release-5 |
+| size | about 50,000 instances (estimate) | 86,403 cells at synthesis, 117,142 placed (taps and fill aside, 1,869 spares and ties among them) with 18 macros | release-5 |
+| cells | at most 100,000 at synthesis (limits file) | 86,403 | release-5 |
+| utilization at floorplan | 47% | 45.9% (50.23% placed, with the spares) | release-5 |
+| outline | 2:1 (1.99 to 2.01), at most 87,600 um2 | 414.720 x 207.360 um die (2.000:1, 85,996 um2), 406.080 x 198.720 um core | `make check-floorplan` and sign-off's goal `die_aspect_ratio` (2.0), release-5 |
+| scan | 16 chains, at most 1,000 flops | 16 chains of at most 971 (15,256 flops and 267 spare flops) | `make check-floorplan` in release-5 |
+| setup at SS | met on extracted wires | met, worst +10.0 ps | release-5 |
+| hold, every corner and mode | met on extracted wires | met, worst +4.5 ps (FF) | release-5 |
+| insertion and skew at SS | 350 ps and 80 ps (aim 300 and 60) | 310.8 ps and 68.9 ps (229.1 ps and 65.8 ps at FF) | `make clock-report` in release-5 |
+| clocks at the port registers and clock slew | within 62.5 ps of the mean, 60 ps slew at TT | pass (37.6 ps from the mean, clock slew 52.5 ps) | release-5 |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | pass in both modes at SS, TT and FF | release-5 |
 | global routing overflow | none | 0 on every layer in both steps of the stage | `make global-route-overflow` on route-13, release-4 |
-| detailed routing | no violation | 0 from the router; sign-off's routing check passes | release-4 |
-| DRC, rules beyond a stock block's | none | none on 177 of 882 windows | release-4 |
-| LVS | no short or open | no short, no open | release-4 |
-| static IR drop | 2% on each net | 1.88% (13.2 mV), worst net | release-4 |
-| power | reported | 90.4 mW (clock 10.2 mW, leakage 2.60 mW) | release-4 |
-| SLVT share | at most 32% | 5,088 of 116,872 cells (4.4%) | `make vt-share` in release-4 |
-| parasitics | every loaded net extracted | pass | release-4 |
-| hand-off views and SDC | within 5 ps and 1 ps of flat timing and `constraints/` | base: views within -1.7 to 0.0 ps, hand-off SDC within 0.564 ps, both modes at SS and FF; the ECO revisions' views not written | `make handoff-check REVISION=base`, release-4 |
-| stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 140 cells; **SIGNOFF FAIL on equivalence alone** (174 registers undecided by the command, "tool:" row); setup +9.6 ps, hold +4.5 ps, skew 68.9 ps, every own check passes | release-4 |
-| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 297 cells, 2 base gates sized in place; setup +5.6 ps at SS, hold +4.5 ps at FF, slew passes; on routing 5 of eco-7 (296 cells) clocks (skew 66.5 ps), DRC, LVS and IR passed and equiv left 19 registers undecided ("tool:" row, `iprove` passes); the rest of its sign-off not run on this layout; not signed off | sign-off's slack and electrical groups on eco-9 |
+| detailed routing | no violation | 0 from the router; sign-off's routing check passes | release-5 |
+| DRC, rules beyond a stock block's | none | none on 177 of 882 windows | release-5 |
+| LVS | no short or open | no short, no open | release-5 |
+| static IR drop | 2% on each net | 1.88% (13.2 mV), worst net | release-5 |
+| power | reported | 90.4 mW (clock 10.2 mW, leakage 2.60 mW) | release-5 |
+| SLVT share | at most 32% | 5,088 of 116,872 cells (4.4%) | `make vt-share` in release-5 |
+| parasitics | every loaded net extracted | pass | release-5 |
+| hand-off views and SDC | within 5 ps and 1 ps of flat timing and `constraints/` | base: views within -1.7 to 0.0 ps, hand-off SDC within 0.564 ps (release-4); s2kill and rtprio: views within -1.7 to 0.0 ps, hand-off SDC within 0.420 and 0.657 ps; both modes at SS and FF; the ECO manifests incomplete on equivalence alone | `make handoff-check REVISION=NAME`, release-4 (base) and release-5 (ECOs) |
+| stage-2 kill ECO | SIGNOFF PASS, at most 300 cells added or moved | 140 cells; **SIGNOFF FAIL on equivalence alone** (174 registers undecided by the command, "tool:" row; `iprove` proves the miter); setup +9.6 ps, hold +4.5 ps, skew 68.9 ps, every own check passes | release-5 |
+| real-time priority ECO | SIGNOFF PASS, at most 300 cells added or moved | 297 cells, 2 base gates sized in place; **SIGNOFF FAIL on equivalence alone** (19 registers undecided by the command, "tool:" row; `iprove` proves the miter); setup +5.6 ps, hold +4.5 ps, skew 66.8 ps, SLVT 4.6%, every own check passes | release-5 |
 
 The size is well over the estimate of 50,000, and the walker count does not explain it. `make unit-size` measures the
 units (doc/spec.rst, Sizes and margins): the eight miss ports with their request buffers and response queues, the
@@ -161,26 +153,25 @@ packet's unknown index. They are now a decode of the same function, and the simu
 a reason from a report, a review finding or a failing test, and each is named in its commit.
 
 ### Open
-- Release 1.2 as a whole is not signed off: the stage-2 kill's sign-off fails on equivalence alone (below), and the
-  real-time priority, which now meets setup and slew (eco-9), has had no full sign-off on its present layout; the base
-  is signed off (runs/release-4.rst).
+- Neither ECO revision of release 1.2 is signed off: each fails sign-off's equivalence item alone (below); the base
+  is signed off (runs/release-5.rst).
 - The real-time priority's setup margin is +5.6 ps at SS, the base's own (+4.5 to +7.4 ps on its slowest endpoints).
   The class select in the grant cycle adds three gate levels to the crossbar's request-to-grant path; the routings of
   eco-7 to eco-9 and two base gates sized in place took it from -94.8 ps (release-4) to that margin. A select from registers that know
   a cycle ahead which real-time ports will be candidates would leave room, at an estimated 80 to 120 more cells than
   the 3 left under the ECO's limit.
-- Equivalence of the stage-2 kill (pending row `mmu-s2kill:equiv:registers`, "tool:"). Sign-off's check left 174 of
-  15,425 registers undecided at its conflict limit on release 1.2, where it passed on release 1.1.
-  The outputs, clocks, resets and macro inputs are proved, and ABC's `iprove` proves the miter that the check wrote,
-  with every output ORed into one, in 737 s (`make eco-equiv-miter-s2kill`; its broken case fails a satisfiable
-  miter).
-- Equivalence of the real-time priority (a pending row whose reason starts with "tool:"): sign-off's check leaves 19
-  of 15,462 registers undecided on eco-7's routing 5 (9 of 15,445 on release 1.1), and ABC's `iprove` proves the miter
-  that it wrote in 311 s (22.6 s on release 1.1)
-  (`make eco-equiv-miter-NAME`, and `make eco-equiv-miter-broken-NAME` on tests/cases/sat_miter.blif).
-- Hand-off views of release 1.2 were written for the base alone (`make handoff REVISION=base`, run record release-4);
-  the ECO revisions' views and `make handoff-check-all` were not run on this release. Those of release 1.1 are of the
-  1.920:1 die and the faulty reset.
+- Equivalence of the stage-2 kill (pending row `mmu-s2kill:equiv:registers`, "tool:"). Sign-off's check leaves 174 of
+  15,425 registers undecided at its conflict limit on release 1.2 (release-4 and release-5), where it passed on
+  release 1.1. The outputs, clocks, resets and macro inputs are proved, and ABC's `iprove` proves the miter that the
+  check wrote, with every output ORed into one, in 611 s (`make eco-equiv-miter-s2kill`; its broken case fails a
+  satisfiable miter).
+- Equivalence of the real-time priority (pending row `mmu-rtprio:equiv:registers`, "tool:"): sign-off's check leaves 19
+  of 15,462 registers undecided in release-5 (9 of 15,445 on release 1.1), and ABC's `iprove` proves the miter that it
+  wrote in 214 s (`make eco-equiv-miter-rtprio`).
+- Hand-off of release 1.2: the ECO revisions' manifests stay incomplete, on sign-off's equivalence item alone, so
+  their views are for trial integration (runs/release-5.rst). `make handoff-check-all` as one command was not run;
+  `make handoff-check handoff-check-broken` ran on each revision (the base's in release-4), and `make handoff-pins`
+  passed. Those of release 1.1 are of the 1.920:1 die and the faulty reset.
 - The bench's real-time check infers each grant from the first cycle of its response, 5 cycles later, which holds for
   hits with the responses taken at once, and its wait rule leaves credits and the allowance aside; its loads never
   come near either limit.
