@@ -148,4 +148,9 @@ What was not run or not checked
 -------------------------------
 
 - The lock item in the release run itself (see above).
-- The rise of the static drop from 1.556% (release 1.1's die) to 1.880%.
+- A test of the cause of the static drop's rise from 1.556% (release 1.1's die) to 1.880%. The base's IR check's
+  source list (``ir/VDD.tcl``) shows the VDD bumps at x = 308 um each on a single 0.8 um M9 strap (23 points), where
+  the other VDD columns cover two or three straps (40 to 64 points), and the worst VDD point lies 12 um west of them,
+  at bank[3].way[2]'s macro (296.2, 104.5 um); no run with another strap placement was made.
+- ``make handoff-check-all`` as one command (each revision's ``handoff-check handoff-check-broken`` ran, the base's in
+  release-4).

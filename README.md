@@ -187,8 +187,11 @@ a reason from a report, a review finding or a failing test, and each is named in
   holds the clock gates' test-enable pins as don't care, which no sign-off run has read.
 - The hand-off SDC agreed with `constraints/` within 0.820 ps of the 1 ps limit on release 1.1, because one reference
   register serves every corner.
-- The static drop rose from 1.56% on release 1.1's die to 1.88% on release 1.2's, whose pads fall on other straps;
-  the cause within the grid was not looked into.
+- The static drop rose from 1.56% on release 1.1's die to 1.88% on release 1.2's, whose pads fall on other straps.
+  Read from the source points of release-5's IR check (not tested by a run with other straps): the worst VDD point,
+  at bank[3].way[2]'s macro (296.2, 104.5 um), lies 12 um west of the one VDD bump column whose pads each cover a
+  single M9 strap (0.8 um wide, at x = 308 um, 23 points), where every other VDD column covers two or three straps
+  (40 to 64 points).
 - Mutant survivors: two of the drawn 50, both shown to change no output of the block. Survivor 28 (walker, state bit 3
   stuck at 0 in the S1_RESULT compare) is reached only where the walk-cache result pulse cannot arrive; survivor 12 (a
   clock gate's test pin stuck at 1) only lets that gate's clock run, and every register behind it loads only on its
